@@ -1,0 +1,307 @@
+Microarchitecture
+=================
+
+This chapter gives the internal interfaces between the units, so that each
+unit can be built and tested on its own. The arithmetic inside the lanes is
+in the datapath arithmetic chapter. Top-level ports, balls and registers are
+in the interface chapter.
+
+Conventions
+-----------
+
+Every stream uses a valid and ready pair. A transfer happens on a clock edge
+where both are high. Valid never waits for ready, and the payload is held
+while valid is high and ready low.
+
+Every clock domain has its own active-high reset ``rst``, asserted
+asynchronously and released synchronously by that domain's synchronizer.
+Control flops use ``always_ff @(posedge clk or posedge rst)``. Datapath
+flops carry no reset.
+
+The core runs on ``clk_core`` (50 MHz). The control clock is ``clk_core``
+divided by two. A module on the control clock has the ports ``clk_ctrl`` and
+``ctrl_en``. In the FPGA both come from the clock divider wrapper
+(``clk_ctrl = clk_core`` and ``ctrl_en`` high every second cycle). In silicon
+``clk_ctrl`` is the divided clock and ``ctrl_en`` is tied high. A signal that
+leaves a control-clock module is held for both core cycles of a control
+cycle.
+
+Cell wrappers
+-------------
+
+The core instantiates memories, clock gates and the clock divider only
+through these wrappers in ``rtl/cells/``.
+
+=================== ==================================================================
+Wrapper             Function
+=================== ==================================================================
+``cell_sram_1r1w``  Simple dual-port SRAM, ``DEPTH`` x ``WIDTH``, one write and one read
+                    port on one clock, one cycle read latency, read-during-write to one
+                    address returns the old data
+``cell_sram_2rw``   True dual-port SRAM, two read/write ports on one clock
+``cell_clock_gate`` Clock gate. The FPGA version passes the clock and returns the enable
+                    as ``gclk_en``, which every flop behind the gate uses as clock enable
+``cell_clock_div2`` Divide-by-two control clock. The FPGA version returns ``clk_ctrl``
+                    equal to its input and the phase enable ``ctrl_en``
+=================== ==================================================================
+
+Memory map
+----------
+
+SDRAM addresses are 24-bit word addresses of 32-bit words. One page is 512
+words, and word address bits 8:0 are the column, 10:9 the bank and 23:11 the
+row.
+
+========= =========== ================ ======================================
+Region    Base        Size (words)     Layout
+========= =========== ================ ======================================
+S0        ``0x000000`` 921,600          source, tiled
+S1        ``0x100000`` 921,600          source, tiled
+S2        ``0x200000`` 921,600          source, tiled
+F0        ``0x300000`` 738,048          six padded faces, raster order
+F1        ``0x400000`` 738,048          six padded faces, raster order
+========= =========== ================ ======================================
+
+The sizes are the full-size values. With short frames the same bases hold.
+
+A source tile of ``TW`` x ``TH`` pixels is ``TWW*TH`` contiguous words
+(``TWW = TW/2``), row by row. Tile ``(tx, ty)`` starts at
+``base + (ty * (W/TW) + tx) * TWW*TH``. Pixel pair ``(wx, y)`` of the source
+lies in tile ``(wx / TWW, y / TH)`` at word ``(y mod TH) * TWW + (wx mod TWW)``.
+At full size a tile is 128 words, so four tiles fill one page, and the
+pieces of one source line that lie in one page form four 8-word pieces at a
+stride of 128 words.
+
+Face ``f`` line ``l`` of a face buffer starts at ``base + (f * FP + l) * FP/2``
+and holds ``FP/2`` words in raster order.
+
+Word packing is ``{Y1, Cr, Y0, Cb}`` with ``Cb`` in bits 7:0, for source and
+face words alike.
+
+Memory ports
+------------
+
+The arbiter has five ports: 0 video-out read, 1 video-in write, 2 tile read,
+3 face write, 4 host readout. Each port has a bridge from its client's clock
+to ``clk_sdram``. A client sees the following port in its own clock, with data
+``DW`` bits wide (64 for the core ports, 32 for the others).
+
+================ ===== =========================================================
+Signal           Dir   Meaning
+================ ===== =========================================================
+``cmd_valid``    in    command request
+``cmd_ready``    out   command accepted; low while either side is in reset
+``cmd_write``    in    1 write, 0 read
+``cmd_addr``     in    word address of the first piece (multiple of 8)
+``cmd_count``    in    number of 8-word pieces, 1 to 64
+``cmd_stride``   in    words from one piece to the next, a multiple of 8
+``wr_valid``     in    write data, ``8*count*32/DW`` beats per write command
+``wr_ready``     out
+``wr_data``      in
+``wr_done``      out   one-cycle pulse when a write command has completed in SDRAM
+``rd_valid``     out   read data in command order, lowest word first
+``rd_ready``     in
+``rd_data``      out
+``rd_last``      out   last beat of a read command
+``abort``        out   one-cycle pulse: the SDRAM side was reset, every outstanding
+                       command of this port is void and no further beat or
+                       ``wr_done`` of it will arrive
+================ ===== =========================================================
+
+All pieces of one command must lie in one page. The controller opens the row
+once and issues one 8-word burst per piece. On a 64-bit port the lower word
+of a beat is the lower address. A bridge accepts a read command only when its
+read buffer has room for the whole command, so the SDRAM side never waits for
+a client.
+
+Lane pipeline
+-------------
+
+Each lane is a ``map_lane``, an ``aniso_filter`` and a ``texel_cache``. The
+``tile_fetch`` unit is shared by the four lanes.
+
+``map_lane`` to ``aniso_filter`` (``pix_*``), one transfer per output pixel:
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+``pix_face``      3     face 0 to 5
+``pix_i``         9     column in the padded face
+``pix_j``         9     row in the padded face
+``pix_u``         20    source ``u``, Q.8, signed
+``pix_v``         20    source ``v``, Q.8, signed
+``pix_step``      16    tap spacing, UQ8.8
+``pix_ntap_log2`` 2     ``log2(N)``
+``pix_last``      1     last pixel of the lane's share of the job
+================= ===== =========================================================
+
+``aniso_filter`` to ``texel_cache`` (``req_*``), one transfer per tap, and
+the response (``rsp_*``) in the same order:
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+``req_col``       10    word column ``ca`` (0 to ``W/2 - 1``)
+``req_row``       10    row ``ya`` (0 to ``H - 2``)
+``rsp_data``      128   words ``(ya, ca)``, ``(ya, cb)``, ``(yb, ca)``, ``(yb, cb)``
+                        from bit 0 up, with ``cb = (ca + 1) mod (W/2)`` and
+                        ``yb = ya + 1``
+================= ===== =========================================================
+
+The filter keeps the tap fractions and flags in its own queue, because the
+response order equals the request order.
+
+``aniso_filter`` to ``face_packer`` (``out_*``), one transfer per pixel pair:
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+``out_face``      3     face
+``out_brow``      5     block row in the face
+``out_bcol``      5     block column in the face
+``out_index``     7     pair index inside the block, ``row * 8 + pair``
+``out_data``      32    ``{Y1, Cr, Y0, Cb}``
+================= ===== =========================================================
+
+Texel cache and tile fetch
+--------------------------
+
+Each ``texel_cache`` holds 64 lines of one tile each, in 16 sets of 4 ways.
+The set of tile ``(tx, ty)`` is ``{ty[1:0], tx[1:0]}``, the tag is the whole
+``(tx, ty)`` and each set has a 2-bit FIFO replacement pointer. The data
+SRAM has four banks, one for each parity of word column and row, so one
+2x2 word quad is read in one cycle.
+
+A tap's quad touches one, two or four tiles. The cache looks them up in the
+order top-left, top-right, bottom-left, bottom-right, skipping repeats, and
+each lookup that finds no valid matching tag counts one miss and allocates
+the line at the set's FIFO pointer at once. The per-lane miss count is
+therefore fixed by the request sequence.
+
+``texel_cache`` to ``tile_fetch`` (``miss_*``):
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+``miss_tx``       7     tile column
+``miss_ty``       6     tile row
+``miss_line``     6     line allocated in the lane's cache
+================= ===== =========================================================
+
+``tile_fetch`` to each ``texel_cache`` (``fill_*``, no ready, the cache
+always accepts):
+
+================= ===== =========================================================
+Field             Bits  Meaning
+================= ===== =========================================================
+``fill_valid``    1     one beat
+``fill_line``     6     line being filled
+``fill_beat``     6     beat number; beat ``b`` holds tile words ``2b`` and ``2b+1``
+``fill_data``     64    lower word first
+``fill_last``     1     last beat of the line
+``fill_abort``    1     the job was aborted; every pending line is void
+================= ===== =========================================================
+
+Register bus
+------------
+
+The register file sits on the control clock. Its bus, driven by the host
+port or by the testbench, is:
+
+================= ===== =========================================================
+Signal            Bits  Meaning
+================= ===== =========================================================
+``reg_valid``     1     request
+``reg_ready``     1     request accepted
+``reg_write``     1     1 write, 0 read
+``reg_addr``      16    byte address, word aligned
+``reg_wdata``     32    write data
+``reg_rvalid``    1     response, for reads and writes alike
+``reg_rdata``     32    read data, zero for writes
+``reg_error``     1     the address is not mapped
+================= ===== =========================================================
+
+Clock crossing cells
+--------------------
+
+Every crossing goes through one of these modules in ``rtl/cdc/``, so the
+list of crossings is the list of their instances.
+
+================= ====================================================================
+Module            Use
+================= ====================================================================
+``reset_sync``    asynchronous assert, synchronous release, ``(clk, arst, rst)``
+``cdc_sync``      two-flop synchronizer for single bits and quasi-static values,
+                  ``#(WIDTH)``, ``(clk, rst, d, q)``
+``cdc_pulse``     toggle pulse synchronizer, ``(src_clk, src_rst, src_pulse,
+                  dst_clk, dst_rst, dst_pulse)``
+``cdc_word``      four-phase handshake for a multi-bit value, ``#(WIDTH)``,
+                  ``(src_clk, src_rst, src_valid, src_ready, src_data, dst_clk,
+                  dst_rst, dst_valid, dst_data)``
+``async_fifo``    Gray-pointer FIFO, ``#(WIDTH, DEPTH_LOG2)``
+``mem_bridge``    one arbiter port's bridge, with abort and isolation
+================= ====================================================================
+
+A bridge is isolated before either of its domains is reset. The reset
+controller on ``clk_ref`` raises ``iso_a_req`` before it resets side A (and
+``iso_b_req`` for side B). The live side then closes synchronously in its own
+clock: it stops accepting commands, ends every outstanding command with
+``abort`` and raises ``iso_a_ack``. Only then is side A reset. While closed,
+the live side ignores every signal from the other side and clears its own
+pointers. The request is dropped after side A has left reset, and the bridge
+opens again with both halves empty. The same sequence runs when a clock
+monitor finds a stopped clock, so the live side never samples a half-reset
+pointer.
+
+Display handshake
+-----------------
+
+``vout_raster`` publishes a snapshot through ``cdc_word`` once per line:
+the frame count (8 bits), the display line (11 bits), the face buffer shown
+in this frame and the newest finished buffer that it has already taken
+from the core for its next VSYNC. The core publishes the newest finished
+buffer and a flag that any buffer is finished. The snapshot is older than
+the true scan position, which is the safe direction for write gating.
+
+Top-level ports
+---------------
+
+``davit_top`` has these ports. Balls and I/O standards are in the pin table
+of the interface chapter.
+
+=================== ====== =============================================
+Port                Dir    Function
+=================== ====== =============================================
+``clk_ref_25``      in     25 MHz reference oscillator
+``btn_rst_n``       in     reset button, active low
+``vin_clk``         in     video-in pixel clock, 74.25 MHz
+``vin_data[15:0]``  in     ``[15:8]`` Y, ``[7:0]`` Cb on even and Cr on odd pixels
+``vin_de``          in     data enable
+``vin_hsync``       in     horizontal sync
+``vin_vsync``       in     vertical sync
+``vout_osc``        in     74.25 MHz video-out oscillator
+``vout_clk``        out    forwarded pixel clock
+``vout_data[15:0]`` out    same packing as ``vin_data``
+``vout_de``         out
+``vout_hsync``      out
+``vout_vsync``      out
+``sdram_clk``       out    forwarded SDRAM clock
+``sdram_cke``       out
+``sdram_cs_n``      out
+``sdram_ras_n``     out
+``sdram_cas_n``     out
+``sdram_we_n``      out
+``sdram_ba[1:0]``   out
+``sdram_a[12:0]``   out
+``sdram_dqm[3:0]``  out
+``sdram_dq[31:0]``  inout
+``rgmii_txc``       out
+``rgmii_tx_ctl``    out
+``rgmii_txd[3:0]``  out
+``rgmii_rxc``       in
+``rgmii_rx_ctl``    in
+``rgmii_rxd[3:0]``  in
+``phy_mdc``         out
+``phy_mdio``        inout
+``phy_rst_n``       out
+=================== ====== =============================================

@@ -1,0 +1,12 @@
+# Whole-design synthesis
+yosys -import
+
+set top davit_top
+if {[info exists ::env(TOP)]} { set top $::env(TOP) }
+
+# read the RTL
+read_slang -D SYNTHESIS --top $top {*}[split [string trim $::env(RTL_SRCS)]]
+
+# map to the ECP5
+synth_ecp5 -top $top -nowidelut -json $::env(OUT)
+tee -o [file rootname $::env(OUT)].stat.txt stat

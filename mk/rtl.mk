@@ -1,0 +1,39 @@
+# RTL lint, synthesis and packing
+
+RTL_SIM_ONLY := $(wildcard rtl/*/*_sim.sv)
+RTL_PKGS := $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL_SRCS := $(RTL_PKGS) $(filter-out $(RTL_PKGS) $(RTL_SIM_ONLY),$(sort $(wildcard rtl/*/*.sv)))
+RTL_TOP ?= davit_top
+DEVICE_FLAGS := --85k --package CABGA554 --speed 8
+LPF := constraints/davit_top.lpf
+
+SYNTH_DIR := $(BUILD)/synth
+LINT_DIR := $(BUILD)/lint
+
+.PHONY: lint synth pack test-lint test-synth
+TEST_TARGETS += test-lint test-synth
+
+# lint every RTL file under the top
+test-lint lint:
+	@mkdir -p $(LINT_DIR)
+	@echo "lint: verilator -Wall on $(words $(RTL_SRCS)) files, top $(RTL_TOP)"
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(RTL_TOP) $(RTL_SRCS) 2>&1 | tee $(LINT_DIR)/lint.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@echo "lint: clean"
+
+# synthesize the whole design and pack it for the device
+$(SYNTH_DIR)/davit_top.json: $(RTL_SRCS) flow/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: yosys synth_ecp5 on $(words $(RTL_SRCS)) files"
+	RTL_SRCS="$(RTL_SRCS)" OUT=$@ TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@grep -A40 "Printing statistics" $(SYNTH_DIR)/synth.log | tail -40 > $(SYNTH_DIR)/utilization.txt || true
+
+synth: $(SYNTH_DIR)/davit_top.json
+
+pack: $(SYNTH_DIR)/davit_top.json $(LPF)
+	@echo "pack: nextpnr-ecp5 --pack-only with $(LPF)"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pack-only \
+	  --log $(SYNTH_DIR)/pack.log > /dev/null
+	python3 flow/check_pack.py $(SYNTH_DIR)/pack.log
+
+test-synth: pack
