@@ -1,6 +1,147 @@
 Interface
 =========
 
+Pins
+----
+
+``davit_top`` sits on an LFE5U-85F-8BG554 (CABGA554). Balls, banks and pin
+functions are taken from the Trellis database, and ``constraints/davit_top.lpf``
+holds the same assignment. The balls of a bus are listed from the lowest bit
+up. Function names the dedicated clock input of a ball (PLL input or primary
+clock input), where the design uses one.
+
+=================== =============================== ==== ============= ======== =====
+Port                Ball                            Bank Function      Standard Dir
+=================== =============================== ==== ============= ======== =====
+``clk_ref_25``      C25                             2    URC_GPLL0T_IN LVCMOS33 in
+``btn_rst_n``       C23                             2    -             LVCMOS33 in
+``vin_clk``         C2                              7    ULC_GPLL0T_IN LVCMOS33 in
+``vin_data[7:0]``   C4 C3 D4 D3 B1 B3 D2 E1         7    -             LVCMOS33 in
+``vin_data[15:8]``  E3 D1 F2 F1 E4 F3 F5 F4         7    -             LVCMOS33 in
+``vin_de``          H6                              7    -             LVCMOS33 in
+``vin_hsync``       J6                              7    -             LVCMOS33 in
+``vin_vsync``       K6                              7    -             LVCMOS33 in
+``vout_osc``        H3                              6    PCLKT6_1      LVCMOS33 in
+``vout_clk``        J1                              6    -             LVCMOS33 out
+``vout_data[7:0]``  L3 L2 M1 K1 L1 N1 N3 M3         6    -             LVCMOS33 out
+``vout_data[15:8]`` P4 P5 P6 N4 R4 T5 R6 T4         6    -             LVCMOS33 out
+``vout_de``         V4                              6    -             LVCMOS33 out
+``vout_hsync``      U5                              6    -             LVCMOS33 out
+``vout_vsync``      U6                              6    -             LVCMOS33 out
+``sdram_clk``       D23                             2    -             LVCMOS33 out
+``sdram_cke``       D24                             2    -             LVCMOS33 out
+``sdram_cs_n``      B26                             2    -             LVCMOS33 out
+``sdram_ras_n``     B24                             2    -             LVCMOS33 out
+``sdram_cas_n``     D25                             2    -             LVCMOS33 out
+``sdram_we_n``      E26                             2    -             LVCMOS33 out
+``sdram_ba[1:0]``   E24 D26                         2    -             LVCMOS33 out
+``sdram_a[7:0]``    F25 F26 E23 F24 F22 F23 H21 J21 2    -             LVCMOS33 out
+``sdram_a[12:8]``   K21 H23 L22 J23 M23             2    -             LVCMOS33 out
+``sdram_dqm[3:0]``  M24 V23 U24 U26                 3    -             LVCMOS33 out
+``sdram_dq[7:0]``   J26 L24 L25 M26 K26 L26 N26 N24 3    -             LVCMOS33 inout
+``sdram_dq[15:8]``  P23 P22 P21 N23 R23 T22 R21 T23 3    -             LVCMOS33 inout
+``sdram_dq[23:16]`` U22 U21 U23 W23 V21 W22 W21 T24 3    -             LVCMOS33 inout
+``sdram_dq[31:24]`` R24 P24 P25 P26 T25 R26 V26 U25 3    -             LVCMOS33 inout
+``rgmii_txc``       B16                             1    -             LVCMOS25 out
+``rgmii_tx_ctl``    C16                             1    -             LVCMOS25 out
+``rgmii_txd[3:0]``  A16 A17 B17 C17                 1    -             LVCMOS25 out
+``rgmii_rxc``       E13                             1    PCLKT1_1      LVCMOS25 in
+``rgmii_rx_ctl``    B13                             1    -             LVCMOS25 in
+``rgmii_rxd[3:0]``  B14 A14 A15 D16                 1    -             LVCMOS25 in
+``phy_mdc``         D17                             1    -             LVCMOS25 out
+``phy_mdio``        E17                             1    -             LVCMOS25 inout
+``phy_rst_n``       C18                             1    -             LVCMOS25 out
+=================== =============================== ==== ============= ======== =====
+
+Bank 1 runs at 2.5 V and banks 2, 3, 6 and 7 at 3.3 V. Banks 0, 4 and 8 are
+not used. The bank fill is 20 of 32 balls in bank 7, 21 of 48 in bank 6, 23 of
+32 in bank 2, 36 of 48 in bank 3 and 15 of 40 in bank 1.
+
+Pin settings
+~~~~~~~~~~~~
+
+Every output uses the I/O-cell register (``OFS1P3`` or ``ODDRX1F``) and
+every input the I/O-cell input register (``IFS1P3`` or ``IDDRX1F``), so pin
+timing does not depend on placement.
+
+=============================== ===================================================
+Pins                            Settings
+=============================== ===================================================
+3.3 V outputs                   ``DRIVE=8``, ``SLEWRATE=FAST``
+2.5 V outputs (RGMII)           ``SLEWRATE=FAST``, drive left at its default
+``phy_mdc``, ``phy_rst_n``      ``SLEWRATE=SLOW``
+``phy_mdio``                    ``SLEWRATE=SLOW``, ``PULLMODE=UP``
+video-in inputs                 ``PULLMODE=DOWN``, so a pulled cable reads as a
+                                stopped clock with idle syncs
+``btn_rst_n``                   ``PULLMODE=UP``
+clock inputs, ``sdram_dq``,     ``PULLMODE=NONE``
+RGMII inputs
+=============================== ===================================================
+
+Trellis sets ``DRIVE`` only on 3.3 V banks, which is why the RGMII outputs
+keep the default drive.
+
+Video ports
+-----------
+
+Both video ports carry a 1080p30 raster at 74.25 MHz with separate syncs
+and a data enable. ``vin_data`` and ``vout_data`` hold Y in bits 15:8 and Cb
+(even pixels) or Cr (odd pixels) in bits 7:0. The first pixel of every line
+is even.
+
+================ ======= ===========
+Raster           Pixels  Lines
+================ ======= ===========
+active           1920    1080
+front porch      88      4
+sync             44      5
+back porch       148     36
+total            2200    1125
+================ ======= ===========
+
+Syncs are active high. A line period is 29.63 us and a frame 33.33 ms.
+
+Video in
+~~~~~~~~
+
+All inputs are sampled on the rising edge of ``vin_clk``. The UL PLL
+cancels the clock-tree delay, and the timing budget is in the clock chapter.
+
+A frame starts at the rising edge of ``vin_vsync``. Capture stores the first
+``H`` lines of the frame in which ``vin_de`` is high, each of exactly ``W``
+pixels. Lines with ``vin_de`` high after the first ``H`` are ignored. The
+frame is complete when ``H`` such lines have been stored before the next
+``vin_vsync``. A frame with a short line, a long line or too few lines is
+incomplete, and it counts in ``FRAMES_INCOMPLETE``.
+
+Video out
+~~~~~~~~~
+
+All outputs change on the rising edge of the internal video-out clock.
+``vout_clk`` is that clock inverted (``ODDRX1F`` with ``D0 = 0`` and
+``D1 = 1``), so the sink samples on the rising edge of ``vout_clk``, half a
+period after the data change.
+
+The 3x2 layout is 1488x992 pixels and is centred in the active area. Face
+``f`` is shown at column ``f mod 3`` and row ``f div 3`` of the layout. Pixel
+``(i, j)`` of padded face ``f`` appears at active pixel
+``216 + 496*(f mod 3) + i`` and active line ``44 + 496*(f div 3) + j``.
+Outside the layout, and inside it while no face buffer is finished, the
+output sends the background word ``0x10801080`` (Y 16, Cb and Cr 128).
+
+An output frame shows one face buffer from its first to its last line. The
+buffer is chosen at the rising edge of ``vout_vsync``, as described under
+display handshake in the microarchitecture chapter.
+
+SDRAM port
+----------
+
+The SDRAM is a 16M x 32 SDR part at 125 MHz with CAS latency 3 and burst
+length 8. Its data formats are given under memory map in the microarchitecture
+chapter. ``sdram_clk`` is forwarded at a fixed phase after ``clk_sdram``, and
+read data are captured on ``clk_sdram`` in the I/O cells. The phase and the
+pin timing are in the clock chapter.
+
 Registers
 ---------
 
@@ -8,44 +149,366 @@ Registers are 32 bits wide at word-aligned byte addresses. The register file
 runs on the control clock. Configuration registers marked "job" are copied
 into the core when a job starts, so a write during a job takes effect at the
 next job and the running job keeps its values. Counters marked "last job"
-are copied when a job finishes or is aborted.
+are copied when a job finishes or is aborted. Reserved bits read as zero and
+are ignored on write.
 
-=========== ================== ==== ============ ============================================
-Address     Name               Type Reset        Function
-=========== ================== ==== ============ ============================================
-``0x0000``  ``ID``             RO   ``0x44415631`` device identifier
-``0x0004``  ``VERSION``        RO   ``0x00010000`` register map version
-``0x0008``  ``CONTROL``        RW   ``0x00000005`` bit 0 ``JOB_ENABLE``, bit 1 ``CAPTURE_FREEZE``,
-                                                 bit 2 ``BLOCK_ORDER`` (job, 1 serpentine),
-                                                 bit 3 ``SPACING`` (job, 0 cube),
-                                                 bit 4 ``TRACE_ENABLE``
-``0x000C``  ``SOFT_RESET``     WO   ``0``        one bit per domain, self-clearing: bit 0 video
-                                                 in, 1 video out, 2 SDRAM, 3 core, 4 RGMII
-                                                 receive, 5 RGMII transmit
-``0x0010``  ``STATUS``         RO                bit 0 job running, bit 1 job pending, bits 3:2
-                                                 source buffer of the running job, bit 4 a face
-                                                 buffer is finished, bit 5 newest finished face
-                                                 buffer, bit 6 video-in clock present, bit 7
-                                                 RGMII receive clock present, bits 9:8 buffer
-                                                 being captured, bit 10 capture frozen
-``0x0014``  ``JOB_COUNT``      RO   ``0``        jobs finished
-``0x0018``  ``JOB_ABORTS``     RO   ``0``        jobs aborted
-``0x001C``  ``TRIGGER_DROPS``  RO   ``0``        triggers dropped because a job was pending
-``0x0020``  ``FRAMES_CAPTURED`` RO  ``0``        complete source frames captured
-``0x0024``  ``FRAMES_INCOMPLETE`` RO ``0``       source frames discarded as incomplete
-``0x0028``  ``JOB_CYCLES``     RO   ``0``        core cycles of the last job
-``0x002C``  ``CQ``             RW   ``83443``    footprint constant (job), UQ2.16
-``0x0030``  ``LANE_MISSES0``   RO   ``0``        L1 misses of lane 0 (last job); lanes 1 to 3
-                                                 follow at ``0x0034`` to ``0x003C``
-``0x0040``  ``L2_HITS``        RO   ``0``        L2 hits (last job)
-``0x0044``  ``TILE_READS``     RO   ``0``        SDRAM tile reads (last job)
-``0x0048``  ``L2_MERGES``      RO   ``0``        misses merged into a waiting L2 read (last job)
-``0x004C``  ``PACKER_STALLS``  RO   ``0``        lane cycles stalled on a full packer (last job)
-``0x0050``  ``SCRATCH``        RW   ``0``        no function
-``0x0100``  ``FACE_M``         RW   cube         54 matrix coefficients (job), Q1.16 in bits
-                                                 17:0, sign-extended on read, at
-                                                 ``0x0100 + (9*face + 3*row + column)*4``
-=========== ================== ==== ============ ============================================
+=========== ===================== ==== ============== ============================================
+Address     Name                  Type Reset          Function
+=========== ===================== ==== ============== ============================================
+``0x0000``  ``ID``                RO   ``0x44415631`` device identifier
+``0x0004``  ``VERSION``           RO   ``0x00010000`` register map version
+``0x0008``  ``CONTROL``           RW   ``0x00000005`` bit 0 ``JOB_ENABLE``, bit 1 ``CAPTURE_FREEZE``,
+                                                      bit 2 ``BLOCK_ORDER`` (job, 1 serpentine),
+                                                      bit 3 ``SPACING`` (job, 0 cube),
+                                                      bit 4 ``TRACE_ENABLE``
+``0x000C``  ``SOFT_RESET``        WO   ``0``          one bit per domain, self-clearing: bit 0 video
+                                                      in, 1 video out, 2 SDRAM, 3 core, 4 RGMII
+                                                      receive, 5 RGMII transmit
+``0x0010``  ``STATUS``            RO                  bit 0 job running, bit 1 job pending, bits 3:2
+                                                      source buffer of the running job, bit 4 a face
+                                                      buffer is finished, bit 5 newest finished face
+                                                      buffer, bit 6 video-in clock present, bit 7
+                                                      RGMII receive clock present, bits 9:8 buffer
+                                                      being captured, bit 10 capture frozen
+``0x0014``  ``JOB_COUNT``         RO   ``0``          jobs finished
+``0x0018``  ``JOB_ABORTS``        RO   ``0``          jobs aborted
+``0x001C``  ``TRIGGER_DROPS``     RO   ``0``          triggers dropped because a job was pending
+``0x0020``  ``FRAMES_CAPTURED``   RO   ``0``          complete source frames captured
+``0x0024``  ``FRAMES_INCOMPLETE`` RO   ``0``          source frames discarded as incomplete
+``0x0028``  ``JOB_CYCLES``        RO   ``0``          core cycles of the last job
+``0x002C``  ``CQ``                RW   ``83443``      footprint constant (job), UQ2.16
+``0x0030``  ``LANE_MISSES0``      RO   ``0``          L1 misses of lane 0 (last job); lanes 1 to 3
+                                                      follow at ``0x0034`` to ``0x003C``
+``0x0040``  ``L2_HITS``           RO   ``0``          L2 hits (last job)
+``0x0044``  ``TILE_READS``        RO   ``0``          SDRAM tile reads (last job)
+``0x0048``  ``L2_MERGES``         RO   ``0``          misses merged into a waiting L2 read (last job)
+``0x004C``  ``PACKER_STALLS``     RO   ``0``          lane cycles stalled on a full packer (last job)
+``0x0050``  ``SCRATCH``           RW   ``0``          no function
+``0x0054``  ``SCAN_WAIT``         RO   ``0``          core cycles the packer waited for the output
+                                                      scan (last job)
+``0x0058``  ``VOUT_UNDERFLOWS``   RO   ``0``          output frames in which the read FIFO ran empty
+                                                      inside the layout
+``0x005C``  ``VIN_OVERFLOWS``     RO   ``0``          input frames in which the write FIFO was full
+                                                      (the frame is then incomplete)
+``0x0100``  ``FACE_M``            RW   cube           54 matrix coefficients (job), Q1.16 in bits
+                                                      17:0, sign-extended on read, at
+                                                      ``0x0100 + (9*face + 3*row + column)*4``
+``0x0200``  ``READOUT_CONTROL``   WO   ``0``          bit 0 start a face readout, bit 1 start a
+                                                      source readout, bit 2 stop the readout
+``0x0204``  ``READOUT_STATUS``    RO   ``0``          bits 1:0 state (0 idle, 1 queued, 2 running),
+                                                      bit 2 kind (0 face, 1 source), bits 5:4
+                                                      buffer, bit 8 the last readout was aborted,
+                                                      bits 15:12 its abort reason
+``0x0208``  ``READOUT_WORDS``     RO   ``0``          data words sent by the current or last readout
+``0x020C``  ``READOUT_ABORTS``    RO   ``0``          readouts aborted
+``0x0210``  ``READOUT_TAG``       RO   ``0``          frame tag of the buffer being read (below)
+``0x0280``  ``NET_MAC_HIGH``      RO   ``0x00000244`` MAC address bits 47:32
+``0x0284``  ``NET_MAC_LOW``       RO   ``0x41564954`` MAC address bits 31:0
+``0x0288``  ``NET_IP``            RW   ``0xC0A80A32`` IPv4 address (192.168.10.50)
+``0x028C``  ``NET_RX_FRAMES``     RO   ``0``          frames received for the device
+``0x0290``  ``NET_RX_DROPS``      RO   ``0``          frames dropped (FCS, format or full buffer)
+``0x0294``  ``NET_TX_FRAMES``     RO   ``0``          frames sent
+``0x0298``  ``NET_CLIENTS``       RO   ``0``          bits 3:0 occupied client entries
+``0x02A0``  ``MDIO_COMMAND``      WO   ``0``          bits 15:0 write data, 20:16 register, 25:21
+                                                      PHY address, bit 26 write, starts a transaction
+``0x02A4``  ``MDIO_STATUS``       RO   ``0``          bit 31 busy, bits 15:0 last read data
+``0x02A8``  ``PHY_CONTROL``       RW   ``0``          bit 0 hold ``phy_rst_n`` low
+``0x0300``  ``TRACE_CONTROL``     WO   ``0``          bit 0 arm, bit 1 disarm, bit 2 force the
+                                                      trigger, bit 3 start the trace readout
+``0x0304``  ``TRACE_STATUS``      RO   ``0``          bits 1:0 state (0 idle, 1 armed, 2 triggered,
+                                                      3 done), bit 2 trace readout running, bits
+                                                      26:16 entry of the trigger sample
+``0x0308``  ``TRACE_GROUPS``      RW   ``0x00003210`` four 4-bit probe group numbers, bits 3:0 for
+                                                      sample bits 35:0 up to bits 15:12 for sample
+                                                      bits 143:108
+``0x030C``  ``TRACE_EVENTS``      RW   ``1``          bits 15:0 the trigger fires on this matching
+                                                      sample (0 acts as 1)
+``0x0310``  ``TRACE_POST``        RW   ``1024``       bits 10:0 samples kept after the trigger
+                                                      sample
+``0x0320``  ``TRACE_MASK``        RW   ``0``          five words of the 144-bit mask, bits 31:0 at
+                                                      ``0x0320`` up to bits 143:128 at ``0x0330``
+``0x0340``  ``TRACE_VALUE``       RW   ``0``          five words of the 144-bit value, laid out as
+                                                      ``TRACE_MASK``
+=========== ===================== ==== ============== ============================================
 
-Addresses from ``0x0200`` are kept for host readout and from ``0x0300`` for
-trace capture. An unmapped address returns ``reg_error`` and reads as zero.
+Every address not listed returns ``reg_error`` and reads as zero. Addresses
+from ``0x0280`` to ``0x02FC`` and ``SOFT_RESET`` are decoded by the host port
+itself (``PHY_CONTROL``, the MDIO registers and ``SOFT_RESET`` sit on
+``clk_ref``). A request on the register bus of the core to one of them
+returns ``reg_error``. A write to ``NET_IP`` takes effect after the response
+of its request has been sent.
+
+``READOUT_TAG`` holds ``JOB_COUNT`` after the job that finished the face
+buffer, or ``FRAMES_CAPTURED`` after the frame that completed the source
+buffer. The same value goes in the start word of the readout.
+
+Trace capture
+~~~~~~~~~~~~~
+
+A sample is 144 bits, taken in every core cycle while ``TRACE_ENABLE`` is
+set and the trace is armed. It is made of four 36-bit quarters, each chosen
+by its field in ``TRACE_GROUPS``. Groups 0 to 3 are the probe groups of
+lanes 0 to 3, and groups 4 to 15 belong to shared units. The bits of every
+group are listed with the trace unit. A sample matches when
+``(sample & mask) == (value & mask)``. The trigger fires on the
+``TRACE_EVENTS``-th match after arming. Capture then keeps ``TRACE_POST``
+more samples and stops (state 3). The memory holds the last 2,048 samples.
+Entries not written since the trace was armed keep older data and are read
+out as well.
+Trace never stalls any unit, so faces and miss counts are the same with trace
+on or off.
+
+Host port
+---------
+
+The host port is a gigabit RGMII Ethernet interface with its own MAC address
+(``NET_MAC_HIGH``, ``NET_MAC_LOW``) and IPv4 address (``NET_IP``). It accepts
+frames addressed to its MAC address and broadcast ARP requests. It drops
+frames with a bad FCS, VLAN tags, IPv4 options or fragments, a bad IPv4
+header checksum, or a non-zero UDP checksum that does not match. It answers
+ARP requests for its IPv4 address and nothing else. Responses and stream
+datagrams go to the MAC address, IPv4 address and UDP port from which the
+request came, so the port never sends an ARP request. It sends UDP
+checksum 0.
+
+======== ======= =======================================================
+UDP port Number  Use
+======== ======= =======================================================
+register 17490   register requests and their responses (``0x4452``)
+stream   17491   source port of stream datagrams (``0x4453``)
+======== ======= =======================================================
+
+All fields below are big-endian.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+A request carries up to 32 register operations, executed one at a time in
+order. A response comes back for every request that is executed, repeated or
+refused. A request with a wrong magic number is dropped without a response.
+
+============ ===== =========================================================
+Field        Bytes Meaning
+============ ===== =========================================================
+magic        2     ``0x4452``
+version      1     1
+opcode       1     1 execute, 2 release
+sequence     4     chosen by the host
+count        2     operations that follow, 1 to 32 for execute, 0 for release
+reserved     2     zero
+operations   8n    one entry per operation
+============ ===== =========================================================
+
+============ ===== =========================================================
+Operation    Bytes Meaning
+============ ===== =========================================================
+flags        2     bit 0 write
+address      2     byte address, word aligned (an unaligned address gives
+                   ``reg_error``)
+data         4     write data, ignored for a read
+============ ===== =========================================================
+
+The response has the same header with opcode ``0x80`` added and the
+sequence and count of the request, and a status in place of the reserved
+field. It then carries one result per operation, in order. A response with
+status 1 or 2 has count 0 and no results.
+
+====== ==================================================================
+Status Meaning
+====== ==================================================================
+0      executed (or released)
+1      malformed (length, count, version or opcode wrong), nothing executed
+2      no client entry free, nothing executed
+====== ==================================================================
+
+============ ===== =========================================================
+Result       Bytes Meaning
+============ ===== =========================================================
+flags        2     bit 0 write, bit 1 ``reg_error`` (address not mapped),
+                   bit 2 not executed
+address      2     as in the request
+data         4     read data, zero for a write or an operation not executed
+============ ===== =========================================================
+
+An operation is not executed when its target is in reset or isolated, or
+when it follows a write to ``SOFT_RESET`` in the same request. A write to
+``SOFT_RESET`` should therefore be the last operation of its request.
+
+Repeats and clients
+~~~~~~~~~~~~~~~~~~~
+
+A client is a source IPv4 address and UDP port. The host port keeps one
+entry for each of at most four clients. An entry holds the sequence number
+and body CRC of the client's last executed request and the whole response to
+it. The body CRC is the CRC-32 of the Ethernet FCS (same polynomial,
+initial value and final inversion), taken over the UDP payload. The entries sit on ``clk_ref`` and are cleared only by power-on and
+the reset button.
+
+====== ============================== ==========================================
+Case   Request                        Outcome
+====== ============================== ==========================================
+H1     execute, client has an entry,  a repeat, the stored response is sent again
+       same sequence and body CRC     and nothing is executed
+H2     execute, client has an entry,  executed, the entry takes the new sequence,
+       anything else                  CRC and response
+H3     execute, no entry, one free    the entry is taken, then as H2
+H4     execute, no entry, none free   status 2, nothing executed or stored
+H5     release, client has an entry   the entry is freed, status 0
+H6     release, no entry              status 0, nothing changes
+H7     malformed                      status 1, nothing executed or stored
+====== ============================== ==========================================
+
+Use a new sequence number for every new request. A new request that
+repeats the sequence number and body of the previous one is taken as a
+repeat and is not executed. Send a release only when no earlier request of
+the client can still arrive, because a late copy of an old request after the
+release is executed again. A client that stops without a release keeps its
+entry until the reset button is pressed.
+
+Requests are taken one at a time in arrival order, whoever sent them. The
+entry is updated before the next request is taken, so a resend that arrives
+while its request is still executing is answered as a repeat. A
+request that arrives while the receive buffer (2 KB) is full is dropped and
+counted in ``NET_RX_DROPS``. Its sender gets no response and resends.
+
+Stream
+~~~~~~
+
+Trace and readout data come back as 64-bit stream words in UDP datagrams.
+A readout streams to the client whose request started it, and the trace
+readout to the client whose request set ``TRACE_CONTROL`` bit 3. A datagram
+carries the words of one readout only.
+
+============ ===== =========================================================
+Field        Bytes Meaning
+============ ===== =========================================================
+magic        2     ``0x4453``
+count        2     words that follow, 1 to 180
+sequence     4     datagram number, 0 at the start word of the readout
+words        8n    stream words
+============ ===== =========================================================
+
+=========== ====== ==========================================================
+Word field  Bits   Meaning
+=========== ====== ==========================================================
+type        63:60  word type (below)
+lane        59:56  lane 0 to 3, or 15 for none
+index       55:36  position of the word in its readout
+data        35:0   payload
+=========== ====== ==========================================================
+
+==== =================== ======================= ====================================
+Type Word                Index                   Data
+==== =================== ======================= ====================================
+1    face data           word offset in buffer   bits 31:0 SDRAM word
+2    source data         word offset in buffer   bits 31:0 SDRAM word
+3    trace data          ``4*sample + quarter``  one 36-bit quarter of a sample
+8    readout start       0                       bits 31:0 frame tag, 33:32 buffer,
+                                                 bit 34 kind (0 face, 1 source)
+9    readout end         words sent              zero
+10   trace start         0                       bits 10:0 entry of the trigger sample
+11   trace end           samples sent            zero
+15   abort               next index not sent     bits 3:0 reason (below)
+==== =================== ======================= ====================================
+
+Readout words carry lane 15. A trace quarter carries the lane of its probe
+group (groups 0 to 3), or 15. A face readout sends the whole face buffer
+(738,048 words) and a source readout the whole source buffer (921,600 words),
+in address order and therefore in the layouts of the memory map. A trace
+readout sends the 2,048 samples from the oldest, each as quarters 0 to 3.
+Words of one readout are sent in index order. Words of a trace readout and
+of a frame readout are merged in any order. A lost datagram is not sent
+again. You can find the gap from the sequence and the index, and start the
+readout again.
+
+====== ==============================================
+Reason Abort cause
+====== ==============================================
+1      a job or capture needed the pinned buffer
+2      SDRAM domain reset
+3      stopped by ``READOUT_CONTROL`` bit 2
+4      RGMII transmit domain reset
+5      core domain reset
+====== ==============================================
+
+An abort word ends the readout. When the transmitter itself was reset
+(reason 4), the abort word is the first word sent after its reset ends.
+
+Host readout
+~~~~~~~~~~~~
+
+Host readout reads SDRAM at the lowest priority and is held to 45 MB/s. A
+readout pins its buffer, and no producer ever waits for it.
+
+====== ================================== =================================================
+Kind   Condition                          Buffer read
+====== ================================== =================================================
+face   a job can run                      queued until the next job finishes, then the
+                                          buffer of that job
+source a job can run                      queued until the next trigger, then the source
+                                          buffer of that job
+face   no job can run                     at once, the newest finished face buffer
+source no job can run                     at once, the newest complete source buffer
+====== ================================== =================================================
+
+No job can run when no job is running or pending and the input is lost,
+capture is frozen or ``JOB_ENABLE`` is clear.
+A start while a readout is queued or running has no effect. When no job
+can run and no buffer of the kind is finished or complete, the readout stays
+queued. The pin is released when the end or abort
+word has been sent.
+
+Concurrent requests
+-------------------
+
+This table gives the outcome wherever two requests can meet on one address or
+resource.
+
+==== ====================================== ==================================================
+Case Requests                               Outcome
+==== ====================================== ==================================================
+C1   two lanes miss on one tile             one SDRAM read, the later miss is merged and
+                                            counts in ``L2_MERGES`` (cache protocols chapter)
+C2   a miss to a tile whose fill is running waits for the last beat, then is served from the
+                                            L2 and counts in ``L2_HITS``
+C3   capture needs the source buffer pinned capture takes it, the readout ends with abort
+     by a readout and no other buffer is    reason 1
+     free
+C4   a job needs the face buffer pinned by  the job takes it at its start, the readout ends
+     a readout                              with abort reason 1
+C5   a readout start and a job start in one the job start is taken first, then the readout
+     cycle                                  rule
+C6   a trigger while a job is pending       dropped and counted in ``TRIGGER_DROPS``
+C7   a write to a job register during a job the running job keeps its copy, the next job uses
+                                            the new value
+C8   ``JOB_ENABLE`` cleared during a job    no new trigger, the running and pending jobs
+                                            finish
+C9   a write to ``CAPTURE_FREEZE``          takes effect at the next ``vin_vsync``, the frame
+                                            being captured is finished
+C10  two clients write one register         the request taken later wins, the order between
+                                            clients is free
+C11  two clients use one sequence number    separate entries, both requests are executed
+C12  a response is lost and the request     the stored response is sent, nothing is executed
+     resent                                 again
+C13  a write to ``SOFT_RESET`` and its      the response is sent before the reset pulse, the
+     resend                                 resend is a repeat, so the pulse fires once
+C14  a register operation while its target  not executed (result flag bit 2), the rest of the
+     domain is in reset                     request goes on
+C15  an SDRAM domain reset during a         every outstanding command of every port ends with
+     transfer                               ``abort``, the job aborts, a readout ends with
+                                            reason 2 and the frame being captured is
+                                            incomplete
+C16  a receive domain reset during a frame  the frame is dropped, a request already taken is
+                                            still executed and answered
+C17  a transmit domain reset during a frame the frame is cut short and reaches the host with a
+                                            bad FCS, a lost response can be fetched by a
+                                            resend
+C18  a read of a last-job counter in the    the old or the new value, never a mix, the order
+     cycle it is updated                    is free
+C19  a trace readout and a frame readout at datagrams of the two interleave, the order between
+     once                                   them is free
+C20  a stop while a readout is queued       the readout is cancelled, no word is sent and
+                                            ``READOUT_ABORTS`` does not count
+==== ====================================== ==================================================
+
+The effect of each domain's reset alone is given in the specification chapter.

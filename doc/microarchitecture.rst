@@ -32,18 +32,72 @@ Cell wrappers
 The core instantiates memories, clock gates and the clock divider only
 through these wrappers in ``rtl/cells/``.
 
-=================== ==================================================================
-Wrapper             Function
-=================== ==================================================================
-``cell_sram_1r1w``  Simple dual-port SRAM, ``DEPTH`` x ``WIDTH``, one write and one read
-                    port on one clock, one cycle read latency, read-during-write to one
-                    address returns the old data
-``cell_sram_2rw``   True dual-port SRAM, two read/write ports on one clock
-``cell_clock_gate`` Clock gate. The FPGA version passes the clock and returns the enable
-                    as ``gclk_en``, which every flop behind the gate uses as clock enable
-``cell_clock_div2`` Divide-by-two control clock. The FPGA version returns ``clk_ctrl``
-                    equal to its input and the phase enable ``ctrl_en``
-=================== ==================================================================
+======================= ==============================================================
+Wrapper                 Function
+======================= ==============================================================
+``cell_sram_1r1w``      Simple dual-port SRAM, ``DEPTH`` x ``WIDTH``, one write and one
+                        read port on one clock, one cycle read latency,
+                        read-during-write to one address returns the old data
+``cell_sram_2rw``       True dual-port SRAM, two read/write ports on one clock
+``cell_sram_1r1w_2clk`` Simple dual-port SRAM with a write clock and a read clock, used
+                        only inside ``async_fifo``
+``cell_clock_gate``     Clock gate. The FPGA version passes the clock and returns the
+                        enable as ``gclk_en``, which every flop behind the gate uses as
+                        clock enable
+``cell_clock_div2``     Divide-by-two control clock. The FPGA version returns
+                        ``clk_ctrl`` equal to its input and the phase enable ``ctrl_en``
+======================= ==============================================================
+
+You connect the wrappers through the ports below. Every port is active high.
+Read data changes only on a clock edge where its read enable is high.
+
+======================= ==================== === =========================================
+Wrapper                 Port                 Dir Meaning
+======================= ==================== === =========================================
+``cell_sram_1r1w``      ``clk``              in  clock of both ports
+\                       ``write_enable``     in  write ``write_data`` at ``write_address``
+\                       ``write_address``    in  ``$clog2(DEPTH)`` bits
+\                       ``write_data``       in  ``WIDTH`` bits
+\                       ``read_enable``      in  load ``read_data`` on this edge
+\                       ``read_address``     in  ``$clog2(DEPTH)`` bits
+\                       ``read_data``        out word at ``read_address``, one cycle later
+``cell_sram_2rw``       ``clk``              in  clock of both ports
+\                       ``a_enable``         in  access on port A, which always reads
+\                       ``a_write_enable``   in  the access also writes ``a_write_data``
+\                       ``a_address``        in  ``$clog2(DEPTH)`` bits
+\                       ``a_write_data``     in  ``WIDTH`` bits
+\                       ``a_read_data``      out old word at ``a_address``, one cycle later
+\                       ``b_*``              \   the same for port B
+``cell_sram_1r1w_2clk`` ``write_clk``        in  clock of the write port
+\                       ``read_clk``         in  clock of the read port
+\                       other ports          \   as in ``cell_sram_1r1w``
+``cell_clock_gate``     ``clk``              in  free-running clock
+\                       ``enable``           in  functional enable
+\                       ``test_enable``      in  scan enable, tied low in the FPGA
+\                       ``gclk``             out gated clock, equal to ``clk`` in the FPGA
+\                       ``gclk_en``          out ``enable | test_enable`` in the FPGA,
+                                                 high in silicon
+``cell_clock_div2``     ``clk_in``           in  ``clk_core``
+\                       ``rst``              in  core reset
+\                       ``clk_ctrl``         out ``clk_in`` in the FPGA
+\                       ``ctrl_en``          out high in every second cycle, low in the
+                                                 first cycle after reset
+======================= ==================== === =========================================
+
+Every SRAM takes ``DEPTH`` and ``WIDTH``. ``cell_sram_1r1w`` also takes
+``OLD_DATA_ON_COLLISION`` (default 1). With 1, a read of the word that is
+written in the same cycle returns the old word. The block RAM leaves that case
+undefined, so yosys delays the write by a cycle and adds a bypass, which costs
+48 LUTs and 83 flops at 512x36. Set it to 0 where your logic never reads a
+word in the cycle it is written, and the wrapper maps to a bare DP16KD. In
+``cell_sram_2rw``, a write on one port and an access to the same word on the
+other port in the same cycle give undefined read data, and two writes to one
+word in one cycle leave it undefined. A read and a write of one word in
+``cell_sram_1r1w_2clk`` give undefined read data.
+
+``synth_ecp5`` maps a 512x36 ``cell_sram_1r1w`` to one DP16KD in 36-bit mode
+and a 2048x9 instance to one DP16KD in 9-bit mode. A 2048x9 ``cell_sram_2rw``
+maps to one DP16KD with both ports in ``READBEFOREWRITE`` mode.
 
 Memory map
 ----------
@@ -52,15 +106,15 @@ SDRAM addresses are 24-bit word addresses of 32-bit words. One page is 512
 words, and word address bits 8:0 are the column, 10:9 the bank and 23:11 the
 row.
 
-========= =========== ================ ======================================
-Region    Base        Size (words)     Layout
-========= =========== ================ ======================================
-S0        ``0x000000`` 921,600          source, tiled
-S1        ``0x100000`` 921,600          source, tiled
-S2        ``0x200000`` 921,600          source, tiled
-F0        ``0x300000`` 738,048          six padded faces, raster order
-F1        ``0x400000`` 738,048          six padded faces, raster order
-========= =========== ================ ======================================
+========= ============ ============== ======================================
+Region    Base         Size (words)   Layout
+========= ============ ============== ======================================
+S0        ``0x000000`` 921,600        source, tiled
+S1        ``0x100000`` 921,600        source, tiled
+S2        ``0x200000`` 921,600        source, tiled
+F0        ``0x300000`` 738,048        six padded faces, raster order
+F1        ``0x400000`` 738,048        six padded faces, raster order
+========= ============ ============== ======================================
 
 The sizes are the full-size values. With short frames the same bases hold.
 

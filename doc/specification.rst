@@ -1,0 +1,432 @@
+Specification
+=============
+
+davit-proto turns a stitched equirectangular video source into six cube-map
+faces on one LFE5U-85F-8BG554. Every input frame is captured into SDRAM. Every
+third complete source frame starts a job, in which four mapping lanes compute
+the six padded faces and the face packer writes them back to SDRAM. The video
+output shows the newest finished set of faces as a 3x2 layout in a
+free-running 1080p30 raster. A gigabit RGMII port gives you register access
+over UDP and returns trace samples and frame readouts as one tagged word
+stream.
+
+This chapter gives the rules of operation and derives the main sizes and
+margins. Pins, registers, packet formats and the outcome of colliding
+requests are in the interface chapter. The arithmetic of the lanes is in the
+datapath arithmetic chapter, and the unit interfaces and the SDRAM memory map
+are in the microarchitecture chapter.
+
+Units
+-----
+
+Sizes are given in pixels, lines, 32-bit words (two pixels of 4:2:2) and
+bytes. A source pixel takes 2 B. MB/s means 10^6 bytes per second.
+
+================= ===== ============================ ==== ===========
+Unit              Count Clock                        EBRs Multipliers
+================= ===== ============================ ==== ===========
+``map_lane``      4     core                         0    14
+``texel_cache``   4     core                         18   0
+``aniso_filter``  4     core                         2    10
+``tile_fetch``    1     core                         20   0
+``face_packer``   1     core                         16   0
+SDRAM bridges     5     SDRAM and client             8    0
+``trace_capture`` 1     core                         16   0
+``host_port``     1     RGMII RX, TX and ``clk_ref`` 6    0
+================= ===== ============================ ==== ===========
+
+The EBR and multiplier columns count one instance of the unit, and an EBR is a
+``DP16KD`` of 512 x 36 bits. The totals are 146 EBRs of 208 (70%) and 96
+multipliers of 156 (62%). The equi-angular change adds up to 8 multipliers
+per lane (128 of 156). The per-row budget is in the floorplan chapter.
+
+The SDRAM bridges need 8 EBRs at the FIFO depths derived below, against 16
+in the requirement's estimate for the SDRAM controller row. The other 8 are
+not allocated. ``job_control``, ``vin_capture``, ``vout_raster``, the
+register file and the clock-crossing cells use no EBR.
+
+Clocks
+------
+
+=============== ========== ===================================================
+Clock           Frequency  Source
+=============== ========== ===================================================
+``clk_vin``     74.25 MHz  ``vin_clk`` through the UL PLL, stops with the cable
+``clk_vout``    74.25 MHz  ``vout_osc``, own oscillator, drifts against the input
+``clk_ref``     25 MHz     board oscillator
+``clk_sdram``   125 MHz    UR PLL from ``clk_ref``
+``clk_core``    50 MHz     UR PLL from ``clk_ref``
+control clock   25 MHz     ``clk_core`` divided by two (a phase enable in the FPGA)
+``clk_rx``      125 MHz    ``rgmii_rxc``, stops with the cable
+``clk_tx``      125 MHz    UR PLL from ``clk_ref``
+=============== ========== ===================================================
+
+All domains are asynchronous to each other. Entry pins, PLL settings, every
+crossing and the I/O timing budgets are in the clock chapter.
+
+Rates
+-----
+
+=================== ================================== ===========
+Traffic             Derivation                         Rate
+=================== ================================== ===========
+input writes        1920 x 960 x 2 B x 30/s            110.6 MB/s
+output reads        6 x 496 x 496 x 2 B x 30/s         88.6 MB/s
+job traffic         (2 x 3,686,400 + 2,952,192) B x 10 103.2 MB/s
+host readout        capped                             45.0 MB/s
+total                                                  347.4 MB/s
+=================== ================================== ===========
+
+The requirement's 350 MB/s is 70% of the 500 MB/s peak of a 32-bit bus at
+125 MHz. Whether the traffic fits is shown in SDRAM cycles below.
+
+Source and face layout
+----------------------
+
+A source buffer holds one 1920x960 frame in tiles of 16x16 pixels. A tile is
+8 words wide and 16 rows high (128 words, 512 B) and lies inside one SDRAM
+page, so one tile is one read command of 16 pieces. Four tiles fill a page.
+The tiles of a tile row follow each other in memory, and the tile rows
+follow each other. The address rule is under memory map in the
+microarchitecture chapter. One source line of 960 words crosses 120 tiles and
+30 pages, and the part of it in one page is four 8-word pieces at a stride of
+128 words.
+
+A face buffer holds the six padded faces of one job, 496x496 pixels each, in
+raster order, face 0 first. A face line is 248 words. Because 248 does not
+divide 512, 30 of every 64 face lines cross a page boundary, and such a line
+is written or read as two commands.
+
+The output shows all six padded faces, so the layout is 1488x992 pixels,
+centred in the 1920x1080 active area with 216 pixels at each side and 44
+lines above and below. Faces 0 to 2 form the top row and faces 3 to 5 the
+bottom row. The pixel positions are given in the interface chapter.
+
+Jobs and frame buffers
+----------------------
+
+Capture counts complete source frames. While ``JOB_ENABLE`` is set, every
+third complete frame is a trigger. A trigger starts a job at once when no
+job is running. Otherwise the job is pending, and a trigger that finds a job
+already pending is dropped and counted in ``TRIGGER_DROPS``. At most one job
+runs and at most one is pending.
+
+A job holds its source buffer from its trigger to its end. It copies the job
+registers at its start, renders faces 0 to 5, and is finished when the last
+face line has been written to SDRAM (``wr_done`` of its last command). Its
+face buffer then becomes the newest finished buffer.
+
+Face buffers
+~~~~~~~~~~~~
+
+A job always writes the face buffer that is not the newest finished one
+(F0 when none is finished). What the previous job did does not matter, so
+the buffer of an aborted job is never shown, and the next job writes the
+same buffer again.
+
+The output takes the newest finished buffer at each ``vout_vsync`` and shows
+it for the whole frame. Until a buffer is finished it shows the background.
+
+Write gating
+~~~~~~~~~~~~
+
+The job can start while the output still shows the buffer it writes, because
+the output switches only at its next VSYNC. The packer therefore writes a
+block row (16 face lines) of target buffer ``X`` only when the latest display
+snapshot allows it:
+
+* the output neither shows ``X`` nor has taken ``X`` for its next frame, or
+* the output shows ``X``, has already taken another buffer for its next
+  VSYNC, and its display line has passed the last line of that block row in
+  the current frame.
+
+The snapshot is older than the true scan position and the output reads SDRAM
+ahead of its display line, so both conditions err on the safe side. After a
+video-out reset the output shows one background frame first, and until its
+first snapshot arrives the core assumes that the output shows no buffer and
+has taken the newest finished one.
+
+The wait is longest when a job starts just after the output has chosen ``X``
+for its frame. The first block row of face 0 ends on active line 59, 101
+lines or 2.99 ms after the start of VSYNC, and the last line of the top
+layout row is passed 581 lines or 17.2 ms after it. A job at the full-window
+pace (about 0.54 ms per block row) waits at most about 3.05 ms for its first
+block row, including a snapshot age of one line, and never again, because the
+scan moves 16 lines in 0.47 ms. A faster job is held to the scan pace during
+face 0, which costs only time that it had to spare. Faces 1 and 2 start at
+the top of rows that the scan has already passed, and faces 3 to 5 are
+written after the output has switched away. ``SCAN_WAIT`` counts the wait.
+
+Source buffers
+~~~~~~~~~~~~~~
+
+Capture writes a new frame into the oldest source buffer that is neither
+held by the running or pending job nor pinned by a readout. A buffer becomes
+complete when its frame is complete, and the newest complete buffer is the
+one a trigger gives to the job. When every buffer other than the held ones is
+pinned, capture takes the pinned buffer and the readout is aborted. Capture
+never waits.
+
+``CAPTURE_FREEZE`` stops capture at the next ``vin_vsync`` after the current
+frame is finished, which leaves every source buffer stable. Clearing it
+restarts capture at the next ``vin_vsync``.
+
+Host readout
+~~~~~~~~~~~~
+
+A readout pins its buffer until its end or abort word has been sent. In
+normal operation a face readout is queued until the next job finishes and
+then reads that job's buffer, and a source readout reads the source buffer of
+the next job, pinned from its trigger. When no job can run (no job is running
+or pending, and the input is lost, capture is frozen or ``JOB_ENABLE`` is
+clear), a face readout starts at once from the newest finished face buffer
+and a source readout from the newest complete source buffer.
+
+A producer never waits for a readout. The job that needs a pinned face
+buffer, or capture when it needs a pinned source buffer, takes it and the
+readout ends with an abort word.
+
+A face readout of 2,952,192 B takes 65.6 ms at 45 MB/s. Because a job never
+writes the newest finished buffer, the pinned buffer is next written by the
+second job after the one that finished it. When jobs keep up with the
+triggers, that job starts 200 ms after the trigger of the finished one, which
+leaves the readout at least 100 ms. It is aborted only when jobs run back to
+back.
+
+A source readout of 3,686,400 B takes 81.9 ms. Capture can need its buffer
+only after the job that held it has ended while the other two buffers are
+held by a running and a pending job. That happens no earlier than the second
+trigger after its own, 200 ms later, so a source readout completes unless the
+host port is slowed.
+
+Host requests
+~~~~~~~~~~~~~
+
+The host port keeps the key (sequence number and body CRC) and the response
+of the last request of each of four clients, where a client is a source
+address and UDP port. A resend that matches its client's entry gets the
+stored response and is not executed again. A request from a fifth client is
+refused with an error until a client frees its entry with a release request.
+The formats and the full rule are in the interface chapter.
+
+Lost input
+----------
+
+A clock-activity monitor on ``clk_ref`` watches the pad clock ``vin_clk``
+and the lock of the UL PLL. When the clock stops, the video-in domain is
+isolated and reset, the partial frame is discarded and counted in
+``FRAMES_INCOMPLETE``, and its buffer is not complete. The job, the output
+and the host port go on. STATUS bit 6 is clear while the clock is absent.
+
+When the clock returns, the monitor waits for PLL lock and 1,024 reference
+cycles (41 us) of activity, releases the reset, and capture starts with the
+next ``vin_vsync``. With an assumed PLL lock time of 15 ms, capture starts at
+most 48.4 ms (less than two frames) after the clock returns, and the first
+complete frame follows one frame later. The RGMII receive clock is watched in
+the same way, without a PLL.
+
+Resets
+------
+
+Each domain has its own reset synchronizer. The button and power-on reset
+every domain. A soft reset (``SOFT_RESET``) or a lost clock resets one domain
+alone in this order:
+
+#. The reset controller on ``clk_ref`` raises the isolation request of every
+   crossing of the domain (bridges, handshakes and FIFOs), towards the live
+   side.
+#. Each live side closes synchronously in its own clock. It stops accepting
+   transfers, ends every outstanding one with an abort status and
+   acknowledges.
+#. After every acknowledge has been seen, the controller asserts the domain
+   reset for at least 16 reference cycles and until the domain clock runs.
+#. The reset is released, and the isolation requests are dropped after the
+   domain has left reset. The crossings open with both halves empty.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================= ==============================================================
+Domain reset      Effect
+================= ==============================================================
+video in          Capture stops and the partial frame is discarded and counted.
+                  Capture starts again with the first ``vin_vsync`` after the
+                  reset. Jobs, output and host port go on.
+video out         The raster restarts at the top of a frame and its FIFO is
+                  emptied. The first frame after the reset is background, and
+                  the newest finished buffer is shown from the second frame.
+SDRAM             Every port's outstanding commands end with ``abort``. The
+                  running job aborts (``JOB_ABORTS``) and its buffer is not
+                  finished. The pending job stays pending. The frame being
+                  captured is incomplete. A readout ends with reason 2. The
+                  output shows background for the rest of its frame. The
+                  controller runs its initialization again. Finished face
+                  buffers and complete source buffers stay valid, because the
+                  reset lasts microseconds and the SDRAM keeps its data for
+                  its 64 ms refresh period (assumed).
+core              The register file returns to its reset values and the
+                  counters clear. The running and pending jobs are dropped and
+                  every source and face buffer is released, so no face buffer
+                  is finished and the output shows background from its next
+                  VSYNC until a job finishes. A readout ends with reason 5.
+                  Capture goes on, and the trigger count starts from zero.
+RGMII receive     A frame being received is dropped. A request already taken
+                  is executed and answered. The client entries survive.
+RGMII transmit    A frame being sent is cut short. A running readout ends with
+                  reason 4, sent as the first word after the reset. The client
+                  entries survive, so a resend fetches the lost response.
+reference         Only power-on and the button reset ``clk_ref``, and they
+                  reset every other domain with it. The client entries, the
+                  MDIO master and ``PHY_CONTROL`` clear.
+================= ==============================================================
+
+A write to ``SOFT_RESET`` is answered first. The pulse fires after the
+transmitter reports that the response has left, and a resend of the request
+is a repeat, so the pulse fires once. A soft reset of the transmit domain
+therefore never cuts its own response.
+
+SDRAM budget
+------------
+
+The SDRAM pins are timed against one clock. DQ is captured on ``clk_sdram``
+in the I/O cell, and the adjustable phase is on the forwarded clock
+``sdram_clk``, an ``ODDRX1F`` with constant data on ``clk_sdram_fwd``, which
+is a phase-shifted output of the UR PLL. Reads and writes are budgeted at
+that one phase (3.5 ns, clock chapter), and read data reach the controller
+five cycles after the read command.
+
+The controller opens a row per command, issues one 8-word burst per piece and
+closes the row with the last burst. Commands do not overlap. This is the
+simplest controller, and the budget holds for it, so a controller that
+overlaps activations with data only gains margin.
+
+============================= ========== ====== =====================================
+Figure (16M x 32 SDR, -6)     Value      Cycles Use
+============================= ========== ====== =====================================
+clock                         125 MHz    1      8 ns
+CAS latency                   3          3      read
+tRCD                          18 ns      3      activate to read or write
+tRP                           18 ns      3      precharge to activate
+tRAS                          42 ns      6      activate to precharge
+tRC, tRFC                     66 ns      9      activate to activate, refresh
+tWR                           2 clocks   2      last write data to precharge
+refresh                       7.8 us     960    one command per interval (8,192 in
+                                                64 ms), with margin
+============================= ========== ====== =====================================
+
+These figures are assumed for a -6 speed grade part and must be checked
+against the datasheet of the chosen part.
+
+A read command of ``n`` pieces takes ``8n + 6`` cycles: activate, 3 cycles
+to the first read, ``8n`` data cycles, the CAS latency, and a precharge
+issued two cycles before the last data word, whose ``tRP`` ends with the
+latency. A write command takes ``8n + 7`` cycles: activate, 3 cycles, ``8n``
+data cycles, ``tWR`` and ``tRP``. The read-to-write turnaround is covered,
+because a write can start only after its own activate and ``tRCD``. A refresh
+takes 10 cycles.
+
+=============== ============================= ======== ========== ===== ============
+Port            Command                       Cycles   Commands/s Share Efficiency
+=============== ============================= ======== ========== ===== ============
+video in        write, 4 pieces at stride 128 39       864,000    27.0% 82%
+video out       read, face line, 31 pieces    248 + 6c 131,130    18.3% 97%
+tile read       read, one tile, 16 pieces     134      144,000    15.4% 96%
+face write      write, face line, 31 pieces   248 + 7c 43,710     6.1%  96%
+host readout    read, 32 pieces               262      43,945     9.2%  98%
+refresh                                       10       130,208    1.0%
+total                                                             77.1%
+=============== ============================= ======== ========== ===== ============
+
+``c`` is the number of commands of a face line, 1.47 on average (30 of 64
+lines split). The video-in row writes 30 commands per line for 28,800 lines
+per second. The tile row counts two source reads per job (14,400 tiles). The
+face and output rows count 2,976 face lines per job and per output frame.
+
+The traffic of the requirement needs 77.1% of the SDRAM cycles, so 350 MB/s
+holds with the host at 45 MB/s, and 22.9% of the cycles are spare. A job
+needs 2.70 M cycles per 100 ms, and 6.71 M cycles are left after the video
+ports and refresh, so the SDRAM alone would let a job finish in 40 ms. Each
+further source read per job costs 7.7% of the bus, so the spare cycles would
+carry close to three more with the host at 45 MB/s. The lanes, not the SDRAM,
+set the job time.
+
+Inside an active line the video ports need 1,170 cycles (video in) and at
+most 780 cycles (video out) of the 3,704 cycles of a line, 52.6% together.
+
+FIFO depths
+-----------
+
+The arbiter serves, in this order: refresh when due, the real-time ports
+(video in, video out) that have crossed their watermark, in turn, then the
+core ports and the real-time ports below their watermark in round robin,
+and last the host port through its 45 MB/s token bucket. A granted command
+is never preempted.
+
+A promoted real-time port therefore waits at most for the longest command in
+progress (262 cycles, a host read), one refresh (10 cycles) and one command
+of the other real-time port.
+
+========= ========== ============= ============== ========== ============ =====
+Port      Client     Worst wait    Words in wait  Watermark  Depth        EBRs
+========= ========== ============= ============== ========== ============ =====
+video out 37.1 Mw/s  311 cy, 2.5us 92             384 words  1,024 words  2
+video in  37.1 Mw/s  526 cy, 4.2us 157            128 words  512 words    1
+========= ========== ============= ============== ========== ============ =====
+
+The video-out port requests a face-line command when the FIFO has room for
+it (up to 248 words) and is promoted when fewer than 384 words remain. In the
+worst wait, plus 6 cycles of read latency and the crossing, about 100 words
+are taken, so the FIFO never runs dry. Reads for a frame start only after the
+VSYNC that fixes its buffer, and the 85 lines before the layout are ample to
+fill the FIFO.
+
+The video-in port requests a command when 32 words of a line are ready and is
+promoted at 128 words. After the worst wait it holds at most about 293 words
+of 512. A full FIFO discards the frame (``VIN_OVERFLOWS``) and never stalls
+the source.
+
+The tile-read bridge (64 bits x 512, 2 EBRs) holds eight tiles, and the face
+write bridge (64 bits x 512, 2 EBRs) four face lines. The host bridge
+(32 bits x 512, 1 EBR) holds two host commands. These ports are not real time
+and their depth only sets how many commands can be in flight.
+
+Job window
+----------
+
+A trigger comes every third input frame, 100 ms apart, and the core has
+5,000,000 cycles in that time. A job renders 6 x 496 x 496 = 1,476,096
+pixels, 369,024 per lane, so each lane has 13.55 cycles per pixel, including
+miss stalls and the scan wait.
+
+The tap count follows the footprint (datapath arithmetic chapter). Over the
+six padded faces the rule gives 2 taps on the side faces and 2.69 taps on the
+top and bottom faces, 2.23 taps per pixel on average. A tap makes 1.2 tag
+lookups on average, because its quad crosses a tile column in 1 of 8 cases
+and a tile row in 1 of 16. The tag pipeline takes one lookup per cycle, so a
+lane with no miss needs about 2.7 cycles per pixel, and about 10.9 cycles per
+pixel (4.0 M cycles per lane and job) remain for miss stalls and the scan
+wait (at most 0.15 M).
+
+The fill bus carries one tile (64 beats) in 64 cycles, so it can deliver at
+most 78,125 tile fills per job, or 19,500 per lane when no fill is shared.
+The per-lane miss counts of the model must stay below this bound with margin
+for the job to finish within 100 ms. A job that runs longer leaves the next
+trigger pending, and a further trigger is dropped.
+
+Contradictions in the requirements
+----------------------------------
+
+The output reads of 89 MB/s and the 480x480 face size do not agree, because
+6 x 480 x 480 x 2 B x 30 = 82.9 MB/s, while the padded faces give
+6 x 496 x 496 x 2 B x 30 = 88.6 MB/s. The external figure, 89 MB/s at the
+output port, is kept, so the output shows the 496x496 padded faces.
+
+The RAM estimate gives the packer 12 EBRs (24,576 B), but the packer must
+hold one finished block row of 16 x 496 x 2 B = 15,872 B while the next one
+fills, 31,744 B or 16 EBRs. The face size is fixed and the RAM figure is an
+estimate, so the packer takes 16 EBRs. With the bridges at their derived 8,
+the total is 146 EBRs against the estimate of 150.
+
+The equi-angular change must fit within a tenth more logic in the mapping
+lanes, 420 LUTs per lane. This specification reads logic as LUTs. The
+tangent and its derivative need up to 8 multipliers per lane, which the
+multiplier rows hold (floorplan chapter).
