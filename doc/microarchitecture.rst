@@ -224,7 +224,9 @@ Each ``texel_cache`` holds 64 lines of one tile each, in 16 sets of 4 ways.
 The set of tile ``(tx, ty)`` is ``{ty[1:0], tx[1:0]}``, the tag is the whole
 ``(tx, ty)`` and each set has a 2-bit FIFO replacement pointer. The data
 SRAM has four banks, one for each parity of word column and row, so one
-2x2 word quad is read in one cycle.
+2x2 word quad is read in one cycle. Way ``w`` of set ``s`` is line
+``4*s + w``. Both the L1 and the L2 start every job empty, with every FIFO
+pointer at 0.
 
 A tap's quad touches one, two or four tiles. The cache looks them up in the
 order top-left, top-right, bottom-left, bottom-right, skipping repeats, and

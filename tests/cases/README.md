@@ -1,0 +1,9 @@
+# Short-frame sources
+
+The files `short_grid.hex`, `short_zoneplate.hex`, `short_bars.hex` and
+`short_framenum.hex` are 128x64 sources written by the model's generator
+(`build/model/davit_gensrc short <pattern> <file>`, built by `make model-build`).
+Each holds 4,096 words in raster order after a one-line title comment. The
+model's tests check that `short_grid.hex` still equals the generator's output.
+Full-size sources are generated into `build/model/sources/` by
+`make model-sources`.
