@@ -412,6 +412,19 @@ The per-lane miss counts of the model must stay below this bound with margin
 for the job to finish within 100 ms. A job that runs longer leaves the next
 trigger pending, and a further trigger is dropped.
 
+The L2 saves tile reads only while the four lanes work on neighbouring
+blocks. In the tile study the model gives 1.55 source reads per job with the
+lanes in step, 1.73 with 1,000 lookups of skew from one lane to the next and
+2.34 with 4,000. A lane therefore starts its block ``m`` only after every lane
+has started its block ``m - 2``. This bounds the skew to about two blocks,
+about 1,400 lookups, while the packer's two block rows alone would allow
+about fifteen.
+
+Note that the tap rule gives one tap only where the latitude is exactly zero,
+because ``n/rho = 1/cos(lat)`` exceeds 1 everywhere else. Pixels near the
+equator therefore take two taps spaced about half a source pixel apart, which
+costs throughput but no image quality.
+
 Contradictions in the requirements
 ----------------------------------
 

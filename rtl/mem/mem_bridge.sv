@@ -1,0 +1,386 @@
+// SDRAM port bridge
+
+module mem_bridge #(
+  parameter int DW             = 32,
+  parameter bit HAS_READ       = 1'b1,
+  parameter bit HAS_WRITE      = 1'b1,
+  parameter int CMD_DEPTH_LOG2 = 4,
+  parameter int WR_DEPTH_LOG2  = 9,
+  parameter int RD_DEPTH_LOG2  = 9
+) (
+  // client side (A)
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          cmd_valid,
+  output logic          cmd_ready,
+  input  logic          cmd_write,
+  input  logic [23:0]   cmd_addr,
+  input  logic [6:0]    cmd_count,
+  input  logic [8:0]    cmd_stride,
+  input  logic          wr_valid,
+  output logic          wr_ready,
+  input  logic [DW-1:0] wr_data,
+  output logic          wr_done,
+  output logic          rd_valid,
+  input  logic          rd_ready,
+  output logic [DW-1:0] rd_data,
+  output logic          rd_last,
+  /* verilator lint_off SYMRSVDWORD */
+  // port name fixed by the memory port definition
+  output logic          abort,
+  /* verilator lint_on SYMRSVDWORD */
+
+  // isolation, requests from clk_ref
+  input  logic          iso_a_req,
+  output logic          iso_a_ack,
+  input  logic          iso_b_req,
+  output logic          iso_b_ack,
+
+  // SDRAM side (B)
+  input  logic          sdram_clk,
+  input  logic          sdram_rst,
+  output logic          sdram_cmd_valid,
+  input  logic          sdram_cmd_ready,
+  output logic          sdram_cmd_write,
+  output logic [23:0]   sdram_cmd_addr,
+  output logic [6:0]    sdram_cmd_count,
+  output logic [8:0]    sdram_cmd_stride,
+  input  logic          sdram_wr_pop,
+  output logic [31:0]   sdram_wr_data,
+  input  logic          sdram_write_done,
+  input  logic          sdram_rd_valid,
+  input  logic [31:0]   sdram_rd_data,
+  input  logic          sdram_rd_last,
+  output logic [11:0]   sdram_read_level,
+  output logic [11:0]   sdram_write_level
+);
+
+  localparam int WORDS_LOG2 = DW == 64 ? 1 : 0;
+  localparam int CMD_WIDTH  = 1 + 24 + 7 + 9;
+
+  // Levels and flags of the FIFO sides that the bridge does not need are
+  // left open.
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  if (DW != 32 && DW != 64) begin : bad_width
+    $error("DW must be 32 or 64");
+  end
+  if (HAS_READ && RD_DEPTH_LOG2 + WORDS_LOG2 < 9) begin : small_read_buffer
+    $error("the read buffer must hold a command of 64 pieces");
+  end
+  if (HAS_WRITE && WR_DEPTH_LOG2 + WORDS_LOG2 < 9) begin : small_write_buffer
+    $error("the write buffer must hold a command of 64 pieces");
+  end
+
+  typedef enum logic [1:0] {OPEN, CLOSING, CLEARED} isolation_t;
+
+  // client side state
+
+  logic       a_iso_a, a_iso_b;
+  logic       a_far_open, a_far_quiet;
+  isolation_t a_state;
+  logic       a_open, a_quiet, a_clear;
+  logic       b_open, b_quiet;
+
+  cdc_sync #(.WIDTH(4)) a_status_crossing (
+    .clk (clk),
+    .rst (rst),
+    .d   ({iso_a_req, iso_b_req, b_open, b_quiet}),
+    .q   ({a_iso_a, a_iso_b, a_far_open, a_far_quiet})
+  );
+
+  // close on either request, clear once side B has gone quiet
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      a_state   <= CLEARED;
+      a_open    <= 1'b0;
+      a_quiet   <= 1'b1;
+      iso_b_ack <= 1'b0;
+      abort     <= 1'b0;
+    end else begin
+      abort <= 1'b0;
+      unique case (a_state)
+        OPEN:
+          if (a_iso_a || a_iso_b) begin
+            a_state <= CLOSING;
+            abort   <= 1'b1;
+          end
+        CLOSING:
+          if (a_far_quiet) a_state <= CLEARED;
+        CLEARED:
+          if (!a_iso_a && !a_iso_b) a_state <= OPEN;
+        default:
+          a_state <= CLEARED;
+      endcase
+      a_open    <= a_state == OPEN && !a_iso_a && !a_iso_b;
+      a_quiet   <= a_state != OPEN;
+      iso_b_ack <= a_state != OPEN && a_iso_b;
+    end
+
+  assign a_clear = a_state == CLEARED;
+
+  // SDRAM side state
+
+  logic       b_iso_a, b_iso_b;
+  logic       b_far_quiet;
+  isolation_t b_state;
+  logic       b_clear;
+  logic [1:0] b_outstanding;
+  logic       b_grant, b_complete;
+
+  cdc_sync #(.WIDTH(3)) b_status_crossing (
+    .clk (sdram_clk),
+    .rst (sdram_rst),
+    .d   ({iso_a_req, iso_b_req, a_quiet}),
+    .q   ({b_iso_a, b_iso_b, b_far_quiet})
+  );
+
+  // Close on either request but let granted commands finish, because the
+  // controller never drops a grant. Clear once side A has gone quiet.
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) begin
+      b_state   <= CLEARED;
+      b_open    <= 1'b0;
+      b_quiet   <= 1'b1;
+      iso_a_ack <= 1'b0;
+    end else begin
+      unique case (b_state)
+        OPEN:
+          if (b_iso_a || b_iso_b) b_state <= CLOSING;
+        CLOSING:
+          if (b_outstanding == 0 && b_far_quiet) b_state <= CLEARED;
+        CLEARED:
+          if (!b_iso_a && !b_iso_b) b_state <= OPEN;
+        default:
+          b_state <= CLEARED;
+      endcase
+      b_open    <= b_state == OPEN && !b_iso_a && !b_iso_b;
+      b_quiet   <= b_state != OPEN && b_outstanding == 0;
+      iso_a_ack <= b_state != OPEN && b_outstanding == 0 && b_iso_a;
+    end
+
+  assign b_clear = b_state == CLEARED;
+
+  // count commands granted and not yet finished
+  assign b_grant    = sdram_cmd_valid && sdram_cmd_ready;
+  assign b_complete = sdram_write_done || (sdram_rd_valid && sdram_rd_last);
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) b_outstanding <= '0;
+    else           b_outstanding <= b_outstanding + 2'(b_grant) - 2'(b_complete);
+
+  // command path
+
+  logic                 a_cmd_push, a_cmd_space;
+  logic                 a_read_room;
+  logic                 b_cmd_present;
+  logic [CMD_WIDTH-1:0] b_cmd;
+  logic                 b_data_present;
+
+  async_fifo #(
+    .WIDTH      (CMD_WIDTH),
+    .DEPTH_LOG2 (CMD_DEPTH_LOG2)
+  ) command_fifo (
+    .wr_clk   (clk),
+    .wr_rst   (rst),
+    .wr_clear (a_clear),
+    .wr_valid (a_cmd_push),
+    .wr_ready (a_cmd_space),
+    .wr_data  ({cmd_write, cmd_addr, cmd_count, cmd_stride}),
+    .wr_level (),
+    .rd_clk   (sdram_clk),
+    .rd_rst   (sdram_rst),
+    .rd_clear (b_clear),
+    .rd_valid (b_cmd_present),
+    .rd_ready (b_grant),
+    .rd_data  (b_cmd),
+    .rd_level ()
+  );
+
+  assign cmd_ready  = a_open && a_far_open && a_cmd_space
+                   && (cmd_write ? HAS_WRITE : HAS_READ && a_read_room);
+  assign a_cmd_push = cmd_valid && cmd_ready;
+
+  assign {sdram_cmd_write, sdram_cmd_addr, sdram_cmd_count, sdram_cmd_stride} = b_cmd;
+
+  // offer a write only once all of its data is in the buffer
+  assign sdram_cmd_valid = b_open && b_cmd_present && (!sdram_cmd_write || b_data_present);
+
+  // write data path
+
+  if (HAS_WRITE) begin : write_path
+    logic [DW-1:0]          b_entry;
+    logic                   b_entry_valid, b_entry_pop;
+    logic [WR_DEPTH_LOG2:0] b_entry_level;
+    logic [11:0]            b_words, b_claimed, b_needed;
+    logic                   b_done_valid;
+    logic                   b_upper;
+
+    async_fifo #(
+      .WIDTH      (DW),
+      .DEPTH_LOG2 (WR_DEPTH_LOG2)
+    ) data_fifo (
+      .wr_clk   (clk),
+      .wr_rst   (rst),
+      .wr_clear (a_clear),
+      .wr_valid (wr_valid && a_open && a_far_open),
+      .wr_ready (wr_ready),
+      .wr_data  (wr_data),
+      .wr_level (),
+      .rd_clk   (sdram_clk),
+      .rd_rst   (sdram_rst),
+      .rd_clear (b_clear),
+      .rd_valid (b_entry_valid),
+      .rd_ready (b_entry_pop),
+      .rd_data  (b_entry),
+      .rd_level (b_entry_level)
+    );
+
+    // split a 64-bit entry into two words, lower word first
+    if (DW == 64) begin : split
+      always_ff @(posedge sdram_clk or posedge sdram_rst)
+        if (sdram_rst)         b_upper <= 1'b0;
+        else if (b_clear)      b_upper <= 1'b0;
+        else if (sdram_wr_pop) b_upper <= !b_upper;
+      assign sdram_wr_data = b_upper ? b_entry[63:32] : b_entry[31:0];
+      assign b_entry_pop   = sdram_wr_pop && b_upper;
+    end else begin : direct
+      assign b_upper       = 1'b0;
+      assign sdram_wr_data = b_entry[31:0];
+      assign b_entry_pop   = sdram_wr_pop;
+    end
+
+    // words still owed to commands already granted
+    assign b_words  = (12'(b_entry_level) << WORDS_LOG2) - 12'(b_upper);
+    assign b_needed = {2'b00, sdram_cmd_count, 3'b000};
+
+    always_ff @(posedge sdram_clk or posedge sdram_rst)
+      if (sdram_rst)    b_claimed <= '0;
+      else if (b_clear) b_claimed <= '0;
+      else b_claimed <= b_claimed + (b_grant && sdram_cmd_write ? b_needed : 12'd0)
+                        - 12'(sdram_wr_pop);
+
+    assign b_data_present    = b_words >= b_claimed + b_needed;
+    assign sdram_write_level = b_words;
+
+    // return one token per finished write
+    async_fifo #(
+      .WIDTH      (1),
+      .DEPTH_LOG2 (2)
+    ) done_fifo (
+      .wr_clk   (sdram_clk),
+      .wr_rst   (sdram_rst),
+      .wr_clear (b_clear),
+      .wr_valid (sdram_write_done),
+      .wr_ready (),
+      .wr_data  (1'b1),
+      .wr_level (),
+      .rd_clk   (clk),
+      .rd_rst   (rst),
+      .rd_clear (a_clear),
+      .rd_valid (b_done_valid),
+      .rd_ready (1'b1),
+      .rd_data  (),
+      .rd_level ()
+    );
+
+    assign wr_done = b_done_valid && a_open;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // commands are offered only with their data present, so valid is implied
+    logic unused_valid;
+    assign unused_valid = b_entry_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : no_write_path
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_write;
+    assign unused_write = wr_valid ^ (^wr_data) ^ sdram_wr_pop;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign wr_ready          = 1'b0;
+    assign wr_done           = 1'b0;
+    assign sdram_wr_data     = '0;
+    assign b_data_present    = 1'b0;
+    assign sdram_write_level = '0;
+  end
+
+  // read data path
+
+  if (HAS_READ) begin : read_path
+    logic [DW:0]            b_entry;
+    logic                   b_entry_push;
+    logic [RD_DEPTH_LOG2:0] b_entry_level;
+    logic [DW:0]            a_entry;
+    logic                   a_entry_valid;
+    logic [RD_DEPTH_LOG2:0] a_reserved;
+    logic [RD_DEPTH_LOG2:0] a_needed;
+    logic                   a_pop;
+
+    // pair words into 64-bit entries, lower word first
+    if (DW == 64) begin : pair
+      logic        upper;
+      logic [31:0] lower_word;
+      always_ff @(posedge sdram_clk or posedge sdram_rst)
+        if (sdram_rst)           upper <= 1'b0;
+        else if (b_clear)        upper <= 1'b0;
+        else if (sdram_rd_valid) upper <= !upper;
+      always_ff @(posedge sdram_clk)
+        if (sdram_rd_valid && !upper) lower_word <= sdram_rd_data;
+      assign b_entry      = {sdram_rd_last, sdram_rd_data, lower_word};
+      assign b_entry_push = sdram_rd_valid && upper;
+    end else begin : direct
+      assign b_entry      = {sdram_rd_last, sdram_rd_data};
+      assign b_entry_push = sdram_rd_valid;
+    end
+
+    // The client side reserved room for every granted read, so the buffer
+    // is never full here and its ready is not checked.
+    async_fifo #(
+      .WIDTH      (DW + 1),
+      .DEPTH_LOG2 (RD_DEPTH_LOG2)
+    ) data_fifo (
+      .wr_clk   (sdram_clk),
+      .wr_rst   (sdram_rst),
+      .wr_clear (b_clear),
+      .wr_valid (b_entry_push),
+      .wr_ready (),
+      .wr_data  (b_entry),
+      .wr_level (b_entry_level),
+      .rd_clk   (clk),
+      .rd_rst   (rst),
+      .rd_clear (a_clear),
+      .rd_valid (a_entry_valid),
+      .rd_ready (rd_ready && a_open),
+      .rd_data  (a_entry),
+      .rd_level ()
+    );
+
+    assign rd_valid = a_entry_valid && a_open;
+    assign {rd_last, rd_data} = a_entry;
+    assign a_pop    = rd_valid && rd_ready;
+
+    // accept a read only when the buffer can take all of it
+    assign a_needed    = (RD_DEPTH_LOG2 + 1)'(cmd_count) << (3 - WORDS_LOG2);
+    assign a_read_room = a_reserved + a_needed <= (RD_DEPTH_LOG2 + 1)'(1 << RD_DEPTH_LOG2);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)          a_reserved <= '0;
+      else if (a_clear) a_reserved <= '0;
+      else a_reserved <= a_reserved + (a_cmd_push && !cmd_write ? a_needed : '0)
+                         - (RD_DEPTH_LOG2 + 1)'(a_pop);
+
+    assign sdram_read_level = 12'(b_entry_level) << WORDS_LOG2;
+  end else begin : no_read_path
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_read;
+    assign unused_read = rd_ready ^ (^sdram_rd_data);
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign rd_valid         = 1'b0;
+    assign rd_data          = '0;
+    assign rd_last          = 1'b0;
+    assign a_read_room      = 1'b0;
+    assign sdram_read_level = '0;
+  end
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
