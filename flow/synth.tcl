@@ -5,7 +5,7 @@ set top davit_top
 if {[info exists ::env(TOP)]} { set top $::env(TOP) }
 
 # read the RTL
-read_slang -D SYNTHESIS --top $top {*}[split [string trim $::env(RTL_SRCS)]]
+read_slang -D SYNTHESIS --top $top flow/ecp5_cells.sv {*}[split [string trim $::env(RTL_SRCS)]]
 
 # map to the ECP5
 synth_ecp5 -top $top -nowidelut -json $::env(OUT)

@@ -22,7 +22,7 @@ test-lint lint:
 	@echo "lint: clean"
 
 # synthesize the whole design and pack it for the device
-$(SYNTH_DIR)/davit_top.json: $(RTL_SRCS) flow/synth.tcl
+$(SYNTH_DIR)/davit_top.json: $(RTL_SRCS) flow/synth.tcl flow/ecp5_cells.sv
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: yosys synth_ecp5 on $(words $(RTL_SRCS)) files"
 	RTL_SRCS="$(RTL_SRCS)" OUT=$@ TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl

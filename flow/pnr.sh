@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Full place and route, one nextpnr per seed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${NETLIST:-build/synth/davit_top.json}
+out=${PNR_DIR:-build/pnr}
+seeds=${*:-1 2 3 4}
+
+# check the inputs
+if [ ! -f "$netlist" ]; then
+    echo "pnr: netlist $netlist is missing"
+    exit 1
+fi
+
+# run every seed side by side
+for seed in $seeds; do
+    mkdir -p "$out/seed$seed"
+    echo "pnr: seed $seed started"
+    ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+        --json "$netlist" --lpf constraints/davit_top.lpf \
+        --placer static --seed "$seed" \
+        --report "$out/seed$seed/report.json" \
+        --write "$out/seed$seed/routed.json" \
+        --textcfg "$out/seed$seed/davit_top.config" \
+        --log "$out/seed$seed/pnr.log" > /dev/null 2>&1
+      echo $? > "$out/seed$seed/exit_code"
+      echo "pnr: seed $seed finished with exit code $(cat "$out/seed$seed/exit_code")" ) &
+done
+wait
+
+# summarize, draw the committed seed and pack its bitstream
+python3 flow/pnr_summary.py "$out" $seeds
+status=$?
+first=${seeds%% *}
+if [ -f "$out/seed$first/routed.json" ]; then
+    python3 flow/placement_png.py "$out/seed$first/routed.json" "$out/seed$first/placement.png"
+fi
+if [ -f "$out/seed$first/davit_top.config" ]; then
+    ecppack --compress "$out/seed$first/davit_top.config" "$out/seed$first/davit_top.bit" \
+        && echo "pnr: bitstream packed for seed $first"
+fi
+exit $status

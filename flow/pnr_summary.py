@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Place-and-route summary"""
+import json
+import os
+import re
+import sys
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO", "IOLOGIC"]
+
+
+def seed_result(folder):
+    report_path = os.path.join(folder, "report.json")
+    log_path = os.path.join(folder, "pnr.log")
+    if not os.path.exists(report_path) or not os.path.exists(log_path):
+        return None
+    report = json.load(open(report_path))
+    log = open(log_path).read()
+    clocks = {name: (value["achieved"], value["constraint"]) for name, value in report["fmax"].items()}
+    utilization = {name: (value["used"], value["available"]) for name, value in report["utilization"].items()}
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    hold = [line for line in log.splitlines() if re.search(r"hold", line, re.I) and "violat" in line.lower()]
+    return clocks, utilization, errors, hold
+
+
+def main(out, seeds):
+    met_seeds = []
+    lines = ["| Seed | Clock | Achieved (MHz) | Constraint (MHz) | Met |", "|---|---|---|---|---|"]
+    usage = None
+    problems = []
+    for seed in seeds:
+        result = seed_result(os.path.join(out, f"seed{seed}"))
+        if result is None:
+            problems.append(f"seed {seed}: no report or log, the run did not finish")
+            continue
+        clocks, utilization, errors, hold = result
+        if not clocks:
+            problems.append(f"seed {seed}: the report has no clock")
+            continue
+        usage = usage or utilization
+        all_met = not hold and not [e for e in errors if "Max frequency" not in e]
+        for name, (achieved, constraint) in sorted(clocks.items()):
+            met = achieved >= constraint
+            all_met = all_met and met
+            lines.append(f"| {seed} | {name} | {achieved:.2f} | {constraint:.2f} | {'yes' if met else 'NO'} |")
+        for line in errors + hold:
+            problems.append(f"seed {seed}: {line}")
+        if all_met:
+            met_seeds.append(seed)
+
+    # utilization of the first seed that finished
+    print("\n".join(lines))
+    if usage:
+        print("\n| Resource | Used | Available |\n|---|---|---|")
+        for name in RESOURCES:
+            used, available = usage.get(name, (0, 0))
+            print(f"| {name} | {used} | {available} |")
+    for problem in problems:
+        print(f"pnr: {problem}")
+
+    # the committed seed and one other must meet every clock
+    committed = seeds[0]
+    verdict = committed in met_seeds and len(met_seeds) >= 2
+    print(f"pnr: seeds meeting every clock: {met_seeds or 'none'}; sign-off {'met' if verdict else 'NOT met'}")
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1], sys.argv[2:]))

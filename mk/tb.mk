@@ -1,0 +1,101 @@
+# top-level testbench and memory-side unit tests
+
+TB_DIR := $(BUILD)/tb
+TB_MODEL := tb/sdram_model_pkg.sv tb/sdram_model.sv
+TB_SIM_RTL := $(RTL_SRCS)
+TB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    -DSDRAM_PHY_SIM --x-assign unique --x-initial unique
+TB_IVERILOG := iverilog -g2012 -DSDRAM_PHY_SIM
+MEM_RTL := $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) $(wildcard rtl/mem/*.sv)
+
+# unit tests: name, top module and sources
+MEM_UNITS := sdram_model_icarus sdram_model sdram_subsystem sdram_arbiter async_fifo \
+    vin_capture vout_raster
+UNIT_sdram_model := sdram_model_test $(TB_MODEL) tests/unit/mem/sdram_model_test.sv
+UNIT_sdram_subsystem := sdram_subsystem_test $(TB_MODEL) tb/mem_client.sv $(MEM_RTL) \
+    tests/unit/mem/sdram_subsystem_test.sv
+UNIT_sdram_arbiter := sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
+UNIT_async_fifo := async_fifo_test $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) \
+    tests/unit/mem/async_fifo_test.sv
+UNIT_vin_capture := vin_capture_test $(TB_MODEL) tb/video_source.sv $(wildcard rtl/cells/*.sv) \
+    $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) rtl/top/io_input_reg.sv rtl/top/io_output_reg.sv \
+    rtl/top/io_clock_out.sv tests/unit/video/vin_capture_test.sv
+UNIT_vout_raster := vout_raster_test tb/video_sink.sv $(wildcard rtl/cells/*.sv) \
+    $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) rtl/top/io_input_reg.sv rtl/top/io_output_reg.sv \
+    rtl/top/io_clock_out.sv tests/unit/video/vout_raster_test.sv
+
+.PHONY: test-mem-units test-top fullsim tb-faces
+TEST_TARGETS += test-mem-units test-top
+
+# Build and run each unit test. A test that does not build or run counts as
+# failed, and the summary lists every test.
+test-mem-units:
+	@mkdir -p $(TB_DIR)/units
+	@rm -f $(TB_DIR)/units/summary.txt
+	@for unit in $(MEM_UNITS); do \
+	  echo "test-mem-units: $$unit"; \
+	  $(MAKE) --no-print-directory -s $(TB_DIR)/units/$$unit.log > /dev/null 2>&1; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TB_DIR)/units/$$unit.log 2>/dev/null | tail -1); \
+	  if [ -z "$$result" ]; then result="did not build or run (see $(TB_DIR)/units/$$unit.log)"; fi; \
+	  echo "  $$unit: $$result" | tee -a $(TB_DIR)/units/summary.txt; \
+	done
+	@echo "test-mem-units: summary"
+	@cat $(TB_DIR)/units/summary.txt
+	@passed=$$(grep -c ': 0*[0-9]* passed, 0 failed$$' $(TB_DIR)/units/summary.txt); \
+	  total=$$(wc -l < $(TB_DIR)/units/summary.txt); \
+	  echo "$$passed passed, $$((total - passed)) failed"; \
+	  test $$passed -eq $$total
+
+$(TB_DIR)/units/sdram_model_icarus.log: $(TB_MODEL) tests/unit/mem/sdram_model_test.sv
+	@mkdir -p $(TB_DIR)/units
+	( $(TB_IVERILOG) -o $(TB_DIR)/units/sdram_model_icarus.vvp $^ && \
+	  vvp -n $(TB_DIR)/units/sdram_model_icarus.vvp ) > $@ 2>&1 || true
+
+$(TB_DIR)/units/%.log: FORCE_UNIT
+	@mkdir -p $(TB_DIR)/units/$*
+	( $(TB_VERILATOR) --top-module $(word 1,$(UNIT_$*)) -Mdir $(TB_DIR)/units/$* -o sim \
+	    $(wordlist 2,999,$(UNIT_$*)) && $(TB_DIR)/units/$*/sim ) > $@ 2>&1 || true
+
+.PHONY: FORCE_UNIT
+FORCE_UNIT:
+
+# expected faces and miss counts of the short-frame job
+TB_JOB := $(TB_DIR)/short_job
+TB_SOURCE := $(MODEL_DIR)/sources/short_grid.hex
+
+$(TB_JOB)/faces.hex: $(MODEL_BIN) $(TB_SOURCE)
+	@mkdir -p $(TB_JOB)
+	$(MODEL_BIN) --size short --source $(TB_SOURCE) --no-reference --out $(TB_JOB)
+
+tb-faces: model-build $(TB_JOB)/faces.hex
+
+# short-frame top-level test, in CI
+test-top: tb-faces
+	@mkdir -p $(TB_DIR)/top
+	@echo "test-top: verilator build of tb_top on $(words $(TB_SIM_RTL)) RTL files"
+	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_DIR)/top -o sim $(TB_MODEL) \
+	    tb/video_source.sv tb/video_sink.sv tb/reg_driver.sv tb/rgmii_phy_stub.sv \
+	    $(TB_SIM_RTL) tb/tb_top.sv > $(TB_DIR)/top/build.log 2>&1 || \
+	    { tail -30 $(TB_DIR)/top/build.log; echo "test-top: tb_top does not build"; exit 1; }
+	@echo "test-top: running the short-frame test"
+	$(TB_DIR)/top/sim +source=$(TB_SOURCE) +faces=$(TB_JOB)/faces.hex \
+	    +summary=$(TB_JOB)/summary.txt | tee $(TB_DIR)/top/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_DIR)/top/run.log
+
+# full-size run of at least one job, outside CI
+TB_FULL_JOB := $(TB_DIR)/full_job
+TB_FULL_SOURCE := $(MODEL_DIR)/sources/full_grid.hex
+
+$(TB_FULL_JOB)/faces.hex: $(MODEL_BIN) $(TB_FULL_SOURCE)
+	@mkdir -p $(TB_FULL_JOB)
+	$(MODEL_BIN) --size full --source $(TB_FULL_SOURCE) --no-reference --out $(TB_FULL_JOB)
+
+fullsim: model-build $(TB_FULL_JOB)/faces.hex
+	@mkdir -p $(TB_DIR)/full
+	$(TB_VERILATOR) -DTB_FULL --top-module tb_top -Mdir $(TB_DIR)/full -o sim $(TB_MODEL) \
+	    tb/video_source.sv tb/video_sink.sv tb/reg_driver.sv tb/rgmii_phy_stub.sv \
+	    $(TB_SIM_RTL) tb/tb_top.sv > $(TB_DIR)/full/build.log 2>&1 || \
+	    { tail -30 $(TB_DIR)/full/build.log; echo "fullsim: tb_top does not build"; exit 1; }
+	$(TB_DIR)/full/sim +source=$(TB_FULL_SOURCE) +faces=$(TB_FULL_JOB)/faces.hex \
+	    +summary=$(TB_FULL_JOB)/summary.txt | tee $(TB_DIR)/full/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_DIR)/full/run.log

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Seeded bugs for the memory-side unit tests
+set -u
+
+build=${BUILD:-build}/tb/seeded
+verilate="verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DSDRAM_PHY_SIM"
+model="tb/sdram_model_pkg.sv tb/sdram_model.sv"
+cells="$(ls rtl/cells/*.sv)"
+cdc="$(ls rtl/cdc/*.sv)"
+mem="$(ls rtl/mem/*.sv)"
+caught=0
+missed=0
+
+# build a test with one file replaced by a mutated copy, expect its message
+seed() {
+  local name=$1 file=$2 expression=$3 expected=$4 top=$5
+  shift 5
+  local sources="$*"
+  local dir=$build/$name
+  mkdir -p "$dir"
+  cp "$file" "$dir/$(basename "$file")"
+  sed -i "$expression" "$dir/$(basename "$file")"
+  if cmp -s "$file" "$dir/$(basename "$file")"; then
+    echo "seeded $name: the edit did not apply"
+    missed=$((missed + 1))
+    return
+  fi
+  sources=${sources//$file/$dir/$(basename "$file")}
+  echo "seeded $name: $expression in $(basename "$file")"
+  if $verilate --top-module "$top" -Mdir "$dir/obj" -o sim $sources > "$dir/build.log" 2>&1; then
+    "$dir/obj/sim" > "$dir/run.log" 2>&1
+  fi
+  local result
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/run.log" 2>/dev/null | tail -1)
+  if [[ -n $result ]] && grep -q "$expected" "$dir/run.log"; then
+    echo "  caught: $result"
+    grep -m 1 "$expected" "$dir/run.log" | sed 's/^/  /'
+    caught=$((caught + 1))
+  else
+    echo "  NOT caught: ${result:-no result}"
+    missed=$((missed + 1))
+  fi
+}
+
+# the model no longer checks tRCD
+seed model_trcd tb/sdram_model.sv 's/need(R_TRCD, bank_activated\[bank\], T_RCD,/need(R_TRCD, bank_activated[bank], 0.0,/' \
+  'FAIL read one cycle after activate breaks tRCD' sdram_model_test $model tests/unit/mem/sdram_model_test.sv
+
+# the controller issues reads and writes one cycle early
+seed ctrl_trcd rtl/mem/sdram_ctrl.sv 's/parameter int T_RCD = 3,/parameter int T_RCD = 2,/' \
+  'ERROR tRCD' sdram_subsystem_test $model tb/mem_client.sv $cells $cdc $mem tests/unit/mem/sdram_subsystem_test.sv
+
+# the arbiter ignores the host token bucket
+seed arbiter_bucket rtl/mem/sdram_arbiter.sv 's/assign host_allowed = req_valid\[4\] && tokens >= host_cost;/assign host_allowed = req_valid[4];/' \
+  'FAIL host alone is held to 45 MB/s' sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
+
+# the FIFO full flag compares one pointer bit too few
+seed fifo_full rtl/cdc/async_fifo.sv 's/{~rd_gray_seen\[P-1:P-2\], rd_gray_seen\[P-3:0\]}/{~rd_gray_seen[P-1], rd_gray_seen[P-2:0]}/' \
+  'FAIL every word arrives once and in order' async_fifo_test $cells $cdc tests/unit/mem/async_fifo_test.sv
+
+echo "$caught passed, $missed failed"
+test "$missed" -eq 0
