@@ -107,11 +107,12 @@ Video in
 All inputs are sampled on the rising edge of ``vin_clk``. The UL PLL
 cancels the clock-tree delay, and the timing budget is in the clock chapter.
 
-A frame starts at the rising edge of ``vin_vsync``. Capture stores the first
-``H`` lines of the frame in which ``vin_de`` is high, each of exactly ``W``
-pixels. Lines with ``vin_de`` high after the first ``H`` are ignored. The
-frame is complete when ``H`` such lines have been stored before the next
-``vin_vsync``. A frame with a short line, a long line or too few lines is
+A frame starts at the rising edge of ``vin_vsync``. The source occupies the
+``H`` lines centred among the active lines (lines in which ``vin_de`` is
+high), which are active lines 60 to 1019 at full size. Capture stores these
+lines, each of exactly ``W`` pixels, and ignores the other active lines. The
+frame is complete when all ``H`` lines have been stored and written before
+the next ``vin_vsync``. A frame with a short line, a long line or too few lines is
 incomplete, and it counts in ``FRAMES_INCOMPLETE``.
 
 Video out

@@ -168,6 +168,19 @@ of a beat is the lower address. A bridge accepts a read command only when its
 read buffer has room for the whole command, so the SDRAM side never waits for
 a client.
 
+A write beat is taken only on an edge where ``wr_valid`` and ``wr_ready`` are
+both high, and ``wr_ready`` stays low from the cycle of ``abort`` until the
+port has reopened. When you see ``abort``, drop every beat that you still owe
+to a write accepted before it. The bridge discards the beats that it already
+holds, and it would take any later beat as data of your next write.
+
+``sdram_subsystem`` has one more input, ``warm_start``, a quasi-static level
+on ``clk_sdram``. The controller samples it in the first cycle after
+``rst_sdram`` ends. High skips the power-up pause, and the controller waits
+only 14 cycles before PRECHARGE ALL, which lets a command that the reset cut
+short meet tRAS, tWR and tRFC. The top level drives it as the specification's
+reset section describes.
+
 Lane pipeline
 -------------
 
@@ -298,16 +311,38 @@ Module            Use
 ``mem_bridge``    one arbiter port's bridge, with abort and isolation
 ================= ====================================================================
 
-A bridge is isolated before either of its domains is reset. The reset
-controller on ``clk_ref`` raises ``iso_a_req`` before it resets side A (and
-``iso_b_req`` for side B). The live side then closes synchronously in its own
-clock: it stops accepting commands, ends every outstanding command with
-``abort`` and raises ``iso_a_ack``. Only then is side A reset. While closed,
-the live side ignores every signal from the other side and clears its own
-pointers. The request is dropped after side A has left reset, and the bridge
-opens again with both halves empty. The same sequence runs when a clock
-monitor finds a stopped clock, so the live side never samples a half-reset
-pointer.
+A bridge is isolated before either of its domains is reset. Side A is the
+client and side B the SDRAM. The isolation signals of ``sdram_subsystem`` are:
+
+================ ===== ==========================================================
+Signal           Dir   Meaning
+================ ===== ==========================================================
+``iso_a_req[p]`` in    from ``clk_ref``, isolate port ``p`` before side A is reset
+``iso_b_req``    in    from ``clk_ref``, isolate every port before side B is reset
+``iso_a_ack[p]`` out   from side B, closed with no granted command left
+``iso_b_ack[p]`` out   from side A, closed with every outstanding command aborted
+================ ===== ==========================================================
+
+Both sides close on either request, each in its own clock. Side A stops
+taking commands and write beats and ends every outstanding command with
+``abort``. Side B stops offering commands to the arbiter and lets the
+commands already granted finish, because the controller never drops a grant.
+The reset controller resets a domain only after every acknowledge towards it
+is high, and it holds the request until the domain has left reset.
+
+A closed side clears its own FIFO pointers only after the other side has gone
+quiet, which means closed and, on side B, with no granted command left. A
+side in reset counts as quiet. Neither side therefore sees a pointer move
+while the other still works on it.
+
+When both requests are low, a side reopens in two steps. It waits until the
+other side has seen it quiet, then drops its quiet flag and waits until the
+other side has seen that as well, and only then takes traffic. A quiet flag
+that the other side holds can therefore never be stale, and a new request may
+follow the last one at any distance, even within a few cycles of a side
+reopening. A request that arrives while a side reopens sends it back to the
+cleared state without ``abort``, because it has taken no command yet. The
+same sequence runs when a clock monitor finds a stopped clock.
 
 Display handshake
 -----------------

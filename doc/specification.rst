@@ -279,6 +279,12 @@ reference         Only power-on and the button reset ``clk_ref``, and they
                   MDIO master and ``PHY_CONTROL`` clear.
 ================= ==============================================================
 
+The top level holds ``warm_start`` high once the SDRAM has been initialized
+after configuration, so after a reset of the SDRAM domain alone the
+controller skips the power-up pause and issues PRECHARGE ALL, two AUTO
+REFRESH and LOAD MODE REGISTER at once, before an open row can exceed tRAS
+or a refresh falls due.
+
 A write to ``SOFT_RESET`` is answered first. The pulse fires after the
 transmitter reports that the response has left, and a resend of the request
 is a repeat, so the pulse fires once. A soft reset of the transmit domain
@@ -307,14 +313,17 @@ CAS latency                   3          3      read
 tRCD                          18 ns      3      activate to read or write
 tRP                           18 ns      3      precharge to activate
 tRAS                          42 ns      6      activate to precharge
-tRC, tRFC                     66 ns      9      activate to activate, refresh
+tRC                           66 ns      9      activate to activate
+tRFC                          110 ns     14     refresh to any command
 tWR                           2 clocks   2      last write data to precharge
 refresh                       7.8 us     960    one command per interval (8,192 in
                                                 64 ms), with margin
 ============================= ========== ====== =====================================
 
 These figures are assumed for a -6 speed grade part and must be checked
-against the datasheet of the chosen part.
+against the datasheet of the chosen part. tRFC is the larger figure of the
+1.8 V and 3.3 V 512 Mb parts of this organization, so 14 cycles (112 ns)
+cover either.
 
 A read command of ``n`` pieces takes ``8n + 6`` cycles: activate, 3 cycles
 to the first read, ``8n`` data cycles, the CAS latency, and a precharge
@@ -322,7 +331,7 @@ issued two cycles before the last data word, whose ``tRP`` ends with the
 latency. A write command takes ``8n + 7`` cycles: activate, 3 cycles, ``8n``
 data cycles, ``tWR`` and ``tRP``. The read-to-write turnaround is covered,
 because a write can start only after its own activate and ``tRCD``. A refresh
-takes 10 cycles.
+takes 14 cycles.
 
 =============== ============================= ======== ========== ===== ============
 Port            Command                       Cycles   Commands/s Share Efficiency
@@ -332,8 +341,8 @@ video out       read, face line, 31 pieces    248 + 6c 131,130    18.3% 97%
 tile read       read, one tile, 16 pieces     134      144,000    15.4% 96%
 face write      write, face line, 31 pieces   248 + 7c 43,710     6.1%  96%
 host readout    read, 32 pieces               262      43,945     9.2%  98%
-refresh                                       10       130,208    1.0%
-total                                                             77.1%
+refresh                                       14       130,208    1.5%
+total                                                             77.6%
 =============== ============================= ======== ========== ===== ============
 
 ``c`` is the number of commands of a face line, 1.47 on average (30 of 64
@@ -341,10 +350,10 @@ lines split). The video-in row writes 30 commands per line for 28,800 lines
 per second. The tile row counts two source reads per job (14,400 tiles). The
 face and output rows count 2,976 face lines per job and per output frame.
 
-The traffic of the requirement needs 77.1% of the SDRAM cycles, so 350 MB/s
-holds with the host at 45 MB/s, and 22.9% of the cycles are spare. A job
-needs 2.70 M cycles per 100 ms, and 6.71 M cycles are left after the video
-ports and refresh, so the SDRAM alone would let a job finish in 40 ms. Each
+The traffic of the requirement needs 77.6% of the SDRAM cycles, so 350 MB/s
+holds with the host at 45 MB/s, and 22.4% of the cycles are spare. A job
+needs 2.70 M cycles per 100 ms, and 6.66 M cycles are left after the video
+ports and refresh, so the SDRAM alone would let a job finish in 41 ms. Each
 further source read per job costs 7.7% of the bus, so the spare cycles would
 carry close to three more with the host at 45 MB/s. The lanes, not the SDRAM,
 set the job time.
@@ -362,25 +371,26 @@ and last the host port through its 45 MB/s token bucket. A granted command
 is never preempted.
 
 A promoted real-time port therefore waits at most for the longest command in
-progress (262 cycles, a host read), one refresh (10 cycles) and one command
-of the other real-time port.
+progress, one refresh (14 cycles) and one command of the other real-time
+port. The bridges accept up to 64 pieces, so the longest command is a
+64-piece write of 519 cycles, even though no port plans more than 32.
 
 ========= ========== ============= ============== ========== ============ =====
 Port      Client     Worst wait    Words in wait  Watermark  Depth        EBRs
 ========= ========== ============= ============== ========== ============ =====
-video out 37.1 Mw/s  311 cy, 2.5us 92             384 words  1,024 words  2
-video in  37.1 Mw/s  526 cy, 4.2us 157            128 words  512 words    1
+video out 37.1 Mw/s  572 cy, 4.6us 170            384 words  1,024 words  2
+video in  37.1 Mw/s  787 cy, 6.3us 234            128 words  512 words    1
 ========= ========== ============= ============== ========== ============ =====
 
 The video-out port requests a face-line command when the FIFO has room for
 it (up to 248 words) and is promoted when fewer than 384 words remain. In the
-worst wait, plus 6 cycles of read latency and the crossing, about 100 words
+worst wait, plus 6 cycles of read latency and the crossing, about 175 words
 are taken, so the FIFO never runs dry. Reads for a frame start only after the
 VSYNC that fixes its buffer, and the 85 lines before the layout are ample to
 fill the FIFO.
 
 The video-in port requests a command when 32 words of a line are ready and is
-promoted at 128 words. After the worst wait it holds at most about 293 words
+promoted at 128 words. After the worst wait it holds at most about 370 words
 of 512. A full FIFO discards the frame (``VIN_OVERFLOWS``) and never stalls
 the source.
 

@@ -1,6 +1,6 @@
 // SDRAM controller out-of-context wrapper
 module sdram_ctrl_ooc (
-  input  logic             clk, rst,
+  input  logic             clk, rst, warm_start,
   input  logic [4:0]       req_valid, output logic [4:0] req_grant,
   input  logic [4:0]       req_write, input logic [4:0][23:0] req_addr,
   input  logic [4:0][6:0]  req_count, input logic [4:0][8:0] req_stride,

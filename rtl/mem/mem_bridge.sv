@@ -72,24 +72,28 @@ module mem_bridge #(
     $error("the write buffer must hold a command of 64 pieces");
   end
 
-  typedef enum logic [1:0] {OPEN, CLOSING, CLEARED} isolation_t;
+  typedef enum logic [1:0] {OPEN, CLOSING, CLEARED, OPENING} isolation_t;
 
   // client side state
 
   logic       a_iso_a, a_iso_b;
-  logic       a_far_open, a_far_quiet;
+  logic       a_far_open, a_far_quiet, a_echo;
   isolation_t a_state;
-  logic       a_open, a_quiet, a_clear;
-  logic       b_open, b_quiet;
+  logic       a_open, a_quiet, a_clear, a_live;
+  logic       b_open, b_quiet, b_far_quiet;
 
-  cdc_sync #(.WIDTH(4)) a_status_crossing (
+  // a_echo is side A's own quiet flag as side B last saw it
+  cdc_sync #(.WIDTH(5)) a_status_crossing (
     .clk (clk),
     .rst (rst),
-    .d   ({iso_a_req, iso_b_req, b_open, b_quiet}),
-    .q   ({a_iso_a, a_iso_b, a_far_open, a_far_quiet})
+    .d   ({iso_a_req, iso_b_req, b_open, b_quiet, b_far_quiet}),
+    .q   ({a_iso_a, a_iso_b, a_far_open, a_far_quiet, a_echo})
   );
 
-  // close on either request, clear once side B has gone quiet
+  // Close on either request and clear once side B has gone quiet. Reopen
+  // only after side B has seen this side quiet and then not quiet, so that a
+  // stale quiet flag on the far side can never let it clear under live
+  // traffic.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_state   <= CLEARED;
@@ -108,35 +112,37 @@ module mem_bridge #(
         CLOSING:
           if (a_far_quiet) a_state <= CLEARED;
         CLEARED:
-          if (!a_iso_a && !a_iso_b) a_state <= OPEN;
-        default:
-          a_state <= CLEARED;
+          if (!a_iso_a && !a_iso_b && a_echo) a_state <= OPENING;
+        OPENING:
+          if (a_iso_a || a_iso_b) a_state <= CLEARED;
+          else if (!a_echo)       a_state <= OPEN;
       endcase
       a_open    <= a_state == OPEN && !a_iso_a && !a_iso_b;
-      a_quiet   <= a_state != OPEN;
+      a_quiet   <= a_state == CLOSING || a_state == CLEARED;
       iso_b_ack <= a_state != OPEN && a_iso_b;
     end
 
-  assign a_clear = a_state == CLEARED;
+  assign a_clear = a_state == CLEARED || a_state == OPENING;
+  assign a_live  = a_open && a_far_open;
 
   // SDRAM side state
 
   logic       b_iso_a, b_iso_b;
-  logic       b_far_quiet;
+  logic       b_echo;
   isolation_t b_state;
   logic       b_clear;
   logic [1:0] b_outstanding;
   logic       b_grant, b_complete;
 
-  cdc_sync #(.WIDTH(3)) b_status_crossing (
+  cdc_sync #(.WIDTH(4)) b_status_crossing (
     .clk (sdram_clk),
     .rst (sdram_rst),
-    .d   ({iso_a_req, iso_b_req, a_quiet}),
-    .q   ({b_iso_a, b_iso_b, b_far_quiet})
+    .d   ({iso_a_req, iso_b_req, a_quiet, a_far_quiet}),
+    .q   ({b_iso_a, b_iso_b, b_far_quiet, b_echo})
   );
 
   // Close on either request but let granted commands finish, because the
-  // controller never drops a grant. Clear once side A has gone quiet.
+  // controller never drops a grant. Clear and reopen as on side A.
   always_ff @(posedge sdram_clk or posedge sdram_rst)
     if (sdram_rst) begin
       b_state   <= CLEARED;
@@ -150,16 +156,17 @@ module mem_bridge #(
         CLOSING:
           if (b_outstanding == 0 && b_far_quiet) b_state <= CLEARED;
         CLEARED:
-          if (!b_iso_a && !b_iso_b) b_state <= OPEN;
-        default:
-          b_state <= CLEARED;
+          if (!b_iso_a && !b_iso_b && b_echo) b_state <= OPENING;
+        OPENING:
+          if (b_iso_a || b_iso_b) b_state <= CLEARED;
+          else if (!b_echo)       b_state <= OPEN;
       endcase
       b_open    <= b_state == OPEN && !b_iso_a && !b_iso_b;
-      b_quiet   <= b_state != OPEN && b_outstanding == 0;
+      b_quiet   <= (b_state == CLOSING || b_state == CLEARED) && b_outstanding == 0;
       iso_a_ack <= b_state != OPEN && b_outstanding == 0 && b_iso_a;
     end
 
-  assign b_clear = b_state == CLEARED;
+  assign b_clear = b_state == CLEARED || b_state == OPENING;
 
   // count commands granted and not yet finished
   assign b_grant    = sdram_cmd_valid && sdram_cmd_ready;
@@ -197,7 +204,7 @@ module mem_bridge #(
     .rd_level ()
   );
 
-  assign cmd_ready  = a_open && a_far_open && a_cmd_space
+  assign cmd_ready  = a_live && a_cmd_space
                    && (cmd_write ? HAS_WRITE : HAS_READ && a_read_room);
   assign a_cmd_push = cmd_valid && cmd_ready;
 
@@ -215,6 +222,11 @@ module mem_bridge #(
     logic [11:0]            b_words, b_claimed, b_needed;
     logic                   b_done_valid;
     logic                   b_upper;
+    logic                   a_data_space;
+
+    // Take a beat only while the port is open. From the abort on, the beats
+    // that the client still owed are its own to drop.
+    assign wr_ready = a_data_space && a_live;
 
     async_fifo #(
       .WIDTH      (DW),
@@ -223,8 +235,8 @@ module mem_bridge #(
       .wr_clk   (clk),
       .wr_rst   (rst),
       .wr_clear (a_clear),
-      .wr_valid (wr_valid && a_open && a_far_open),
-      .wr_ready (wr_ready),
+      .wr_valid (wr_valid && a_live),
+      .wr_ready (a_data_space),
       .wr_data  (wr_data),
       .wr_level (),
       .rd_clk   (sdram_clk),
@@ -358,9 +370,11 @@ module mem_bridge #(
     assign {rd_last, rd_data} = a_entry;
     assign a_pop    = rd_valid && rd_ready;
 
-    // accept a read only when the buffer can take all of it
+    // Accept a read only when the buffer can take all of it. Add one bit
+    // wider, because a full reservation plus a 64-piece read would wrap.
     assign a_needed    = (RD_DEPTH_LOG2 + 1)'(cmd_count) << (3 - WORDS_LOG2);
-    assign a_read_room = a_reserved + a_needed <= (RD_DEPTH_LOG2 + 1)'(1 << RD_DEPTH_LOG2);
+    assign a_read_room = (RD_DEPTH_LOG2 + 2)'(a_reserved) + (RD_DEPTH_LOG2 + 2)'(a_needed)
+                      <= (RD_DEPTH_LOG2 + 2)'(1 << RD_DEPTH_LOG2);
 
     always_ff @(posedge clk or posedge rst)
       if (rst)          a_reserved <= '0;

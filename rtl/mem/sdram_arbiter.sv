@@ -2,11 +2,9 @@
 
 module sdram_arbiter #(
   // Port 0 is urgent below this many words in its read buffer, port 1 at or
-  // above this many words in its write buffer. One grant takes at most about
-  // 560 cycles, and a port can wait for two of them while the video moves
-  // 37 words per microsecond, so each watermark leaves over 330 words.
-  parameter int VIDEO_OUT_WATERMARK = 512,
-  parameter int VIDEO_IN_WATERMARK  = 256,
+  // above this many words in its write buffer.
+  parameter int VIDEO_OUT_WATERMARK = 384,
+  parameter int VIDEO_IN_WATERMARK  = 128,
   // host bucket in words, refilled by HOST_TOKEN_RATE / 65536 words a cycle
   // (5898 gives 44.99 MB/s at 125 MHz)
   parameter int HOST_TOKEN_RATE   = 5898,

@@ -1,15 +1,14 @@
 // SDR SDRAM controller
 
 module sdram_ctrl #(
-  // Timing in cycles of clk_sdram (8 ns). The defaults assume a -7 class
-  // 16M x 32 part (tRCD 20 ns, tRP 20 ns, tRAS 42 ns, tRC 70 ns, tWR 15 ns,
-  // tRFC 70 ns, tMRD 2 clocks) until the specification names the device.
+  // Timing in cycles of clk_sdram (8 ns). T_RFC is 112 ns, because the
+  // 512 Mb parts in 16M x 32 need up to 110 ns after AUTO REFRESH.
   parameter int T_RCD = 3,
   parameter int T_RP  = 3,
   parameter int T_RAS = 6,
   parameter int T_RC  = 9,
   parameter int T_WR  = 2,
-  parameter int T_RFC = 9,
+  parameter int T_RFC = 14,
   parameter int T_MRD = 2,
   // 200 us power-up wait, and one refresh every 7.68 us (8192 rows in 63 ms)
   parameter int INIT_CYCLES = 25000,
@@ -21,6 +20,7 @@ module sdram_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        warm_start,
   output logic        init_done,
 
   // granted command
@@ -72,7 +72,12 @@ module sdram_ctrl #(
   localparam logic [3:0] COMMAND_REFRESH   = 4'b0001;
   localparam logic [3:0] COMMAND_MODE      = 4'b0000;
 
+  // Wait this long after a warm reset before PRECHARGE ALL, so that a
+  // command cut short by the reset still meets tRAS, tWR and tRFC.
+  localparam int WARM_CYCLES = T_RFC > T_RC ? T_RFC : T_RC;
+
   typedef enum logic [2:0] {
+    INIT_START,
     INIT_WAIT,
     INIT_PRECHARGE,
     INIT_REFRESH,
@@ -124,8 +129,8 @@ module sdram_ctrl #(
   // sequence commands
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state           <= INIT_WAIT;
-      timer           <= 15'(INIT_CYCLES - 1);
+      state           <= INIT_START;
+      timer           <= '0;
       ras_timer       <= '0;
       rc_timer        <= '0;
       second_refresh  <= 1'b0;
@@ -160,6 +165,12 @@ module sdram_ctrl #(
       phy_dq_oe <= wr_pop;
 
       unique case (state)
+        // skip the power-up pause when the part kept its initialization
+        INIT_START: begin
+          timer <= warm_start ? 15'(WARM_CYCLES - 1) : 15'(INIT_CYCLES - 1);
+          state <= INIT_WAIT;
+        end
+
         INIT_WAIT:
           if (timer == 0) begin
             state <= INIT_PRECHARGE;

@@ -8,6 +8,7 @@ module sdram_subsystem #(
   input  logic        clk_sdram,
   input  logic        clk_sdram_fwd,
   input  logic        rst_sdram,
+  input  logic        warm_start,
   output logic        init_done,
 
   // isolation of each bridge, side A is the client and side B the SDRAM
@@ -387,6 +388,7 @@ module sdram_subsystem #(
   ) controller (
     .clk             (clk_sdram),
     .rst             (rst_sdram),
+    .warm_start      (warm_start),
     .init_done       (init_done),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),

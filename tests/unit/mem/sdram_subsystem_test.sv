@@ -27,6 +27,10 @@ module sdram_subsystem_test;
   wire [4:0] iso_a_ack, iso_b_ack;
   wire init_done;
 
+  // mark the part warm after its first initialization, as the top level does
+  logic warm = 0;
+  always @(posedge clk_sdram) if (init_done) warm <= 1;
+
   int passed = 0, failed = 0;
 
   function automatic void check(input bit ok, input string name);
@@ -127,7 +131,7 @@ module sdram_subsystem_test;
   wire [31:0] sdram_dq;
 
   sdram_subsystem dut (
-    .clk_sdram, .clk_sdram_fwd, .rst_sdram, .init_done,
+    .clk_sdram, .clk_sdram_fwd, .rst_sdram, .init_done, .warm_start(warm),
     .iso_a_req, .iso_a_ack, .iso_b_req, .iso_b_ack,
     .clk_vout, .rst_vout,
     .video_out_cmd_valid(p0_cmd_valid), .video_out_cmd_ready(p0_cmd_ready),

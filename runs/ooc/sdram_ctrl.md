@@ -69,6 +69,40 @@ TRELLIS_COMB and 285 TRELLIS_FF after packing). The worst path of seed 1 now
 runs from the token count through the bucket compare (a carry chain) into the
 chosen port register, 5.69 ns with 2.72 ns of logic.
 
+## Rerun after the refresh, warm start and watermark changes
+
+The controller now waits 14 cycles after AUTO REFRESH instead of 9, has a
+`warm_start` input and one more state (`INIT_START`) that picks the pause
+after reset, and the arbiter promotes at 384 and 128 words instead of 512
+and 256. The wrapper brings `warm_start` out to a port. The run was repeated
+with the commands above, writing to `build/memfix/ooc/`, and the unchanged
+sources of the previous commit were run again beside it with the same tools.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 173.49 MHz (PASS at 165.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 175.99 MHz (PASS at 165.00 MHz)
+seed 3: ERROR: Max frequency for clock 'clk': 164.55 MHz (FAIL at 165.00 MHz)
+```
+
+| Seed | Fmax before (MHz) | Fmax after (MHz) | Result at 165 MHz after |
+|---|---|---|---|
+| 1 | 175.75 | 173.49 | pass |
+| 2 | 177.34 | 175.99 | pass |
+| 3 | 184.67 | 164.55 | fail |
+
+The netlist grew from 339 to 348 LUT4, 43 to 47 CCU2C and 285 to 286
+flip-flops. The extra carry cells come from the 384-word compare, which is
+registered and is not on the worst path. The worst path of seed 3 (6.08 ns,
+1.84 ns of logic) runs from a register that feeds a carry chain through the
+arbiter's choice into the chosen-port register, the same structure as the
+worst path after the last fix. Its logic did not change, so the miss is
+placement spread, but it stands as a failed seed.
+
+A likely fix is to register the host's bucket compare, which is safe because
+no choice can follow a host grant for at least ten cycles. It was not made,
+because the seeded-bug script of the unit tests edits the line that holds
+that compare.
+
 ## Not checked
 
 The run gives setup timing of the two modules alone. Hold timing, the paths
