@@ -1,0 +1,319 @@
+Core unit tests
+===============
+
+Each core unit is tested on its own under Verilator with a C++ testbench
+that links the bit-exact model library. A small SystemVerilog harness in
+``tb/unit_core/`` wraps the unit, flattens its packed ports and, for the
+units on the control clock, adds the ``cell_clock_div2`` wrapper so that the
+unit sees ``clk_ctrl`` and ``ctrl_en`` as it does in the core. The testbench
+drives the unit's neighbours as behavioural models (lanes, texel store, fill
+bus, memory port, display snapshots, capture and packer) and compares every
+transfer with the model or with the rule of the specification that governs
+it. Random delays come from fixed seeds, so a run is repeatable.
+
+The tests run at the short-frame size (``W = 128``, ``H = 64``, ``F = 32``,
+``P = 8``). The mapping lane, the texel cache and the tile fetch run a second
+time at ``W = 256``, ``H = 128`` (``F = 64`` for the lane). The short source
+has only two tiles per L1 set and fits in the L2, so the larger size is the
+one that exercises replacement.
+
+Running the tests
+-----------------
+
+You run every unit test with:
+
+.. code-block:: text
+
+   make test-core-units
+
+The target builds the model library first, then builds and runs the tests,
+three at a time. Each test prints one line per case and ends with
+``N passed, N failed``, and the target prints a summary and fails if any
+test fails, does not build or does not finish. A unit whose source file is
+missing counts as a failed test with the reason ``not built``, and the other
+tests still run. Results go to ``build/unit_core/main/<test>/`` (``run.log``,
+``build.log`` and ``result``). The whole run takes about 70 s.
+
+You can run a subset, or test a copy of the RTL, with the script itself:
+
+.. code-block:: text
+
+   tb/unit_core/run_tests.sh build/unit_core/mine --rtl path/to/rtl texel_cache tile_fetch
+
+``--rtl`` names a folder with ``core/`` and ``cells/`` in it. Modules are
+found by file name, so a unit only needs its own files and the ones it
+instantiates.
+
+Tests
+-----
+
+Every case below is one line of the test's output. A case passes only if
+every compared transfer in it matches.
+
+``map_lane`` (``map_lane`` and ``map_lane_256``)
+   The four lanes are instantiated together and every pixel that each lane
+   sends is compared, field by field and in order, with ``compute_pixel`` of
+   the model for that lane's share of the job. ``pix_ready`` of each lane is
+   random, and a pixel must stay unchanged while it is not taken.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   cube matrices, raster and serpentine order         default job, with and without backpressure
+   random rotations                                   orthonormal matrices in Q1.16
+   random non-orthonormal matrices and CQ             any 18-bit coefficients, ``CQ`` of 60000
+   zero and extreme coefficients                      a zero matrix and the largest coefficients
+   job registers written during the job               registers scrambled every cycle after
+                                                      ``job_start`` must not change the job
+   next job takes the new registers                   the following job uses the new values
+   abort in mid-job, then a full job                  no pixel after ``job_abort``, then a whole job
+   ================================================== ==============================================
+
+``aniso_filter``
+   Pixels come from the model. A behavioural texel store answers each
+   request in order with its four words after a random delay. Every request
+   is compared with the model's tap quad (``ca``, ``ya``) and every output
+   word with the packed pair of the model.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   pixels of lanes 0 to 3                             each lane's share, clamped pixels included
+   N = 1, 2, 4, 8                                     random ``u``, ``v`` and spacing per tap count
+   clamped pixels                                     8 taps at the largest spacing
+   column wrap at u = 0 and u = W                     taps on both sides of the seam
+   clamped rows at the poles                          ``v`` around the first and last rows
+   job abort with taps outstanding                    nothing leaves after the abort, then a whole
+                                                      share
+   ================================================== ==============================================
+
+``texel_cache`` (``texel_cache`` and ``texel_cache_256``)
+   The testbench acts as the lane and as ``tile_fetch``. Each run feeds the
+   model's ``L1Cache`` the same request stream, so every miss (tile and
+   allocated line) is compared in order, the miss counter is compared at the
+   end, and a hit is every lookup that does not appear as a miss. Fills come
+   back after a random latency, out of order and with random gaps between
+   beats. Every word is unique in the texel store, so a response that reads a
+   wrong, stale or half-filled line shows as a data mismatch. A miss on a line
+   whose fill is still pending is an error of its own.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   request stream of a lane                           the model's taps of one lane, random bubbles,
+                                                      ``rsp_ready``, ``miss_ready`` and fill timing
+   R4 same set at distance 1 to 6, same tile          a miss and a lookup of the same tile with 0 to
+                                                      5 bubbles, hits of another set, or misses of
+                                                      another set between them (tags)
+   R4 same set at distance 1 to 6, other tile         the same with a second tile of the set, which
+                                                      must take the next way (replacement state)
+   same-set misses while the miss queue is full       forwarding while the compare stage stalls
+   victim held by a waiting response                  a victim referenced by a queued request is
+                                                      not reallocated (``W = 256`` only)
+   random conflicts in two sets                       3,000 requests over eight tiles per set, slow
+                                                      responses (``W = 256`` only)
+   hit on a line whose fill is running                hits wait for the last beat
+   quads on tile corners and the column wrap          two- and four-lookup requests
+   requests open at once                              at most 10 requests are taken while no
+                                                      response can leave (8 in the response queue,
+                                                      2 in the output buffer)
+   fill_abort with misses outstanding                 ``req_ready``, ``miss_valid`` and ``rsp_valid``
+                                                      stay low until ``job_start``, then a stream
+   ================================================== ==============================================
+
+   The distance of each R4 case is measured on the accepted requests and
+   printed with the result.
+
+``tile_fetch`` (``tile_fetch`` and ``tile_fetch_256``)
+   Four behavioural lanes issue misses, each lane with at most a few lines
+   open and never two misses on one line. A behavioural read port accepts
+   commands at random, returns the 64 beats of the tile with random gaps and
+   holds a beat until ``rd_ready``. Each lane must receive every line whole,
+   beats 0 to 63 in order with ``fill_last`` on beat 63, from one source and
+   with the source data. At the end of every case ``TILE_READS`` must equal
+   the commands seen, and ``L2_HITS + L2_MERGES + TILE_READS`` the lane
+   misses taken.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   miss streams of a short job from four lanes        the model's L1 misses of each lane, counters
+                                                      printed next to the model's estimate
+   random misses on a small tile pool                 twelve tiles, slow port, frequent collisions
+   four lanes miss one tile in one cycle (C1)         one read and three merges
+   R5 second miss well before the read is issued      merged, one read
+   R5 second miss around the issue cycle              two cycles before to one after, merged or
+                                                      an L2 hit, whole line either way
+   R5 second miss during and after the fill           at the first, second, middle and last beat
+                                                      and just after it, an L2 hit served after
+                                                      the last beat (C2)
+   R9 abort during a fill or before the read          ``fill_abort`` on all four lanes, no beat and
+                                                      no miss taken until ``job_start``, no read
+                                                      issued, then a new job runs to the end
+   ================================================== ==============================================
+
+``face_packer``
+   The lanes are driven with the model's face words in each lane's block
+   order. A behavioural write port checks every command (write, legal count
+   and stride, one page), stores the beats and answers ``wr_done`` after a
+   random latency. At the end every word of the target buffer must be written
+   exactly once with the model's value, and nothing outside it.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   job into F0 and into F1                            fast lanes, then lane gaps and a slow port,
+                                                      ``pack_done`` only after the last ``wr_done``
+   lane 0 or lane 3 slowed to 3% (R6)                 no deadlock, ``stall_count`` equal to the lane
+                                                      cycles with ``out_valid`` high and
+                                                      ``out_ready`` low
+   write gating behind the output scan                snapshots every 8 cycles, the output shows
+                                                      and has taken the target, then takes the
+                                                      other buffer. Each command is checked against
+                                                      the gating rule of the specification,
+                                                      ``SCAN_WAIT`` must cover the wait of the first
+                                                      block row
+   write gating, job starts late in the frame         the scan has passed some rows already
+   write gating, output neither shows nor has taken   no wait
+   job abort in mid-job                               accepted commands finish their data, no new
+                                                      command, idle, then a full job
+   memory port abort in mid-job                       idle at once, no new command, then a full job
+   ================================================== ==============================================
+
+``job_control``
+   A behavioural capture takes ``capture_buffer`` at the start of each frame
+   and reports the frame after it, with a blanking gap. A behavioural packer
+   answers ``job_run`` with ``pack_done`` after a random job length, or with
+   a port abort. A reference of the specification's rules follows the frame
+   reports and job starts, and checks at every frame start that capture does
+   not use a held buffer and takes the oldest free one, at every job start
+   that the source buffer is the trigger's and the face buffer is not the
+   newest finished one (F0 when none is finished), and at the end
+   ``JOB_COUNT``, ``JOB_ABORTS``, ``TRIGGER_DROPS``, ``FRAMES_CAPTURED``,
+   ``FRAMES_INCOMPLETE``, the number of ``job_end`` pulses and the finished
+   buffer. A pending job that does not start within 3,000 cycles is a hang.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   jobs keep up with every third complete frame       no drop, alternating face buffers
+   R7 jobs overrun the trigger period                 pending jobs, dropped and counted triggers
+   incomplete frames among complete ones              30% incomplete frames, overrunning jobs
+   S2 aborted jobs are written again                  40% of jobs aborted by the port
+   C8 JOB_ENABLE cleared                              the running and pending jobs finish, no more
+   CAPTURE_FREEZE                                     no capture while frozen, jobs resume after
+   core reset in mid-job                              counters and finished state clear, a frame
+                                                      report in the first cycle after reset, the
+                                                      next job writes F0
+   ================================================== ==============================================
+
+``regfile``
+   The bus is driven as a control-clock port, so a transfer or response
+   counts only on an edge where ``ctrl_en`` is high. The register file passes
+   the job registers through, and ``map_lane`` copies them at ``job_start``,
+   so the rule that a write takes effect at the next job is checked in the
+   ``map_lane`` cases on job registers.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   read or write in the first cycle after reset       accepted and answered correctly
+   reset values                                       every register of the interface chapter
+                                                      decoded by the core bus
+   RW registers                                       all ones, zero and random values, reserved
+                                                      bits read as zero
+   FACE_M sign extension                              18-bit coefficients read sign-extended
+   RO registers ignore writes                         value unchanged, no ``reg_error``
+   WO registers read as zero                          ``READOUT_CONTROL``
+   unmapped, host-side and unaligned addresses        ``reg_error`` and zero data, for reads and
+                                                      writes
+   writes to unmapped addresses                       no register changes
+   reset in mid-traffic                               reset values, access in the first cycle
+   one response per request                           400 accesses with random gaps
+   configuration outputs                              ``CONTROL`` bits, ``cq`` and the ``face_m``
+                                                      layout that ``map_lane`` expects
+   last-job counters                                  copied on ``job_end`` only
+   status and live counters                           read through unchanged
+   READOUT_CONTROL bits                               one pulse per written bit
+   trace registers on the core bus                    reset values and read-back of ``TRACE_*``
+   ================================================== ==============================================
+
+Seeded bugs
+-----------
+
+``make core-units-seeded`` (outside CI) copies ``rtl/core`` and
+``rtl/cells`` into ``build/unit_core/seeded/``, plants one bug per test by
+an exact text replacement, and expects the test to build and fail. A seed
+whose text no longer occurs in the RTL is reported as not planted and fails
+the target, so the list must follow the RTL.
+
+=============== ======================== ================================================ ==========================
+Test            File                     Planted bug                                      First failing case
+=============== ======================== ================================================ ==========================
+map_lane        ``lane_rotate.sv``       rotation drops its rounding term                 random rotations
+map_lane_256    ``map_lane.sv``          face matrices follow the registers during a job  job registers written
+                                                                                          during the job
+texel_cache     ``texel_cache.sv``       no forwarding from the stage after the tag       request stream, R4 at
+                                         write (the adjacent-only counterexample)         distance 3
+texel_cache_256 ``texel_cache.sv``       victim chosen while referenced                   request stream, victim
+                                                                                          held by a waiting response
+tile_fetch      ``tile_fetch.sv``        a late miss joins a running fill                 R5 cases
+tile_fetch_256  ``tile_fetch.sv``        the port abort never reaches the lanes           R9 cases
+aniso_filter    ``filter_tap_gen.sv``    bottom rows clamp with a fraction of 255         N = 4
+face_packer     ``face_packer.sv``       write gating one block row ahead of the scan     write gating behind the
+                                                                                          output scan
+job_control     ``job_control.sv``       face buffers alternate whatever the last job did jobs keep up, S2
+regfile         ``regfile.sv``           unmapped addresses answer without ``reg_error``  unmapped addresses
+=============== ======================== ================================================ ==========================
+
+The counterexamples of the protocol models map to these cases:
+
+======================= ========================================================
+Model variant           Directed case
+======================= ========================================================
+adjacent-only           ``texel_cache`` R4 same set at distance 1 to 6
+ignore references       ``texel_cache`` victim held by a waiting response
+join a running fill     ``tile_fetch`` R5 second miss at a beat of the fill
+early L2 read           ``tile_fetch`` R5 at the last beat, ``texel_cache`` hit on
+                        a line whose fill is running
+ignore the abort        ``tile_fetch`` R9 cases, ``texel_cache`` fill_abort
+======================= ========================================================
+
+Known failures
+--------------
+
+These cases fail on the RTL as it stands, for the reasons given.
+
+================================= ==================================================================
+Case                              Cause
+================================= ==================================================================
+``texel_cache``, requests open    12 requests are taken while no response can leave, because the
+at once                           two-entry request buffer in front of the tag pipeline is not
+                                  counted against the response queue. The cache protocols chapter
+                                  allows 10. A filter whose own tap queue is sized for 10 would
+                                  overflow. ``aniso_filter`` has 16 entries, so nothing fails
+                                  today.
+``regfile``, trace registers      ``TRACE_*`` at ``0x0300`` to ``0x0350`` answer ``reg_error``. The
+                                  interface chapter lists them on the register bus and does not
+                                  say that another block decodes them.
+================================= ==================================================================
+
+Not covered
+-----------
+
+These parts of the units are not checked by the unit tests:
+
+* Equi-angular spacing. The model gives the cube result, and so does the
+  test.
+* ``SCAN_WAIT`` is checked against the wait of the first block row only, not
+  cycle for cycle. The default assumed before a first snapshot after a
+  video-out reset is not tested at the packer.
+* The split of L2 lookups between merges and hits is exact only in the
+  directed cases, because it depends on timing. L2 replacement with a full
+  read queue and locked victims is reached only by the random pool case.
+* The readout queue and pin rules of ``job_control`` (R8, S1, C3 to C5, C20),
+  the lost video-in clock and the recovery guard after a port abort.
+* Whether the trigger count advances while ``JOB_ENABLE`` is clear, because
+  the specification does not say.
+* The soft-reset, host and MDIO registers, which the host port decodes.
+* Line or toggle coverage. Coverage is measured on the top-level testbench.

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+# Seeded bugs for the core unit tests
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+
+# test, file under rtl/, exact text, replacement, what the bug does
+SEEDS = [
+    ("map_lane", "core/lane_rotate.sv",
+     "offset_d[r], 16'h8000}", "offset_d[r], 16'h0000}",
+     "rotation drops its rounding term"),
+    ("map_lane_256", "core/map_lane.sv",
+     "        if (job_start) begin\n            face_m <= cfg_face_m;",
+     "        if (1'b1) begin\n            face_m <= cfg_face_m;",
+     "face matrices follow the registers during a job"),
+    ("texel_cache", "core/texel_cache.sv",
+     "else if (t4_valid && t4_set == t1_set) t1_word = t4_word;",
+     "else if (1'b0) t1_word = t4_word;",
+     "no forwarding from the stage after the tag write (R4)"),
+    ("texel_cache_256", "core/texel_cache.sv",
+     "(held_way[t2_word[57:56]] || miss_full)",
+     "(miss_full)",
+     "victim chosen while referenced"),
+    ("tile_fetch", "core/tile_fetch.sv",
+     "slot_hit && slot_state[hit_slot] == SLOT_WAIT;",
+     "slot_hit && slot_state[hit_slot] != SLOT_FREE;",
+     "late miss joins a running fill (R5)"),
+    ("tile_fetch_256", "core/tile_fetch.sv",
+     "fill_abort <= {LANES{abort}};",
+     "fill_abort <= '0;",
+     "port abort never reaches the lanes (R9)"),
+    ("face_packer", "core/face_packer.sv",
+     "assign scan_passed = {1'b0, snap_line} > head_last_line;",
+     "assign scan_passed = {1'b0, snap_line} + 11'd16 > head_last_line;",
+     "write gating one block row ahead of the scan"),
+    ("aniso_filter", "core/filter_tap_gen.sv",
+     "first_frac = 9'd256;",
+     "first_frac = 9'd255;",
+     "bottom rows clamp with a fraction of 255"),
+    ("job_control", "core/job_control.sv",
+     "face_target <= finished_any ? ~finished_buffer : 1'b0;",
+     "face_target <= ~face_target;",
+     "face buffers alternate whatever the last job did"),
+    ("regfile", "core/regfile.sv",
+     "reg_error  <= accept && !mapped;",
+     "reg_error  <= 1'b0;",
+     "unmapped addresses answer without reg_error"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--rtl", default=None)
+    parser.add_argument("--model-lib", default=None)
+    parser.add_argument("tests", nargs="*")
+    args = parser.parse_intermixed_args()
+
+    here = pathlib.Path(__file__).resolve().parent
+    root = here.parent.parent
+    rtl = pathlib.Path(args.rtl).resolve() if args.rtl else root / "rtl"
+    out = pathlib.Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    caught = 0
+    missed = 0
+    rows = []
+    for test, file, original, seeded, description in SEEDS:
+        if args.tests and test not in args.tests:
+            continue
+        name = f"{test}-seeded"
+        print(f"seed: {test}: {description}", flush=True)
+
+        # copy the RTL and plant the bug
+        copy = out / name / "rtl"
+        if copy.exists():
+            shutil.rmtree(copy)
+        copy.mkdir(parents=True)
+        for folder in ("core", "cells"):
+            shutil.copytree(rtl / folder, copy / folder)
+        target = copy / file
+        if original is None or not target.exists():
+            print(f"  MISSED: no seed planted ({'file missing' if not target.exists() else 'no seed defined'})")
+            rows.append((test, "not planted", description))
+            missed += 1
+            continue
+        text = target.read_text()
+        if text.count(original) != 1:
+            print(f"  MISSED: the seeded text occurs {text.count(original)} times in {file}")
+            rows.append((test, "not planted", description))
+            missed += 1
+            continue
+        target.write_text(text.replace(original, seeded))
+
+        # expect a build and a failure
+        command = [str(here / "run_tests.sh"), str(out / name), "--rtl", str(copy)]
+        if args.model_lib:
+            command += ["--model-lib", args.model_lib]
+        command.append(test)
+        log = out / name / "seeded.log"
+        with open(log, "w") as handle:
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        result_file = out / name / test / "result"
+        verdict = result_file.read_text().strip() if result_file.exists() else "FAIL no result"
+        if verdict.startswith("FAIL") and "not built" not in verdict and "failed" in verdict:
+            print(f"  caught: {verdict}")
+            first = next((line.strip() for line in (out / name / test / "run.log").read_text().splitlines()
+                          if line.startswith("FAIL ")), "")
+            if first:
+                print(f"    first failing test: {first}")
+            rows.append((test, "caught", description))
+            caught += 1
+        else:
+            print(f"  MISSED: {verdict}")
+            rows.append((test, "missed", description))
+            missed += 1
+        sys.stdout.flush()
+
+    print("seed: summary")
+    for test, outcome, description in rows:
+        print(f"  {test:16} {outcome:12} {description}")
+    print(f"{caught} passed, {missed} failed")
+    return 0 if missed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
