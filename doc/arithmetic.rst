@@ -79,9 +79,11 @@ to the right and ``t`` down the face image. The world direction is
    Y = (m10*s + m11*t + (m12 << 16) + 2^15) >>> 16
    Z = (m20*s + m21*t + (m22 << 16) + 2^15) >>> 16
 
-Each sum is taken at full width (37 bits) before the shift. The magnitude
-bound ``|X| <= 2*1.04 + 2*1.04 + 2 < 8`` holds for any coefficient values,
-so no saturation is needed. World axes are ``x`` east at longitude +90
+Each sum is taken at full width (37 bits) before the shift. Because
+``|A|`` and ``|B|`` are at most ``(F + 2P - 1)/F``, which must stay below 1.5
+(1.0333 at full size, 1.47 with short frames), the bound
+``|X| < 2*1.5 + 2*1.5 + 2 = 8`` holds for any coefficient values, so no
+saturation is needed. The CORDIC widths below rely on this bound. World axes are ``x`` east at longitude +90
 degrees, ``y`` up and ``z`` forward at longitude 0 and latitude 0.
 
 The default matrices follow the usual cube-map convention:
@@ -122,7 +124,8 @@ Longitude and latitude
 The longitude pass starts from ``x = Z << 2`` and ``y = X << 2`` (Q3.16
 to Q5.18). Where ``Z < 0`` the vector is first turned by half a turn:
 ``x = -x``, ``y = -y`` and ``z`` starts at ``+2^23`` if ``X >= 0`` and at
-``-2^23`` otherwise. Otherwise ``z`` starts at 0. The result is the
+``-2^23`` otherwise (the same 24-bit value, kept apart here only to follow
+the sign of ``X``). Otherwise ``z`` starts at 0. The result is the
 longitude ``lon`` (24-bit turn, wrapped to 24 bits) and the horizontal
 magnitude ``rho = (x_final * KINV + 2^15) >>> 16`` (Q5.18, never negative).
 
@@ -157,7 +160,8 @@ along ``u`` with the spacing
 
 .. code-block:: text
 
-   D    = n if clamped, else N*rho                 (Q5.18, at least 1 LSB)
+   D    = n if clamped, else N*rho                 (Q5.18)
+   D    = max(D, 1)
    e    = index of the leading one of D (0 .. 23)
    k    = the six bits of D just below the leading one (zeros shifted in)
    T[k] = round(2^12 / (1 + (k + 0.5)/64)),  k = 0 .. 63   (12 bits)
@@ -168,7 +172,7 @@ Tap ``m`` of ``N`` (``m = 0 .. N-1``) sits at
 
 .. code-block:: text
 
-   um = u + (((2*m + 1 - N) * step) >>> 1)
+   um = u + (((2*m + 1 - N) * step) >>> 1)        (21 bits)
    vm = v
 
 Bilinear tap

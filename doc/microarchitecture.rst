@@ -185,7 +185,10 @@ Lane pipeline
 -------------
 
 Each lane is a ``map_lane``, an ``aniso_filter`` and a ``texel_cache``. The
-``tile_fetch`` unit is shared by the four lanes.
+``tile_fetch`` unit is shared by the four lanes. Every one of these units takes
+``job_start`` and ``job_abort`` pulses. ``job_abort`` empties every queue of
+the lane at once, and the cache also drops its response queue on
+``fill_abort``.
 
 ``map_lane`` to ``aniso_filter`` (``pix_*``), one transfer per output pixel:
 
