@@ -244,6 +244,11 @@ SRAM has four banks, one for each parity of word column and row, so one
 ``4*s + w``. Both the L1 and the L2 start every job empty, with every FIFO
 pointer at 0.
 
+The tile columns ``W/TW`` must not be one more than a multiple of 4 (above
+1), because two lookups of one request would then share a set and could wait
+on each other. The ports ``job_start``, ``src_base``, ``miss_count`` and the
+L2 counters are listed in the cache protocols chapter.
+
 A tap's quad touches one, two or four tiles. The cache looks them up in the
 order top-left, top-right, bottom-left, bottom-right, skipping repeats, and
 each lookup that finds no valid matching tag counts one miss and allocates

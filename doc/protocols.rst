@@ -4,9 +4,8 @@ Cache protocols
 Each lane's ``texel_cache`` looks up tiles in its own L1 and sends each miss
 to the shared ``tile_fetch``. The L2 in ``tile_fetch`` either holds the tile,
 is about to read it from SDRAM, or is already reading it, and the beats reach
-the lane over the fill bus. This chapter fixes the L1 tag pipeline and the L2
-miss and fill protocol cycle by cycle, so that you can write directed tests
-against the RTL without reading it. Field names and widths are those of the
+the lane over the fill bus. Both sides are given cycle by cycle below, and
+the RTL follows them exactly. Field names and widths are those of the
 microarchitecture chapter.
 
 L1 lookup
@@ -25,27 +24,29 @@ The set of tile ``(tx, ty)`` is ``{ty[1:0], tx[1:0]}`` and line ``n`` is way
 ``n[1:0]`` of set ``n[5:2]``. A tag SRAM word holds one set: four ways of
 valid bit and tag ``(tx, ty)``, and the 2-bit FIFO pointer. The tag SRAM is a
 ``cell_sram_1r1w`` with one cycle read latency. A word read in the cycle of a
-write to the same set is never used (``T1`` then forwards from ``T3``), so
+write to the same set is never used (``T1`` then merges from ``T4``), so
 the wrapper needs no collision bypass.
 
 Tag pipeline
 ~~~~~~~~~~~~
 
-A lookup moves through four stages. One lookup can enter ``T0`` per cycle,
+A lookup moves through five stages. One lookup can enter ``T0`` per cycle,
 and a cycle with no lookup (a bubble) can occur anywhere.
 
 ====== ==============================================================================
 Stage  What happens
 ====== ==============================================================================
 ``T0`` The set of the lookup is put on the tag SRAM read address.
-``T1`` The set word arrives and is merged with the forwarded words (below). The tag
-       is compared with the four ways. A hit takes the matching way. A miss takes the
-       way at the FIFO pointer as victim, writes the new tag and valid bit into it,
-       advances the pointer, clears the line's ready bit and pushes the miss into the
-       miss queue. Hit or miss, the line's reference count is incremented. The miss
-       counter counts here.
-``T2`` A miss writes the whole new set word into the tag SRAM (the write cycle).
-``T3`` The written word is held one more cycle for forwarding only.
+``T1`` The set word arrives, is merged with the words written in ``T3`` and ``T4``
+       (below) and is registered.
+``T2`` The word is merged with ``T3`` once more, and the tag is compared with the
+       four ways. A hit takes the matching way. A miss takes the way at the FIFO
+       pointer as victim, writes the new tag and valid bit into it, advances the
+       pointer, clears the line's ready bit and pushes the miss into the miss queue.
+       Hit or miss, the line's reference count is incremented. The miss counter
+       counts here.
+``T3`` A miss writes the whole new set word into the tag SRAM (the write cycle).
+``T4`` The written word is held one more cycle for forwarding only.
 ====== ==============================================================================
 
 Hits write nothing, because FIFO replacement does not change on a hit.
@@ -53,48 +54,56 @@ Hits write nothing, because FIFO replacement does not change on a hit.
 Forwarding
 ~~~~~~~~~~
 
-The word that a lookup sees in ``T1`` was read while the lookup was in
-``T0``. Writes committed before that cycle are in the SRAM, but the write of
-the lookup then in ``T2`` was not yet visible, and that lookup is now in
-``T3``. The lookup now in ``T2`` writes in this very cycle. ``T1`` therefore
-takes the word from ``T2`` if its set matches, else from ``T3`` if its set
-matches, else the SRAM word. A whole set word is forwarded (tags, valid bits
-and pointer together), and the newer stage wins.
+The word that arrives in ``T1`` was read while the lookup was in ``T0``.
+Writes committed before that cycle are in the SRAM, but the write of the
+lookup then in ``T3`` was not yet visible, and that lookup is now in ``T4``.
+The lookup now in ``T3`` writes in this very cycle. ``T1`` therefore takes
+the word from ``T3`` if its set matches, else from ``T4`` if its set matches,
+else the SRAM word, and registers it. In ``T2`` only the write of the lookup
+now in ``T3`` can be missing, because every older write was merged in
+``T1``, so ``T2`` forwards from ``T3`` alone. A whole set word is forwarded
+(tags, valid bits and pointer together), and the newer stage wins.
 
-Forwarding from ``T2`` alone is not enough. Take a miss A in set 5 that is
-in ``T2`` at cycle 2, and a lookup C of set 5 that is in ``T0`` at cycle 2
-and reads the old word. At cycle 3, C compares in ``T1`` while A has moved
-to ``T3``, whether a lookup of another set or a bubble sits between them.
+Merging only ``T3`` in ``T1`` is not enough. Take a miss A in set 5 that is
+in ``T3`` at cycle 3, and a lookup C of set 5 that is in ``T0`` at cycle 3
+and reads the old word. At cycle 4, C is in ``T1`` while A has moved to
+``T4``, whether lookups of other sets or bubbles sit between them.
+
+The register between the SRAM and the compare is there for timing. With the
+compare in the cycle after the read (four stages, forwarding from the write
+cycle and the one after it), the block RAM's output delay of 4.3 ns held the
+unit to 52 MHz out of context.
 
 Stalls
 ~~~~~~
 
-Only ``T1`` stalls, and it holds ``T0`` and the request input with it. It
-stalls on a miss for exactly two reasons:
+Only ``T2`` stalls, and it holds ``T0``, ``T1`` and the request input with
+it. It stalls on a miss for exactly two reasons:
 
 * the victim line has a non-zero reference count;
 * the miss queue (4 misses) is full.
 
-While ``T1`` stalls, the merged set word is kept in a register and merged
-again each cycle with ``T2`` and ``T3``, because the SRAM output of its first
-cycle is not used again. The lookup in ``T0`` reads the SRAM again in every
-cycle, so it always enters ``T1`` with a word read in the cycle before. A
-stall never changes the outcome. The victim is fixed by the pointer, and only
-the wait changes.
+While ``T2`` stalls, ``T1`` and ``T2`` keep their words in registers and
+merge them again each cycle (``T1`` with ``T3`` and ``T4``, ``T2`` with
+``T3``), because the SRAM output of the first ``T1`` cycle is not used
+again. The lookup in ``T0`` reads the SRAM again in every cycle, so it always
+enters ``T1`` with a word read in the cycle before. A stall never changes the
+outcome. The victim is fixed by the pointer, and only the wait changes.
 
-A request is accepted only while the response queue (8 requests) has a free
-place for it, counting requests still in the tag pipeline. ``T1`` therefore
-never waits for the response queue.
+Requests are accepted into a buffer of two. A request moves from there into
+``T0`` only while the response queue (8 requests) has a free place for it,
+counting requests still in the tag pipeline. ``T2`` therefore never waits for
+the response queue.
 
 Line state
 ~~~~~~~~~~
 
-Every line has a reference count and a ready bit, both in flops.
+Every line has a reference count and a ready bit.
 
 ================ ==================================================================
 State            Rule
 ================ ==================================================================
-reference count  +1 when a lookup resolves in ``T1`` on this line (hit or miss), -1
+reference count  +1 when a lookup resolves in ``T2`` on this line (hit or miss), -1
                  when the response that holds it reads the data banks
 ready            cleared when the line is allocated, set at the end of the cycle
                  that carries ``fill_last`` for the line
@@ -103,7 +112,10 @@ ready            cleared when the line is allocated, set at the end of the cycle
 A line with a non-zero reference count is never chosen as victim, so a line
 cannot be reallocated while an older request still needs it. A line that
 waits for its fill is always referenced by the lookup that allocated it. The
-count never exceeds the response queue depth.
+count equals the number of queued requests that hold the line, complete or
+not, so the RTL keeps no counter. It marks, from registers only, the ways of
+the ``T2`` set that any queued request holds, and a miss stalls when the way
+at the pointer is marked.
 
 Responses
 ~~~~~~~~~
@@ -133,7 +145,8 @@ L2 miss and fill protocol
 
 The L2 holds 80 tiles in 16 sets of 5 ways, entry ``5*set + way``, with the
 set taken from the tile as in the L1 and a FIFO pointer (0 to 4) per set.
-Tags and valid bits are in flops, the data in ``cell_sram_1r1w`` instances.
+Tags and valid bits are in registers, the data in ``cell_sram_1r1w``
+instances.
 A tile read from SDRAM is tracked by a read slot. There are 4 slots, used in
 order, so the slot of the next command and the slot of the next data beat
 are found by two pointers.
@@ -142,10 +155,14 @@ Lookup
 ~~~~~~
 
 Each lane's miss is taken into a one-entry input register in
-``tile_fetch``. A round-robin arbiter passes one of them to the lookup
-register when it is empty, and the lookup is resolved against the tags of its
-set and the tiles of the busy slots. Each lane miss counts exactly one of
-``TILE_READS``, ``L2_MERGES`` and ``L2_HITS``.
+``tile_fetch``. A round-robin arbiter passes one of them on when no miss is
+in the lookup, so one miss at a time is looked up. In the first cycle the
+tile is compared with the tags of its set and the tiles of the busy slots,
+and the results and the victim are registered. In the second and any later
+cycle the action below is taken, with the slot state read again, because a
+slot may have had its command accepted or its last beat landed in between.
+Each lane miss counts exactly one of ``TILE_READS``, ``L2_MERGES`` and
+``L2_HITS``.
 
 ============================== ============================================ ==============
 Tile found as                  Action                                       Counter
@@ -209,16 +226,40 @@ every tag (a walk of 16 cycles with ``req_ready`` low), reference count,
 ready bit and the miss counter. It is given only while the lanes are idle.
 The same walk runs after reset.
 
-An ``abort`` pulse from the SDRAM port (R9) means that no beat of any issued
-command will come. ``tile_fetch`` then frees every slot, clears the L2 read
-queue and every L2 tag, ends the transfer on the fill bus, raises
-``fill_abort`` to all lanes for one cycle and holds every ``miss_ready`` low
-until ``job_start``. A cache that sees ``fill_abort`` drops its lookups,
-its response queue and its miss queue (including a pending ``miss_valid``)
-and accepts no request until ``job_start``. A lane may have seen some beats of
-a line before the abort. They are never read, because the line never becomes
-ready. The port never raises ``cmd_ready`` or ``rd_valid`` in the abort cycle
-or later until it reopens, because the bridge closes as it signals the abort.
+An ``abort`` pulse from the SDRAM port (design review finding R9) means that
+no beat of any issued command will come. ``tile_fetch`` then frees every slot,
+clears the L2 read queue and every L2 tag, ends the transfer on the fill bus,
+raises ``fill_abort`` to all lanes for one cycle and holds every
+``miss_ready`` low until ``job_start``. A cache that sees ``fill_abort`` drops
+its lookups, its response queue and its miss queue (including a pending
+``miss_valid``) and accepts no request until ``job_start``. A lane may have
+seen some beats of a line before the abort. They are never read, because the
+line never becomes ready. The port never raises ``cmd_ready`` or ``rd_valid``
+in the abort cycle or later until it reopens, because the bridge closes as it
+signals the abort.
+
+Ports
+-----
+
+Both units use the fields of the microarchitecture chapter. These ports are
+added.
+
+=============== ================ === ============================================================
+Unit            Port             Dir Meaning
+=============== ================ === ============================================================
+both            ``job_start``    in  one-cycle pulse before a job, given while the lanes are idle
+``texel_cache`` ``miss_count``   out 32 bits, L1 misses of this lane since ``job_start``
+``tile_fetch``  ``src_base``     in  24 bits, word address of the job's source buffer, held
+                                     during the job
+``tile_fetch``  ``l2_hits``      out 32 bits, misses served from the L2 or queued on a running
+                                     read
+``tile_fetch``  ``l2_merges``    out 32 bits, misses merged into a read not yet accepted
+``tile_fetch``  ``tile_reads``   out 32 bits, tile reads started
+=============== ================ === ============================================================
+
+The SDRAM read port is the tile port of the memory ports table, without its
+write signals. The three L2 counters and ``miss_count`` are cleared by
+``job_start`` and by reset, and they keep their values after an abort.
 
 Model checking
 --------------
@@ -267,15 +308,15 @@ Pipeline model
 ~~~~~~~~~~~~~~
 
 ``murphi/l1_pipeline.m`` steps one lane's tag pipeline one cycle per rule,
-with the tag SRAM and its read-during-write behaviour, ``T0`` to ``T3``, the
-forwarding and hold register, the reference counts, ready bits, miss queue
-and response queue. In every cycle the model chooses freely between a
+with the tag SRAM and its read-during-write behaviour, ``T0`` to ``T4``, the
+merge, forwarding and hold registers, the reference counts, ready bits, miss
+queue and response queue. In every cycle the model chooses freely between a
 request and a bubble, whether the L2 takes the miss, which waiting line
 lands its fill, and whether the filter takes the response.
 
 A sequential reference, a second copy of the tags and pointers updated at
 once in program order, gives every lookup its expected hit or miss and way,
-and ``T1`` must agree with it. A response must read lines that hold its own
+and ``T2`` must agree with it. A response must read lines that hold its own
 tiles and have landed. A victim must not be held by any queued or partly
 resolved request. Each reference count must equal the number of requests
 holding the line. The liveness property asks that the pipeline can always
@@ -311,7 +352,7 @@ Variant               Bug                                  Failure
 ``BUG_IGNORE_ABORT``  the L2 keeps its slots on abort      the next command's beat meets a slot
                                                            whose command was dropped
 ``BUG_NO_JOB_FLUSH``  job start keeps the L2 tags          a lane gets the previous job's tile
-``BUG_ADJACENT_ONLY`` ``T1`` forwards from ``T2`` only     a same-set miss at distance 2 takes the
+``BUG_ADJACENT_ONLY`` ``T1`` merges from ``T3`` only       a same-set miss at distance 3 takes the
                                                            wrong way
 ``BUG_IGNORE_REFS``   a referenced victim is reallocated   a queued request loses its line
 ===================== ==================================== ========================================
@@ -319,8 +360,11 @@ Variant               Bug                                  Failure
 Neither model found a fault in the protocol as written above. The rules
 that had to be decided, and that the RTL must keep, are these:
 
-* ``T1`` forwards from ``T3`` as well as ``T2``, and a stalled ``T1`` keeps
-  its merged word, because its SRAM read is not repeated.
+* ``T1`` merges from ``T4`` as well as ``T3``, ``T2`` forwards from ``T3``,
+  and a stalled stage keeps its merged word, because its SRAM read is not
+  repeated.
+* The L1 compare is one cycle after the SRAM output is registered, and the
+  L2 lookup takes two cycles with one miss at a time, both for timing.
 * A miss never skips a referenced victim. It waits, so the outcome stays a
   function of the request sequence.
 * A late miss to a filling tile is queued as an L2 read and waits at the head
@@ -340,12 +384,10 @@ pass.
 === ============================================================ ====================================
 No. Stimulus                                                     Expected
 === ============================================================ ====================================
-1   L1: miss on tile A of set 5, then a lookup of set 9, then    one miss, the third lookup hits
-    tile A again (distance 2), and the same with a bubble
-    instead of the set 9 lookup
+1   L1: miss on tile A of set 5, then tile A again at distances  one miss, the second lookup hits
+    1, 2, 3 and 4, with lookups of set 9 or bubbles between
 2   L1: miss on tile A, then tile B of the same set at distances B takes the way after A every time
-    1, 2, 3 and 4 (bubbles between), with the fill of A held
-    back
+    1, 2, 3 and 4, with the fill of A held back
 3   L1: fill the four ways of a set, keep the oldest line        the miss waits until the response is
     referenced by a response that the filter does not take, then taken, then replaces that way
     miss in that set
@@ -361,4 +403,11 @@ No. Stimulus                                                     Expected
     first cycle                                                  ``job_start`` is served
 8   L2: a tile served in one job, ``job_start`` with a new       a new tile read from the new buffer
     ``src_base``, then a miss on the same tile
+9   L1: a request in the first cycle in which ``req_ready`` is   served with the right data
+    high after reset, after ``job_start`` and after an abort and
+    ``job_start``
+10  both: random traffic of four lanes                           per-lane ``miss_count`` equal to the
+                                                                 sequential reference, and ``L2_HITS
+                                                                 + L2_MERGES + TILE_READS`` equal to
+                                                                 the sum of the lane misses
 === ============================================================ ====================================

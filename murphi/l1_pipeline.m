@@ -273,7 +273,7 @@ begin
     endif;
   endif;
 
-  -- compare stage
+  -- t2 compare
   stall := false;
   resolve := false;
   clear_write(next_t3);

@@ -3,18 +3,18 @@
 The L2 message model and the L1 tag pipeline model were run with rumur
 v2025.02.02 (`make model`, 3 verifier threads, C compiled with
 `cc -O2 -mcx16`). Both pass as written, and every seeded variant fails with
-the message it is meant to give. The run closed with `8 passed, 0 failed`.
+the message it is meant to give. The last run closed with `8 passed, 0 failed`.
 
 | Model | Variant | Outcome | States | Rules fired | Time (s) |
 |---|---|---|---|---|---|
-| l2_messages | as written | pass | 528,888 | 2,134,752 | 7.4 |
-| l2_messages | BUG_JOIN_FILL | error | 5,086 | 13,603 | 0.0 |
-| l2_messages | BUG_EARLY_READ | error | 304 | 546 | 0.0 |
-| l2_messages | BUG_IGNORE_ABORT | error | 1,782 | 4,185 | 0.0 |
-| l2_messages | BUG_NO_JOB_FLUSH | error | 23,648 | 68,839 | 0.1 |
-| l1_pipeline | as written | pass | 193,564 | 6,849,290 | 58.9 |
-| l1_pipeline | BUG_ADJACENT_ONLY | error | 1,161 | 17,268 | 0.1 |
-| l1_pipeline | BUG_IGNORE_REFS | error | 14,300 | 283,468 | 0.9 |
+| l2_messages | as written | pass | 528,888 | 2,134,752 | 7.2 |
+| l2_messages | BUG_JOIN_FILL | error | 4,401 | 11,552 | 0.0 |
+| l2_messages | BUG_EARLY_READ | error | 2,073 | 4,535 | 0.0 |
+| l2_messages | BUG_IGNORE_ABORT | error | 1,965 | 4,267 | 0.0 |
+| l2_messages | BUG_NO_JOB_FLUSH | error | 16,249 | 45,815 | 0.1 |
+| l1_pipeline | as written | pass | 288,799 | 9,640,934 | 87.4 |
+| l1_pipeline | BUG_ADJACENT_ONLY | error | 1,761 | 27,116 | 0.1 |
+| l1_pipeline | BUG_IGNORE_REFS | error | 23,336 | 474,898 | 1.5 |
 
 States and rules of a failing variant are those explored up to the first
 error, so they vary from run to run with the thread schedule.
@@ -27,26 +27,49 @@ rules, but took 329 s, past the five-minute limit. The pairs were cut to
 tiles `2p` and `2p+1` (3 pairs), which keeps every set conflict and both
 lookup orders within a set.
 
-| Pairs | States | Rules fired | Time (s) |
-|---|---|---|---|
-| 9 | 556,858 | 30,523,586 | 329 |
-| 3 | 193,564 | 6,849,290 | 59 |
+| Pairs | Stages | States | Rules fired | Time (s) |
+|---|---|---|---|---|
+| 9 | 4 | 556,858 | 30,523,586 | 329 |
+| 3 | 4 | 193,564 | 6,849,290 | 59 |
+| 3 | 5 | 288,799 | 9,640,934 | 87 |
 
-About two thirds of the time goes to the liveness proof. The same model
+About two thirds of the time goes to the liveness proof. The 4-stage model
 without the liveness property ran in 21 s.
+
+## Pipeline changed after placement
+
+The model first had four stages, with the compare in the cycle after the
+tag SRAM read and forwarding from the write cycle and the one after it. It
+passed, and the RTL was written to it. Out of context that RTL reached
+52.22 MHz against the 66.7 MHz target, because the block RAM output (4.26 ns
+clock to output) fed the forward mux, the compare and the stall in one
+cycle.
+
+```
+Info:   clk-to-q  4.26  4.26 Source tag_sram[0].sram.bare.memory.0.0.DOB16
+...
+Info: Max frequency for clock 'clk': 52.22 MHz (FAIL at 66.70 MHz)
+```
+
+A register stage was put between the SRAM and the compare, which moves the
+write to `T3` and needs a merge of `T3` and `T4` in `T1` and a forward of
+`T3` in `T2`. The model was changed first, passed again (last row above),
+and the seeded bug was moved to the new merge. The RTL then reached
+82.35 MHz.
 
 ## Counterexamples
 
-`BUG_ADJACENT_ONLY` (forwarding from `T2` only) fails in 7 cycles: tile 3
-misses in set 1, a bubble follows, then tile 1 misses in set 1. Tile 1 reads
-the set word in the cycle of tile 3's write and, without the `T3` forward,
-sees the old pointer. It waits on tile 3's line and then evicts it, taking
-way 0 where the sequential reference takes way 1.
+`BUG_ADJACENT_ONLY` (`T1` merges only the write cycle) fails in 8 cycles:
+tile 2 misses in set 0, two bubbles follow, then tile 0 misses in set 0.
+Tile 0 reads the set word in the cycle of tile 2's write and, without the
+`T4` merge, sees the old pointer. It waits on tile 2's line and then evicts
+it, taking way 0 where the sequential reference takes way 1.
 
 ```
-Rule "cycle", input: 3, take: false, fill: 4, consume: false fired.
+Rule "cycle", input: 2, take: false, fill: 4, consume: false fired.
 Rule "cycle", input: 9, take: false, fill: 4, consume: false fired.
-Rule "cycle", input: 1, take: false, fill: 4, consume: false fired.
+Rule "cycle", input: 9, take: false, fill: 4, consume: false fired.
+Rule "cycle", input: 0, take: false, fill: 4, consume: false fired.
 ...
 Assertion failed: ... way differs from the sequential reference
 ```
@@ -73,7 +96,7 @@ queued response still needs.
 ## Not checked
 
 The liveness properties were proved in every passing run, but no seeded
-variant fails on liveness alone. A hand edit that never lets the L2 take a
-miss was caught by rumur's deadlock check (209 states) and was not kept.
-Neither model covers the output buffer, the job-start walk of the tag SRAM,
-the counters or requests of four lookups.
+variant fails on liveness alone. A hand edit of the 4-stage pipeline model
+that never lets the L2 take a miss was caught by rumur's deadlock check
+(209 states) and was not kept. Neither model covers the output buffer, the
+job-start walk of the tag SRAM, the counters or requests of four lookups.
