@@ -17,12 +17,10 @@ UNIT_sdram_subsystem := sdram_subsystem_test $(TB_MODEL) tb/mem_client.sv $(MEM_
 UNIT_sdram_arbiter := sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
 UNIT_async_fifo := async_fifo_test $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) \
     tests/unit/mem/async_fifo_test.sv
-UNIT_vin_capture := vin_capture_test $(TB_MODEL) tb/video_source.sv $(wildcard rtl/cells/*.sv) \
-    $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) rtl/top/io_input_reg.sv rtl/top/io_output_reg.sv \
-    rtl/top/io_clock_out.sv tests/unit/video/vin_capture_test.sv
-UNIT_vout_raster := vout_raster_test tb/video_sink.sv $(wildcard rtl/cells/*.sv) \
-    $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) rtl/top/io_input_reg.sv rtl/top/io_output_reg.sv \
-    rtl/top/io_clock_out.sv tests/unit/video/vout_raster_test.sv
+VIDEO_RTL := $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) \
+    rtl/top/io_input_reg.sv rtl/top/io_output_reg.sv rtl/top/io_clock_out.sv
+UNIT_vin_capture := vin_capture_test tb/video_source.sv $(VIDEO_RTL) tests/unit/video/vin_capture_test.sv
+UNIT_vout_raster := vout_raster_test $(VIDEO_RTL) tests/unit/video/vout_raster_test.sv
 
 .PHONY: test-mem-units test-top fullsim tb-faces
 TEST_TARGETS += test-mem-units test-top
@@ -55,6 +53,16 @@ $(TB_DIR)/units/%.log: FORCE_UNIT
 	@mkdir -p $(TB_DIR)/units/$*
 	( $(TB_VERILATOR) --top-module $(word 1,$(UNIT_$*)) -Mdir $(TB_DIR)/units/$* -o sim \
 	    $(wordlist 2,999,$(UNIT_$*)) && $(TB_DIR)/units/$*/sim ) > $@ 2>&1 || true
+
+# The video tests build under their own folder and leave a copy of their log
+# with the others.
+TBVIDEO_DIR := $(BUILD)/tbvideo
+
+$(TB_DIR)/units/vin_capture.log $(TB_DIR)/units/vout_raster.log: $(TB_DIR)/units/%.log: FORCE_UNIT
+	@mkdir -p $(TBVIDEO_DIR)/$* $(TB_DIR)/units
+	( $(TB_VERILATOR) --top-module $(word 1,$(UNIT_$*)) -Mdir $(TBVIDEO_DIR)/$* -o sim \
+	    $(wordlist 2,999,$(UNIT_$*)) && $(TBVIDEO_DIR)/$*/sim ) > $(TBVIDEO_DIR)/$*.log 2>&1 || true
+	cp $(TBVIDEO_DIR)/$*.log $@
 
 .PHONY: FORCE_UNIT
 FORCE_UNIT:
