@@ -362,6 +362,24 @@ from the core for its next VSYNC. The core publishes the newest finished
 buffer and a flag that any buffer is finished. The snapshot is older than
 the true scan position, which is the safe direction for write gating.
 
+The snapshot is one 23-bit word:
+
+====== =============== ============================================================
+Bits   Name            Meaning
+====== =============== ============================================================
+22:15  ``frame``       frame count, incremented at every VSYNC
+14:4   ``line``        display line of the active area, 0 at the first active line
+3      ``shown_valid`` a face buffer is shown in this frame
+2      ``shown``       face buffer shown (0 F0, 1 F1)
+1      ``taken_valid`` a finished buffer has been taken for the next VSYNC
+0      ``taken``       face buffer taken
+====== =============== ============================================================
+
+The capture buffer sent from the core to ``vin_capture`` is two bits: 0 to 2
+select S0 to S2 for the next frame, and 3 skips frames (``CAPTURE_FREEZE``).
+``vin_capture`` reports each frame as ``{complete, buffer, number}``
+(1, 2 and 8 bits).
+
 Top-level ports
 ---------------
 

@@ -9,4 +9,4 @@ read_slang -D SYNTHESIS --top $top flow/ecp5_cells.sv {*}[split [string trim $::
 
 # map to the ECP5
 synth_ecp5 -top $top -nowidelut -json $::env(OUT)
-tee -o [file rootname $::env(OUT)].stat.txt stat
+tee -q -o $::env(STAT) stat

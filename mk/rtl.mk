@@ -25,8 +25,11 @@ test-lint lint:
 $(SYNTH_DIR)/davit_top.json: $(RTL_SRCS) flow/synth.tcl flow/ecp5_cells.sv
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: yosys synth_ecp5 on $(words $(RTL_SRCS)) files"
-	RTL_SRCS="$(RTL_SRCS)" OUT=$@ TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
-	@grep -A40 "Printing statistics" $(SYNTH_DIR)/synth.log | tail -40 > $(SYNTH_DIR)/utilization.txt || true
+	RTL_SRCS="$(RTL_SRCS)" OUT=$@.tmp STAT=$(SYNTH_DIR)/davit_top.stat.txt TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@# an ABC crash leaves yosys exiting 0 with a partial mapping
+	@if grep -E "return code [1-9]|Assertion .* failed" $(SYNTH_DIR)/synth.log; then \
+	  echo "synth: ABC failed inside yosys, see $(SYNTH_DIR)/synth.log"; exit 1; fi
+	mv $@.tmp $@
 
 synth: $(SYNTH_DIR)/davit_top.json
 

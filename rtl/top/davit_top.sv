@@ -1,0 +1,593 @@
+// davit-proto top level
+
+module davit_top #(
+  // source and face geometry
+  parameter int W    = 1920,
+  parameter int H    = 960,
+  parameter int F    = 480,
+  parameter int P    = 8,
+  parameter int TW   = 16,
+  parameter int TH   = 16,
+  parameter int VACT = 1080,
+
+  // output raster
+  parameter int H_ACTIVE = 1920,
+  parameter int H_FRONT  = 88,
+  parameter int H_SYNC   = 44,
+  parameter int H_BACK   = 148,
+  parameter int V_ACTIVE = 1080,
+  parameter int V_FRONT  = 4,
+  parameter int V_SYNC   = 5,
+  parameter int V_BACK   = 36,
+
+  // reset controller, in 40 ns reference cycles
+  parameter int RESET_HOLD_CYCLES  = 16,
+  parameter int RESET_PULSE_CYCLES = 8,
+  parameter int CLOCK_STOP_CYCLES  = 16,
+  parameter int CLOCK_RETURN_EDGES = 1024
+) (
+  input  logic        clk_ref_25,
+  input  logic        btn_rst_n,
+
+  input  logic        vin_clk,
+  input  logic [15:0] vin_data,
+  input  logic        vin_de,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // capture frames on VSYNC and DE alone
+  input  logic        vin_hsync,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        vin_vsync,
+
+  input  logic        vout_osc,
+  output logic        vout_clk,
+  output logic [15:0] vout_data,
+  output logic        vout_de,
+  output logic        vout_hsync,
+  output logic        vout_vsync,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  input  logic        rgmii_rxc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // receive data waits for the host port
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_rst_n
+);
+
+  localparam int FP = F + 2 * P;
+
+  // clocks
+  logic clk_sdram, clk_sdram_fwd, clk_core, clk_tx, clk_vin, clk_vout, clk_rx;
+  logic pll_lock, vin_lock;
+
+  clock_gen clocks (
+    .clk_ref_25    (clk_ref_25),
+    .vin_clk       (vin_clk),
+    .clk_sdram     (clk_sdram),
+    .clk_sdram_fwd (clk_sdram_fwd),
+    .clk_core      (clk_core),
+    .clk_tx        (clk_tx),
+    .pll_lock      (pll_lock),
+    .clk_vin       (clk_vin),
+    .vin_lock      (vin_lock)
+  );
+
+  assign clk_vout = vout_osc;
+  assign clk_rx   = rgmii_rxc;
+
+  // resets and isolation
+  logic       rst_ref, rst_vin, rst_vout, rst_sdram, rst_core, rst_tx;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the receive domain holds no logic until the host port is in
+  logic       rst_rx;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0] iso_a_req, iso_a_ack, iso_b_ack;
+  logic       iso_b_req;
+  logic       soft_valid;
+  logic [5:0] soft_mask;
+  logic       vin_present, rx_present;
+
+  reset_control #(
+    .HOLD_CYCLES  (RESET_HOLD_CYCLES),
+    .PULSE_CYCLES (RESET_PULSE_CYCLES),
+    .STOP_CYCLES  (CLOCK_STOP_CYCLES),
+    .RETURN_EDGES (CLOCK_RETURN_EDGES)
+  ) resets (
+    .clk_ref     (clk_ref_25),
+    .button_n    (btn_rst_n),
+    .pll_lock    (pll_lock),
+    .vin_lock    (vin_lock),
+    .rst_ref     (rst_ref),
+    .domain_clk  ({clk_tx, clk_rx, clk_core, clk_sdram, clk_vout, clk_vin}),
+    .domain_rst  ({rst_tx, rst_rx, rst_core, rst_sdram, rst_vout, rst_vin}),
+    .soft_valid  (soft_valid),
+    .soft_mask   (soft_mask),
+    .iso_a_req   (iso_a_req),
+    .iso_a_ack   (iso_a_ack),
+    .iso_b_req   (iso_b_req),
+    .iso_b_ack   (iso_b_ack),
+    .vin_clk_pin (vin_clk),
+    .vin_present (vin_present),
+    .rx_present  (rx_present)
+  );
+
+  // host-port hooks
+  // The host port drives these once it is in. Until then they rest, and the
+  // testbench drives them to reach the registers and the soft resets.
+  logic        host_soft_valid;
+  logic [5:0]  host_soft_mask;
+  logic        host_reg_valid, host_reg_write;
+  logic [15:0] host_reg_addr;
+  logic [31:0] host_reg_wdata;
+
+  assign host_soft_valid = 1'b0;
+  assign host_soft_mask  = 6'd0;
+  assign host_reg_valid  = 1'b0;
+  assign host_reg_write  = 1'b0;
+  assign host_reg_addr   = 16'd0;
+  assign host_reg_wdata  = 32'd0;
+
+  assign soft_valid = host_soft_valid;
+  assign soft_mask  = host_soft_mask;
+
+  // SDRAM warm flag
+  // The flag survives every reset but configuration, so a later reset of the
+  // SDRAM domain skips the power-up pause and no row stays open past tRAS.
+  logic sdram_ready, sdram_ready_ref;
+  /* verilator lint_off PROCASSINIT */
+  // configuration clears the flag; no reset may
+  logic sdram_warm = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic sdram_warm_local;
+
+  cdc_sync #(.WIDTH(1)) sdram_ready_crossing (
+    .clk (clk_ref_25),
+    .rst (rst_ref),
+    .d   (sdram_ready),
+    .q   (sdram_ready_ref)
+  );
+
+  always_ff @(posedge clk_ref_25)
+    if (sdram_ready_ref) sdram_warm <= 1'b1;
+
+  cdc_sync #(.WIDTH(1)) sdram_warm_crossing (
+    .clk (clk_sdram),
+    .rst (1'b0),
+    .d   (sdram_warm),
+    .q   (sdram_warm_local)
+  );
+
+  // clock presence for STATUS
+  logic [1:0] core_present;
+
+  cdc_sync #(.WIDTH(2)) presence_crossing (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   ({rx_present, vin_present}),
+    .q   (core_present)
+  );
+
+  // ---------------------------------------------------------------------
+  // Memory ports
+
+  logic        video_out_cmd_valid, video_out_cmd_ready;
+  logic [23:0] video_out_cmd_addr;
+  logic [6:0]  video_out_cmd_count;
+  logic [8:0]  video_out_cmd_stride;
+  logic        video_out_rd_valid, video_out_rd_ready;
+  logic [31:0] video_out_rd_data;
+  logic        video_out_abort;
+
+  logic        video_in_cmd_valid, video_in_cmd_ready;
+  logic [23:0] video_in_cmd_addr;
+  logic [6:0]  video_in_cmd_count;
+  logic [8:0]  video_in_cmd_stride;
+  logic        video_in_wr_valid, video_in_wr_ready, video_in_wr_done;
+  logic [31:0] video_in_wr_data;
+  logic        video_in_abort;
+
+  logic        tile_cmd_valid, tile_cmd_ready;
+  logic [23:0] tile_cmd_addr;
+  logic [6:0]  tile_cmd_count;
+  logic [8:0]  tile_cmd_stride;
+  logic        tile_rd_valid, tile_rd_ready, tile_rd_last;
+  logic [63:0] tile_rd_data;
+  logic        tile_abort;
+
+  logic        face_cmd_valid, face_cmd_ready;
+  logic [23:0] face_cmd_addr;
+  logic [6:0]  face_cmd_count;
+  logic [8:0]  face_cmd_stride;
+  logic        face_wr_valid, face_wr_ready, face_wr_done;
+  logic [63:0] face_wr_data;
+  logic        face_abort;
+
+  // ---------------------------------------------------------------------
+  // Video in
+
+  logic        capture_src_valid, capture_src_ready;
+  logic [1:0]  capture_src_data;
+  logic        capture_valid;
+  logic [1:0]  capture_buffer;
+  logic [1:0]  core_capture_buffer;
+
+  value_publisher #(.WIDTH(2)) capture_publisher (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .value     (core_capture_buffer),
+    .src_valid (capture_src_valid),
+    .src_ready (capture_src_ready),
+    .src_data  (capture_src_data)
+  );
+
+  cdc_word #(.WIDTH(2)) capture_crossing (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core),
+    .src_valid (capture_src_valid),
+    .src_ready (capture_src_ready),
+    .src_data  (capture_src_data),
+    .dst_clk   (clk_vin),
+    .dst_rst   (rst_vin),
+    .dst_valid (capture_valid),
+    .dst_data  (capture_buffer)
+  );
+
+  logic        report_valid, report_ready;
+  logic [10:0] report_data;
+  logic        core_report_valid;
+  logic [10:0] core_report_data;
+
+  vin_capture #(
+    .W    (W),
+    .H    (H),
+    .TW   (TW),
+    .TH   (TH),
+    .VACT (VACT)
+  ) capture (
+    .clk          (clk_vin),
+    .rst          (rst_vin),
+    .vin_data     (vin_data),
+    .vin_de       (vin_de),
+    .vin_vsync    (vin_vsync),
+    .buffer_valid (capture_valid),
+    .buffer_id    (capture_buffer),
+    .report_valid (report_valid),
+    .report_ready (report_ready),
+    .report_data  (report_data),
+    .cmd_valid    (video_in_cmd_valid),
+    .cmd_ready    (video_in_cmd_ready),
+    .cmd_addr     (video_in_cmd_addr),
+    .cmd_count    (video_in_cmd_count),
+    .cmd_stride   (video_in_cmd_stride),
+    .wr_valid     (video_in_wr_valid),
+    .wr_ready     (video_in_wr_ready),
+    .wr_data      (video_in_wr_data),
+    .wr_done      (video_in_wr_done),
+    .abort        (video_in_abort)
+  );
+
+  cdc_word #(.WIDTH(11)) report_crossing (
+    .src_clk   (clk_vin),
+    .src_rst   (rst_vin),
+    .src_valid (report_valid),
+    .src_ready (report_ready),
+    .src_data  (report_data),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_valid (core_report_valid),
+    .dst_data  (core_report_data)
+  );
+
+  // ---------------------------------------------------------------------
+  // Video out
+
+  logic        finished_src_valid, finished_src_ready;
+  logic [1:0]  finished_src_data;
+  logic        finished_valid;
+  logic [1:0]  finished_data;
+  logic [1:0]  core_finished;
+
+  value_publisher #(.WIDTH(2)) finished_publisher (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .value     (core_finished),
+    .src_valid (finished_src_valid),
+    .src_ready (finished_src_ready),
+    .src_data  (finished_src_data)
+  );
+
+  cdc_word #(.WIDTH(2)) finished_crossing (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core),
+    .src_valid (finished_src_valid),
+    .src_ready (finished_src_ready),
+    .src_data  (finished_src_data),
+    .dst_clk   (clk_vout),
+    .dst_rst   (rst_vout),
+    .dst_valid (finished_valid),
+    .dst_data  (finished_data)
+  );
+
+  logic        snapshot_valid, snapshot_ready;
+  logic [22:0] snapshot_data;
+  logic        core_snapshot_valid;
+  logic [22:0] core_snapshot_data;
+  logic [15:0] underruns;
+
+  vout_raster #(
+    .H_ACTIVE (H_ACTIVE),
+    .H_FRONT  (H_FRONT),
+    .H_SYNC   (H_SYNC),
+    .H_BACK   (H_BACK),
+    .V_ACTIVE (V_ACTIVE),
+    .V_FRONT  (V_FRONT),
+    .V_SYNC   (V_SYNC),
+    .V_BACK   (V_BACK),
+    .FP       (FP)
+  ) raster (
+    .clk            (clk_vout),
+    .rst            (rst_vout),
+    .vout_clk       (vout_clk),
+    .vout_data      (vout_data),
+    .vout_de        (vout_de),
+    .vout_hsync     (vout_hsync),
+    .vout_vsync     (vout_vsync),
+    .finished_valid (finished_valid),
+    .finished_data  (finished_data),
+    .snapshot_valid (snapshot_valid),
+    .snapshot_ready (snapshot_ready),
+    .snapshot_data  (snapshot_data),
+    .underruns      (underruns),
+    .cmd_valid      (video_out_cmd_valid),
+    .cmd_ready      (video_out_cmd_ready),
+    .cmd_addr       (video_out_cmd_addr),
+    .cmd_count      (video_out_cmd_count),
+    .cmd_stride     (video_out_cmd_stride),
+    .rd_valid       (video_out_rd_valid),
+    .rd_ready       (video_out_rd_ready),
+    .rd_data        (video_out_rd_data),
+    .abort          (video_out_abort)
+  );
+
+  cdc_word #(.WIDTH(23)) snapshot_crossing (
+    .src_clk   (clk_vout),
+    .src_rst   (rst_vout),
+    .src_valid (snapshot_valid),
+    .src_ready (snapshot_ready),
+    .src_data  (snapshot_data),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_valid (core_snapshot_valid),
+    .dst_data  (core_snapshot_data)
+  );
+
+  // underrun count for the register file
+  logic        underrun_src_valid, underrun_src_ready;
+  logic [15:0] underrun_src_data;
+  logic        core_underrun_valid;
+  logic [15:0] core_underrun_data, core_underruns;
+
+  value_publisher #(.WIDTH(16)) underrun_publisher (
+    .clk       (clk_vout),
+    .rst       (rst_vout),
+    .value     (underruns),
+    .src_valid (underrun_src_valid),
+    .src_ready (underrun_src_ready),
+    .src_data  (underrun_src_data)
+  );
+
+  cdc_word #(.WIDTH(16)) underrun_crossing (
+    .src_clk   (clk_vout),
+    .src_rst   (rst_vout),
+    .src_valid (underrun_src_valid),
+    .src_ready (underrun_src_ready),
+    .src_data  (underrun_src_data),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_valid (core_underrun_valid),
+    .dst_data  (core_underrun_data)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                 core_underruns <= '0;
+    else if (core_underrun_valid) core_underruns <= core_underrun_data;
+
+  // ---------------------------------------------------------------------
+  // Core
+
+  // Outputs that a client does not use are left open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  core_top #(
+    .W        (W),
+    .H        (H),
+    .F        (F),
+    .P        (P),
+    .TW       (TW),
+    .TH       (TH),
+    .V_ACTIVE (V_ACTIVE)
+  ) core (
+    .clk_core          (clk_core),
+    .rst_core          (rst_core),
+
+    .reg_valid         (host_reg_valid),
+    .reg_ready         (),
+    .reg_write         (host_reg_write),
+    .reg_addr          (host_reg_addr),
+    .reg_wdata         (host_reg_wdata),
+    .reg_rvalid        (),
+    .reg_rdata         (),
+    .reg_error         (),
+
+    .tile_cmd_valid    (tile_cmd_valid),
+    .tile_cmd_ready    (tile_cmd_ready),
+    .tile_cmd_addr     (tile_cmd_addr),
+    .tile_cmd_count    (tile_cmd_count),
+    .tile_cmd_stride   (tile_cmd_stride),
+    .tile_rd_valid     (tile_rd_valid),
+    .tile_rd_ready     (tile_rd_ready),
+    .tile_rd_data      (tile_rd_data),
+    .tile_rd_last      (tile_rd_last),
+    .tile_abort        (tile_abort),
+
+    .face_cmd_valid    (face_cmd_valid),
+    .face_cmd_ready    (face_cmd_ready),
+    .face_cmd_addr     (face_cmd_addr),
+    .face_cmd_count    (face_cmd_count),
+    .face_cmd_stride   (face_cmd_stride),
+    .face_wr_valid     (face_wr_valid),
+    .face_wr_ready     (face_wr_ready),
+    .face_wr_data      (face_wr_data),
+    .face_wr_done      (face_wr_done),
+    .face_abort        (face_abort),
+
+    .capture_buffer    (core_capture_buffer),
+    .frame_valid       (core_report_valid),
+    .frame_complete    (core_report_data[10]),
+    .frame_buffer      (core_report_data[9:8]),
+    .frame_number      (core_report_data[7:0]),
+
+    .disp_valid        (core_snapshot_valid),
+    .disp_frame        (core_snapshot_data[22:15]),
+    .disp_line         (core_snapshot_data[14:4]),
+    .disp_shown_valid  (core_snapshot_data[3]),
+    .disp_shown        (core_snapshot_data[2]),
+    .disp_taken_valid  (core_snapshot_data[1]),
+    .disp_taken        (core_snapshot_data[0]),
+    .finished_any      (core_finished[1]),
+    .finished_buffer   (core_finished[0]),
+
+    .vin_clock_present (core_present[0]),
+    .rx_clock_present  (core_present[1]),
+    .vout_underflows   (core_underruns),
+    .vin_overflows     (16'd0),
+    .clk_ctrl          (),
+    .ctrl_en           ()
+  );
+
+  // ---------------------------------------------------------------------
+  // SDRAM
+
+  sdram_subsystem memory (
+    .clk_sdram            (clk_sdram),
+    .clk_sdram_fwd        (clk_sdram_fwd),
+    .rst_sdram            (rst_sdram),
+    .init_done            (sdram_ready),
+    .warm_start           (sdram_warm_local),
+
+    .iso_a_req            (iso_a_req),
+    .iso_a_ack            (iso_a_ack),
+    .iso_b_req            (iso_b_req),
+    .iso_b_ack            (iso_b_ack),
+
+    .clk_vout             (clk_vout),
+    .rst_vout             (rst_vout),
+    .video_out_cmd_valid  (video_out_cmd_valid),
+    .video_out_cmd_ready  (video_out_cmd_ready),
+    .video_out_cmd_addr   (video_out_cmd_addr),
+    .video_out_cmd_count  (video_out_cmd_count),
+    .video_out_cmd_stride (video_out_cmd_stride),
+    .video_out_rd_valid   (video_out_rd_valid),
+    .video_out_rd_ready   (video_out_rd_ready),
+    .video_out_rd_data    (video_out_rd_data),
+    .video_out_rd_last    (),
+    .video_out_abort      (video_out_abort),
+
+    .clk_vin              (clk_vin),
+    .rst_vin              (rst_vin),
+    .video_in_cmd_valid   (video_in_cmd_valid),
+    .video_in_cmd_ready   (video_in_cmd_ready),
+    .video_in_cmd_addr    (video_in_cmd_addr),
+    .video_in_cmd_count   (video_in_cmd_count),
+    .video_in_cmd_stride  (video_in_cmd_stride),
+    .video_in_wr_valid    (video_in_wr_valid),
+    .video_in_wr_ready    (video_in_wr_ready),
+    .video_in_wr_data     (video_in_wr_data),
+    .video_in_wr_done     (video_in_wr_done),
+    .video_in_abort       (video_in_abort),
+
+    .clk_core             (clk_core),
+    .rst_core             (rst_core),
+    .tile_cmd_valid       (tile_cmd_valid),
+    .tile_cmd_ready       (tile_cmd_ready),
+    .tile_cmd_addr        (tile_cmd_addr),
+    .tile_cmd_count       (tile_cmd_count),
+    .tile_cmd_stride      (tile_cmd_stride),
+    .tile_rd_valid        (tile_rd_valid),
+    .tile_rd_ready        (tile_rd_ready),
+    .tile_rd_data         (tile_rd_data),
+    .tile_rd_last         (tile_rd_last),
+    .tile_abort           (tile_abort),
+    .face_cmd_valid       (face_cmd_valid),
+    .face_cmd_ready       (face_cmd_ready),
+    .face_cmd_addr        (face_cmd_addr),
+    .face_cmd_count       (face_cmd_count),
+    .face_cmd_stride      (face_cmd_stride),
+    .face_wr_valid        (face_wr_valid),
+    .face_wr_ready        (face_wr_ready),
+    .face_wr_data         (face_wr_data),
+    .face_wr_done         (face_wr_done),
+    .face_abort           (face_abort),
+
+    // host readout stays idle until the host port is in
+    .clk_tx               (clk_tx),
+    .rst_tx               (rst_tx),
+    .host_cmd_valid       (1'b0),
+    .host_cmd_ready       (),
+    .host_cmd_addr        (24'd0),
+    .host_cmd_count       (7'd0),
+    .host_cmd_stride      (9'd0),
+    .host_rd_valid        (),
+    .host_rd_ready        (1'b1),
+    .host_rd_data         (),
+    .host_rd_last         (),
+    .host_abort           (),
+
+    .sdram_clk            (sdram_clk),
+    .sdram_cke            (sdram_cke),
+    .sdram_cs_n           (sdram_cs_n),
+    .sdram_ras_n          (sdram_ras_n),
+    .sdram_cas_n          (sdram_cas_n),
+    .sdram_we_n           (sdram_we_n),
+    .sdram_ba             (sdram_ba),
+    .sdram_a              (sdram_a),
+    .sdram_dqm            (sdram_dqm),
+    .sdram_dq             (sdram_dq)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------
+  // PHY pins at rest until the host port is in
+
+  io_clock_out txc_pin (
+    .clk (clk_tx),
+    .pad (rgmii_txc)
+  );
+
+  assign rgmii_tx_ctl = 1'b0;
+  assign rgmii_txd    = 4'd0;
+  assign phy_mdc      = 1'b0;
+  assign phy_rst_n    = 1'b0;
+
+  // Release MDIO through a tristate driver with its enable low. A bare 'z
+  // is read as X by synthesis and would drive the pin.
+  logic mdio_drive;
+  assign mdio_drive = 1'b0;
+  assign phy_mdio   = mdio_drive ? 1'b0 : 1'bz;
+
+endmodule
