@@ -256,7 +256,7 @@ module tb_top;
     $display("tb_top: first job");
     wait_face_frames(1, 10 * (3 * input_frame()) + 5.0e6, ok);
     check(ok, "output shows faces equal to the model after the first job");
-    check(sink.first_face_frame > 1 && sink.kinds[0] == sink.BACKGROUND_FRAME,
+    check(sink.first_face_frame > 1 && sink.first_frame_background(),
           "output shows the background before the first job");
     for (int lane = 0; lane < 4; lane++) begin
       read_register(LANE_MISSES0 + 16'(4 * lane), value);

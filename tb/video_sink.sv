@@ -75,6 +75,12 @@ module video_sink #(
     endcase
   endfunction
 
+  // Compare inside the sink, where the enum item is in scope. The same
+  // comparison through a hierarchical enum reference failed under Verilator.
+  function automatic bit first_frame_background();
+    return kinds.size() > 0 && kinds[0] == BACKGROUND_FRAME;
+  endfunction
+
   task automatic end_frame();
     frame_kind_t kind;
     kind = classify();

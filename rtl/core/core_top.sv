@@ -238,6 +238,29 @@ module core_top #(
   logic [3:0][6:0]   out_index;
   logic [3:0][31:0]  out_data;
 
+  // Lane skew limit
+  // A lane starts its block m only after every lane with blocks left has
+  // started its block m - 2, so the lanes share the L2 working set.
+  logic [3:0]        block_go, block_taken, block_pending;
+  logic [3:0][10:0]  blocks_started;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      blocks_started <= '0;
+      block_go       <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (job_start)              blocks_started[lane] <= '0;
+        else if (block_taken[lane]) blocks_started[lane] <= blocks_started[lane] + 11'd1;
+
+        block_go[lane] <= 1'b1;
+        for (int other = 0; other < 4; other++)
+          if (block_pending[other] && blocks_started[other] + 11'd1 < blocks_started[lane])
+            block_go[lane] <= 1'b0;
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic              pix_valid, pix_ready, pix_last;
     logic [2:0]        pix_face;
@@ -258,6 +281,9 @@ module core_top #(
       .cfg_cq          (cq),
       .cfg_spacing     (spacing),
       .cfg_block_order (block_order),
+      .block_go        (block_go[lane]),
+      .block_taken     (block_taken[lane]),
+      .block_pending   (block_pending[lane]),
       .pix_valid       (pix_valid),
       .pix_ready       (pix_ready),
       .pix_face        (pix_face),

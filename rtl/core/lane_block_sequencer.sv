@@ -12,6 +12,9 @@ module lane_block_sequencer #(
     input  logic        job_abort,
     input  logic        block_order,
     input  logic        en,
+    input  logic        block_go,
+    output logic        block_taken,
+    output logic        block_pending,
 
     output logic        seq_valid,
     output logic [2:0]  seq_face,
@@ -48,7 +51,9 @@ module lane_block_sequencer #(
     logic       reverse;
     logic       row_end;
 
-    assign block_ready = cursor_skip == 3'd0 && !cursor_done;
+    assign block_ready = cursor_skip == 3'd0 && !cursor_done && block_go;
+    assign block_taken = take_block;
+    assign block_pending = !cursor_done;
     assign reverse = order && cursor_brow[0];
     assign row_end = reverse ? cursor_bcol == 5'd0 : cursor_bcol == LAST_BLOCK;
 

@@ -16,6 +16,9 @@ module map_lane #(
     input  logic [17:0]   cfg_cq,
     input  logic          cfg_spacing,
     input  logic          cfg_block_order,
+    input  logic          block_go,
+    output logic          block_taken,
+    output logic          block_pending,
 
     output logic          pix_valid,
     input  logic          pix_ready,
@@ -72,6 +75,7 @@ module map_lane #(
         .clk, .rst, .job_start, .job_abort,
         .block_order(cfg_block_order),
         .en,
+        .block_go, .block_taken, .block_pending,
         .seq_valid, .seq_face, .seq_i, .seq_j, .seq_a, .seq_b, .seq_last
     );
 

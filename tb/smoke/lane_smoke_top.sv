@@ -41,6 +41,7 @@ module lane_smoke_top #(
         logic        last;
 
         map_lane #(.LANE(lane), .W(W), .H(H), .F(F), .P(P)) u_lane (
+            .block_go(1'b1), .block_taken(), .block_pending(),
             .clk, .rst, .job_start, .job_abort,
             .cfg_face_m, .cfg_cq, .cfg_spacing(1'b0), .cfg_block_order,
             .pix_valid(pix_valid[lane]), .pix_ready(pix_ready[lane]),

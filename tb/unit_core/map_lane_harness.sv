@@ -29,6 +29,7 @@ module map_lane_harness #(
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         map_lane #(.LANE(lane), .W(W), .H(H), .F(F), .P(P)) u_lane (
+            .block_go(1'b1), .block_taken(), .block_pending(),
             .clk, .rst, .job_start, .job_abort,
             .cfg_face_m, .cfg_cq, .cfg_spacing, .cfg_block_order,
             .pix_valid(pix_valid[lane]),
