@@ -3,5 +3,5 @@
 PNR_SEEDS ?= 1 2 3 4
 
 .PHONY: pnr
-pnr: $(SYNTH_DIR)/davit_top.json
+pnr: $(BUILD)/synth/davit_top.json
 	NETLIST=$< PNR_DIR=$(BUILD)/pnr flow/pnr.sh $(PNR_SEEDS)

@@ -136,6 +136,8 @@ module tb_top;
   localparam logic [15:0] STATUS = 16'h0010, JOB_COUNT = 16'h0014, JOB_ABORTS = 16'h0018;
   localparam logic [15:0] FRAMES_CAPTURED = 16'h0020, FRAMES_INCOMPLETE = 16'h0024;
   localparam logic [15:0] LANE_MISSES0 = 16'h0030, SCRATCH = 16'h0050;
+  localparam logic [15:0] JOB_CYCLES = 16'h0028, L2_HITS = 16'h0040, TILE_READS = 16'h0044;
+  localparam logic [15:0] L2_MERGES = 16'h0048, PACKER_STALLS = 16'h004c;
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
     bit error;
@@ -224,6 +226,33 @@ module tb_top;
   bit error, ok;
   int unsigned captured, incomplete, frames_before;
 
+  // SDRAM busy cycles per arbiter port, from command accept until the
+  // controller takes the next command; other cycles without ready are refresh
+  // and initialization
+  longint unsigned busy_cycles [6];
+  longint unsigned sdram_cycles = 0;
+  bit serving = 0;
+  logic [2:0] serving_port = 0;
+
+  always @(posedge dut.memory.clk_sdram) begin
+    sdram_cycles++;
+    if (dut.memory.controller.cmd_valid && dut.memory.controller.cmd_ready) begin
+      serving = 1;
+      serving_port = dut.memory.controller.cmd_port;
+    end else if (dut.memory.controller.cmd_ready) begin
+      serving = 0;
+    end
+    if (serving) busy_cycles[serving_port]++;
+    else if (!dut.memory.controller.cmd_ready) busy_cycles[5]++;
+  end
+
+  function automatic void report_busy();
+    string names [6] = '{"video out", "video in", "tile read", "face write", "host", "refresh+init"};
+    for (int port = 0; port < 6; port++)
+      $display("tb_top: SDRAM busy %-10s %10d cycles, %5.1f%%", names[port], busy_cycles[port],
+               100.0 * busy_cycles[port] / (sdram_cycles == 0 ? 1 : sdram_cycles));
+  endfunction
+
   initial begin
     if (!$value$plusargs("source=%s", source_file)) source_file = "source.hex";
     if (!$value$plusargs("faces=%s", faces_file)) faces_file = "faces.hex";
@@ -266,6 +295,27 @@ module tb_top;
     read_register(JOB_ABORTS, value);
     check(value == 0, "no job aborted in normal operation");
 
+    // job rates of the first job
+    read_register(JOB_CYCLES, value);
+    $display("tb_top: job took %0d core cycles, %0.2f ms at 50 MHz", value, value / 50.0e3);
+`ifdef TB_FULL
+    check(value != 0 && value <= 5_000_000, "the job fits the 100 ms window of 5,000,000 core cycles");
+`endif
+    read_register(TILE_READS, value);
+    $display("tb_top: %0d SDRAM tile reads, %0.3f source reads", value,
+             real'(value) / real'((W / 16) * (H / 16)));
+    check(value <= 2 * (W / 16) * (H / 16), "the job reads the source at most twice");
+    read_register(L2_HITS, value);
+    $display("tb_top: %0d L2 hits", value);
+    read_register(L2_MERGES, value);
+    $display("tb_top: %0d L2 merges", value);
+    read_register(PACKER_STALLS, value);
+    $display("tb_top: %0d lane cycles stalled on the packer", value);
+    memory.report();
+    report_busy();
+
+`ifndef TB_FULL
+
     $display("tb_top: cable pull");
     read_register(FRAMES_INCOMPLETE, incomplete);
     frames_before = sink.frames;
@@ -287,6 +337,7 @@ module tb_top;
     reset_domain(3, "core");
     reset_domain(4, "RGMII receive");
     reset_domain(5, "RGMII transmit");
+`endif
 
     $display("tb_top: final checks");
     check(memory.fence_errors == 0, "the output never reads a face word written after its frame began");
