@@ -27,6 +27,15 @@ CLOCKS = [
     ("rgmii_rxc", r"^PCLKT1_[01]$", 1, 125.0),
 ]
 
+# list generated clock nets (net, MHz)
+GENERATED = [
+    ("clk_sdram", 125.0),
+    ("clk_sdram_fwd", 125.0),
+    ("clk_core", 50.0),
+    ("clk_tx", 125.0),
+    ("clk_vin", 74.25),
+]
+
 
 class PlanError(Exception):
     pass
@@ -217,6 +226,12 @@ def check(args):
     for port in freq_port:
         if port not in ports:
             fail(f"clock {port}", "FREQUENCY PORT on a port that does not exist")
+    for net, mhz in GENERATED:
+        if freq_net.get(net) != mhz:
+            fail(f"clock {net}", f"FREQUENCY NET is {freq_net.get(net)}, needs {mhz} MHz")
+    for net in freq_net:
+        if net not in dict(GENERATED):
+            fail(f"clock {net}", "FREQUENCY NET on a net that is not a generated clock")
 
     # check the pin table against the LPF and iodb
     header, rows = rst_table(args.interface, "Pins")
