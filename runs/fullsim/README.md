@@ -1,0 +1,73 @@
+# Full-size simulation of one job
+
+This run shows the main path end to end at full size: a 1920x960 source in
+a 1080p30 input raster is captured into the SDRAM model, the first job
+renders the six 496x496 padded faces, and the output shows them in the 3x2
+layout of the 1080p30 output raster.
+
+## Command
+
+```
+make fullsim
+```
+
+It builds the model, generates `build/model/sources/full_grid.hex` (the
+latitude and longitude grid), writes the expected faces with the model, and
+runs `tb/tb_top.sv` under Verilator with `TB_FULL` defined. With `TB_FULL`
+the testbench stops after the first job and its final checks; the cable
+pull and the per-domain resets run only in the short-frame test of CI.
+
+The RTL was that of commit `dba8a7f`, unchanged up to `0937e70`. The run
+took 11 minutes of wall time (10.4 minutes of simulation for 234 ms of
+simulated time, 375 us per second).
+
+## Results
+
+| Figure | RTL | Model or limit |
+|---|---|---|
+| displayed faces | every pixel of the six faces equal to the model | bit-exact |
+| L1 misses, lanes 0 to 3 | 5862 / 5872 / 6137 / 6123 | 5862 / 5872 / 6137 / 6123 |
+| job time | 1,869,638 core cycles, 37.39 ms | 100 ms window (5,000,000 cycles) |
+| SDRAM tile reads | 11,109, 1.543 source reads | at most 2; model estimate 11,140 |
+| L2 hits / merges | 12,885 / 0 | model estimate 12,849 / 5 |
+| lane cycles stalled on the packer | 0 | |
+| SDRAM timing violations | 0 | |
+| output frames | 6 background, then 1 face frame, 0 bad | |
+
+The busy cycles per port count from a command's acceptance until the
+controller takes the next command, over the whole 234 ms. Output reads are
+low because the output shows faces only in the last frame, and the host
+port is idle.
+
+| Port | SDRAM cycles | Share |
+|---|---|---|
+| video out | 775,264 | 2.7% |
+| video in | 6,837,690 | 23.4% |
+| tile read | 1,575,702 | 5.4% |
+| face write | 835,146 | 2.9% |
+| host | 0 | 0.0% |
+| refresh and initialization | 306,357 | 1.0% |
+
+Video in takes 23.4%, below the 27.0% of the specification's SDRAM budget.
+The difference was not analysed.
+
+## Excerpt
+
+```
+tb_top: job took 1869638 core cycles, 37.39 ms at 50 MHz
+PASS the job fits the 100 ms window of 5,000,000 core cycles
+tb_top: 11109 SDRAM tile reads, 1.543 source reads
+PASS the job reads the source at most twice
+sdram_model: 0 errors, 0 fence errors, 29189706 cycles, ACT 193441 RD 277760 WR 789904 PRE 193442 REF 30381 MRS 1 BST 0
+tb_top: 7 output frames (6 background, 1 faces, 0 partial, 0 bad), 7 input frames
+20 passed, 0 failed
+```
+
+## Not covered
+
+One job only, on one source, with the lanes in step from the start. The run
+has no host traffic and no trace capture, because neither unit is built, so
+the determinism check of design-review finding R4 (the same miss counts with
+trace and host traffic on and off) has not been run. The full-size run of
+several jobs with VSYNC placed just before a job ends (finding R1) has not
+been run either; the fence check of the SDRAM model held over this job.
