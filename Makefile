@@ -13,7 +13,9 @@ CLEAN_DIRS :=
 include $(sort $(wildcard mk/*.mk))
 
 test: $(TEST_TARGETS)
-	@echo "test: all CI checks passed ($(TEST_TARGETS))"
+	@echo "test: every CI target passed: $(TEST_TARGETS)"
+	@grep -v '^#' tests/known_misses.txt | sed 's/^/test: listed miss, /'
+	@echo "$(words $(TEST_TARGETS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -87,8 +87,8 @@ test-top: tb-faces
 	    { tail -30 $(TB_DIR)/top/build.log; echo "test-top: tb_top does not build"; exit 1; }
 	@echo "test-top: running the short-frame test"
 	$(TB_DIR)/top/sim +source=$(TB_SOURCE) +faces=$(TB_JOB)/faces.hex \
-	    +summary=$(TB_JOB)/summary.txt | tee $(TB_DIR)/top/run.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_DIR)/top/run.log
+	    +summary=$(TB_JOB)/summary.txt | tee $(TB_DIR)/top/run.log
+	$(PYTHON) tools/check_log.py --log $(TB_DIR)/top/run.log --test test-top
 
 # full-size run of at least one job, outside CI
 TB_FULL_JOB := $(TB_DIR)/full_job

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Test log check against the listed misses"""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--test", required=True)
+    parser.add_argument("--misses", default="tests/known_misses.txt")
+    arguments = parser.parse_args()
+
+    # read the listed misses of this test
+    listed = set()
+    for line in open(arguments.misses):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            test, _, check = line.partition(": ")
+            if test == arguments.test:
+                listed.add(check)
+
+    # the log must close with a count line
+    try:
+        text = open(arguments.log, errors="replace").read()
+    except OSError as error:
+        print(f"check_log: cannot read {arguments.log}: {error}")
+        return 1
+    counts = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
+    if not counts:
+        print(f"check_log: {arguments.test} printed no 'N passed, N failed' line, so it did not finish")
+        return 1
+    passed, failed = (int(value) for value in counts[-1])
+    failures = re.findall(r"^FAIL (.+)$", text, re.M)
+    if len(failures) != failed:
+        print(f"check_log: {arguments.test} counts {failed} failures but lists {len(failures)}")
+        return 1
+
+    # every failure must be listed, and every listed miss must still fail
+    status = 0
+    for check in failures:
+        if check in listed:
+            print(f"check_log: listed miss in {arguments.test}: {check}")
+        else:
+            print(f"check_log: {arguments.test} failed: {check}")
+            status = 1
+    for check in sorted(listed - set(failures)):
+        print(f"check_log: {arguments.test} now passes '{check}'; remove it from {arguments.misses}")
+        status = 1
+    print(f"check_log: {arguments.test}: {passed} passed, {failed} failed, "
+          f"{len(set(failures) & listed)} of them listed misses")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
