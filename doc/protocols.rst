@@ -94,6 +94,9 @@ Requests are accepted into a buffer of two. A request moves from there into
 ``T0`` only while the response queue (8 requests) has a free place for it,
 counting requests still in the tag pipeline. ``T2`` therefore never waits for
 the response queue.
+At most 12 requests are open at once: two in the request buffer, eight in
+the response queue and two in the response output register. The filter's
+tap queue (16 entries) must cover them.
 
 Line state
 ~~~~~~~~~~

@@ -215,7 +215,10 @@ Lost input
 A clock-activity monitor on ``clk_ref`` watches the pad clock ``vin_clk``
 and the lock of the UL PLL. When the clock stops, the video-in domain is
 isolated and reset, the partial frame is discarded and counted in
-``FRAMES_INCOMPLETE``, and its buffer is not complete. The job, the output
+``FRAMES_INCOMPLETE``, and its buffer is not complete. Every reset of the
+video-in domain alone, by a lost clock or by ``SOFT_RESET``, counts one
+incomplete frame, also when it comes in vertical blanking, because the
+capture logic keeps no state across its own reset. The job, the output
 and the host port go on. STATUS bit 6 is clear while the clock is absent.
 
 When the clock returns, the monitor waits for PLL lock and 1,024 reference

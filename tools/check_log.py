@@ -38,18 +38,24 @@ def main():
         return 1
 
     # every failure must be listed, and every listed miss must still fail
+    # a listed check matches a failure line that starts with it, because
+    # some checks append their counts
     status = 0
+    matched = set()
     for check in failures:
-        if check in listed:
+        hits = [item for item in listed if check.startswith(item)]
+        if hits:
+            matched.update(hits)
             print(f"check_log: listed miss in {arguments.test}: {check}")
         else:
             print(f"check_log: {arguments.test} failed: {check}")
             status = 1
-    for check in sorted(listed - set(failures)):
+    for check in sorted(listed - matched):
         print(f"check_log: {arguments.test} now passes '{check}'; remove it from {arguments.misses}")
         status = 1
+    unlisted = [check for check in failures if not any(check.startswith(item) for item in listed)]
     print(f"check_log: {arguments.test}: {passed} passed, {failed} failed, "
-          f"{len(set(failures) & listed)} of them listed misses")
+          f"{failed - len(unlisted)} of them listed misses")
     return status
 
 

@@ -47,6 +47,7 @@ module core_top #(
 
   output logic [1:0]  capture_buffer,
   input  logic        frame_valid,
+  input  logic        vin_lost,
   input  logic        frame_complete,
   input  logic [1:0]  frame_buffer,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -157,6 +158,13 @@ module core_top #(
     end
   end
 
+  // Turn video-in resets into a toggle as well
+  logic lost_toggle;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)      lost_toggle <= 1'b0;
+    else if (vin_lost) lost_toggle <= ~lost_toggle;
+
   // Job control
   logic       job_run, job_abort, job_face_buf;
   logic [1:0] job_source_buf;
@@ -174,6 +182,7 @@ module core_top #(
     .vin_clock_present     (vin_clock_present),
     .rx_clock_present      (rx_clock_present),
     .frame_toggle          (frame_toggle),
+    .lost_toggle           (lost_toggle),
     .frame_complete        (frame_complete_held),
     .frame_buffer          (frame_buffer_held),
     .capture_buffer        (capture_buffer),

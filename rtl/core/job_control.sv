@@ -15,6 +15,7 @@ module job_control
   input  logic        rx_clock_present,
 
   input  logic        frame_toggle,
+  input  logic        lost_toggle,
   input  logic        frame_complete,
   input  logic [1:0]  frame_buffer,
   output logic [1:0]  capture_buffer,
@@ -79,6 +80,7 @@ module job_control
 
   // Detect a new frame report
   logic frame_seen;
+  logic lost_seen;
   logic frame_event;
   logic end_seen;
   logic end_event;
@@ -169,6 +171,7 @@ module job_control
       trigger_drops   <= '0;
       frames_captured <= '0;
       frames_incomplete <= '0;
+      lost_seen       <= 1'b0;
       job_cycles      <= '0;
     end else if (ctrl_en) begin
       job_abort      <= job_fail;
@@ -186,10 +189,14 @@ module job_control
           newest_complete <= frame_buffer;
           trigger_phase   <= (trigger_phase == 2'd2) ? 2'd0 : trigger_phase + 2'd1;
         end else begin
-          frames_incomplete <= frames_incomplete + 32'd1;
           if (newest_complete == frame_buffer) complete_any <= 1'b0;
         end
       end
+
+      // Count incomplete frames, reported ones and those lost to a reset
+      if (lost_toggle != lost_seen) lost_seen <= lost_toggle;
+      frames_incomplete <= frames_incomplete + 32'(frame_event && !frame_complete)
+                           + 32'(lost_toggle != lost_seen);
 
       // Queue or drop a trigger
       if (trigger_taken) begin

@@ -102,6 +102,7 @@ module davit_top #(
   logic       soft_valid;
   logic [5:0] soft_mask;
   logic       vin_present, rx_present;
+  logic       vin_lost_ref, core_vin_lost;
 
   reset_control #(
     .HOLD_CYCLES  (RESET_HOLD_CYCLES),
@@ -124,7 +125,18 @@ module davit_top #(
     .iso_b_ack   (iso_b_ack),
     .vin_clk_pin (vin_clk),
     .vin_present (vin_present),
-    .rx_present  (rx_present)
+    .rx_present  (rx_present),
+    .vin_lost    (vin_lost_ref)
+  );
+
+  // video-in resets for FRAMES_INCOMPLETE
+  cdc_pulse vin_lost_crossing (
+    .src_clk   (clk_ref_25),
+    .src_rst   (rst_ref),
+    .src_pulse (vin_lost_ref),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_pulse (core_vin_lost)
   );
 
   // host-port hooks
@@ -183,8 +195,7 @@ module davit_top #(
     .q   (core_present)
   );
 
-  // ---------------------------------------------------------------------
-  // Memory ports
+  // declare the memory ports
 
   logic        video_out_cmd_valid, video_out_cmd_ready;
   logic [23:0] video_out_cmd_addr;
@@ -218,8 +229,7 @@ module davit_top #(
   logic [63:0] face_wr_data;
   logic        face_abort;
 
-  // ---------------------------------------------------------------------
-  // Video in
+  // capture video
 
   logic        capture_src_valid, capture_src_ready;
   logic [1:0]  capture_src_data;
@@ -250,6 +260,7 @@ module davit_top #(
 
   logic        report_valid, report_ready;
   logic [10:0] report_data;
+  logic [15:0] overflows;
   logic        core_report_valid;
   logic [10:0] core_report_data;
 
@@ -270,6 +281,7 @@ module davit_top #(
     .report_valid (report_valid),
     .report_ready (report_ready),
     .report_data  (report_data),
+    .overflows    (overflows),
     .cmd_valid    (video_in_cmd_valid),
     .cmd_ready    (video_in_cmd_ready),
     .cmd_addr     (video_in_cmd_addr),
@@ -294,8 +306,38 @@ module davit_top #(
     .dst_data  (core_report_data)
   );
 
-  // ---------------------------------------------------------------------
-  // Video out
+  // overflow count for the register file
+  logic        overflow_src_valid, overflow_src_ready;
+  logic [15:0] overflow_src_data;
+  logic        core_overflow_valid;
+  logic [15:0] core_overflow_data, core_overflows;
+
+  value_publisher #(.WIDTH(16)) overflow_publisher (
+    .clk       (clk_vin),
+    .rst       (rst_vin),
+    .value     (overflows),
+    .src_valid (overflow_src_valid),
+    .src_ready (overflow_src_ready),
+    .src_data  (overflow_src_data)
+  );
+
+  cdc_word #(.WIDTH(16)) overflow_crossing (
+    .src_clk   (clk_vin),
+    .src_rst   (rst_vin),
+    .src_valid (overflow_src_valid),
+    .src_ready (overflow_src_ready),
+    .src_data  (overflow_src_data),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_valid (core_overflow_valid),
+    .dst_data  (core_overflow_data)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                 core_overflows <= '0;
+    else if (core_overflow_valid) core_overflows <= core_overflow_data;
+
+  // drive video out
 
   logic        finished_src_valid, finished_src_ready;
   logic [1:0]  finished_src_data;
@@ -408,8 +450,7 @@ module davit_top #(
     if (rst_core)                 core_underruns <= '0;
     else if (core_underrun_valid) core_underruns <= core_underrun_data;
 
-  // ---------------------------------------------------------------------
-  // Core
+  // instantiate the core
 
   // Outputs that a client does not use are left open.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -458,6 +499,7 @@ module davit_top #(
 
     .capture_buffer    (core_capture_buffer),
     .frame_valid       (core_report_valid),
+    .vin_lost          (core_vin_lost),
     .frame_complete    (core_report_data[10]),
     .frame_buffer      (core_report_data[9:8]),
     .frame_number      (core_report_data[7:0]),
@@ -475,13 +517,12 @@ module davit_top #(
     .vin_clock_present (core_present[0]),
     .rx_clock_present  (core_present[1]),
     .vout_underflows   (core_underruns),
-    .vin_overflows     (16'd0),
+    .vin_overflows     (core_overflows),
     .clk_ctrl          (),
     .ctrl_en           ()
   );
 
-  // ---------------------------------------------------------------------
-  // SDRAM
+  // instantiate the SDRAM subsystem
 
   sdram_subsystem memory (
     .clk_sdram            (clk_sdram),
@@ -571,8 +612,7 @@ module davit_top #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // ---------------------------------------------------------------------
-  // PHY pins at rest until the host port is in
+  // hold the PHY pins at rest until the host port is in
 
   io_clock_out txc_pin (
     .clk (clk_tx),

@@ -1,6 +1,8 @@
 // Forwarded clock through ODDRX1F
 
-module io_clock_out (
+module io_clock_out #(
+  parameter bit INVERT = 1'b0
+) (
   input  logic clk,
   output logic pad
 );
@@ -9,12 +11,12 @@ module io_clock_out (
   ODDRX1F register (
     .SCLK (clk),
     .RST  (1'b0),
-    .D0   (1'b1),
-    .D1   (1'b0),
+    .D0   (!INVERT),
+    .D1   (INVERT),
     .Q    (pad)
   );
 `else
-  assign pad = clk;
+  assign pad = INVERT ? !clk : clk;
 `endif
 
 endmodule

@@ -25,10 +25,11 @@ module reset_control #(
 
   input  logic       vin_clk_pin,
   output logic       vin_present,
-  output logic       rx_present
+  output logic       rx_present,
+  output logic       vin_lost
 );
 
-  // domain numbers, in SOFT_RESET bit order
+  // number the domains in SOFT_RESET bit order
   localparam int VIN   = 0;
   localparam int VOUT  = 1;
   localparam int SDRAM = 2;
@@ -36,10 +37,10 @@ module reset_control #(
   localparam int RX    = 4;
   localparam int TX    = 5;
 
-  // client side of each arbiter port, the SDRAM side is always side B
+  // map each arbiter port to its client, side B is always the SDRAM
   localparam int SIDE_A [5] = '{VOUT, VIN, CORE, CORE, TX};
 
-  // reference domain reset and power-up hold
+  // hold everything after the button and until PLL lock
   logic                           button_rst;
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold;
   logic                           pll_lock_sync, vin_lock_sync;
@@ -66,7 +67,7 @@ module reset_control #(
 
   assign global_reset = hold != $bits(hold)'(HOLD_CYCLES) || !pll_lock_sync;
 
-  // clock monitors
+  // watch the video-in and receive clocks
   clock_monitor #(
     .STOP_CYCLES  (STOP_CYCLES),
     .RETURN_EDGES (RETURN_EDGES)
@@ -90,7 +91,7 @@ module reset_control #(
   logic [5:0] absent;
   assign absent = {1'b0, !rx_present, 3'b000, !(vin_present && vin_lock_sync)};
 
-  // isolation acknowledges and domain resets, seen from here
+  // bring acknowledges and domain resets into the reference clock
   logic [4:0] iso_a_ack_sync, iso_b_ack_sync;
   logic [5:0] domain_rst_sync;
 
@@ -108,7 +109,7 @@ module reset_control #(
     .q   (domain_rst_sync)
   );
 
-  // per-domain sequence: isolate, reset, release, reopen
+  // step each domain through isolate, reset, release and reopen
   typedef enum logic [1:0] {
     HOLD,
     RELEASE,
@@ -207,5 +208,11 @@ module reset_control #(
       for (int p = 0; p < 5; p++) iso_a_req[p] <= isolating[SIDE_A[p]];
       iso_b_req <= isolating[SDRAM];
     end
+
+  // report a video-in reset alone, which loses the frame being captured
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) vin_lost <= 1'b0;
+    else         vin_lost <= !global_reset && state[VIN] == RUN
+                             && (absent[VIN] || soft_pending[VIN]) && opened[VIN];
 
 endmodule

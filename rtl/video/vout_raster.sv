@@ -59,8 +59,7 @@ module vout_raster #(
     $error("vout_raster: layout does not fit the raster");
   end
 
-  // ---------------------------------------------------------------------
-  // Raster counters
+  // run the raster
 
   logic [H_BITS-1:0] h, h_next;
   logic [V_BITS-1:0] v;
@@ -68,7 +67,7 @@ module vout_raster #(
 
   assign h_next       = (h == H_BITS'(H_TOTAL - 1)) ? '0 : h + 1'b1;
   assign line_start   = h == '0;
-  assign frame_switch = line_start && v == V_BITS'(VS_LINE);
+  assign frame_switch = h == H_BITS'(HS_START) && v == V_BITS'(VS_LINE);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -111,13 +110,16 @@ module vout_raster #(
       end
     end
 
-  // ---------------------------------------------------------------------
-  // Face buffer per frame
+  // take the face buffer at VSYNC
 
   logic       taken_valid, taken;
   logic       shown_valid, shown;
   logic [7:0] frame;
 
+  logic after_reset;
+
+  // Show background in the first frame after a reset and for the rest of a
+  // frame whose port was aborted, because its lines may be lost.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       taken_valid <= 1'b0;
@@ -125,15 +127,19 @@ module vout_raster #(
       shown_valid <= 1'b0;
       shown       <= 1'b0;
       frame       <= '0;
+      after_reset <= 1'b1;
     end else begin
       if (finished_valid) begin
         taken_valid <= finished_data[1];
         taken       <= finished_data[0];
       end
       if (frame_switch) begin
-        shown_valid <= taken_valid;
+        shown_valid <= taken_valid && !after_reset;
         shown       <= taken;
         frame       <= frame + 1'b1;
+        after_reset <= 1'b0;
+      end else if (abort) begin
+        shown_valid <= 1'b0;
       end
     end
 
@@ -149,8 +155,7 @@ module vout_raster #(
       snapshot_data  <= {frame, v, shown_valid, shown, taken_valid, taken};
     end
 
-  // ---------------------------------------------------------------------
-  // Fetch one line ahead of the scan
+  // fetch one line ahead of the scan
 
   typedef enum logic [1:0] {
     FETCH_IDLE,
@@ -165,6 +170,7 @@ module vout_raster #(
   logic               target_layout;
   logic [TAG_BITS-1:0] fetch_tag;
   logic [11:0]        fetch_index;
+  logic [23:0]        fetch_addend, fetch_product;
   logic [23:0]        face_addr, fetch_addr;
   logic [9:0]         seg_left;
   logic [1:0]         fetch_slot;
@@ -197,14 +203,16 @@ module vout_raster #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fetch       <= FETCH_IDLE;
-      fetch_tag   <= '0;
-      fetch_index <= '0;
-      face_addr   <= '0;
-      fetch_addr  <= '0;
-      seg_left    <= '0;
-      fetch_slot  <= '0;
-      cmd_valid   <= 1'b0;
+      fetch         <= FETCH_IDLE;
+      fetch_tag     <= '0;
+      fetch_index   <= '0;
+      fetch_addend  <= '0;
+      fetch_product <= '0;
+      face_addr     <= '0;
+      fetch_addr    <= '0;
+      seg_left      <= '0;
+      fetch_slot    <= '0;
+      cmd_valid     <= 1'b0;
     end else if (abort) begin
       // give up the line, the port is closing
       fetch     <= FETCH_IDLE;
@@ -213,21 +221,30 @@ module vout_raster #(
       case (fetch)
         FETCH_IDLE:
           if (pending_valid && !record_full && !line_start) begin
-            fetch     <= FETCH_PREPARE;
-            fetch_tag <= {frame, pending_line};
+            fetch         <= FETCH_PREPARE;
+            fetch_tag     <= {frame, pending_line};
+            fetch_addend  <= 24'(SEG_WORDS);
+            fetch_product <= '0;
             if (pending_line >= V_BITS'(Y0 + FP))
               fetch_index <= 12'(pending_line - V_BITS'(Y0 + FP)) + 12'(3 * FP);
             else
               fetch_index <= 12'(pending_line - V_BITS'(Y0));
           end
-        FETCH_PREPARE: begin
-          fetch      <= FETCH_ISSUE;
-          face_addr  <= (shown ? 24'h400000 : 24'h300000) + 24'(fetch_index) * 24'(SEG_WORDS);
-          fetch_addr <= (shown ? 24'h400000 : 24'h300000) + 24'(fetch_index) * 24'(SEG_WORDS);
-          seg_left   <= 10'(SEG_WORDS);
-          fetch_slot <= '0;
-          cmd_valid  <= 1'b1;
-        end
+        // Multiply by shift and add, one index bit per cycle, to keep the
+        // multipliers for the lanes.
+        FETCH_PREPARE:
+          if (fetch_index != '0) begin
+            if (fetch_index[0]) fetch_product <= fetch_product + fetch_addend;
+            fetch_index  <= fetch_index >> 1;
+            fetch_addend <= fetch_addend << 1;
+          end else begin
+            fetch      <= FETCH_ISSUE;
+            face_addr  <= (shown ? 24'h400000 : 24'h300000) + fetch_product;
+            fetch_addr <= (shown ? 24'h400000 : 24'h300000) + fetch_product;
+            seg_left   <= 10'(SEG_WORDS);
+            fetch_slot <= '0;
+            cmd_valid  <= 1'b1;
+          end
         FETCH_ISSUE:
           if (cmd_ready) begin
             if (seg_left != chunk) begin
@@ -247,16 +264,15 @@ module vout_raster #(
       endcase
     end
 
-  // ---------------------------------------------------------------------
-  // Lines in flight, in command order
+  // track lines in flight in command order
 
   localparam int RECORDS = 4;
 
-  logic [TAG_BITS-1:0] records [RECORDS];
+  logic [RECORDS-1:0][TAG_BITS-1:0] records;
   logic [1:0]          record_write, record_read;
   logic [2:0]          record_count;
 
-  assign record_push  = fetch == FETCH_PREPARE && !abort;
+  assign record_push  = fetch == FETCH_PREPARE && fetch_index == '0 && !abort;
   assign record_full  = record_count == 3'(RECORDS);
   assign record_empty = record_count == '0;
   assign record_head  = records[record_read];
@@ -279,8 +295,7 @@ module vout_raster #(
   always_ff @(posedge clk)
     if (record_push) records[record_write] <= fetch_tag;
 
-  // ---------------------------------------------------------------------
-  // Returned words into the line buffer
+  // store returned words
 
   logic [1:0]          return_slot;
   logic [SEG_BITS-1:0] return_word;
@@ -318,8 +333,7 @@ module vout_raster #(
       end
     end
 
-  // ---------------------------------------------------------------------
-  // Scan out
+  // scan out
 
   logic        line_match, line_show, show;
   logic [31:0] buffer_word;
@@ -379,7 +393,9 @@ module vout_raster #(
     .pad ({vout_vsync, vout_hsync, vout_de, vout_data})
   );
 
-  io_clock_out clock_pin (
+  // Invert the forwarded clock, so the sink's rising edge falls half a
+  // period after the data change.
+  io_clock_out #(.INVERT(1'b1)) clock_pin (
     .clk (clk),
     .pad (vout_clk)
   );

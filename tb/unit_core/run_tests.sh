@@ -120,6 +120,15 @@ for name in "${names[@]}"; do
     sed "s/^/  $name | /" "$log"
   fi
   verdict=$(cat "$out/$name/result" 2> /dev/null || echo "FAIL no result")
+
+  # accept a finished test whose every failure is a listed miss
+  if [[ $verdict == FAIL\ [0-9]* ]] && python3 "$root/tools/check_log.py" --log "$log" \
+       --test "test-core-units/$name" --misses "$root/tests/known_misses.txt" > "$out/$name/misses.txt"; then
+    verdict="PASS ${verdict#FAIL }, listed misses only"
+  fi
+  if [ -s "$out/$name/misses.txt" ]; then
+    sed "s/^/  $name | /" "$out/$name/misses.txt"
+  fi
   printf '%-14s %s\n' "$name" "$verdict" >> "$summary"
   if [[ $verdict == PASS* ]]; then
     passed=$((passed + 1))

@@ -471,8 +471,9 @@ int main(int argc, char **argv)
         size_t early = 0;
         for (uint64_t cycle : accepted)
             early += cycle < timing.rsp_hold_until;
-        results.check(early <= 10, "%zu requests taken while no response could leave, at most 8 in the queue and 2 "
-                                   "in the output buffer", early);
+        // the two-entry request buffer ahead of T0 counts too
+        results.check(early <= 12, "%zu requests taken while no response could leave, at most 2 in the request "
+                                   "buffer, 8 in the queue and 2 in the output buffer", early);
         results.end(("taken while held " + std::to_string(early)).c_str());
     }
 

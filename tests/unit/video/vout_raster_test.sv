@@ -197,6 +197,7 @@ module vout_raster_test;
   frame_t      current;
   int          frame_number = -1;
   logic [1:0]  current_shown = 2'b00;
+  bit          first_after_reset = 0;
   bit          vsync_previous = 0, in_line = 0, synced = 0;
   int          x = 0, y = -1;
   int unsigned line_match, line_background, line_other, mismatches_printed = 0;
@@ -261,6 +262,10 @@ module vout_raster_test;
     // The switch point is the VSYNC edge itself. Allow the pin delay and one
     // cycle of margin for the value to reach the raster.
     current.shown = received_by(cycle - PIN_DELAY - 2);
+
+    // the first frame after a reset is background whatever was delivered
+    if (first_after_reset) current.shown = 2'b00;
+    first_after_reset = 0;
     current_shown = current.shown;
     seen_background_line = 0;
     y = -1;
@@ -274,6 +279,7 @@ module vout_raster_test;
     in_line = 0;
     vsync_previous = 0;
     current_shown = 2'b00;
+    first_after_reset = 1;
     have_previous = 0;
     valid_since = -1;
     deliveries.push_back('{cycle, 2'b00});
@@ -380,6 +386,9 @@ module vout_raster_test;
 
     // close the port around an abort
     abort <= abort_request;
+
+    // an aborted frame shows background to its end
+    if (abort_request) current_shown = 2'b00;
     if (abort_request) closed_cycles = 3 * H_TOTAL;
     abort_request = 0;
     if (closed_cycles != 0) closed_cycles--;
