@@ -201,62 +201,89 @@ Test                   Checks                                              Seede
                        line, single grants, no command replaced
 ``async_fifo``         order and count of 16-bit words over six phases of  full flag one pointer
                        unrelated clocks and random rates, levels           bit short
-``vin_capture``        a frame captured into S1 in the tile layout, every  none shown yet
-                       command at least 32 words inside one page (design
-                       review R3), complete frames reported, capture after
-                       a cable pull and reset
-``vout_raster``        not written                                         none
+``vin_capture``        a frame captured into S1 in the tile layout, every  frame reported complete
+                       command at least 32 words inside one page (design   before its ``wr_done``
+                       review R3), complete frames reported only after
+                       their ``wr_done``, capture after a cable pull,
+                       abort and reset
+``vout_raster``        layout position of every face, background, buffer   face line read across a
+                       switch at the VSYNC edge only, snapshot contents,   page, switch to the next
+                       page splits, underruns, abort, first frame after    frame's buffer, snapshot
+                       a reset, a read in the first cycle after reset      of the fetched line
 ====================== =================================================== =========================
 
 Results
 -------
 
-These are the results of the last runs before this chapter was written.
+These are the results at the commit of the README's status section.
 
 =================== ================ ====================================================
-Test                Result           Cause of each failure
+Test                Result           Note
 =================== ================ ====================================================
 ``sdram_model``     34 and 33 passed Icarus runs one check more (undriven write data)
-``sdram_subsystem`` 16 passed,       tRFC: the controller refreshes for 9 cycles (72 ns)
-                    4 failed         against 110 ns. Across an SDRAM reset the
-                                     controller waits 200 us with no refresh and a row
-                                     left open, which breaks the refresh window and
-                                     tRAS max. With ``-DSDRAM_T_RFC=66.0`` only the
-                                     reset checks fail. Note that one 512-word host
-                                     read took between 0.4 and 1.5 ms to drain after
-                                     the other ports had stopped.
-``sdram_arbiter``   11 passed,       the arbiter promotes video out below 512 words and
-                    2 failed         video in from 256 words, against 384 and 128 in the
-                                     specification
-``async_fifo``      4 passed         
-``vin_capture``     2 passed,        no frame is reported complete with this responder,
-                    3 failed         cause not yet found
-``tb_top``          does not build   ``core_top`` and the host port do not exist yet
+``sdram_subsystem`` 20 passed
+``sdram_arbiter``   13 passed
+``async_fifo``      4 passed
+``vin_capture``     11 passed        the first runs failed on a responder that popped
+                                     its address queue twice per beat
+``vout_raster``     25 passed        its first run found three RTL faults (faces after
+                                     an abort, the buffer taken before the VSYNC edge,
+                                     faces in the first frame after a reset), now fixed
+``tb_top``          40 passed        short frames, in CI
+``tb_top`` full     20 passed        ``make fullsim``, one job at full size, outside CI
 =================== ================ ====================================================
 
-``seeded_bugs.sh`` copies one file, applies the edit of the unit test table
-and expects a named message in the run. Its last run caught all four
-(``4 passed, 0 failed``). Because ``sdram_subsystem`` and ``sdram_arbiter``
-already fail, the script looks for the message of the planted bug (for
-example ``ERROR tRCD``) rather than for a failed count.
+``tests/unit/mem/seeded_bugs.sh`` copies one file, applies the edit of the unit
+test table and expects a named message in the run. Its last run caught all
+four (``4 passed, 0 failed``). ``tests/unit/video/seeded_bugs.sh`` does the
+same for the two video tests (``4 passed, 0 failed``).
+
+A check that fails on a known fault of the design is listed in
+``tests/known_misses.txt``. The test still runs it and prints it as a listed
+miss, and the run fails if a listed check passes again or an unlisted check
+fails.
+
+Test plan for units not built
+-----------------------------
+
+The host port and trace capture are not built. Their tests are planned as
+follows and belong to the top-level testbench.
+
+===== ====================================================================
+Case  Test
+===== ====================================================================
+R8    readouts started at ten phases of the job period with a
+      frame-numbered source, each completed readout carrying one frame
+      number, every face readout completing
+R10   each domain's soft-reset bit written over UDP: one pulse and one
+      response, then the response dropped and the request resent, answered
+      from the store with no second pulse
+R11   two different requests with one sequence number from two source
+      ports, both executed, and an exact resend answered from the store
+S1    a face readout and a source readout with the cable pulled, with
+      capture frozen and with ``JOB_ENABLE`` clear, each starting at once
+      and completing with the expected frame tag
+S5    two clients interleaving with a dropped response, each request
+      executed once; a fifth client refused until an entry is released
+R4    the same job with trace capture and host traffic on and off, with
+      identical faces and per-lane miss counts
+===== ====================================================================
 
 Not covered yet
 ---------------
 
-* ``tb_top`` has never run, because ``davit_top`` does not build without
-  ``core_top``. Its hierarchical paths are guesses until then.
-* ``vout_raster`` has no unit test (layout position, background before the
-  first buffer, switch only at VSYNC). The sink of ``tb_top`` checks the
-  first two at the top level only.
-* Stalls are only the cable pull and the drift. No test slows the SDRAM or a
-  lane on purpose, so the design review R6 and R7 cases are not run.
-* The host port, readouts (R8), repeats (R10, R11), trace on and off (R4) and
-  the job overrun with a slow output clock are not tested.
-* The full-size run has not been made.
-* Setup and hold at the SDRAM pins are not checked, because the run has zero
-  delays. They are covered only by the budget of the clock chapter.
+* Stalls are only the cable pull and the drift. No test slows the SDRAM on
+  purpose, so the short-frame run of design-review finding R7 (output clock
+  1% slow, raised SDRAM latency, overrunning jobs) is not run. The packer
+  stall case of R6 is covered by the core unit test only.
+* The host port, readouts (R8), repeats (R10, R11), trace on and off (R4)
+  are not tested, because the units are not built.
+* Setup and hold at the SDRAM pins are not checked, because the runs have
+  zero delays. They are covered only by the budget of the clock chapter.
 * Under Verilator undriven write data read as zero, so that rule needs an
   Icarus run.
 * The fence for R1 assumes that the output reads nothing of a frame before
-  its VSYNC and that no host readout runs.
-* Per-port busy-cycle counts (R3 at full size) are not collected.
+  its VSYNC and that no host readout runs. The full-size run of several jobs
+  with VSYNC placed just before a job ends is not written.
+* Isolation requests back to back and the write-beat gating after an abort
+  have no directed test.
