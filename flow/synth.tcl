@@ -7,6 +7,16 @@ if {[info exists ::env(TOP)]} { set top $::env(TOP) }
 # read the RTL
 read_slang -D SYNTHESIS --top $top flow/ecp5_cells.sv {*}[split [string trim $::env(RTL_SRCS)]]
 
-# map to the ECP5
-synth_ecp5 -top $top -nowidelut -json $::env(OUT)
+# map to the ECP5 up to the LUT mapping
+synth_ecp5 -top $top -nowidelut -run :map_luts
+
+# Map LUTs with the default ABC9 script less its final &mfs, which aborts on
+# some netlists of this design with an assertion inside ABC.
+check -latchonly -assert
+techmap -map +/lattice/latches_map.v
+abc9 -W 300 -script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v}
+clean
+
+# map cells and write the netlist
+synth_ecp5 -top $top -nowidelut -run map_cells: -json $::env(OUT)
 tee -q -o $::env(STAT) stat
