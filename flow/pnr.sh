@@ -23,15 +23,22 @@ for seed in $seeds; do
         --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" \
         --textcfg "$out/seed$seed/davit_top.config" \
-        --log "$out/seed$seed/pnr.log" > /dev/null 2>&1
+        --log "$out/seed$seed/pnr.log" > "$out/seed$seed/stdout.txt" 2>&1
       echo $? > "$out/seed$seed/exit_code"
       echo "pnr: seed $seed finished with exit code $(cat "$out/seed$seed/exit_code")" ) &
 done
 wait
 
-# summarize, draw the committed seed and pack its bitstream
+# summarize, list the lane sites, draw the committed seed and pack its bitstream
 python3 flow/pnr_summary.py "$out" $seeds
 status=$?
+for seed in $seeds; do
+    if [ -f "$out/seed$seed/routed.json" ]; then
+        echo "pnr: lane sites of seed $seed"
+        python3 flow/lane_sites.py "$out/seed$seed/routed.json" > "$out/seed$seed/lane_sites.md" || status=1
+        tail -1 "$out/seed$seed/lane_sites.md"
+    fi
+done
 first=${seeds%% *}
 if [ -f "$out/seed$first/routed.json" ]; then
     python3 flow/placement_png.py "$out/seed$first/routed.json" "$out/seed$first/placement.png"
