@@ -38,6 +38,7 @@ module async_fifo #(
   logic [P-1:0] rd_binary, rd_gray;
   logic [P-1:0] rd_gray_sync, wr_gray_sync;
   logic [P-1:0] rd_gray_seen, wr_gray_seen;
+  logic [P-1:0] rd_binary_seen, wr_binary_seen;
 
   cdc_sync #(.WIDTH(P)) rd_pointer_crossing (
     .clk (wr_clk),
@@ -54,68 +55,109 @@ module async_fifo #(
   );
 
   // A side under clear ignores the far pointer, so a far side that is being
-  // reset or cleared at the same time is never seen half way.
-  assign rd_gray_seen = wr_clear ? '0 : rd_gray_sync;
-  assign wr_gray_seen = rd_clear ? '0 : wr_gray_sync;
-
-  // write side
-  logic         push;
-  logic [P-1:0] wr_binary_next, wr_gray_next;
-  logic         full_next;
-
-  assign push           = wr_valid && wr_ready;
-  assign wr_binary_next = wr_binary + P'(push);
-  assign wr_gray_next   = to_gray(wr_binary_next);
-  assign full_next      = wr_gray_next == {~rd_gray_seen[P-1:P-2], rd_gray_seen[P-3:0]};
-
+  // reset or cleared at the same time is never seen half way. The far
+  // pointer and its binary value are registered once more after the
+  // synchronizer, which keeps the Gray decode off the level and flag paths.
+  // The extra cycle only makes the far side look later, which is safe.
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-      wr_ready  <= 1'b0;
-      wr_level  <= '0;
+      rd_gray_seen   <= '0;
+      rd_binary_seen <= '0;
     end else if (wr_clear) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-      wr_ready  <= 1'b0;
-      wr_level  <= '0;
+      rd_gray_seen   <= '0;
+      rd_binary_seen <= '0;
     end else begin
-      wr_binary <= wr_binary_next;
-      wr_gray   <= wr_gray_next;
-      wr_ready  <= !full_next;
-      wr_level  <= wr_binary_next - from_gray(rd_gray_seen);
+      rd_gray_seen   <= rd_gray_sync;
+      rd_binary_seen <= from_gray(rd_gray_sync);
     end
-
-  // read side, first word held in the memory output register
-  logic         fetch;
-  logic         empty;
-  logic [P-1:0] rd_binary_next, rd_gray_next;
-
-  assign fetch          = !empty && (!rd_valid || rd_ready);
-  assign rd_binary_next = rd_binary + P'(fetch);
-  assign rd_gray_next   = to_gray(rd_binary_next);
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      empty     <= 1'b1;
-      rd_valid  <= 1'b0;
-      rd_level  <= '0;
+      wr_gray_seen   <= '0;
+      wr_binary_seen <= '0;
     end else if (rd_clear) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      empty     <= 1'b1;
-      rd_valid  <= 1'b0;
-      rd_level  <= '0;
+      wr_gray_seen   <= '0;
+      wr_binary_seen <= '0;
     end else begin
-      rd_binary <= rd_binary_next;
-      rd_gray   <= rd_gray_next;
-      empty     <= rd_gray_next == wr_gray_seen;
+      wr_gray_seen   <= wr_gray_sync;
+      wr_binary_seen <= from_gray(wr_gray_sync);
+    end
+
+  // Write side. The stepped pointers are kept in flops beside the pointers,
+  // so both outcomes of the full compare come from flops and a late push
+  // only selects between them.
+  logic         push;
+  logic [P-1:0] wr_binary_step, wr_gray_step, full_gray;
+  logic         full_next;
+
+  assign push           = wr_valid && wr_ready;
+  assign full_gray      = {~rd_gray_seen[P-1:P-2], rd_gray_seen[P-3:0]};
+  assign full_next      = push ? wr_gray_step == full_gray : wr_gray == full_gray;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_binary      <= '0;
+      wr_gray        <= '0;
+      wr_binary_step <= P'(1);
+      wr_gray_step   <= P'(1);
+      wr_ready       <= 1'b0;
+      wr_level       <= '0;
+    end else if (wr_clear) begin
+      wr_binary      <= '0;
+      wr_gray        <= '0;
+      wr_binary_step <= P'(1);
+      wr_gray_step   <= P'(1);
+      wr_ready       <= 1'b0;
+      wr_level       <= '0;
+    end else begin
+      if (push) begin
+        wr_binary      <= wr_binary_step;
+        wr_gray        <= wr_gray_step;
+        wr_binary_step <= wr_binary_step + P'(1);
+        wr_gray_step   <= to_gray(wr_binary_step + P'(1));
+      end
+      wr_ready  <= !full_next;
+      wr_level  <= wr_binary - rd_binary_seen + P'(push);
+    end
+
+  // Read side, first word held in the memory output register. As on the
+  // write side, a late fetch only selects between outcomes from flops.
+  logic         fetch;
+  logic         empty;
+  logic [P-1:0] rd_binary_step, rd_gray_step;
+  logic         hold;
+
+  assign fetch          = !empty && (!rd_valid || rd_ready);
+  assign hold           = rd_valid && !rd_ready;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_binary      <= '0;
+      rd_gray        <= '0;
+      rd_binary_step <= P'(1);
+      rd_gray_step   <= P'(1);
+      empty          <= 1'b1;
+      rd_valid       <= 1'b0;
+      rd_level       <= '0;
+    end else if (rd_clear) begin
+      rd_binary      <= '0;
+      rd_gray        <= '0;
+      rd_binary_step <= P'(1);
+      rd_gray_step   <= P'(1);
+      empty          <= 1'b1;
+      rd_valid       <= 1'b0;
+      rd_level       <= '0;
+    end else begin
+      if (fetch) begin
+        rd_binary      <= rd_binary_step;
+        rd_gray        <= rd_gray_step;
+        rd_binary_step <= rd_binary_step + P'(1);
+        rd_gray_step   <= to_gray(rd_binary_step + P'(1));
+      end
+      empty     <= fetch ? rd_gray_step == wr_gray_seen : rd_gray == wr_gray_seen;
       if (fetch)         rd_valid <= 1'b1;
       else if (rd_ready) rd_valid <= 1'b0;
-      rd_level  <= from_gray(wr_gray_seen) - rd_binary_next
-                 + P'(fetch || (rd_valid && !rd_ready));
+      rd_level  <= wr_binary_seen - rd_binary + P'(!fetch && hold);
     end
 
   cell_sram_1r1w_2clk #(

@@ -78,7 +78,7 @@ module mem_bridge #(
 
   logic       a_iso_a, a_iso_b;
   logic       a_far_open, a_far_quiet, a_echo;
-  isolation_t a_state;
+  isolation_t a_state, a_state_next;
   logic       a_open, a_quiet, a_clear, a_live;
   logic       b_open, b_quiet, b_far_quiet;
 
@@ -94,43 +94,46 @@ module mem_bridge #(
   // only after side B has seen this side quiet and then not quiet, so that a
   // stale quiet flag on the far side can never let it clear under live
   // traffic.
+  always_comb begin
+    a_state_next = a_state;
+    unique case (a_state)
+      OPEN:    if (a_iso_a || a_iso_b) a_state_next = CLOSING;
+      CLOSING: if (a_far_quiet) a_state_next = CLEARED;
+      CLEARED: if (!a_iso_a && !a_iso_b && a_echo) a_state_next = OPENING;
+      OPENING:
+        if (a_iso_a || a_iso_b) a_state_next = CLEARED;
+        else if (!a_echo)       a_state_next = OPEN;
+    endcase
+  end
+
+  // Register the clear flag from the next state. It equals the state decode
+  // in every cycle, but it leaves the state logic off the FIFO paths.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_state   <= CLEARED;
+      a_clear   <= 1'b1;
       a_open    <= 1'b0;
       a_quiet   <= 1'b1;
       iso_b_ack <= 1'b0;
       abort     <= 1'b0;
     end else begin
-      abort <= 1'b0;
-      unique case (a_state)
-        OPEN:
-          if (a_iso_a || a_iso_b) begin
-            a_state <= CLOSING;
-            abort   <= 1'b1;
-          end
-        CLOSING:
-          if (a_far_quiet) a_state <= CLEARED;
-        CLEARED:
-          if (!a_iso_a && !a_iso_b && a_echo) a_state <= OPENING;
-        OPENING:
-          if (a_iso_a || a_iso_b) a_state <= CLEARED;
-          else if (!a_echo)       a_state <= OPEN;
-      endcase
+      a_state   <= a_state_next;
+      a_clear   <= a_state_next == CLEARED || a_state_next == OPENING;
+      abort     <= a_state == OPEN && a_state_next == CLOSING;
       a_open    <= a_state == OPEN && !a_iso_a && !a_iso_b;
       a_quiet   <= a_state == CLOSING || a_state == CLEARED;
       iso_b_ack <= a_state != OPEN && a_iso_b;
     end
 
-  assign a_clear = a_state == CLEARED || a_state == OPENING;
   assign a_live  = a_open && a_far_open;
 
   // SDRAM side state
 
   logic       b_iso_a, b_iso_b;
   logic       b_echo;
-  isolation_t b_state;
+  isolation_t b_state, b_state_next;
   logic       b_clear;
+  logic       b_open_next;
   logic [1:0] b_outstanding;
   logic       b_grant, b_complete;
 
@@ -143,30 +146,34 @@ module mem_bridge #(
 
   // Close on either request but let granted commands finish, because the
   // controller never drops a grant. Clear and reopen as on side A.
+  always_comb begin
+    b_state_next = b_state;
+    unique case (b_state)
+      OPEN:    if (b_iso_a || b_iso_b) b_state_next = CLOSING;
+      CLOSING: if (b_outstanding == 0 && b_far_quiet) b_state_next = CLEARED;
+      CLEARED: if (!b_iso_a && !b_iso_b && b_echo) b_state_next = OPENING;
+      OPENING:
+        if (b_iso_a || b_iso_b) b_state_next = CLEARED;
+        else if (!b_echo)       b_state_next = OPEN;
+    endcase
+  end
+
+  assign b_open_next = b_state == OPEN && !b_iso_a && !b_iso_b;
+
   always_ff @(posedge sdram_clk or posedge sdram_rst)
     if (sdram_rst) begin
       b_state   <= CLEARED;
+      b_clear   <= 1'b1;
       b_open    <= 1'b0;
       b_quiet   <= 1'b1;
       iso_a_ack <= 1'b0;
     end else begin
-      unique case (b_state)
-        OPEN:
-          if (b_iso_a || b_iso_b) b_state <= CLOSING;
-        CLOSING:
-          if (b_outstanding == 0 && b_far_quiet) b_state <= CLEARED;
-        CLEARED:
-          if (!b_iso_a && !b_iso_b && b_echo) b_state <= OPENING;
-        OPENING:
-          if (b_iso_a || b_iso_b) b_state <= CLEARED;
-          else if (!b_echo)       b_state <= OPEN;
-      endcase
-      b_open    <= b_state == OPEN && !b_iso_a && !b_iso_b;
+      b_state   <= b_state_next;
+      b_clear   <= b_state_next == CLEARED || b_state_next == OPENING;
+      b_open    <= b_open_next;
       b_quiet   <= (b_state == CLOSING || b_state == CLEARED) && b_outstanding == 0;
       iso_a_ack <= b_state != OPEN && b_outstanding == 0 && b_iso_a;
     end
-
-  assign b_clear = b_state == CLEARED || b_state == OPENING;
 
   // count commands granted and not yet finished
   assign b_grant    = sdram_cmd_valid && sdram_cmd_ready;
@@ -183,6 +190,7 @@ module mem_bridge #(
   logic                 b_cmd_present;
   logic [CMD_WIDTH-1:0] b_cmd;
   logic                 b_data_present;
+  logic                 b_offer;
 
   async_fifo #(
     .WIDTH      (CMD_WIDTH),
@@ -210,8 +218,19 @@ module mem_bridge #(
 
   assign {sdram_cmd_write, sdram_cmd_addr, sdram_cmd_count, sdram_cmd_stride} = b_cmd;
 
-  // offer a write only once all of its data is in the buffer
-  assign sdram_cmd_valid = b_open && b_cmd_present && (!sdram_cmd_write || b_data_present);
+  // Decide the offer a cycle ahead and register it, so that the level
+  // arithmetic ends in this flop and not in the arbiter. A write is offered
+  // only once all of its data is in the buffer. The decision is dropped in
+  // the cycle after a grant, because the head of the command FIFO changes
+  // only on a grant or when it fills from empty, and the words that the
+  // buffer holds beyond its claims never shrink without a grant. An offer
+  // therefore always belongs to the head that is seen with it.
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) b_offer <= 1'b0;
+    else b_offer <= b_open_next && b_cmd_present && !b_grant
+                 && (!sdram_cmd_write || b_data_present);
+
+  assign sdram_cmd_valid = b_offer;
 
   // write data path
 
@@ -248,18 +267,22 @@ module mem_bridge #(
       .rd_level (b_entry_level)
     );
 
-    // split a 64-bit entry into two words, lower word first
+    // Split a 64-bit entry into two words, lower word first, and register
+    // each popped word. The controller takes it in the next cycle, so the
+    // block RAM output only reaches this flop.
     if (DW == 64) begin : split
       always_ff @(posedge sdram_clk or posedge sdram_rst)
         if (sdram_rst)         b_upper <= 1'b0;
         else if (b_clear)      b_upper <= 1'b0;
         else if (sdram_wr_pop) b_upper <= !b_upper;
-      assign sdram_wr_data = b_upper ? b_entry[63:32] : b_entry[31:0];
-      assign b_entry_pop   = sdram_wr_pop && b_upper;
+      always_ff @(posedge sdram_clk)
+        if (sdram_wr_pop) sdram_wr_data <= b_upper ? b_entry[63:32] : b_entry[31:0];
+      assign b_entry_pop = sdram_wr_pop && b_upper;
     end else begin : direct
-      assign b_upper       = 1'b0;
-      assign sdram_wr_data = b_entry[31:0];
-      assign b_entry_pop   = sdram_wr_pop;
+      assign b_upper = 1'b0;
+      always_ff @(posedge sdram_clk)
+        if (sdram_wr_pop) sdram_wr_data <= b_entry[31:0];
+      assign b_entry_pop = sdram_wr_pop;
     end
 
     // words still owed to commands already granted
@@ -274,6 +297,13 @@ module mem_bridge #(
 
     assign b_data_present    = b_words >= b_claimed + b_needed;
     assign sdram_write_level = b_words;
+
+`ifndef SYNTHESIS
+    // check that every granted write finds all of its data
+    always_ff @(posedge sdram_clk)
+      if (b_grant && sdram_cmd_write && !b_data_present)
+        $error("%m: write granted with %0d of %0d words present", b_words - b_claimed, b_needed);
+`endif
 
     // return one token per finished write
     async_fifo #(

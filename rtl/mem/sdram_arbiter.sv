@@ -46,6 +46,7 @@ module sdram_arbiter #(
   logic                  pick_valid;
   logic                  pending;
   logic [2:0]            pending_port;
+  logic [4:0]            pending_select;
   logic                  urgent_out, urgent_in;
   logic                  urgent_turn;
   logic [1:0]            last_shared;
@@ -95,30 +96,34 @@ module sdram_arbiter #(
     end
   end
 
-  // A port that closed between choice and grant is skipped.
-  assign req_grant = pending && req_valid[pending_port] ? 5'(1) << pending_port : 5'd0;
+  // A port that closed between choice and grant is skipped. The choice is
+  // also kept one-hot, so that each grant is one gate from flops.
+  assign req_grant = pending_select & req_valid;
 
   // remember the choice, then hold the granted command until it is taken
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending      <= 1'b0;
-      pending_port <= '0;
-      cmd_valid    <= 1'b0;
-      cmd_port     <= '0;
-      urgent_turn  <= 1'b0;
-      last_shared  <= 2'd3;
+      pending        <= 1'b0;
+      pending_port   <= '0;
+      pending_select <= '0;
+      cmd_valid      <= 1'b0;
+      cmd_port       <= '0;
+      urgent_turn    <= 1'b0;
+      last_shared    <= 2'd3;
     end else begin
       if (cmd_ready) cmd_valid <= 1'b0;
       if (choose && pick_valid) begin
-        pending      <= 1'b1;
-        pending_port <= pick;
+        pending        <= 1'b1;
+        pending_port   <= pick;
+        pending_select <= 5'(1) << pick;
         if (urgent_out && urgent_in) urgent_turn <= !urgent_turn;
         if (!pick[2]) last_shared <= pick[1:0];
       end
       if (pending) begin
-        pending   <= 1'b0;
-        cmd_valid <= req_valid[pending_port];
-        cmd_port  <= pending_port;
+        pending        <= 1'b0;
+        pending_select <= '0;
+        cmd_valid      <= req_grant != 0;
+        cmd_port       <= pending_port;
       end
     end
 

@@ -33,7 +33,8 @@ module sdram_ctrl #(
   input  logic [6:0]  cmd_count,
   input  logic [8:0]  cmd_stride,
 
-  // write data, consumed in every cycle with wr_pop
+  // write data, registered by the bridge at each wr_pop and taken a cycle
+  // later
   output logic        wr_pop,
   output logic [2:0]  wr_port,
   input  logic [31:0] wr_data,
@@ -102,6 +103,8 @@ module sdram_ctrl #(
 
   logic [3:0]  command;
   logic [3:0]  pop_left;
+  logic        pop_start;
+  logic        wr_pop_late;
   logic [2:0]  refresh_pending;
   logic [9:0]  refresh_count;
 
@@ -140,6 +143,8 @@ module sdram_ctrl #(
       phy_dqm         <= 4'hf;
       refresh_pending <= '0;
       pop_left        <= '0;
+      wr_pop          <= 1'b0;
+      wr_pop_late     <= 1'b0;
       phy_ba          <= '0;
       phy_addr        <= '0;
       phy_dq_oe       <= 1'b0;
@@ -160,9 +165,14 @@ module sdram_ctrl #(
       if (refresh_count == 10'(REFRESH_INTERVAL - 1) && refresh_pending != 3'd7)
         refresh_pending <= refresh_pending + 3'd1;
 
-      // drive write data for eight cycles from the WRITE command
+      // Pop write data two cycles ahead of the WRITE. The bridge registers
+      // each popped word, so the word reaches phy_dq_out a cycle after its
+      // pop and the block RAM output never drives the port mux.
       if (pop_left != 0) pop_left <= pop_left - 4'd1;
-      phy_dq_oe <= wr_pop;
+      if (pop_start)     pop_left <= 4'd8;
+      wr_pop      <= pop_left > 4'd1 || pop_start;
+      wr_pop_late <= wr_pop;
+      phy_dq_oe   <= wr_pop_late;
 
       unique case (state)
         // skip the power-up pause when the part kept its initialization
@@ -225,8 +235,6 @@ module sdram_ctrl #(
           end
 
         ACCESS: begin
-          // start fetching write data one cycle ahead of the WRITE
-          if (timer == 1 && grant_write) pop_left <= 4'd8;
           if (timer == 0) begin
             command      <= grant_write ? COMMAND_WRITE : COMMAND_READ;
             phy_ba       <= grant_bank;
@@ -258,13 +266,16 @@ module sdram_ctrl #(
       endcase
     end
 
-  assign wr_pop          = pop_left != 0;
+  // With T_RCD of 2 the first burst starts its pops at the grant itself.
+  assign pop_start = state == ACCESS && timer == 2 && grant_write
+                  || T_RCD == 2 && state == IDLE && cmd_valid && cmd_ready && cmd_write;
+
   assign wr_port         = grant_port;
   assign write_done_port = grant_port;
 
-  // register write data behind the pop
+  // take the word that the bridge registered at the last pop
   always_ff @(posedge clk)
-    if (wr_pop) phy_dq_out <= wr_data;
+    if (wr_pop_late) phy_dq_out <= wr_data;
 
   // mark the returning words of every READ
   logic [READ_LATENCY-2:0] read_issue;

@@ -105,6 +105,8 @@ module sdram_subsystem #(
   logic [4:0][31:0]  port_wr_data;
   logic [11:0]       video_out_level, video_in_level;
   logic [4:0]        port_wr_pop, port_write_done, port_rd_valid;
+  logic [31:0]       port_rd_data;
+  logic              port_rd_last;
 
   // controller
   logic        cmd_valid, cmd_ready, cmd_ready_soon, cmd_write;
@@ -165,8 +167,8 @@ module sdram_subsystem #(
     .sdram_wr_data     (port_wr_data[0]),
     .sdram_write_done  (port_write_done[0]),
     .sdram_rd_valid    (port_rd_valid[0]),
-    .sdram_rd_data     (rd_data),
-    .sdram_rd_last     (rd_last),
+    .sdram_rd_data     (port_rd_data),
+    .sdram_rd_last     (port_rd_last),
     .sdram_read_level  (video_out_level),
     .sdram_write_level ()
   );
@@ -210,8 +212,8 @@ module sdram_subsystem #(
     .sdram_wr_data     (port_wr_data[1]),
     .sdram_write_done  (port_write_done[1]),
     .sdram_rd_valid    (port_rd_valid[1]),
-    .sdram_rd_data     (rd_data),
-    .sdram_rd_last     (rd_last),
+    .sdram_rd_data     (port_rd_data),
+    .sdram_rd_last     (port_rd_last),
     .sdram_read_level  (),
     .sdram_write_level (video_in_level)
   );
@@ -255,8 +257,8 @@ module sdram_subsystem #(
     .sdram_wr_data     (port_wr_data[2]),
     .sdram_write_done  (port_write_done[2]),
     .sdram_rd_valid    (port_rd_valid[2]),
-    .sdram_rd_data     (rd_data),
-    .sdram_rd_last     (rd_last),
+    .sdram_rd_data     (port_rd_data),
+    .sdram_rd_last     (port_rd_last),
     .sdram_read_level  (),
     .sdram_write_level ()
   );
@@ -300,8 +302,8 @@ module sdram_subsystem #(
     .sdram_wr_data     (port_wr_data[3]),
     .sdram_write_done  (port_write_done[3]),
     .sdram_rd_valid    (port_rd_valid[3]),
-    .sdram_rd_data     (rd_data),
-    .sdram_rd_last     (rd_last),
+    .sdram_rd_data     (port_rd_data),
+    .sdram_rd_last     (port_rd_last),
     .sdram_read_level  (),
     .sdram_write_level ()
   );
@@ -345,21 +347,36 @@ module sdram_subsystem #(
     .sdram_wr_data     (port_wr_data[4]),
     .sdram_write_done  (port_write_done[4]),
     .sdram_rd_valid    (port_rd_valid[4]),
-    .sdram_rd_data     (rd_data),
-    .sdram_rd_last     (rd_last),
+    .sdram_rd_data     (port_rd_data),
+    .sdram_rd_last     (port_rd_last),
     .sdram_read_level  (),
     .sdram_write_level ()
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // steer the data strobes to the granted port
+  // steer the write strobe to the granted port
   always_comb
-    for (int i = 0; i < 5; i++) begin
-      port_wr_pop[i]     = wr_pop && wr_port == 3'(i);
-      port_write_done[i] = write_done && write_done_port == 3'(i);
-      port_rd_valid[i]   = rd_valid && rd_port == 3'(i);
-    end
+    for (int i = 0; i < 5; i++) port_wr_pop[i] = wr_pop && wr_port == 3'(i);
+
+  // Steer the read beats and write completions through one register stage,
+  // so that every bridge takes them straight from flops. The bridges count
+  // a command as outstanding until its completion arrives, so the extra
+  // cycle is safe.
+  always_ff @(posedge clk_sdram or posedge rst_sdram)
+    if (rst_sdram) begin
+      port_write_done <= '0;
+      port_rd_valid   <= '0;
+    end else
+      for (int i = 0; i < 5; i++) begin
+        port_write_done[i] <= write_done && write_done_port == 3'(i);
+        port_rd_valid[i]   <= rd_valid && rd_port == 3'(i);
+      end
+
+  always_ff @(posedge clk_sdram) begin
+    port_rd_data <= rd_data;
+    port_rd_last <= rd_last;
+  end
 
   sdram_arbiter arbiter (
     .clk             (clk_sdram),

@@ -110,3 +110,26 @@ into the bridges (the grant drives each bridge's FIFO pop), the PHY and the
 I/O cell timing to the SDRAM pins were not analysed here. The smoke test in
 `build/mem/smoke/` was rerun after each change and passed (88486 passed, 0
 failed), and it is not part of this record's figures.
+
+## Rerun after the registered offers and the early write pop
+
+The arbiter now also keeps its choice one-hot and grants with
+`pending_select & req_valid`. The controller registers `wr_pop`, pops write
+data one cycle earlier and takes each word a cycle after its pop, because the
+bridges now register the popped word (see "Out-of-context timing of
+sdram_subsystem"). The run
+was repeated with the commands above, writing to `build/timing/ctrl_ooc/`.
+
+| Seed | Fmax before (MHz) | Fmax after (MHz) | Result at 165 MHz after |
+|---|---|---|---|
+| 1 | 173.49 | 156.64 | fail |
+| 2 | 175.99 | 176.83 | pass |
+| 3 | 164.55 | 162.39 | fail |
+
+The netlist has 348 LUT4, 47 CCU2C and 293 flip-flops (286 before). The
+worst path of seed 1 (6.38 ns, 1.66 ns of logic) runs from the controller's
+timer and state through its command decode into `phy_addr`. Only 1.66 ns of
+it is logic, so the loss is placement spread, and the path keeps 25% of
+margin at 125 MHz. In the whole subsystem out of context and in the full
+design, the controller's timer path is the worst `clk_sdram` path, at 6.2 to
+6.4 ns.
