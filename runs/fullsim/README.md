@@ -17,25 +17,27 @@ runs `tb/tb_top.sv` under Verilator with `TB_FULL` defined. With `TB_FULL`
 the testbench stops after the first job and its final checks; the cable
 pull and the per-domain resets run only in the short-frame test of CI.
 
-The RTL was that of commit `dba8a7f`, unchanged up to `0937e70`. The run
-took 11 minutes of wall time (10.4 minutes of simulation for 234 ms of
-simulated time, 375 us per second).
+The first run used the RTL of commit `dba8a7f`. It was repeated from a
+clean checkout of commit `7cebd0f`, after the SDRAM timing and video-out
+changes, and took 12.4 minutes of simulation for 234 ms of simulated time
+(318 us per second). The tables give both runs.
 
 ## Results
 
-| Figure | RTL | Model or limit |
-|---|---|---|
-| displayed faces | every pixel of the six faces equal to the model | bit-exact |
-| L1 misses, lanes 0 to 3 | 5862 / 5872 / 6137 / 6123 | 5862 / 5872 / 6137 / 6123 |
-| job time | 1,869,638 core cycles, 37.39 ms | 100 ms window (5,000,000 cycles) |
-| SDRAM tile reads | 11,109, 1.543 source reads | at most 2; model estimate 11,140 |
-| L2 hits / merges | 12,885 / 0 | model estimate 12,849 / 5 |
-| lane cycles stalled on the packer | 0 | |
-| SDRAM timing violations | 0 | |
-| output frames | 6 background, then 1 face frame, 0 bad | |
+| Figure | `dba8a7f` | `7cebd0f` | Model or limit |
+|---|---|---|---|
+| displayed faces | equal to the model | equal to the model | bit-exact |
+| L1 misses, lanes 0 to 3 | 5862 / 5872 / 6137 / 6123 | 5862 / 5872 / 6137 / 6123 | 5862 / 5872 / 6137 / 6123 |
+| job time (core cycles) | 1,869,638 (37.39 ms) | 1,868,190 (37.36 ms) | 5,000,000 (100 ms) |
+| SDRAM tile reads | 11,109 (1.543 source reads) | 11,134 (1.546) | at most 2; model estimate 11,140 |
+| L2 hits / merges | 12,885 / 0 | 12,860 / 0 | model estimate 12,849 / 5 |
+| lane cycles stalled on the packer | 0 | 0 | |
+| SDRAM timing violations | 0 | 0 | |
+| output frames | 6 background, 1 faces, 0 bad | 6 background, 1 faces, 0 bad | |
 
-The busy cycles per port count from a command's acceptance until the
-controller takes the next command, over the whole 234 ms. Output reads are
+The busy cycles per port of the first run count from a command's
+acceptance until the controller takes the next command, over the whole
+234 ms. The second run gave the same shares to 0.1%. Output reads are
 low because the output shows faces only in the last frame, and the host
 port is idle.
 
