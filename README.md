@@ -48,9 +48,9 @@ if you like; nothing in it is committed.
 
 ## Status
 
-The figures below come from commit `dad5ba6` (place and route),
-`0937e70` (full-size simulation, RTL unchanged since `dba8a7f`) and the
-model runs recorded in `runs/`. CI results are those of the commit that
+The figures below come from a clean checkout of commit `7cebd0f` (place and
+route in `runs/pnr/run3`, full-size simulation in `runs/fullsim`) and from
+the model runs recorded in `runs/`. CI results are those of the commit that
 carries this README.
 
 | Item | State | Source |
@@ -59,59 +59,61 @@ carries this README.
 | Tile geometry | 16x16 tiles, serpentine blocks: 1.547 source reads per job against the bar of 2 | `runs/tile-study` |
 | Protocol models | both pass, and six planted protocol bugs each give a counterexample | `make model`, `runs/murphi` |
 | Short-frame top-level test | 40 checks pass: every displayed face equals the model, per-lane misses equal the model, cable pull, every domain reset alone | `make test-top` (CI) |
-| Full-size job | faces bit-identical to the model, misses 5862/5872/6137/6123 equal to the model, 37.4 ms of the 100 ms window, 1.543 source reads, no SDRAM timing violation | `make fullsim`, `runs/fullsim` |
+| Full-size job | faces bit-identical to the model, misses 5862/5872/6137/6123 equal to the model, 37.36 ms of the 100 ms window, 1.546 source reads, no SDRAM timing violation | `make fullsim`, `runs/fullsim` |
 | Unit tests | memory, video and core units pass; one listed miss (trace registers) | `make test-mem-units`, `make test-core-units` (CI) |
 | Planted faults | all four rows of `tests/mutations.tsv` are caught | `make test-faults` (CI) |
-| Place and route on the device | all four seeds route with every port on its ball; `clk_core` 66.8 to 70.2 MHz against 50; every video, RGMII and reference clock met | `make pnr`, `runs/pnr/run1` |
-| `clk_sdram` at 125 MHz | **not met**: 80 to 89 MHz | `runs/pnr/run1` |
-| Resources | 38,880 logic cells (46%), 29,089 flip-flops, 121 of 208 EBRs, 89 of 156 multipliers, 2 PLLs, 115 I/O | `runs/pnr/run1` |
-| Out-of-context units at 50 MHz | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124; SDRAM controller and arbiter 164 to 176 against 165 | `runs/ooc` |
+| Clocks on the device | **met on all four seeds**: `clk_core` 66.2 to 76.3 MHz against 50, `clk_sdram` 154.2 to 167.8 against 125, every video, RGMII and reference clock met; the bitstream packs | `make pnr`, `runs/pnr/run3` |
+| Paths between clock domains | at most 2.71 ns in the routed design (all seeds) | `runs/pnr/run3` |
+| Resources | 41,547 logic cells (50%), 29,829 flip-flops, 121 of 208 EBRs, 88 of 156 multipliers, 2 PLLs, 115 I/O | `runs/pnr/run3` |
+| Out-of-context units at 50 MHz | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124; SDRAM subsystem 162 to 168 against 165 | `runs/ooc` |
+| Lane sites in their slices (finding R12) | **not met**: 112 to 123 of 160 outside | `runs/pnr/run3`, `runs/pnr/floorplan-attempt` |
 | Host port, trace capture | **not built** | |
+| Hold timing | **not checked** | |
 
 ## Known issues
 
-1. `clk_sdram` misses 125 MHz in the full design (80 to 89 MHz on four
-   seeds). The worst paths run from the bridges' SDRAM-side FIFO levels into
-   the arbiter's choice (`runs/pnr/run1`). The controller and arbiter alone
-   reach 164 to 176 MHz out of context, one seed below the 165 MHz target.
-2. The RGMII host port (UDP register access, stream, MDIO) and trace capture
+1. The RGMII host port (UDP register access, stream, MDIO) and trace capture
    are not built. Their pins are driven to safe levels, register access
    exists only through the testbench's hierarchical path, and `SOFT_RESET` is
    unreachable in hardware. The tests of design-review findings R4 (trace on
    and off), R8, R10, R11 and of cases S1 and S5 are therefore not written.
    The trace registers answer `reg_error`, which the register-file unit test
    reports as a listed miss (`tests/known_misses.txt`).
-3. nextpnr reports no hold analysis for the ECP5, so hold timing is not
-   checked. The paths between clock domains are bounded at 1.40 ns at most in
-   the routed design, but no check compares them with a limit yet.
-4. Placement is not constrained to the lane slices of the floorplan chapter,
-   so the listing of each lane's multiplier and block RAM sites (finding R12)
-   does not exist.
-5. Isolation before a domain reset is built for the five memory bridges
+2. nextpnr reports no hold analysis for the ECP5, so hold timing is not
+   checked. The paths between clock domains are at most 2.71 ns in the
+   routed design, but no check compares them with a limit yet.
+3. Placement is not constrained to the lane slices of the floorplan chapter.
+   Region constraints kept the static placer from legalizing
+   (`runs/pnr/floorplan-attempt`), so `make pnr` runs without them and its
+   lane-site listing (finding R12) fails with 112 to 123 of 160 sites
+   outside their slice.
+4. Isolation before a domain reset is built for the five memory bridges
    only. The `cdc_word` crossings of frame reports, buffer selection, display
    snapshot and counters are not isolated, and a `cdc_pulse` can give one
    extra pulse when its source side is reset alone.
-6. `map_lane` uses 4,445 LUTs against the specification's estimate of 4,200
+5. `map_lane` uses 4,445 LUTs against the specification's estimate of 4,200
    (6% over). `texel_cache` uses 2,462 logic cells against 2,600.
-7. Yosys' ABC can abort inside synthesis on some netlists while yosys exits
-   0. `make synth` fails when the log shows it; each rewrite that met the
-   crash so far avoided it, so a later change can bring it back.
-8. The release checks are not all run: line coverage, the four-state run
-   under Icarus, the smoke test on the synthesized netlist, and the seed
-   sign-off of place and route (which needs `clk_sdram` first).
-9. The short-frame run of finding R7 (slow output clock, overrunning jobs)
+6. ABC's `&mfs` step aborted with an assertion on this design while yosys
+   exited 0, so `flow/synth.tcl` maps LUTs without it, which costs about
+   3,000 LUT4. `make synth` fails whenever the log shows an ABC abort.
+7. The release checks are not all run: line coverage, the four-state run
+   under Icarus and the smoke test on the synthesized netlist.
+8. The short-frame run of finding R7 (slow output clock, overrunning jobs)
    and the full-size run of several jobs with VSYNC just before a job ends
    (finding R1) are not written. The per-job fence check held over every
    job that was run.
-10. The SDRAM model takes its timing from the AC table of a 1.8 V 16M x 32
-    part, because the table of the 3.3 V part could not be read. The
-    controller's read latency assumes a forwarded-clock phase near 0 degrees,
-    while the PLL forwards it at 180 degrees; the two have not been checked
-    together against the I/O budget of the clock chapter.
-11. The reset controller waits without a time-out for the acknowledge of a
+9. The SDRAM model takes its timing from the AC table of a 1.8 V 16M x 32
+   part, because the table of the 3.3 V part could not be read. The
+   controller's read latency assumes a forwarded-clock phase near 0 degrees,
+   while the PLL forwards it at 180 degrees. The two have not been checked
+   together against the I/O budget of the clock chapter, and the simulation
+   has zero pin delays.
+10. The reset controller waits without a time-out for the acknowledge of a
     bridge whose live clock stops unmonitored (`vout_osc` or a PLL output).
-12. The tap rule gives one tap only at latitude zero, so pixels near the
+11. The tap rule gives one tap only at latitude zero, so pixels near the
     equator take two taps (specification, job window). Equi-angular spacing
     (`SPACING` = 1) is reserved and behaves as cube spacing.
-13. The model's L2 figures assume the lanes in step, one lookup each per
-    step; the RTL measured 11,109 tile reads against the model's 11,140.
+12. The model's L2 figures assume the lanes in step, one lookup each per
+    step. The RTL measured 11,134 tile reads against the model's 11,140.
+13. `vout_osc` has the least margin of the clocks, 88 to 96 MHz against
+    74.25, through the video-out bridge's read-room compare.
