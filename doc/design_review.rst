@@ -31,7 +31,7 @@ made for them before the design was changed.
      - The 20-EBR L2 holds 80 tiles, fewer than the 120 tiles of one polar tile row, so tiles are read about 1.8 times.
      - high
      - Tile shape and block order are chosen with a model of the L2 and the SDRAM cost before the cache RTL. The bar is two source reads per job.
-     - Tile study ``make model-study`` (runs/tile-study: 1.547 source reads with 16x16 tiles in serpentine order) and the RTL's tile reads in ``make fullsim`` (runs/fullsim: 1.543). ``tb_top`` checks at most two source reads per job.
+     - Tile study ``make model-study`` (runs/tile-study: 1.547 source reads with 16x16 tiles in serpentine order) and the RTL's tile reads in ``make fullsim`` (runs/fullsim: 1.546). ``tb_top`` checks at most two source reads per job.
    * - R3
      - One 8-word burst per activation made 120 bursts of about 17 cycles per input line, 47% of the bus for the input alone.
      - high
@@ -81,7 +81,7 @@ made for them before the design was changed.
      - In quadrants the lower two lanes shared multiplier row 58 (52 sites) for 48 multipliers, with no room for the 4 to 8 more per lane of the equi-angular change.
      - medium
      - Vertical lane slices at X 32, 62 and 92 with 13 multipliers and 13 EBRs per row each, checked against the device database. The row budget includes the change.
-     - Not yet written: placement is not yet constrained to the lane slices, so no site listing exists.
+     - ``flow/lane_sites.py`` lists every lane's sites after each ``make pnr``. Not met: 112 to 123 of 160 sites lie outside their slice (runs/pnr/run3), because region constraints did not legalize (runs/pnr/floorplan-attempt).
    * - S1
      - With the cable pulled, capture frozen or ``JOB_ENABLE`` clear, no job ends and no trigger comes, so a queued face or source readout never starts.
      - medium
