@@ -51,11 +51,13 @@ module cordic_vector #(
     logic [ITERATIONS-1:0] dir_q [STAGES + 1];
     logic half_q [STAGES + 1];
 
-    assign x_q[0] = x_in;
-    assign mag_q[0] = y_in ^ {24{y_in[23]}};
-    assign neg_q[0] = y_in[23];
-    assign dir_q[0] = '0;
-    assign half_q[0] = half_turn;
+    always_comb begin
+        x_q[0] = x_in;
+        mag_q[0] = y_in ^ {24{y_in[23]}};
+        neg_q[0] = y_in[23];
+        dir_q[0] = '0;
+        half_q[0] = half_turn;
+    end
 
     for (genvar st = 0; st < STAGES; st++) begin : g_stage
         logic [23:0] x_c;

@@ -456,7 +456,7 @@ module texel_cache #(
 
   always_ff @(posedge clk) begin
     if (request_pop) begin
-      queue_offset[queue_alloc] <= '{head_offset[0], head_offset[1], head_offset[2], head_offset[3]};
+      for (int word = 0; word < 4; word++) queue_offset[queue_alloc][word] <= head_offset[word];
       queue_parity[queue_alloc] <= {head_row[0], head_col[0]};
     end
     if (resolve)

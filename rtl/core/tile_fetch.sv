@@ -382,7 +382,7 @@ module tile_fetch #(
       unique case (bus_owner)
         BUS_FREE:
           if (stream_beat) begin
-            bus_owner <= rd_last ? BUS_FREE : BUS_STREAM;
+            bus_owner <= bus_owner_t'(rd_last ? BUS_FREE : BUS_STREAM);
             bus_beat  <= bus_beat + 6'd1;
           end else if (read_start) begin
             bus_owner <= BUS_READ;
@@ -390,7 +390,7 @@ module tile_fetch #(
           end
         BUS_STREAM:
           if (stream_beat) begin
-            bus_owner <= rd_last ? BUS_FREE : BUS_STREAM;
+            bus_owner <= bus_owner_t'(rd_last ? BUS_FREE : BUS_STREAM);
             bus_beat  <= bus_beat + 6'd1;
           end
         BUS_READ: begin

@@ -156,6 +156,9 @@ module sdram_ctrl #(
       grant_stride    <= '0;
       pieces_left     <= '0;
     end else begin
+      // Drive CKE in every cycle. A flop written only in its reset branch
+      // was mapped with an undefined data input.
+      phy_cke    <= 1'b1;
       command    <= COMMAND_NOP;
       write_done <= 1'b0;
       if (timer != 0)     timer     <= timer - 15'd1;

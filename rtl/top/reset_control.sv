@@ -38,7 +38,14 @@ module reset_control #(
   localparam int TX    = 5;
 
   // map each arbiter port to its client, side B is always the SDRAM
-  localparam int SIDE_A [5] = '{VOUT, VIN, CORE, CORE, TX};
+  function automatic int side_a(input int port);
+    case (port)
+      0: return VOUT;
+      1: return VIN;
+      2, 3: return CORE;
+      default: return TX;
+    endcase
+  endfunction
 
   // hold everything after the button and until PLL lock
   logic                           button_rst;
@@ -136,9 +143,9 @@ module reset_control #(
     closed = '1;
     opened = '1;
     for (int p = 0; p < 5; p++) begin
-      if (!(iso_a_ack_sync[p] || held[SDRAM])) closed[SIDE_A[p]] = 1'b0;
-      if (!(iso_b_ack_sync[p] || held[SIDE_A[p]])) closed[SDRAM] = 1'b0;
-      if (iso_a_ack_sync[p]) opened[SIDE_A[p]] = 1'b0;
+      if (!(iso_a_ack_sync[p] || held[SDRAM])) closed[side_a(p)] = 1'b0;
+      if (!(iso_b_ack_sync[p] || held[side_a(p)])) closed[SDRAM] = 1'b0;
+      if (iso_a_ack_sync[p]) opened[side_a(p)] = 1'b0;
       if (iso_b_ack_sync[p]) opened[SDRAM] = 1'b0;
     end
   end
@@ -205,7 +212,7 @@ module reset_control #(
       iso_a_req <= '1;
       iso_b_req <= 1'b1;
     end else begin
-      for (int p = 0; p < 5; p++) iso_a_req[p] <= isolating[SIDE_A[p]];
+      for (int p = 0; p < 5; p++) iso_a_req[p] <= isolating[side_a(p)];
       iso_b_req <= isolating[SDRAM];
     end
 

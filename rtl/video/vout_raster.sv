@@ -314,7 +314,8 @@ module vout_raster #(
       return_slot <= '0;
       return_word <= '0;
       ready_valid <= '0;
-      ready_tag   <= '{default: '0};
+      ready_tag[0] <= '0;
+      ready_tag[1] <= '0;
     end else if (abort) begin
       return_slot <= '0;
       return_word <= '0;

@@ -1,0 +1,130 @@
+# Release checks, outside CI
+
+RELEASE_DIR := $(BUILD)/release
+RELEASE_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/video_sink.sv \
+    tb/reg_driver.sv tb/rgmii_phy_stub.sv
+ECP5_SIM_LIB := $(shell yosys-config --datdir 2>/dev/null)/lattice
+
+.PHONY: coverage fourstate netlist-smoke
+
+# This file is read before rtl.mk and tb.mk, so their lists are expanded late.
+.SECONDEXPANSION:
+
+# line coverage of the RTL
+
+COVERAGE_DIR := $(RELEASE_DIR)/coverage
+COVERAGE_BAR := 90.0
+COVERAGE_UNITS := sdram_subsystem sdram_arbiter async_fifo vin_capture vout_raster
+COVERAGE_VERILATOR = $(subst verilator ,verilator --coverage-line ,$(TB_VERILATOR))
+
+coverage: tb-faces $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_DIR)/units/$(unit).dat)
+	@mkdir -p $(COVERAGE_DIR)
+	@rm -f $(COVERAGE_DIR)/top.dat
+	@echo "coverage: verilator build of tb_top with line coverage"
+	$(COVERAGE_VERILATOR) --top-module tb_top -Mdir $(COVERAGE_DIR)/top -o sim $(RELEASE_TB) \
+	    $(TB_SIM_RTL) tb/tb_top.sv > $(COVERAGE_DIR)/top_build.log 2>&1 || \
+	    { tail -30 $(COVERAGE_DIR)/top_build.log; echo "coverage: tb_top does not build"; exit 1; }
+	@echo "coverage: running the short-frame test"
+	$(COVERAGE_DIR)/top/sim +source=$(TB_SOURCE) +faces=$(TB_JOB)/faces.hex \
+	    +summary=$(TB_JOB)/summary.txt +verilator+coverage+file+$(COVERAGE_DIR)/top.dat \
+	    > $(COVERAGE_DIR)/top_run.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COVERAGE_DIR)/top_run.log | sed 's/^/coverage: tb_top /'
+	$(PYTHON) tools/check_log.py --log $(COVERAGE_DIR)/top_run.log --test test-top
+	@test -s $(COVERAGE_DIR)/top.dat || { echo "coverage: tb_top wrote no coverage data"; exit 1; }
+	verilator_coverage --write-info $(COVERAGE_DIR)/top.info $(COVERAGE_DIR)/top.dat
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/top.dat $(COVERAGE_DIR)/units/*.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
+	@rm -rf $(COVERAGE_DIR)/annotate
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotate --annotate-min 1 $(COVERAGE_DIR)/top.dat
+	@# Count a line as covered when any instance executed it. Only rtl/ counts.
+	@for run in top merged; do \
+	  awk -F'[:,]' -v root="$(CURDIR)/" ' \
+	    /^SF:/ { file = $$2; sub(root, "", file) } \
+	    /^DA:/ && file ~ /^rtl\// { lines[file]++; if ($$3 > 0) hit[file]++ } \
+	    END { for (file in lines) { printf "%-34s %5d %5d %6.1f%%\n", file, hit[file], lines[file], \
+	            100.0 * hit[file] / lines[file]; total += lines[file]; covered += hit[file] } \
+	          printf "%-34s %5d %5d %6.1f%%\n", "total", covered, total, 100.0 * covered / total }' \
+	    $(COVERAGE_DIR)/$$run.info | sort > $(COVERAGE_DIR)/$$run.txt; \
+	done
+	@echo "coverage: RTL lines covered by tb_top (file, covered, lines)"
+	@grep -v '^total' $(COVERAGE_DIR)/top.txt
+	@for file in $(TB_SIM_RTL); do \
+	  grep -q "^$$file " $(COVERAGE_DIR)/top.txt || echo "coverage: $$file has no coverage points in davit_top"; \
+	done
+	@echo "coverage: tb_top        $$(grep '^total' $(COVERAGE_DIR)/top.txt)"
+	@echo "coverage: with units    $$(grep '^total' $(COVERAGE_DIR)/merged.txt)"
+	@figure=$$(awk '/^total/ { sub("%", "", $$4); print $$4 }' $(COVERAGE_DIR)/top.txt); \
+	  if awk -v f="$$figure" -v bar=$(COVERAGE_BAR) 'BEGIN { exit !(f >= bar) }'; then \
+	    echo "coverage: tb_top covers $$figure% of the RTL lines, bar $(COVERAGE_BAR)%"; echo "1 passed, 0 failed"; \
+	  else \
+	    echo "coverage: tb_top covers $$figure% of the RTL lines, below the bar of $(COVERAGE_BAR)%"; \
+	    echo "0 passed, 1 failed"; exit 1; fi
+
+# one memory or video unit test with line coverage, for the second figure
+$(COVERAGE_DIR)/units/%.dat: FORCE_UNIT
+	@mkdir -p $(COVERAGE_DIR)/units
+	@rm -f $@
+	@echo "coverage: unit test $*"
+	@$(COVERAGE_VERILATOR) --top-module $(word 1,$(UNIT_$*)) -Mdir $(COVERAGE_DIR)/units/$* -o sim \
+	    $(wordlist 2,999,$(UNIT_$*)) > $(COVERAGE_DIR)/units/$*.build.log 2>&1 || \
+	    { echo "coverage: $* does not build"; exit 1; }
+	@$(COVERAGE_DIR)/units/$*/sim +verilator+coverage+file+$@ > $(COVERAGE_DIR)/units/$*.log 2>&1; \
+	  echo "coverage: $* $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COVERAGE_DIR)/units/$*.log | tail -1)"
+	@test -s $@ || { echo "coverage: $* wrote no coverage data"; exit 1; }
+
+# four-state run from power-on under Icarus
+
+FOURSTATE_DIR := $(RELEASE_DIR)/fourstate
+FOURSTATE_RTL ?= rtl
+FOURSTATE_DEFINES ?=
+FOURSTATE_SRCS = $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(RTL_SRCS))
+
+# The testbench goes first, so its timescale also covers the RTL files that
+# declare none (clock_gen delays would round to zero otherwise).
+fourstate: $$(TB_SOURCE)
+	@mkdir -p $(FOURSTATE_DIR)
+	@echo "fourstate: iverilog -g2012 of davit_top from $(FOURSTATE_RTL)/ $(FOURSTATE_DEFINES)"
+	@iverilog -g2012 $(FOURSTATE_DEFINES) -o $(FOURSTATE_DIR)/fourstate.vvp -s fourstate_tb \
+	    tb/fourstate/fourstate_tb.sv tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv \
+	    tb/rgmii_phy_stub.sv $(FOURSTATE_SRCS) > $(FOURSTATE_DIR)/build.log 2>&1; \
+	  status=$$?; \
+	  grep -v -e 'sorry: constant selects in always_' -e 'unique0* qualities are ignored' \
+	    $(FOURSTATE_DIR)/build.log | sed 's/^/  /'; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "fourstate: Icarus rejects the design, $$(grep -c -E 'error|sorry: (unpacked|Assignment)' $(FOURSTATE_DIR)/build.log) messages in $(FOURSTATE_DIR)/build.log"; \
+	    echo "0 passed, 1 failed"; exit 1; fi
+	@echo "fourstate: running from power-on"
+	vvp -n $(FOURSTATE_DIR)/fourstate.vvp +source=$(TB_SOURCE) > $(FOURSTATE_DIR)/run.log 2>&1; \
+	  grep -v -e '^WARNING: .*unhandled for priority or unique case' -e '^ *Time: 0 ' \
+	    $(FOURSTATE_DIR)/run.log
+	@grep -qE '^[0-9]+ passed, 0 failed$$' $(FOURSTATE_DIR)/run.log
+
+# smoke test of the synthesized netlist
+
+NETLIST_DIR := $(RELEASE_DIR)/netlist
+NETLIST := $(NETLIST_DIR)/davit_top_short.v
+NETLIST_SOURCE ?= $(TB_SOURCE)
+
+$(NETLIST): $$(RTL_SRCS) flow/ecp5_cells.sv tb/netlist/synth_short.tcl
+	@mkdir -p $(NETLIST_DIR)
+	@echo "netlist-smoke: yosys synth_ecp5 of davit_top at short-frame size"
+	RTL_SRCS="$(RTL_SRCS)" OUT=$@.tmp STAT=$(NETLIST_DIR)/stat.txt TMPDIR=/tmp \
+	  yosys -q -l $(NETLIST_DIR)/synth.log -c tb/netlist/synth_short.tcl
+	@if grep -E "return code [1-9]|Assertion .* failed" $(NETLIST_DIR)/synth.log; then \
+	  echo "netlist-smoke: ABC failed inside yosys, see $(NETLIST_DIR)/synth.log"; exit 1; fi
+	mv $@.tmp $@
+
+$(NETLIST_DIR)/sim/sim: $(NETLIST) tb/netlist/ecp5_sim_models.sv tb/netlist/netlist_tb.sv $(RELEASE_TB)
+	@test -f $(ECP5_SIM_LIB)/cells_sim_ecp5.v || \
+	  { echo "netlist-smoke: no cells_sim_ecp5.v under yosys-config --datdir"; exit 1; }
+	@echo "netlist-smoke: verilator build of the netlist with the ECP5 cell models"
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-SPECIFYIGN \
+	    --timescale 1ns/1ps -I$(ECP5_SIM_LIB) --top-module netlist_tb -Mdir $(NETLIST_DIR)/sim -o sim \
+	    tb/netlist/ecp5_sim_models.sv $(ECP5_SIM_LIB)/cells_sim_ecp5.v $(NETLIST) \
+	    $(RELEASE_TB) tb/netlist/netlist_tb.sv > $(NETLIST_DIR)/build.log 2>&1 || \
+	    { tail -30 $(NETLIST_DIR)/build.log; echo "netlist-smoke: the netlist does not build"; exit 1; }
+
+netlist-smoke: tb-faces $(NETLIST_DIR)/sim/sim
+	@echo "netlist-smoke: running the first job on the netlist"
+	$(NETLIST_DIR)/sim/sim +source=$(NETLIST_SOURCE) +faces=$(TB_JOB)/faces.hex | tee $(NETLIST_DIR)/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(NETLIST_DIR)/run.log

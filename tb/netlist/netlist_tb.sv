@@ -1,0 +1,127 @@
+// Netlist smoke test of davit_top
+`timescale 1ns/1ps
+
+module netlist_tb;
+
+  // short frames, as in the top-level testbench
+  localparam int W = 128, H = 64, F = 32, P = 8;
+  localparam int IN_H_ACTIVE = 128, IN_H_FRONT = 8, IN_H_SYNC = 8, IN_H_BACK = 112;
+  localparam int IN_V_ACTIVE = 72, IN_V_FRONT = 4, IN_V_SYNC = 4, IN_V_BACK = 65;
+  localparam int H_ACTIVE = 160, H_FRONT = 8, H_SYNC = 8, H_BACK = 16;
+  localparam int V_ACTIVE = 104, V_FRONT = 2, V_SYNC = 2, V_BACK = 4;
+  localparam int FP = F + 2 * P;
+  localparam int unsigned FACE_BASE = 24'h300000;
+  localparam int unsigned FACE_END = 24'h400000 + 6 * FP * FP / 2;
+  localparam realtime TIME_LIMIT = 8.0e6;
+
+  int passed = 0, failed = 0;
+
+  function automatic void check(input bit ok, input string name);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endfunction
+
+  // board clocks, each with its own drift
+  logic clk_ref_25 = 0, vout_osc = 0, btn_rst_n = 0;
+  real ref_ppm = 50.0, vout_ppm = -100.0;
+
+  always #(20.0 * (1.0 + ref_ppm * 1e-6)) clk_ref_25 = ~clk_ref_25;
+  always #(1000.0 / 74.25 / 2.0 * (1.0 - vout_ppm * 1e-6)) vout_osc = ~vout_osc;
+
+  // pins
+  wire        vin_clk, vin_de, vin_hsync, vin_vsync;
+  wire [15:0] vin_data;
+  wire        vout_clk, vout_de, vout_hsync, vout_vsync;
+  wire [15:0] vout_data;
+  wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_a;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl, phy_mdc, phy_rst_n;
+  wire [3:0]  rgmii_txd, rgmii_rxd;
+  wire        phy_mdio;
+
+  // The netlist was synthesized at short-frame size and has no parameters.
+  davit_top dut (
+    .clk_ref_25, .btn_rst_n,
+    .vin_clk, .vin_data, .vin_de, .vin_hsync, .vin_vsync,
+    .vout_osc, .vout_clk, .vout_data, .vout_de, .vout_hsync, .vout_vsync,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .phy_mdc, .phy_mdio, .phy_rst_n);
+
+  video_source #(
+    .W(W), .H(H), .H_ACTIVE(IN_H_ACTIVE), .H_FRONT(IN_H_FRONT), .H_SYNC(IN_H_SYNC),
+    .H_BACK(IN_H_BACK), .V_ACTIVE(IN_V_ACTIVE), .V_FRONT(IN_V_FRONT), .V_SYNC(IN_V_SYNC),
+    .V_BACK(IN_V_BACK)
+  ) source (.vin_clk, .vin_data, .vin_de, .vin_hsync, .vin_vsync);
+
+  video_sink #(.FP(FP), .H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) sink (
+    .vout_clk, .vout_data, .vout_de, .vout_hsync, .vout_vsync);
+
+  sdram_model #(.T_RFC(110.0), .REFRESH_WINDOW(1.0e6), .REFRESH_COUNT(128),
+                .READ_RETURN_DELAY(5.0)) memory (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq));
+
+  rgmii_phy_stub phy (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .phy_mdc, .phy_mdio, .phy_rst_n);
+
+  // fence the face buffers at every output frame start
+  always @(posedge vout_vsync) memory.set_read_fence(FACE_BASE, FACE_END, $realtime);
+
+  string faces_file, source_file;
+
+  initial begin
+    if (!$value$plusargs("source=%s", source_file)) source_file = "source.hex";
+    if (!$value$plusargs("faces=%s", faces_file)) faces_file = "faces.hex";
+    source.load(source_file);
+    sink.load_faces(faces_file);
+    source.ppm = 80.0;
+    phy.ppm = -30.0;
+
+    $display("netlist_tb: power-on reset");
+    #2000;
+    btn_rst_n = 1;
+    wait (memory.init_done || $realtime > 2.0e6);
+    check(memory.init_done, "SDRAM initialized");
+    $display("netlist_tb: SDRAM initialized at %0.1f us", $realtime / 1.0e3);
+
+    $display("netlist_tb: first job");
+    wait (sink.face_frames >= 1 || sink.bad_frames != 0 || $realtime > TIME_LIMIT);
+    check(sink.face_frames >= 1, "output shows faces equal to the model after the first job");
+    check(sink.first_face_frame > 1 && sink.first_frame_background(),
+          "output shows the background before the first job");
+
+    $display("netlist_tb: final checks");
+    check(memory.fence_errors == 0, "the output never reads a face word written after its frame began");
+    check(sink.bad_frames == 0, "no output frame differs from the background or the model faces");
+    check(sink.raster_errors == 0, "every output frame has the configured raster");
+    check(memory.errors == 0, "no SDRAM timing violation");
+    memory.report();
+    $display("netlist_tb: %0d output frames (%0d background, %0d faces, %0d partial, %0d bad), %0d input frames",
+             sink.frames, sink.background_frames, sink.face_frames, sink.partial_frames,
+             sink.bad_frames, source.frames_sent);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "netlist_tb: %0d checks failed", failed);
+    $finish;
+  end
+
+  // report progress every 100 us of simulated time
+  initial
+    forever begin
+      #100.0e3;
+      $display("netlist_tb: %0.1f ms, %0d output frames", $realtime / 1.0e6, sink.frames);
+      $fflush();
+    end
+
+endmodule

@@ -42,6 +42,9 @@ Full-size runs are separate make targets, run outside CI:
 | `make model-study` | the tile study of the bit-exact model at full size |
 | `make pnr` | place and route of `davit_top` on seeds 1 to 4 side by side |
 | `make fullsim` | the top-level testbench at full size for a complete job |
+| `make coverage` | line coverage of the RTL by the short-frame top-level test |
+| `make fourstate` | a four-state run of `davit_top` under Icarus after reset |
+| `make netlist-smoke` | the first job of the top-level test on the synthesized netlist |
 
 `build/` holds every output. Make it a link to a folder outside the checkout
 if you like; nothing in it is committed.
@@ -68,6 +71,9 @@ carries this README.
 | Out-of-context units at 50 MHz | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124; SDRAM subsystem 162 to 168 against 165 | `runs/ooc` |
 | Lane sites in their slices (finding R12) | **not met**: 112 to 123 of 160 outside | `runs/pnr/run3`, `runs/pnr/floorplan-attempt` |
 | Host port, trace capture | **not built** | |
+| Line coverage of the RTL | 90.8% by the short-frame top-level test, bar 90% | `make coverage`, `runs/coverage` |
+| Four-state run after reset | no X or Z on any output pin | `make fourstate`, `runs/fourstate` |
+| Smoke test on the synthesized netlist | **fails**: no job finishes on the netlist | `make netlist-smoke`, `runs/netlist` |
 | Hold timing | **not checked** | |
 
 ## Known issues
@@ -96,8 +102,12 @@ carries this README.
 6. ABC's `&mfs` step aborted with an assertion on this design while yosys
    exited 0, so `flow/synth.tcl` maps LUTs without it, which costs about
    3,000 LUT4. `make synth` fails whenever the log shows an ABC abort.
-7. The release checks are not all run: line coverage, the four-state run
-   under Icarus and the smoke test on the synthesized netlist.
+7. Of the release checks, line coverage reaches 90.8% against the bar of
+   90% (`runs/coverage`) and the four-state run under Icarus passes
+   (`runs/fourstate`). The smoke test on the synthesized netlist fails: it
+   found the SDRAM CKE register mapped with an undefined input, now fixed,
+   and after that fix the netlist still finishes no job, for a cause not yet
+   found (`runs/netlist`).
 8. The short-frame run of finding R7 (slow output clock, overrunning jobs)
    and the full-size run of several jobs with VSYNC just before a job ends
    (finding R1) are not written. The per-job fence check held over every
