@@ -53,7 +53,10 @@ if you like; nothing in it is committed.
 
 The figures below come from a clean checkout of commit `7cebd0f` (place and
 route in `runs/pnr/run3`, full-size simulation in `runs/fullsim`) and from
-the model runs recorded in `runs/`. CI results are those of the commit that
+the model runs recorded in `runs/`. Commit `1fd672a` then changed the RTL in
+two ways that place and route and the full-size run have not seen: the SDRAM
+controller drives CKE in every cycle, and five constructs were rewritten
+with the same meaning so that Icarus compiles them. CI results are those of the commit that
 carries this README.
 
 | Item | State | Source |
