@@ -17,6 +17,7 @@ The design is described in `doc/`:
 | `doc/microarchitecture.rst` | memory map, memory ports, lane streams, crossing cells |
 | `doc/protocols.rst` | L1 tag pipeline and L2 miss/fill protocol, model-checked |
 | `doc/clocks.rst`, `doc/floorplan.rst` | clock and reset plan, lane slices |
+| `doc/board.rst` | board hand-off: pin and bank plan, clocks and resets, placement, bring-up |
 | `doc/model.rst` | the bit-exact C++ model and its file formats |
 | `doc/verification.rst`, `doc/verification_core.rst` | test plans |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |

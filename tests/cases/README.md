@@ -19,3 +19,8 @@ must fail) and `unused_ram_bits.sv` (a block RAM with undefined data bits,
 which must pass) are the cases of `make netlist-ff-cases`. `ram_modes.sv`
 and its testbench `ram_modes_tb.sv` compare the block-RAM model of
 `tb/netlist` with RTL memories in `make netlist-models`.
+
+`pins/pin_ring.sv` is written by hand. It has the port list of `davit_top`
+and puts every port on the same kind of I/O cell, with both PLLs, so that
+`make test-docs` can place it with `constraints/davit_top.lpf` and compare
+the pin settings of the bitstream with the LPF in a few seconds.
