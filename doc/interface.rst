@@ -53,33 +53,9 @@ Port                Ball                            Bank Function      Standard 
 ``phy_rst_n``       C18                             1    -             LVCMOS25 out
 =================== =============================== ==== ============= ======== =====
 
-Bank 1 runs at 2.5 V and banks 2, 3, 6 and 7 at 3.3 V. Banks 0, 4 and 8 are
-not used. The bank fill is 20 of 32 balls in bank 7, 21 of 48 in bank 6, 23 of
-32 in bank 2, 36 of 48 in bank 3 and 15 of 40 in bank 1.
-
-Pin settings
-~~~~~~~~~~~~
-
-Every output uses the I/O-cell register (``OFS1P3`` or ``ODDRX1F``) and
-every input the I/O-cell input register (``IFS1P3`` or ``IDDRX1F``), so pin
-timing does not depend on placement.
-
-=============================== ===================================================
-Pins                            Settings
-=============================== ===================================================
-3.3 V outputs                   ``DRIVE=8``, ``SLEWRATE=FAST``
-2.5 V outputs (RGMII)           ``SLEWRATE=FAST``, drive left at its default
-``phy_mdc``, ``phy_rst_n``      ``SLEWRATE=SLOW``
-``phy_mdio``                    ``SLEWRATE=SLOW``, ``PULLMODE=UP``
-video-in inputs                 ``PULLMODE=DOWN``, so a pulled cable reads as a
-                                stopped clock with idle syncs
-``btn_rst_n``                   ``PULLMODE=UP``
-clock inputs, ``sdram_dq``,     ``PULLMODE=NONE``
-RGMII inputs
-=============================== ===================================================
-
-Trellis sets ``DRIVE`` only on 3.3 V banks, which is why the RGMII outputs
-keep the default drive.
+Bank 1 runs at 2.5 V and banks 2, 3, 6 and 7 at 3.3 V. The drive, slew and
+pull of every pin, the bank supplies and what the bitstream does with the
+balls that no port uses are in the board chapter.
 
 Video ports
 -----------
@@ -469,9 +445,10 @@ Host port
 ---------
 
 The host port is a gigabit RGMII Ethernet interface with its own MAC address
-(``NET_MAC_HIGH``, ``NET_MAC_LOW``) and IPv4 address (``NET_IP``). It takes
-two kinds of frame, register requests in UDP and ARP requests for its IPv4
-address, and drops every other frame. Each received frame with a good FCS
+(``NET_MAC_HIGH``, ``NET_MAC_LOW``) and IPv4 address (``NET_IP``). It runs
+at 1000 Mb/s full duplex only, so the PHY must link at 1000BASE-T (board
+chapter, PHY straps). It takes two kinds of frame, register requests in UDP
+and ARP requests for its IPv4 address, and drops every other frame. Each received frame with a good FCS
 is counted once, in ``NET_RX_FRAMES`` when it is taken and in
 ``NET_RX_DROPS`` when it is dropped. ``NET_RX_DROPS`` also counts the frames
 that the receiver discards before any check (bad FCS, shorter than 64 or
@@ -675,9 +652,9 @@ Stream
 ~~~~~~
 
 Trace and readout data come back as 64-bit stream words in UDP datagrams.
-A readout streams to the client whose request started it, and the trace
-readout to the client whose request set ``TRACE_CONTROL`` bit 3. A datagram
-carries the words of one readout only.
+A readout streams to the client whose request started it (but see case C23
+below), and the trace readout to the client whose request set
+``TRACE_CONTROL`` bit 3. A datagram carries the words of one readout only.
 
 ============ ===== =========================================================
 Field        Bytes Meaning
@@ -711,10 +688,10 @@ Type Word                Index                   Data
 15   abort               next index not sent     bits 3:0 reason (below)
 ==== =================== ======================= ====================================
 
-Readout words carry lane 15. A trace quarter carries the lane of its probe
-group (groups 0 to 3), or 15. A face readout sends the whole face buffer
-(738,048 words) and a source readout the whole source buffer (921,600 words),
-in address order and therefore in the layouts of the memory map. A trace
+Readout words, and the start, end and abort words of every readout, carry
+lane 15. A trace quarter carries the lane of its probe group (groups 0 to
+3), or 15. A face readout sends the whole face buffer (738,048 words) and a
+source readout the whole source buffer (921,600 words), in address order and therefore in the layouts of the memory map. A trace
 readout sends the 2,048 samples from the oldest, each as quarters 0 to 3.
 Words of one readout are sent in index order. Words of a trace readout and
 of a frame readout are merged in any order. A lost datagram is not sent
@@ -773,7 +750,8 @@ source no job can run                     at once, the newest complete source bu
 
 No job can run when no job is running or pending and the input is lost,
 capture is frozen or ``JOB_ENABLE`` is clear.
-A start while a readout is queued or running has no effect. When no job
+A start while a readout is queued or running has no effect on the readout
+(case C23 below). When no job
 can run and no buffer of the kind is finished or complete, the readout stays
 queued. The pin is released when the end or abort word has been queued for
 sending, because every data word has been read from SDRAM by then.
@@ -904,6 +882,57 @@ C19  a trace readout and a frame readout at datagrams of the two interleave, the
      once                                   them is free
 C20  a stop while a readout is queued       the readout is cancelled, no word is sent and
                                             ``READOUT_ABORTS`` does not count
+C21  a stop while a readout runs            the readout ends with an abort word of reason 3
+                                            and counts in ``READOUT_ABORTS``
+C22  a stop or a job that needs the pinned  the stream ends with its end word, but
+     buffer after the last data word of the ``READOUT_STATUS`` shows an abort (reason 3 or
+     readout has been queued                1) and ``READOUT_ABORTS`` counts it
+C23  a readout start while a readout is     the start has no effect on the readout. The
+     queued or running, from any client     stream goes to the client of the last start
+                                            written before the readout left the queue, so a
+                                            second client's start during the queue takes
+                                            the stream
+C24  ``READOUT_CONTROL`` bits 0 and 1 in    a face readout
+     one write
+C25  ``READOUT_CONTROL`` bit 2 with bit 0   with no readout, the readout is started and the
+     or 1 in one write                      stop ignored. With one queued or running, the
+                                            stop acts as in C20 or C21
+C26  a face readout and the output scan on  both read it, in any order, and neither waits
+     one face buffer
+C27  ``TRACE_CONTROL`` bit 3 with bit 0 in  the trace is armed and the readout start is
+     one write                              ignored
+C28  ``TRACE_CONTROL`` bit 3 with bit 1 in  the trace is disarmed, and the readout starts
+     one write                              only if the state was 0 or 3 before the write
+C29  an arm or a trace readout start while  ignored, the readout goes on. A disarm returns
+     a trace readout runs                   the state to 0 and the readout goes on
+C30  a write to a trace register while the  ``TRACE_GROUPS`` and ``TRACE_EVENTS`` apply from
+     trace is armed                         the next arm, ``TRACE_MASK`` and ``TRACE_VALUE``
+                                            from the next sample, ``TRACE_POST`` if the
+                                            trigger has not fired yet
+C31  a write to ``MDIO_COMMAND`` while an   not executed (result flag bit 2), the running
+     MDIO frame runs, from any client       frame goes on. ``MDIO_STATUS`` bits 15:0 hold the
+                                            last read that ended, whoever started it
+C32  ``PHY_CONTROL`` bit 0 set while an     the frame runs to its end unanswered. A read then
+     MDIO frame runs                        returns the idle level of the line (``0xFFFF``
+                                            with the board's pull-up)
+C33  ``SOFT_RESET`` with several bits set   each domain runs its own reset sequence, all at
+                                            once. A crossing between two of them closes on
+                                            either request and opens when both have left
+                                            reset
+C34  a soft reset of a domain that is       no further reset, the domain leaves reset once
+     already in its reset sequence (soft
+     reset, lost clock or lost PLL lock)
+C35  a write to ``RX_DELAY`` while the      taken at once. The delay line moves on from its
+     delay moves, during a trial, or in the tap of that moment towards the new tap, and the
+     cycle of a hunt step                   write wins over the hunt step
+C36  an ARP reply, a response and a stream  each frame leaves whole, one at a time, the ARP
+     datagram ready at once                 reply first, then the response, then the
+                                            datagram
+C37  a write to ``NET_IP`` and frames of    a frame that the receiver checks before the new
+     other clients to the old address       address reaches it, a few cycles after the
+                                            response to the write has left, is taken. A
+                                            later one is dropped and counted in
+                                            ``NET_RX_DROPS``
 ==== ====================================== ==================================================
 
 The effect of each domain's reset alone is given in the specification chapter.
