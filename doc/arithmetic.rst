@@ -81,7 +81,7 @@ to the right and ``t`` down the face image. The world direction is
 
 Each sum is taken at full width (37 bits) before the shift. Because
 ``|A|`` and ``|B|`` are at most ``(F + 2P - 1)/F``, which must stay below 1.5
-(1.0333 at full size, 1.47 with short frames), the bound
+(1.031 at full size, 1.469 with short frames), the bound
 ``|X| < 2*1.5 + 2*1.5 + 2 = 8`` holds for any coefficient values, so no
 saturation is needed. The CORDIC widths below rely on this bound. World axes are ``x`` east at longitude +90
 degrees, ``y`` up and ``z`` forward at longitude 0 and latitude 0.

@@ -40,7 +40,7 @@ Wrapper                 Function
                         read-during-write to one address returns the old data
 ``cell_sram_2rw``       True dual-port SRAM, two read/write ports on one clock
 ``cell_sram_1r1w_2clk`` Simple dual-port SRAM with a write clock and a read clock, used
-                        only inside ``async_fifo``
+                        only inside ``async_fifo`` and ``rx_packet_fifo``
 ``cell_clock_gate``     Clock gate. The FPGA version passes the clock and returns the
                         enable as ``gclk_en``, which every flop behind the gate uses as
                         clock enable
@@ -302,7 +302,11 @@ Clock crossing cells
 --------------------
 
 Every crossing goes through one of these modules in ``rtl/cdc/``, so the
-list of crossings is the list of their instances.
+list of crossings is the list of their instances. The one exception is the
+receive frame FIFO of the host port (``rx_packet_fifo``), which keeps its
+own Gray pointers and crosses them through ``cdc_sync``. It writes each
+frame's length after its bytes and publishes the frame by a Gray-coded frame
+count, so the read side sees only whole frames.
 
 ================= ====================================================================
 Module            Use
@@ -384,7 +388,7 @@ Top-level ports
 ---------------
 
 ``davit_top`` has these ports. Balls and I/O standards are in the pin table
-of the interface chapter.
+of the interface chapter, and drive, slew and pull in the board chapter.
 
 =================== ====== =============================================
 Port                Dir    Function
@@ -570,14 +574,16 @@ Part                LUTs   FFs   EBRs Fmax
 ``client_store``    490    807   0    74 MHz (``clk_ref``), 425 MHz (``clk_tx``), seed 1
 ``reg_crossing``    140    401   0    237 MHz (``clk_tx``), 343 MHz (``clk_core``), seed 1
 ``host_registers``  133    249   0    302 MHz (``clk_ref``), seed 1
-whole host port     4,765  5,242 5    ``clk_tx`` 173, 169 and 170 MHz, ``clk_rx`` 206, 205
-                                      and 209 MHz, ``clk_core`` 171, 191 and 180 MHz,
-                                      ``clk_ref`` 75, 73 and 76 MHz, seeds 1 to 3
+whole host port     5,035  5,365 5    ``clk_tx`` 154.8 and 171.6 MHz, ``clk_rx`` 177.5
+                                      and 201.3 MHz, ``clk_core`` 170.2 and 180.9 MHz,
+                                      ``clk_ref`` 73.6 and 74.1 MHz, seeds 1 and 2
 =================== ====== ===== ==== ==============================================
 
 The rows of the single parts were taken before the last timing changes and
-were not run again. Every clock of the whole port meets its target, but
-``clk_tx`` by only 2 to 4%, on paths of five or six LUTs that are mostly
-routing, in the read side of ``rx_packet_fifo``, the request engine's
-operation decode and ``reg_crossing``. The port fits its budget of 6 EBRs
-but not its estimate of 3,000 LUTs.
+before the receive delay control was added, and were not run again. The
+whole port was run at commit ``86806d0``, with ``rx_delay_control``. Seed 1
+misses 166 MHz on ``clk_tx`` by 7%, on a path of six LUT levels from the
+clear of the receive buffer to the read pointer of ``rx_packet_fifo``, with
+most of its delay in routing. On the device ``clk_tx`` meets 125 MHz on all
+seeds of ``runs/pnr/run8``. The port fits its budget of 6 EBRs but not its
+estimate of 3,000 LUTs.

@@ -269,8 +269,9 @@ Model checking
 
 Both protocols were checked with rumur before the RTL was written, at the
 smallest size at which requests collide. ``make model`` generates, compiles
-and runs both models, then the seeded variants listed below, each of which
-must fail with its own message. It closes with ``N passed, N failed``, and
+and runs both models and the replay model of the host port (below), then
+the seeded variants listed with each, every one of which must fail with its
+own message. It closes with ``N passed, N failed``, and
 its outputs go to ``build/murphi/``. The run record is in
 ``runs/murphi/README.md``.
 

@@ -21,12 +21,23 @@ Command                   What it runs
 ========================= ==============================================================
 ``make test-top``         the model job at short size, then ``tb_top`` on short frames
 ``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO and video tests
-``make test-host-units``  the PHY and host model self-test and the host port test
+``make test-host-units``  the PHY and host model self-test, the host port test and the
+                          receive delay test
 ``make test-cdc-units``   the word and pulse crossings and the reset controller
 ``make test-core-units``  the core units, trace capture included (Core unit tests)
 ``make test-overrun``     ``tb_top`` with jobs that overrun (design review R7)
 ``make test-framenum``    ``tb_top`` with a frame-numbered source across an abort (S2)
 ``make test-faults``      the planted faults of ``tests/mutations.tsv``
+``make test-model``       the unit tests of the bit-exact model (model chapter)
+``make test-cache``       a smoke test of four ``texel_cache`` lanes and ``tile_fetch``
+``make test-docs``        the LPF against the bank plan, the pin tables of the interface
+                          and board chapters, the floorplan rows, a parse of every
+                          chapter, the pin settings in a packed bitstream (board
+                          chapter), and seeded faults in each of these checks
+``make test-lint``        Verilator lint of all RTL
+``make test-synth``       synthesis of ``davit_top``, packed for the device, with the
+                          flip-flop input check of the netlist
+``make test-lpf-nets``    the clock nets of the LPF against the synthesized top level
 ========================= ==============================================================
 
 These run outside CI:
@@ -37,15 +48,19 @@ Command                        What it runs
 ``make fullsim``               ``tb_top`` at full size up to the first job
 ``make r1-vsync``              four full-size jobs with an output VSYNC just before each
                                job ends (R1)
-``make fullrate``              three full-size jobs at the 1080p30 input with trace and
+``make fullrate``              four full-size jobs at the 1080p30 input with trace and
                                face readouts running
 ``make r4-full``               four full-size jobs with trace and readout on and off (R4)
 ``make runs-short``            the three runs above on short frames
-``make runs-faults``           18 planted faults, each of which one run must catch
+``make runs-faults``           29 planted faults, each of which one run must catch
 ``make sdram-phase-window``    the SDRAM pin delays of both edges of the phase window
 ``make coverage``              line coverage of the RTL by the short-frame ``tb_top``
 ``make fourstate``             four-state run of ``davit_top`` under Icarus after reset
 ``make netlist-smoke``         the first job on the synthesized netlist
+``make pnr``                   place and route on four seeds with the hold, crossing and
+                               receive-window check (clock chapter)
+``make hold-cases``            the planted cases of the hold and crossing check
+``make model``                 the Murphi protocol models and their planted bugs
 ============================== =========================================================
 
 Outputs go under ``build/``. The unit tests leave one log per test and a
@@ -340,9 +355,10 @@ Target              Size     What it checks
                              just before each of jobs 2 to 4 ends. Each following job
                              starts while the output still shows the buffer it writes,
                              and the fence holds throughout.
-``fullrate``        full     Three consecutive jobs at the 1080p30 input, with the
+``fullrate``        full     Four consecutive jobs at the 1080p30 input, with the
                              trace armed for the whole run and face readouts back to
-                             back. Input and output rates within 1% of the rasters,
+                             back, rates taken from the start of job 2 to that of
+                             job 4. Input and output rates within 1% of the rasters,
                              job traffic within two source reads and one face write per
                              trigger, the host within 45 MB/s and each readout near
                              that cap, 350 MB/s in total, no input overflow, no
@@ -357,7 +373,7 @@ Target              Size     What it checks
 =================== ======== ========================================================
 
 ``make runs-short`` runs the three full-size modes on short frames.
-``make runs-faults`` plants 18 faults in these runs (a shifted face set,
+``make runs-faults`` plants 29 faults in these runs (a shifted face set,
 a changed miss count, a capture forced into a held buffer, a held output
 port, a halved budget and others, listed in ``mk/runs.mk``) and passes only
 if each one makes its named check print ``FAIL``. The record of each run is
@@ -493,8 +509,8 @@ Test                      Result                 Run and note
 ========================= ====================== ==============================================
 ``tb_top``, short frames  186 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
                                                  488 s of Verilator (commit ``495ce62``)
-``tb_top``, full size     20 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, recorded
-                                                 before the host port was built
+``tb_top``, full size     45 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
+                                                 clean checkout of ``b23c8fe``
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``
 ``sdram_model_icarus``    44 passed, 0 failed    ``make test-mem-units``, one check more
                                                  (undriven write data)
@@ -541,3 +557,7 @@ Not covered yet
   model instead, so a torn buffer shows only in a readout's contents.
 * Isolation requests back to back and the write-beat gating after an abort
   have no directed test.
+* The collision cases C21 to C37 of the interface chapter were written from
+  the RTL. Apart from the writes during a trial of C35 (``rx_delay``), none
+  has a directed test, and the host port test drives a model of the core
+  side, so the readout status of C21 and C22 is not checked on the RTL.

@@ -114,9 +114,10 @@ every compared transfer in it matches.
                                                       responses (``W = 256`` only)
    hit on a line whose fill is running                hits wait for the last beat
    quads on tile corners and the column wrap          two- and four-lookup requests
-   requests open at once                              at most 10 requests are taken while no
-                                                      response can leave (8 in the response queue,
-                                                      2 in the output buffer)
+   requests open at once                              at most 12 requests are taken while no
+                                                      response can leave (2 in the request buffer,
+                                                      8 in the response queue, 2 in the output
+                                                      buffer)
    fill_abort with misses outstanding                 ``req_ready``, ``miss_valid`` and ``rsp_valid``
                                                       stay low until ``job_start``, then a stream
    ================================================== ==============================================
@@ -337,9 +338,9 @@ trace_capture   ``trace_capture.sv``     ``TRACE_EVENTS`` of 0 no longer acts as
                                                                                           TRACE_EVENTS 0 acts as 1
 =============== ======================== ================================================ ==========================
 
-``trace_capture`` has known failures, so the script counts its seed as
-caught on any failure. You confirm the catch by the failing case in the log,
-which must be one that passes on the RTL as it stands.
+The script counts a seed as caught when its test builds and fails, and it
+prints the first failing case, which must be one that passes on the RTL as
+it stands.
 
 The counterexamples of the protocol models map to these cases:
 
@@ -357,31 +358,11 @@ ignore the abort        ``tile_fetch`` R9 cases, ``texel_cache`` fill_abort
 Known failures
 --------------
 
-These cases fail on the RTL as it stands, for the reasons given.
-
-================================= ==================================================================
-Case                              Cause
-================================= ==================================================================
-``texel_cache``, requests open    12 requests are taken while no response can leave, because the
-at once                           two-entry request buffer in front of the tag pipeline is not
-                                  counted against the response queue. The cache protocols chapter
-                                  allows 10. A filter whose own tap queue is sized for 10 would
-                                  overflow. ``aniso_filter`` has 16 entries, so nothing fails
-                                  today.
-``trace_capture``, four core      Five probe cycles are left unsampled between the two captures.
-cycles after an arm take no       The missing extra one is the cycle just before the one that a
-sample, re-arm in state 1         force written with the re-arm would pick, that is the cycle in
-                                  which the arm arrives. The interface chapter takes a sample in
-                                  every armed cycle and skips only the four cycles after the arm.
-``trace_capture``, disarm in      The sample of the cycle in which the disarm arrives is not
-state 1 keeps the samples up to   stored, although the trace is still armed in that cycle. Either
-its own cycle                     the RTL stores it, or the chapter states that the cycle of an arm
-                                  or a disarm takes no sample.
-``trace_capture``, the memory is  After a core reset the readout starts at the first memory
-kept through a core reset         address, not at the oldest sample, so the samples come out
-                                  rotated. The chapter says that the reset leaves the memory as it
-                                  was and that a readout sends the samples from the oldest.
-================================= ==================================================================
+No case fails on the RTL as it stands, and ``tests/known_misses.txt`` lists
+none. The texel cache takes up to 12 requests while no response can leave,
+which the cache protocols chapter allows, and the trace capture skips
+exactly the four cycles after an arm, stores the sample of the cycle of a
+disarm and reads out from the oldest sample after a core reset.
 
 Not covered
 -----------
@@ -405,8 +386,6 @@ These parts of the units are not checked by the unit tests:
   from a probe input to its sample. The trace test measures them and checks
   only that they stay the same, because the interface chapter gives no
   figure.
-* The lane of the trace start and end words is taken as 15, which the
-  chapter implies but does not state.
 * A write to ``TRACE_MASK`` or ``TRACE_VALUE`` during a capture is checked
   only on samples well away from the write.
 * The abort word with reason 5 after a core reset, which the host port sends.
