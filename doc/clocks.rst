@@ -360,8 +360,10 @@ Clock crossings
 Every crossing uses a cell from ``rtl/cdc/``. The table lists them by cell.
 Every net that crosses between two clocks must have a routed delay below
 8 ns (one period of the fastest clock), so Gray pointers and handshake data
-settle within one destination cycle. The release checks this bound on the
-routed design.
+settle within one destination cycle. The bits of a Gray pointer or count
+then also differ in delay by less than one period of their source clock,
+which a Gray code needs because it changes one bit per source cycle. The
+release checks this bound on the routed design.
 
 =============== ===================================================== ==================
 Cell            Crossing                                              Clocks
@@ -376,6 +378,8 @@ Cell            Crossing                                              Clocks
 ``cdc_sync``    SDRAM initialized, and the warm-start flag back       ``clk_sdram`` and
                                                                       ``clk_ref``
 ``cdc_pulse``   video-in reset alone (``FRAMES_INCOMPLETE``)          ``clk_ref`` to core
+``cdc_count``   good and bad receive frames for the receive delay     ``clk_rx`` to
+                (hunting and ``RX_TRIAL``), one count each            ``clk_ref``
 ``cdc_word``    buffer for the next captured frame, 3 while           core to ``clk_vin``
                 ``CAPTURE_FREEZE`` is set
 ``cdc_word``    frame end (complete, buffer, frame number)            ``clk_vin`` to core
@@ -409,6 +413,59 @@ The register bus, the host readout and the request engine run on
 ``clk_rx``. A lost receive clock therefore stops no request that has been
 taken.
 
+Event counts
+~~~~~~~~~~~~
+
+Frame verdicts can come every two ``clk_rx`` cycles, closer than a pulse
+crossing can separate them, so they cross as counts. The source of a
+``cdc_count`` counts its events, at most one per source cycle, in a Gray
+code register of ``WIDTH`` bits. The destination synchronizes it, passes
+it through two more registers, converts it to binary and subtracts the
+value it took one cycle earlier. The difference is the number of events in
+that destination cycle (``dst_count``), and it can be more than one. No
+event is lost or merged as long as the count cannot wrap between two
+samples.
+
+A sample takes the events of at most one destination period and one source
+period. With ``clk_rx`` at most 125 MHz and ``clk_ref`` at least 25 MHz,
+each within 100 ppm, a destination period of 40.004 ns holds at most 5
+source periods of 7.999 ns, so one sample takes at most 5 + 2 = 7 events,
+even with an event in every ``clk_rx`` cycle. A count of 4 bits holds 15.
+``eth_rx`` gives at most one verdict in two cycles, or 4 per sample. The unit test saw at most 5 per destination cycle with an event in
+every cycle of a 125 MHz source and a 25 MHz destination (``make
+test-cdc-units``).
+
+The isolation of a ``cdc_count`` must keep every event that its source has
+taken, so its destination closes on a signal of the source (``held``)
+rather than on the request alone.
+
+- The source closes on either request, or while the destination is closed,
+  and freezes its count. If it sees a request, it raises ``held``
+  ``SETTLE_CYCLES`` later, when the last count has passed the destination's
+  pipeline. The settle time
+  must cover three destination periods and the skew, which is 128 ns for
+  ``clk_ref``, so ``rx_delay_control`` uses 24 cycles of ``clk_rx``
+  (192 ns). ``held`` is also high in reset, and it falls once the source
+  sees no request.
+- ``held`` takes two registers fewer than the count on the destination
+  side. A source reset, isolated or not, therefore closes the destination
+  before the reset count reaches the subtraction, and no event is added.
+- The destination closes on ``held``, at once on its own request, and
+  ``DRAIN_CYCLES`` (32 for ``rx_delay_control``) after a source request
+  without ``held``, because a stopped source clock never raises it. The
+  count of a stopped clock cannot change, so nothing is lost then. At
+  125 MHz ``held`` closes the destination about 9 ``clk_ref`` cycles after
+  the request, and the limit of 32 cycles waits long enough for a source
+  clock down to about 23 MHz.
+- A closed destination follows the count without taking events, so its
+  last sample always equals the source count when it opens. It opens when
+  it sees no request and ``held`` low, and after its own reset only once
+  its pipeline has filled. The source counts again when it sees the
+  destination open.
+
+Events that reach a closed source or a source in reset are dropped. A
+destination reset loses the events that it has not taken yet.
+
 Resets
 ------
 
@@ -429,7 +486,8 @@ Every reset is asserted asynchronously and released synchronously in its own
 domain by ``reset_sync``. The reset controller on ``clk_ref`` sequences a
 reset of one domain alone as the specification chapter describes. The
 isolation covers every crossing whose two sides can be reset apart, which is
-every ``mem_bridge``, ``cdc_word``, ``cdc_pulse`` and ``async_fifo`` cell.
+every ``mem_bridge``, ``cdc_word``, ``cdc_pulse``, ``cdc_count`` and
+``async_fifo`` cell.
 Only the ``clk_ref`` side of a crossing never asks for it, because
 ``clk_ref`` is reset together with every other domain.
 
@@ -458,12 +516,18 @@ destination       freezes its acknowledge                 acknowledged
 source            event                                   destination is open
 ``cdc_pulse``     follows the toggle without a pulse      pulses on every toggle change
 destination
+``cdc_count``     freezes the count, drops events and     counts once the destination is open
+source            raises ``held`` after the settle time
+``cdc_count``     follows the count without taking        takes every change of the count,
+destination       events, closes only on ``held``, its    opens once ``held`` is low
+                  own request or the drain limit
 ``mem_bridge``    as the microarchitecture chapter        both FIFOs empty
                   describes
 ================= ======================================= =======================================
 
 So a live side never samples a value from a side in reset, and a
-``cdc_pulse`` never adds an event. Each counter and buffer value crosses
+``cdc_pulse`` or ``cdc_count`` never adds an event. A ``cdc_count`` also
+loses no event that its source took before closing (event counts above). Each counter and buffer value crosses
 through a ``value_publisher``, which sends the current value again after
 every transfer, so the live side learns the new value within one handshake
 of the reopening. The frame report is an event. A report still in flight

@@ -97,7 +97,7 @@ run was made for them before the design was changed.
      - Resetting a domain before its bridges were closed let the live half sample a half-reset Gray pointer, which can deliver a phantom beat or hang the live port.
      - high
      - The ``clk_ref`` controller first isolates the live half of every crossing of the domain in the live clock, waits for the acknowledge and only then resets the domain.
-     - ``sdram_subsystem`` test (SDRAM-side and client-side resets in mid-traffic behind the isolation request, the other ports unaffected) and each domain reset alone in ``make test-top`` with a register access in the first cycle after it. The ``cdc_word`` and ``cdc_pulse`` unit tests (isolation in mid-transfer, no extra pulse), the ``reset_control`` unit test (time-out of 4,096 reference cycles), and in ``make test-top`` each domain reset alone with every crossing busy (frame counts, trigger drops and job aborts exact across it) and a core reset while ``vout_osc`` is stopped.
+     - ``sdram_subsystem`` test (SDRAM-side and client-side resets in mid-traffic behind the isolation request, the other ports unaffected) and each domain reset alone in ``make test-top`` with a register access in the first cycle after it. The ``cdc_word``, ``cdc_pulse`` and ``cdc_count`` unit tests (isolation in mid-transfer, no extra pulse or event), the ``reset_control`` unit test (time-out of 4,096 reference cycles), and in ``make test-top`` each domain reset alone with every crossing busy (frame counts, trigger drops and job aborts exact across it) and a core reset while ``vout_osc`` is stopped.
    * - S4
      - DQ was captured on a second, phase-shifted PLL output that the plan treated as asynchronous. SDR SDRAM has no read strobe, so the first word is marked only by a cycle count from the READ command in ``clk_sdram``. Through a synchronizer that marker can land a cycle early or late with phase and temperature, shifting every word of a tile by one (two pixels), and a direct transfer loses its timing check.
      - medium

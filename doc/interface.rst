@@ -800,7 +800,10 @@ the tap in use. The reset value of 95 centres the receive window on the
 assumed clock insertion delay (clock chapter, RGMII). The port corrects a
 wrong tap by itself (hunting), and you set the exact tap of your board by
 calibration after every power-on or button reset. Only these two resets
-restore ``RX_DELAY``.
+restore ``RX_DELAY``. A reset of the receive domain (``SOFT_RESET`` bit 4 or
+the receive clock monitor) changes neither register nor the hunt's count
+of bad frames, and it adds no verdict. A frame that ends during the reset
+sequence is not judged.
 
 A change of the tap moves the delay line by one tap every 16 ``clk_ref``
 cycles (640 ns), so a move over the whole range takes 81 us. ``RX_DELAY``
@@ -816,21 +819,32 @@ destination:
   asserted in it, or when RX_DV falls without an SFD on a byte boundary;
 - any other frame counts as neither.
 
+Every frame is judged, however short the frames and the gaps between
+them. The port takes the verdicts on ``clk_ref``, all those of one cycle
+(40 ns) together. Frames whose RX_DV falls at least two cycles (80 ns)
+apart are taken in different cycles and in their order. Closer frames can
+be taken in one cycle, and their order is then lost.
+
 While bit 29 (hunt) is set, as it is after reset, the port hunts for the
-window. When 8 frames in a row have been bad and none good, bits 6:0 go up
-by 4 taps, from 124 and above back to 0 to 3, and the delay moves. The
-count starts again after every move and never runs during a trial or a
-move. The port thus reaches the window after at most 32 steps, or 256 bad
-frames. Note that a host without an ARP entry for the port sends only ARP
-requests, so give it a static entry. Clear bit 29 after calibration, so
-that a burst of line errors cannot move a good tap.
+window. It counts bad frames in a row. A cycle that brings a good frame
+clears the count and drops the bad frames of that cycle, whatever their
+order against the good one. When the count reaches 8 and the cycle has
+no good frame, bits 6:0 go up by 4 taps, from 124 and above back to 0 to 3,
+and the delay moves. The count starts again at 0 after every move, so bad
+frames beyond the eighth in that cycle are dropped, and it never runs
+during a trial or a move. The port thus reaches the window after at most
+32 steps, or 256 bad frames. Note that a host without an ARP entry for the
+port sends only ARP requests, so give it a static entry. Clear bit 29
+after calibration, so that a burst of line errors cannot move a good tap.
 
 A trial lets you try a tap without losing the link. A write with bit 31
 set moves the delay line to the trial delay (bits 14:8), keeps it there for
 the trial length (bits 23:16, in units of 163.84 us, 0 acting as 1) counted
 from the end of the move, and then moves it back to bits 6:0. ``RX_TRIAL``
 is cleared when the trial starts and counts the good and bad frames of the
-hold time only. The response to the write that starts the trial is sent as
+hold time only, every one of them. A frame belongs to the hold time when
+its verdict is taken during it, which is at most 0.4 us after RX_DV falls
+at the pins. The response to the write that starts the trial is sent as
 for any write. A write during a trial takes effect at once, so bit 31 clear
 ends the trial and bit 31 set starts it again with the new fields.
 
@@ -904,6 +918,9 @@ C19  a trace readout and a frame readout at datagrams of the two interleave, the
      once                                   them is free
 C20  a stop while a readout is queued       the readout is cancelled, no word is sent and
                                             ``READOUT_ABORTS`` does not count
+C21  a good and a bad frame taken in one    the good frame clears the hunt's count of bad
+     ``clk_ref`` cycle                      frames and the bad frame is dropped (receive
+                                            delay above), ``RX_TRIAL`` counts both
 ==== ====================================== ==================================================
 
 The effect of each domain's reset alone is given in the specification chapter.

@@ -312,6 +312,10 @@ Module            Use
                   ``#(WIDTH)``, ``(clk, rst, d, q)``
 ``cdc_pulse``     toggle pulse synchronizer, ``(src_clk, src_rst, src_pulse,
                   dst_clk, dst_rst, dst_pulse)``
+``cdc_count``     Gray event counter, ``#(WIDTH, SETTLE_CYCLES, DRAIN_CYCLES)``,
+                  ``(src_clk, src_rst, src_pulse, dst_clk, dst_rst, dst_count)``,
+                  ``dst_count`` is the number of events in the last destination
+                  cycle (clock chapter, event counts)
 ``cdc_word``      four-phase handshake for a multi-bit value, ``#(WIDTH)``,
                   ``(src_clk, src_rst, src_valid, src_ready, src_data, dst_clk,
                   dst_rst, dst_valid, dst_data)``
@@ -453,7 +457,7 @@ Unit                            Clock                   Function
 ``mdio_master``
 ``rx_delay_control``            ``clk_ref``             ``RX_DELAY`` and ``RX_TRIAL``, receive delay
                                                         taps, trials and hunting, frame verdicts
-                                                        from ``eth_rx`` through two pulse crossings
+                                                        from ``eth_rx`` through two event counts
 ``host_stream``                 ``clk_tx``,             readout, trace stream, datagram packer
                                 ``clk_core``
 =============================== ======================= ===============================================
@@ -536,8 +540,8 @@ Domain Crossings that close                                           ``iso_ack`
 0 to 2 none                                                           at once, one cycle after ``iso_req``
 core   both words of ``reg_crossing``, the core side of               ``reg_crossing`` has no operation
        ``host_stream``                                                outstanding and both units acknowledge
-RGMII  ``rx_packet_fifo``                                             the FIFO acknowledges
-rx
+RGMII  ``rx_packet_fifo``, the verdict counts of ``rx_delay_control``  the FIFO acknowledges and both counts
+rx                                                                    have closed
 RGMII  first the engine, then the crossings of ``reg_crossing``,      the engine is idle, then every crossing
 tx     ``client_store`` and the ``NET_IP`` word, and the clk_tx       acknowledges
        sides of ``rx_packet_fifo`` and ``host_stream``
@@ -553,6 +557,60 @@ clears with the reset.
 
 The counters ``NET_RX_FRAMES``, ``NET_TX_FRAMES`` and the ``net_rx`` part of
 ``NET_RX_DROPS`` sit on ``clk_tx`` and clear with a transmit reset.
+
+Receive delay control
+~~~~~~~~~~~~~~~~~~~~~
+
+``rx_delay_control`` holds ``RX_DELAY`` and ``RX_TRIAL`` on ``clk_ref``
+and steps the ``DELAYF`` cells of the receive pins. The interface chapter
+(receive delay) gives the register fields, hunting and trials. Its ports
+are:
+
+===================== ==== =========== ================================================
+Port                  Dir  Clock       Meaning
+===================== ==== =========== ================================================
+``TAP_RESET``         par              tap after ``rst_ref``, 95
+``frame_good``        in   ``clk_rx``  one-cycle pulse per good frame (``eth_rx``)
+``frame_bad``         in   ``clk_rx``  one-cycle pulse per bad frame, may be high with
+                                       ``frame_good`` in one cycle
+``rst_rx``            in   ``clk_rx``  receive domain reset
+``write``             in   ``clk_ref`` write of ``RX_DELAY``, one cycle
+``write_data``        in   ``clk_ref`` the written value
+``value``             out  ``clk_ref`` ``RX_DELAY`` as read
+``trial_counts``      out  ``clk_ref`` ``RX_TRIAL`` as read
+``delay_loadn``,      out  ``clk_ref`` ``DELAYF`` controls, ``LOADN`` low in reset only
+``delay_move``,
+``delay_direction``
+``iso_rx_req``        in   ``clk_ref`` isolation request of the receive domain
+``iso_rx_ack``        out  ``clk_ref`` both verdict counts have closed
+``rst_ref``           in   ``clk_ref`` power-on and button
+===================== ==== =========== ================================================
+
+Each verdict crosses in a ``cdc_count`` of 4 bits (clock chapter, event
+counts), so every pulse counts once, however close the pulses come. A
+pulse takes effect at the sixth or seventh ``clk_ref`` edge after the
+``clk_rx`` edge that samples it (200 to 280 ns). Pulses sampled at least
+two ``clk_ref`` cycles apart take effect in different cycles and in their
+order. Closer pulses can take effect in one cycle, and the interface
+chapter gives what hunting does then. The trial counts add every count of
+a cycle in which the delay line holds the trial tap.
+
+A receive reset with isolation keeps the counts.
+
+#. A pulse sampled at one of the first three ``clk_rx`` edges after
+   ``iso_rx_req`` rises is counted. From the fifth edge on, pulses are
+   dropped until the crossing has opened again.
+#. ``iso_rx_ack`` rises 9 to 11 ``clk_ref`` cycles after the request while
+   ``clk_rx`` runs at 125 MHz, after every pulse counted in step 1 has
+   taken effect. Without ``clk_rx`` it rises after 36 to 37 cycles.
+#. ``rst_rx`` may then be asserted. It changes no count, tap or trial,
+   and the trial time and the moves of the delay line go on.
+#. ``iso_rx_ack`` falls 3 to 4 cycles after ``iso_rx_req`` falls. The
+   ``clk_rx`` side counts again about 150 ns after the fall, once both
+   sides have seen it and ``rst_rx`` is low.
+
+A ``clk_rx`` reset without isolation adds no count either, but the pulses
+of the last 120 ns before it can be lost.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ Command                   What it runs
 ``make test-top``         the model job at short size, then ``tb_top`` on short frames
 ``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO and video tests
 ``make test-host-units``  the PHY and host model self-test and the host port test
-``make test-cdc-units``   the word and pulse crossings and the reset controller
+``make test-cdc-units``   the word, pulse and count crossings and the reset controller
 ``make test-core-units``  the core units, trace capture included (Core unit tests)
 ``make test-overrun``     ``tb_top`` with jobs that overrun (design review R7)
 ``make test-framenum``    ``tb_top`` with a frame-numbered source across an abort (S2)
@@ -461,6 +461,17 @@ Test (target)                Checks
                              while the source is isolated or in reset, every
                              isolation request is acknowledged, and at most one
                              word per reset is lost
+``cdc_count``                events at up to one per source cycle over
+(``test-cdc-units``)         unrelated clocks (125 and 25 MHz among them) with
+                             isolated resets of either side at full rate, with
+                             the source clock stopped, a second source reset
+                             as the source opens and resets without
+                             isolation. Every event taken arrives once, none
+                             arrives while the source is isolated or in reset
+                             or beyond those taken, the events taken before the
+                             source closes arrive before the acknowledge, and
+                             no cycle takes more than one period of each clock
+                             can hold
 ``reset_control``            power-on, a domain sequence of isolation then
 (``test-cdc-units``)         reset, the isolation time-out on a silent domain
                              with each expiry counted, the video-in loss
@@ -478,7 +489,8 @@ Script or target                       Bugs  Files
                                              controller ``T_RCD``, arbiter token bucket, FIFO
                                              full flag
 ``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
-``make cdc-units-seeded``              9     ``cdc_word``, ``cdc_pulse``, ``reset_control``
+``make cdc-units-seeded``              14    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
+                                             ``reset_control``
 ``make core-units-seeded``             one   every core unit (Core unit tests)
                                        each
 ====================================== ===== ==================================================
@@ -515,13 +527,14 @@ Test                      Result                 Run and note
                                                  which lost pin changes closer than the delay
 ``cdc_word``              8 passed, 0 failed     ``make test-cdc-units``
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
+``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
 ``reset_control``         16 passed, 0 failed    ``make test-cdc-units``
 core units                11 of 11 tests pass    ``make test-core-units``, ``trace_capture``
                                                  40 passed, 0 failed
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
 memory seeded bugs        6 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
 video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
-crossing seeded bugs      9 passed, 0 failed     ``make cdc-units-seeded``
+crossing seeded bugs      14 passed, 0 failed    ``make cdc-units-seeded``
 ========================= ====================== ==============================================
 
 The stressed and full-size runs, coverage, the four-state run and the
@@ -541,3 +554,7 @@ Not covered yet
   model instead, so a torn buffer shows only in a readout's contents.
 * Isolation requests back to back and the write-beat gating after an abort
   have no directed test.
+* The verdict counts of ``rx_delay_control`` are tested in the ``cdc_count``
+  unit test only. Bursts of frames closer than two ``clk_ref`` cycles, and
+  a good and a bad frame taken in one cycle while hunting, have no test at
+  the level of ``rx_delay_control`` or the host port yet.

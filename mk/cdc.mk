@@ -1,10 +1,11 @@
 # clock-crossing cell and reset controller tests
 
 CDC_DIR := $(BUILD)/cdc
-CDC_UNITS := cdc_word cdc_pulse reset_control
+CDC_UNITS := cdc_word cdc_pulse cdc_count reset_control
 CDC_CELLS := rtl/cdc/cdc_sync.sv rtl/cdc/reset_sync.sv
 CDC_SRC_cdc_word := $(CDC_CELLS) rtl/cdc/cdc_word.sv tests/unit/cdc/cdc_word_test.sv
 CDC_SRC_cdc_pulse := $(CDC_CELLS) rtl/cdc/cdc_pulse.sv tests/unit/cdc/cdc_pulse_test.sv
+CDC_SRC_cdc_count := $(CDC_CELLS) rtl/cdc/cdc_count.sv tests/unit/cdc/cdc_count_test.sv
 CDC_SRC_reset_control := $(CDC_CELLS) rtl/top/clock_monitor.sv rtl/top/reset_control.sv \
     tests/unit/cdc/reset_control_test.sv
 

@@ -27,31 +27,31 @@ module rx_delay_control #(
   output logic        iso_rx_ack
 );
 
-  // cross the verdicts
-  logic good_event, bad_event;
-  logic good_iso_ack, bad_iso_ack;
+  // count the verdicts across, as numbers per clk_ref cycle
+  logic [3:0] good_new, bad_new;
+  logic       good_iso_ack, bad_iso_ack;
   logic [1:0] ref_iso_ack;
 
-  cdc_pulse good_crossing (
+  cdc_count #(.WIDTH(4), .SETTLE_CYCLES(24), .DRAIN_CYCLES(32)) good_crossing (
     .src_clk     (clk_rx),
     .src_rst     (rst_rx),
     .src_pulse   (frame_good),
     .dst_clk     (clk_ref),
     .dst_rst     (rst_ref),
-    .dst_pulse   (good_event),
+    .dst_count   (good_new),
     .iso_src_req (iso_rx_req),
     .iso_src_ack (good_iso_ack),
     .iso_dst_req (1'b0),
     .iso_dst_ack (ref_iso_ack[0])
   );
 
-  cdc_pulse bad_crossing (
+  cdc_count #(.WIDTH(4), .SETTLE_CYCLES(24), .DRAIN_CYCLES(32)) bad_crossing (
     .src_clk     (clk_rx),
     .src_rst     (rst_rx),
     .src_pulse   (frame_bad),
     .dst_clk     (clk_ref),
     .dst_rst     (rst_ref),
-    .dst_pulse   (bad_event),
+    .dst_count   (bad_new),
     .iso_src_req (iso_rx_req),
     .iso_src_ack (bad_iso_ack),
     .iso_dst_req (1'b0),
@@ -79,13 +79,18 @@ module rx_delay_control #(
   assign moving = step || tap != target;
   assign value  = {trial, moving, hunt, 5'd0, trial_length, 1'b0, trial_tap, 1'b0, tap_set};
 
-  // step 4 taps up on the eighth bad frame in a row
-  assign hunt_step = hunt && !trial && !moving && bad_event && !good_event && bad_count == 3'd7;
+  // Step 4 taps up on the eighth bad frame in a row. A cycle that brings a
+  // good frame clears the run and drops its bad frames, because their order
+  // is lost in the crossing. Bad frames beyond the eighth are dropped too.
+  logic [4:0] bad_run;
+
+  assign bad_run   = 5'(bad_count) + 5'(bad_new);
+  assign hunt_step = hunt && !trial && !moving && good_new == 4'd0 && bad_run >= 5'd8;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
-    if (rst_ref)                                          bad_count <= '0;
-    else if (!hunt || trial || moving || good_event || hunt_step) bad_count <= '0;
-    else if (bad_event)                                   bad_count <= bad_count + 3'd1;
+    if (rst_ref)                                                   bad_count <= '0;
+    else if (!hunt || trial || moving || good_new != 4'd0 || hunt_step) bad_count <= '0;
+    else                                                           bad_count <= bad_run[2:0];
 
   // Take a write at once. The trial time runs only while the delay line
   // sits at the trial tap, and a length of 0 counts as 1.
@@ -121,6 +126,12 @@ module rx_delay_control #(
   assign holding      = trial && !moving;
   assign trial_counts = {trial_bad, trial_good};
 
+  // add every verdict of the cycle, saturating
+  logic [16:0] good_total, bad_total;
+
+  assign good_total = 17'(trial_good) + 17'(good_new);
+  assign bad_total  = 17'(trial_bad) + 17'(bad_new);
+
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) begin
       trial_good <= '0;
@@ -129,8 +140,8 @@ module rx_delay_control #(
       trial_good <= '0;
       trial_bad  <= '0;
     end else if (holding) begin
-      if (good_event && trial_good != '1) trial_good <= trial_good + 16'd1;
-      if (bad_event && trial_bad != '1)   trial_bad  <= trial_bad + 16'd1;
+      trial_good <= good_total[16] ? '1 : good_total[15:0];
+      trial_bad  <= bad_total[16] ? '1 : bad_total[15:0];
     end
 
   // Step the delay line at most once in 16 cycles. DIRECTION is set in

@@ -41,6 +41,7 @@ seed() {
 
 word="$cells rtl/cdc/cdc_word.sv tests/unit/cdc/cdc_word_test.sv"
 pulse="$cells rtl/cdc/cdc_pulse.sv tests/unit/cdc/cdc_pulse_test.sv"
+count="$cells rtl/cdc/cdc_count.sv tests/unit/cdc/cdc_count_test.sv"
 
 # the word destination never closes
 seed word_open rtl/cdc/cdc_word.sv 's/dst_open    <= &dst_allow;/dst_open    <= 1'"'"'b1;/' \
@@ -61,6 +62,26 @@ seed pulse_pending rtl/cdc/cdc_pulse.sv 's/pending <= 1'"'"'b1;/pending <= 1'"'"
 # the acknowledge rises from the reset value of the inverted requests
 seed pulse_ack rtl/cdc/cdc_pulse.sv 's/iso_src_ack <= dst_far_req \&\& !dst_open;/iso_src_ack <= !dst_allow[1] \&\& !dst_open;/' \
   'FAIL no pulse arrives while the source is isolated' cdc_pulse_test $pulse
+
+# the count destination takes events while closed
+seed count_closed rtl/cdc/cdc_count.sv "s/dst_count   <= dst_open ? binary - seen : '0;/dst_count   <= binary - seen;/" \
+  'FAIL no event arrives beyond those taken' cdc_count_test $count
+
+# held rises as soon as the count freezes
+seed count_settle rtl/cdc/cdc_count.sv "s/held <= !(\&src_allow) \&\& frozen == SETTLE_BITS'(SETTLE_CYCLES);/held <= !(\&src_allow);/" \
+  'FAIL every event taken before the source closes arrives before the acknowledge' cdc_count_test $count
+
+# the count source opens before the destination
+seed count_early rtl/cdc/cdc_count.sv 's/src_open <= &src_allow \&\& dst_open_sync;/src_open <= \&src_allow;/' \
+  'FAIL every event taken arrives once' cdc_count_test $count
+
+# the count reaches the destination as early as held
+seed count_stages rtl/cdc/cdc_count.sv 's/assign binary = from_gray(gray_taken);/assign binary = from_gray(gray_sync);/' \
+  'FAIL no event arrives beyond those taken' cdc_count_test $count
+
+# the destination opens after its own reset before its pipeline has filled
+seed count_fill rtl/cdc/cdc_count.sv 's/dst_allow\[0\] \&\& filled\[3\]/dst_allow[0] \&\& filled[0]/' \
+  'FAIL no event arrives beyond those taken' cdc_count_test $count
 
 control="$cells rtl/top/clock_monitor.sv rtl/top/reset_control.sv tests/unit/cdc/reset_control_test.sv"
 
