@@ -586,5 +586,6 @@ cannot be reset on its own, which is the case for the host port. That
 crossing is then reset without isolation, so a second expiry is a fault to
 look into.
 
-Every expiry adds one to ``iso_timeouts``. No register shows the count yet,
-so it can be read only in simulation.
+Every expiry adds one to ``iso_timeouts``, which you read as
+``ISO_TIMEOUTS`` (interface chapter). The count saturates at 255, and only
+power-on and the button clear it.

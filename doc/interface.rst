@@ -225,6 +225,10 @@ Address     Name                  Type Reset          Function
                                                       received during the hold time of the last
                                                       trial, saturating, cleared when a trial
                                                       starts
+``0x02B4``  ``ISO_TIMEOUTS``      RO   ``0``          bits 7:0 isolation waits of domain resets
+                                                      that expired (clock chapter, stopped
+                                                      clocks), saturating at 255, cleared only by
+                                                      power-on and the button
 ``0x0300``  ``TRACE_CONTROL``     WO   ``0``          bit 0 arm, bit 1 disarm, bit 2 force the
                                                       trigger, bit 3 start the trace readout, bit 4
                                                       with bit 0 arm in edge mode
@@ -248,10 +252,10 @@ Address     Name                  Type Reset          Function
 
 Every address not listed returns ``reg_error`` and reads as zero. Addresses
 from ``0x0280`` to ``0x02FC`` and ``SOFT_RESET`` are decoded by the host port
-itself (``PHY_CONTROL``, ``RX_DELAY``, ``RX_TRIAL``, the MDIO registers and ``SOFT_RESET`` sit on
-``clk_ref``). A request on the register bus of the core to one of them
-returns ``reg_error``. A write to ``NET_IP`` takes effect after the response
-of its request has been sent.
+itself (``PHY_CONTROL``, ``RX_DELAY``, ``RX_TRIAL``, ``ISO_TIMEOUTS``, the
+MDIO registers and ``SOFT_RESET`` sit on ``clk_ref``). A request on the
+register bus of the core to one of them returns ``reg_error``. A write to
+``NET_IP`` takes effect after the response of its request has been sent.
 
 ``READOUT_TAG`` holds ``JOB_COUNT`` after the job that finished the face
 buffer, or ``FRAMES_CAPTURED`` after the frame that completed the source

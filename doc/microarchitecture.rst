@@ -453,8 +453,8 @@ Unit                            Clock                   Function
                                 ``clk_core``            the core, time-out of 256 ``clk_tx`` cycles
 ``client_store``                ``clk_ref``             four client keys, soft-reset and ``NET_IP`` arm,
                                                         commands of the engine
-``host_registers``,             ``clk_ref``             ``NET_IP``, ``PHY_CONTROL``, MDIO
-``mdio_master``
+``host_registers``,             ``clk_ref``             ``NET_IP``, ``PHY_CONTROL``, MDIO,
+``mdio_master``                                         ``ISO_TIMEOUTS``
 ``rx_delay_control``            ``clk_ref``             ``RX_DELAY`` and ``RX_TRIAL``, receive delay
                                                         taps, trials and hunting, frame verdicts
                                                         from ``eth_rx`` through two event counts

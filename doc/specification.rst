@@ -270,7 +270,8 @@ alone in this order:
 #. Each live side closes synchronously in its own clock. It stops accepting
    transfers, ends every outstanding one with an abort status and
    acknowledges. A side whose clock has stopped cannot acknowledge, so after
-   the time-out of the clock chapter its own domain is reset as well.
+   the time-out of the clock chapter its own domain is reset as well. Every
+   expiry of the time-out counts in ``ISO_TIMEOUTS``.
 #. After every acknowledge has been seen, the controller asserts the domain
    reset for at least 16 reference cycles and until the domain clock runs.
 #. The reset is released, and the isolation requests are dropped after the
@@ -308,13 +309,14 @@ core              The register file returns to its reset values and the
                   VSYNC until a job finishes. A readout ends with reason 5.
                   Capture goes on, and the trigger count starts from zero.
 RGMII receive     A frame being received is dropped. A request already taken
-                  is executed and answered. The client entries survive.
+                  is executed and answered. The client entries, ``RX_DELAY``
+                  and ``RX_TRIAL`` survive.
 RGMII transmit    A frame being sent is cut short. A running readout ends with
                   reason 4, sent as the first word after the reset. The client
                   entries survive, so a resend fetches the lost response.
 reference         Only power-on and the button reset ``clk_ref``, and they
                   reset every other domain with it. The client entries, the
-                  MDIO master and ``PHY_CONTROL`` clear.
+                  MDIO master, ``PHY_CONTROL`` and ``ISO_TIMEOUTS`` clear.
 ================= ==============================================================
 
 The top level holds ``warm_start`` high once the SDRAM has been initialized

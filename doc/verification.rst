@@ -440,7 +440,8 @@ Test (target)                Checks
                              drop case, client entries, resends and releases
                              (R11, S5), each soft reset answered before its
                              pulse and fired once, domain resets with requests
-                             in flight, MDIO and ``PHY_CONTROL``, trace readout,
+                             in flight, MDIO, ``PHY_CONTROL`` and
+                             ``ISO_TIMEOUTS``, trace readout,
                              each readout abort reason, readout rate between
                              40 and 45.9 MB/s, a change of ``NET_IP``, legal
                              SDRAM commands inside their buffer and none during
@@ -521,7 +522,7 @@ Test                      Result                 Run and note
                                                  buffer taken before the VSYNC edge, faces in
                                                  the first frame after a reset), now fixed
 ``rgmii_host_model``      44 passed, 0 failed    ``make test-host-units``
-``host_port``             148 passed, 0 failed   ``make test-host-units``
+``host_port``             150 passed, 0 failed   ``make test-host-units``
 ``rx_delay``              79 passed, 0 failed    ``make test-host-units``. Its first run failed
                                                  on the simulation model of the delay line,
                                                  which lost pin changes closer than the delay

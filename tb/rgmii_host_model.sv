@@ -49,7 +49,7 @@ package rgmii_host_pkg;
   localparam logic [15:0] NET_RX_FRAMES = 16'h028C, NET_RX_DROPS = 16'h0290;
   localparam logic [15:0] NET_TX_FRAMES = 16'h0294, NET_CLIENTS = 16'h0298;
   localparam logic [15:0] MDIO_COMMAND = 16'h02A0, MDIO_STATUS = 16'h02A4, PHY_CONTROL = 16'h02A8;
-  localparam logic [15:0] RX_DELAY = 16'h02AC, RX_TRIAL = 16'h02B0;
+  localparam logic [15:0] RX_DELAY = 16'h02AC, RX_TRIAL = 16'h02B0, ISO_TIMEOUTS = 16'h02B4;
   localparam logic [15:0] TRACE_CONTROL = 16'h0300, TRACE_STATUS = 16'h0304;
 
   typedef struct packed {

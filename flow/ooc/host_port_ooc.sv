@@ -27,7 +27,7 @@ module host_port_ooc (
   input  logic        host_rd_last, input logic host_abort,
 
   output logic        soft_valid, output logic [5:0] soft_mask,
-  input  logic [5:0]  iso_req, output logic [5:0] iso_ack
+  input  logic [5:0]  iso_req, output logic [5:0] iso_ack, input logic [7:0] iso_timeouts
 );
 
   // Keep rgmii_txc inside. The RTL model of the transmit cells drives it

@@ -38,7 +38,10 @@ module host_port #(
   output logic soft_valid, output logic [5:0] soft_mask,
 
   // isolation before a reset of one domain alone
-  input  logic [5:0] iso_req, output logic [5:0] iso_ack
+  input  logic [5:0] iso_req, output logic [5:0] iso_ack,
+
+  // expired isolation waits of reset_control, for ISO_TIMEOUTS
+  input  logic [7:0] iso_timeouts
 );
 
   localparam logic [47:0] OWN_MAC   = 48'h0244_4156_4954;
@@ -380,6 +383,7 @@ module host_port #(
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction),
+    .iso_timeouts    (iso_timeouts),
     .iso_tx_req      (tx_closed),
     .iso_tx_ack      (registers_iso_tx_ack),
     .iso_rx_req      (iso_req[RX]),

@@ -43,6 +43,9 @@ module host_registers
   output logic        delay_move,
   output logic        delay_direction,
 
+  // expired isolation waits of the reset controller (clk_ref)
+  input  logic [7:0]  iso_timeouts,
+
   // isolation before a reset of clk_tx or clk_rx, on clk_ref
   input  logic        iso_tx_req,
   output logic        iso_tx_ack,
@@ -123,11 +126,12 @@ module host_registers
 
   always_comb
     case (reg_select)
-      SELECT_MDIO_STATUS: reg_rdata = {mdio_busy, 15'd0, mdio_read_data};
-      SELECT_PHY_CONTROL: reg_rdata = {31'd0, phy_hold};
-      SELECT_RX_DELAY:    reg_rdata = rx_delay_value;
-      SELECT_RX_TRIAL:    reg_rdata = rx_trial_value;
-      default:            reg_rdata = '0;
+      SELECT_MDIO_STATUS:  reg_rdata = {mdio_busy, 15'd0, mdio_read_data};
+      SELECT_PHY_CONTROL:  reg_rdata = {31'd0, phy_hold};
+      SELECT_RX_DELAY:     reg_rdata = rx_delay_value;
+      SELECT_RX_TRIAL:     reg_rdata = rx_trial_value;
+      SELECT_ISO_TIMEOUTS: reg_rdata = {24'd0, iso_timeouts};
+      default:             reg_rdata = '0;
     endcase
 
   // Send NET_IP to clk_tx over and over, so a restarted transmit domain

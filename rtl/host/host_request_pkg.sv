@@ -28,6 +28,7 @@ package host_request_pkg;
   localparam logic [2:0] SELECT_PHY_CONTROL  = 3'd3;
   localparam logic [2:0] SELECT_RX_DELAY     = 3'd4;
   localparam logic [2:0] SELECT_RX_TRIAL     = 3'd5;
+  localparam logic [2:0] SELECT_ISO_TIMEOUTS = 3'd6;
   /* verilator lint_on UNUSEDPARAM */
 
 endpackage

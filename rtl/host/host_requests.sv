@@ -237,8 +237,8 @@ module host_requests
     ref_register = 1'b0;
     case (fetched_address[6:0])
       7'h00, 7'h04, 7'h08, 7'h0C, 7'h10, 7'h14: ;
-      7'h18, 7'h20, 7'h24, 7'h28, 7'h2C, 7'h30: ref_register = 1'b1;
-      default:                                  local_mapped = 1'b0;
+      7'h18, 7'h20, 7'h24, 7'h28, 7'h2C, 7'h30, 7'h34: ref_register = 1'b1;
+      default:                                         local_mapped = 1'b0;
     endcase
   end
 
@@ -273,6 +273,7 @@ module host_requests
         7'h28:   ref_select <= SELECT_PHY_CONTROL;
         7'h2C:   ref_select <= SELECT_RX_DELAY;
         7'h30:   ref_select <= SELECT_RX_TRIAL;
+        7'h34:   ref_select <= SELECT_ISO_TIMEOUTS;
         default: ;
       endcase
 

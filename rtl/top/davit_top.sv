@@ -143,10 +143,8 @@ module davit_top #(
   assign iso_a_req = {iso_req[TX], iso_req[CORE], iso_req[CORE], iso_req[VIN], iso_req[VOUT]};
   assign iso_b_req = iso_req[SDRAM];
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  // expiries of the isolation wait, watched by the testbench
+  // expiries of the isolation wait, read as ISO_TIMEOUTS
   logic [7:0] iso_timeouts;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   reset_control #(
     .HOLD_CYCLES    (RESET_HOLD_CYCLES),
@@ -775,7 +773,8 @@ module davit_top #(
     .soft_valid                 (soft_valid),
     .soft_mask                  (soft_mask),
     .iso_req                    (iso_req),
-    .iso_ack                    (host_iso_ack)
+    .iso_ack                    (host_iso_ack),
+    .iso_timeouts               (iso_timeouts)
   );
 
   // register the management pins in their I/O cells

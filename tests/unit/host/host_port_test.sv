@@ -62,6 +62,7 @@ module host_port_test;
   logic       rst_ref = 1, rst_rx = 1, rst_tx = 1, rst_core = 1;
   logic [5:0] iso_req = 0;
   wire  [5:0] iso_ack;
+  logic [7:0] expiry_count = 0;
   wire        soft_valid;
   wire  [5:0] soft_mask;
 
@@ -99,7 +100,7 @@ module host_port_test;
     .core_readout_end_reason, .core_readout_words, .trace_valid, .trace_ready, .trace_data,
     .host_cmd_valid, .host_cmd_ready, .host_cmd_addr, .host_cmd_count, .host_cmd_stride,
     .host_rd_valid, .host_rd_ready, .host_rd_data, .host_rd_last, .host_abort,
-    .soft_valid, .soft_mask, .iso_req, .iso_ack);
+    .soft_valid, .soft_mask, .iso_req, .iso_ack, .iso_timeouts(expiry_count));
 
   // ---------------------------------------------------------------------
   // Reset controller
@@ -1103,7 +1104,7 @@ module host_port_test;
   endtask
 
   task automatic test_mdio_and_phy_control();
-    $display("host_port_test: MDIO and PHY_CONTROL");
+    $display("host_port_test: MDIO, PHY_CONTROL and ISO_TIMEOUTS");
     write_register(MDIO_COMMAND, {5'h0, 1'b1, 5'd1, 5'd9, 16'h1234});
     start = $realtime;
     do read_register(MDIO_STATUS, value); while (value[31] && $realtime - start < 200000.0);
@@ -1128,6 +1129,15 @@ module host_port_test;
     write_register(PHY_CONTROL, 32'h0);
     #1000.0;
     check(phy_rst_n === 1'b1, "clearing PHY_CONTROL releases phy_rst_n");
+
+    // show an expiry count of the reset controller
+    expiry_count = 8'hA5;
+    host.read(0, ISO_TIMEOUTS, value, flags);
+    check(flags == 0 && value == 32'h0000_00A5, $sformatf("ISO_TIMEOUTS reads the expiry count (%h)", value));
+    write_register(ISO_TIMEOUTS, 32'hFFFF_FF00);
+    read_register(ISO_TIMEOUTS, value);
+    check(value == 32'h0000_00A5, $sformatf("a write to ISO_TIMEOUTS changes nothing (%h)", value));
+    expiry_count = 8'h00;
   endtask
 
   task automatic test_readouts();

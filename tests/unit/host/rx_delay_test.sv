@@ -96,7 +96,7 @@ module rx_delay_test;
     .trace_valid(1'b0), .trace_ready, .trace_data(64'd0),
     .host_cmd_valid, .host_cmd_ready(1'b0), .host_cmd_addr, .host_cmd_count, .host_cmd_stride,
     .host_rd_valid(1'b0), .host_rd_ready, .host_rd_data(32'd0), .host_rd_last(1'b0), .host_abort(1'b0),
-    .soft_valid, .soft_mask, .iso_req, .iso_ack);
+    .soft_valid, .soft_mask, .iso_req, .iso_ack, .iso_timeouts(8'd0));
 
   // ---------------------------------------------------------------------
   // Reset controller
