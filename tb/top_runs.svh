@@ -1026,7 +1026,7 @@
   // face readouts back to back
 
   // budget of the specification's SDRAM share table, in percent
-  real share_budget [6] = '{18.3, 27.0, 15.4, 6.1, 9.2, 1.5};
+  real share_budget [6] = '{18.3, 27.0, 15.4, 6.1, 9.2, 0.8};
   string port_names [5] = '{"video out", "video in", "tile read", "face write", "host"};
   localparam real HOST_CAP = 45.0, TOTAL_BUDGET = 350.0;
 

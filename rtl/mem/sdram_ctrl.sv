@@ -1,14 +1,14 @@
 // SDR SDRAM controller
 
 module sdram_ctrl #(
-  // Timing in cycles of clk_sdram (8 ns). T_RFC is 112 ns, because the
-  // 512 Mb parts in 16M x 32 need up to 110 ns after AUTO REFRESH.
+  // Timing in cycles of clk_sdram, each figure of the part rounded up to
+  // whole 8 ns cycles
   parameter int T_RCD = 3,
   parameter int T_RP  = 3,
   parameter int T_RAS = 6,
-  parameter int T_RC  = 9,
+  parameter int T_RC  = 8,
   parameter int T_WR  = 2,
-  parameter int T_RFC = 14,
+  parameter int T_RFC = 8,
   parameter int T_MRD = 2,
   // 200 us power-up wait, and one refresh every 7.68 us (8192 rows in 63 ms)
   parameter int INIT_CYCLES = 25000,

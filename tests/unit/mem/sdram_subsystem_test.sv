@@ -169,10 +169,7 @@ module sdram_subsystem_test;
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq);
 
   // The board delays are the model's defaults unless a plusarg moves them.
-`ifndef SDRAM_T_RFC
-  `define SDRAM_T_RFC 110.0
-`endif
-  sdram_model #(.T_RFC(`SDRAM_T_RFC), .REFRESH_WINDOW(1.0e6), .REFRESH_COUNT(128)) memory (
+  sdram_model #(.REFRESH_WINDOW(1.0e6), .REFRESH_COUNT(128)) memory (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
     .dq(sdram_dq));

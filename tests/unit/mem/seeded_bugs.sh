@@ -58,8 +58,12 @@ seed read_latency rtl/mem/sdram_subsystem.sv 's/parameter int READ_LATENCY = 5/p
 seed ctrl_trcd rtl/mem/sdram_ctrl.sv 's/parameter int T_RCD = 3,/parameter int T_RCD = 2,/' \
   'ERROR tRCD' sdram_subsystem_test $model tb/mem_client.sv $cells $cdc $mem tests/unit/mem/sdram_subsystem_test.sv
 
+# the controller issues the command after a refresh one cycle early
+seed ctrl_trfc rtl/mem/sdram_ctrl.sv 's/parameter int T_RFC = 8,/parameter int T_RFC = 7,/' \
+  'ERROR tRFC' sdram_subsystem_test $model tb/mem_client.sv $cells $cdc $mem tests/unit/mem/sdram_subsystem_test.sv
+
 # the arbiter ignores the host token bucket
-seed arbiter_bucket rtl/mem/sdram_arbiter.sv 's/assign host_allowed = req_valid\[4\] && tokens >= host_cost;/assign host_allowed = req_valid[4];/' \
+seed arbiter_bucket rtl/mem/sdram_arbiter.sv 's/assign host_allowed = req_valid\[4\] && host_ready;/assign host_allowed = req_valid[4];/' \
   'FAIL host alone is held to 45 MB/s' sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
 
 # the FIFO full flag compares one pointer bit too few
