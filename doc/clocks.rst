@@ -94,31 +94,17 @@ these registers takes a reset, so every SDRAM pin changes only at a
 ``clk_sdram`` edge, in reset too. Time 0 is the ``clk_sdram`` edge at which
 the I/O cells launch a command.
 
-The budget uses the 3.3 V 16M x 32 part at the -7 speed grade, together with
-the ECP5 and board figures of the table above and the following.
+The budget uses the figures of the SDRAM part (IS42S32160B, -7) from the
+part table of the specification (SDRAM budget), which gives their sources,
+together with the ECP5 and board figures of the table above and the
+following.
 
 =============================================== ============== ==========================================
 Figure                                          Value          Source
 =============================================== ============== ==========================================
-clock cycle at CAS latency 3 (``tCK``), minimum 7.0 ns         ISSI IS42S32160B data sheet, key timing
-                                                               parameters, -7
-access time from clock at CAS latency 3         5.4 ns         same
-(``tAC``), maximum
-output hold (``tOH``)                           2.5 ns (A)     Alliance AS4C32M16SB data sheet, table 16,
-                                                               -7 column
-input setup of command, address, DQM and data   1.5 ns (A)     same
-(``tIS``)
-input hold (``tIH``)                            0.8 ns (A)     same
-output to high impedance at CAS latency 3       5.4 ns (A)     same
-(``tHZ``), maximum
 phase error and jitter of ``CLKOS`` against     ±0.2 ns (A)
 ``CLKOP``
 =============================================== ============== ==========================================
-
-The AC table of a 16M x 32 part at 3.3 V could not be read, so ``tOH``,
-``tIS``, ``tIH`` and ``tHZ`` are taken from a 3.3 V 512 Mb part of the same speed
-grade in another organization. Replace them, and the ECP5 figures, once the
-board parts and the grade 8 data sheet values are fixed.
 
 The forwarded edge reaches the part between ``phi + 3.4`` and ``phi + 5.6``
 ns. That is clock to pin and trace (3.9 to 5.1 ns), widened on both sides by
@@ -151,7 +137,7 @@ degrees) the first word misses the read setup at 32 ns by 0.1 ns and the hold
 at 40 ns, so no read latency works there.
 
 The budget holds for reads and writes at the same ``phi``, so no second
-capture clock is needed. The DQ turnaround is not budgeted. Every burst
+capture clock is needed. The DQ turnaround is not budgeted. Every command
 closes its row, so a PRECHARGE, an ACTIVE and ``tRCD`` separate the last read
 word from the next write word, which leaves more than 10 ns between the part
 releasing DQ at ``tHZ`` and the FPGA driving it.

@@ -177,7 +177,7 @@ holds, and it would take any later beat as data of your next write.
 ``sdram_subsystem`` has one more input, ``warm_start``, a quasi-static level
 on ``clk_sdram``. The controller samples it in the first cycle after
 ``rst_sdram`` ends. High skips the power-up pause, and the controller waits
-only 14 cycles before PRECHARGE ALL, which lets a command that the reset cut
+only 8 cycles before PRECHARGE ALL, which lets a command that the reset cut
 short meet tRAS, tWR and tRFC. The top level drives it as the specification's
 reset section describes.
 

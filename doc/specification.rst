@@ -300,7 +300,7 @@ SDRAM             Every port's outstanding commands end with ``abort``. The
                   controller runs its initialization again. Finished face
                   buffers and complete source buffers stay valid, because the
                   reset lasts microseconds and the SDRAM keeps its data for
-                  its 64 ms refresh period (assumed).
+                  its 64 ms refresh period.
 core              The register file returns to its reset values and the
                   counters clear. The running and pending jobs are dropped and
                   every source and face buffer is released, so no face buffer
@@ -343,55 +343,90 @@ closes the row with the last burst. Commands do not overlap. This is the
 simplest controller, and the budget holds for it, so a controller that
 overlaps activations with data only gains margin.
 
-============================= ========== ====== =====================================
-Figure (16M x 32 SDR, -6)     Value      Cycles Use
-============================= ========== ====== =====================================
-clock                         125 MHz    1      8 ns
-CAS latency                   3          3      read
-tRCD                          18 ns      3      activate to read or write
-tRP                           18 ns      3      precharge to activate
-tRAS                          42 ns      6      activate to precharge
-tRC                           66 ns      9      activate to activate
-tRFC                          110 ns     14     refresh to any command
-tWR                           2 clocks   2      last write data to precharge
-refresh                       7.8 us     960    one command per interval (8,192 in
-                                                64 ms), with margin
-============================= ========== ====== =====================================
+The part is the IS42S32160B, a 3.3 V 16M x 32 SDR SDRAM, at the -7 speed
+grade (143 MHz at CAS latency 3). The design runs it at 125 MHz with CAS
+latency 3 and sequential bursts of 8 words. The table below gives every
+figure of the part that the design and its testbenches use, and the clock
+chapter and the SDRAM model take theirs from it. Each cycle count is the
+figure divided by the 8 ns clock period and rounded up to whole cycles, and
+``sdram_ctrl`` uses exactly these counts. The refresh interval is a maximum,
+so its count is rounded down instead, to 960 cycles (7.68 us) against 976.
 
-These figures are assumed for a -6 speed grade part and must be checked
-against the datasheet of the chosen part. tRFC is the larger figure of the
-1.8 V and 3.3 V 512 Mb parts of this organization, so 14 cycles (112 ns)
-cover either.
+========================= ================ ====== =========================================
+Figure (IS42S32160B, -7)  Value            Cycles Use
+========================= ================ ====== =========================================
+tCK at CAS latency 3, min 7.0 ns           1      the 8 ns clock
+tAC at CAS latency 3, max 5.4 ns                  read capture (clock chapter)
+tCK, tAC at CAS latency 2 10, 6.5 ns              not used
+refresh                   8,192 in 64 ms   960    one AUTO REFRESH per interval
+tRCD                      21 ns (A)        3      activate to read or write
+tRP                       21 ns (A)        3      precharge to activate or refresh
+tRAS                      42 ns (A)        6      activate to precharge
+tRAS, max                 120 us (A)              a row stays open for at most 4.2 us
+tRC                       63 ns (A)        8      activate to activate
+tRFC                      63 ns (A)        8      refresh to any command
+tRRD                      14 ns (A)        2      met, one bank is open at a time
+tWR (tDPL)                14 ns (A)        2      last write data to precharge
+tMRD                      2 clocks (A)     2      mode load to any command
+tOH                       2.5 ns (A)              read capture (clock chapter)
+tIS, tIH                  1.5, 0.8 ns (A)         commands and write data (clock chapter)
+tHZ at CAS latency 3, max 5.4 ns (A)              DQ turnaround (clock chapter)
+power-up pause            100 us (A)       25,000 then PRECHARGE ALL, 2 AUTO REFRESH
+                                                  (A) and the mode load
+========================= ================ ====== =========================================
 
-A read command of ``n`` pieces takes ``8n + 6`` cycles: activate, 3 cycles
-to the first read, ``8n`` data cycles, the CAS latency, and a precharge
-issued two cycles before the last data word, whose ``tRP`` ends with the
-latency. A write command takes ``8n + 7`` cycles: activate, 3 cycles, ``8n``
-data cycles, ``tWR`` and ``tRP``. The read-to-write turnaround is covered,
-because a write can start only after its own activate and ``tRCD``. A refresh
-takes 14 cycles.
+tCK, tAC and the refresh count come from the data sheet of the part
+(IS42S32160B, IS45S32160B 16M x 32 512Mb Synchronous DRAM), tables Key
+Timing Parameters (-7 column) and Address Table (commercial and industrial
+grades). Its AC characteristics table could not be read, so the figures
+marked (A) are assumed. The row timings, tWR, tOH, tIS, tIH and tHZ are those
+of a 3.3 V 512 Mb part of the same speed grade in another organization
+(Alliance Memory AS4C32M16SB data sheet, table 16, -7 column). tMRD is
+assumed, and the power-up pause and its two refreshes follow the Micron
+128Mb SDRAM data sheet (note 6 of the AC tables). The controller waits
+200 us, twice that pause, so a part that asks for 200 us is covered too.
 
-=============== ============================= ======== ========== ===== ============
-Port            Command                       Cycles   Commands/s Share Efficiency
-=============== ============================= ======== ========== ===== ============
-video in        write, 4 pieces at stride 128 39       864,000    27.0% 82%
-video out       read, face line, 31 pieces    248 + 6c 131,130    18.3% 97%
-tile read       read, one tile, 16 pieces     134      144,000    15.4% 96%
-face write      write, face line, 31 pieces   248 + 7c 43,710     6.1%  96%
-host readout    read, 32 pieces               262      43,945     9.2%  98%
-refresh                                       14       130,208    1.5%
-total                                                             77.6%
-=============== ============================= ======== ========== ===== ============
+Replace the assumed figures with those of the IS42S32160B before the board
+is built, and derive the counts again. tRFC needs the most care, because it
+differs most between parts of this size. The 1.8 V ISSI part of this
+organization asks for 110 ns (IS42VM32160D data sheet, table 12), which
+would take 14 cycles.
+
+Counted from one activate to the next, a read command of ``n`` pieces takes
+``8n + 6`` cycles: tRCD (3 cycles), 8 cycles per burst, and tRP (3 cycles)
+after a PRECHARGE that is issued two cycles before the last data word, so
+the CAS latency costs nothing more. A write command takes ``8n + 7`` cycles:
+tRCD, 8 cycles per burst, one cycle more so that tWR (2 cycles) has passed
+since the last data word, and tRP. A lone burst therefore costs 14 cycles to
+read and 15 to write, and the cost per burst falls toward 8 cycles as a
+command grows. tRC (8 cycles) never binds, because the shortest command
+takes 14. The read-to-write turnaround is covered, because a write can start
+only after its own activate and tRCD. Every row is closed between commands,
+so a refresh needs no PRECHARGE and takes tRFC, 8 cycles.
+
+=============== ============================= ======== ============ ========== ===== ========== =====
+Port            Command                       Cycles   Cycles/burst Commands/s Share Efficiency MB/s
+=============== ============================= ======== ============ ========== ===== ========== =====
+video in        write, 4 pieces at stride 128 39       9.75         864,000    27.0% 82%        110.6
+video out       read, face line, 31 pieces    248 + 6c 8.28         131,130    18.3% 97%        88.6
+tile read       read, one tile, 16 pieces     134      8.38         144,000    15.4% 96%        73.7
+face write      write, face line, 31 pieces   248 + 7c 8.33         43,710     6.1%  96%        29.5
+host readout    read, 32 pieces               262      8.19         43,945     9.2%  98%        45.0
+refresh                                       8                     130,208    0.8%
+total                                                                          76.9%            347.4
+=============== ============================= ======== ============ ========== ===== ========== =====
 
 ``c`` is the number of commands of a face line, 1.47 on average (30 of 64
 lines split). The video-in row writes 30 commands per line for 28,800 lines
 per second. The tile row counts two source reads per job (14,400 tiles). The
 face and output rows count 2,976 face lines per job and per output frame.
+Efficiency is the share of a command's cycles that carry data, 8 over the
+cycles per burst. Refresh costs 8 cycles every 960, 0.8% of the bus.
 
-The traffic of the requirement needs 77.6% of the SDRAM cycles, so 350 MB/s
-holds with the host at 45 MB/s, and 22.4% of the cycles are spare. A job
-needs 2.70 M cycles per 100 ms, and 6.66 M cycles are left after the video
-ports and refresh, so the SDRAM alone would let a job finish in 41 ms. Each
+The traffic of the requirement needs 76.9% of the SDRAM cycles, so 350 MB/s
+holds with the host at 45 MB/s, and 23.1% of the cycles are spare. A job
+needs 2.70 M cycles per 100 ms, and 6.73 M cycles are left after the video
+ports and refresh, so the SDRAM alone would let a job finish in 40 ms. Each
 further source read per job costs 7.7% of the bus, so the spare cycles would
 carry close to three more with the host at 45 MB/s. The lanes, not the SDRAM,
 set the job time.
@@ -409,26 +444,26 @@ and last the host port through its 45 MB/s token bucket. A granted command
 is never preempted.
 
 A promoted real-time port therefore waits at most for the longest command in
-progress, one refresh (14 cycles) and one command of the other real-time
+progress, one refresh (8 cycles) and one command of the other real-time
 port. The bridges accept up to 64 pieces, so the longest command is a
 64-piece write of 519 cycles, even though no port plans more than 32.
 
 ========= ========== ============= ============== ========== ============ =====
 Port      Client     Worst wait    Words in wait  Watermark  Depth        EBRs
 ========= ========== ============= ============== ========== ============ =====
-video out 37.1 Mw/s  572 cy, 4.6us 170            384 words  1,024 words  2
-video in  37.1 Mw/s  787 cy, 6.3us 234            128 words  512 words    1
+video out 37.1 Mw/s  566 cy, 4.5us 168            384 words  1,024 words  2
+video in  37.1 Mw/s  781 cy, 6.2us 232            128 words  512 words    1
 ========= ========== ============= ============== ========== ============ =====
 
 The video-out port requests a face-line command when the FIFO has room for
 it (up to 248 words) and is promoted when fewer than 384 words remain. In the
-worst wait, plus 6 cycles of read latency and the crossing, about 175 words
+worst wait, plus 6 cycles of read latency and the crossing, about 173 words
 are taken, so the FIFO never runs dry. Reads for a frame start only after the
 VSYNC that fixes its buffer, and the 85 lines before the layout are ample to
 fill the FIFO.
 
 The video-in port requests a command when 32 words of a line are ready and is
-promoted at 128 words. After the worst wait it holds at most about 370 words
+promoted at 128 words. After the worst wait it holds at most about 368 words
 of 512. A full FIFO discards the frame (``VIN_OVERFLOWS``) and never stalls
 the source.
 

@@ -85,49 +85,54 @@ the pins ``SAMPLE_LEAD`` (1 ns) before the next edge at the part, predicted
 from the last period, because a sample at the edge races with the delayed
 pins. ``SAMPLE_LEAD`` must stay below ``tIS``.
 
-The defaults are 3.3 V figures for a 16M x 32 part at CAS latency 3 and
-125 MHz, with the nominal board delays at the forwarded-clock phase of
-3.5 ns. The pin timing figures and the board delays are those of the clock
-chapter (Clocks and resets, section SDRAM), which names their sources.
-Figures marked (A) are assumed, and a figure that the clock chapter gives
-carries its mark. The figures that it does not give come from a 3.3 V part
-of another organization or are assumed, so they are marked (A) as well.
+The timing defaults are the figures of the part table in the specification
+(SDRAM budget), the IS42S32160B at the -7 speed grade, which names their
+sources and marks the assumed ones (A). The model checks or applies every
+figure of that table except ``tHZ``.
 
-========================== ====================== ================ =================
-Parameter                  Figure                 Default          In clock chapter
-========================== ====================== ================ =================
-``T_CK3_MIN``              tCK at CAS latency 3   7.0 ns           yes
-``T_AC3``                  tAC at CAS latency 3   5.4 ns           yes
-``T_OH``                   tOH                    2.5 ns (A)       yes
-``T_IS``, ``T_IH``         tIS, tIH               1.5, 0.8 ns (A)  yes
-``CLOCK_DELAY``            clock to the part      4.5 ns           yes
-``INPUT_DELAY``            inputs to the part     4.5 ns           yes
-``READ_RETURN_DELAY``      read data lateness     5.0 ns           yes
-``CAPTURE_SETUP``,         ECP5 input register    0.5, 1.0 ns (A)  yes
+========================== ==========================================
+Parameter                  Figure of the part table
+========================== ==========================================
+``T_CK3_MIN``, ``T_AC3``   tCK and tAC at CAS latency 3
+``T_CK2_MIN``, ``T_AC2``   tCK and tAC at CAS latency 2
+``T_RCD``, ``T_RP``        tRCD, tRP
+``T_RAS_MIN``,             tRAS, tRAS max
+``T_RAS_MAX``
+``T_RC``, ``T_RRD``        tRC, tRRD
+``T_WR``                   tWR
+``T_RFC``                  tRFC
+``T_MRD_CYCLES``           tMRD
+``T_OH``                   tOH
+``T_IS``, ``T_IH``         tIS, tIH
+``INIT_WAIT``,             power-up pause and its refreshes
+``INIT_REFRESHES``
+``REFRESH_COUNT``,         refresh
+``REFRESH_WINDOW``
+========================== ==========================================
+
+The board delays, nominal at the forwarded-clock phase of 3.5 ns, and the
+input register of the FPGA are those of the clock chapter (Clocks and
+resets, section SDRAM).
+
+========================== ====================== ================
+Parameter                  Figure                 Default
+========================== ====================== ================
+``CLOCK_DELAY``            clock to the part      4.5 ns
+``INPUT_DELAY``            inputs to the part     4.5 ns
+``READ_RETURN_DELAY``      read data lateness     5.0 ns
+``CAPTURE_SETUP``,         ECP5 input register    0.5, 1.0 ns (A)
 ``CAPTURE_HOLD``           setup, hold
-``T_CK2_MIN``, ``T_AC2``   tCK, tAC at CAS        10, 6.5 ns (A)   no
-                           latency 2
-``T_RCD``, ``T_RP``        tRCD, tRP              21 ns (A)        no
-``T_RAS_MIN``,             tRAS                   42 ns to         no
-``T_RAS_MAX``                                     120 us (A)
-``T_RC``                   tRC                    63 ns (A)        no
-``T_RRD``, ``T_WR``        tRRD, tWR              14 ns (A)        no
-``T_RFC``                  tRFC                   63 ns (A)        no
-``T_MRD_CYCLES``           tMRD                   2 clocks (A)     no
-``INIT_WAIT``,             power-up pause         100 us, then 2   no
-``INIT_REFRESHES``                                refreshes (A)
-``REFRESH_COUNT``,         refresh                8,192 in         no
-``REFRESH_WINDOW``                                64 ms (A)
-========================== ====================== ================ =================
+========================== ====================== ================
 
 The clock and input delays are the ECP5 clock to pin and the board trace,
 both assumed (A) in the clock chapter, each at the middle of its range. The
-read return delay adds the trace back. The model does not check ``tHZ``.
-``tb_top`` and the subsystem test set ``T_RFC`` to 110 ns, the figure of the
-specification's SDRAM budget, which the controller meets with 14 cycles. The
-runs at the edges of the phase window, and the delays they use, are
-described in the clock chapter (Checking the budget in simulation), and
-``make sdram-phase-window`` runs them.
+read return delay adds the trace back. The top-level testbench, the
+subsystem test and the netlist and four-state runs keep the timing defaults
+and scale only the refresh window (below), so the controller's cycle counts
+are checked against the part table. The runs at the edges of the phase
+window, and the delays they use, are described in the clock chapter
+(Checking the budget in simulation), and ``make sdram-phase-window`` runs
+them.
 
 Each rule has its own counter in ``rule_errors`` (numbers in
 ``tb/sdram_model_pkg.sv``), and ``errors`` counts them all. The first 40
@@ -474,9 +479,9 @@ message in the run.
 ====================================== ===== ==================================================
 Script or target                       Bugs  Files
 ====================================== ===== ==================================================
-``tests/unit/mem/seeded_bugs.sh``      6     SDRAM model (tRCD, setup), subsystem read latency,
-                                             controller ``T_RCD``, arbiter token bucket, FIFO
-                                             full flag
+``tests/unit/mem/seeded_bugs.sh``      7     SDRAM model (tRCD, setup), subsystem read latency,
+                                             controller ``T_RCD`` and ``T_RFC``, arbiter token
+                                             bucket, FIFO full flag
 ``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
 ``make cdc-units-seeded``              9     ``cdc_word``, ``cdc_pulse``, ``reset_control``
 ``make core-units-seeded``             one   every core unit (Core unit tests)

@@ -1,12 +1,9 @@
 // SDR SDRAM model, 16M x 32
 `timescale 1ns/1ps
 
-// The defaults are 3.3 V figures at the -7 speed grade. tCK and tAC come
-// from the ISSI IS42S32160B data sheet (16M x 32, 3.3 V), key timing
-// parameters, -7. The row timings, tOH, tIS and tIH come
-// from the Alliance AS4C32M16SB data sheet (3.3 V, 512 Mb), table 16, -7
-// column. The power-up pause and the two initial refreshes are assumed from
-// the Micron 128Mb SDRAM data sheet, note 6 of the AC tables.
+// The defaults of the part's timing are the figures of the IS42S32160B at
+// the -7 speed grade, assumed ones included, as the part table of the
+// specification's SDRAM budget gives them.
 //
 // The pins of the simulation are the FPGA pins. The model delays its clock,
 // the commands and the write data to the part, checks setup and hold there,
