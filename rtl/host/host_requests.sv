@@ -208,17 +208,33 @@ module host_requests
     .q   (closing)
   );
 
-  // check the header against the length, which was decoded when it came
+  // Check the header against the length, which was decoded when it came.
+  // The fields are compared in the cycle before PARSE, when the fetch has
+  // ended, so that PARSE combines flops only.
   logic magic_ok, well_formed, release_request;
+  logic magic_match, version_one, opcode_one, count_zero, count_matches, length_bare;
 
-  assign magic_ok        = !length_short && fetched[95:80] == REGISTER_MAGIC;
-  assign release_request = opcode == 8'd2;
-  assign well_formed     = version == 8'd1 &&
-                           ((opcode == 8'd1 && count >= 16'd1 && length_fits && count == 16'(length_ops)) ||
-                            (release_request && count == 16'd0 && length == 10'd12));
+  always_ff @(posedge clk_tx) begin
+    magic_match     <= fetched[95:80] == REGISTER_MAGIC;
+    version_one     <= version == 8'd1;
+    opcode_one      <= opcode == 8'd1;
+    release_request <= opcode == 8'd2;
+    count_zero      <= count == 16'd0;
+    count_matches   <= count == 16'(length_ops);
+    length_bare     <= length == 10'd12;
+  end
 
-  // Decode the address and sample a local register while the operation is
-  // fetched, so that settling it in OP_DECODE selects between flops only
+  assign magic_ok    = !length_short && magic_match;
+  assign well_formed = version_one &&
+                       ((opcode_one && !count_zero && length_fits && count_matches) ||
+                        (release_request && count_zero && length_bare));
+
+  // Decode the address in the cycle that shifts in the last byte of the
+  // operation, from where it sits before that shift, and sample a local
+  // register in the cycle after, so that settling the operation in
+  // OP_DECODE selects between flops only
+  logic        decode_address;
+  logic [5:0]  local_select;
   logic        local_range, local_mapped, ref_register;
   logic        address_error, address_soft_reset, address_ip, address_local;
   logic        address_forwarded;
@@ -229,7 +245,8 @@ module host_requests
   logic [15:0] fetched_address;
   logic        fetched_unaligned;
 
-  assign fetched_address   = fetched[47:32];
+  assign decode_address    = state[OP_FETCH] && fetch_left == 4'd0 && fetch_pending;
+  assign fetched_address   = fetched[39:24];
   assign fetched_unaligned = fetched_address[1:0] != 2'd0;
 
   always_comb begin
@@ -253,8 +270,8 @@ module host_requests
       address_trace_control   <= 1'b0;
       local_range             <= 1'b0;
       ref_select              <= SELECT_CLIENTS;
-      local_value             <= '0;
-    end else if (state[OP_FETCH] && fetch_done) begin
+      local_select            <= '0;
+    end else if (decode_address) begin
       local_range             <= fetched_address[15:7] == 9'h005;
       address_error           <= fetched_unaligned || (fetched_address[15:7] == 9'h005 && !local_mapped);
       address_soft_reset      <= fetched_address == ADDRESS_SOFT_RESET;
@@ -276,16 +293,28 @@ module host_requests
         default: ;
       endcase
 
+      local_select <= '0;
       case (fetched_address[6:0])
-        7'h00:   local_value <= {16'd0, OWN_MAC[47:32]};
-        7'h04:   local_value <= OWN_MAC[31:0];
-        7'h08:   local_value <= own_ip;
-        7'h0C:   local_value <= rx_frames;
-        7'h10:   local_value <= rx_drops;
-        7'h14:   local_value <= tx_frames;
-        default: local_value <= '0;
+        7'h00:   local_select[0] <= 1'b1;
+        7'h04:   local_select[1] <= 1'b1;
+        7'h08:   local_select[2] <= 1'b1;
+        7'h0C:   local_select[3] <= 1'b1;
+        7'h10:   local_select[4] <= 1'b1;
+        7'h14:   local_select[5] <= 1'b1;
+        default: ;
       endcase
     end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx)
+      local_value <= '0;
+    else if (state[OP_FETCH] && fetch_done)
+      local_value <= ({32{local_select[0]}} & {16'd0, OWN_MAC[47:32]})
+                   | ({32{local_select[1]}} & OWN_MAC[31:0])
+                   | ({32{local_select[2]}} & own_ip)
+                   | ({32{local_select[3]}} & rx_frames)
+                   | ({32{local_select[4]}} & rx_drops)
+                   | ({32{local_select[5]}} & tx_frames);
 
   // Sum the drop counts a cycle ahead of any read
   always_ff @(posedge clk_tx)

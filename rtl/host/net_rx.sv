@@ -41,8 +41,8 @@ module net_rx
   typedef enum logic [1:0] {RECEIVE, CHECK, OFFER} state_t;
 
   state_t      state;
-  logic        running;
   logic [10:0] byte_count;
+  logic [5:0]  head;
 
   // Input stage
   logic        in_valid, in_last;
@@ -93,8 +93,7 @@ module net_rx
   logic        mac_equal, broadcast_byte, ipv4_equal, arp_equal;
   logic        checksum_off;
 
-  assign accept    = rxq_valid && rxq_ready;
-  assign rxq_ready = running && state == RECEIVE;
+  assign accept = rxq_valid && rxq_ready;
 
   // Register the FIFO output
   always_ff @(posedge clk or posedge rst)
@@ -103,6 +102,7 @@ module net_rx
       in_last      <= 1'b0;
       in_odd       <= 1'b0;
       byte_count   <= '0;
+      head         <= '0;
       in_header    <= 1'b0;
       udp_zone     <= 1'b0;
       payload_zone <= 1'b0;
@@ -113,11 +113,12 @@ module net_rx
         in_last    <= rxq_last;
         in_odd     <= byte_count[0];
         byte_count <= rxq_last ? 11'd0 : byte_count + 11'd1;
+        head       <= rxq_last ? 6'd0 : head + 6'(head != 6'd63);
 
         // Mark the header, UDP and payload regions
-        in_header    <= byte_count == 11'd14 || (in_header && byte_count != 11'd34);
-        udp_zone     <= byte_count == 11'd26 || (udp_zone && byte_count != 11'd0);
-        payload_zone <= byte_count == 11'(PAYLOAD_START) || (payload_zone && byte_count != 11'd0);
+        in_header    <= head == 6'd14 || (in_header && head != 6'd34);
+        udp_zone     <= head == 6'd26 || (udp_zone && head != 6'd0);
+        payload_zone <= head == 6'(PAYLOAD_START) || (payload_zone && head != 6'd0);
         before_end   <= byte_count <= datagram_last;
       end
     end
@@ -126,45 +127,46 @@ module net_rx
     if (accept) in_data <= rxq_data;
 
   // Decode the offset and the expected byte of each check a cycle ahead, so
-  // that a check is one compare of in_data. The decode follows byte_count in
+  // that a check is one compare of in_data. The decode follows the offset in
   // every cycle and is read only in the cycle after a byte is taken, when it
-  // holds the decode of that byte. The datagram length is final from offset
+  // holds the decode of that byte. The header offsets are decoded from head,
+  // which is byte_count held at 63. The datagram length is final from offset
   // 20 on, long before the UDP zone starts at offset 26.
   function automatic logic [7:0] address_byte(input logic [31:0] address, input logic [1:0] index);
     return address[{index, 3'd0} +: 8];
   endfunction
 
   always_ff @(posedge clk) begin
-    field            <= byte_count < 11'd64 ? byte_count[5:0] : 6'd63;
-    first_byte       <= byte_count == 11'd0;
+    field            <= head;
+    first_byte       <= head == 6'd0;
     at_datagram_last <= byte_count == datagram_last;
-    check_mac        <= byte_count <= 11'd5;
-    expect_mac       <= own_mac[{3'd5 - byte_count[2:0], 3'd0} +: 8];
+    check_mac        <= head <= 6'd5;
+    expect_mac       <= own_mac[{3'd5 - head[2:0], 3'd0} +: 8];
 
     check_ipv4  <= 1'b1;
     expect_ipv4 <= 8'h00;
     mask_ipv4   <= 8'hFF;
-    case (byte_count)
-      11'd14:                         expect_ipv4 <= 8'h45;
-      11'd20:                         mask_ipv4   <= 8'h3F;
-      11'd21: ;
-      11'd23:                         expect_ipv4 <= 8'd17;
-      11'd30, 11'd31, 11'd32, 11'd33: expect_ipv4 <= address_byte(own_ip, byte_count[1:0] ^ 2'd1);
-      11'd36:                         expect_ipv4 <= REGISTER_PORT[15:8];
-      11'd37:                         expect_ipv4 <= REGISTER_PORT[7:0];
-      default:                        check_ipv4  <= 1'b0;
+    case (head)
+      6'd14:                      expect_ipv4 <= 8'h45;
+      6'd20:                      mask_ipv4   <= 8'h3F;
+      6'd21: ;
+      6'd23:                      expect_ipv4 <= 8'd17;
+      6'd30, 6'd31, 6'd32, 6'd33: expect_ipv4 <= address_byte(own_ip, head[1:0] ^ 2'd1);
+      6'd36:                      expect_ipv4 <= REGISTER_PORT[15:8];
+      6'd37:                      expect_ipv4 <= REGISTER_PORT[7:0];
+      default:                    check_ipv4  <= 1'b0;
     endcase
 
     check_arp  <= 1'b1;
     expect_arp <= 8'h00;
-    case (byte_count)
-      11'd14, 11'd17, 11'd20:         ;
-      11'd15, 11'd21:                 expect_arp <= 8'h01;
-      11'd16:                         expect_arp <= 8'h08;
-      11'd18:                         expect_arp <= 8'd6;
-      11'd19:                         expect_arp <= 8'd4;
-      11'd38, 11'd39, 11'd40, 11'd41: expect_arp <= address_byte(own_ip, byte_count[1:0] ^ 2'd1);
-      default:                        check_arp  <= 1'b0;
+    case (head)
+      6'd14, 6'd17, 6'd20:        ;
+      6'd15, 6'd21:               expect_arp <= 8'h01;
+      6'd16:                      expect_arp <= 8'h08;
+      6'd18:                      expect_arp <= 8'd6;
+      6'd19:                      expect_arp <= 8'd4;
+      6'd38, 6'd39, 6'd40, 6'd41: expect_arp <= address_byte(own_ip, head[1:0] ^ 2'd1);
+      default:                    check_arp  <= 1'b0;
     endcase
   end
 
@@ -328,25 +330,30 @@ module net_rx
                         && datagram_complete && header_sum_ok && (checksum_off || udp_sum_ok);
   assign take_arp     = (to_own || to_broadcast) && type_arp && arp_good && arp_complete;
 
-  // Step through the frame states
+  // Step through the frame states. The FIFO is read in RECEIVE only, and
+  // its ready flag is a flop of its own, which rises a cycle after reset.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state      <= RECEIVE;
-      running    <= 1'b0;
+      rxq_ready  <= 1'b0;
       finish     <= '0;
       arp_valid  <= 1'b0;
       req_valid  <= 1'b0;
       rx_taken   <= 1'b0;
       rx_dropped <= 1'b0;
     end else begin
-      running    <= 1'b1;
       finish     <= {finish[3:0], in_valid && in_last};
       rx_taken   <= 1'b0;
       rx_dropped <= 1'b0;
 
       case (state)
         RECEIVE:
-          if (accept && rxq_last) state <= CHECK;
+          if (accept && rxq_last) begin
+            state     <= CHECK;
+            rxq_ready <= 1'b0;
+          end else begin
+            rxq_ready <= 1'b1;
+          end
 
         CHECK:
           if (finish[4]) begin
@@ -354,17 +361,27 @@ module net_rx
             req_valid  <= take_request;
             rx_taken   <= take_arp || take_request;
             rx_dropped <= !(take_arp || take_request);
-            if (take_arp || take_request) state <= OFFER;
-            else                          state <= RECEIVE;
+            if (take_arp || take_request) begin
+              state <= OFFER;
+            end else begin
+              state     <= RECEIVE;
+              rxq_ready <= 1'b1;
+            end
           end
 
         OFFER: begin
           if (arp_ready) arp_valid <= 1'b0;
           if (req_ready) req_valid <= 1'b0;
-          if ((!arp_valid || arp_ready) && (!req_valid || req_ready)) state <= RECEIVE;
+          if ((!arp_valid || arp_ready) && (!req_valid || req_ready)) begin
+            state     <= RECEIVE;
+            rxq_ready <= 1'b1;
+          end
         end
 
-        default: state <= RECEIVE;
+        default: begin
+          state     <= RECEIVE;
+          rxq_ready <= 1'b1;
+        end
       endcase
     end
 

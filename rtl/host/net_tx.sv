@@ -58,15 +58,19 @@ module net_tx
   logic [15:0] dst_port, src_port;
   logic [10:0] payload_length;
   logic [15:0] total_length, udp_length, identification, header_checksum;
-  logic [10:0] last_position;
+  logic [10:0] before_last;
 
   // Header checksum
   logic [15:0] checksum_word;
   logic [18:0] checksum_sum;
   logic [16:0] checksum_fold;
 
-  // Byte fetch, two cycles from issue to queue
+  // Byte fetch, two cycles from issue to queue. Reserved counts the bytes
+  // in the queue and in the fetch.
   logic [10:0] position, payload_address;
+  logic [7:0]  column;
+  logic        at_last;
+  logic [2:0]  reserved;
   logic        issue;
   logic [1:0]  fetch_valid, fetch_payload, fetch_last;
   logic [5:0][7:0] header_group;
@@ -76,7 +80,6 @@ module net_tx
 
   // Output queue, entry 0 drives the port
   localparam int QUEUE_DEPTH = 4;
-  logic [2:0]                   queue_count, queue_fill;
   logic [QUEUE_DEPTH-1:0][7:0]  queue_data;
   logic [QUEUE_DEPTH-1:0]       queue_last;
   logic                         pop;
@@ -127,7 +130,7 @@ module net_tx
         end
 
         STREAM:
-          if (issue && position == last_position) state <= DRAIN;
+          if (issue && at_last) state <= DRAIN;
 
         DRAIN:
           if (pop && tx_last) state <= IDLE;
@@ -165,7 +168,7 @@ module net_tx
   always_ff @(posedge clk) begin
     total_length  <= 16'(payload_length) + 16'd28;
     udp_length    <= 16'(payload_length) + 16'd8;
-    last_position <= kind == KIND_ARP ? 11'(HEADER_BYTES - 1) : payload_length + 11'(HEADER_BYTES - 1);
+    before_last   <= kind == KIND_ARP ? 11'(HEADER_BYTES - 2) : payload_length + 11'(HEADER_BYTES - 2);
   end
 
   // Sum one header word per setup step
@@ -280,10 +283,20 @@ module net_tx
     return header_byte;
   endfunction
 
-  // Select the header byte in two steps, eight bytes at a time first
+  // Select the header byte in two steps, eight bytes at a time first. The
+  // column of the byte is kept one-hot, so that each group is an AND-OR of
+  // its eight bytes.
+  logic [5:0][7:0] header_pick;
+
+  always_comb
+    for (int group = 0; group < 6; group++) begin
+      header_pick[group] = '0;
+      for (int byte_index = 0; byte_index < 8; byte_index++)
+        header_pick[group] |= {8{column[byte_index]}} & header_lookup(6'(8 * group + byte_index));
+    end
+
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 6; group++)
-      header_group[group] <= header_lookup({3'(group), position[2:0]});
+    header_group <= header_pick;
     group_select <= position[5:3];
   end
 
@@ -292,25 +305,32 @@ module net_tx
   // Fetch ahead of the queue
   // Issue only while the queue has room for every byte in flight, so the
   // fetch never depends on tx_ready in the same cycle.
-  assign issue = state == STREAM
-                 && 3'(queue_count) + 3'(fetch_valid[0]) + 3'(fetch_valid[1]) < 3'(QUEUE_DEPTH);
+  assign issue = state == STREAM && reserved < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       position        <= '0;
+      column          <= 8'd1;
+      at_last         <= 1'b0;
       payload_address <= '0;
       fetch_valid     <= '0;
       fetch_payload   <= '0;
       fetch_last      <= '0;
+      reserved        <= '0;
     end else begin
       fetch_valid   <= {fetch_valid[0], issue};
       fetch_payload <= {fetch_payload[0], position >= 11'(HEADER_BYTES)};
-      fetch_last    <= {fetch_last[0], position == last_position};
+      fetch_last    <= {fetch_last[0], at_last};
+      reserved      <= reserved + 3'(issue) - 3'(pop);
       if (state == SETUP) begin
         position        <= '0;
+        column          <= 8'd1;
+        at_last         <= 1'b0;
         payload_address <= '0;
       end else if (issue) begin
         position <= position + 11'd1;
+        column   <= {column[6:0], column[7]};
+        at_last  <= position == before_last;
         if (position >= 11'(HEADER_BYTES)) payload_address <= payload_address + 11'd1;
       end
     end
@@ -330,16 +350,23 @@ module net_tx
     else                            fetched_byte = datagram_byte;
 
   // Queue the fetched bytes
-  assign pop        = tx_valid && tx_ready;
-  assign queue_fill = queue_count - 3'(pop);
+  // Entry i holds a byte while filled[i] is set, and the entries fill from
+  // 0 up. A pop shifts every entry down, and a fetched byte goes to the
+  // first free entry after that shift.
+  logic [QUEUE_DEPTH-1:0] filled, above, below, load;
+
+  assign pop   = tx_valid && tx_ready;
+  assign above = {1'b0, filled[QUEUE_DEPTH-1:1]};
+  assign below = {filled[QUEUE_DEPTH-2:0], 1'b1};
+  assign load  = {QUEUE_DEPTH{fetch_valid[1]}} & (pop ? filled & ~above : ~filled & below);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) queue_count <= '0;
-    else     queue_count <= queue_fill + 3'(fetch_valid[1]);
+    if (rst) filled <= '0;
+    else     filled <= load | (pop ? above : filled);
 
   always_ff @(posedge clk)
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (fetch_valid[1] && queue_fill == 3'(i)) begin
+      if (load[i]) begin
         queue_data[i] <= fetched_byte;
         queue_last[i] <= fetch_last[1];
       end else if (pop && i < QUEUE_DEPTH - 1) begin
@@ -347,7 +374,7 @@ module net_tx
         queue_last[i] <= queue_last[(i + 1) % QUEUE_DEPTH];
       end
 
-  assign tx_valid = queue_count != 3'd0;
+  assign tx_valid = filled[0];
   assign tx_data  = queue_data[0];
   assign tx_last  = queue_last[0];
 

@@ -109,7 +109,13 @@ module reg_crossing #(
 
   assign op_ready      = tx_state == TX_IDLE;
   assign request_valid = tx_state == TX_OFFER && !core_blocked;
-  assign expired       = timer == TIMER_BITS'(TIMEOUT_CYCLES);
+
+  // Flag the timeout a cycle ahead. The timer counts only outside TX_IDLE
+  // and restarts from zero when an operation is taken, so the flag equals
+  // the compare in every cycle that reads it.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) expired <= 1'b0;
+    else        expired <= tx_state != TX_IDLE && timer == TIMER_BITS'(TIMEOUT_CYCLES - 1);
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin

@@ -220,17 +220,14 @@ module rx_packet_fifo (
 
   // read side
 
-  typedef enum logic [2:0] {
-    CLOSED,
-    IDLE,
-    HEADER_LOW,
-    HEADER_HIGH,
-    DATA
-  } read_state_t;
+  // One flop per state, so that a state is a single flop in the read enable,
+  // which drives the memory and the whole read pointer.
+  localparam int CLOSED = 0, IDLE = 1, HEADER_LOW = 2, HEADER_HIGH = 3, DATA = 4;
 
-  read_state_t  state;
+  logic [4:0]   state;
   logic         read_rx_clear, read_tx_clear, read_write_open, iso_rx, iso_tx;
   logic [F-1:0] frames_gray_sync, frames_read, frames_read_gray;
+  logic         frame_waiting;
   logic [P-1:0] rd_address;
   logic [7:0]   length_low;
   logic [10:0]  remaining;
@@ -256,13 +253,20 @@ module rx_packet_fifo (
     .q   (frames_gray_sync)
   );
 
+  // Compare the frame counts a cycle before the start uses them. The read
+  // count moves only at a start, three cycles or more before the next one.
+  // The compare is held low while closed, so the first cycle after CLOSED
+  // never starts on a count that was cleared in the same cycle.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) frame_waiting <= 1'b0;
+    else        frame_waiting <= !state[CLOSED] && frames_gray_sync != frames_read_gray;
+
   // The memory output register is the first of two stages, and a header
   // is read only while that stage is empty.
   assign move       = ram_valid && (!rxq_valid || rxq_ready);
-  assign data_fetch = state == DATA && (!ram_valid || move);
-  assign start      = state == IDLE && !iso_rx && !iso_tx && !ram_valid
-                   && frames_gray_sync != frames_read_gray;
-  assign ram_read   = data_fetch || start || state == HEADER_LOW;
+  assign data_fetch = state[DATA] && (!ram_valid || move);
+  assign start      = state[IDLE] && !iso_rx && !iso_tx && !ram_valid && frame_waiting;
+  assign ram_read   = data_fetch || start || state[HEADER_LOW];
   assign drained    = !ram_valid && !rxq_valid;
   assign ram_read_address = rd_address[DEPTH_LOG2-1:0];
 
@@ -275,7 +279,7 @@ module rx_packet_fifo (
   // reset of clk_tx.
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      state            <= CLOSED;
+      state            <= 5'(1) << CLOSED;
       rd_address       <= '0;
       rd_gray          <= '0;
       frames_read      <= '0;
@@ -312,31 +316,31 @@ module rx_packet_fifo (
         rxq_valid <= 1'b0;
       end
 
-      unique case (state)
-        CLOSED:
-          if (!iso_rx && !iso_tx && !read_write_open) state <= IDLE;
-        IDLE:
-          if (start)                  state <= HEADER_LOW;
-          else if (iso_rx && drained) state <= CLOSED;
-        HEADER_LOW: begin
-          length_low <= ram_read_data;
-          state      <= HEADER_HIGH;
-        end
-        HEADER_HIGH: begin
-          remaining <= {ram_read_data[2:0], length_low};
-          state     <= DATA;
-        end
-        DATA:
-          if (data_fetch) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 11'd1) state <= IDLE;
-          end
-        default:
-          state <= CLOSED;
-      endcase
+      // step through the frame
+      if (state[CLOSED] && !iso_rx && !iso_tx && !read_write_open) state <= 5'(1) << IDLE;
 
-      if (iso_tx || state == CLOSED) begin
-        if (iso_tx) state <= CLOSED;
+      if (state[IDLE]) begin
+        if (start)                  state <= 5'(1) << HEADER_LOW;
+        else if (iso_rx && drained) state <= 5'(1) << CLOSED;
+      end
+
+      if (state[HEADER_LOW]) begin
+        length_low <= ram_read_data;
+        state      <= 5'(1) << HEADER_HIGH;
+      end
+
+      if (state[HEADER_HIGH]) begin
+        remaining <= {ram_read_data[2:0], length_low};
+        state     <= 5'(1) << DATA;
+      end
+
+      if (data_fetch) begin
+        remaining <= remaining - 1'b1;
+        if (remaining == 11'd1) state <= 5'(1) << IDLE;
+      end
+
+      if (iso_tx || state[CLOSED]) begin
+        if (iso_tx) state <= 5'(1) << CLOSED;
         rd_address       <= '0;
         rd_gray          <= '0;
         frames_read      <= '0;
@@ -345,9 +349,9 @@ module rx_packet_fifo (
         rxq_valid        <= 1'b0;
       end
 
-      tx_open    <= state != CLOSED && !iso_tx;
-      iso_rx_ack <= state == CLOSED && iso_rx;
-      iso_tx_ack <= state == CLOSED && iso_tx && !read_write_open;
+      tx_open    <= !state[CLOSED] && !iso_tx;
+      iso_rx_ack <= state[CLOSED] && iso_rx;
+      iso_tx_ack <= state[CLOSED] && iso_tx && !read_write_open;
     end
 
   always_ff @(posedge clk_tx)
@@ -357,6 +361,6 @@ module rx_packet_fifo (
   // after a reset of this side is ignored with it.
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx)                              rx_drop_count <= '0;
-    else if (drops_valid && state != CLOSED) rx_drop_count <= rx_drop_count + 16'(drops_count);
+    else if (drops_valid && !state[CLOSED]) rx_drop_count <= rx_drop_count + 16'(drops_count);
 
 endmodule

@@ -252,13 +252,23 @@ module stream_packer
       idle_short <= idle >= IDLE_BITS'(SWITCH_CYCLES);
     end
 
+  // Restart the channel a cycle after its first word is written, which
+  // keeps the write decision off the wide enable. The header of that
+  // datagram is started two cycles after the write at the earliest.
+  logic [1:0] restart;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) restart <= '0;
+    else     restart <= {2{write && stage_first}} & {stage_channel, !stage_channel};
+
   always_ff @(posedge clk) begin
-    if (write && stage_first) begin
-      sequence_number[stage_channel] <= '0;
-      channel_mac[stage_channel]     <= client_mac[stage_channel];
-      channel_ip[stage_channel]      <= client_ip[stage_channel];
-      channel_port[stage_channel]    <= client_port[stage_channel];
-    end
+    for (int c = 0; c < 2; c++)
+      if (restart[c]) begin
+        sequence_number[c] <= '0;
+        channel_mac[c]     <= client_mac[c];
+        channel_ip[c]      <= client_ip[c];
+        channel_port[c]    <= client_port[c];
+      end
     if (header_start) begin
       sequence_number[fill_channel] <= sequence_number[fill_channel] + 32'd1;
       slot_length[fill_slot]        <= 11'(8 + 8 * int'(fill_count));

@@ -76,9 +76,15 @@ module stream_readout
     $error("the bucket must hold one command of 32 pieces");
   end
 
-  typedef enum logic [2:0] {IDLE, TAKE, START, STREAM, FINISH, ABORT, DRAIN, DONE} state_t;
+  // One flop per state, so that a state is a single flop in the read ready
+  // and the word push
+  localparam int IDLE = 0, TAKE = 1, START = 2, STREAM = 3, FINISH = 4, ABORT = 5, DRAIN = 6, DONE = 7;
 
-  state_t      state;
+  function automatic logic [7:0] step(input int name);
+    return 8'(1) << name;
+  endfunction
+
+  logic [7:0]  state;
   logic [1:0]  fresh;
   logic        known;
   logic        own_gen;
@@ -120,7 +126,7 @@ module stream_readout
   logic        affordable;
   logic [16:0] pieces_after;
 
-  assign issue         = !frozen && state == STREAM && !host_cmd_valid && !charging && !settling
+  assign issue         = !frozen && state[STREAM] && !host_cmd_valid && !charging && !settling
                       && !pieces_done && affordable;
   assign command_taken = host_cmd_valid && host_cmd_ready;
   assign pieces_after  = pieces_left - 17'(next_count);
@@ -171,30 +177,30 @@ module stream_readout
   logic        keep;
 
   assign beat = host_rd_valid && host_rd_ready;
-  assign keep = beat && state == STREAM && !complete;
+  assign keep = beat && state[STREAM] && !complete;
 
   always_comb begin
     push      = 1'b0;
     push_word = {1'b0, 1'b0, kind ? WORD_SOURCE_DATA : WORD_FACE_DATA, LANE_NONE, index, 4'd0,
                  host_rd_data};
-    case (state)
-      START:   begin
+    unique case (1'b1)
+      state[START]:  begin
         push      = !frozen;
         push_word = {1'b1, 1'b0, WORD_READOUT_START, LANE_NONE, 20'd0, 1'b0, kind, buffer, tag};
       end
-      FINISH:  begin
+      state[FINISH]: begin
         push      = !frozen;
         push_word = {1'b0, 1'b1, WORD_READOUT_END, LANE_NONE, index, 36'd0};
       end
-      ABORT:   begin
+      state[ABORT]:  begin
         push      = !frozen;
         push_word = {!started, 1'b1, WORD_ABORT, LANE_NONE, index, 32'd0, reason};
       end
-      default: push = keep;
+      default:       push = keep;
     endcase
   end
 
-  assign host_rd_ready = !frozen && ((state == STREAM && push_ready) || state == DRAIN);
+  assign host_rd_ready = !frozen && ((state[STREAM] && push_ready) || state[DRAIN]);
 
   stream_stage #(
     .WIDTH (66)
@@ -249,7 +255,7 @@ module stream_readout
   // Step through one readout
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state   <= IDLE;
+      state   <= step(IDLE);
       own_gen <= 1'b0;
       reason  <= '0;
       lost    <= 1'b0;
@@ -258,56 +264,56 @@ module stream_readout
       // readout once the isolation is withdrawn without a reset.
       if (host_abort) lost <= 1'b1;
     end else begin
-      case (state)
-        IDLE:
+      unique case (1'b1)
+        state[IDLE]:
           if (known && !iso_core && snapshot_run && !snapshot_ended) begin
             own_gen <= snapshot_gen;
             if (snapshot_begun) begin
               reason <= ABORT_TX_RESET;
-              state  <= ABORT;
+              state  <= step(ABORT);
             end else begin
-              state <= TAKE;
+              state <= step(TAKE);
             end
           end
 
-        TAKE:
+        state[TAKE]:
           if (iso_core) begin
             reason <= ABORT_CORE_RESET;
-            state  <= DONE;
+            state  <= step(DONE);
           end else if (known && snapshot_begun && snapshot_gen == own_gen) begin
-            state <= START;
+            state <= step(START);
           end
 
-        START:
-          if (push_ready) state <= STREAM;
+        state[START]:
+          if (push_ready) state <= step(STREAM);
 
-        STREAM:
+        state[STREAM]:
           if (complete) begin
-            state <= FINISH;
+            state <= step(FINISH);
           end else if (cause) begin
             reason <= cause_reason;
-            state  <= ABORT;
+            state  <= step(ABORT);
           end
 
-        FINISH:
+        state[FINISH]:
           if (push_ready) begin
             reason <= '0;
-            state  <= DRAIN;
+            state  <= step(DRAIN);
           end
 
-        ABORT:
-          if (push_ready) state <= DRAIN;
+        state[ABORT]:
+          if (push_ready) state <= step(DRAIN);
 
-        DRAIN:
-          if (outstanding == '0 && !host_cmd_valid && !uncounted) state <= DONE;
+        state[DRAIN]:
+          if (outstanding == '0 && !host_cmd_valid && !uncounted) state <= step(DONE);
 
-        DONE:
-          if (known && (!snapshot_run || snapshot_gen != own_gen)) state <= IDLE;
+        state[DONE]:
+          if (known && (!snapshot_run || snapshot_gen != own_gen)) state <= step(IDLE);
 
-        default: state <= IDLE;
+        default: ;
       endcase
 
-      if (state == IDLE || state == ABORT) lost <= 1'b0;
+      if (state[IDLE] || state[ABORT]) lost <= 1'b0;
     end
 
   // Latch the readout a cycle after taking it, which keeps the snapshot
@@ -317,7 +323,7 @@ module stream_readout
 
   always_ff @(posedge clk or posedge rst)
     if (rst) taking <= 1'b0;
-    else     taking <= !frozen && state == IDLE && known && !iso_core && snapshot_run
+    else     taking <= !frozen && state[IDLE] && known && !iso_core && snapshot_run
                     && !snapshot_ended && !snapshot_begun;
 
   // Count the words and pieces of the readout
@@ -337,7 +343,7 @@ module stream_readout
       base        <= snapshot_kind ? {2'b00, snapshot_buffer} : (snapshot_buffer[0] ? 4'h4 : 4'h3);
       pieces_left <= snapshot_kind ? 17'(SOURCE_PIECES) : 17'(FACE_PIECES);
     end
-    if (!frozen && state == START && push_ready) started <= 1'b1;
+    if (!frozen && state[START] && push_ready) started <= 1'b1;
     if (keep && push_ready) begin
       index    <= index + 20'd1;
       complete <= index + 20'd1 == size;
@@ -354,13 +360,13 @@ module stream_readout
   end
 
   assign status_gen    = own_gen;
-  assign status_active = state != IDLE && state != DONE;
-  assign status_done   = state == DONE;
+  assign status_active = !state[IDLE] && !state[DONE];
+  assign status_done   = state[DONE];
   assign status_reason = reason;
   assign status_words  = index;
 
   // The core may be reset once the abort word is queued.
-  assign quiet = state == IDLE || state == TAKE || state == DRAIN || state == DONE;
+  assign quiet = state[IDLE] || state[TAKE] || state[DRAIN] || state[DONE];
 
   /* verilator lint_off UNUSEDSIGNAL */
   // commands are counted in beats, so the last flag is not needed
