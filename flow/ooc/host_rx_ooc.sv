@@ -4,7 +4,7 @@ module host_rx_ooc (
   input  logic        clk_rx, rst_rx, clk_tx, rst_tx,
   input  logic        rx_dv, rx_er, input logic [7:0] rx_byte,
   output logic        rxq_valid, input logic rxq_ready, output logic [7:0] rxq_data, output logic rxq_last,
-  output logic [15:0] rx_drop_count,
+  output logic        rx_drop_valid, output logic [7:0] rx_drop_count,
   input  logic        iso_rx_req, output logic iso_rx_ack, input logic iso_tx_req, output logic iso_tx_ack
 );
   logic byte_valid, frame_end, frame_good, frame_bad;

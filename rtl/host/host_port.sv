@@ -82,7 +82,8 @@ module host_port #(
 
   logic        rxq_valid, rxq_ready, rxq_last;
   logic [7:0]  rxq_data;
-  logic [15:0] rx_drop_count;
+  logic        rx_drop_valid;
+  logic [7:0]  rx_drop_count;
   logic        fifo_iso_rx_ack, fifo_iso_tx_ack;
 
   rx_packet_fifo receive_buffer (
@@ -98,6 +99,7 @@ module host_port #(
     .rxq_ready     (rxq_ready),
     .rxq_data      (rxq_data),
     .rxq_last      (rxq_last),
+    .rx_drop_valid (rx_drop_valid),
     .rx_drop_count (rx_drop_count),
     .iso_rx_req    (iso_req[RX]),
     .iso_rx_ack    (fifo_iso_rx_ack),
@@ -256,6 +258,7 @@ module host_port #(
     .req_crc       (req_crc),
     .rx_taken      (rx_taken),
     .rx_dropped    (rx_dropped),
+    .rx_drop_valid (rx_drop_valid),
     .rx_drop_count (rx_drop_count),
     .tx_frame      (tx_frame),
     .resp_valid    (resp_valid),

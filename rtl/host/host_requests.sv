@@ -27,7 +27,8 @@ module host_requests
   // frame counts
   input  logic         rx_taken,
   input  logic         rx_dropped,
-  input  logic [15:0]  rx_drop_count,
+  input  logic         rx_drop_valid,
+  input  logic [7:0]   rx_drop_count,
   input  logic         tx_frame,
 
   // response to net_tx
@@ -170,6 +171,10 @@ module host_requests
   logic        skipped;
   logic [63:0] result;
 
+  // The result is stored from the fields themselves, which hold still until
+  // the next operation is fetched, a byte a cycle from the top one down.
+  assign result = {13'd0, skipped, error, write, address, data};
+
   // response
   logic        from_store;
   logic [1:0]  entry;
@@ -199,7 +204,7 @@ module host_requests
 
   assign read_enable = fetch_left != 4'd0;
   assign fetch_done  = fetch_left == 4'd0 && !fetch_pending;
-  assign result_byte = result[63:56];
+  assign result_byte = result[8 * store_left[2:0] +: 8];
 
   cdc_sync #(.WIDTH(1)) iso_sync (
     .clk (clk_tx),
@@ -229,25 +234,26 @@ module host_requests
                        ((opcode_one && !count_zero && length_fits && count_matches) ||
                         (release_request && count_zero && length_bare));
 
-  // Decode the address in the cycle that shifts in the last byte of the
-  // operation, from where it sits before that shift, and sample a local
-  // register in the cycle after, so that settling the operation in
-  // OP_DECODE selects between flops only
-  logic        decode_address;
+  // Decode the address in two steps while the operation is fetched. The
+  // compares are taken two cycles before the fetch ends, from where the
+  // address sits then, and combined a cycle later. A local register is
+  // sampled when the fetch ends, so that settling the operation in
+  // OP_DECODE selects between flops only.
+  logic        compare_address, decode_address;
   logic [5:0]  local_select;
   logic        local_range, local_mapped, ref_register;
+  logic        address_unaligned, address_mapped, address_ref;
   logic        address_error, address_soft_reset, address_ip, address_local;
   logic        address_forwarded;
   logic        address_readout_control, address_trace_control;
   logic [31:0] local_value;
   logic [2:0]  ref_select;
-  logic [31:0] rx_frames, rx_drops_own, rx_drops, tx_frames;
+  logic [31:0] rx_frames, rx_drops, tx_frames;
   logic [15:0] fetched_address;
-  logic        fetched_unaligned;
 
-  assign decode_address    = state[OP_FETCH] && fetch_left == 4'd0 && fetch_pending;
-  assign fetched_address   = fetched[39:24];
-  assign fetched_unaligned = fetched_address[1:0] != 2'd0;
+  assign compare_address = state[OP_FETCH] && fetch_left == 4'd1 && fetch_pending;
+  assign decode_address  = state[OP_FETCH] && fetch_left == 4'd0 && fetch_pending;
+  assign fetched_address = fetched[31:16];
 
   always_comb begin
     local_mapped = 1'b1;
@@ -261,25 +267,23 @@ module host_requests
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      address_error           <= 1'b0;
+      address_unaligned       <= 1'b0;
+      address_mapped          <= 1'b0;
+      address_ref             <= 1'b0;
       address_soft_reset      <= 1'b0;
       address_ip              <= 1'b0;
-      address_local           <= 1'b0;
-      address_forwarded       <= 1'b0;
       address_readout_control <= 1'b0;
       address_trace_control   <= 1'b0;
       local_range             <= 1'b0;
       ref_select              <= SELECT_CLIENTS;
       local_select            <= '0;
-    end else if (decode_address) begin
+    end else if (compare_address) begin
+      address_unaligned       <= fetched_address[1:0] != 2'd0;
+      address_mapped          <= local_mapped;
+      address_ref             <= ref_register;
       local_range             <= fetched_address[15:7] == 9'h005;
-      address_error           <= fetched_unaligned || (fetched_address[15:7] == 9'h005 && !local_mapped);
       address_soft_reset      <= fetched_address == ADDRESS_SOFT_RESET;
       address_ip              <= fetched_address[6:0] == 7'h08;
-      address_local           <= !fetched_unaligned && fetched_address[15:7] == 9'h005
-                              && local_mapped && !ref_register;
-      address_forwarded       <= !fetched_unaligned && fetched_address != ADDRESS_SOFT_RESET
-                              && (fetched_address[15:7] != 9'h005 || ref_register);
       address_readout_control <= fetched_address == ADDRESS_READOUT_CONTROL;
       address_trace_control   <= fetched_address == ADDRESS_TRACE_CONTROL;
 
@@ -306,6 +310,17 @@ module host_requests
     end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      address_error     <= 1'b0;
+      address_local     <= 1'b0;
+      address_forwarded <= 1'b0;
+    end else if (decode_address) begin
+      address_error     <= address_unaligned || (local_range && !address_mapped);
+      address_local     <= !address_unaligned && local_range && address_mapped && !address_ref;
+      address_forwarded <= !address_unaligned && !address_soft_reset && (!local_range || address_ref);
+    end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx)
       local_value <= '0;
     else if (state[OP_FETCH] && fetch_done)
@@ -316,9 +331,6 @@ module host_requests
                    | ({32{local_select[4]}} & rx_drops)
                    | ({32{local_select[5]}} & tx_frames);
 
-  // Sum the drop counts a cycle ahead of any read
-  always_ff @(posedge clk_tx)
-    rx_drops <= rx_drops_own + 32'(rx_drop_count);
 
   // Decode the kind of the store's answer
   logic        answer_taken;
@@ -362,7 +374,6 @@ module host_requests
       fetched          <= '0;
       read_address     <= '0;
       result_address   <= '0;
-      result           <= '0;
       request_version  <= '0;
       request_opcode   <= '0;
       request_sequence <= '0;
@@ -411,7 +422,6 @@ module host_requests
         result_write <= 1'b1;
         store_left   <= store_left - 1'b1;
       end
-      if (result_write) result <= {result[55:0], 8'd0};
 
       unique case (1'b1)
         // take a request unless the transmit domain is about to be reset
@@ -568,7 +578,6 @@ module host_requests
 
         // write the eight result bytes, then fetch the next operation
         state[OP_RESULT]: begin
-          result     <= {13'd0, skipped, error, write, address, data};
           store_left <= 4'd8;
           op_index   <= op_index + 1'b1;
           state      <= step(OP_STORE);
@@ -651,16 +660,22 @@ module host_requests
 
   assign resp_rd_data = header_selected ? header_byte : response_data;
 
-  // NET_RX_FRAMES, the own part of NET_RX_DROPS and NET_TX_FRAMES
+  // NET_RX_FRAMES, NET_RX_DROPS and NET_TX_FRAMES
+  // The frames dropped here and those reported by the receive buffer are
+  // added up first, so that one adder serves NET_RX_DROPS.
+  logic [8:0] drops_added;
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      rx_frames    <= '0;
-      rx_drops_own <= '0;
-      tx_frames    <= '0;
+      rx_frames   <= '0;
+      rx_drops    <= '0;
+      tx_frames   <= '0;
+      drops_added <= '0;
     end else begin
-      if (rx_taken)   rx_frames    <= rx_frames + 1'b1;
-      if (rx_dropped) rx_drops_own <= rx_drops_own + 1'b1;
-      if (tx_frame)   tx_frames    <= tx_frames + 1'b1;
+      drops_added <= (rx_drop_valid ? 9'(rx_drop_count) : 9'd0) + 9'(rx_dropped);
+      rx_drops    <= rx_drops + 32'(drops_added);
+      if (rx_taken) rx_frames <= rx_frames + 1'b1;
+      if (tx_frame) tx_frames <= tx_frames + 1'b1;
     end
 
   // Note the client of a readout or trace readout start before the write

@@ -31,12 +31,15 @@ module mdio_master #(
   localparam int SAMPLE  = RISE - 1;
 
   localparam int FRAME_BITS    = 64;
+  localparam int PREAMBLE_BITS = 32;
   localparam int TURNAROUND    = 46;
   localparam int DATA_FIRST    = 48;
 
+  // The preamble is driven from the bit count, so the frame register holds
+  // only the 32 bits after it.
   logic [PHASE_W-1:0] phase;
   logic [5:0]         bit_index;
-  logic [63:0]        frame;
+  logic [31:0]        frame;
   logic               reading;
   logic               running;
   logic               mdio_sync;
@@ -74,7 +77,7 @@ module mdio_master #(
         phase     <= '0;
         bit_index <= '0;
         reading   <= !cmd_write;
-        frame     <= {32'hFFFF_FFFF, 2'b01, cmd_write ? 2'b01 : 2'b10, cmd_phy, cmd_reg,
+        frame     <= {2'b01, cmd_write ? 2'b01 : 2'b10, cmd_phy, cmd_reg,
                       2'b10, cmd_write ? cmd_data : 16'h0000};
       end
     end else begin
@@ -83,9 +86,9 @@ module mdio_master #(
       // Drive the next bit after the falling edge
       if (phase == '0) begin
         mdc      <= 1'b0;
-        mdio_out <= frame[63];
+        mdio_out <= bit_index < 6'(PREAMBLE_BITS) || frame[31];
         mdio_oe  <= !(reading && bit_index >= 6'(TURNAROUND));
-        frame    <= {frame[62:0], 1'b0};
+        if (bit_index >= 6'(PREAMBLE_BITS)) frame <= {frame[30:0], 1'b0};
       end
 
       if (phase == PHASE_W'(RISE)) mdc <= 1'b1;

@@ -172,22 +172,24 @@ module net_tx
   end
 
   // Sum one header word per setup step
-  always_comb
-    case (setup_step)
-      3'd1:    checksum_word = total_length;
-      3'd2:    checksum_word = identification;
-      3'd3:    checksum_word = src_ip[31:16];
-      3'd4:    checksum_word = src_ip[15:0];
-      3'd5:    checksum_word = dst_ip[31:16];
-      3'd6:    checksum_word = dst_ip[15:0];
-      default: checksum_word = '0;
-    endcase
-
-  // Version, DF, TTL and protocol add up to the constant 0xC511. The fold
-  // finishes two cycles into the stream, long before byte 24 is fetched.
+  // Version, DF, TTL and protocol add up to the constant 0xC511. Each word
+  // is registered before it is added, and the fold finishes three cycles
+  // into the stream, long before byte 24 is fetched.
   always_ff @(posedge clk) begin
-    if (state == IDLE)       checksum_sum <= 19'h0C511;
-    else if (state == SETUP) checksum_sum <= checksum_sum + 19'(checksum_word);
+    checksum_word <= '0;
+    if (state == SETUP)
+      case (setup_step)
+        3'd1:    checksum_word <= total_length;
+        3'd2:    checksum_word <= identification;
+        3'd3:    checksum_word <= src_ip[31:16];
+        3'd4:    checksum_word <= src_ip[15:0];
+        3'd5:    checksum_word <= dst_ip[31:16];
+        3'd6:    checksum_word <= dst_ip[15:0];
+        default: ;
+      endcase
+
+    if (state == IDLE) checksum_sum <= 19'h0C511;
+    else               checksum_sum <= checksum_sum + 19'(checksum_word);
     checksum_fold   <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
     header_checksum <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
@@ -198,10 +200,10 @@ module net_tx
     else if (state == DRAIN && pop && tx_last && kind != KIND_ARP) identification <= identification + 16'd1;
 
   // Look up a header byte
-  function automatic logic [7:0] header_lookup(input logic [5:0] index);
+  function automatic logic [7:0] header_lookup(input logic arp, input logic [5:0] index);
     logic [7:0] header_byte;
     header_byte = 8'h00;
-    if (kind == KIND_ARP)
+    if (arp)
       case (index)
         6'd0: header_byte = dst_mac[47:40];
         6'd1: header_byte = dst_mac[39:32];
@@ -285,14 +287,18 @@ module net_tx
 
   // Select the header byte in two steps, eight bytes at a time first. The
   // column of the byte is kept one-hot, so that each group is an AND-OR of
-  // its eight bytes.
-  logic [5:0][7:0] header_pick;
+  // its eight bytes for each kind of frame.
+  logic [5:0][7:0] header_pick, arp_pick, udp_pick;
 
   always_comb
     for (int group = 0; group < 6; group++) begin
-      header_pick[group] = '0;
-      for (int byte_index = 0; byte_index < 8; byte_index++)
-        header_pick[group] |= {8{column[byte_index]}} & header_lookup(6'(8 * group + byte_index));
+      arp_pick[group] = '0;
+      udp_pick[group] = '0;
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        arp_pick[group] |= {8{column[byte_index]}} & header_lookup(1'b1, 6'(8 * group + byte_index));
+        udp_pick[group] |= {8{column[byte_index]}} & header_lookup(1'b0, 6'(8 * group + byte_index));
+      end
+      header_pick[group] = kind == KIND_ARP ? arp_pick[group] : udp_pick[group];
     end
 
   always_ff @(posedge clk) begin

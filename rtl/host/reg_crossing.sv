@@ -106,9 +106,11 @@ module reg_crossing #(
   logic [1:0]            tag;
   logic [TIMER_BITS-1:0] timer;
   logic                  expired;
+  logic                  answered;
 
   assign op_ready      = tx_state == TX_IDLE;
   assign request_valid = tx_state == TX_OFFER && !core_blocked;
+  assign answered      = tx_state == TX_WAIT && tx_answer_valid && tx_answer_word[34:33] == tag;
 
   // Flag the timeout a cycle ahead. The timer counts only outside TX_IDLE
   // and restarts from zero when an operation is taken, so the flag equals
@@ -123,9 +125,6 @@ module reg_crossing #(
       tag          <= '0;
       timer        <= '0;
       done         <= 1'b0;
-      done_rdata   <= '0;
-      done_error   <= 1'b0;
-      done_skipped <= 1'b0;
     end else begin
       done <= 1'b0;
       if (tx_state != TX_IDLE) timer <= timer + 1'b1;
@@ -136,10 +135,7 @@ module reg_crossing #(
           if (op_valid) begin
             timer <= '0;
             if (core_blocked) begin
-              done         <= 1'b1;
-              done_rdata   <= '0;
-              done_error   <= 1'b0;
-              done_skipped <= 1'b1;
+              done <= 1'b1;
             end else begin
               tag      <= tag + 1'b1;
               tx_state <= TX_OFFER;
@@ -148,33 +144,34 @@ module reg_crossing #(
 
         TX_OFFER:
           if (core_blocked || expired) begin
-            done         <= 1'b1;
-            done_rdata   <= '0;
-            done_error   <= 1'b0;
-            done_skipped <= 1'b1;
-            tx_state     <= TX_IDLE;
+            done     <= 1'b1;
+            tx_state <= TX_IDLE;
           end else if (request_ready) begin
             tx_state <= TX_WAIT;
           end
 
         // take only the answer that carries this operation's tag
         TX_WAIT:
-          if (tx_answer_valid && tx_answer_word[34:33] == tag) begin
-            done         <= 1'b1;
-            done_rdata   <= tx_answer_word[31:0];
-            done_error   <= tx_answer_word[32];
-            done_skipped <= 1'b0;
-            tx_state     <= TX_IDLE;
-          end else if (core_blocked || expired) begin
-            done         <= 1'b1;
-            done_rdata   <= '0;
-            done_error   <= 1'b0;
-            done_skipped <= 1'b1;
-            tx_state     <= TX_IDLE;
+          if (answered || core_blocked || expired) begin
+            done     <= 1'b1;
+            tx_state <= TX_IDLE;
           end
 
         default: tx_state <= TX_IDLE;
       endcase
+    end
+
+  // Carry the answer with done, or a skip when there is none. The engine
+  // reads these only in the cycle of done.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      done_rdata   <= '0;
+      done_error   <= 1'b0;
+      done_skipped <= 1'b0;
+    end else begin
+      done_rdata   <= answered ? tx_answer_word[31:0] : '0;
+      done_error   <= answered && tx_answer_word[32];
+      done_skipped <= !answered;
     end
 
   always_ff @(posedge clk_tx)

@@ -16,7 +16,8 @@ module rx_packet_fifo (
   input  logic        rxq_ready,
   output logic [7:0]  rxq_data,
   output logic        rxq_last,
-  output logic [15:0] rx_drop_count,
+  output logic        rx_drop_valid,
+  output logic [7:0]  rx_drop_count,
 
   // isolation, requests from clk_ref
   input  logic        iso_rx_req,
@@ -357,10 +358,9 @@ module rx_packet_fifo (
   always_ff @(posedge clk_tx)
     if (move) rxq_data <= ram_read_data;
 
-  // Add up the dropped frames while open. A count that arrives again just
+  // Pass on the dropped frames while open. A count that arrives again just
   // after a reset of this side is ignored with it.
-  always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx)                              rx_drop_count <= '0;
-    else if (drops_valid && !state[CLOSED]) rx_drop_count <= rx_drop_count + 16'(drops_count);
+  assign rx_drop_valid = drops_valid && !state[CLOSED];
+  assign rx_drop_count = drops_count;
 
 endmodule
