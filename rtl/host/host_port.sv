@@ -155,13 +155,14 @@ module host_port #(
   logic [31:0] resp_ip;
   logic [15:0] resp_port;
   logic [8:0]  resp_length, resp_rd_addr;
-  logic [7:0]  resp_rd_data;
+  logic [7:0]  resp_rd_data, resp_rd_head;
+  logic        resp_in_head;
   logic        dgram_valid, dgram_ready, dgram_done;
   logic [47:0] dgram_mac;
   logic [31:0] dgram_ip;
   logic [15:0] dgram_port;
   logic [10:0] dgram_length, dgram_rd_addr;
-  logic [7:0]  dgram_rd_data;
+  logic [15:0] dgram_rd_pair;
   logic        tx_valid, tx_ready, tx_last, tx_sent, tx_frame;
   logic [7:0]  tx_data;
 
@@ -182,6 +183,8 @@ module host_port #(
     .resp_length   (resp_length),
     .resp_rd_addr  (resp_rd_addr),
     .resp_rd_data  (resp_rd_data),
+    .resp_rd_head  (resp_rd_head),
+    .resp_in_head  (resp_in_head),
     .resp_sent     (resp_sent),
     .dgram_valid   (dgram_valid),
     .dgram_ready   (dgram_ready),
@@ -190,7 +193,7 @@ module host_port #(
     .dgram_port    (dgram_port),
     .dgram_length  (dgram_length),
     .dgram_rd_addr (dgram_rd_addr),
-    .dgram_rd_data (dgram_rd_data),
+    .dgram_rd_pair (dgram_rd_pair),
     .dgram_done    (dgram_done),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -269,6 +272,8 @@ module host_port #(
     .resp_length   (resp_length),
     .resp_rd_addr  (resp_rd_addr),
     .resp_rd_data  (resp_rd_data),
+    .resp_rd_head  (resp_rd_head),
+    .resp_in_head  (resp_in_head),
     .resp_sent     (resp_sent),
     .op_valid      (op_valid),
     .op_ready      (op_ready),
@@ -437,7 +442,7 @@ module host_port #(
     .dgram_port                 (dgram_port),
     .dgram_length               (dgram_length),
     .dgram_rd_addr              (dgram_rd_addr),
-    .dgram_rd_data              (dgram_rd_data),
+    .dgram_rd_pair              (dgram_rd_pair),
     .dgram_done                 (dgram_done),
     .iso_core_req               (iso_req[CORE]),
     .iso_core_ack               (stream_iso_core_ack),

@@ -40,6 +40,8 @@ module host_requests
   output logic [8:0]   resp_length,
   input  logic [8:0]   resp_rd_addr,
   output logic [7:0]   resp_rd_data,
+  output logic [7:0]   resp_rd_head,
+  output logic         resp_in_head,
   input  logic         resp_sent,
 
   // core registers through the register crossing
@@ -203,7 +205,6 @@ module host_requests
   assign count           = fetched[31:16];
 
   assign read_enable = fetch_left != 4'd0;
-  assign fetch_done  = fetch_left == 4'd0 && !fetch_pending;
   assign result_byte = result[8 * store_left[2:0] +: 8];
 
   cdc_sync #(.WIDTH(1)) iso_sync (
@@ -235,10 +236,12 @@ module host_requests
                         (release_request && count_zero && length_bare));
 
   // Decode the address in two steps while the operation is fetched. The
-  // compares are taken two cycles before the fetch ends, from where the
-  // address sits then, and combined a cycle later. A local register is
-  // sampled when the fetch ends, so that settling the operation in
-  // OP_DECODE selects between flops only.
+  // address is copied out of the shift register three cycles before the
+  // fetch ends, compared a cycle later and the compares are combined a cycle
+  // after that. A local register is sampled when the fetch ends, so that
+  // settling the operation in OP_DECODE selects between flops only. The
+  // copy keeps the compares apart from those of the header, which synthesis
+  // otherwise merges into deep chains.
   logic        compare_address, decode_address;
   logic [5:0]  local_select;
   logic        local_range, local_mapped, ref_register;
@@ -253,7 +256,8 @@ module host_requests
 
   assign compare_address = state[OP_FETCH] && fetch_left == 4'd1 && fetch_pending;
   assign decode_address  = state[OP_FETCH] && fetch_left == 4'd0 && fetch_pending;
-  assign fetched_address = fetched[31:16];
+  always_ff @(posedge clk_tx)
+    fetched_address <= fetched[23:8];
 
   always_comb begin
     local_mapped = 1'b1;
@@ -364,6 +368,7 @@ module host_requests
       cmd_valid     <= 1'b0;
       fetch_left    <= '0;
       fetch_pending <= 1'b0;
+      fetch_done    <= 1'b0;
       store_left    <= '0;
       result_write  <= 1'b0;
       drained       <= 1'b0;
@@ -408,8 +413,10 @@ module host_requests
       result_write <= 1'b0;
       drained      <= closing && state[IDLE];
 
-      // step the byte fetch
+      // Step the byte fetch. Done is set in the one cycle after the last
+      // byte is shifted in, which ends HEADER and OP_FETCH.
       fetch_pending <= read_enable;
+      fetch_done    <= fetch_left == 4'd0 && fetch_pending;
       if (read_enable) begin
         fetch_left   <= fetch_left - 1'b1;
         read_address <= read_address + 1'b1;
@@ -640,8 +647,10 @@ module host_requests
   assign response_address = {entry, slot, 8'(resp_rd_addr - 9'd12)};
   assign resp_length      = 9'd12 + {result_count, 3'd0};
 
+  // Test for the first 12 bytes bit by bit, which keeps the test off the
+  // carry chain of the address subtract.
   always_ff @(posedge clk_tx) begin
-    header_selected <= header_index < 9'd12;
+    header_selected <= header_index[8:4] == '0 && header_index[3:2] != 2'b11;
     case (header_index[3:0])
       4'd0:    header_byte <= REGISTER_MAGIC[15:8];
       4'd1:    header_byte <= REGISTER_MAGIC[7:0];
@@ -658,7 +667,11 @@ module host_requests
     endcase
   end
 
-  assign resp_rd_data = header_selected ? header_byte : response_data;
+  // net_tx picks the header or the RAM after its own flops, since the RAM's
+  // clock to output leaves room for no logic in front of them.
+  assign resp_rd_data = response_data;
+  assign resp_rd_head = header_byte;
+  assign resp_in_head = header_selected;
 
   // NET_RX_FRAMES, NET_RX_DROPS and NET_TX_FRAMES
   // The frames dropped here and those reported by the receive buffer are

@@ -60,7 +60,7 @@ module host_stream
   output logic [15:0] dgram_port,
   output logic [10:0] dgram_length,
   input  logic [10:0] dgram_rd_addr,
-  output logic [7:0]  dgram_rd_data,
+  output logic [15:0] dgram_rd_pair,
   input  logic        dgram_done,
 
   // isolation before a reset of the core (3) or of clk_tx (5), requests on
@@ -339,7 +339,7 @@ module host_stream
     .dgram_port    (dgram_port),
     .dgram_length  (dgram_length),
     .dgram_rd_addr (dgram_rd_addr),
-    .dgram_rd_data (dgram_rd_data),
+    .dgram_rd_pair (dgram_rd_pair),
     .dgram_done    (dgram_done)
   );
 

@@ -43,6 +43,7 @@ module net_rx
   state_t      state;
   logic [10:0] byte_count;
   logic [5:0]  head;
+  logic [7:0]  head_high, head_low;
 
   // Input stage
   logic        in_valid, in_last;
@@ -103,6 +104,8 @@ module net_rx
       in_odd       <= 1'b0;
       byte_count   <= '0;
       head         <= '0;
+      head_high    <= 8'd1;
+      head_low     <= 8'd1;
       in_header    <= 1'b0;
       udp_zone     <= 1'b0;
       payload_zone <= 1'b0;
@@ -114,11 +117,18 @@ module net_rx
         in_odd     <= byte_count[0];
         byte_count <= rxq_last ? 11'd0 : byte_count + 11'd1;
         head       <= rxq_last ? 6'd0 : head + 6'(head != 6'd63);
+        if (rxq_last) begin
+          head_high <= 8'd1;
+          head_low  <= 8'd1;
+        end else if (!at(63)) begin
+          head_low <= {head_low[6:0], head_low[7]};
+          if (head_low[7]) head_high <= {head_high[6:0], 1'b0};
+        end
 
         // Mark the header, UDP and payload regions
-        in_header    <= head == 6'd14 || (in_header && head != 6'd34);
-        udp_zone     <= head == 6'd26 || (udp_zone && head != 6'd0);
-        payload_zone <= head == 6'(PAYLOAD_START) || (payload_zone && head != 6'd0);
+        in_header    <= at(14) || (in_header && !at(34));
+        udp_zone     <= at(26) || (udp_zone && !at(0));
+        payload_zone <= at(PAYLOAD_START) || (payload_zone && !at(0));
         before_end   <= byte_count <= datagram_last;
       end
     end
@@ -129,45 +139,36 @@ module net_rx
   // Decode the offset and the expected byte of each check a cycle ahead, so
   // that a check is one compare of in_data. The decode follows the offset in
   // every cycle and is read only in the cycle after a byte is taken, when it
-  // holds the decode of that byte. The header offsets are decoded from head,
-  // which is byte_count held at 63. The datagram length is final from offset
-  // 20 on, long before the UDP zone starts at offset 26.
-  function automatic logic [7:0] address_byte(input logic [31:0] address, input logic [1:0] index);
-    return address[{index, 3'd0} +: 8];
+  // holds the decode of that byte. The header offsets count in head, which
+  // is byte_count held at 63, and in head_high and head_low, which hold its
+  // upper and lower three bits one-hot, so that each offset is the AND of
+  // two flops. The datagram length is final from offset 20 on, long before
+  // the UDP zone starts at offset 26.
+  function automatic logic at(input int offset);
+    return head_high[offset / 8] && head_low[offset % 8];
   endfunction
 
   always_ff @(posedge clk) begin
     field            <= head;
-    first_byte       <= head == 6'd0;
+    first_byte       <= at(0);
     at_datagram_last <= byte_count == datagram_last;
-    check_mac        <= head <= 6'd5;
+    check_mac        <= head_high[0] && !head_low[6] && !head_low[7];
     expect_mac       <= own_mac[{3'd5 - head[2:0], 3'd0} +: 8];
 
-    check_ipv4  <= 1'b1;
-    expect_ipv4 <= 8'h00;
-    mask_ipv4   <= 8'hFF;
-    case (head)
-      6'd14:                      expect_ipv4 <= 8'h45;
-      6'd20:                      mask_ipv4   <= 8'h3F;
-      6'd21: ;
-      6'd23:                      expect_ipv4 <= 8'd17;
-      6'd30, 6'd31, 6'd32, 6'd33: expect_ipv4 <= address_byte(own_ip, head[1:0] ^ 2'd1);
-      6'd36:                      expect_ipv4 <= REGISTER_PORT[15:8];
-      6'd37:                      expect_ipv4 <= REGISTER_PORT[7:0];
-      default:                    check_ipv4  <= 1'b0;
-    endcase
+    check_ipv4  <= at(14) || at(20) || at(21) || at(23) || at(30) || at(31) || at(32) || at(33)
+                || at(36) || at(37);
+    expect_ipv4 <= ({8{at(14)}} & 8'h45)               | ({8{at(23)}} & 8'd17)
+                 | ({8{at(30)}} & own_ip[31:24])       | ({8{at(31)}} & own_ip[23:16])
+                 | ({8{at(32)}} & own_ip[15:8])        | ({8{at(33)}} & own_ip[7:0])
+                 | ({8{at(36)}} & REGISTER_PORT[15:8]) | ({8{at(37)}} & REGISTER_PORT[7:0]);
+    mask_ipv4   <= at(20) ? 8'h3F : 8'hFF;
 
-    check_arp  <= 1'b1;
-    expect_arp <= 8'h00;
-    case (head)
-      6'd14, 6'd17, 6'd20:        ;
-      6'd15, 6'd21:               expect_arp <= 8'h01;
-      6'd16:                      expect_arp <= 8'h08;
-      6'd18:                      expect_arp <= 8'd6;
-      6'd19:                      expect_arp <= 8'd4;
-      6'd38, 6'd39, 6'd40, 6'd41: expect_arp <= address_byte(own_ip, head[1:0] ^ 2'd1);
-      default:                    check_arp  <= 1'b0;
-    endcase
+    check_arp  <= at(14) || at(15) || at(16) || at(17) || at(18) || at(19) || at(20) || at(21)
+               || at(38) || at(39) || at(40) || at(41);
+    expect_arp <= ({8{at(15) || at(21)}} & 8'h01) | ({8{at(16)}} & 8'h08)
+                | ({8{at(18)}} & 8'd6)            | ({8{at(19)}} & 8'd4)
+                | ({8{at(38)}} & own_ip[31:24])   | ({8{at(39)}} & own_ip[23:16])
+                | ({8{at(40)}} & own_ip[15:8])    | ({8{at(41)}} & own_ip[7:0]);
   end
 
   assign mac_equal      = in_data == expect_mac;

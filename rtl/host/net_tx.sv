@@ -22,6 +22,8 @@ module net_tx
   input  logic [8:0]  resp_length,
   output logic [8:0]  resp_rd_addr,
   input  logic [7:0]  resp_rd_data,
+  input  logic [7:0]  resp_rd_head,
+  input  logic        resp_in_head,
   output logic        resp_sent,
 
   input  logic        dgram_valid,
@@ -31,7 +33,7 @@ module net_tx
   input  logic [15:0] dgram_port,
   input  logic [10:0] dgram_length,
   output logic [10:0] dgram_rd_addr,
-  input  logic [7:0]  dgram_rd_data,
+  input  logic [15:0] dgram_rd_pair,
   output logic        dgram_done,
 
   output logic        tx_valid,
@@ -75,7 +77,7 @@ module net_tx
   logic [1:0]  fetch_valid, fetch_payload, fetch_last;
   logic [5:0][7:0] header_group;
   logic [2:0]  group_select;
-  logic [7:0]  header_stage, fetch_header, response_byte, datagram_byte;
+  logic [7:0]  header_stage, fetch_header, response_byte;
   logic [7:0]  fetched_byte;
 
   // Output queue, entry 0 drives the port
@@ -341,19 +343,29 @@ module net_tx
       end
     end
 
-  // Register both buffer outputs before any logic
-  // The buffers end in a byte select of their own, so the source choice is
-  // made after these flops to keep that path to a single net.
+  // Register the buffer outputs before any logic
+  // The block RAM outputs leave room for no logic in front of a flop, so
+  // the response header and the byte of a datagram pair are picked here,
+  // after the flops.
+  logic [7:0]  response_head;
+  logic        response_in_head;
+  logic [15:0] datagram_pair;
+  logic [1:0]  datagram_odd;
+
   always_ff @(posedge clk) begin
-    fetch_header  <= header_stage;
-    response_byte <= resp_rd_data;
-    datagram_byte <= dgram_rd_data;
+    fetch_header     <= header_stage;
+    response_byte    <= resp_rd_data;
+    response_head    <= resp_rd_head;
+    response_in_head <= resp_in_head;
+    datagram_pair    <= dgram_rd_pair;
+    datagram_odd     <= {datagram_odd[0], payload_address[0]};
   end
 
   always_comb
     if (!fetch_payload[1])          fetched_byte = fetch_header;
-    else if (kind == KIND_RESPONSE) fetched_byte = response_byte;
-    else                            fetched_byte = datagram_byte;
+    else if (kind == KIND_RESPONSE) fetched_byte = response_in_head ? response_head : response_byte;
+    else if (datagram_odd[1])       fetched_byte = datagram_pair[7:0];
+    else                            fetched_byte = datagram_pair[15:8];
 
   // Queue the fetched bytes
   // Entry i holds a byte while filled[i] is set, and the entries fill from

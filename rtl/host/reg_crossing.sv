@@ -83,10 +83,12 @@ module reg_crossing #(
 
   // Transmit side
 
-  logic       core_blocked;
+  logic       core_blocked, core_isolated;
   logic [1:0] tx_status;
 
-  // A core that is in reset or about to be reset takes no operation.
+  // A core that is in reset or about to be reset takes no operation. The
+  // status is registered once more, so that the block is a single flop in
+  // front of the request handshake.
   cdc_sync #(.WIDTH(2)) core_state_sync (
     .clk (clk_tx),
     .rst (rst_tx),
@@ -94,7 +96,14 @@ module reg_crossing #(
     .q   (tx_status)
   );
 
-  assign core_blocked = |tx_status;
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      core_isolated <= 1'b0;
+      core_blocked  <= 1'b0;
+    end else begin
+      core_isolated <= tx_status[1];
+      core_blocked  <= |tx_status;
+    end
 
   typedef enum logic [1:0] {
     TX_IDLE,
@@ -246,7 +255,7 @@ module reg_crossing #(
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) iso_core_ack <= 1'b0;
-    else        iso_core_ack <= tx_status[1] && tx_state == TX_IDLE && request_iso_ack[0] && answer_iso_ack[1];
+    else        iso_core_ack <= core_isolated && tx_state == TX_IDLE && request_iso_ack[0] && answer_iso_ack[1];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) iso_tx_ack <= 1'b0;

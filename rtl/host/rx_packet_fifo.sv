@@ -41,13 +41,6 @@ module rx_packet_fifo (
     return value ^ (value >> 1);
   endfunction
 
-  // Reduce each bit on its own. The running XOR of the textbook loop is
-  // mapped as a chain of eleven LUTs, which limited clk_rx.
-  function automatic logic [P-1:0] from_gray(input logic [P-1:0] value);
-    logic [P-1:0] result;
-    for (int i = 0; i < P; i++) result[i] = ^(value >> i);
-    return result;
-  endfunction
 
   // Each frame is stored as a two-byte length (low byte first) and its
   // bytes. The length is written last, and the frame is then published by
@@ -102,9 +95,24 @@ module rx_packet_fifo (
     .q   (rd_gray_sync)
   );
 
+  // Convert the read pointer from Gray code in two steps, the upper half
+  // first, with each bit reduced on its own. In one step the reductions were
+  // mapped as chains of up to eleven LUTs, which limited clk_rx. A read
+  // pointer seen a cycle later only leaves less room.
+  localparam int HALF = P / 2;
+
+  logic [P-1:0] rd_half;
+
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) rd_seen <= '0;
-    else        rd_seen <= from_gray(rd_gray_sync);
+    if (rst_rx) begin
+      rd_half <= '0;
+      rd_seen <= '0;
+    end else begin
+      for (int i = 0; i < P; i++) begin
+        rd_half[i] <= i < HALF ? rd_gray_sync[i] : ^(rd_gray_sync >> i);
+        rd_seen[i] <= i < HALF ? rd_half[HALF] ^ ^(rd_half[HALF-1:0] >> i) : rd_half[i];
+      end
+    end
 
   // The write side follows the read side. It opens once the read side is
   // open and closes as soon as it sees the read side closed, so both halves
@@ -231,7 +239,9 @@ module rx_packet_fifo (
   logic         frame_waiting;
   logic [P-1:0] rd_address;
   logic [7:0]   length_low;
-  logic [10:0]  remaining;
+  logic [2:0]   length_high;
+  logic [10:0]  position;
+  logic         at_end;
   logic         ram_valid, ram_last;
   logic         move, data_fetch, start, drained;
 
@@ -269,6 +279,7 @@ module rx_packet_fifo (
   assign start      = state[IDLE] && !iso_rx && !iso_tx && !ram_valid && frame_waiting;
   assign ram_read   = data_fetch || start || state[HEADER_LOW];
   assign drained    = !ram_valid && !rxq_valid;
+
   assign ram_read_address = rd_address[DEPTH_LOG2-1:0];
 
   // The read side closes at once before a reset of clk_tx. Before a reset
@@ -286,7 +297,9 @@ module rx_packet_fifo (
       frames_read      <= '0;
       frames_read_gray <= '0;
       length_low       <= '0;
-      remaining        <= '0;
+      length_high      <= '0;
+      position         <= '0;
+      at_end           <= 1'b0;
       ram_valid        <= 1'b0;
       ram_last         <= 1'b0;
       rxq_valid        <= 1'b0;
@@ -308,7 +321,7 @@ module rx_packet_fifo (
       // hand bytes from the memory register to the output register
       if (data_fetch) ram_valid <= 1'b1;
       else if (move)  ram_valid <= 1'b0;
-      if (data_fetch) ram_last  <= remaining == 11'd1;
+      if (data_fetch) ram_last  <= at_end;
 
       if (move) begin
         rxq_valid <= 1'b1;
@@ -330,14 +343,21 @@ module rx_packet_fifo (
         state      <= 5'(1) << HEADER_HIGH;
       end
 
+      // Count the data bytes up from one rather than down from the length,
+      // so that the memory output goes straight into flops, and flag the
+      // last byte a cycle ahead. A frame has 60 bytes or more, so the
+      // first byte is never the last.
       if (state[HEADER_HIGH]) begin
-        remaining <= {ram_read_data[2:0], length_low};
-        state     <= 5'(1) << DATA;
+        length_high <= ram_read_data[2:0];
+        position    <= 11'd1;
+        at_end      <= 1'b0;
+        state       <= 5'(1) << DATA;
       end
 
       if (data_fetch) begin
-        remaining <= remaining - 1'b1;
-        if (remaining == 11'd1) state <= 5'(1) << IDLE;
+        position <= position + 1'b1;
+        at_end   <= position + 1'b1 == {length_high, length_low};
+        if (at_end) state <= 5'(1) << IDLE;
       end
 
       if (iso_tx || state[CLOSED]) begin

@@ -28,7 +28,7 @@ module stream_packer
   output logic [15:0]      dgram_port,
   output logic [10:0]      dgram_length,
   input  logic [10:0]      dgram_rd_addr,
-  output logic [7:0]       dgram_rd_data,
+  output logic [15:0]      dgram_rd_pair,
   input  logic             dgram_done
 );
 
@@ -300,11 +300,10 @@ module stream_packer
   assign dgram_port   = channel_port[slot_channel[send_slot]];
   assign dgram_length = slot_length[send_slot];
 
-  // Keep the even bytes in one block RAM and the odd bytes in the other.
-  // The read port has a single cycle for the RAM's clock to output, this
-  // select and the route into net_tx, so nothing else may sit behind it.
+  // Keep the even bytes in one block RAM and the odd bytes in the other, and
+  // hand both to net_tx, which picks the byte after its own flops. The RAM's
+  // clock to output leaves room for no logic in front of those flops.
   logic [1:0][7:0] read_pair;
-  logic            read_odd;
 
   for (genvar half = 0; half < 2; half++) begin : bank
     cell_sram_1r1w #(
@@ -322,8 +321,12 @@ module stream_packer
     );
   end
 
-  always_ff @(posedge clk) read_odd <= dgram_rd_addr[0];
+  assign dgram_rd_pair = read_pair;
 
-  assign dgram_rd_data = read_odd ? read_pair[0] : read_pair[1];
+  /* verilator lint_off UNUSEDSIGNAL */
+  // net_tx picks the byte of a pair itself
+  logic unused_odd;
+  assign unused_odd = dgram_rd_addr[0];
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -149,22 +149,28 @@ module stream_readout
     end
 
   // Refill the bucket and charge each accepted command a cycle later. The
-  // compare with the next cost is registered as well, so no command is
-  // issued until two cycles after a charge, when the compare has seen it.
-  logic [TOKEN_BITS-1:0] charge;
+  // charge is taken off the refill step and off the full level when the
+  // command is accepted, so the bucket itself needs one adder. The compare
+  // with the next cost is registered as well, so no command is issued until
+  // two cycles after a charge, when the compare has seen it.
+  logic [TOKEN_BITS-1:0] cost, refill, full_level;
 
-  assign charging = charge != '0;
+  assign cost = command_taken ? TOKEN_BITS'({host_cmd_count, 5'b00000}) << 16 : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tokens     <= TOKEN_FULL;
-      charge     <= '0;
+      refill     <= TOKEN_BITS'(TOKEN_RATE);
+      full_level <= TOKEN_FULL;
+      charging   <= 1'b0;
       settling   <= 1'b0;
       affordable <= 1'b0;
     end else begin
-      if (tokens >= TOKEN_FULL - TOKEN_BITS'(TOKEN_RATE)) tokens <= TOKEN_FULL - charge;
-      else tokens <= tokens + TOKEN_BITS'(TOKEN_RATE) - charge;
-      charge     <= command_taken ? TOKEN_BITS'({host_cmd_count, 5'b00000}) << 16 : '0;
+      if (tokens >= TOKEN_FULL - TOKEN_BITS'(TOKEN_RATE)) tokens <= full_level;
+      else tokens <= tokens + refill;
+      refill     <= TOKEN_BITS'(TOKEN_RATE) - cost;
+      full_level <= TOKEN_FULL - cost;
+      charging   <= cost != '0;
       settling   <= charging;
       affordable <= tokens[TOKEN_BITS-1:16] >= (TOKEN_BITS - 16)'({next_count, 5'b00000});
     end
