@@ -551,8 +551,9 @@ because they would otherwise close under a request that still needs them.
 The request to them stays up until ``iso_req[5]`` falls, since ``drained``
 clears with the reset.
 
-The counters ``NET_RX_FRAMES``, ``NET_TX_FRAMES`` and the ``net_rx`` part of
-``NET_RX_DROPS`` sit on ``clk_tx`` and clear with a transmit reset.
+The counters ``NET_RX_FRAMES``, ``NET_RX_DROPS`` and ``NET_TX_FRAMES`` sit
+in the engine on ``clk_tx`` and clear with a transmit reset. The receive
+buffer hands its drop counts to the engine as they arrive.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -561,23 +562,31 @@ The figures below come from ``synth_ecp5 -nowidelut`` and out-of-context
 ``nextpnr-ecp5`` runs with ``clk_tx`` and ``clk_rx`` at 166 MHz, ``clk_core``
 at 66.7 MHz and ``clk_ref`` at 33.3 MHz (``runs/ooc/host_port.md``). The
 RGMII cells were replaced by their RTL models, because I/O cells cannot be
-placed out of context. A LUT count is ``LUT4`` plus two per ``CCU2C``.
+placed out of context. A LUT count is ``LUT4`` plus two per ``CCU2C``. The
+units were counted in a synthesis that keeps the hierarchy, where each unit
+is optimized alone, so they add up to 5,125 LUTs against 4,800 for the port.
 
 =================== ====== ===== ==== ==============================================
-Part                LUTs   FFs   EBRs Fmax
+Part                LUTs   FFs   EBRs Largest items
 =================== ====== ===== ==== ==============================================
-``host_requests``   949    834   2    176 and 179 MHz (``clk_tx``), seeds 1 and 2
-``client_store``    490    807   0    74 MHz (``clk_ref``), 425 MHz (``clk_tx``), seed 1
-``reg_crossing``    140    401   0    237 MHz (``clk_tx``), 343 MHz (``clk_core``), seed 1
-``host_registers``  133    249   0    302 MHz (``clk_ref``), seed 1
-whole host port     4,765  5,242 5    ``clk_tx`` 173, 169 and 170 MHz, ``clk_rx`` 206, 205
-                                      and 209 MHz, ``clk_core`` 171, 191 and 180 MHz,
-                                      ``clk_ref`` 75, 73 and 76 MHz, seeds 1 to 3
+``host_stream``     1,255  1,354 2    packer 494, readout 348, trace FIFO 137
+``net_tx``          829    451   0    header pick, field latch, checksum
+``host_requests``   786    869   2    engine, counters, address decode, command
+``net_rx``          567    763   0    body CRC, sums, checks
+``client_store``    504    826   0    four key compares
+``host_registers``  394    362   0    ``rx_delay_control`` 228, MDIO 78
+``rx_packet_fifo``  379    252   1    Gray pointers, read side
+``eth_tx, eth_rx``  288    162   0    FCS
+``reg_crossing``    111    422   0    two word crossings
+whole host port     4,800  5,370 5    ``clk_tx`` 178.9 to 189.8 MHz, ``clk_rx`` 187.7
+                                      to 210.6 MHz, ``clk_core`` 208.9 to 259.9 MHz,
+                                      ``clk_ref`` 71.0 to 76.5 MHz, seeds 1 to 6
 =================== ====== ===== ==== ==============================================
 
-The rows of the single parts were taken before the last timing changes and
-were not run again. Every clock of the whole port meets its target, but
-``clk_tx`` by only 2 to 4%, on paths of five or six LUTs that are mostly
-routing, in the read side of ``rx_packet_fifo``, the request engine's
-operation decode and ``reg_crossing``. The port fits its budget of 6 EBRs
-but not its estimate of 3,000 LUTs.
+Every clock of the port meets its target on the six seeds. The worst
+``clk_tx`` paths start at a block RAM output, whose clock to output of
+4.26 ns leaves no room for a LUT in front of the flop that takes it. Every
+block RAM read in the port therefore goes straight into a flop, and
+``net_tx`` picks the datagram byte and the response header after its own
+flops. The port fits its budget of 6 EBRs but not its estimate of 3,000
+LUTs.
