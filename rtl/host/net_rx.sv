@@ -96,6 +96,13 @@ module net_rx
 
   assign accept = rxq_valid && rxq_ready;
 
+  // The header offset counts in head, which is byte_count held at 63, and
+  // in head_high and head_low, which hold its upper and lower three bits
+  // one-hot, so that each offset is the AND of two flops.
+  function automatic logic at(input int offset);
+    return head_high[offset / 8] && head_low[offset % 8];
+  endfunction
+
   // Register the FIFO output
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -139,14 +146,8 @@ module net_rx
   // Decode the offset and the expected byte of each check a cycle ahead, so
   // that a check is one compare of in_data. The decode follows the offset in
   // every cycle and is read only in the cycle after a byte is taken, when it
-  // holds the decode of that byte. The header offsets count in head, which
-  // is byte_count held at 63, and in head_high and head_low, which hold its
-  // upper and lower three bits one-hot, so that each offset is the AND of
-  // two flops. The datagram length is final from offset 20 on, long before
-  // the UDP zone starts at offset 26.
-  function automatic logic at(input int offset);
-    return head_high[offset / 8] && head_low[offset % 8];
-  endfunction
+  // holds the decode of that byte. The datagram length is final from offset
+  // 20 on, long before the UDP zone starts at offset 26.
 
   always_ff @(posedge clk) begin
     field            <= head;

@@ -41,7 +41,6 @@ module rx_packet_fifo (
     return value ^ (value >> 1);
   endfunction
 
-
   // Each frame is stored as a two-byte length (low byte first) and its
   // bytes. The length is written last, and the frame is then published by
   // a Gray-coded frame count, so the read side sees only whole frames.
@@ -279,7 +278,6 @@ module rx_packet_fifo (
   assign start      = state[IDLE] && !iso_rx && !iso_tx && !ram_valid && frame_waiting;
   assign ram_read   = data_fetch || start || state[HEADER_LOW];
   assign drained    = !ram_valid && !rxq_valid;
-
   assign ram_read_address = rd_address[DEPTH_LOG2-1:0];
 
   // The read side closes at once before a reset of clk_tx. Before a reset
