@@ -226,7 +226,9 @@ word, and it can differ only when a new start of the same kind is noted in
 that cycle, a race whose outcome was free before as well.
 
 Seeds 4 to 6 were placed and routed from the netlist of the seed 1 run with
-the same `nextpnr-ecp5` options as `flow/ooc.sh`. The sources were `a488662`.
+the same `nextpnr-ecp5` options as `flow/ooc.sh`. The sources were `a488662`,
+and seeds 1 to 3 gave the same figures again at `469d2f7`, which changes
+only the text of the sources.
 
 | Clock | Target (MHz) | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 | After, seeds 4 / 5 / 6 |
 |---|---|---|---|---|
@@ -313,5 +315,6 @@ The runs give setup timing of the port alone on six seeds. Hold, the
 crossing delays and the I/O timing are not checked here, and the full
 design was not placed and routed with these changes. `make test-lint` and
 `make test-host-units` passed after every round (148 host-port, 79
-receive-delay and 44 model checks), and `make test-top` passed at
-`a488662` (186 checks).
+receive-delay and 44 model checks), `make test-top` passed at `a488662`
+(186 checks), and `make test-synth` packed the whole design and found no
+undefined flip-flop input.
