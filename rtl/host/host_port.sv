@@ -85,7 +85,8 @@ module host_port #(
 
   logic        rxq_valid, rxq_ready, rxq_last;
   logic [7:0]  rxq_data;
-  logic [15:0] rx_drop_count;
+  logic        rx_drop_valid;
+  logic [7:0]  rx_drop_count;
   logic        fifo_iso_rx_ack, fifo_iso_tx_ack;
 
   rx_packet_fifo receive_buffer (
@@ -101,6 +102,7 @@ module host_port #(
     .rxq_ready     (rxq_ready),
     .rxq_data      (rxq_data),
     .rxq_last      (rxq_last),
+    .rx_drop_valid (rx_drop_valid),
     .rx_drop_count (rx_drop_count),
     .iso_rx_req    (iso_req[RX]),
     .iso_rx_ack    (fifo_iso_rx_ack),
@@ -156,13 +158,14 @@ module host_port #(
   logic [31:0] resp_ip;
   logic [15:0] resp_port;
   logic [8:0]  resp_length, resp_rd_addr;
-  logic [7:0]  resp_rd_data;
+  logic [7:0]  resp_rd_data, resp_rd_head;
+  logic        resp_in_head;
   logic        dgram_valid, dgram_ready, dgram_done;
   logic [47:0] dgram_mac;
   logic [31:0] dgram_ip;
   logic [15:0] dgram_port;
   logic [10:0] dgram_length, dgram_rd_addr;
-  logic [7:0]  dgram_rd_data;
+  logic [15:0] dgram_rd_pair;
   logic        tx_valid, tx_ready, tx_last, tx_sent, tx_frame;
   logic [7:0]  tx_data;
 
@@ -183,6 +186,8 @@ module host_port #(
     .resp_length   (resp_length),
     .resp_rd_addr  (resp_rd_addr),
     .resp_rd_data  (resp_rd_data),
+    .resp_rd_head  (resp_rd_head),
+    .resp_in_head  (resp_in_head),
     .resp_sent     (resp_sent),
     .dgram_valid   (dgram_valid),
     .dgram_ready   (dgram_ready),
@@ -191,7 +196,7 @@ module host_port #(
     .dgram_port    (dgram_port),
     .dgram_length  (dgram_length),
     .dgram_rd_addr (dgram_rd_addr),
-    .dgram_rd_data (dgram_rd_data),
+    .dgram_rd_pair (dgram_rd_pair),
     .dgram_done    (dgram_done),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -259,6 +264,7 @@ module host_port #(
     .req_crc       (req_crc),
     .rx_taken      (rx_taken),
     .rx_dropped    (rx_dropped),
+    .rx_drop_valid (rx_drop_valid),
     .rx_drop_count (rx_drop_count),
     .tx_frame      (tx_frame),
     .resp_valid    (resp_valid),
@@ -269,6 +275,8 @@ module host_port #(
     .resp_length   (resp_length),
     .resp_rd_addr  (resp_rd_addr),
     .resp_rd_data  (resp_rd_data),
+    .resp_rd_head  (resp_rd_head),
+    .resp_in_head  (resp_in_head),
     .resp_sent     (resp_sent),
     .op_valid      (op_valid),
     .op_ready      (op_ready),
@@ -438,7 +446,7 @@ module host_port #(
     .dgram_port                 (dgram_port),
     .dgram_length               (dgram_length),
     .dgram_rd_addr              (dgram_rd_addr),
-    .dgram_rd_data              (dgram_rd_data),
+    .dgram_rd_pair              (dgram_rd_pair),
     .dgram_done                 (dgram_done),
     .iso_core_req               (iso_req[CORE]),
     .iso_core_ack               (stream_iso_core_ack),

@@ -27,7 +27,8 @@ module host_requests
   // frame counts
   input  logic         rx_taken,
   input  logic         rx_dropped,
-  input  logic [15:0]  rx_drop_count,
+  input  logic         rx_drop_valid,
+  input  logic [7:0]   rx_drop_count,
   input  logic         tx_frame,
 
   // response to net_tx
@@ -39,6 +40,8 @@ module host_requests
   output logic [8:0]   resp_length,
   input  logic [8:0]   resp_rd_addr,
   output logic [7:0]   resp_rd_data,
+  output logic [7:0]   resp_rd_head,
+  output logic         resp_in_head,
   input  logic         resp_sent,
 
   // core registers through the register crossing
@@ -170,6 +173,10 @@ module host_requests
   logic        skipped;
   logic [63:0] result;
 
+  // The result is stored from the fields themselves, which hold still until
+  // the next operation is fetched, a byte a cycle from the top one down.
+  assign result = {13'd0, skipped, error, write, address, data};
+
   // response
   logic        from_store;
   logic [1:0]  entry;
@@ -198,8 +205,7 @@ module host_requests
   assign count           = fetched[31:16];
 
   assign read_enable = fetch_left != 4'd0;
-  assign fetch_done  = fetch_left == 4'd0 && !fetch_pending;
-  assign result_byte = result[63:56];
+  assign result_byte = result[8 * store_left[2:0] +: 8];
 
   cdc_sync #(.WIDTH(1)) iso_sync (
     .clk (clk_tx),
@@ -208,29 +214,50 @@ module host_requests
     .q   (closing)
   );
 
-  // check the header against the length, which was decoded when it came
+  // Check the header against the length, which was decoded when it came.
+  // The fields are compared in the cycle before PARSE, when the fetch has
+  // ended, so that PARSE combines flops only.
   logic magic_ok, well_formed, release_request;
+  logic magic_match, version_one, opcode_one, count_zero, count_matches, length_bare;
 
-  assign magic_ok        = !length_short && fetched[95:80] == REGISTER_MAGIC;
-  assign release_request = opcode == 8'd2;
-  assign well_formed     = version == 8'd1 &&
-                           ((opcode == 8'd1 && count >= 16'd1 && length_fits && count == 16'(length_ops)) ||
-                            (release_request && count == 16'd0 && length == 10'd12));
+  always_ff @(posedge clk_tx) begin
+    magic_match     <= fetched[95:80] == REGISTER_MAGIC;
+    version_one     <= version == 8'd1;
+    opcode_one      <= opcode == 8'd1;
+    release_request <= opcode == 8'd2;
+    count_zero      <= count == 16'd0;
+    count_matches   <= count == 16'(length_ops);
+    length_bare     <= length == 10'd12;
+  end
 
-  // Decode the address and sample a local register while the operation is
-  // fetched, so that settling it in OP_DECODE selects between flops only
+  assign magic_ok    = !length_short && magic_match;
+  assign well_formed = version_one &&
+                       ((opcode_one && !count_zero && length_fits && count_matches) ||
+                        (release_request && count_zero && length_bare));
+
+  // Decode the address in two steps while the operation is fetched. The
+  // address is copied out of the shift register three cycles before the
+  // fetch ends, compared a cycle later and the compares are combined a cycle
+  // after that. A local register is sampled when the fetch ends, so that
+  // settling the operation in OP_DECODE selects between flops only. The
+  // copy keeps the compares apart from those of the header, which synthesis
+  // otherwise merges into deep chains.
+  logic        compare_address, decode_address;
+  logic [5:0]  local_select;
   logic        local_range, local_mapped, ref_register;
+  logic        address_unaligned, address_mapped, address_ref;
   logic        address_error, address_soft_reset, address_ip, address_local;
   logic        address_forwarded;
   logic        address_readout_control, address_trace_control;
   logic [31:0] local_value;
   logic [2:0]  ref_select;
-  logic [31:0] rx_frames, rx_drops_own, rx_drops, tx_frames;
+  logic [31:0] rx_frames, rx_drops, tx_frames;
   logic [15:0] fetched_address;
-  logic        fetched_unaligned;
 
-  assign fetched_address   = fetched[47:32];
-  assign fetched_unaligned = fetched_address[1:0] != 2'd0;
+  assign compare_address = state[OP_FETCH] && fetch_left == 4'd1 && fetch_pending;
+  assign decode_address  = state[OP_FETCH] && fetch_left == 4'd0 && fetch_pending;
+  always_ff @(posedge clk_tx)
+    fetched_address <= fetched[23:8];
 
   always_comb begin
     local_mapped = 1'b1;
@@ -244,25 +271,23 @@ module host_requests
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      address_error           <= 1'b0;
+      address_unaligned       <= 1'b0;
+      address_mapped          <= 1'b0;
+      address_ref             <= 1'b0;
       address_soft_reset      <= 1'b0;
       address_ip              <= 1'b0;
-      address_local           <= 1'b0;
-      address_forwarded       <= 1'b0;
       address_readout_control <= 1'b0;
       address_trace_control   <= 1'b0;
       local_range             <= 1'b0;
       ref_select              <= SELECT_CLIENTS;
-      local_value             <= '0;
-    end else if (state[OP_FETCH] && fetch_done) begin
+      local_select            <= '0;
+    end else if (compare_address) begin
+      address_unaligned       <= fetched_address[1:0] != 2'd0;
+      address_mapped          <= local_mapped;
+      address_ref             <= ref_register;
       local_range             <= fetched_address[15:7] == 9'h005;
-      address_error           <= fetched_unaligned || (fetched_address[15:7] == 9'h005 && !local_mapped);
       address_soft_reset      <= fetched_address == ADDRESS_SOFT_RESET;
       address_ip              <= fetched_address[6:0] == 7'h08;
-      address_local           <= !fetched_unaligned && fetched_address[15:7] == 9'h005
-                              && local_mapped && !ref_register;
-      address_forwarded       <= !fetched_unaligned && fetched_address != ADDRESS_SOFT_RESET
-                              && (fetched_address[15:7] != 9'h005 || ref_register);
       address_readout_control <= fetched_address == ADDRESS_READOUT_CONTROL;
       address_trace_control   <= fetched_address == ADDRESS_TRACE_CONTROL;
 
@@ -277,20 +302,40 @@ module host_requests
         default: ;
       endcase
 
+      local_select <= '0;
       case (fetched_address[6:0])
-        7'h00:   local_value <= {16'd0, OWN_MAC[47:32]};
-        7'h04:   local_value <= OWN_MAC[31:0];
-        7'h08:   local_value <= own_ip;
-        7'h0C:   local_value <= rx_frames;
-        7'h10:   local_value <= rx_drops;
-        7'h14:   local_value <= tx_frames;
-        default: local_value <= '0;
+        7'h00:   local_select[0] <= 1'b1;
+        7'h04:   local_select[1] <= 1'b1;
+        7'h08:   local_select[2] <= 1'b1;
+        7'h0C:   local_select[3] <= 1'b1;
+        7'h10:   local_select[4] <= 1'b1;
+        7'h14:   local_select[5] <= 1'b1;
+        default: ;
       endcase
     end
 
-  // Sum the drop counts a cycle ahead of any read
-  always_ff @(posedge clk_tx)
-    rx_drops <= rx_drops_own + 32'(rx_drop_count);
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      address_error     <= 1'b0;
+      address_local     <= 1'b0;
+      address_forwarded <= 1'b0;
+    end else if (decode_address) begin
+      address_error     <= address_unaligned || (local_range && !address_mapped);
+      address_local     <= !address_unaligned && local_range && address_mapped && !address_ref;
+      address_forwarded <= !address_unaligned && !address_soft_reset && (!local_range || address_ref);
+    end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx)
+      local_value <= '0;
+    else if (state[OP_FETCH] && fetch_done)
+      local_value <= ({32{local_select[0]}} & {16'd0, OWN_MAC[47:32]})
+                   | ({32{local_select[1]}} & OWN_MAC[31:0])
+                   | ({32{local_select[2]}} & own_ip)
+                   | ({32{local_select[3]}} & rx_frames)
+                   | ({32{local_select[4]}} & rx_drops)
+                   | ({32{local_select[5]}} & tx_frames);
+
 
   // Decode the kind of the store's answer
   logic        answer_taken;
@@ -324,6 +369,7 @@ module host_requests
       cmd_valid     <= 1'b0;
       fetch_left    <= '0;
       fetch_pending <= 1'b0;
+      fetch_done    <= 1'b0;
       store_left    <= '0;
       result_write  <= 1'b0;
       drained       <= 1'b0;
@@ -334,7 +380,6 @@ module host_requests
       fetched          <= '0;
       read_address     <= '0;
       result_address   <= '0;
-      result           <= '0;
       request_version  <= '0;
       request_opcode   <= '0;
       request_sequence <= '0;
@@ -369,8 +414,10 @@ module host_requests
       result_write <= 1'b0;
       drained      <= closing && state[IDLE];
 
-      // step the byte fetch
+      // Step the byte fetch. Done is set in the one cycle after the last
+      // byte is shifted in, which ends HEADER and OP_FETCH.
       fetch_pending <= read_enable;
+      fetch_done    <= fetch_left == 4'd0 && fetch_pending;
       if (read_enable) begin
         fetch_left   <= fetch_left - 1'b1;
         read_address <= read_address + 1'b1;
@@ -383,7 +430,6 @@ module host_requests
         result_write <= 1'b1;
         store_left   <= store_left - 1'b1;
       end
-      if (result_write) result <= {result[55:0], 8'd0};
 
       unique case (1'b1)
         // take a request unless the transmit domain is about to be reset
@@ -540,7 +586,6 @@ module host_requests
 
         // write the eight result bytes, then fetch the next operation
         state[OP_RESULT]: begin
-          result     <= {13'd0, skipped, error, write, address, data};
           store_left <= 4'd8;
           op_index   <= op_index + 1'b1;
           state      <= step(OP_STORE);
@@ -603,8 +648,10 @@ module host_requests
   assign response_address = {entry, slot, 8'(resp_rd_addr - 9'd12)};
   assign resp_length      = 9'd12 + {result_count, 3'd0};
 
+  // Test for the first 12 bytes bit by bit, which keeps the test off the
+  // carry chain of the address subtract.
   always_ff @(posedge clk_tx) begin
-    header_selected <= header_index < 9'd12;
+    header_selected <= header_index[8:4] == '0 && header_index[3:2] != 2'b11;
     case (header_index[3:0])
       4'd0:    header_byte <= REGISTER_MAGIC[15:8];
       4'd1:    header_byte <= REGISTER_MAGIC[7:0];
@@ -621,18 +668,28 @@ module host_requests
     endcase
   end
 
-  assign resp_rd_data = header_selected ? header_byte : response_data;
+  // net_tx picks the header or the RAM after its own flops, since the RAM's
+  // clock to output leaves room for no logic in front of them.
+  assign resp_rd_data = response_data;
+  assign resp_rd_head = header_byte;
+  assign resp_in_head = header_selected;
 
-  // NET_RX_FRAMES, the own part of NET_RX_DROPS and NET_TX_FRAMES
+  // NET_RX_FRAMES, NET_RX_DROPS and NET_TX_FRAMES
+  // The frames dropped here and those reported by the receive buffer are
+  // added up first, so that one adder serves NET_RX_DROPS.
+  logic [8:0] drops_added;
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      rx_frames    <= '0;
-      rx_drops_own <= '0;
-      tx_frames    <= '0;
+      rx_frames   <= '0;
+      rx_drops    <= '0;
+      tx_frames   <= '0;
+      drops_added <= '0;
     end else begin
-      if (rx_taken)   rx_frames    <= rx_frames + 1'b1;
-      if (rx_dropped) rx_drops_own <= rx_drops_own + 1'b1;
-      if (tx_frame)   tx_frames    <= tx_frames + 1'b1;
+      drops_added <= (rx_drop_valid ? 9'(rx_drop_count) : 9'd0) + 9'(rx_dropped);
+      rx_drops    <= rx_drops + 32'(drops_added);
+      if (rx_taken) rx_frames <= rx_frames + 1'b1;
+      if (tx_frame) tx_frames <= tx_frames + 1'b1;
     end
 
   // Note the client of a readout or trace readout start before the write

@@ -41,8 +41,9 @@ module net_rx
   typedef enum logic [1:0] {RECEIVE, CHECK, OFFER} state_t;
 
   state_t      state;
-  logic        running;
   logic [10:0] byte_count;
+  logic [5:0]  head;
+  logic [7:0]  head_high, head_low;
 
   // Input stage
   logic        in_valid, in_last;
@@ -93,8 +94,14 @@ module net_rx
   logic        mac_equal, broadcast_byte, ipv4_equal, arp_equal;
   logic        checksum_off;
 
-  assign accept    = rxq_valid && rxq_ready;
-  assign rxq_ready = running && state == RECEIVE;
+  assign accept = rxq_valid && rxq_ready;
+
+  // The header offset counts in head, which is byte_count held at 63, and
+  // in head_high and head_low, which hold its upper and lower three bits
+  // one-hot, so that each offset is the AND of two flops.
+  function automatic logic at(input int offset);
+    return head_high[offset / 8] && head_low[offset % 8];
+  endfunction
 
   // Register the FIFO output
   always_ff @(posedge clk or posedge rst)
@@ -103,6 +110,9 @@ module net_rx
       in_last      <= 1'b0;
       in_odd       <= 1'b0;
       byte_count   <= '0;
+      head         <= '0;
+      head_high    <= 8'd1;
+      head_low     <= 8'd1;
       in_header    <= 1'b0;
       udp_zone     <= 1'b0;
       payload_zone <= 1'b0;
@@ -113,11 +123,19 @@ module net_rx
         in_last    <= rxq_last;
         in_odd     <= byte_count[0];
         byte_count <= rxq_last ? 11'd0 : byte_count + 11'd1;
+        head       <= rxq_last ? 6'd0 : head + 6'(head != 6'd63);
+        if (rxq_last) begin
+          head_high <= 8'd1;
+          head_low  <= 8'd1;
+        end else if (!at(63)) begin
+          head_low <= {head_low[6:0], head_low[7]};
+          if (head_low[7]) head_high <= {head_high[6:0], 1'b0};
+        end
 
         // Mark the header, UDP and payload regions
-        in_header    <= byte_count == 11'd14 || (in_header && byte_count != 11'd34);
-        udp_zone     <= byte_count == 11'd26 || (udp_zone && byte_count != 11'd0);
-        payload_zone <= byte_count == 11'(PAYLOAD_START) || (payload_zone && byte_count != 11'd0);
+        in_header    <= at(14) || (in_header && !at(34));
+        udp_zone     <= at(26) || (udp_zone && !at(0));
+        payload_zone <= at(PAYLOAD_START) || (payload_zone && !at(0));
         before_end   <= byte_count <= datagram_last;
       end
     end
@@ -126,46 +144,32 @@ module net_rx
     if (accept) in_data <= rxq_data;
 
   // Decode the offset and the expected byte of each check a cycle ahead, so
-  // that a check is one compare of in_data. The decode follows byte_count in
+  // that a check is one compare of in_data. The decode follows the offset in
   // every cycle and is read only in the cycle after a byte is taken, when it
   // holds the decode of that byte. The datagram length is final from offset
   // 20 on, long before the UDP zone starts at offset 26.
-  function automatic logic [7:0] address_byte(input logic [31:0] address, input logic [1:0] index);
-    return address[{index, 3'd0} +: 8];
-  endfunction
 
   always_ff @(posedge clk) begin
-    field            <= byte_count < 11'd64 ? byte_count[5:0] : 6'd63;
-    first_byte       <= byte_count == 11'd0;
+    field            <= head;
+    first_byte       <= at(0);
     at_datagram_last <= byte_count == datagram_last;
-    check_mac        <= byte_count <= 11'd5;
-    expect_mac       <= own_mac[{3'd5 - byte_count[2:0], 3'd0} +: 8];
+    check_mac        <= head_high[0] && !head_low[6] && !head_low[7];
+    expect_mac       <= own_mac[{3'd5 - head[2:0], 3'd0} +: 8];
 
-    check_ipv4  <= 1'b1;
-    expect_ipv4 <= 8'h00;
-    mask_ipv4   <= 8'hFF;
-    case (byte_count)
-      11'd14:                         expect_ipv4 <= 8'h45;
-      11'd20:                         mask_ipv4   <= 8'h3F;
-      11'd21: ;
-      11'd23:                         expect_ipv4 <= 8'd17;
-      11'd30, 11'd31, 11'd32, 11'd33: expect_ipv4 <= address_byte(own_ip, byte_count[1:0] ^ 2'd1);
-      11'd36:                         expect_ipv4 <= REGISTER_PORT[15:8];
-      11'd37:                         expect_ipv4 <= REGISTER_PORT[7:0];
-      default:                        check_ipv4  <= 1'b0;
-    endcase
+    check_ipv4  <= at(14) || at(20) || at(21) || at(23) || at(30) || at(31) || at(32) || at(33)
+                || at(36) || at(37);
+    expect_ipv4 <= ({8{at(14)}} & 8'h45)               | ({8{at(23)}} & 8'd17)
+                 | ({8{at(30)}} & own_ip[31:24])       | ({8{at(31)}} & own_ip[23:16])
+                 | ({8{at(32)}} & own_ip[15:8])        | ({8{at(33)}} & own_ip[7:0])
+                 | ({8{at(36)}} & REGISTER_PORT[15:8]) | ({8{at(37)}} & REGISTER_PORT[7:0]);
+    mask_ipv4   <= at(20) ? 8'h3F : 8'hFF;
 
-    check_arp  <= 1'b1;
-    expect_arp <= 8'h00;
-    case (byte_count)
-      11'd14, 11'd17, 11'd20:         ;
-      11'd15, 11'd21:                 expect_arp <= 8'h01;
-      11'd16:                         expect_arp <= 8'h08;
-      11'd18:                         expect_arp <= 8'd6;
-      11'd19:                         expect_arp <= 8'd4;
-      11'd38, 11'd39, 11'd40, 11'd41: expect_arp <= address_byte(own_ip, byte_count[1:0] ^ 2'd1);
-      default:                        check_arp  <= 1'b0;
-    endcase
+    check_arp  <= at(14) || at(15) || at(16) || at(17) || at(18) || at(19) || at(20) || at(21)
+               || at(38) || at(39) || at(40) || at(41);
+    expect_arp <= ({8{at(15) || at(21)}} & 8'h01) | ({8{at(16)}} & 8'h08)
+                | ({8{at(18)}} & 8'd6)            | ({8{at(19)}} & 8'd4)
+                | ({8{at(38)}} & own_ip[31:24])   | ({8{at(39)}} & own_ip[23:16])
+                | ({8{at(40)}} & own_ip[15:8])    | ({8{at(41)}} & own_ip[7:0]);
   end
 
   assign mac_equal      = in_data == expect_mac;
@@ -328,25 +332,30 @@ module net_rx
                         && datagram_complete && header_sum_ok && (checksum_off || udp_sum_ok);
   assign take_arp     = (to_own || to_broadcast) && type_arp && arp_good && arp_complete;
 
-  // Step through the frame states
+  // Step through the frame states. The FIFO is read in RECEIVE only, and
+  // its ready flag is a flop of its own, which rises a cycle after reset.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state      <= RECEIVE;
-      running    <= 1'b0;
+      rxq_ready  <= 1'b0;
       finish     <= '0;
       arp_valid  <= 1'b0;
       req_valid  <= 1'b0;
       rx_taken   <= 1'b0;
       rx_dropped <= 1'b0;
     end else begin
-      running    <= 1'b1;
       finish     <= {finish[3:0], in_valid && in_last};
       rx_taken   <= 1'b0;
       rx_dropped <= 1'b0;
 
       case (state)
         RECEIVE:
-          if (accept && rxq_last) state <= CHECK;
+          if (accept && rxq_last) begin
+            state     <= CHECK;
+            rxq_ready <= 1'b0;
+          end else begin
+            rxq_ready <= 1'b1;
+          end
 
         CHECK:
           if (finish[4]) begin
@@ -354,17 +363,27 @@ module net_rx
             req_valid  <= take_request;
             rx_taken   <= take_arp || take_request;
             rx_dropped <= !(take_arp || take_request);
-            if (take_arp || take_request) state <= OFFER;
-            else                          state <= RECEIVE;
+            if (take_arp || take_request) begin
+              state <= OFFER;
+            end else begin
+              state     <= RECEIVE;
+              rxq_ready <= 1'b1;
+            end
           end
 
         OFFER: begin
           if (arp_ready) arp_valid <= 1'b0;
           if (req_ready) req_valid <= 1'b0;
-          if ((!arp_valid || arp_ready) && (!req_valid || req_ready)) state <= RECEIVE;
+          if ((!arp_valid || arp_ready) && (!req_valid || req_ready)) begin
+            state     <= RECEIVE;
+            rxq_ready <= 1'b1;
+          end
         end
 
-        default: state <= RECEIVE;
+        default: begin
+          state     <= RECEIVE;
+          rxq_ready <= 1'b1;
+        end
       endcase
     end
 

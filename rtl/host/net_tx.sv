@@ -22,6 +22,8 @@ module net_tx
   input  logic [8:0]  resp_length,
   output logic [8:0]  resp_rd_addr,
   input  logic [7:0]  resp_rd_data,
+  input  logic [7:0]  resp_rd_head,
+  input  logic        resp_in_head,
   output logic        resp_sent,
 
   input  logic        dgram_valid,
@@ -31,7 +33,7 @@ module net_tx
   input  logic [15:0] dgram_port,
   input  logic [10:0] dgram_length,
   output logic [10:0] dgram_rd_addr,
-  input  logic [7:0]  dgram_rd_data,
+  input  logic [15:0] dgram_rd_pair,
   output logic        dgram_done,
 
   output logic        tx_valid,
@@ -58,25 +60,28 @@ module net_tx
   logic [15:0] dst_port, src_port;
   logic [10:0] payload_length;
   logic [15:0] total_length, udp_length, identification, header_checksum;
-  logic [10:0] last_position;
+  logic [10:0] before_last;
 
   // Header checksum
   logic [15:0] checksum_word;
   logic [18:0] checksum_sum;
   logic [16:0] checksum_fold;
 
-  // Byte fetch, two cycles from issue to queue
+  // Byte fetch, two cycles from issue to queue. Reserved counts the bytes
+  // in the queue and in the fetch.
   logic [10:0] position, payload_address;
+  logic [7:0]  column;
+  logic        at_last;
+  logic [2:0]  reserved;
   logic        issue;
   logic [1:0]  fetch_valid, fetch_payload, fetch_last;
   logic [5:0][7:0] header_group;
   logic [2:0]  group_select;
-  logic [7:0]  header_stage, fetch_header, response_byte, datagram_byte;
+  logic [7:0]  header_stage, fetch_header, response_byte;
   logic [7:0]  fetched_byte;
 
   // Output queue, entry 0 drives the port
   localparam int QUEUE_DEPTH = 4;
-  logic [2:0]                   queue_count, queue_fill;
   logic [QUEUE_DEPTH-1:0][7:0]  queue_data;
   logic [QUEUE_DEPTH-1:0]       queue_last;
   logic                         pop;
@@ -127,7 +132,7 @@ module net_tx
         end
 
         STREAM:
-          if (issue && position == last_position) state <= DRAIN;
+          if (issue && at_last) state <= DRAIN;
 
         DRAIN:
           if (pop && tx_last) state <= IDLE;
@@ -165,26 +170,28 @@ module net_tx
   always_ff @(posedge clk) begin
     total_length  <= 16'(payload_length) + 16'd28;
     udp_length    <= 16'(payload_length) + 16'd8;
-    last_position <= kind == KIND_ARP ? 11'(HEADER_BYTES - 1) : payload_length + 11'(HEADER_BYTES - 1);
+    before_last   <= kind == KIND_ARP ? 11'(HEADER_BYTES - 2) : payload_length + 11'(HEADER_BYTES - 2);
   end
 
   // Sum one header word per setup step
-  always_comb
-    case (setup_step)
-      3'd1:    checksum_word = total_length;
-      3'd2:    checksum_word = identification;
-      3'd3:    checksum_word = src_ip[31:16];
-      3'd4:    checksum_word = src_ip[15:0];
-      3'd5:    checksum_word = dst_ip[31:16];
-      3'd6:    checksum_word = dst_ip[15:0];
-      default: checksum_word = '0;
-    endcase
-
-  // Version, DF, TTL and protocol add up to the constant 0xC511. The fold
-  // finishes two cycles into the stream, long before byte 24 is fetched.
+  // Version, DF, TTL and protocol add up to the constant 0xC511. Each word
+  // is registered before it is added, and the fold finishes three cycles
+  // into the stream, long before byte 24 is fetched.
   always_ff @(posedge clk) begin
-    if (state == IDLE)       checksum_sum <= 19'h0C511;
-    else if (state == SETUP) checksum_sum <= checksum_sum + 19'(checksum_word);
+    checksum_word <= '0;
+    if (state == SETUP)
+      case (setup_step)
+        3'd1:    checksum_word <= total_length;
+        3'd2:    checksum_word <= identification;
+        3'd3:    checksum_word <= src_ip[31:16];
+        3'd4:    checksum_word <= src_ip[15:0];
+        3'd5:    checksum_word <= dst_ip[31:16];
+        3'd6:    checksum_word <= dst_ip[15:0];
+        default: ;
+      endcase
+
+    if (state == IDLE) checksum_sum <= 19'h0C511;
+    else               checksum_sum <= checksum_sum + 19'(checksum_word);
     checksum_fold   <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
     header_checksum <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
@@ -195,10 +202,10 @@ module net_tx
     else if (state == DRAIN && pop && tx_last && kind != KIND_ARP) identification <= identification + 16'd1;
 
   // Look up a header byte
-  function automatic logic [7:0] header_lookup(input logic [5:0] index);
+  function automatic logic [7:0] header_lookup(input logic arp, input logic [5:0] index);
     logic [7:0] header_byte;
     header_byte = 8'h00;
-    if (kind == KIND_ARP)
+    if (arp)
       case (index)
         6'd0: header_byte = dst_mac[47:40];
         6'd1: header_byte = dst_mac[39:32];
@@ -280,10 +287,24 @@ module net_tx
     return header_byte;
   endfunction
 
-  // Select the header byte in two steps, eight bytes at a time first
+  // Select the header byte in two steps, eight bytes at a time first. The
+  // column of the byte is kept one-hot, so that each group is an AND-OR of
+  // its eight bytes for each kind of frame.
+  logic [5:0][7:0] header_pick, arp_pick, udp_pick;
+
+  always_comb
+    for (int group = 0; group < 6; group++) begin
+      arp_pick[group] = '0;
+      udp_pick[group] = '0;
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        arp_pick[group] |= {8{column[byte_index]}} & header_lookup(1'b1, 6'(8 * group + byte_index));
+        udp_pick[group] |= {8{column[byte_index]}} & header_lookup(1'b0, 6'(8 * group + byte_index));
+      end
+      header_pick[group] = kind == KIND_ARP ? arp_pick[group] : udp_pick[group];
+    end
+
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 6; group++)
-      header_group[group] <= header_lookup({3'(group), position[2:0]});
+    header_group <= header_pick;
     group_select <= position[5:3];
   end
 
@@ -292,54 +313,78 @@ module net_tx
   // Fetch ahead of the queue
   // Issue only while the queue has room for every byte in flight, so the
   // fetch never depends on tx_ready in the same cycle.
-  assign issue = state == STREAM
-                 && 3'(queue_count) + 3'(fetch_valid[0]) + 3'(fetch_valid[1]) < 3'(QUEUE_DEPTH);
+  assign issue = state == STREAM && reserved < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       position        <= '0;
+      column          <= 8'd1;
+      at_last         <= 1'b0;
       payload_address <= '0;
       fetch_valid     <= '0;
       fetch_payload   <= '0;
       fetch_last      <= '0;
+      reserved        <= '0;
     end else begin
       fetch_valid   <= {fetch_valid[0], issue};
       fetch_payload <= {fetch_payload[0], position >= 11'(HEADER_BYTES)};
-      fetch_last    <= {fetch_last[0], position == last_position};
+      fetch_last    <= {fetch_last[0], at_last};
+      reserved      <= reserved + 3'(issue) - 3'(pop);
       if (state == SETUP) begin
         position        <= '0;
+        column          <= 8'd1;
+        at_last         <= 1'b0;
         payload_address <= '0;
       end else if (issue) begin
         position <= position + 11'd1;
+        column   <= {column[6:0], column[7]};
+        at_last  <= position == before_last;
         if (position >= 11'(HEADER_BYTES)) payload_address <= payload_address + 11'd1;
       end
     end
 
-  // Register both buffer outputs before any logic
-  // The buffers end in a byte select of their own, so the source choice is
-  // made after these flops to keep that path to a single net.
+  // Register the buffer outputs before any logic
+  // The block RAM outputs leave room for no logic in front of a flop, so
+  // the response header and the byte of a datagram pair are picked here,
+  // after the flops.
+  logic [7:0]  response_head;
+  logic        response_in_head;
+  logic [15:0] datagram_pair;
+  logic [1:0]  datagram_odd;
+
   always_ff @(posedge clk) begin
-    fetch_header  <= header_stage;
-    response_byte <= resp_rd_data;
-    datagram_byte <= dgram_rd_data;
+    fetch_header     <= header_stage;
+    response_byte    <= resp_rd_data;
+    response_head    <= resp_rd_head;
+    response_in_head <= resp_in_head;
+    datagram_pair    <= dgram_rd_pair;
+    datagram_odd     <= {datagram_odd[0], payload_address[0]};
   end
 
   always_comb
     if (!fetch_payload[1])          fetched_byte = fetch_header;
-    else if (kind == KIND_RESPONSE) fetched_byte = response_byte;
-    else                            fetched_byte = datagram_byte;
+    else if (kind == KIND_RESPONSE) fetched_byte = response_in_head ? response_head : response_byte;
+    else if (datagram_odd[1])       fetched_byte = datagram_pair[7:0];
+    else                            fetched_byte = datagram_pair[15:8];
 
   // Queue the fetched bytes
-  assign pop        = tx_valid && tx_ready;
-  assign queue_fill = queue_count - 3'(pop);
+  // Entry i holds a byte while filled[i] is set, and the entries fill from
+  // 0 up. A pop shifts every entry down, and a fetched byte goes to the
+  // first free entry after that shift.
+  logic [QUEUE_DEPTH-1:0] filled, above, below, load;
+
+  assign pop   = tx_valid && tx_ready;
+  assign above = {1'b0, filled[QUEUE_DEPTH-1:1]};
+  assign below = {filled[QUEUE_DEPTH-2:0], 1'b1};
+  assign load  = {QUEUE_DEPTH{fetch_valid[1]}} & (pop ? filled & ~above : ~filled & below);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) queue_count <= '0;
-    else     queue_count <= queue_fill + 3'(fetch_valid[1]);
+    if (rst) filled <= '0;
+    else     filled <= load | (pop ? above : filled);
 
   always_ff @(posedge clk)
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (fetch_valid[1] && queue_fill == 3'(i)) begin
+      if (load[i]) begin
         queue_data[i] <= fetched_byte;
         queue_last[i] <= fetch_last[1];
       end else if (pop && i < QUEUE_DEPTH - 1) begin
@@ -347,7 +392,7 @@ module net_tx
         queue_last[i] <= queue_last[(i + 1) % QUEUE_DEPTH];
       end
 
-  assign tx_valid = queue_count != 3'd0;
+  assign tx_valid = filled[0];
   assign tx_data  = queue_data[0];
   assign tx_last  = queue_last[0];
 

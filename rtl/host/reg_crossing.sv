@@ -83,10 +83,12 @@ module reg_crossing #(
 
   // Transmit side
 
-  logic       core_blocked;
+  logic       core_blocked, core_isolated;
   logic [1:0] tx_status;
 
-  // A core that is in reset or about to be reset takes no operation.
+  // A core that is in reset or about to be reset takes no operation. The
+  // status is registered once more, so that the block is a single flop in
+  // front of the request handshake.
   cdc_sync #(.WIDTH(2)) core_state_sync (
     .clk (clk_tx),
     .rst (rst_tx),
@@ -94,7 +96,14 @@ module reg_crossing #(
     .q   (tx_status)
   );
 
-  assign core_blocked = |tx_status;
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      core_isolated <= 1'b0;
+      core_blocked  <= 1'b0;
+    end else begin
+      core_isolated <= tx_status[1];
+      core_blocked  <= |tx_status;
+    end
 
   typedef enum logic [1:0] {
     TX_IDLE,
@@ -106,10 +115,18 @@ module reg_crossing #(
   logic [1:0]            tag;
   logic [TIMER_BITS-1:0] timer;
   logic                  expired;
+  logic                  answered;
 
   assign op_ready      = tx_state == TX_IDLE;
   assign request_valid = tx_state == TX_OFFER && !core_blocked;
-  assign expired       = timer == TIMER_BITS'(TIMEOUT_CYCLES);
+  assign answered      = tx_state == TX_WAIT && tx_answer_valid && tx_answer_word[34:33] == tag;
+
+  // Flag the timeout a cycle ahead. The timer counts only outside TX_IDLE
+  // and restarts from zero when an operation is taken, so the flag equals
+  // the compare in every cycle that reads it.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) expired <= 1'b0;
+    else        expired <= tx_state != TX_IDLE && timer == TIMER_BITS'(TIMEOUT_CYCLES - 1);
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
@@ -117,9 +134,6 @@ module reg_crossing #(
       tag          <= '0;
       timer        <= '0;
       done         <= 1'b0;
-      done_rdata   <= '0;
-      done_error   <= 1'b0;
-      done_skipped <= 1'b0;
     end else begin
       done <= 1'b0;
       if (tx_state != TX_IDLE) timer <= timer + 1'b1;
@@ -130,10 +144,7 @@ module reg_crossing #(
           if (op_valid) begin
             timer <= '0;
             if (core_blocked) begin
-              done         <= 1'b1;
-              done_rdata   <= '0;
-              done_error   <= 1'b0;
-              done_skipped <= 1'b1;
+              done <= 1'b1;
             end else begin
               tag      <= tag + 1'b1;
               tx_state <= TX_OFFER;
@@ -142,33 +153,34 @@ module reg_crossing #(
 
         TX_OFFER:
           if (core_blocked || expired) begin
-            done         <= 1'b1;
-            done_rdata   <= '0;
-            done_error   <= 1'b0;
-            done_skipped <= 1'b1;
-            tx_state     <= TX_IDLE;
+            done     <= 1'b1;
+            tx_state <= TX_IDLE;
           end else if (request_ready) begin
             tx_state <= TX_WAIT;
           end
 
         // take only the answer that carries this operation's tag
         TX_WAIT:
-          if (tx_answer_valid && tx_answer_word[34:33] == tag) begin
-            done         <= 1'b1;
-            done_rdata   <= tx_answer_word[31:0];
-            done_error   <= tx_answer_word[32];
-            done_skipped <= 1'b0;
-            tx_state     <= TX_IDLE;
-          end else if (core_blocked || expired) begin
-            done         <= 1'b1;
-            done_rdata   <= '0;
-            done_error   <= 1'b0;
-            done_skipped <= 1'b1;
-            tx_state     <= TX_IDLE;
+          if (answered || core_blocked || expired) begin
+            done     <= 1'b1;
+            tx_state <= TX_IDLE;
           end
 
         default: tx_state <= TX_IDLE;
       endcase
+    end
+
+  // Carry the answer with done, or a skip when there is none. The engine
+  // reads these only in the cycle of done.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      done_rdata   <= '0;
+      done_error   <= 1'b0;
+      done_skipped <= 1'b0;
+    end else begin
+      done_rdata   <= answered ? tx_answer_word[31:0] : '0;
+      done_error   <= answered && tx_answer_word[32];
+      done_skipped <= !answered;
     end
 
   always_ff @(posedge clk_tx)
@@ -243,7 +255,7 @@ module reg_crossing #(
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) iso_core_ack <= 1'b0;
-    else        iso_core_ack <= tx_status[1] && tx_state == TX_IDLE && request_iso_ack[0] && answer_iso_ack[1];
+    else        iso_core_ack <= core_isolated && tx_state == TX_IDLE && request_iso_ack[0] && answer_iso_ack[1];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) iso_tx_ack <= 1'b0;

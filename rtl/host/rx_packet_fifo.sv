@@ -16,7 +16,8 @@ module rx_packet_fifo (
   input  logic        rxq_ready,
   output logic [7:0]  rxq_data,
   output logic        rxq_last,
-  output logic [15:0] rx_drop_count,
+  output logic        rx_drop_valid,
+  output logic [7:0]  rx_drop_count,
 
   // isolation, requests from clk_ref
   input  logic        iso_rx_req,
@@ -38,14 +39,6 @@ module rx_packet_fifo (
 
   function automatic logic [F-1:0] count_gray(input logic [F-1:0] value);
     return value ^ (value >> 1);
-  endfunction
-
-  // Reduce each bit on its own. The running XOR of the textbook loop is
-  // mapped as a chain of eleven LUTs, which limited clk_rx.
-  function automatic logic [P-1:0] from_gray(input logic [P-1:0] value);
-    logic [P-1:0] result;
-    for (int i = 0; i < P; i++) result[i] = ^(value >> i);
-    return result;
   endfunction
 
   // Each frame is stored as a two-byte length (low byte first) and its
@@ -101,9 +94,24 @@ module rx_packet_fifo (
     .q   (rd_gray_sync)
   );
 
+  // Convert the read pointer from Gray code in two steps, the upper half
+  // first, with each bit reduced on its own. In one step the reductions were
+  // mapped as chains of up to eleven LUTs, which limited clk_rx. A read
+  // pointer seen a cycle later only leaves less room.
+  localparam int HALF = P / 2;
+
+  logic [P-1:0] rd_half;
+
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx) rd_seen <= '0;
-    else        rd_seen <= from_gray(rd_gray_sync);
+    if (rst_rx) begin
+      rd_half <= '0;
+      rd_seen <= '0;
+    end else begin
+      for (int i = 0; i < P; i++) begin
+        rd_half[i] <= i < HALF ? rd_gray_sync[i] : ^(rd_gray_sync >> i);
+        rd_seen[i] <= i < HALF ? rd_half[HALF] ^ ^(rd_half[HALF-1:0] >> i) : rd_half[i];
+      end
+    end
 
   // The write side follows the read side. It opens once the read side is
   // open and closes as soon as it sees the read side closed, so both halves
@@ -220,20 +228,19 @@ module rx_packet_fifo (
 
   // read side
 
-  typedef enum logic [2:0] {
-    CLOSED,
-    IDLE,
-    HEADER_LOW,
-    HEADER_HIGH,
-    DATA
-  } read_state_t;
+  // One flop per state, so that a state is a single flop in the read enable,
+  // which drives the memory and the whole read pointer.
+  localparam int CLOSED = 0, IDLE = 1, HEADER_LOW = 2, HEADER_HIGH = 3, DATA = 4;
 
-  read_state_t  state;
+  logic [4:0]   state;
   logic         read_rx_clear, read_tx_clear, read_write_open, iso_rx, iso_tx;
   logic [F-1:0] frames_gray_sync, frames_read, frames_read_gray;
+  logic         frame_waiting;
   logic [P-1:0] rd_address;
   logic [7:0]   length_low;
-  logic [10:0]  remaining;
+  logic [2:0]   length_high;
+  logic [10:0]  position;
+  logic         at_end;
   logic         ram_valid, ram_last;
   logic         move, data_fetch, start, drained;
 
@@ -256,13 +263,20 @@ module rx_packet_fifo (
     .q   (frames_gray_sync)
   );
 
+  // Compare the frame counts a cycle before the start uses them. The read
+  // count moves only at a start, three cycles or more before the next one.
+  // The compare is held low while closed, so the first cycle after CLOSED
+  // never starts on a count that was cleared in the same cycle.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) frame_waiting <= 1'b0;
+    else        frame_waiting <= !state[CLOSED] && frames_gray_sync != frames_read_gray;
+
   // The memory output register is the first of two stages, and a header
   // is read only while that stage is empty.
   assign move       = ram_valid && (!rxq_valid || rxq_ready);
-  assign data_fetch = state == DATA && (!ram_valid || move);
-  assign start      = state == IDLE && !iso_rx && !iso_tx && !ram_valid
-                   && frames_gray_sync != frames_read_gray;
-  assign ram_read   = data_fetch || start || state == HEADER_LOW;
+  assign data_fetch = state[DATA] && (!ram_valid || move);
+  assign start      = state[IDLE] && !iso_rx && !iso_tx && !ram_valid && frame_waiting;
+  assign ram_read   = data_fetch || start || state[HEADER_LOW];
   assign drained    = !ram_valid && !rxq_valid;
   assign ram_read_address = rd_address[DEPTH_LOG2-1:0];
 
@@ -275,13 +289,15 @@ module rx_packet_fifo (
   // reset of clk_tx.
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      state            <= CLOSED;
+      state            <= 5'(1) << CLOSED;
       rd_address       <= '0;
       rd_gray          <= '0;
       frames_read      <= '0;
       frames_read_gray <= '0;
       length_low       <= '0;
-      remaining        <= '0;
+      length_high      <= '0;
+      position         <= '0;
+      at_end           <= 1'b0;
       ram_valid        <= 1'b0;
       ram_last         <= 1'b0;
       rxq_valid        <= 1'b0;
@@ -303,7 +319,7 @@ module rx_packet_fifo (
       // hand bytes from the memory register to the output register
       if (data_fetch) ram_valid <= 1'b1;
       else if (move)  ram_valid <= 1'b0;
-      if (data_fetch) ram_last  <= remaining == 11'd1;
+      if (data_fetch) ram_last  <= at_end;
 
       if (move) begin
         rxq_valid <= 1'b1;
@@ -312,31 +328,38 @@ module rx_packet_fifo (
         rxq_valid <= 1'b0;
       end
 
-      unique case (state)
-        CLOSED:
-          if (!iso_rx && !iso_tx && !read_write_open) state <= IDLE;
-        IDLE:
-          if (start)                  state <= HEADER_LOW;
-          else if (iso_rx && drained) state <= CLOSED;
-        HEADER_LOW: begin
-          length_low <= ram_read_data;
-          state      <= HEADER_HIGH;
-        end
-        HEADER_HIGH: begin
-          remaining <= {ram_read_data[2:0], length_low};
-          state     <= DATA;
-        end
-        DATA:
-          if (data_fetch) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 11'd1) state <= IDLE;
-          end
-        default:
-          state <= CLOSED;
-      endcase
+      // step through the frame
+      if (state[CLOSED] && !iso_rx && !iso_tx && !read_write_open) state <= 5'(1) << IDLE;
 
-      if (iso_tx || state == CLOSED) begin
-        if (iso_tx) state <= CLOSED;
+      if (state[IDLE]) begin
+        if (start)                  state <= 5'(1) << HEADER_LOW;
+        else if (iso_rx && drained) state <= 5'(1) << CLOSED;
+      end
+
+      if (state[HEADER_LOW]) begin
+        length_low <= ram_read_data;
+        state      <= 5'(1) << HEADER_HIGH;
+      end
+
+      // Count the data bytes up from one rather than down from the length,
+      // so that the memory output goes straight into flops, and flag the
+      // last byte a cycle ahead. A frame has 60 bytes or more, so the
+      // first byte is never the last.
+      if (state[HEADER_HIGH]) begin
+        length_high <= ram_read_data[2:0];
+        position    <= 11'd1;
+        at_end      <= 1'b0;
+        state       <= 5'(1) << DATA;
+      end
+
+      if (data_fetch) begin
+        position <= position + 1'b1;
+        at_end   <= position + 1'b1 == {length_high, length_low};
+        if (at_end) state <= 5'(1) << IDLE;
+      end
+
+      if (iso_tx || state[CLOSED]) begin
+        if (iso_tx) state <= 5'(1) << CLOSED;
         rd_address       <= '0;
         rd_gray          <= '0;
         frames_read      <= '0;
@@ -345,18 +368,17 @@ module rx_packet_fifo (
         rxq_valid        <= 1'b0;
       end
 
-      tx_open    <= state != CLOSED && !iso_tx;
-      iso_rx_ack <= state == CLOSED && iso_rx;
-      iso_tx_ack <= state == CLOSED && iso_tx && !read_write_open;
+      tx_open    <= !state[CLOSED] && !iso_tx;
+      iso_rx_ack <= state[CLOSED] && iso_rx;
+      iso_tx_ack <= state[CLOSED] && iso_tx && !read_write_open;
     end
 
   always_ff @(posedge clk_tx)
     if (move) rxq_data <= ram_read_data;
 
-  // Add up the dropped frames while open. A count that arrives again just
+  // Pass on the dropped frames while open. A count that arrives again just
   // after a reset of this side is ignored with it.
-  always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx)                              rx_drop_count <= '0;
-    else if (drops_valid && state != CLOSED) rx_drop_count <= rx_drop_count + 16'(drops_count);
+  assign rx_drop_valid = drops_valid && !state[CLOSED];
+  assign rx_drop_count = drops_count;
 
 endmodule

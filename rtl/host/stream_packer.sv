@@ -28,7 +28,7 @@ module stream_packer
   output logic [15:0]      dgram_port,
   output logic [10:0]      dgram_length,
   input  logic [10:0]      dgram_rd_addr,
-  output logic [7:0]       dgram_rd_data,
+  output logic [15:0]      dgram_rd_pair,
   input  logic             dgram_done
 );
 
@@ -252,13 +252,23 @@ module stream_packer
       idle_short <= idle >= IDLE_BITS'(SWITCH_CYCLES);
     end
 
+  // Restart the channel a cycle after its first word is written, which
+  // keeps the write decision off the wide enable. The header of that
+  // datagram is started two cycles after the write at the earliest.
+  logic [1:0] restart;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) restart <= '0;
+    else     restart <= {2{write && stage_first}} & {stage_channel, !stage_channel};
+
   always_ff @(posedge clk) begin
-    if (write && stage_first) begin
-      sequence_number[stage_channel] <= '0;
-      channel_mac[stage_channel]     <= client_mac[stage_channel];
-      channel_ip[stage_channel]      <= client_ip[stage_channel];
-      channel_port[stage_channel]    <= client_port[stage_channel];
-    end
+    for (int c = 0; c < 2; c++)
+      if (restart[c]) begin
+        sequence_number[c] <= '0;
+        channel_mac[c]     <= client_mac[c];
+        channel_ip[c]      <= client_ip[c];
+        channel_port[c]    <= client_port[c];
+      end
     if (header_start) begin
       sequence_number[fill_channel] <= sequence_number[fill_channel] + 32'd1;
       slot_length[fill_slot]        <= 11'(8 + 8 * int'(fill_count));
@@ -290,11 +300,10 @@ module stream_packer
   assign dgram_port   = channel_port[slot_channel[send_slot]];
   assign dgram_length = slot_length[send_slot];
 
-  // Keep the even bytes in one block RAM and the odd bytes in the other.
-  // The read port has a single cycle for the RAM's clock to output, this
-  // select and the route into net_tx, so nothing else may sit behind it.
+  // Keep the even bytes in one block RAM and the odd bytes in the other, and
+  // hand both to net_tx, which picks the byte after its own flops. The RAM's
+  // clock to output leaves room for no logic in front of those flops.
   logic [1:0][7:0] read_pair;
-  logic            read_odd;
 
   for (genvar half = 0; half < 2; half++) begin : bank
     cell_sram_1r1w #(
@@ -312,8 +321,12 @@ module stream_packer
     );
   end
 
-  always_ff @(posedge clk) read_odd <= dgram_rd_addr[0];
+  assign dgram_rd_pair = read_pair;
 
-  assign dgram_rd_data = read_odd ? read_pair[0] : read_pair[1];
+  /* verilator lint_off UNUSEDSIGNAL */
+  // net_tx picks the byte of a pair itself
+  logic unused_odd;
+  assign unused_odd = dgram_rd_addr[0];
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
