@@ -13,25 +13,35 @@ if [ ! -f "$netlist" ]; then
     exit 1
 fi
 
-# run every seed side by side, with the lane floorplan and its repair when given
+# collect the scripts run before placement (PNR_PRE_PLACE, a list)
+pre_place=()
+for script in ${PNR_PRE_PLACE:-}; do
+    if [ ! -f "$script" ]; then
+        echo "pnr: pre-place script $script is missing"
+        exit 1
+    fi
+    pre_place+=(--pre-place "$script")
+done
+
+# Run every seed side by side on one thread each. The static placer
+# otherwise starts up to eight threads per run.
 router=${PNR_ROUTER:-router1}
-floorplan=${PNR_FLOORPLAN:+--pre-place $PNR_FLOORPLAN}
-repair=${PNR_REPAIR:+--pre-route $PNR_REPAIR}
 for seed in $seeds; do
     # clear the last run's outputs, so that a seed that stops reports nothing
     mkdir -p "$out/seed$seed"
     rm -f "$out/seed$seed"/{routed.sdf,routed.json,report.json,davit_top.config,hold.json,hold.txt,placement.png,exit_code}
-    echo "pnr: seed $seed started, $router${floorplan:+, $floorplan}${repair:+, $repair}"
-    ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    echo "pnr: seed $seed started, $router${PNR_PRE_PLACE:+, before placement $PNR_PRE_PLACE}"
+    ( start=$SECONDS
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 \
         --json "$netlist" --lpf constraints/davit_top.lpf \
-        --placer static --router "$router" --seed "$seed" $floorplan $repair \
+        --placer static --router "$router" --seed "$seed" "${pre_place[@]}" \
         --report "$out/seed$seed/report.json" \
         --write "$out/seed$seed/routed.json" \
         --textcfg "$out/seed$seed/davit_top.config" \
         --sdf "$out/seed$seed/routed.sdf" \
         --log "$out/seed$seed/pnr.log" > "$out/seed$seed/stdout.txt" 2>&1
       echo $? > "$out/seed$seed/exit_code"
-      echo "pnr: seed $seed finished with exit code $(cat "$out/seed$seed/exit_code")" ) &
+      echo "pnr: seed $seed finished with exit code $(cat "$out/seed$seed/exit_code") after $((SECONDS - start)) s" ) &
 done
 wait
 

@@ -3,10 +3,13 @@
 PNR_SEEDS ?= 1 2 3 4
 PNR_ROUTER ?= router1
 
+# scripts run before placement, in this order
+PNR_PRE_PLACE := flow/lane_bels.py
+
 .PHONY: pnr pnr-smoke hold-cases
 pnr: $(BUILD)/synth/davit_top.json
-	NETLIST=$< PNR_DIR=$(BUILD)/pnr PNR_ROUTER=$(PNR_ROUTER) PNR_FLOORPLAN=flow/floorplan.py \
-	    PNR_REPAIR=flow/lane_repair.py flow/pnr.sh $(PNR_SEEDS)
+	NETLIST=$< PNR_DIR=$(BUILD)/pnr PNR_ROUTER=$(PNR_ROUTER) PNR_PRE_PLACE="$(PNR_PRE_PLACE)" \
+	    flow/pnr.sh $(PNR_SEEDS)
 
 # The whole place-and-route flow on a small design with both PLLs and the
 # RGMII receive pins. It ends in an error, because the design has no lanes
