@@ -1,4 +1,4 @@
-# Fixed sites of the lane hard blocks, run with --pre-place
+# Fixed sites of the lane hard blocks and SDRAM bridge FIFOs, run with --pre-place
 import re
 
 # slice columns of each lane, from the floorplan chapter
@@ -87,3 +87,19 @@ lanes = sorted({lane for lane, _ in blocks})
 if lanes != list(range(len(SLICES))):
     raise RuntimeError(f"lane_bels: found lanes {lanes}, expected 0 to {len(SLICES) - 1}")
 print(f"lane_bels: {fixed} lane blocks fixed to their sites")
+
+# Fix the SDRAM bridge FIFOs at the right end of EBR row 46, next to the
+# SDRAM controller and its pins, because their SDRAM side runs at 125 MHz.
+# Left to the placer, one landed at the left edge and missed clk_sdram
+# (runs/pnr/run9).
+bridges = []
+for name, cell in ctx.cells:
+    if name.startswith("memory.") and str(cell.type) == "DP16KD":
+        bridges.append((natural(name), name, cell))
+bridges.sort()
+free = sorted(sites.get((3, 46), []), reverse=True)
+if not bridges or len(bridges) > len(free):
+    raise RuntimeError(f"lane_bels: {len(bridges)} SDRAM bridge FIFOs for {len(free)} sites in row 46 of slice 3")
+for (_, name, cell), (_, _, bel) in zip(bridges, free):
+    cell.setAttr("BEL", bel)
+print(f"lane_bels: {len(bridges)} SDRAM bridge FIFOs fixed in row 46, X{free[len(bridges) - 1][0]} to X{free[0][0]}")
