@@ -95,13 +95,71 @@ through register stages.
 Constraints
 -----------
 
-nextpnr-ecp5 reads no region constraints from the LPF. ``make pnr`` runs
-``flow/floorplan.py`` before placement. It builds one region per slice from
-the ``DP16KD`` and ``MULT18X18D`` sites named in its columns and constrains
-the block RAMs and multipliers of each lane to it. The logic of a lane is
-left free, because with every lane cell constrained the static placer did
-not legalize (runs/pnr/floorplan-attempt). The static placer keeps most
-blocks in their regions but not all, so ``flow/lane_repair.py`` moves each
-block left outside to the nearest free site of its kind in the slice before
-routing. After routing, ``flow/lane_sites.py`` lists the sites of every lane
-against its slice and fails when any lies outside.
+nextpnr-ecp5 reads no region constraints from the LPF. ``make pnr`` instead
+runs ``flow/lane_bels.py`` before placement, which gives every lane block
+RAM and multiplier a fixed site in its slice through the ``BEL`` attribute.
+The static placer binds these cells as user placements before it starts and
+treats them as fixed, and its refinement does not move them, so you get the
+logic of each lane placed around blocks that are already in their slice.
+``make pnr`` takes further scripts of this kind in the ``PNR_PRE_PLACE``
+list of ``mk/pnr.mk``, which runs them in order.
+
+Each lane stage takes one row, so that a lane flows down its slice:
+
+=========================================== ========== === ========
+Stage (under ``core.g_lane[k]``)            Kind       Row Per lane
+=========================================== ========== === ========
+direction generator (``u_map.u_direction``) MULT18X18D 10  0
+rotation, CORDIC gains, source              MULT18X18D 34  13
+coordinates, footprint (``u_map``)
+filter (``u_filter``)                       MULT18X18D 58  9
+L1 data banks 0 and 1, tags (``u_cache``)   DP16KD     70  10
+L1 data banks 2 and 3 (``u_cache``)         DP16KD     82  8
+=========================================== ========== === ========
+
+In each row a lane's blocks take consecutive sites in the middle of its
+slice, in pipeline order, and the free sites at the slice edges are left to
+the shared units. The counts are those of the netlist of runs/pnr/run9,
+which are below the budgets above: the direction generator has no
+multiplier yet, the filter needs 9, and the filter queue is held in
+flip-flops and uses no EBR. Row 10 therefore stays free for the
+equi-angular change. A lane block that belongs to no stage of the table, or
+a row that needs more sites than its slice has, stops the run with an
+error.
+
+The nine FIFO RAMs of the SDRAM bridges are fixed as well, at the right end
+of EBR row 46 (``X`` 102 to 120) next to the SDRAM controller and its pins,
+because their SDRAM side runs at 125 MHz. With only the lane blocks fixed,
+the placer put the face bridge's FIFO at the left edge on one seed and
+``clk_sdram`` was missed (runs/pnr/run9). The other shared blocks (tile
+buffer, packer, trace, host port, video line buffers) are placed freely in
+the remaining sites.
+
+After routing, ``flow/lane_sites.py`` lists the sites of every lane against
+its slice and fails when a site lies outside its slice or when a block is
+not on the site that it was fixed to. It reads that site from the
+``LANE_SITE`` attribute, which ``flow/lane_bels.py`` sets next to ``BEL``,
+because nextpnr drops ``BEL`` when it writes the design.
+
+Constraining every lane cell to a slice region did not legalize
+(runs/pnr/floorplan-attempt). Constraining the lane blocks alone to regions
+left up to 7 of 160 outside, which up to runs/pnr/run8 were moved after
+placement without placing the logic again. Fixing the sites before
+placement gave 5 to 12 MHz more on ``clk_core`` and about 7% less wire on
+all four seeds (runs/pnr/run9).
+
+Placement
+---------
+
+``make pnr`` draws the placement of the committed seed into
+``placement.png`` next to its routed design. Each lane has its own colour,
+and so does each shared unit, and the framed squares are block RAMs and
+multipliers. The picture of runs/pnr/run9 shows the four slices, the SDRAM
+subsystem at the right and the host port at the top. The shared blocks that
+are not fixed do not keep to the rows of the block RAM budget: on that seed
+the packer and trace RAMs went to row 46 and the tile buffer's to rows 22
+and 46 on the right half.
+
+.. figure:: ../runs/pnr/run9/placement-seed1.png
+
+   Placement of seed 1 (runs/pnr/run9)
