@@ -99,8 +99,8 @@ nextpnr-ecp5 reads no region constraints from the LPF. ``make pnr`` instead
 runs ``flow/lane_bels.py`` before placement, which gives every lane block
 RAM and multiplier a fixed site in its slice through the ``BEL`` attribute.
 The static placer binds these cells as user placements before it starts and
-treats them as fixed, and its refinement does not move them, so you get the
-logic of each lane placed around blocks that are already in their slice.
+treats them as fixed, and its refinement does not move them, so the logic
+of each lane is placed around blocks that are already in their slice.
 ``make pnr`` takes further scripts of this kind in the ``PNR_PRE_PLACE``
 list of ``mk/pnr.mk``, which runs them in order.
 
