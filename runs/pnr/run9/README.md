@@ -49,7 +49,8 @@ lane_bels: 9 SDRAM bridge FIFOs fixed in row 46, X102 to X120
 ```
 
 The first pass ran `make pnr` with the flow of commit `4252b2e`, the second
-with that of `7b7cc7c`, both on the netlist of the RTL of `9525034`, the
+with that of `7b7cc7c`, whose `flow/lane_bels.py` was committed after the
+run with two comments changed, both on the netlist of the RTL of `9525034`, the
 netlist of run 8, copied and not synthesized again. Seeds 1 to 4 ran side
 by side with `--placer static` and router1, with no allow-fail or
 allow-unconstrained option, and now with `--threads 1`, because the static
