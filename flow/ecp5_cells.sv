@@ -69,6 +69,14 @@ module EHXPLLL #(
 endmodule
 
 (* blackbox *)
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+endmodule
+
+(* blackbox *)
 module ODDRX1F #(
   parameter GSR = "ENABLED"
 ) (

@@ -230,17 +230,17 @@ module rgmii_host_model #(
   logic    pin_rxc = 0;
 
   // The RTL delays the receive data by its tap and has no clock insertion
-  // delay, so RXC leaves the model late by the routed 0.78 ns and an assumed
-  // insertion delay of 1.5 ns.
-  realtime rxc_delay = 2.28;
+  // delay, so RXC leaves the model late by the routed 0.56 ns and an assumed
+  // insertion delay of 1.5 ns, less the 0.15 ns of the data's own route.
+  realtime rxc_delay = 1.91;
 
   // Window emulation. The pins carry random values except from valid_before
   // ahead of each RXC edge at the pins to valid_after behind it, so the
-  // zero-setup sampler of the RTL sees what an input register with 0.5 ns
-  // setup and 1.0 ns hold sees from data valid 1.0 ns either side of the
-  // edge at the balls.
+  // zero-setup sampler of the RTL sees what an IDDRX1F with 0.305 ns setup
+  // and 0.197 ns hold sees from data valid 1.0 ns either side of the edge at
+  // the balls.
   bit      window_enable = 0;
-  realtime valid_before = 0.5, valid_after = 0.0;
+  realtime valid_before = 0.695, valid_after = 0.803;
 
   // Each edge waits in its own process, because Verilator runs an
   // intra-assignment delay inside the always process and would lose an edge

@@ -10,7 +10,7 @@
 //
 // The pins of the simulation are the FPGA pins. The model delays its clock,
 // the commands and the write data to the part, checks setup and hold there,
-// and returns read data to the FPGA pins after the trace delay.
+// and returns read data after the trace and the FPGA's input buffer.
 module sdram_model
   import sdram_model_pkg::*;
 #(
@@ -37,17 +37,18 @@ module sdram_model
   parameter real REFRESH_WINDOW = 64.0e6,
   parameter int REFRESH_COUNT = 8192,
   parameter real SAMPLE_LEAD = 1.0,
-  // Board. CLOCK_DELAY takes sdram_clk to the part and INPUT_DELAY takes the
-  // other inputs there from the FPGA pins. READ_RETURN_DELAY is the lateness
-  // of read data at the FPGA pins against a zero-delay part, so the clock's
-  // way out plus the trace back. +sdram_clock_delay=, +sdram_input_delay= and
+  // Board and I/O cells, from the clk_sdram edge at the I/O cells. CLOCK_DELAY
+  // takes sdram_clk to the part and INPUT_DELAY takes the other inputs there.
+  // READ_RETURN_DELAY is the lateness of read data at the FPGA input
+  // registers against a zero-delay part, so the clock's way out, the trace
+  // back and the input buffer. +sdram_clock_delay=, +sdram_input_delay= and
   // +sdram_read_return_delay= override the three.
-  parameter real CLOCK_DELAY = 4.5,
-  parameter real INPUT_DELAY = 4.5,
-  parameter real READ_RETURN_DELAY = 5.0,
-  // setup and hold of the FPGA input register at its pin
-  parameter real CAPTURE_SETUP = 0.5,
-  parameter real CAPTURE_HOLD = 1.0,
+  parameter real CLOCK_DELAY = 3.35,
+  parameter real INPUT_DELAY = 3.62,
+  parameter real READ_RETURN_DELAY = 4.85,
+  // setup and hold of the FPGA input register (IOLOGIC in IREG mode)
+  parameter real CAPTURE_SETUP = 0.317,
+  parameter real CAPTURE_HOLD = 0.258,
   parameter int MESSAGE_LIMIT = 40,
   parameter bit TRACE = 0
 ) (
@@ -760,8 +761,8 @@ module sdram_model
     end
   end
 
-  // Drive one beat at the FPGA pins from tAC after this edge until tOH after
-  // the next, both moved by the trace back. The word reads as unknown from
+  // Drive one beat from tAC after this edge until tOH after the next, both
+  // moved by the way back to the input registers. The word reads as unknown from
   // CAPTURE_HOLD before it may change until CAPTURE_SETUP after it is valid, so
   // the zero-delay input register of the simulation takes x wherever the
   // FPGA's register would miss its setup or hold. A separate process per beat

@@ -476,7 +476,7 @@ module tb_top;
     access_register(0, NET_IP, 0, value, flags);
     check(flags == 0 && value == DEVICE_IP, "NET_IP reads 192.168.10.50");
     access_register(0, RX_DELAY, 0, value, flags);
-    check(flags == 0 && value == 32'h2000_005F, "RX_DELAY reads 0x2000005F");
+    check(flags == 0 && value == 32'h2000_004A, "RX_DELAY reads 0x2000004A");
     host.arp_request(4, DEVICE_IP, mac, ok);
     check(ok && mac == DEVICE_MAC, "an ARP request for the device is answered with its MAC");
     host.arp_request(4, DEVICE_IP + 32'd1, mac, ok);

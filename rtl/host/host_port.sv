@@ -42,7 +42,7 @@ module host_port #(
 );
 
   localparam logic [47:0] OWN_MAC   = 48'h0244_4156_4954;
-  localparam logic [6:0]  TAP_RESET = 7'd95;
+  localparam logic [6:0]  TAP_RESET = 7'd74;
   localparam int VIN = 0, VOUT = 1, SDRAM = 2, CORE = 3, RX = 4, TX = 5;
 
   // Receive path

@@ -5,7 +5,7 @@ module host_registers
 #(
   parameter int          MDIO_DIVIDER = 16,
   parameter logic [31:0] IP_RESET     = 32'hC0A8_0A32,
-  parameter logic [6:0]  TAP_RESET    = 7'd95
+  parameter logic [6:0]  TAP_RESET    = 7'd74
 ) (
   input  logic        clk_ref,
   input  logic        rst_ref,

@@ -1,7 +1,7 @@
 // RGMII receive pins
 
 module rgmii_rx_io #(
-  parameter logic [6:0] TAP_RESET = 7'd95
+  parameter logic [6:0] TAP_RESET = 7'd74
 ) (
   input  logic       clk_rx,
   input  logic       rgmii_rx_ctl,

@@ -1,7 +1,7 @@
 // Receive delay control
 
 module rx_delay_control #(
-  parameter logic [6:0] TAP_RESET = 7'd95
+  parameter logic [6:0] TAP_RESET = 7'd74
 ) (
   // frame verdicts (clk_rx)
   input  logic        clk_rx,

@@ -4,7 +4,7 @@ module clock_gen #(
   // lag of clk_sdram_fwd behind clk_sdram in VCO periods (2 ns) and eighths
   // of one (0.25 ns)
   parameter int SDRAM_FWD_COARSE = 1,
-  parameter int SDRAM_FWD_FINE = 6
+  parameter int SDRAM_FWD_FINE = 7
 ) (
   input  logic clk_ref_25,
   input  logic vin_clk,
@@ -20,8 +20,8 @@ module clock_gen #(
   // keep the forwarded clock inside the SDRAM phase window
   localparam real SDRAM_FWD_LAG = 2.0 * SDRAM_FWD_COARSE + 0.25 * SDRAM_FWD_FINE;
 
-  if (SDRAM_FWD_LAG < 3.25 || SDRAM_FWD_LAG > 3.75) begin : sdram_phase_outside_window
-    $error("clk_sdram_fwd lag is outside the SDRAM window of 3.25 to 3.75 ns");
+  if (SDRAM_FWD_LAG < 3.0 || SDRAM_FWD_LAG > 4.5) begin : sdram_phase_outside_window
+    $error("clk_sdram_fwd lag is outside the SDRAM window of 3.0 to 4.5 ns");
   end
 
 `ifdef SYNTHESIS
@@ -78,7 +78,17 @@ module clock_gen #(
   );
 
   // 74.25 MHz x 1 with the feedback taken from the clock tree, VCO 594 MHz,
-  // so the capture edge lines up with the pin.
+  // so the capture edge lines up with the pin. The tree's buffer is placed
+  // here, because nextpnr feeds CLKFB from the PLL's own output net through
+  // general routing, which leaves the tree's insertion delay uncancelled.
+  logic clk_vin_pll;
+
+  DCCA clk_vin_buffer (
+    .CLKI (clk_vin_pll),
+    .CE   (1'b1),
+    .CLKO (clk_vin)
+  );
+
   (* FREQUENCY_PIN_CLKI = "74.25" *)
   (* FREQUENCY_PIN_CLKOP = "74.25" *)
   EHXPLLL #(
@@ -104,7 +114,7 @@ module clock_gen #(
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (clk_vin),
+    .CLKOP        (clk_vin_pll),
     .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),

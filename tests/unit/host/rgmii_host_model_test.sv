@@ -390,18 +390,18 @@ module rgmii_host_model_test;
     $display("rgmii_host_model_test: receive clock");
     check(timing_errors == 0, "receive data change at least 1.9 ns from every RXC edge at the pins");
     @(posedge rgmii_rxc);
-    check(rxc_lag > 2.2795 && rxc_lag < 2.2805,
+    check(rxc_lag > 1.9095 && rxc_lag < 1.9105,
           $sformatf("RXC leaves the model %0.3f ns after the edge at the pins", rxc_lag));
     host.rxc_delay = 1.78;
     repeat (2) @(posedge rgmii_rxc);
     check(rxc_lag > 1.7795 && rxc_lag < 1.7805, $sformatf("a delay set to 1.78 ns gives %0.3f ns", rxc_lag));
 
     $display("rgmii_host_model_test: receive window");
-    check(host.valid_before == 0.5 && host.valid_after == 0.0,
-          "the window defaults to 0.5 ns before and 0 ns after the edge");
+    check(host.valid_before == 0.695 && host.valid_after == 0.803,
+          "the window defaults to 0.695 ns before and 0.803 ns after the edge");
     host.window_enable = 1;
     #2000.0;
-    check(shortest_lead > 0.4995 && shortest_lead < 0.5005,
+    check(shortest_lead > 0.6945 && shortest_lead < 0.6955,
           $sformatf("by default the pins hold from %0.3f ns before the edges", shortest_lead));
 
     // The loopback samples at the edge at the pins, so give it room after it.
@@ -429,10 +429,10 @@ module rgmii_host_model_test;
     check(shortest_lead > 0.2995 && shortest_lead < 0.3005 && shortest_lag > 0.8995 && shortest_lag < 0.9005,
           $sformatf("a window set to 0.3 and 0.9 ns holds from %0.3f ns before to %0.3f ns after",
                     shortest_lead, shortest_lag));
-    host.valid_before = 0.5;
-    host.valid_after = 0.0;
+    host.valid_before = 0.695;
+    host.valid_after = 0.803;
     host.window_enable = 0;
-    host.rxc_delay = 2.28;
+    host.rxc_delay = 1.91;
     #100.0;
     timing_errors = 0;
     #2000.0;

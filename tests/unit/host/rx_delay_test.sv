@@ -501,11 +501,11 @@ module rx_delay_test;
     $display("rx_delay_test: power-on reset");
     host.ppm = 30.0;
     host.response_timeout = 40000.0;
-    set_model(2.28, 1);
+    set_model(1.91, 1);
     full_reset();
     read_register(RX_DELAY, value, ok);
-    check(ok && value == 32'h2000_005F, $sformatf("RX_DELAY resets to 0x2000005F (%h)", value));
-    check(taps_at(95, "power-on reset"), "the five delay lines start at tap 95");
+    check(ok && value == 32'h2000_004A, $sformatf("RX_DELAY resets to 0x2000004A (%h)", value));
+    check(taps_at(74, "power-on reset"), "the five delay lines start at tap 74");
     read_register(RX_TRIAL, value, ok);
     check(ok && value == 0, $sformatf("RX_TRIAL resets to 0 (%h)", value));
     read_register(SCRATCH, value, ok);
@@ -524,19 +524,19 @@ module rx_delay_test;
     check(ok && value == 32'h005C_2A64, $sformatf("bit 29 clears (%h)", value));
   endtask
 
-  // The window of a clock 2.28 ns late holds taps 92 to 111.
+  // The window of a clock 1.91 ns late holds taps 45 to 104.
   task automatic test_moves();
     $display("rx_delay_test: moves inside the window");
     timed_move(setting(93), 7, "a move of 7 taps sets bit 30 for 7 x 16 reference cycles");
-    timed_move(setting(110), 17, "a move of 17 taps up sets bit 30 for 17 x 16 reference cycles");
+    timed_move(setting(103), 10, "a move of 10 taps up sets bit 30 for 10 x 16 reference cycles");
     for (int i = 0; i < 4; i++) begin
       write_register(SCRATCH, 32'h5A00_0000 + 32'(i), ok);
       read_register(SCRATCH, value, ok);
       if (value != 32'h5A00_0000 + 32'(i)) ok = 0;
     end
     read_register(RX_DELAY, value, ok);
-    check(ok && value == setting(110), "registers read and write at tap 110, inside the window");
-    timed_move(setting(93), 17, "a move of 17 taps down sets bit 30 for 17 x 16 reference cycles");
+    check(ok && value == setting(103), "registers read and write at tap 103, inside the window");
+    timed_move(setting(93), 10, "a move of 10 taps down sets bit 30 for 10 x 16 reference cycles");
     read_register(RX_DELAY, value, ok);
     check(ok && value == setting(93), "registers work at tap 93, inside the window");
 
@@ -546,24 +546,24 @@ module rx_delay_test;
     timed_move(setting(127), 127, "a move from 0 to 127 sets bit 30 for 127 x 16 reference cycles");
     read_register(RX_DELAY, value, ok);
     check(ok && value == setting(127), "registers work at tap 127");
-    write_and_settle(setting(95, 0, 0, 1));
-    set_model(2.28, 1);
+    write_and_settle(setting(74, 0, 0, 1));
+    set_model(1.91, 1);
     read_register(RX_DELAY, value, ok);
-    check(ok && value == 32'h2000_005F, "back at tap 95 with hunting on");
+    check(ok && value == 32'h2000_004A, "back at tap 74 with hunting on");
   endtask
 
   task automatic test_trials_inside();
     $display("rx_delay_test: trials inside the window");
-    start_trial(setting(95, 99, 0, 1, 1), ok, write_sent, write_back);
+    start_trial(setting(74, 78, 0, 1, 1), ok, write_sent, write_back);
     check(ok, "the write that starts a trial is answered");
-    finish_trial(setting(95, 99, 0, 1, 1), 4, write_sent, write_back, "length 0");
-    start_trial(setting(95, 104, 2, 1, 1), ok, write_sent, write_back);
-    finish_trial(setting(95, 104, 2, 1, 1), 9, write_sent, write_back, "length 2");
+    finish_trial(setting(74, 78, 0, 1, 1), 4, write_sent, write_back, "length 0");
+    start_trial(setting(74, 83, 2, 1, 1), ok, write_sent, write_back);
+    finish_trial(setting(74, 83, 2, 1, 1), 9, write_sent, write_back, "length 2");
     settle(value, ok);
-    check(ok && value == setting(95, 104, 2, 1), $sformatf("after the trial: %s", fields(value)));
+    check(ok && value == setting(74, 83, 2, 1), $sformatf("after the trial: %s", fields(value)));
 
     // frames of the hold time: 10 good, 4 bad and 3 of neither kind
-    start_trial(setting(95, 99, 1, 1, 1), ok, write_sent, write_back);
+    start_trial(setting(74, 78, 1, 1, 1), ok, write_sent, write_back);
     wait_until(write_back + 4 * TAP_TIME + 1000.0);
     for (int i = 0; i < 10; i++) read_register(SCRATCH, value, ok);
     send_frames(FRAME_BAD_FCS, 3);
@@ -579,7 +579,7 @@ module rx_delay_test;
 
     // a new trial clears the counts
     clear_ops();
-    ops[0] = op_write(RX_DELAY, setting(95, 99, 0, 1, 1));
+    ops[0] = op_write(RX_DELAY, setting(74, 78, 0, 1, 1));
     ops[1] = op_read(RX_TRIAL);
     host.execute(FIRST, 2, ops, response, ok);
     check(ok && response.count == 2 && read_data(response, 1) == 0,
@@ -600,11 +600,11 @@ module rx_delay_test;
     int          responses;
     $display("rx_delay_test: trial outside the window");
     read_register(NET_RX_DROPS, drops, ok);
-    start_trial(setting(95, 40, 2, 1, 1), ok, write_sent, write_back);
+    start_trial(setting(74, 40, 2, 1, 1), ok, write_sent, write_back);
     check(ok, "the write that starts a trial at tap 40 is answered");
 
     // requests after the move to tap 40
-    #(55 * TAP_TIME + 2000.0);
+    #(34 * TAP_TIME + 2000.0);
     numbers.delete();
     for (int i = 0; i < 8; i++) begin
       clear_ops();
@@ -616,9 +616,9 @@ module rx_delay_test;
       #30000.0;
     end
 
-    // The link returns when the move back reaches tap 92, the first tap
+    // The link returns when the move back reaches tap 45, the first tap
     // inside the window.
-    expected = (55 + 52) * TAP_TIME + 2 * UNIT_TIME;
+    expected = (34 + 5) * TAP_TIME + 2 * UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the write, expected %0.2f us",
@@ -630,7 +630,7 @@ module rx_delay_test;
     foreach (numbers[i]) responses += host.count_responses(BAD, numbers[i]);
     check(responses == 0 && core_scratch[31:24] != 8'h77, "requests during the trial get no response");
     settle(value, ok);
-    check(ok && value == setting(95, 40, 2, 1),
+    check(ok && value == setting(74, 40, 2, 1),
           $sformatf("the tap is back and hunting did not run during the trial: %s", fields(value)));
     read_register(NET_RX_DROPS, value, ok);
     read_register(RX_TRIAL, trial_counts, ok);
@@ -647,20 +647,20 @@ module rx_delay_test;
   task automatic test_write_during_trial();
     $display("rx_delay_test: writes during a trial");
     write_and_settle(setting(93, 0, 0, 1));
-    start_trial(setting(93, 110, 200, 1, 1), ok, write_sent, write_back);
-    #(17 * TAP_TIME + 5000.0);
+    start_trial(setting(93, 103, 200, 1, 1), ok, write_sent, write_back);
+    #(10 * TAP_TIME + 5000.0);
     read_register(RX_DELAY, value, ok);
-    check(ok && value == setting(93, 110, 200, 1, 1), $sformatf("a long trial runs: %s", fields(value)));
-    timed_move(setting(93, 110, 200, 1, 0), 17, "bit 31 clear ends the trial at once and moves back 17 taps");
+    check(ok && value == setting(93, 103, 200, 1, 1), $sformatf("a long trial runs: %s", fields(value)));
+    timed_move(setting(93, 103, 200, 1, 0), 10, "bit 31 clear ends the trial at once and moves back 10 taps");
     read_register(RX_DELAY, value, ok);
-    check(ok && value == setting(93, 110, 200, 1), $sformatf("after the end: %s", fields(value)));
+    check(ok && value == setting(93, 103, 200, 1), $sformatf("after the end: %s", fields(value)));
 
     // a restart at tap 40 for one unit instead of 200
-    start_trial(setting(93, 110, 200, 1, 1), ok, write_sent, write_back);
-    #(17 * TAP_TIME + 5000.0);
+    start_trial(setting(93, 103, 200, 1, 1), ok, write_sent, write_back);
+    #(10 * TAP_TIME + 5000.0);
     start_trial(setting(93, 40, 1, 1, 1), ok, write_sent, write_back);
     check(ok, "a write with bit 31 set during a trial is answered");
-    expected = (70 + 52) * TAP_TIME + UNIT_TIME;
+    expected = (63 + 5) * TAP_TIME + UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the restart, expected %0.2f us",
@@ -686,8 +686,8 @@ module rx_delay_test;
   task automatic test_reset_during_trial();
     logic [31:0] first_number;
     $display("rx_delay_test: receive reset during a trial");
-    write_and_settle(setting(95, 0, 0, 1));
-    start_trial(setting(95, 104, 2, 1, 1), ok, write_sent, write_back);
+    write_and_settle(setting(74, 0, 0, 1));
+    start_trial(setting(74, 83, 2, 1, 1), ok, write_sent, write_back);
     #(9 * TAP_TIME + 20000.0);
     fork
       host.write(MAIN, SOFT_RESET, 32'h10, flags);
@@ -706,7 +706,7 @@ module rx_delay_test;
     check(flags == RESULT_WRITE && rx_resets == 1, "SOFT_RESET bit 4 during a trial is answered and resets RX");
     check(answered && read_data(response, 0) == 32'h4441_5631,
           "a request in the first cycle after the receive reset is answered");
-    finish_trial(setting(95, 104, 2, 1, 1), 9, write_sent, write_back, "a receive reset during the trial");
+    finish_trial(setting(74, 83, 2, 1, 1), 9, write_sent, write_back, "a receive reset during the trial");
   endtask
 
   // bad frames, then RX_DELAY once the move they cause has ended
@@ -717,7 +717,7 @@ module rx_delay_test;
 
   task automatic test_hunting_counts();
     $display("rx_delay_test: hunting by frame counts");
-    set_model(2.28, 0);
+    set_model(1.91, 0);
     write_and_settle(setting(40, 0, 0, 1));
     bad_frames(FRAME_BAD_FCS, 7);
     settle(value, ok);
@@ -778,31 +778,31 @@ module rx_delay_test;
     check(ok && value == setting(60), $sformatf("20 bad frames with bit 29 clear leave the tap: %s", fields(value)));
   endtask
 
-  // With the clock 1.23 ns late the window holds taps 50 to 69, so steps of
-  // 4 from 95 end at 51, where steps of 8 would end at 55.
+  // With the clock 0.866 ns late the window holds taps 3 to 62, so steps of
+  // 4 from 74 end at 6, where steps of 8 would end at 10.
   task automatic test_hunting_window();
     realtime start;
     int      crossings;
     $display("rx_delay_test: hunting for the window");
-    set_model(1.23, 1);
+    set_model(0.866, 1);
     settle(value, ok);
-    check(ok && value == setting(60), "tap 60 is inside the window of a clock 1.23 ns late");
-    write_register(RX_DELAY, setting(95, 0, 0, 1), ok);
-    check(ok, "a write of tap 95 with hunting on is answered");
+    check(ok && value == setting(60), "tap 60 is inside the window of a clock 0.866 ns late");
+    write_register(RX_DELAY, setting(74, 0, 0, 1), ok);
+    check(ok, "a write of tap 74 with hunting on is answered");
     start = $realtime;
-    #(35 * TAP_TIME + 2000.0);
+    #(14 * TAP_TIME + 2000.0);
     wait_for_window(2.0e6, ok, value, unanswered, crossings);
     $display("  settled %0.2f us after the write, %0d reads unanswered, %0d answered while moving",
              ($realtime - start) / 1000.0, unanswered, crossings);
-    check(ok && value == setting(51, 0, 0, 1),
-          $sformatf("the port hunts from 95 through 127 and 3 to tap 51: %s", fields(value)));
+    check(ok && value == setting(6, 0, 0, 1),
+          $sformatf("the port hunts from 74 through 126 and 2 to tap 6: %s", fields(value)));
     for (int i = 0; i < 20; i++) begin
       read_register(SCRATCH, value, ok);
       if (!ok) break;
       #5000.0;
     end
     settle(value, ok);
-    check(ok && value == setting(51, 0, 0, 1), $sformatf("the port stays there: %s", fields(value)));
+    check(ok && value == setting(6, 0, 0, 1), $sformatf("the port stays there: %s", fields(value)));
   endtask
 
   task automatic test_reset_during_hunt();
@@ -810,14 +810,14 @@ module rx_delay_test;
     int      crossings;
     $display("rx_delay_test: receive reset during a hunt");
     write_and_settle(setting(60));
-    write_register(RX_DELAY, setting(95, 0, 0, 1), ok);
+    write_register(RX_DELAY, setting(74, 0, 0, 1), ok);
     start = $realtime;
-    #(35 * TAP_TIME + 10000.0);
+    #(14 * TAP_TIME + 10000.0);
     domain_reset(6'b010000);
     $display("  receive domain reset ended %0.2f us after the write", ($realtime - start) / 1000.0);
     wait_for_window(2.0e6, ok, value, unanswered, crossings);
-    check(rx_resets == 2 && ok && value == setting(51, 0, 0, 1),
-          $sformatf("the hunt goes on through a receive reset to tap 51: %s", fields(value)));
+    check(rx_resets == 2 && ok && value == setting(6, 0, 0, 1),
+          $sformatf("the hunt goes on through a receive reset to tap 6: %s", fields(value)));
   endtask
 
   // The procedure of the interface chapter, with trials of one unit. The
@@ -916,10 +916,11 @@ module rx_delay_test;
     check(ok && value == setting(centre), $sformatf("the link works at the calibrated tap: %s", fields(value)));
   endtask
 
-  // The clock is 2.288 ns late, so the sample point lies 12 ps inside the
-  // window at its first and last taps and 12 ps outside at their neighbours.
+  // The clock is 1.816 ns late, so the sample point lies 11 or 12 ps inside
+  // the window at its first and last taps and 13 or 14 ps outside at their
+  // neighbours.
   // An error of one tap moves one of the four outcomes.
-  localparam realtime EDGE_DELAY = 2.288;
+  localparam realtime EDGE_DELAY = 1.816;
 
   task automatic test_window_edges();
     int          first, last, taps [4];
@@ -928,7 +929,7 @@ module rx_delay_test;
     bit          in_window, pass, fail;
     $display("rx_delay_test: trials next to the window edges");
     set_model(EDGE_DELAY, 0);
-    write_and_settle(setting(101));
+    write_and_settle(setting(70));
     set_model(EDGE_DELAY, 1);
     model_window(first, last);
 
@@ -945,7 +946,7 @@ module rx_delay_test;
 
     taps = '{first - 1, first, last, last + 1};
     foreach (taps[i]) begin
-      trial_at(101, taps[i], counts, ok);
+      trial_at(70, taps[i], counts, ok);
       in_window = model_inside(taps[i]);
       pass = ok && counts[31:16] == 0 && counts[15:0] >= 16;
       fail = ok && counts[15:0] == 0 && counts[31:16] > 0;
@@ -954,8 +955,8 @@ module rx_delay_test;
                                             counts[15:0], counts[31:16]));
     end
     settle(value, ok);
-    check(ok && value == setting(101, last + 1, 1), $sformatf("the tap is back at 101: %s", fields(value)));
-    set_model(2.28, 1);
+    check(ok && value == setting(70, last + 1, 1), $sformatf("the tap is back at 70: %s", fields(value)));
+    set_model(1.91, 1);
   endtask
 
   task automatic test_hunting_off_and_button();
@@ -969,11 +970,11 @@ module rx_delay_test;
                                             unanswered));
 
     $display("rx_delay_test: button reset");
-    set_model(2.28, 1);
+    set_model(1.91, 1);
     full_reset();
     read_register(RX_DELAY, value, ok);
-    check(ok && value == 32'h2000_005F, $sformatf("the button returns RX_DELAY to 0x2000005F (%h)", value));
-    check(taps_at(95, "button reset"), "the button returns the five delay lines to tap 95");
+    check(ok && value == 32'h2000_004A, $sformatf("the button returns RX_DELAY to 0x2000004A (%h)", value));
+    check(taps_at(74, "button reset"), "the button returns the five delay lines to tap 74");
     read_register(RX_TRIAL, value, ok);
     check(ok && value == 0, $sformatf("and RX_TRIAL to 0 (%h)", value));
   endtask
@@ -1029,8 +1030,8 @@ module rx_delay_test;
 
   initial begin
     wait (phase == 7);
-    test_calibration(1.78, 80);
-    test_calibration(2.78, 120);
+    test_calibration(1.153, 40);
+    test_calibration(2.353, 100);
     phase = 8;
   end
 

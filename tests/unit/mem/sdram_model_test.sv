@@ -50,7 +50,8 @@ module sdram_model_test;
     .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq(early_dq));
 
   sdram_model #(.REFRESH_WINDOW(62500.0), .REFRESH_COUNT(8), .CLOCK_DELAY(2.0),
-                .INPUT_DELAY(5.0), .READ_RETURN_DELAY(3.0), .MESSAGE_LIMIT(0)) board (
+                .INPUT_DELAY(5.0), .READ_RETURN_DELAY(3.0), .CAPTURE_SETUP(0.5), .CAPTURE_HOLD(1.0),
+                .MESSAGE_LIMIT(0)) board (
     .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq(board_dq));
 
   // command codes {ras_n, cas_n, we_n}

@@ -9,14 +9,14 @@ sources="tb/sdram_model_pkg.sv tb/sdram_model.sv tb/mem_client.sv $(ls rtl/cells
 passed=0
 failed=0
 
-# The simulated phase stays at the PLL's 3.5 ns. Each corner moves the clock
+# The simulated phase stays at the PLL's 3.75 ns. Each corner moves the clock
 # delay by its own phase offset and takes the delays that bind at that edge.
 # name, phase, expected result, then the clock, input and read return delays
 corners=(
-  "lower 3.25 pass 3.15 5.1 3.55"
-  "upper 3.75 pass 5.85 3.9 6.45"
-  "below 3.00 fail 2.90 5.1 3.30"
-  "above 4.00 fail 6.10 3.9 6.70"
+  "lower 3.00 pass 1.808 3.911 3.179"
+  "upper 4.50 pass 4.886 3.337 6.506"
+  "below 2.75 fail 1.558 3.911 2.929"
+  "above 4.75 fail 5.136 3.337 6.756"
 )
 
 # what a run that should fail must show

@@ -11,10 +11,10 @@ module sdram_subsystem_test;
   real core_half = 10.0 * (1.0 + 30e-6);
   real tx_half = 4.0 * (1.0 - 80e-6);
 
-  // clk_sdram_fwd lags clk_sdram by 3.5 ns, as the PLL sets it
+  // clk_sdram_fwd lags clk_sdram by 3.75 ns, as the PLL sets it
   always #4 clk_sdram = ~clk_sdram;
   initial begin
-    #3.5;
+    #3.75;
     forever #4 clk_sdram_fwd = ~clk_sdram_fwd;
   end
   always #(vout_half) clk_vout = ~clk_vout;
