@@ -6,29 +6,17 @@ import re
 import sys
 from collections import defaultdict, deque
 
+import pin_timing
+from pin_timing import BudgetError
+
 CORNERS = ("min", "typ", "max")
 
-# Input windows at the pins, in ns. Every figure here is assumed (A) and comes
-# from the I/O timing table of the clock chapter.
-INPUT_WINDOWS = [
-    {
-        "name": "RGMII receive",
-        "data": r"rgmii_rxd\[\d\]|rgmii_rx_ctl",
-        "clock": "rgmii_rxc",
-        "valid_before": 1.0,
-        "valid_after": 1.0,
-        "setup": 0.5,
-        "hold": 1.0,
-        "cell_skew": 0.3,
-        "insertion": (1.0, 1.5, 2.0),
-        "drift": 0.15,
-        "calibration_taps": 2,
-    },
-]
-
-# DELAYF step and range, assumed (A). nextpnr gives the element no delay at any tap.
-TAP_NS = 0.025
-TAP_MAX = 127
+# I/O logic pins and the parts of the cell whose database entry covers them.
+# nextpnr writes placeholders for every I/O logic arc (setup 0.1 ns, hold 0,
+# clock to output 0.5 ns), so the database figure replaces each of them.
+IOLOGIC_CHECKS = {"TXDATA0": ("out",), "TXDATA1": ("out",), "TSDATA0": ("tristate",), "DI": ("in",),
+                  "CE": ("in", "out", "tristate"), "LSR": ("in", "out", "tristate")}
+IOLOGIC_OUTPUTS = {"RXDATA0": "in", "RXDATA1": "in", "INFF": "in"}
 
 # Longest routed data path between two clocks, one period of the fastest clock
 CROSSING_LIMIT_NS = 8.0
@@ -82,6 +70,8 @@ class Design:
         self.launch = []
         self.checks = {}
         self.clock_ports = defaultdict(set)
+        self.iologic_pins = defaultdict(set)
+        self.iologic_modes = {}
 
 
 def parse_sdf(path):
@@ -121,8 +111,10 @@ def parse_sdf(path):
             elif kind == "iopath":
                 rise, fall = triple(groups, 2)
                 iopaths.append((instance, unescape(groups[0]), unescape(groups[1]), rise, fall))
+                design.iologic_pins[instance].add(unescape(groups[1]))
             elif kind == "setuphold":
                 data, edge, clock = unescape(groups[1]), groups[2], unescape(groups[3])
+                design.iologic_pins[instance].add(data)
                 setup, hold = triple(groups, 4)
                 key = (instance, data)
                 previous = design.checks.get(key)
@@ -153,7 +145,63 @@ def parse_sdf(path):
         if celltype in ("IOLOGIC", "SIOLOGIC") and (instance, "PADDI") in design.driver:
             design.fanout[(instance, "PADDI")].append(((instance, "INDD"), [0, 0, 0]))
             design.arcs_into[(instance, "INDD")].append(((instance, "PADDI"), [0, 0, 0]))
+
+    # tell each I/O logic cell's modes from the arcs that nextpnr gave it
+    for instance, celltype in design.cell_type.items():
+        if celltype not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        pins = design.iologic_pins[instance]
+        modes = {}
+        if "RXDATA0" in pins:
+            modes["in"] = "IDDRX1F"
+        elif "INFF" in pins:
+            modes["in"] = "IREG"
+        if "TXDATA1" in pins:
+            modes["out"] = "ODDRX1F"
+        elif "TXDATA0" in pins:
+            modes["out"] = "OREG"
+        if "TSDATA0" in pins:
+            modes["tristate"] = "TSREG"
+        design.iologic_modes[instance] = modes
+    for instance in list(design.iologic_pins):
+        if design.cell_type.get(instance) not in ("IOLOGIC", "SIOLOGIC"):
+            del design.iologic_pins[instance]
     return design
+
+
+def apply_database(design, database):
+    # replace the I/O logic placeholders by the database figures of each mode
+    kept = defaultdict(int)
+    for key, (clock, setup, hold, edge) in list(design.checks.items()):
+        instance, pin = key
+        if instance not in design.iologic_modes:
+            continue
+        figures = []
+        missing = []
+        for part in IOLOGIC_CHECKS.get(pin, ()):
+            mode = design.iologic_modes[instance].get(part)
+            if mode is None:
+                continue
+            try:
+                figures.append(database.check(f"IOLOGIC:MODE={mode}", pin))
+            except BudgetError:
+                missing.append(mode)
+        if not figures:
+            kept[f"{'/'.join(missing) or 'I/O logic'} {pin}"] += 1
+            continue
+        setup = [max(f[0][i] for f in figures) for i in range(3)]
+        hold = [max(f[1][i] for f in figures) for i in range(3)]
+        design.checks[key] = (clock, setup, hold, edge)
+    for index, (clock_pin, output, delay) in enumerate(design.launch):
+        instance, pin = output
+        if instance not in design.iologic_modes:
+            continue
+        mode = design.iologic_modes[instance].get(IOLOGIC_OUTPUTS.get(pin, ""))
+        if mode is None:
+            kept[f"I/O logic {pin}"] += 1
+            continue
+        design.launch[index] = (clock_pin, output, database.delay(f"IOLOGIC:MODE={mode}", clock_pin[1], pin))
+    return dict(kept)
 
 
 def clock_source(design, pin, memo):
@@ -194,9 +242,12 @@ def clock_source(design, pin, memo):
 
 
 def clock_label(root, buffers):
+    # nextpnr names its buffers after the clock, the RTL names them <clock>_buffer
     for name in buffers:
         if name.startswith("$gbuf$"):
             return name[len("$gbuf$"):].replace("$TRELLIS_IO_IN", "")
+        if name.endswith("_buffer"):
+            return name.rsplit(".", 1)[-1][:-len("_buffer")]
     if root[0].endswith("$tr_io"):
         return root[0][:-len("$tr_io")] + " (fabric)"
     return f"{root[0]}/{root[1]}"
@@ -299,96 +350,110 @@ def read_taps(config):
     return values.pop() if values else 0
 
 
-def check_inputs(design, memo, taps):
-    results = []
-    for window in INPUT_WINDOWS:
-        data = re.compile(window["data"])
-        rows = []
-        for instance, celltype in sorted(design.cell_type.items()):
-            if celltype not in ("IOLOGIC", "SIOLOGIC") or (instance, "DI") not in design.driver:
-                continue
-            pad = design.driver.get((instance, "PADDI"), ((None, None), None))[0][0]
-            if pad is None or not data.fullmatch(pad.replace("$tr_io", "")):
-                continue
-            root, clock, _ = clock_source(design, (instance, "CLK"), memo)
-            if root[0].replace("$tr_io", "") != window["clock"]:
-                raise CheckError(f"{instance} is not clocked from pad {window['clock']}")
-            arrival = propagate_from(design, (pad, "O"), (instance, "DI"))
-            rows.append({"pin": pad.replace("$tr_io", ""), "clock_ns": [c / 1000.0 for c in clock],
-                         "data_ns": [a / 1000.0 for a in arrival]})
-        if not rows:
-            raise CheckError(f"no input register of {window['name']} found")
+BUDGETS = ("RGMII receive", "RGMII transmit", "SDRAM", "video in", "video out", "MDIO")
 
-        # taps at which every pin samples inside its window, per corner and insertion delay
-        half_skew = window["cell_skew"] / 2.0
-        earliest = window["hold"] - window["valid_after"] + half_skew
-        latest = window["valid_before"] - window["setup"] - half_skew
-        nominal = window["insertion"][len(window["insertion"]) // 2]
-        cases = []
-        for insertion in window["insertion"]:
-            for corner in range(len(CORNERS)):
-                offsets = [row["data_ns"][corner] - row["clock_ns"][corner] - insertion for row in rows]
-                low = max((earliest - x) / TAP_NS for x in offsets)
-                high = min((latest - x) / TAP_NS for x in offsets)
-                low, high = max(low, 0.0), min(high, float(TAP_MAX))
-                margin = (high - low) / 2.0 * TAP_NS - window["calibration_taps"] * TAP_NS - window["drift"]
-                reset = min(taps - low, high - taps) * TAP_NS if insertion == nominal else None
-                cases.append({"insertion_ns": insertion, "corner": CORNERS[corner], "low": round(low, 1),
-                              "high": round(high, 1), "margin": round(margin, 3),
-                              "reset_margin": None if reset is None else round(reset, 3)})
-        calibrated = min(case["margin"] for case in cases)
-        at_reset = min(case["reset_margin"] for case in cases if case["reset_margin"] is not None)
-        results.append({"name": window["name"], "taps": taps, "pins": rows, "cases": cases,
-                        "setup": calibrated, "hold": calibrated, "reset": at_reset})
+
+def check_pins(design, memo, args, database):
+    # every pin budget of the clock chapter, from the routed delays
+    standards, periods = pin_timing.read_lpf(args.lpf)
+    pins = pin_timing.Pins(design, memo, clock_source, clock_label, database, standards)
+    results = []
+    for name in args.budget or BUDGETS:
+        print(f"hold_check: pin budget {name}")
+        try:
+            results.append(check_budget(name, pins, design, memo, args, periods))
+        except (BudgetError, CheckError) as error:
+            results.append({"name": name, "error": str(error)})
     return results
 
 
-def propagate_from(design, start, end):
-    # shortest delay from one pin to another, per corner
-    best = {start: [0, 0, 0]}
-    queue = deque([start])
-    while queue:
-        pin = queue.popleft()
-        for sink, delay in design.fanout.get(pin, ()):
-            total = [a + b for a, b in zip(best[pin], delay)]
-            if sink not in best or total[0] < best[sink][0]:
-                best[sink] = total
-                queue.append(sink)
-    if end not in best:
-        raise CheckError(f"no path from {start[0]}/{start[1]} to {end[0]}/{end[1]}")
-    return best[end]
+def check_budget(name, pins, design, memo, args, periods):
+    if name == "RGMII receive":
+        if not args.config:
+            raise BudgetError("the RGMII receive budget needs --config")
+        taps = read_taps(args.config) if args.tap is None else args.tap
+        return pin_timing.rgmii_receive(pins, taps, args.valid)
+    if name == "RGMII transmit":
+        return pin_timing.rgmii_transmit(pins)
+    if name == "SDRAM":
+        if not args.config:
+            raise BudgetError("the SDRAM budget needs --config")
+        lag, divider = pin_timing.read_pll_lag(args.config)
+        return pin_timing.sdram(pins, lag, divider, periods)
+    if name == "video in":
+        return pin_timing.video_in(pins, design, memo, clock_source)
+    if name == "video out":
+        return pin_timing.video_out(pins, periods)
+    return pin_timing.mdio(pins)
+
+
+def report_budget(budget):
+    name = budget["name"]
+    if "routes" in budget:
+        clock, data = budget["routes"]["clock"], budget["routes"]["data"]
+        print(f"hold_check: {name}: clock route {clock[0]:.3f} to {clock[1]:.3f} ns, "
+              f"data route {data[0]:.3f} to {data[1]:.3f} ns at tap 0")
+    for case in budget.get("cases", ()):
+        print(f"hold_check: {name}: insertion {case['insertion']:.1f} ns, {case['corner']} corner: window taps "
+              f"{case['low']:.1f} to {case['high']:.1f}, calibrated margin {case['calibrated']:.3f} ns, "
+              f"reset tap {budget['taps']} margin {case['reset']:.3f} ns")
+    if "phase_ns" in budget:
+        print(f"hold_check: {name}: forwarded clock {budget['phase_ns']:.3f} ns after clk_sdram")
+    worst = {}
+    for entry in budget["rows"]:
+        known = worst.get(entry["check"])
+        if known is None or entry["margin"] < known["margin"]:
+            worst[entry["check"]] = entry
+    for check, entry in worst.items():
+        print(f"hold_check: {name}: {check} margin {entry['margin']:.3f} ns at {entry['pin']}")
+    print(f"hold_check: {name}: worst margin {budget['margin']:.3f} ns ({budget['check']} at {budget['pin']}) "
+          f"{'ok' if budget['margin'] >= 0 else 'VIOLATED'}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdf")
-    parser.add_argument("--config", help="textual bitstream configuration, for the input delay taps")
-    parser.add_argument("--inputs", action="store_true", help="check the input windows too")
+    parser.add_argument("--config", help="textual bitstream configuration, for the input delay taps and PLL phases")
+    parser.add_argument("--inputs", action="store_true", help="check the pin budgets too")
+    parser.add_argument("--budget", action="append", choices=BUDGETS,
+                        help="check only this pin budget (repeatable), with --inputs")
+    parser.add_argument("--lpf", default="constraints/davit_top.lpf", help="constraints, for I/O standards and clocks")
+    parser.add_argument("--database", default=pin_timing.DATABASE, help="cell timing of the device")
     parser.add_argument("--json", help="write the results here")
     parser.add_argument("--valid", type=float,
-                        help="data valid before and after the clock at the balls, in place of the assumed figure")
+                        help="RGMII data valid before and after RXC at the balls, in place of the assumed figure")
+    parser.add_argument("--tap", type=int, help="RGMII reset tap, in place of the DEL_VALUE of the configuration")
     args = parser.parse_args()
 
     passed = failed = 0
-    result = {"sdf": args.sdf, "clocks": [], "inputs": [], "errors": []}
+    result = {"sdf": args.sdf, "clocks": [], "pins": [], "errors": [], "skew": pin_timing.PRIMARY_SKEW}
     try:
         print(f"hold_check: reading {args.sdf}")
         design = parse_sdf(args.sdf)
+        database = pin_timing.Database(args.database)
+        kept = apply_database(design, database)
+        print(f"hold_check: I/O logic figures from {args.database}")
+        for name, count in sorted(kept.items()):
+            print(f"hold_check: {count} {name} keep nextpnr's placeholder, the database has no figure")
         memo = {}
         clocks, crossing = check_registers(design, memo)
         result["clocks"] = clocks
         result["crossing"] = crossing
         if not any(entry["worst"] for entry in clocks):
             raise CheckError("no register pair on one clock was found")
+
+        # nextpnr gives the primary network no skew, so take it off every slack
         for entry in clocks:
             worst = entry["worst"]
             if worst is None:
                 print(f"hold_check: {entry['clock']}: no register pair on this clock")
                 continue
-            ok = worst["slack"] >= 0
+            worst["after_skew"] = round(worst["slack"] - pin_timing.PRIMARY_SKEW, 3)
+            ok = worst["after_skew"] >= 0
             passed, failed = passed + ok, failed + (not ok)
             print(f"hold_check: {entry['clock']}: {entry['endpoints']} endpoints, worst hold slack "
-                  f"{worst['slack']:.3f} ns ({worst['corner']}) at {worst['endpoint']} "
+                  f"{worst['slack']:.3f} ns ({worst['corner']}) at {worst['endpoint']}, "
+                  f"{worst['after_skew']:.3f} ns after {pin_timing.PRIMARY_SKEW:.3f} ns of skew "
                   f"{'ok' if ok else 'VIOLATED'}")
         worst = crossing["worst"]
         if worst is None:
@@ -399,30 +464,18 @@ def main():
             print(f"hold_check: {crossing['inputs']} register inputs take data from another clock, longest path "
                   f"{worst['delay']:.3f} ns ({worst['launch']} to {worst['capture']}) at {worst['endpoint']}, "
                   f"limit {CROSSING_LIMIT_NS:.1f} ns {'ok' if ok else 'VIOLATED'}")
+
         if args.inputs:
-            if not args.config:
-                raise CheckError("the input windows need --config")
-            taps = read_taps(args.config)
-            if args.valid is not None:
-                for window in INPUT_WINDOWS:
-                    window["valid_before"] = window["valid_after"] = args.valid
-            result["inputs"] = check_inputs(design, memo, taps)
-            for window in result["inputs"]:
-                for row in window["pins"]:
-                    print(f"hold_check: {window['name']} {row['pin']}: clock {row['clock_ns'][0]:.3f} to "
-                          f"{row['clock_ns'][2]:.3f} ns, data {row['data_ns'][0]:.3f} to {row['data_ns'][2]:.3f} ns "
-                          f"at tap 0")
-                for case in window["cases"]:
-                    print(f"hold_check: {window['name']}: insertion {case['insertion_ns']:.1f} ns, "
-                          f"{case['corner']} corner: window taps {case['low']:.1f} to {case['high']:.1f}, "
-                          f"calibrated margin {case['margin']:.3f} ns"
-                          + ("" if case["reset_margin"] is None else
-                             f", reset tap {window['taps']} margin {case['reset_margin']:.3f} ns"))
-                ok = window["setup"] >= 0 and window["reset"] >= 0
+            result["pins"] = check_pins(design, memo, args, database)
+            for budget in result["pins"]:
+                if "error" in budget:
+                    print(f"hold_check: ERROR: {budget['name']}: {budget['error']}")
+                    failed += 1
+                    continue
+                report_budget(budget)
+                ok = budget["margin"] >= 0
                 passed, failed = passed + ok, failed + (not ok)
-                print(f"hold_check: {window['name']}: calibrated margin {window['setup']:.3f} ns each side, "
-                      f"reset tap {window['taps']} margin {window['reset']:.3f} ns {'ok' if ok else 'VIOLATED'}")
-    except (CheckError, OSError) as error:
+    except (CheckError, BudgetError, OSError) as error:
         print(f"hold_check: ERROR: {error}")
         result["errors"].append(str(error))
         failed += 1

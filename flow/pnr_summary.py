@@ -35,9 +35,9 @@ def main(out, seeds):
     met_seeds = []
     timing_seeds = []
     lines = ["| Seed | Clock | Achieved (MHz) | Constraint (MHz) | Met |", "|---|---|---|---|---|"]
-    hold_lines = ["| Seed | Clock | Endpoints | Worst hold slack (ns) | Corner | Met |", "|---|---|---|---|---|---|"]
-    input_lines = ["| Seed | Interface | Reset tap | Calibrated margin (ns) | Reset-tap margin (ns) | Met |",
-                   "|---|---|---|---|---|---|"]
+    hold_lines = ["| Seed | Clock | Endpoints | Worst hold slack (ns) | After skew (ns) | Corner | Met |",
+                  "|---|---|---|---|---|---|---|"]
+    pin_lines = ["| Seed | Pin budget | Worst margin (ns) | Pin | Check | Met |", "|---|---|---|---|---|---|"]
     crossing_lines = ["| Seed | Inputs from another clock | Longest path (ns) | Launch | Capture | Met |",
                       "|---|---|---|---|---|---|"]
     usage = None
@@ -60,7 +60,7 @@ def main(out, seeds):
         for line in errors + hold:
             problems.append(f"seed {seed}: {line}")
 
-        # hold from the routed delays, every clock and input window
+        # hold from the routed delays, every clock and pin budget
         checked = hold_result(os.path.join(out, f"seed{seed}"))
         if checked is None:
             problems.append(f"seed {seed}: no hold check result")
@@ -73,10 +73,10 @@ def main(out, seeds):
                 worst = entry["worst"]
                 if worst is None:
                     continue
-                met = worst["slack"] >= 0
+                met = worst["after_skew"] >= 0
                 all_met = all_met and met
                 hold_lines.append(f"| {seed} | {entry['clock']} | {entry['endpoints']} | {worst['slack']:.3f} | "
-                                  f"{worst['corner']} | {'yes' if met else 'NO'} |")
+                                  f"{worst['after_skew']:.3f} | {worst['corner']} | {'yes' if met else 'NO'} |")
             crossing = checked.get("crossing") or {}
             longest = crossing.get("worst")
             if longest:
@@ -86,11 +86,18 @@ def main(out, seeds):
                                       f"{longest['launch']} | {longest['capture']} | {'yes' if met else 'NO'} |")
             if all_met:
                 timing_seeds.append(seed)
-            for window in checked["inputs"]:
-                met = window["setup"] >= 0 and window["reset"] >= 0
+            if not checked["pins"]:
+                problems.append(f"seed {seed}: no pin budget was checked")
+                all_met = False
+            for budget in checked["pins"]:
+                if "error" in budget:
+                    problems.append(f"seed {seed}: pin budget {budget['name']}: {budget['error']}")
+                    all_met = False
+                    continue
+                met = budget["margin"] >= 0
                 all_met = all_met and met
-                input_lines.append(f"| {seed} | {window['name']} | {window['taps']} | {window['setup']:.3f} | "
-                                   f"{window['reset']:.3f} | {'yes' if met else 'NO'} |")
+                pin_lines.append(f"| {seed} | {budget['name']} | {budget['margin']:.3f} | {budget['pin']} | "
+                                 f"{budget['check']} | {'yes' if met else 'NO'} |")
         if all_met:
             met_seeds.append(seed)
 
@@ -101,7 +108,7 @@ def main(out, seeds):
     print()
     print("\n".join(crossing_lines))
     print()
-    print("\n".join(input_lines))
+    print("\n".join(pin_lines))
     if usage:
         print("\n| Resource | Used | Available |\n|---|---|---|")
         for name in RESOURCES:
@@ -114,7 +121,7 @@ def main(out, seeds):
     committed = seeds[0]
     verdict = committed in met_seeds and len(met_seeds) >= 2
     print(f"pnr: seeds meeting every clock, hold and crossing: {timing_seeds or 'none'}")
-    print(f"pnr: seeds meeting every clock, hold, crossing and input window: {met_seeds or 'none'}; "
+    print(f"pnr: seeds meeting every clock, hold, crossing and pin budget: {met_seeds or 'none'}; "
           f"sign-off {'met' if verdict else 'NOT met'}")
     return 0 if verdict else 1
 

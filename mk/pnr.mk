@@ -10,7 +10,7 @@ pnr: $(BUILD)/synth/davit_top.json
 
 # The whole place-and-route flow on a small design with both PLLs and the
 # RGMII receive pins. It ends in an error, because the design has no lanes
-# and the RGMII receive budget is not met.
+# and lacks the pins of every other pin budget.
 pnr-smoke:
 	mkdir -p $(BUILD)/pnr_smoke
 	yosys -q -l $(BUILD)/pnr_smoke/synth.log -p "read_slang -D SYNTHESIS --top small_chip \

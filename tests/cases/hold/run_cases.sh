@@ -75,27 +75,50 @@ route long_crossing "$out/long_crossing.json" --lpf-allow-unconstrained
 check long_crossing
 expect long_crossing no fail "longest path .* VIOLATED"
 
-# RGMII receive pins on their balls, taps as committed and at tap 0
+# RGMII receive pins on their balls, taps as committed and at tap 0, with the
+# clock route of the flow
 grep -E '"rgmii_rx|"rgmii_tx_ctl"' constraints/davit_top.lpf > "$out/rgmii.lpf"
 yosys -q -p "read_slang -D SYNTHESIS --top rgmii_rx_pins flow/ecp5_cells.sv rtl/host/rgmii_rx_io.sv \
     $here/rgmii_rx_pins.sv; synth_ecp5 -top rgmii_rx_pins -json $out/rgmii.json"
 yosys -q -p "read_json $out/rgmii.json; setparam -set DEL_MODE \"SCLK_CENTERED\" -set DEL_VALUE 0 t:DELAYF; \
     write_json $out/rgmii_tap0.json"
 for name in rgmii rgmii_tap0; do
-    route $name "$out/$name.json" --lpf "$out/rgmii.lpf"
+    route $name "$out/$name.json" --lpf "$out/rgmii.lpf" --pre-place flow/clock_sites.py
+    check $name --inputs --budget "RGMII receive" --config "$out/$name.config" --lpf "$out/rgmii.lpf"
 done
+expect rgmii no pass
+expect rgmii_tap0 no fail "reset tap 0 margin -[0-9.]+ ns"
 
-# The assumed window at the balls leaves a negative calibrated margin. With
-# the PHY's own 1.2 ns the committed routing passes, and tap 0 fails on its
-# reset tap alone.
-cp "$out/rgmii.sdf" "$out/rgmii_wide.sdf"
-cp "$out/rgmii.log" "$out/rgmii_wide.log"
-check rgmii --inputs --config "$out/rgmii.config"
-check rgmii_wide --inputs --config "$out/rgmii.config" --valid 1.2
-check rgmii_tap0 --inputs --config "$out/rgmii_tap0.config" --valid 1.2
-expect rgmii no fail "RGMII receive: calibrated margin -"
-expect rgmii_wide no pass
-expect rgmii_tap0 no fail "reset tap 0 margin -[0-9.]+ ns VIOLATED"
+# Every pin of the top level on its ball, with the committed SDRAM phase and
+# with the forwarded clock at 4.75 ns (CLKOS_CPHASE 5, CLKOS_FPHASE 3),
+# beyond the window's upper edge of 4.53 ns.
+yosys -q -p "read_slang -D SYNTHESIS --top pin_ring flow/ecp5_cells.sv rtl/top/clock_gen.sv rtl/top/io_*.sv \
+    rtl/mem/sdram_phy_ecp5.sv rtl/host/rgmii_rx_io.sv rtl/host/rgmii_tx_io.sv $here/pin_ring.sv; \
+    synth_ecp5 -top pin_ring -json $out/pins.json"
+yosys -q -p "read_json $out/pins.json; setparam -set CLKOS_CPHASE 5 -set CLKOS_FPHASE 3 c:*main_pll; \
+    write_json $out/pins_phase.json"
+for name in pins pins_phase; do
+    route $name "$out/$name.json" --lpf constraints/davit_top.lpf --pre-place flow/clock_sites.py
+    check $name --inputs --config "$out/$name.config"
+done
+expect pins no pass
+expect pins_phase no fail "SDRAM: read setup margin -[0-9.]+ ns"
+
+# a missing database, or one without an entry the budgets need, must fail
+cp "$out/pins.log" "$out/no_database.log"
+cp "$out/pins.log" "$out/no_entry.log"
+python3 - "$out/no_entry.json" <<'END'
+import json, sys
+cells = json.load(open("/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"))
+del cells["PIO:IOTYPE=LVCMOS25"]
+json.dump(cells, open(sys.argv[1], "w"))
+END
+python3 flow/hold_check.py "$out/pins.sdf" --inputs --config "$out/pins.config" \
+    --database "$out/missing_cells.json" > "$out/no_database.check.txt" 2>&1
+python3 flow/hold_check.py "$out/pins.sdf" --inputs --config "$out/pins.config" \
+    --database "$out/no_entry.json" > "$out/no_entry.check.txt" 2>&1
+expect no_database no fail "cell timing database .*No such file"
+expect no_entry no fail "no entry PIO:IOTYPE=LVCMOS25"
 
 # a check that cannot read its input must fail
 for name in missing unparsed; do

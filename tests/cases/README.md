@@ -8,10 +8,11 @@ model's tests check that `short_grid.hex` still equals the generator's output.
 Full-size sources are generated into `build/model/sources/` by
 `make model-sources`.
 
-The designs in `hold/` are small planted cases for the hold and
-clock-crossing check of the routed design (`flow/hold_check.py`), run by
+The designs in `hold/` are small planted cases for the hold, clock-crossing
+and pin budget check of the routed design (`flow/hold_check.py`), run by
 `make hold-cases`. Each is written by hand, and its expected outcome is
-given in `runs/hold/README.md`.
+given in `runs/hold/README.md`. `pin_ring.sv` has every port of `davit_top`
+on its ball with the I/O cells of the RTL, for the pin budgets.
 
 The designs in `netlist/` are written by hand for the netlist checks.
 `reset_only_flop.sv` (a flip-flop written only in its reset branch, which
