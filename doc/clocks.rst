@@ -14,11 +14,12 @@ Clock (net)         Frequency Source and entry                           Network
 =================== ========= ========================================== =====================
 ``clk_ref``         25 MHz    ``clk_ref_25`` on C25 (``URC_GPLL0T_IN``)  primary, through
                                                                          fabric routing
-``clk_vin``         74.25 MHz UL PLL ``CLKOP`` from ``vin_clk`` on C2    primary
-                              (``ULC_GPLL0T_IN``)
+``clk_vin``         74.25 MHz UL PLL ``CLKOP`` from ``vin_clk`` on C2    primary, through the
+                              (``ULC_GPLL0T_IN``)                        ``DCCA``
+                                                                         ``clk_vin_buffer``
 ``clk_vout``        74.25 MHz ``vout_osc`` on H3 (``PCLKT6_1``)          primary
 ``clk_sdram``       125 MHz   UR PLL ``CLKOP``                           primary
-``clk_sdram_fwd``   125 MHz   UR PLL ``CLKOS``, ``clk_sdram`` + 3.5 ns   primary, one
+``clk_sdram_fwd``   125 MHz   UR PLL ``CLKOS``, ``clk_sdram`` + 3.75 ns  primary, one
                                                                          ``ODDRX1F`` only
 ``clk_core``        50 MHz    UR PLL ``CLKOS2``                          primary
 control clock       25 MHz    ``cell_clock_div2`` on ``clk_core``        ``ctrl_en`` on
@@ -29,6 +30,8 @@ control clock       25 MHz    ``cell_clock_div2`` on ``clk_core``        ``ctrl_
 
 The reference pin also feeds the UR PLL directly, and its second use as a
 fabric clock goes through general routing, which is acceptable at 25 MHz.
+``flow/clock_sites.py`` fixes that route, as it does for ``rgmii_rxc``
+(RGMII below).
 nextpnr places the PLL fed from C2 at ``EHXPLL_UL`` and the one fed from C25
 at ``EHXPLL_UR``, and derives the output frequencies from the input
 constraint. The LPF also names every PLL output net with ``FREQUENCY NET``,
@@ -48,11 +51,11 @@ PLL       Settings
 ========= ============================================================================
 UR        ``CLKI_DIV=1``, ``CLKFB_DIV=5``, feedback ``CLKOP``, VCO 500 MHz,
           ``CLKOP_DIV=4`` (125 MHz), ``CLKOS_DIV=4`` with ``CLKOS_CPHASE=4`` and
-          ``CLKOS_FPHASE=6`` (+3.5 ns), ``CLKOS2_DIV=10`` (50 MHz), ``CLKOS3_DIV=4``
+          ``CLKOS_FPHASE=7`` (+3.75 ns), ``CLKOS2_DIV=10`` (50 MHz), ``CLKOS3_DIV=4``
           (125 MHz)
 UL        ``CLKI_DIV=1``, ``CLKFB_DIV=1``, ``CLKOP_DIV=8``, VCO 594 MHz, feedback from
-          the ``clk_vin`` clock net so that the clock at the I/O registers lines up
-          with the pin
+          the ``clk_vin`` network behind ``clk_vin_buffer`` so that the clock at the
+          I/O registers lines up with the pin
 ========= ============================================================================
 
 The phase of ``clk_sdram_fwd`` moves in steps of 0.25 ns (one eighth of the
@@ -65,23 +68,90 @@ I/O timing
 nextpnr reads only ``LOCATE``, ``IOBUF``, ``FREQUENCY`` and ``SYSCONFIG``
 from an LPF, so pin timing cannot be constrained there. Every I/O register
 sits in the I/O cell, so pin timing depends only on the cell, the clock
-network and the board, and it is budgeted here. Figures marked (A) are assumed and must be replaced by
-the datasheet figures of the chosen parts and of the ECP5 grade 8.
+network and the board, and it is budgeted here. The cell figures are the
+device's own, from the Project Trellis database of the ECP5 at speed grade
+8. Figures marked (A) are assumed, because the database does not hold them.
 
-================================================= =============
-Figure                                            Value
-================================================= =============
-ECP5 clock to pin, ``OFS1P3`` or ``ODDRX1F``, 3.3 V 3.5 to 4.5 ns (A)
-ECP5 input register setup and hold at the cell    0.5 / 1.0 ns (A)
-skew between I/O cells of one clock               0.3 ns (A)
-board trace, each way                             0.4 to 0.6 ns (A)
-video source data valid before and after edge     2.0 / 2.0 ns (A)
-video sink setup and hold                         1.5 / 1.0 ns (A)
-RGMII RX data valid around RXC at the balls       1.0 / 1.0 ns (A)
-PHY TX skew tolerance at its pins (RGMII-ID)      ±0.5 ns (A)
-primary clock insertion, PCLK pin to I/O cell     1.0 to 2.0 ns (A)
-RGMII RX drift after delay calibration            ±0.15 ns (A)
-================================================= =============
+The SDF that nextpnr writes holds none of the database figures of the I/O
+cells. It gives every I/O logic cell placeholders on the pins that it times
+(setup 0.1 ns, hold 0 and clock to output 0.5 ns), no arc from a register
+to the pad, and the PIO cells (``TRELLIS_IO``) no arc at all. It does hold
+the routing: the fixed wires between a PIO and its I/O logic (0.05 ns from
+the pad's ``PADDI`` output, 0.10 ns from ``IOLDO``, 0.05 ns from ``IOLTO``
+and 0.10 ns from the ``DELAYF``), the route of each clock to its ``DCCA``
+and the PLL feedback. The budgets add the database figures to these routed delays, so
+nothing is counted twice, and the primary network, to which the SDF gives
+no delay, enters as an assumed insertion delay.
+
+The I/O standards are those of ``constraints/davit_top.lpf``. The RGMII,
+MDIO and PHY reset pins are ``LVCMOS25`` (bank 1, 2.5 V), and the SDRAM and
+video pins are ``LVCMOS33``.
+
+=============================================== ==================== ====================================
+Figure                                          Value                Source
+=============================================== ==================== ====================================
+``LVCMOS33`` output, ``PADDO`` to pad           1.819 to 2.193 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS33``
+``LVCMOS33`` output enable, ``PADDT`` to pad    2.113 to 2.542 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS33``
+``LVCMOS33`` input, pad to ``PADDI``            0.921 to 0.970 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS33``
+``LVCMOS25`` output, ``PADDO`` to pad           1.736 to 1.766 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS25``
+``LVCMOS25`` output enable, ``PADDT`` to pad    1.747 to 1.940 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS25``
+``LVCMOS25`` input, pad to ``PADDI``            0.826 to 0.876 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     PIO ``IOTYPE=LVCMOS25``
+output register, clock to ``IOLDO``             1.018 ns             Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     IOLOGIC ``MODE=OREG``
+enable register, clock to ``IOLTO``             0.763 ns             Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     IOLOGIC ``MODE=TSREG``
+``ODDRX1F``, clock to ``IOLDO``                 0.739 to 0.743 ns    Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     IOLOGIC ``MODE=ODDRX1F``
+input register, ``DI`` setup / hold             0.317 / 0.258 ns     Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     IOLOGIC ``MODE=IREG``
+``IDDRX1F``, ``DI`` setup / hold                0.305 / 0.197 ns     Project Trellis database, ECP5,
+                                                                     speed grade 8, cell timing,
+                                                                     IOLOGIC ``MODE=IDDRX1F``
+primary network, ``DCCA`` to an I/O cell        1.0 to 2.0 ns (A)
+skew between two sinks of the primary network   0.3 ns (A)
+``DELAYF`` step                                 25 ps (A)
+board trace, each way                           0.4 to 0.6 ns (A)
+trace mismatch inside the RGMII transmit group  0.1 ns (A)
+phase error of ``CLKOS`` against ``CLKOP``      ±0.2 ns (A)
+phase error of the UL PLL, input to feedback    ±0.3 ns (A)
+video source data valid before and after edge   2.0 / 2.0 ns (A)
+video sink setup and hold                       1.5 / 1.0 ns (A)
+RGMII RX data valid around RXC at the balls     1.0 / 1.0 ns (A)
+PHY TX skew tolerance at its pins (RGMII-ID)    ±0.5 ns (A)
+RGMII RX drift after delay calibration          ±0.15 ns (A)
+=============================================== ==================== ====================================
+
+The database gives a minimum and a maximum for each figure. A budget takes
+the minimum for every earliest arrival and the maximum for every latest
+one, and it credits no tracking between two cells of one die. The skew
+figure is kept from the earlier budget, because no ECP5 data-sheet value
+for it was found.
+
+``flow/hold_check.py`` computes every budget below on each seed of ``make
+pnr``, from the routed delays of the SDF and the database figures, which it
+reads from ``/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json``
+at run time. It prints the worst margin of each check and fails on a
+negative margin, on a pin without an I/O register, and on a missing
+database file or entry. The margins below are those that it gives for the
+committed pins in ``make hold-cases`` (``runs/hold``). The routed delays of
+the I/O cells are the same there as on every pin and seed of
+``runs/pnr/run8``, except for the route of a pad clock.
 
 SDRAM
 ~~~~~
@@ -92,10 +162,12 @@ Commands, addresses, DQM and write data leave from ``OFS1P3BX`` cells on
 ``D1 = 0`` on ``clk_sdram_fwd``, which lags ``clk_sdram`` by ``phi``. None of
 these registers takes a reset, so every SDRAM pin changes only at a
 ``clk_sdram`` edge, in reset too. Time 0 is the ``clk_sdram`` edge at which
-the I/O cells launch a command.
+the I/O cells launch a command. Both clocks come from the UR PLL through a
+``DCCA`` each (0.15 ns routed), so their insertion delays cancel apart from
+the skew of 0.3 ns, which is taken on both sides of the forwarded edge.
 
 The budget uses the 3.3 V 16M x 32 part at the -7 speed grade, together with
-the ECP5 and board figures of the table above and the following.
+the figures of the table above and the following.
 
 =============================================== ============== ==========================================
 Figure                                          Value          Source
@@ -111,44 +183,44 @@ input setup of command, address, DQM and data   1.5 ns (A)     same
 input hold (``tIH``)                            0.8 ns (A)     same
 output to high impedance at CAS latency 3       5.4 ns (A)     same
 (``tHZ``), maximum
-phase error and jitter of ``CLKOS`` against     ±0.2 ns (A)
-``CLKOP``
 =============================================== ============== ==========================================
 
 The AC table of a 16M x 32 part at 3.3 V could not be read, so ``tOH``,
 ``tIS``, ``tIH`` and ``tHZ`` are taken from a 3.3 V 512 Mb part of the same speed
-grade in another organization. Replace them, and the ECP5 figures, once the
-board parts and the grade 8 data sheet values are fixed.
+grade in another organization. Replace them once the board parts are fixed.
 
-The forwarded edge reaches the part between ``phi + 3.4`` and ``phi + 5.6``
-ns. That is clock to pin and trace (3.9 to 5.1 ns), widened on both sides by
-the I/O-cell skew (0.3 ns) and the PLL phase error (0.2 ns). Commands and
-write data reach the part between 3.9 and 5.1 ns and are sampled at that
-edge. The first word of a READ is driven from ``tAC`` after the second edge
-that follows to ``tOH`` after the third, and it takes 0.4 to 0.6 ns back.
-The table gives the four conditions, with the read captured at the fourth
-``clk_sdram`` edge after launch (32 ns).
+A command leaves its ball 2.94 to 3.31 ns after time 0 (output register,
+``IOLDO`` wire and ``LVCMOS33`` buffer) and reaches the part between 3.34
+and 3.91 ns. The forwarded clock leaves its ball ``phi + 2.66`` to ``phi +
+3.04`` ns after time 0 and reaches the part between ``phi + 2.56`` and
+``phi + 4.14`` ns, which includes the trace, the skew and the PLL phase
+error. The first word of a READ is driven from ``tAC`` after the second
+edge that follows to ``tOH`` after the third. It takes 1.37 to 1.62 ns back
+to the input register (trace, ``LVCMOS33`` input and ``PADDI`` wire), which
+captures it at the fourth ``clk_sdram`` edge after launch (32 ns).
 
 ========================== ================================================== ===============
 Check                      Condition                                          Window
 ========================== ================================================== ===============
-command and write setup    ``phi + 3.4 - 5.1 >= 1.5``                         ``phi >= 3.2``
-command and write hold     ``8 + 3.9 - (phi + 5.6) >= 0.8``                   ``phi <= 5.5``
-read setup at 32 ns        ``phi + 5.6 + 16 + 5.4 + 0.6 + 0.5 <= 32``         ``phi <= 3.9``
-read hold at 32 ns         ``phi + 3.4 + 24 + 2.5 + 0.4 - 1.0 >= 32``         ``phi >= 2.7``
+command and write setup    ``phi + 2.558 - 3.911 >= 1.5``                     ``phi >= 2.853``
+command and write hold     ``8 + 3.337 - (phi + 4.136) >= 0.8``               ``phi <= 6.401``
+read setup at 32 ns        ``phi + 4.136 + 16 + 5.4 + 1.620 <= 32 - 0.317``   ``phi <= 4.527``
+read hold at 32 ns         ``phi + 2.558 + 24 + 2.5 + 1.371 >= 32 + 0.258``   ``phi >= 1.829``
 ========================== ================================================== ===============
 
-The common window is 3.2 to 3.9 ns. Inside it the PLL can set 3.25, 3.5 or
-3.75 ns, and ``phi`` is set to 3.5 ns (``CLKOS_CPHASE=4``,
-``CLKOS_FPHASE=6``). That leaves 0.3 ns of command setup margin and 0.4 ns of
-read setup margin, the smallest of the design. A capture at 40 ns would
-need ``phi`` from 10.7 to 11.9 ns, which is the same clock one period later
-and therefore the same capture. The command register of ``sdram_ctrl`` is
-a cycle ahead of the launch, so the first word is on ``phy_dq_in`` five
+The common window is 2.85 to 4.53 ns, and the PLL can set every step from
+3.0 to 4.5 ns inside it. ``phi`` is set to 3.75 ns (``CLKOS_CPHASE=4``,
+``CLKOS_FPHASE=7``), the step nearest the centre of the window (3.69 ns).
+That leaves 0.90 ns of command setup, 2.65 ns of command hold, 0.78 ns of
+read setup and 1.92 ns of read hold margin. A capture at 40 ns would need
+``phi`` from 9.83 to 12.53 ns, which is the same clock one period later and
+therefore the same capture. The command register of ``sdram_ctrl`` is a
+cycle ahead of the launch, so the first word is on ``phy_dq_in`` five
 cycles after the READ is on the command register. This is the controller's
-``READ_LATENCY`` of 5, and it holds only inside the window. At 4.0 ns (180
-degrees) the first word misses the read setup at 32 ns by 0.1 ns and the hold
-at 40 ns, so no read latency works there.
+``READ_LATENCY`` of 5, and it holds only inside the window. At 4.75 ns the
+first word misses the read setup at 32 ns by 0.22 ns and the hold at 40
+ns, so no read latency works there, and at 2.75 ns the commands miss their
+setup by 0.10 ns.
 
 The budget holds for reads and writes at the same ``phi``, so no second
 capture clock is needed. The DQ turnaround is not budgeted. Every burst
@@ -160,23 +232,25 @@ Checking the budget in simulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The testbenches run the PHY with zero delay and ``sdram_clk`` at the set
-3.5 ns. ``tb/sdram_model.sv`` adds the board. It delays its clock by
-``CLOCK_DELAY`` and the other inputs by ``INPUT_DELAY``, checks ``tIS`` and
-``tIH`` at the part, and returns read data ``READ_RETURN_DELAY`` late against
-a zero-delay part (clock delay plus the trace back). Read data show as
-unknown wherever the input register's setup or hold would fail. The defaults
-are the nominal 4.5, 4.5 and 5.0 ns, and ``+sdram_clock_delay=``,
-``+sdram_input_delay=`` and ``+sdram_read_return_delay=`` override them. A
-run at another phase moves the clock delay by the difference from 3.5 ns and
-takes the delays that bind at that edge.
+3.75 ns, with every ``clk_sdram`` edge at the I/O cells. ``tb/sdram_model.sv``
+adds the I/O cells and the board. It delays its clock by ``CLOCK_DELAY`` and
+the other inputs by ``INPUT_DELAY``, checks ``tIS`` and ``tIH`` at the part,
+and returns read data ``READ_RETURN_DELAY`` late against a zero-delay part
+(clock delay, trace back and input buffer). Read data show as unknown
+wherever the input register's setup (0.317 ns) or hold (0.258 ns) would
+fail. The defaults are the typical 3.35, 3.62 and 4.85 ns, and
+``+sdram_clock_delay=``, ``+sdram_input_delay=`` and
+``+sdram_read_return_delay=`` override them. A run at another phase moves
+the clock delay by the difference from 3.75 ns and takes the delays that
+bind at that edge.
 
 ================ ========== ================ ================ ====================== ========
 Run              Phase (ns) Clock delay (ns) Input delay (ns) Read return delay (ns) Expected
 ================ ========== ================ ================ ====================== ========
-lower edge       3.25       3.15             5.1              3.55                   pass
-upper edge       3.75       5.85             3.9              6.45                   pass
-below the window 3.0        2.9              5.1              3.3                    fail
-above the window 4.0        6.1              3.9              6.7                    fail
+lower edge       3.00       1.808            3.911            3.179                  pass
+upper edge       4.50       4.886            3.337            6.506                  pass
+below the window 2.75       1.558            3.911            2.929                  fail
+above the window 4.75       5.136            3.337            6.756                  fail
 ================ ========== ================ ================ ====================== ========
 
 ``tests/unit/mem/sdram_phase_window.sh`` runs the SDRAM subsystem test at the
@@ -187,27 +261,42 @@ above the window.
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
-nextpnr times no pin, so the clock to pin, skew and input register figures
-of the routed design are never checked against this budget. Trace lengths,
-loading, drive strength and signal integrity of the board are assumed, and so
-is the PLL phase error. Each simulation applies one value per delay. The edge
-runs combine the earliest clock with the latest commands and the latest clock
-with the latest read data, and other combinations at the same phase are not
-run. The budget does not credit the tracking of clock and data outputs on one
-die, which makes it pessimistic.
+The insertion delay and skew of the primary network, the PLL phase error,
+the trace lengths, loading, drive strength and signal integrity of the
+board are assumed. The hold check computes the budget from the routed
+design but cannot see these. Each simulation applies one value per delay.
+The edge runs combine the earliest clock with the latest commands and the
+latest clock with the latest read data, and other combinations at the same
+phase are not run. The budget does not credit the tracking of clock and
+data outputs on one die, which makes it pessimistic.
 
 Video
 ~~~~~
 
-The UL PLL cancels the clock-tree delay of ``clk_vin``, so the video-in
-registers sample at the pin edge within the PLL phase error (0.3 ns, A).
-That leaves 2.0 - 0.5 - 0.3 = 1.2 ns of setup and 2.0 - 1.0 - 0.3 = 0.7 ns of
-hold margin.
+``vin_clk`` enters on C2 (``ULC_GPLL0T_IN``) and feeds the UL PLL, whose
+``CLKOP`` drives the primary network through the ``DCCA`` ``clk_vin_buffer``
+of ``clock_gen``. ``CLKFB`` is taken from that network, so the PLL lines up
+the clock at the end of the network with the clock at its input, and the
+insertion delay cancels apart from the skew between the feedback and the
+I/O cells (0.3 ns). The data pass the ``LVCMOS33`` input and the ``PADDI``
+wire to ``IDDRX1F`` cells, whose rising half is used, and reach them 0.97 to
+1.02 ns after their balls. The clock passes the same input buffer and
+0.25 ns of dedicated routing to ``CLKI``. With the skew and the PLL phase
+error (0.3 ns, A) the registers sample 0.57 to 1.82 ns after the ``vin_clk``
+edge at its ball. That leaves 1.25 ns of setup and 0.95 ns of hold margin.
 
-The video-out data leave 3.5 to 4.5 ns after a ``clk_vout`` edge, and the
-inverted ``vout_clk`` rises 6.73 ns later through the same kind of cell. The
-sink sees 10.23 - 4.5 - 1.5 = 4.2 ns of setup and
-(13.47 + 3.5) - (6.73 + 4.5) - 1.0 = 4.7 ns of hold margin.
+Without the buffer in ``clock_gen``, nextpnr feeds ``CLKFB`` from the PLL's
+own output net through general routing, which took 0.586 to 0.696 ns in
+``runs/pnr/run8``. The PLL then cancels that route instead of the network,
+the registers sample up to 3.08 ns after the pin edge, and the hold margin
+was -0.31 ns at the greatest insertion delay.
+
+The video-out data leave from ``ODDRX1F`` cells on ``vout_osc`` with both
+halves equal, 2.66 to 3.04 ns after a ``clk_vout`` edge at the I/O cells.
+The inverted ``vout_clk`` leaves from an ``ODDRX1F`` with ``D0 = 0`` and
+``D1 = 1``, so it rises half a period (6.73 ns) later through the same kind
+of cell. With the trace of each pin and the skew between the cells, the
+sink sees 4.36 ns of setup and 4.86 ns of hold margin.
 
 RGMII
 ~~~~~
@@ -219,58 +308,75 @@ after the edge, and after the skew of the board traces the data are valid
 E13 (``PCLKT1_1``) and reaches the ``IDDRX1F`` cells through a ``DCCA`` and
 the primary network. ``rgmii_rxd`` and ``rgmii_rx_ctl`` pass a ``DELAYF``
 before their ``IDDRX1F`` cells, whose tap is set by ``RX_DELAY`` (interface
-chapter, receive delay). The routed delays below come from the SDF of the
-RGMII pins placed alone on their balls (``make hold-cases``). They are the
-same for all five data pins.
+chapter, receive delay). Clock and data pass the same ``LVCMOS25`` input
+buffer, whose delay therefore cancels at one corner. The routed delays are
+the same for all five data pins.
 
 ========================================== ==================
 Path (nextpnr grade 8, min to max)         Delay
 ========================================== ==================
-``rgmii_rxc`` pad to ``IDDRX1F`` clock     0.712 to 0.779 ns
+``rgmii_rxc`` pad to ``DCCA``              0.550 to 0.574 ns
 data pad to ``IDDRX1F`` data, tap 0        0.150 ns
-``DELAYF`` step                            25 ps (A)
 ========================================== ==================
 
-With the data delay ``d`` and the clock delay ``c`` at the cell, the data
-are valid from ``-1.0 + d - c`` to ``1.0 + d - c`` around the sampling edge.
-The setup margin is therefore ``1.0 - 0.5 - (d - c)`` and the hold margin
-``1.0 - 1.0 + (d - c)``, with the input register figures of the table above.
-The window for ``d - c`` runs from 0 to 0.5 ns, and its centre is 0.25 ns.
-The skew of 0.3 ns between I/O cells of one clock (A) narrows the window
-that all five pins share to 0.2 ns, or 8 taps.
+With the data delay ``d`` and the clock delay ``c`` from the balls to the
+cell, the data are valid from ``-1.0 + d - c`` to ``1.0 + d - c`` around the
+sampling edge. The setup margin is ``1.0 - 0.305 - (d - c)`` and the hold
+margin ``1.0 - 0.197 + (d - c)``, so ``d - c`` may run from -0.803 to 0.695
+ns. The skew of 0.3 ns between the five cells narrows the window that they
+share to -0.653 to 0.545 ns, which is 1.198 ns or 47.9 taps.
 
-nextpnr gives every arc of the primary network zero delay, so ``c`` is the
-routed 0.78 ns plus the insertion delay of 1.0 to 2.0 ns (A). The centre of
-the window then needs a data delay of 1.88 to 2.88 ns, which is tap 75 to
-115, and no fixed tap serves the whole range. The reset tap of 95 is the
-centre for an insertion delay of 1.5 ns and keeps a positive margin for
-1.4 to 1.6 ns. Outside that range the port hunts for the window in steps of
-4 taps, half the shared window, so one step always lands inside it. At
-2.0 ns of insertion delay the window reaches tap 127.
+``c`` is the routed 0.550 to 0.574 ns plus the insertion delay of 1.0 to 2.0
+ns (A), and ``d`` is 0.150 ns plus 25 ps a tap. Over the whole range of
+insertion delay and both corners the shared window holds taps 70.8 to 77.8,
+because the window (1.198 ns) is wider than the range of the clock delay
+(1.024 ns). The reset tap of 74 lies inside it with at least 0.079 ns to
+either edge (taps 70.8 and 77.8), so the port receives from the first
+frame without a hunt on any board whose insertion delay lies in the
+assumed range. ``RX_DELAY`` resets to ``0x2000004A``. Outside that range
+the port hunts for the window in steps of 4 taps, a twelfth of the shared
+window.
 
+Calibration still earns its place. A fixed tap has to serve the whole
+assumed range of insertion delay, which leaves it 0.079 ns on each side,
+and nothing for the drift of the paths or an error in the assumed figures.
 After calibration the tap sits at the centre of the window measured on the
 board, to within 2 taps (0.05 ns) with the procedure of the interface
-chapter, which steps by 4 taps. The drift of the clock and data paths after
-calibration is taken as ±0.15 ns (A). This leaves 0.10 - 0.05 - 0.15 =
--0.10 ns of setup and of hold margin, so **the receive budget is not met**
-on the assumed figures. No tap and no clock scheme closes it while the
-input cell takes 1.5 ns and the cell skew 0.3 ns of the 2.0 ns window. The
-budget has to be redone with the datasheet figures of the ECP5 DDR inputs,
-which replace the input register and skew rows of the table above.
-Calibration removes the routed and inserted clock delay from the budget,
-which a fixed tap cannot do.
+chapter, which steps by 4 taps. With the drift of the clock and data paths
+after calibration (±0.15 ns, A) that leaves 0.599 - 0.05 - 0.15 = 0.399 ns
+of setup and of hold margin, five times as much, on any insertion delay.
+
+E13 is a dedicated clock pin, but the routing graph of nextpnr has no wire
+from its pad to the clock entry ``G_JPCLKT11``, which it reaches only
+through the site's ``DLLDELD``. nextpnr therefore takes the clock into the
+primary network through general routing and a ``PCLKCIB`` entry, and its
+router chose that route anew on every seed. In ``runs/pnr/run8`` the route
+took 0.550 to 0.574 ns on seeds 1 to 3 and 0.784 to 0.946 ns on seed 4,
+where the reset tap would have had to lie between taps 85.7 and 87.2. No
+single tap served all four seeds. ``flow/clock_sites.py``, run with
+``--pre-place``, places every ``DCCA`` fed from a pad at the site with the
+quickest path and locks that path. ``rgmii_rxc`` then reaches a ``DCCA`` on
+the top edge behind ``TLQPCLKCIB0`` (``TDCC1`` or ``TDCC8``, as the other
+clocks leave them free) in 0.550 to 0.574 ns on every seed. nextpnr 0.11.1
+takes the script as a second ``--pre-place`` after the floorplan and runs
+both in the order given. Until ``flow/pnr.sh`` passes it, ``make pnr``
+routes the clock anew on every seed.
 
 ``flow/hold_check.py`` computes these figures for every seed of ``make pnr``
 from the routed delays of each pin and the ``DEL_VALUE`` of the bitstream
-configuration, at the nominal insertion delay and at both ends of its
-range, with the window cut to the tap range. It fails when a calibrated
-margin is negative or when the reset tap lies outside the window at the
-nominal insertion delay.
+configuration, at the least, the nominal and the greatest insertion delay,
+with the window cut to the tap range. It fails when a calibrated margin is
+negative or when the reset tap lies outside the window at any insertion
+delay of the range.
 
 ``rgmii_txd``, ``rgmii_tx_ctl`` and ``rgmii_txc`` leave from ``ODDRX1F``
 cells on ``clk_tx``, with ``D0 = 1`` and ``D1 = 0`` for the clock, so TXC is
-edge-aligned with its data. The PHY adds the delay, and the budget holds
-while the output skew of the three groups stays within 0.5 ns (A).
+edge-aligned with its data. The PHY adds the delay, and it takes a skew of
+±0.5 ns (A) at its pins. Every pin leaves its ball 2.58 to 2.61 ns after the
+``clk_tx`` edge at its cell. With the skew of 0.3 ns between the cells and
+a trace mismatch of 0.1 ns (A), data and clock differ by at most 0.434 ns,
+which leaves 0.066 ns of margin. The board must therefore match the traces
+of the transmit group to within 0.1 ns.
 
 On both sides the rising edge carries data bits 3:0 and the enable (RX_DV or
 TX_EN), and the falling edge carries bits 7:4 and the enable XOR the error
@@ -288,7 +394,7 @@ for ``DEL_MODE="USER_DEFINED"`` with ``DEL_VALUE=0``, because the database
 holds only the ``DEL_VALUE`` field, so ``SCLK_CENTERED`` programs tap 0. A
 ``USER_DEFINED`` value reaches the bitstream as the 7-bit word
 ``IOLOGICA.DELAY.DEL_VALUE`` or ``IOLOGICB.DELAY.DEL_VALUE`` of each pin
-(``1011111`` for 95 taps). The SDF is the same at every tap.
+(``1001010`` for 74 taps). The SDF is the same at every tap.
 
 MDIO
 ~~~~
@@ -302,18 +408,23 @@ bit first. It takes 1,024 ``clk_ref`` cycles (40.96 µs), and ``MDIO_STATUS``
 bit 31 is set for all of them.
 
 The master changes ``phy_mdio`` in the same cycle as it lowers MDC, so the
-PHY sees 320 ns of setup and 320 ns of hold around each rising edge. This
-holds at the pins only while ``phy_mdc``, the MDIO output and its enable
-pass the same number of registers on the way out. For a
+PHY sees 320 ns of setup and 320 ns of hold around each rising edge at the
+registers. This holds at the pins only while ``phy_mdc``, the MDIO output
+and its enable pass the same number of registers on the way out. For a
 read it releases ``phy_mdio`` from the first turnaround bit to the end of
 the frame. It takes each read bit 15 cycles (600 ns) after it raised MDC,
 one cycle before the next rising edge. The input passes a two-flop
 synchronizer, so the value taken was on the pin 520 ns after the rising
 edge. The output register of ``phy_mdc`` and the input register of
 ``phy_mdio`` in the I/O cells take one cycle more each, which moves this
-point to 440 ns after the rising edge at the pins. The PHY drives MDIO
-within 300 ns of a rising edge and holds it until the next one, so the read
-has 140 ns of setup and 200 ns of hold margin.
+point to 440 ns after the rising edge at the cells.
+
+``phy_mdc`` leaves from an ``ODDRX1F``, and ``phy_mdio`` from an output and
+an enable register, all ``LVCMOS25``. The PHY needs 10 ns of setup and hold
+and drives MDIO within 300 ns of a rising MDC (IEEE 802.3, clause 22.3.4).
+With the cell, trace and skew figures the PHY sees 309.2 ns of setup and
+309.5 ns of hold margin, and the read has 134.6 ns of setup and 203.7 ns of
+hold margin.
 
 Hold timing
 -----------
@@ -334,25 +445,41 @@ input it takes the earliest data from registers on the same source. The hold
 slack is the launch clock arrival plus clock to output plus data delay, less
 the capture clock arrival and the hold time. It is computed at the min, typ
 and max corners of the SDF separately, and the worst slack of each clock is
-reported. Pairs on different sources are left to the crossing cells below. A
-negative slack, a line that the check cannot parse, a missing SDF or a design
-without any register pair fails the run. The check also bounds every path
-between two clocks, where clock to output, data and setup at the max corner
-must stay below the 8 ns of the crossing section below, and it computes the
-RGMII receive margins above. ``make hold-cases`` runs nextpnr and the check on the
-planted designs of ``tests/cases/hold``, and ``make pnr-smoke`` runs the whole
+reported. Pairs on different sources are left to the crossing cells below.
+
+The I/O logic cells enter with the database figures of their mode in place
+of nextpnr's placeholders, for example 0.281 ns from clock to output of an
+``IDDRX1F`` and 0.364 ns of an input register, against 0.5 ns in the SDF.
+nextpnr gives the primary network no delay and therefore no skew between two
+sinks of one clock. The check takes the assumed skew of 0.3 ns (A) off every
+hold slack, and it fails the run on a slack that is negative after it, on a
+line that it cannot parse, on a missing SDF or database and on a design
+without any register pair. The check also bounds every path between two
+clocks, where clock to output, data and setup at the max corner must stay
+below the 8 ns of the crossing section below, and it computes the pin
+budgets above.
+
+On the routing of ``runs/pnr/run8`` the worst hold slack is 0.317 ns on
+seeds 1 and 3, at an address input of a ``DP16KD`` (``clk_sdram`` and
+``clk_tx``), which leaves 0.017 ns after the skew. On seeds 2 and 4 it is
+0.394 ns, or 0.094 ns after the skew (``runs/hold``). ``make hold-cases`` runs nextpnr and the check on
+the planted designs of ``tests/cases/hold``, among them every pin of the top
+level with its own I/O cells, and ``make pnr-smoke`` runs the whole
 place-and-route flow on a small design with both PLLs.
 
 Hold is not checked in the following places:
 
-- the skew of the primary network, which nextpnr models as zero delay (every
-  clock of the last full routed design in ``runs/hold`` keeps at least
-  0.31 ns of hold slack, which covers a skew up to that value);
-- the I/O logic cells, for which the model holds placeholders (setup 0.1 ns,
-  hold 0, clock to output 0.5 ns) and gives the ``DELAYF`` no delay;
-- the pins of the SDRAM and video interfaces, which the budgets above cover
-  with assumed figures;
-- variation between launch and capture within one corner.
+- a skew of the primary network above the assumed 0.3 ns, because no ECP5
+  data-sheet figure for it was found;
+- the data inputs of ``ODDRX1F`` cells, the reset inputs of ``IDDRX1F`` and
+  ``ODDRX1F`` cells and the ``DELAYF`` controls, where the database has no
+  figure and nextpnr's placeholder (hold 0) remains;
+- variation between launch and capture within one corner, and a capture on
+  a falling edge, which is compared with the launch edge itself.
+
+The pin budgets rest on the assumed figures of the I/O timing table. The
+check sees the routed delays and the database figures of every pin, but not
+the board, the primary network or the PLL phase error.
 
 Clock crossings
 ---------------

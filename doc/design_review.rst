@@ -102,7 +102,7 @@ run was made for them before the design was changed.
      - DQ was captured on a second, phase-shifted PLL output that the plan treated as asynchronous. SDR SDRAM has no read strobe, so the first word is marked only by a cycle count from the READ command in ``clk_sdram``. Through a synchronizer that marker can land a cycle early or late with phase and temperature, shifting every word of a tile by one (two pixels), and a direct transfer loses its timing check.
      - medium
      - DQ is captured on ``clk_sdram`` in the I/O cell, and the phase shift is on the forwarded clock (``ODDRX1F`` with constant data on ``clk_sdram_fwd``). Reads and writes are budgeted at that phase.
-     - The SDRAM I/O budget of the clock chapter and the pack check of ``make test-synth`` (95 ``IOLOGIC`` cells hold every SDRAM register). ``make sdram-phase-window`` runs the subsystem test and ``tb_top`` with the pin delays of both edges of the 3.25 to 3.75 ns window, and fails outside it (runs/sdram-timing).
+     - The SDRAM I/O budget of the clock chapter and the pack check of ``make test-synth`` (95 ``IOLOGIC`` cells hold every SDRAM register). ``make sdram-phase-window`` runs the subsystem test and ``tb_top`` with the pin delays of both edges of the 3.0 to 4.5 ns window, and fails outside it (runs/sdram-timing). ``flow/hold_check.py`` computes the budget from the routed delays on every seed of ``make pnr``, and ``make hold-cases`` shows it failing at 4.75 ns.
    * - S5
      - With one stored request, tool A's resend after tool B's request no longer matched and was executed twice, for example a soft reset firing twice.
      - high
@@ -111,8 +111,8 @@ run was made for them before the design was changed.
    * - T1
      - The receive budget applied the PHY's own valid time of 1.2 ns at the FPGA balls, with no board skew. At the receiver the data are valid 1.0 ns each side, so the window shared by the five pins is 0.2 ns (8 taps), the calibrated margin is -0.10 ns, and a hunt step of 8 taps can jump over the whole window.
      - high
-     - The clock chapter budgets 1.0 ns at the balls (A) and states that the receive budget is not met on the assumed input-cell figures. The hunt steps by 4 taps, half the shared window.
-     - ``flow/hold_check.py`` in every ``make pnr`` and ``make hold-cases`` (the committed routing fails on the assumed window and passes with 1.2 ns, tap 0 fails on its reset tap). The ``rx_delay`` unit test checks the step of 4 and the wrap.
+     - The clock chapter budgets 1.0 ns at the balls (A) and the input cell with the device's own figures (``IDDRX1F`` setup 0.305 ns, hold 0.197 ns), which leaves a shared window of 1.2 ns (48 taps). The hunt steps by 4 taps.
+     - ``flow/hold_check.py`` in every ``make pnr`` and ``make hold-cases`` (with the device's own input-cell figures the committed pins keep 0.40 ns after calibration and the reset tap lies inside the window over the assumed insertion range, tap 0 fails on its reset tap). The ``rx_delay`` unit test checks the step of 4 and the wrap.
    * - T2
      - Calibration judged a tap by ``NET_RX_DROPS``, which also counts good frames for other stations, a full receive buffer and frames damaged during the moves. One broadcast frame during a trial at the window centre split the passing taps and moved the chosen tap 0.12 to 0.18 ns off centre.
      - high

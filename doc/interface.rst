@@ -215,7 +215,7 @@ Address     Name                  Type Reset          Function
                                                       PHY address, bit 26 write, starts a transaction
 ``0x02A4``  ``MDIO_STATUS``       RO   ``0``          bit 31 busy, bits 15:0 last read data
 ``0x02A8``  ``PHY_CONTROL``       RW   ``0``          bit 0 hold ``phy_rst_n`` low
-``0x02AC``  ``RX_DELAY``          RW   ``0x2000005F`` bits 6:0 receive data delay in taps, bits
+``0x02AC``  ``RX_DELAY``          RW   ``0x2000004A`` bits 6:0 receive data delay in taps, bits
                                                       14:8 trial delay, bits 23:16 trial length in
                                                       units of 4,096 ``clk_ref`` cycles, bit 29
                                                       hunt, bit 30 reads as 1 while the delay moves,
@@ -796,11 +796,12 @@ Receive delay
 
 ``rgmii_rxd`` and ``rgmii_rx_ctl`` pass a delay line before their input
 registers. It has 128 taps of about 25 ps, and ``RX_DELAY`` bits 6:0 set
-the tap in use. The reset value of 95 centres the receive window on the
-assumed clock insertion delay (clock chapter, RGMII). The port corrects a
-wrong tap by itself (hunting), and you set the exact tap of your board by
-calibration after every power-on or button reset. Only these two resets
-restore ``RX_DELAY``.
+the tap in use. The reset value of 74 lies inside the receive window over
+the whole assumed range of clock insertion delay (clock chapter, RGMII), so
+the port receives from the first frame. The port corrects a wrong tap by
+itself (hunting), and you set the exact tap of your board by calibration
+after every power-on or button reset. Only these two resets restore
+``RX_DELAY``.
 
 A change of the tap moves the delay line by one tap every 16 ``clk_ref``
 cycles (640 ns), so a move over the whole range takes 81 us. ``RX_DELAY``

@@ -75,19 +75,19 @@ touched page, so a full-size run costs about 70 MB.
 The pins of the simulation are the FPGA pins, and the model adds the board.
 It delays ``sdram_clk`` to the part by ``CLOCK_DELAY`` and the other inputs by
 ``INPUT_DELAY``, checks ``tIS`` and ``tIH`` there, and returns read data
-``READ_RETURN_DELAY`` later than a zero-delay part would. A read word shows
-as unknown at the FPGA pins from ``CAPTURE_HOLD`` before it may change until
-``CAPTURE_SETUP`` after it is valid, so the zero-delay input register of the
-simulation takes X wherever the ECP5 input register would miss its setup or
-hold. ``+sdram_clock_delay=``, ``+sdram_input_delay=`` and
+``READ_RETURN_DELAY`` later than a zero-delay part would, which includes the
+FPGA's input buffer. A read word shows as unknown from ``CAPTURE_HOLD``
+before it may change until ``CAPTURE_SETUP`` after it is valid, so the
+zero-delay input register of the simulation takes X wherever the ECP5 input
+register would miss its setup or hold. ``+sdram_clock_delay=``, ``+sdram_input_delay=`` and
 ``+sdram_read_return_delay=`` override the three delays. The model samples
 the pins ``SAMPLE_LEAD`` (1 ns) before the next edge at the part, predicted
 from the last period, because a sample at the edge races with the delayed
 pins. ``SAMPLE_LEAD`` must stay below ``tIS``.
 
 The defaults are 3.3 V figures for a 16M x 32 part at CAS latency 3 and
-125 MHz, with the nominal board delays at the forwarded-clock phase of
-3.5 ns. The pin timing figures and the board delays are those of the clock
+125 MHz, with the nominal board and I/O cell delays at the forwarded-clock
+phase of 3.75 ns. The pin timing figures and the board delays are those of the clock
 chapter (Clocks and resets, section SDRAM), which names their sources.
 Figures marked (A) are assumed, and a figure that the clock chapter gives
 carries its mark. The figures that it does not give come from a 3.3 V part
@@ -100,10 +100,10 @@ Parameter                  Figure                 Default          In clock chap
 ``T_AC3``                  tAC at CAS latency 3   5.4 ns           yes
 ``T_OH``                   tOH                    2.5 ns (A)       yes
 ``T_IS``, ``T_IH``         tIS, tIH               1.5, 0.8 ns (A)  yes
-``CLOCK_DELAY``            clock to the part      4.5 ns           yes
-``INPUT_DELAY``            inputs to the part     4.5 ns           yes
-``READ_RETURN_DELAY``      read data lateness     5.0 ns           yes
-``CAPTURE_SETUP``,         ECP5 input register    0.5, 1.0 ns (A)  yes
+``CLOCK_DELAY``            clock to the part      3.35 ns          yes
+``INPUT_DELAY``            inputs to the part     3.62 ns          yes
+``READ_RETURN_DELAY``      read data lateness     4.85 ns          yes
+``CAPTURE_SETUP``,         ECP5 input register    0.317, 0.258 ns  yes
 ``CAPTURE_HOLD``           setup, hold
 ``T_CK2_MIN``, ``T_AC2``   tCK, tAC at CAS        10, 6.5 ns (A)   no
                            latency 2

@@ -149,3 +149,183 @@ The check of the calibrated margin does not depend on the routing except at
 the end of the tap range, because calibration removes the clock and data
 delays. It shows the assumed input-cell figures, not the design, as the
 cause of the failure.
+
+## Device cell timing, pin budgets and primary-network skew
+
+### Cause
+
+The SDF of nextpnr holds no figure of the device for the I/O cells. A
+comparison of `routed.sdf` of `runs/pnr/run8` with the Project Trellis
+database (`ECP5/timing/speed_8/cells.json`) cell by cell gave:
+
+| Cell | Database | SDF |
+|---|---|---|
+| IOLOGIC `IDDRX1F` | `DI` setup 0.305, hold 0.197, clock to `RXDATA` 0.281 ns | `DI` 0.1 / 0 on the `SIOLOGIC` of RGMII, no `DI` check on `IOLOGIC`, clock to `RXDATA` 0.5 ns |
+| IOLOGIC `IREG` | `DI` 0.317 / 0.258, `CE` hold 0.062, clock to `INFF` 0.364 ns | no `DI` check, `CE` 0.1 / 0, clock to `INFF` 0.5 ns |
+| IOLOGIC `OREG` | `TXDATA0` setup 0.113, clock to `IOLDO` 1.018 ns | `TXDATA0` 0.1 / 0, no arc to `IOLDO` |
+| IOLOGIC `ODDRX1F` | clock to `IOLDO` 0.739 to 0.743 ns, no setup or hold | `TXDATA0/1` 0.1 / 0, no arc to `IOLDO` |
+| IOLOGIC `TSREG` | `TSDATA0` setup 0.155, clock to `IOLTO` 0.763 ns | `TSDATA0` 0.1 / 0, no arc to `IOLTO` |
+| PIO `LVCMOS33`, `LVCMOS25` | `PADDO`, `PADDT` and `PAD` arcs | no arc at all |
+| `DCCA` and primary network | not in the database | 0 ns |
+
+The SDF holds the routing only: fixed wires between PIO and I/O logic (0.05
+ns pad to `PADDI`, 0.10 ns `IOLDO`, 0.05 ns `IOLTO`, 0.10 ns from the
+`DELAYF`), the routes of the clocks to their `DCCA` and the PLL feedback.
+Nothing of the database is counted twice when it is added to the SDF.
+
+### Fix
+
+`flow/hold_check.py` reads the database at run time (a missing file or entry
+fails), replaces the I/O logic placeholders by the figures of each cell's
+mode, takes an assumed primary-network skew of 0.3 ns off every hold slack
+(no ECP5 data-sheet figure was found, so the chapter keeps 0.3 ns, A), and
+computes the six pin budgets of the clock chapter (`flow/pin_timing.py`)
+from the routed delays and the I/O standards of the LPF. The new RTL sets
+the SDRAM phase to 3.75 ns, the RGMII reset tap to 74 and feeds the UL PLL
+back from the `clk_vin` network, and `flow/clock_sites.py` fixes the route of
+every pad clock to its `DCCA`.
+
+### Run 8 routing with the new figures
+
+`hold_check.py` ran on the four `routed.sdf` of run 8 (read from the release
+clone, outputs in the build folder), with run 8's own configuration (tap
+95, phase 3.5 ns, no `clk_vin_buffer`), and once more for the receive budget
+with `--tap 74`. The check takes 30 to 40 s per seed.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| worst hold slack (ns) | 0.317 | 0.394 | 0.317 | 0.394 |
+| after 0.3 ns of skew (ns) | 0.017 | 0.094 | 0.017 | 0.094 |
+| `rgmii_rxc` pad to `DCCA` (ns) | 0.550-0.574 | 0.550-0.574 | 0.550-0.574 | 0.784-0.946 |
+| RGMII calibrated margin (ns) | 0.399 | 0.399 | 0.399 | 0.399 |
+| RGMII reset tap 95 (ns) | -0.430 | -0.430 | -0.430 | -0.196 |
+| RGMII reset tap 74 (ns) | 0.079 | 0.079 | 0.079 | -0.293 |
+| RGMII transmit (ns) | 0.066 | 0.066 | 0.066 | 0.066 |
+| SDRAM at 3.5 ns (ns) | 0.647 | 0.647 | 0.647 | 0.647 |
+| video in, feedback through general routing (ns) | -0.310 | -0.310 | -0.310 | -0.310 |
+| video out (ns) | 4.356 | 4.356 | 4.356 | 4.356 |
+| MDIO (ns) | 134.6 | 134.6 | 134.6 | 134.6 |
+
+The worst slack sits at an address input of a `DP16KD`, on seed 1 at
+`memory.face_bridge.write_path.data_fifo.storage.memory.0.1/ADB11` on
+`clk_sdram` and on seed 3 at `host.engine.request_buffer.bare.memory.0.0/ADB3`
+on `clk_tx`. Every other clock of every seed keeps 0.394 ns or more (0.488 ns
+for the `vin_clk` pad net). The database
+figures of the I/O logic (clock to output 0.281 and 0.364 ns instead of 0.5
+ns) move no worst slack. The reset inputs of 23 `IDDRX1F` and 29 `ODDRX1F`
+cells, the data inputs of the 29 `ODDRX1F` cells and the 15 `DELAYF`
+controls keep nextpnr's placeholder, because the database holds no figure
+for them.
+
+```
+hold_check: clk_sdram: 3142 endpoints, worst hold slack 0.317 ns (min) at memory.face_bridge.write_path.data_fifo.storage.memory.0.1/ADB11, 0.017 ns after 0.300 ns of skew ok
+hold_check: RGMII receive: clock route 0.784 to 0.946 ns, data route 0.150 to 0.150 ns at tap 0
+hold_check: RGMII receive: worst margin -0.293 ns (reset tap 74 at all) VIOLATED
+hold_check: video in: hold margin -0.310 ns at vin_data[0]
+```
+
+No tap serves all four seeds of run 8: the window over the assumed
+insertion range is taps 70.8 to 77.8 with the route of seeds 1 to 3 and 85.7
+to 87.2 with that of seed 4. The routing graph of nextpnr has no wire from
+the E13 pad to its dedicated clock entry (`G_JPCLKT11` is reachable only
+through the site's `DLLDELD`), so the clock enters the network through
+general routing to `TLQPCLKCIB0`, and the router took another route on seed
+4. The video input missed hold because nextpnr fed `CLKFB` of the UL PLL from
+the PLL's output net through general routing (0.586 to 0.696 ns), so the PLL
+did not cancel the insertion delay of the network.
+
+### Run 8's netlist with the clock sites
+
+The netlist of run 8 was placed and routed again on seeds 1 to 4 with the
+options of `flow/pnr.sh` and `--pre-place flow/clock_sites.py` after the
+floorplan. Every seed printed
+
+```
+clock_sites: rgmii_rxc$TRELLIS_IO_IN to $gbuf$rgmii_rxc$TRELLIS_IO_IN at X67/Y0/TDCC1 through 9 pips, 0.574 ns
+clock_sites: vout_osc$TRELLIS_IO_IN to $gbuf$vout_osc$TRELLIS_IO_IN at X3/Y46/LDCC1 through 5 pips, 0.250 ns
+clock_sites: clk_ref_25$TRELLIS_IO_IN to $gbuf$clk_ref_25$TRELLIS_IO_IN at X123/Y46/RDCC2 through 12 pips, 1.700 ns
+```
+
+and the SDF holds `rgmii_rxc` pad to `DCCA` at 0.550 to 0.574 ns and
+`clk_ref_25` at 1.459 to 1.700 ns (1.855 to 2.143 ns in run 8) on all four.
+Every clock was met on every seed:
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `clk_core` | 50.00 | 60.02 | 65.40 | 64.50 | 60.71 |
+| `clk_sdram` | 125.00 | 141.28 | 139.66 | 147.95 | 129.40 |
+| `clk_tx` | 125.00 | 133.89 | 147.25 | 134.61 | 144.45 |
+| `clk_vin` (PLL) | 74.25 | 97.07 | 107.90 | 101.46 | 99.18 |
+
+With `--tap 74` the receive budget keeps 0.079 ns at the reset tap on all
+four seeds, and the worst hold slack after the skew is 0.017, 0.094, 0.017
+and 0.094 ns, at the same two block RAM inputs as in run 8.
+
+### The new RTL on seed 1
+
+The netlist of this change (`make synth`, 8 `DCCA` with `clk_vin_buffer`)
+was placed and routed on seed 1 with the same options. Every clock was met
+(`clk_core` 60.32, `clk_sdram` 134.37, `clk_tx` 136.84 and `clk_vin` 95.68
+MHz), `CLKFB` of the UL PLL is fed from `clocks.clk_vin_buffer/CLKO`, and the
+check passed every item:
+
+```
+hold_check: RGMII receive: clock route 0.550 to 0.574 ns, data route 0.150 to 0.150 ns at tap 0
+hold_check: RGMII receive: worst margin 0.079 ns (reset tap 74 at all) ok
+hold_check: SDRAM: worst margin 0.777 ns (read setup at sdram_dq[0]) ok
+hold_check: video in: worst margin 0.954 ns (hold at vin_data[0]) ok
+15 passed, 0 failed
+```
+
+| Pin budget | Worst margin (ns) | Check |
+|---|---|---|
+| RGMII receive | 0.399 after calibration, 0.079 at reset tap 74 | reset tap |
+| RGMII transmit | 0.066 | skew against TXC |
+| SDRAM | 0.777 | read setup (command setup 0.897) |
+| video in | 0.954 | hold (setup 1.246) |
+| video out | 4.356 | setup at the sink |
+| MDIO | 134.648 | read setup |
+
+The worst hold slack is 0.394 ns on every clock, 0.094 ns after the skew
+(0.398 ns for the `vin_clk` pad net), and the longest path between clocks is
+5.126 ns. `clock_sites.py` put the `rgmii_rxc` buffer at `TDCC8`, another
+site behind the same `PCLKCIB`, with the same route delay.
+
+### Planted cases
+
+`make hold-cases` now routes the RGMII receive pins and `pin_ring`, every
+pin of the top level with its own I/O cells, with `flow/clock_sites.py`, and
+checks them against the budgets. It ended with `12 passed, 0 failed` in 94 s.
+
+| Case | Plant | `hold_check.py` |
+|---|---|---|
+| `clean` | four-stage shift register | 0.396 ns, 0.096 ns after the skew, pass |
+| `one_net_skew`, `derived_clock`, `long_crossing` | as above | fail as before |
+| `rgmii` | receive pins at the committed tap 74 | calibrated 0.399 ns, reset tap 0.079 ns, pass |
+| `rgmii_tap0` | `DEL_VALUE` 0 | reset tap 0 margin -1.771 ns, fail |
+| `pins` | every pin, committed RTL | every budget met, pass |
+| `pins_phase` | `CLKOS_CPHASE` 5 and `CLKOS_FPHASE` 3 on the UR PLL (4.75 ns) | SDRAM read setup -0.223 ns, fail |
+| `no_database` | `--database` names no file | fail |
+| `no_entry` | database without `PIO:IOTYPE=LVCMOS25` | fail |
+| `missing`, `unparsed` | as above | fail |
+
+```
+hold_check: SDRAM: forwarded clock 4.750 ns after clk_sdram
+hold_check: SDRAM: read setup margin -0.223 ns at sdram_dq[0]
+hold_check: SDRAM: worst margin -0.223 ns (read setup at sdram_dq[0]) VIOLATED
+hold_check: ERROR: build/hold_cases/no_entry.json: no entry PIO:IOTYPE=LVCMOS25
+```
+
+The former `rgmii_wide` case (`--valid 1.2`) is gone, because the committed
+pins now pass on the assumed 1.0 ns.
+
+### Not checked
+
+- The primary network's insertion delay and skew, the board, the PLL phase
+  errors and the external parts are assumed (clock chapter, I/O timing). The
+  check cannot see them in the routed design.
+- The RTL of this change (tap 74, phase 3.75 ns, `clk_vin_buffer`) was
+  placed and routed on seed 1 only. Seeds 2 to 4 were run with run 8's
+  netlist.
+- `flow/pnr.sh` does not pass `flow/clock_sites.py` yet, so `make pnr` still
+  routes the pad clocks anew on every seed.

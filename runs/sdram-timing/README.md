@@ -176,3 +176,66 @@ with read latencies 4 and 6.
 * The capture check of the model relies on the zero-delay input register of
   the simulation branch. The `IFS1P3BX` cells of the synthesis branch are not
   simulated here.
+
+## Window with the device's cell timing
+
+The budget of the clock chapter was redone with the I/O cell figures of the
+Project Trellis database (speed grade 8) in place of the assumed clock to
+pin and input register figures: an output register with its `LVCMOS33`
+buffer takes 2.94 to 3.31 ns to the ball, the forwarded clock's `ODDRX1F`
+2.66 to 3.04 ns, and the input buffer 0.92 to 0.97 ns, and the input
+register needs 0.317 ns of setup and 0.258 ns of hold. The part's figures
+are unchanged. The window grows from 3.2 to 3.9 ns to 2.85 to 4.53 ns, so
+`phi` moves to 3.75 ns (`CLKOS_FPHASE=7`), the PLL step nearest its centre,
+and `READ_LATENCY` stays 5. At 3.75 ns the margins are 0.90 ns of command
+setup, 2.65 ns of command hold, 0.78 ns of read setup and 1.92 ns of read
+hold.
+
+The SDRAM model's defaults follow: `CLOCK_DELAY` 3.35 ns, `INPUT_DELAY`
+3.62 ns, `READ_RETURN_DELAY` 4.85 ns (now including the input buffer) and
+capture setup and hold 0.317 and 0.258 ns. The subsystem test forwards its
+clock at 3.75 ns. The phase-window runs move to the new edges, 3.0 and
+4.5 ns, and just outside them, 2.75 and 4.75 ns (delays in the clock
+chapter). `flow/hold_check.py` now computes the same budget from the routed
+delays, and `make hold-cases` fails it at 4.75 ns (`runs/hold`).
+
+`tests/unit/mem/sdram_phase_window.sh --top` ran after `make test-top`
+(186 passed, 0 failed) with `BUILD=build`:
+
+| Run | Phase | Subsystem test | `tb_top` |
+|---|---|---|---|
+| lower edge | 3.00 ns | 21 passed, 0 failed | 186 passed, 0 failed |
+| upper edge | 4.50 ns | 21 passed, 0 failed | 186 passed, 0 failed |
+| below the window | 2.75 ns | 17 passed, 4 failed | not run |
+| above the window | 4.75 ns | 19 passed, 2 failed | 116 passed, 34 failed |
+| read latency 4 | 3.75 ns | 19 passed, 2 failed | not run |
+| read latency 6 | 3.75 ns | 19 passed, 2 failed | not run |
+
+The script ended with `9 passed, 0 failed` after 41 minutes on a loaded
+machine. Every passing subsystem run captured 53,520 read beats, all inside
+their windows. `tb_top` above the window timed out after 100 ms with wrong
+faces (`FAIL output shows faces equal to the model after the first job`).
+`make test-mem-units` passed 7 of 7 and `make test-host-units` 3 of 3 with
+the new defaults.
+
+The subsystem test at 2.75 ns fails on the commands, as the budget has it:
+
+```
+sdram_model: ERROR input setup at 200225.308 ns: command, address or CKE arrived 1.397 ns before the clock, needs 1.500 ns
+```
+
+and at 4.75 ns every first word is 0.223 ns late for its capture edge:
+
+```
+  read beat captured at 201612.000 ns, usable from 201612.223 to 201616.748 ns, data 646d399d
+FAIL every read beat is captured inside its window at the pins
+```
+
+The first attempt of the run failed at both edges, because the subsystem
+test forwarded its own clock at a fixed 3.5 ns and not through
+`clock_gen`. It now forwards it at 3.75 ns.
+
+`tb_top`, the netlist and the four-state testbenches still set
+`READ_RETURN_DELAY` to 5.0 ns, 0.15 ns later than the new nominal and 0.03 ns
+beyond the budget's latest return. The tests pass with it, and the override
+is left for the change of those testbenches' row timings.
