@@ -20,7 +20,7 @@ def along_edge(pad, location):
 
 
 def quickest_paths(source, pad, goals):
-    # Dijkstra from the pad over free wires, ties broken by wire name
+    # search the free wires from the pad, ties broken by wire name
     best = {str(source): 0}
     came = {str(source): None}
     found = {}
@@ -51,6 +51,16 @@ def quickest_paths(source, pad, goals):
     return found, came
 
 
+def site_of(cell):
+    # an I/O cell is bound to its LOCATE site only at placement
+    if cell.bel is not None:
+        return cell.bel
+    for key, value in cell.attrs:
+        if key == "BEL":
+            return str(value)
+    raise RuntimeError(f"clock_sites: {cell.name} has no site")
+
+
 def trace(came, end):
     pips = []
     key = end
@@ -73,16 +83,6 @@ for name, cell in ctx.cells:
     if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_IO":
         buffers.append((name, cell, net))
 print(f"clock_sites: {len(buffers)} primary clock buffers fed from a pad")
-
-def site_of(cell):
-    # an I/O cell is bound to its LOCATE site only at placement
-    if cell.bel is not None:
-        return cell.bel
-    for key, value in cell.attrs:
-        if key == "BEL":
-            return str(value)
-    raise RuntimeError(f"clock_sites: {cell.name} has no site")
-
 
 for name, cell, net in buffers:
     pad = site_of(net.driver.cell)

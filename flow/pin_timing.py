@@ -11,7 +11,7 @@ PRIMARY_SKEW = 0.3           # between two sinks of the primary network
 TAP_NS = 0.025               # DELAYF step
 TAP_MAX = 127
 TRACE = (0.4, 0.6)           # board trace, each way
-MATCHED_TRACES = 0.1         # mismatch inside the RGMII transmit group
+TX_TRACE_MISMATCH = 0.1      # inside the RGMII transmit group
 MAIN_PLL_ERROR = 0.2         # CLKOS against CLKOP
 VIDEO_PLL_ERROR = 0.3        # UL PLL, CLKI against CLKFB
 RGMII_RX_VALID = 1.0         # data valid either side of RXC at the balls
@@ -262,8 +262,8 @@ def rgmii_transmit(pins):
     rows = []
     for port in pins.ports(r"rgmii_txd\[\d\]|rgmii_tx_ctl"):
         data = pins.output(port)
-        lead = data["out"][1] - clock["out"][0] + PRIMARY_SKEW + MATCHED_TRACES
-        lag = clock["out"][1] - data["out"][0] + PRIMARY_SKEW + MATCHED_TRACES
+        lead = data["out"][1] - clock["out"][0] + PRIMARY_SKEW + TX_TRACE_MISMATCH
+        lag = clock["out"][1] - data["out"][0] + PRIMARY_SKEW + TX_TRACE_MISMATCH
         rows.append(row(port, "late against TXC", RGMII_TX_TOLERANCE - lead))
         rows.append(row(port, "early against TXC", RGMII_TX_TOLERANCE - lag))
     if not rows:

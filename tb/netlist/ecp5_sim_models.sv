@@ -133,6 +133,17 @@ module EHXPLLL #(
 
 endmodule
 
+// primary clock buffer
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  assign CLKO = CLKI && CE;
+
+endmodule
+
 // D0 leaves while SCLK is high and D1 while it is low, both taken at the
 // rising edge.
 module ODDRX1F #(

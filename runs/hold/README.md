@@ -289,7 +289,9 @@ hold_check: video in: worst margin 0.954 ns (hold at vin_data[0]) ok
 The worst hold slack is 0.394 ns on every clock, 0.094 ns after the skew
 (0.398 ns for the `vin_clk` pad net), and the longest path between clocks is
 5.126 ns. `clock_sites.py` put the `rgmii_rxc` buffer at `TDCC8`, another
-site behind the same `PCLKCIB`, with the same route delay.
+site behind the same `PCLKCIB`, with the same route delay. The netlist
+simulation needed a model of the new `DCCA` (`tb/netlist/ecp5_sim_models.sv`),
+and `make netlist-smoke` then passed 10 of 10 checks.
 
 ### Planted cases
 
