@@ -90,11 +90,11 @@ touched page, so a full-size run costs about 70 MB.
 The pins of the simulation are the FPGA pins, and the model adds the board.
 It delays ``sdram_clk`` to the part by ``CLOCK_DELAY`` and the other inputs by
 ``INPUT_DELAY``, checks ``tIS`` and ``tIH`` there, and returns read data
-``READ_RETURN_DELAY`` later than a zero-delay part would. A read word shows
-as unknown at the FPGA pins from ``CAPTURE_HOLD`` before it may change until
-``CAPTURE_SETUP`` after it is valid, so the zero-delay input register of the
-simulation takes X wherever the ECP5 input register would miss its setup or
-hold. ``+sdram_clock_delay=``, ``+sdram_input_delay=`` and
+``READ_RETURN_DELAY`` later than a zero-delay part would, which includes the
+FPGA's input buffer. A read word shows as unknown from ``CAPTURE_HOLD``
+before it may change until ``CAPTURE_SETUP`` after it is valid, so the
+zero-delay input register of the simulation takes X wherever the ECP5 input
+register would miss its setup or hold. ``+sdram_clock_delay=``, ``+sdram_input_delay=`` and
 ``+sdram_read_return_delay=`` override the three delays. The model samples
 the pins ``SAMPLE_LEAD`` (1 ns) before the next edge at the part, predicted
 from the last period, because a sample at the edge races with the delayed
@@ -125,23 +125,24 @@ Parameter                  Figure of the part table
 ``REFRESH_WINDOW``
 ========================== ==========================================
 
-The board delays, nominal at the forwarded-clock phase of 3.5 ns, and the
+The board delays, nominal at the forwarded-clock phase of 3.75 ns, and the
 input register of the FPGA are those of the clock chapter (Clocks and
 resets, section SDRAM).
 
 ========================== ====================== ================
 Parameter                  Figure                 Default
 ========================== ====================== ================
-``CLOCK_DELAY``            clock to the part      4.5 ns
-``INPUT_DELAY``            inputs to the part     4.5 ns
-``READ_RETURN_DELAY``      read data lateness     5.0 ns
-``CAPTURE_SETUP``,         ECP5 input register    0.5, 1.0 ns (A)
+``CLOCK_DELAY``            clock to the part      3.35 ns
+``INPUT_DELAY``            inputs to the part     3.62 ns
+``READ_RETURN_DELAY``      read data lateness     4.85 ns
+``CAPTURE_SETUP``,         ECP5 input register    0.317, 0.258 ns
 ``CAPTURE_HOLD``           setup, hold
 ========================== ====================== ================
 
-The clock and input delays are the ECP5 clock to pin and the board trace,
-both assumed (A) in the clock chapter, each at the middle of its range. The
-read return delay adds the trace back. The top-level testbench, the
+The clock and input delays are the ECP5 clock to pin of the Trellis
+database and the assumed board trace (A) of the clock chapter, each at the
+middle of its range. The read return delay adds the trace back and the
+input buffer of the FPGA. The top-level testbench, the
 subsystem test and the netlist and four-state runs keep the timing defaults
 and scale only the refresh window (below), so the controller's cycle counts
 are checked against the part table. The runs at the edges of the phase
