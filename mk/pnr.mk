@@ -4,7 +4,7 @@ PNR_SEEDS ?= 1 2 3 4
 PNR_ROUTER ?= router1
 
 # scripts run before placement, in this order
-PNR_PRE_PLACE := flow/lane_bels.py
+PNR_PRE_PLACE := flow/lane_bels.py flow/clock_sites.py
 
 .PHONY: pnr pnr-smoke hold-cases
 pnr: $(BUILD)/synth/davit_top.json
@@ -19,7 +19,8 @@ pnr-smoke:
 	yosys -q -l $(BUILD)/pnr_smoke/synth.log -p "read_slang -D SYNTHESIS --top small_chip \
 	    flow/ecp5_cells.sv rtl/top/clock_gen.sv rtl/host/rgmii_rx_io.sv tests/cases/hold/small_chip.sv; \
 	    synth_ecp5 -top small_chip -json $(BUILD)/pnr_smoke/small_chip.json"
-	NETLIST=$(BUILD)/pnr_smoke/small_chip.json PNR_DIR=$(BUILD)/pnr_smoke flow/pnr.sh 1 2
+	NETLIST=$(BUILD)/pnr_smoke/small_chip.json PNR_DIR=$(BUILD)/pnr_smoke PNR_PRE_PLACE=flow/clock_sites.py \
+	    flow/pnr.sh 1 2
 
 hold-cases:
 	HOLD_CASES_DIR=$(BUILD)/hold_cases tests/cases/hold/run_cases.sh

@@ -106,7 +106,7 @@ module tb_top;
   // The clock reaches the part about 4.5 ns late on the board and read data
   // take 0.5 ns back, which a zero-delay run leaves out.
   sdram_model #(.REFRESH_WINDOW(REFRESH_WINDOW),
-                .REFRESH_COUNT(REFRESH_COUNT), .READ_RETURN_DELAY(5.0)) memory (
+                .REFRESH_COUNT(REFRESH_COUNT)) memory (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
     .dq(sdram_dq));

@@ -55,7 +55,7 @@ module fourstate_tb;
     .V_BACK(IN_V_BACK)
   ) source (.vin_clk, .vin_data, .vin_de, .vin_hsync, .vin_vsync);
 
-  sdram_model #(.REFRESH_WINDOW(1.0e6), .REFRESH_COUNT(128), .READ_RETURN_DELAY(5.0)) memory (
+  sdram_model #(.REFRESH_WINDOW(1.0e6), .REFRESH_COUNT(128)) memory (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
     .dq(sdram_dq));
