@@ -234,11 +234,12 @@ module rgmii_host_model #(
   // insertion delay of 1.5 ns.
   realtime rxc_delay = 2.28;
 
-  // Window emulation. The pins carry random values except from valid_before
-  // ahead of each RXC edge at the pins to valid_after behind it, so the
-  // zero-setup sampler of the RTL sees what an input register with 0.5 ns
-  // setup and 1.0 ns hold sees from data valid 1.0 ns either side of the
-  // edge at the balls.
+  // Window emulation. Around a frame the pins carry random values except
+  // from valid_before ahead of each RXC edge at the pins to valid_after
+  // behind it, so the zero-setup sampler of the RTL sees what an input
+  // register with 0.5 ns setup and 1.0 ns hold sees from data valid 1.0 ns
+  // either side of the edge at the balls. Between frames the lines hold the
+  // idle pattern steady, as a PHY drives them.
   bit      window_enable = 0;
   realtime valid_before = 0.5, valid_after = 0.0;
 
@@ -269,26 +270,33 @@ module rgmii_host_model #(
     rgmii_rxd = 4'($urandom);
   endtask
 
-  // one half period with its RXC edge in the centre
-  task automatic half_period(input logic control, input logic [3:0] data, input logic level);
+  // first half of a half period, up to its RXC edge in the centre
+  task automatic drive_edge(input logic control, input logic [3:0] data, input logic level);
     if (window_enable) wait_until(pin_time + 2.0 * (1.0 - ppm * 1e-6) - valid_before);
     rgmii_rx_ctl = control;
     rgmii_rxd = data;
     quarter_step();
     pin_rxc = level;
-    if (window_enable) begin
+  endtask
+
+  // second half, with random pins after the window unless the lines stay idle
+  task automatic finish_half(input bit steady);
+    if (window_enable && !steady) begin
       wait_until(pin_time + valid_after);
       scramble();
     end
     quarter_step();
   endtask
 
+  // With the window on, fetch the next byte at the falling edge, because the
+  // lines stay steady only between two idle bytes.
   initial begin
-    bit         dv, er;
-    logic [7:0] value;
+    bit         dv, er, next_dv, next_er, fetched;
+    logic [7:0] value, next_value;
     rgmii_rxc = 0;
     rgmii_rx_ctl = 0;
     rgmii_rxd = 4'h0;
+    fetched = 0;
     forever begin
       if (!running) begin
         pin_rxc = 0;
@@ -297,12 +305,26 @@ module rgmii_host_model #(
         if (pin_position != 0) frames_cut++;
         pin_frame.delete();
         pin_position = 0;
+        fetched = 0;
         #4.0;
         pin_time = $realtime;
       end else begin
-        next_pin_byte(dv, er, value);
-        half_period(dv, value[3:0], 1'b1);
-        half_period(dv ^ er, value[7:4], 1'b0);
+        if (fetched) begin
+          dv = next_dv;
+          er = next_er;
+          value = next_value;
+        end else begin
+          next_pin_byte(dv, er, value);
+        end
+        fetched = 0;
+        drive_edge(dv, value[3:0], 1'b1);
+        finish_half(!dv && !er);
+        drive_edge(dv ^ er, value[7:4], 1'b0);
+        if (window_enable) begin
+          next_pin_byte(next_dv, next_er, next_value);
+          fetched = 1;
+        end
+        finish_half(!dv && !er && !(fetched && (next_dv || next_er)));
       end
     end
   end

@@ -149,15 +149,24 @@ module rgmii_host_model_test;
     last_change = $realtime;
   end
 
+  // pin changes while no frame is on the pins
+  bit          watch_idle = 0;
+  int unsigned idle_changes = 0;
+
+  always @(rgmii_rxd or rgmii_rx_ctl)
+    if (watch_idle && host.pin_frame.size() == 0 && host.tx_lengths.size() == 0) idle_changes++;
+
   // lag of RXC behind the pins
   always @(rgmii_rxc) rxc_lag = $realtime - last_edge;
 
-  // pins 1 ns after an edge, against the value at the edge
+  // pins 1 ns after an edge inside a frame, against the value at the edge
   always @(host.pin_rxc) begin
     logic [4:0] at_edge;
+    bit         in_frame;
     at_edge = {rgmii_rx_ctl, rgmii_rxd};
+    in_frame = host.pin_frame.size() != 0;
     #1.0;
-    if (host.window_enable && host.running) begin
+    if (host.window_enable && host.running && in_frame) begin
       window_edges++;
       if ({rgmii_rx_ctl, rgmii_rxd} != at_edge) scrambled_edges++;
     end
@@ -400,8 +409,16 @@ module rgmii_host_model_test;
     check(host.valid_before == 0.5 && host.valid_after == 0.0,
           "the window defaults to 0.5 ns before and 0 ns after the edge");
     host.window_enable = 1;
+    #200.0;
+    idle_changes = 0;
+    watch_idle = 1;
     #2000.0;
-    check(shortest_lead > 0.4995 && shortest_lead < 0.5005,
+    watch_idle = 0;
+    check(idle_changes == 0 && rgmii_rx_ctl === 1'b0 && rgmii_rxd === 4'hD,
+          $sformatf("between frames the pins hold RX_CTL low and RXD at 0xD (%0d changes in 2 us)", idle_changes));
+    shortest_lead = 1.0e9;
+    host.read(1, 16'h0024, data, flags);
+    check(flags == 0 && shortest_lead > 0.4995 && shortest_lead < 0.5005,
           $sformatf("by default the pins hold from %0.3f ns before the edges", shortest_lead));
 
     // The loopback samples at the edge at the pins, so give it room after it.
@@ -418,15 +435,15 @@ module rgmii_host_model_test;
           $sformatf("a window set to 0.7 and 0.2 ns holds from %0.3f ns before to %0.3f ns after",
                     shortest_lead, shortest_lag));
     check(window_edges > 200 && scrambled_edges > window_edges * 9 / 10,
-          $sformatf("outside the window the pins change after %0d of %0d edges", scrambled_edges,
+          $sformatf("outside the window the pins change after %0d of %0d edges in frames", scrambled_edges,
                     window_edges));
     host.valid_before = 0.3;
     host.valid_after = 0.9;
     #100.0;
     shortest_lead = 1.0e9;
     shortest_lag = 1.0e9;
-    #2000.0;
-    check(shortest_lead > 0.2995 && shortest_lead < 0.3005 && shortest_lag > 0.8995 && shortest_lag < 0.9005,
+    host.read(1, 16'h0024, data, flags);
+    check(flags == 0 && shortest_lead > 0.2995 && shortest_lead < 0.3005 && shortest_lag > 0.8995 && shortest_lag < 0.9005,
           $sformatf("a window set to 0.3 and 0.9 ns holds from %0.3f ns before to %0.3f ns after",
                     shortest_lead, shortest_lag));
     host.valid_before = 0.5;
