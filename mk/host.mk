@@ -10,11 +10,12 @@ HOST_RTL = $(sort $(wildcard rtl/*/*_pkg.sv)) \
     $(filter-out %_pkg.sv %_sim.sv,$(sort $(wildcard rtl/cells/*.sv rtl/cdc/*.sv rtl/top/io_*.sv rtl/host/*.sv)))
 
 # unit tests: name, top module and sources
-HOST_UNITS := rgmii_host_model host_port rx_delay
+HOST_UNITS := rgmii_host_model host_port rx_delay rx_verdicts
 HOST_UNIT_rgmii_host_model = rgmii_host_model_test tb/rgmii_host_model.sv \
     tests/unit/host/rgmii_host_model_test.sv
 HOST_UNIT_host_port = host_port_test tb/rgmii_host_model.sv $(HOST_RTL) tests/unit/host/host_port_test.sv
 HOST_UNIT_rx_delay = rx_delay_test tb/rgmii_host_model.sv $(HOST_RTL) tests/unit/host/rx_delay_test.sv
+HOST_UNIT_rx_verdicts = rx_verdicts_test $(HOST_RTL) tests/unit/host/rx_verdicts_test.sv
 
 .PHONY: test-host-units FORCE_HOST_UNIT
 TEST_TARGETS += test-host-units
