@@ -21,7 +21,8 @@ Command                   What it runs
 ========================= ==============================================================
 ``make test-top``         the model job at short size, then ``tb_top`` on short frames
 ``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO and video tests
-``make test-host-units``  the PHY and host model self-test and the host port test
+``make test-host-units``  the PHY and host model self-test, the host port test and the
+                          receive delay tests
 ``make test-cdc-units``   the word, pulse and count crossings and the reset controller
 ``make test-core-units``  the core units, trace capture included (Core unit tests)
 ``make test-overrun``     ``tb_top`` with jobs that overrun (design review R7)
@@ -220,7 +221,9 @@ does, and delays RXC by 2.28 ns, which stands for the routed clock delay and
 the assumed insertion delay of the clock chapter that the RTL does not
 model. On request it also drives random values on the data pins outside a
 window around each RXC edge, which stands for the setup and hold of the
-input cells. It sends whole Ethernet frames with preamble and FCS carrying ARP,
+input cells. It does so only next to a frame nibble. Between frames the
+lines stay steady at the idle pattern of a PHY (RX_CTL low, RXD at the
+in-band status ``0xD``). It sends whole Ethernet frames with preamble and FCS carrying ARP,
 IPv4 and UDP. It serves six clients on two host MAC addresses, each with its
 own address, port and sequence numbers, resends a request after a time-out,
 and can drop a response on purpose. It checks each frame that the device
@@ -231,8 +234,10 @@ setup and hold.
 The testbench drives only the pins. It watches a few internal signals
 through the hierarchy, named by the defines ``TB_REG_BUS`` (``dut.core``, the
 core register bus, to count the writes that reach it and to record the trace
-reference) and ``TB_RESETS`` (``dut``, the domain resets, isolation requests
-and soft-reset pulses), and it reads the controller's commands in
+reference), ``TB_RESETS`` (``dut``, the domain resets, isolation requests
+and soft-reset pulses, and the expiry count that ``ISO_TIMEOUTS`` must
+equal) and ``TB_PACKER`` (``dut.core.u_packer``, the lane inputs and write
+port of the packer), and it reads the controller's commands in
 ``dut.memory`` for the fence and the busy cycles per port.
 
 The test runs these steps in order. At full size it stops after step 5 and
@@ -242,8 +247,8 @@ runs the final checks.
    initialized.
 #. Registers over UDP. ``ID``, ``VERSION`` and ``CONTROL`` read their reset
    values, a ``SCRATCH`` write reaches the core bus once and reads back, an
-   unmapped address answers ``reg_error``, and ``NET_MAC_LOW`` and ``NET_IP``
-   read the device address. An ARP request for the device is answered and
+   unmapped address answers ``reg_error``, ``NET_MAC_LOW`` and ``NET_IP``
+   read the device address, and ``ISO_TIMEOUTS`` reads 0. An ARP request for the device is answered and
    one for another address is not. Requests with a bad FCS, a bad IPv4
    checksum, a wrong MAC, IP address or UDP port, a runt, an oversize frame
    and a VLAN tag are dropped, not executed, and counted in ``NET_RX_DROPS``.
@@ -257,7 +262,9 @@ runs the final checks.
 #. First job. Background frames come first, then a frame equal to the model
    faces. ``LANE_MISSES0`` to ``3`` equal ``lane_misses0`` to ``3`` of the model
    summary, ``JOB_ABORTS`` is 0 and the job reads the source at most twice.
-   At full size the job must fit 5,000,000 core cycles.
+   ``PACKER_STALLS`` equals the stalls seen at the lanes and obeys the rule
+   of the packer (Packer stalls below). At full size the job must fit
+   5,000,000 core cycles.
 #. Readouts (R8). A face readout queued for the next job and a source
    readout queued for the next trigger each return the whole buffer in
    order, with ``READOUT_TAG`` in the start word and no datagram sequence
@@ -268,7 +275,8 @@ runs the final checks.
    word, and each sample equals the bus as the testbench recorded it.
 #. Trace and host traffic (R4). One job runs with trace capture on all four
    lanes and one with a host face readout running. The miss counts equal the
-   model after each, and the sink checks the displayed faces.
+   model after each, ``PACKER_STALLS`` is checked as after the first job,
+   and the sink checks the displayed faces.
 #. Cable pull of five input frames. The output keeps running, capture
    resumes within two frames of the clock returning and the pulled frame
    counts in ``FRAMES_INCOMPLETE``. With the cable pulled, with capture frozen
@@ -291,9 +299,10 @@ runs the final checks.
    an output VSYNC and the SDRAM and core resets during a job. Each sequence
    ends within 20 us, and across it ``FRAMES_CAPTURED``,
    ``FRAMES_INCOMPLETE``, ``TRIGGER_DROPS`` and ``JOB_ABORTS`` change by
-   exactly the expected counts, no isolation wait expires and no output frame
-   is bad or cut. A core reset with ``vout_osc`` stopped then ends within the
-   isolation time-out of 4,096 reference cycles, the expiry is counted once,
+   exactly the expected counts, no isolation wait expires (``ISO_TIMEOUTS``
+   read over UDP) and no output frame is bad or cut. A core reset with
+   ``vout_osc`` stopped then ends within the isolation time-out of 4,096
+   reference cycles, ``ISO_TIMEOUTS`` goes up by exactly one,
    the video-out domain stays in reset until its clock returns, and faces
    come back.
 #. Final checks. No fence error, no bad frame, every frame of the configured
@@ -302,6 +311,28 @@ runs the final checks.
 
 A time-out (100 ms of simulated time at short size, 2 s at full size) fails
 the test.
+
+Packer stalls
+~~~~~~~~~~~~~
+
+The specification gives no figure for ``PACKER_STALLS``, so the testbench
+checks it against a bound that follows from the packer's rules. The packer
+holds two block rows, reserved in row order, and frees the older one when
+its last beat has gone to the face-write port. A lane therefore stalls on
+the packer only on a pixel whose block row is at least two rows past the
+oldest row not yet written, and ``PACKER_STALLS`` can be at most four times
+the core cycles in which the packer holds two rows. ``tb_top`` counts the
+lane cycles with ``out_valid`` high and ``out_ready`` low at the packer's
+lane inputs (through the hierarchy), checks every such cycle against the
+rule, and compares their sum over the job with ``PACKER_STALLS``. The rows
+written are taken 16 core cycles back, which allows for the packer's own
+latency, and the whole job must have been seen.
+
+On short frames a block row has only two blocks, fewer than the four
+lanes, so lanes 0 and 1 wait at the end of each block for their partner
+and for the row to drain. The first job of ``make test-top`` stalls 5,736
+lane cycles of its 13,916 core cycles. The full-size job of
+``runs/fullsim`` stalled none.
 
 Stressed and full-size runs
 ---------------------------
@@ -357,11 +388,19 @@ Target              Size     What it checks
 =================== ======== ========================================================
 
 ``make runs-short`` runs the three full-size modes on short frames.
-``make runs-faults`` plants 18 faults in these runs (a shifted face set,
+Each run also compares ``PACKER_STALLS`` of every finished job with the
+stalls seen at the lanes and checks each stall against the packer's rule
+(Packer stalls above). Its final checks count a frame from the device with
+a bad FCS as malformed, because no run resets the transmit domain.
+
+``make runs-faults`` plants 43 faults in these runs (a shifted face set,
 a changed miss count, a capture forced into a held buffer, a held output
 port, a halved budget and others, listed in ``mk/runs.mk``) and passes only
-if each one makes its named check print ``FAIL``. The record of each run is
-kept in ``runs/`` under the name of its target.
+if each one makes its named check print ``FAIL``. Fourteen of them trip the
+setup, job-count and final checks that all run modes share (an SDRAM that
+is never initialized, a dead receive line, a forced refresh, a cut output
+line, a flipped transmit nibble, a held lane and others, runs/overrun). The
+record of each run is kept in ``runs/`` under the name of its target.
 
 Netlist smoke test
 ------------------
@@ -456,6 +495,21 @@ Test (target)                Checks
                              the tap of every delay line against ``RX_DELAY``
                              after each move (through the hierarchy) and the
                              window edges to one tap
+``rx_verdicts``               ``rx_delay_control`` alone, with verdict pulses on
+(``test-host-units``)        ``clk_rx`` and ``RX_DELAY`` written on ``clk_ref``.
+                             ``RX_TRIAL`` counts every verdict of bursts two
+                             ``clk_rx`` cycles apart, good and bad alternating,
+                             a good and a bad verdict in one ``clk_ref`` cycle
+                             at 40 phases, 5,000 random verdicts one to six
+                             cycles apart, and none outside the hold time. Both
+                             counts stop at ``0xFFFF`` after 65,540 verdicts.
+                             The hunt steps once on 8 and on 16 bad verdicts in
+                             a burst, not on 7 or on 14 with a good one among
+                             them, takes verdicts 80 ns apart in their order,
+                             starts its count again after a move and a trial,
+                             and keeps it across a receive reset, which adds
+                             no verdict (interface chapter, receive delay, and
+                             case C21)
 ``cdc_word``, ``cdc_pulse``  words and pulses over unrelated clocks with resets
 (``test-cdc-units``)         and isolation in mid-transfer. Every word arrives
                              whole, once and in order, no word or pulse arrives
@@ -526,6 +580,10 @@ Test                      Result                 Run and note
 ``rx_delay``              79 passed, 0 failed    ``make test-host-units``. Its first run failed
                                                  on the simulation model of the delay line,
                                                  which lost pin changes closer than the delay
+``rx_verdicts``           25 passed, 0 failed    ``make test-host-units``, 3 s of simulation.
+                                                 On the toggle pulse crossings of the
+                                                 earlier ``rx_delay_control`` it fails 12
+                                                 checks (``runs/rx-verdicts``)
 ``cdc_word``              8 passed, 0 failed     ``make test-cdc-units``
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
 ``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
@@ -555,7 +613,7 @@ Not covered yet
   model instead, so a torn buffer shows only in a readout's contents.
 * Isolation requests back to back and the write-beat gating after an abort
   have no directed test.
-* The verdict counts of ``rx_delay_control`` are tested in the ``cdc_count``
-  unit test only. Bursts of frames closer than two ``clk_ref`` cycles, and
-  a good and a bad frame taken in one cycle while hunting, have no test at
-  the level of ``rx_delay_control`` or the host port yet.
+* Which of two verdicts less than 80 ns apart a cycle takes is free, so
+  the ``rx_verdicts`` test checks a bad verdict followed within 80 ns by a
+  good one while hunting only where every split of the pair gives the same
+  tap.

@@ -116,7 +116,10 @@ RUNS_FAULTS := overrun-capture-held overrun-drop-count overrun-no-stress overrun
     framenum-face-word framenum-stale-frame framenum-model-misses vsync-gate-open vsync-no-place \
     fullrate-cable fullrate-output-hold fullrate-trace-fire fullrate-no-arm fullrate-budget-quarter \
     fullrate-slow-job fullrate-face-word fullrate-stream-word fullrate-pins-lost fullrate-input-hold \
-    r4-model-misses r4-no-trace r4-stream-word r4-miss-count r4-same-cycles
+    r4-model-misses r4-no-trace r4-stream-word r4-miss-count r4-same-cycles \
+    setup-sdram setup-link setup-set-misses setup-face-sets setup-run-name overrun-job-count \
+    overrun-tile-stop overrun-sdram-command overrun-output-line overrun-rx-blackout \
+    overrun-tx-nibble framenum-job-count overrun-lane-hold vsync-fence-final
 
 FAULT_overrun-capture-held := overrun +fault=capture_held
 CAUGHT_overrun-capture-held := capture never writes a source buffer held by a job
@@ -176,6 +179,36 @@ FAULT_r4-miss-count := r4 +fault=miss_count
 CAUGHT_r4-miss-count := per-lane misses are identical under every condition
 FAULT_r4-same-cycles := r4 +fault=same_cycles
 CAUGHT_r4-same-cycles := the conditions change the job timing
+
+# setup, job-count and final checks shared by the run modes
+FAULT_setup-sdram := overrun +fault=no_sdram_init
+CAUGHT_setup-sdram := SDRAM initialized
+FAULT_setup-link := overrun +fault=no_link
+CAUGHT_setup-link := the host port answers register reads over UDP
+FAULT_setup-set-misses := overrun +fault=set_misses
+CAUGHT_setup-set-misses := the model gives the same per-lane misses for every source frame number
+FAULT_setup-face-sets := framenum +fault=no_face_sets
+CAUGHT_setup-face-sets := the run has one face set per source frame number
+FAULT_setup-run-name := overrun_typo
+CAUGHT_setup-run-name := a known run is selected with +run=
+FAULT_overrun-job-count := overrun +fault=job_count
+CAUGHT_overrun-job-count := every third complete frame starts a job, waits as the one pending job or is dropped
+FAULT_framenum-job-count := framenum +fault=job_count
+CAUGHT_framenum-job-count := every third complete frame starts a job, waits as the one pending job or is dropped
+FAULT_overrun-tile-stop := overrun +fault=tile_stop +tile_hold_ns=0
+CAUGHT_overrun-tile-stop := 2 jobs finish
+FAULT_overrun-sdram-command := overrun +fault=sdram_command
+CAUGHT_overrun-sdram-command := no SDRAM timing violation
+FAULT_vsync-fence-final := vsync +fault=gate_open
+CAUGHT_vsync-fence-final := the output never reads a face word written after its frame began
+FAULT_overrun-output-line := overrun +fault=output_line
+CAUGHT_overrun-output-line := every output frame has the configured raster
+FAULT_overrun-rx-blackout := overrun +fault=rx_blackout
+CAUGHT_overrun-rx-blackout := every one of
+FAULT_overrun-lane-hold := overrun +fault=lane_hold
+CAUGHT_overrun-lane-hold := a lane stalls only while the packer holds the two block rows before its own
+FAULT_overrun-tx-nibble := overrun +fault=tx_nibble
+CAUGHT_overrun-tx-nibble := every frame from the device is well formed
 
 runs-faults: $(patsubst %,$(RUNS_DIR)/faults/%.caught,$(RUNS_FAULTS))
 	@echo "runs-faults: $(words $(RUNS_FAULTS)) planted faults caught"

@@ -9,6 +9,9 @@
 `ifndef TB_RESETS
   `define TB_RESETS dut
 `endif
+`ifndef TB_PACKER
+  `define TB_PACKER dut.core.u_packer
+`endif
 
 module tb_top;
   import sdram_model_pkg::*;
@@ -123,7 +126,7 @@ module tb_top;
   localparam logic [15:0] FRAMES_CAPTURED = 16'h0020, FRAMES_INCOMPLETE = 16'h0024;
   localparam logic [15:0] LANE_MISSES0 = 16'h0030;
   localparam logic [15:0] JOB_CYCLES = 16'h0028, L2_HITS = 16'h0040, TILE_READS = 16'h0044;
-  localparam logic [15:0] L2_MERGES = 16'h0048, PACKER_STALLS = 16'h004c;
+  localparam logic [15:0] L2_MERGES = 16'h0048, PACKER_STALLS = 16'h004c, SCAN_WAIT = 16'h0054;
   localparam logic [15:0] TRACE_GROUPS = 16'h0308, TRACE_EVENTS = 16'h030C, TRACE_POST = 16'h0310;
   localparam logic [15:0] TRACE_MASK = 16'h0320, TRACE_VALUE = 16'h0340;
 
@@ -217,6 +220,79 @@ module tb_top;
   always @(posedge dut.memory.clk_sdram)
     if (dut.memory.controller.command == dut.memory.controller.COMMAND_READ)
       memory.fence_exempt.push_back(dut.memory.controller.grant_port == 3'd4);
+
+  // Packer stalls (design review R6). The packer holds two block rows and
+  // frees the older one when its last beat has gone to the face-write port,
+  // so a lane may stall only on a pixel two or more block rows past the
+  // oldest row not yet written. The rows written are taken PACKER_SLACK
+  // cycles back, which covers the packer's own latency.
+  localparam int ROW_BEATS = 4 * FP, PACKER_SLACK = 16;
+
+  typedef struct {
+    longint unsigned stalls, faults;
+    int              highest_row;
+  } packer_job_t;
+
+  packer_job_t     packer_jobs [$];
+  packer_job_t     packer_now;
+  longint unsigned packer_beats = 0;
+  int              rows_written [PACKER_SLACK];
+  bit              packer_busy = 0;
+
+  always @(posedge dut.clk_core) begin
+    int row;
+    if (`TB_PACKER.job_start) begin
+      packer_now = '{0, 0, -1};
+      packer_beats = 0;
+      foreach (rows_written[i]) rows_written[i] = 0;
+      packer_busy = 1;
+    end else if (packer_busy) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        row = int'(`TB_PACKER.out_face[lane]) * (FP / 16) + int'(`TB_PACKER.out_brow[lane]);
+        if (`TB_PACKER.out_valid[lane] && row > packer_now.highest_row) packer_now.highest_row = row;
+        if (`TB_PACKER.out_valid[lane] && !`TB_PACKER.out_ready[lane]) begin
+          packer_now.stalls++;
+          if (row < rows_written[PACKER_SLACK - 1] + 2) begin
+            packer_now.faults++;
+            if (packer_now.faults <= 4)
+              $display("tb_top: ERROR lane %0d stalls on block row %0d at %0.1f us with %0d rows written",
+                       lane, row, $realtime / 1000.0, rows_written[PACKER_SLACK - 1]);
+          end
+        end
+      end
+      if (`TB_PACKER.mem_wr_valid && `TB_PACKER.mem_wr_ready) packer_beats++;
+      for (int i = PACKER_SLACK - 1; i > 0; i--) rows_written[i] = rows_written[i - 1];
+      rows_written[0] = int'(packer_beats / ROW_BEATS);
+    end
+  end
+
+  // keep the figures of each job as it ends
+  always @(negedge dut.core.job_run)
+    if (packer_busy) begin
+      packer_jobs.push_back(packer_now);
+      packer_busy = 0;
+    end
+
+  // Read PACKER_STALLS after a job and compare it with the stalls seen at
+  // the lanes. JOB_COUNT is read around it, so that the figure belongs to
+  // the last job that ended.
+  task automatic check_packer_stalls(input string when);
+    logic [31:0] count, again, stalls, wait_cycles;
+    packer_job_t job;
+    do begin
+      read_register(JOB_COUNT, count);
+      read_register(PACKER_STALLS, stalls);
+      read_register(SCAN_WAIT, wait_cycles);
+      read_register(JOB_COUNT, again);
+    end while (again != count);
+    job = packer_jobs.size() != 0 ? packer_jobs[packer_jobs.size() - 1] : '{0, 0, -1};
+    $display("tb_top: %0d lane cycles stalled on the packer, %0d seen at the lanes, scan wait %0d cycles",
+             stalls, job.stalls, wait_cycles);
+    check(packer_jobs.size() != 0 && job.highest_row == 6 * (FP / 16) - 1 && longint'(stalls) == job.stalls,
+          {"PACKER_STALLS equals the lane cycles stalled on the packer ", when});
+    check(job.faults == 0,
+          {"a lane stalls only while the packer holds the two block rows before its own ", when});
+  endtask
 
   // model figures
   int model_misses [4];
@@ -477,6 +553,8 @@ module tb_top;
     check(flags == 0 && value == DEVICE_IP, "NET_IP reads 192.168.10.50");
     access_register(0, RX_DELAY, 0, value, flags);
     check(flags == 0 && value == 32'h2000_005F, "RX_DELAY reads 0x2000005F");
+    access_register(0, ISO_TIMEOUTS, 0, value, flags);
+    check(flags == 0 && value == 0, "ISO_TIMEOUTS reads 0 after power-on");
     host.arp_request(4, DEVICE_IP, mac, ok);
     check(ok && mac == DEVICE_MAC, "an ARP request for the device is answered with its MAC");
     host.arp_request(4, DEVICE_IP + 32'd1, mac, ok);
@@ -615,8 +693,7 @@ module tb_top;
     $display("tb_top: %0d L2 hits", value);
     read_register(L2_MERGES, value);
     $display("tb_top: %0d L2 merges", value);
-    read_register(PACKER_STALLS, value);
-    $display("tb_top: %0d lane cycles stalled on the packer", value);
+    check_packer_stalls("after the first job");
     memory.report();
     report_busy();
   endtask
@@ -720,6 +797,7 @@ module tb_top;
     write_register(TRACE_CONTROL, 32'h1);
     wait_whole_job();
     check_misses("R4: with trace capture on all four lanes");
+    check_packer_stalls("with trace capture on");
     write_register(TRACE_CONTROL, 32'h2);
     write_register(CONTROL, 32'h5);
     done = 0;
@@ -732,6 +810,7 @@ module tb_top;
     wait_whole_job();
     wait (done);
     check_misses("R4: with a host readout running");
+    check_packer_stalls("with a host readout running");
   endtask
 
   // S1: with no job able to run, readouts start at once

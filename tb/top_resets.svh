@@ -6,8 +6,8 @@
   localparam realtime ISOLATION_LIMIT = 4096 * 40.0;
 
   typedef struct {
-    logic [31:0] captured, incomplete, drops, aborts;
-    int unsigned background, faces, bad, raster, timeouts, input_frames;
+    logic [31:0] captured, incomplete, drops, aborts, timeouts;
+    int unsigned background, faces, bad, raster, input_frames;
   } crossing_counts_t;
 
   // input frames begun, to count the frames that end between two readings
@@ -24,7 +24,7 @@
     counts.faces = sink.face_frames;
     counts.bad = sink.bad_frames;
     counts.raster = sink.raster_errors;
-    counts.timeouts = `TB_RESETS.iso_timeouts;
+    read_register(ISO_TIMEOUTS, counts.timeouts);
     counts.input_frames = input_vsyncs;
   endtask
 
@@ -196,8 +196,10 @@
     $display("top_resets: core sequence took %0.2f us", duration / 1000.0);
     check(!`TB_RESETS.rst_core && !`TB_RESETS.iso_req[3] && duration < ISOLATION_LIMIT + 20000.0,
           "the core reset ends within the isolation time-out while the video-out clock is stopped");
-    check(`TB_RESETS.iso_timeouts == start_counts.timeouts + 1,
-          "the expired isolation wait is counted once");
+    read_register(ISO_TIMEOUTS, value);
+    check(value == start_counts.timeouts + 1 && value == 32'(`TB_RESETS.iso_timeouts),
+          $sformatf("ISO_TIMEOUTS counts the expired isolation wait once (%0d to %0d)", start_counts.timeouts,
+                    value));
     check(`TB_RESETS.rst_vout, "the video-out domain is held in reset while its clock is stopped");
     read_register(ID, value);
     check(value == 32'h4441_5631, "a register read right after the core reset is answered");

@@ -163,6 +163,7 @@
     bit          kept;
     int unsigned fence_errors;
     logic [31:0] cycles, scan_wait, tile_reads, l2_hits, l2_merges, packer_stalls;
+    packer_job_t packer;
     logic [3:0][31:0] misses;
     bit          read_back;
     bit          trace_at_start, trace_at_end, readout_at_start, readout_at_end;
@@ -271,6 +272,7 @@
       jobs[last].readout_at_end = readout_running();
       jobs[last].samples = trace_samples - jobs[last].samples;
       jobs[last].held_commands = face_holds - jobs[last].held_commands;
+      jobs[last].packer = packer_jobs.size() != 0 ? packer_jobs[packer_jobs.size() - 1] : '{0, 0, -1};
       if (numbered) jobs[last].kept = buffer_number(jobs[last].source_buffer) == jobs[last].number;
       $display("top_runs: job %0d %s at %0.1f us after %0.3f ms", last + 1,
                pick(jobs[last].finished, "finishes", pick(jobs[last].aborted, "aborts", "stops")), $realtime / 1000.0,
@@ -330,9 +332,9 @@
       jobs[index].packer_stalls = results[5][31:0];
       for (int lane = 0; lane < 4; lane++) jobs[index].misses[lane] = results[6 + lane][31:0];
       jobs[index].read_back = 1;
-      $display("top_runs: job %0d took %0d core cycles (%0.2f ms), %0d tile reads, %0d L2 hits, scan wait %0d, misses %0d %0d %0d %0d",
+      $display("top_runs: job %0d took %0d core cycles (%0.2f ms), %0d tile reads, %0d L2 hits, scan wait %0d, %0d packer stalls, misses %0d %0d %0d %0d",
                index + 1, jobs[index].cycles, jobs[index].cycles / 50.0e3, jobs[index].tile_reads,
-               jobs[index].l2_hits, jobs[index].scan_wait, jobs[index].misses[0], jobs[index].misses[1],
+               jobs[index].l2_hits, jobs[index].scan_wait, jobs[index].packer_stalls, jobs[index].misses[0], jobs[index].misses[1],
                jobs[index].misses[2], jobs[index].misses[3]);
     end
     jobs_read++;
@@ -363,6 +365,7 @@
       folder = $sformatf("%s/%0d", directory, planted("face_set_shift") ? (number + 1) % count : number);
       sink.load_face_set(number, {folder, "/faces.hex"});
       read_summary({folder, "/summary.txt"});
+      if (planted("set_misses") && number == count / 2) model_misses[1]++;
       if (number == 0) foreach (first[lane]) first[lane] = model_misses[lane];
       foreach (first[lane]) if (model_misses[lane] != first[lane] || first[lane] < 0) same = 0;
     end
@@ -394,7 +397,7 @@
     if (!$value$plusargs("summary=%s", summary_file)) summary_file = "summary.txt";
     source.load(source_file);
     sink.load_faces(faces_file);
-    if ($value$plusargs("face_sets=%s", sets)) begin
+    if ($value$plusargs("face_sets=%s", sets) && !planted("no_face_sets")) begin
       if (!$value$plusargs("face_set_count=%d", set_count)) set_count = 64;
       load_face_sets(sets, set_count);
       numbered = 1;
@@ -420,7 +423,11 @@
         end
       join_none
 
+    plant_run_faults();
+
     $display("top_runs: power-on reset");
+    if (planted("no_sdram_init")) force sdram_cs_n = 1'b1;
+    if (planted("no_link")) force rgmii_rx_ctl = 1'b0;
     #2000;
     btn_rst_n = 1;
     wait (memory.init_done || $realtime > 2.0e6);
@@ -428,7 +435,78 @@
     host.read(0, ID, value, flags);
     register_accesses++;
     check(flags == 0 && value == 32'h4441_5631, "the host port answers register reads over UDP");
-    if (flags != 0) conclude();
+    if (flags != 0 || !memory.init_done) conclude();
+  endtask
+
+  logic [31:0] forced_count;
+  logic [3:0]  flipped_nibble;
+
+  // Plant faults on the pins and in the job counters: write gating held
+  // open, a refresh right after an activate, a receive line held low across
+  // register accesses, one transmit nibble inverted, an output line cut
+  // short, one job counted that never ran, a lane held early in a job, and
+  // a tile port that stops after the first job.
+  task automatic plant_run_faults();
+    if (planted("gate_open")) force `TB_CORE.u_packer.gate_open = 1'b1;
+    fork
+      if (planted("sdram_command")) begin
+        wait (jobs.size() >= 1 && jobs[0].ended == 0.0);
+        #(20000.0);
+        do @(negedge sdram_clk); while (!(!sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n));
+        @(negedge sdram_clk);
+        force sdram_cs_n = 1'b0;
+        force sdram_ras_n = 1'b0;
+        force sdram_cas_n = 1'b0;
+        force sdram_we_n = 1'b1;
+        @(negedge sdram_clk);
+        release sdram_cs_n;
+        release sdram_ras_n;
+        release sdram_cas_n;
+        release sdram_we_n;
+      end
+      if (planted("rx_blackout")) begin
+        wait (jobs.size() >= 1 && jobs[0].ended != 0.0);
+        force rgmii_rx_ctl = 1'b0;
+        #(1.0e6);
+        release rgmii_rx_ctl;
+      end
+      if (planted("tx_nibble")) begin
+        wait (jobs.size() >= 1 && jobs[0].ended != 0.0);
+        @(posedge rgmii_tx_ctl);
+        #(100.0);
+        flipped_nibble = ~rgmii_txd;
+        force rgmii_txd = flipped_nibble;
+        #(8.0);
+        release rgmii_txd;
+      end
+      if (planted("output_line")) begin
+        wait (jobs.size() >= 1);
+        @(posedge vout_de);
+        #(500.0);
+        force vout_de = 1'b0;
+        #(500.0);
+        release vout_de;
+      end
+      if (planted("job_count")) begin
+        wait (jobs.size() >= 1 && jobs[0].ended != 0.0);
+        @(posedge dut.clk_core);
+        forced_count = `TB_JOBS.job_count + 32'd1;
+        force `TB_JOBS.job_count = forced_count;
+        @(posedge dut.clk_core);
+        release `TB_JOBS.job_count;
+      end
+      if (planted("lane_hold")) begin
+        wait (jobs.size() >= 1);
+        do @(posedge dut.clk_core); while (!`TB_PACKER.out_valid[2]);
+        force `TB_PACKER.out_ready[2] = 1'b0;
+        repeat (50) @(posedge dut.clk_core);
+        release `TB_PACKER.out_ready[2];
+      end
+      if (planted("tile_stop")) begin
+        wait (jobs.size() >= 1 && jobs[0].ended != 0.0);
+        force `TB_MEMORY.tile_bridge.cmd_ready = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic wait_jobs(input int count, input realtime limit);
@@ -549,12 +627,34 @@
     check(sink.raster_errors == raster_allowed, $sformatf("every output frame has the configured raster (%0d cut by a video-out reset)",
                                                          raster_allowed));
     check(unanswered == 0, $sformatf("every one of %0d register accesses was answered", register_accesses));
-    check(host.link_errors() == 0, "every frame from the device is well formed");
+    check(host.link_errors() == 0 && host.fcs_errors == 0,
+          $sformatf("every frame from the device is well formed (%0d with a bad FCS)", host.fcs_errors));
+    check_run_stalls();
     memory.report();
     report_busy();
     $display("top_runs: %0d output frames (%0d background, %0d faces, %0d partial, %0d bad), %0d input frames",
              sink.frames, sink.background_frames, sink.face_frames, sink.partial_frames,
              sink.bad_frames, source.frames_sent);
+  endtask
+
+  // PACKER_STALLS of every finished job against the stalls seen at the lanes
+  task automatic check_run_stalls();
+    int unsigned compared = 0, unequal = 0, faults = 0;
+    foreach (jobs[j]) begin
+      if (!jobs[j].finished || !jobs[j].read_back) continue;
+      compared++;
+      if (longint'(jobs[j].packer_stalls) != jobs[j].packer.stalls ||
+          jobs[j].packer.highest_row != 6 * (FP / 16) - 1) begin
+        unequal++;
+        $display("top_runs: job %0d PACKER_STALLS %0d, %0d stalled lane cycles seen", j + 1,
+                 jobs[j].packer_stalls, jobs[j].packer.stalls);
+      end
+      faults += int'(jobs[j].packer.faults);
+    end
+    check(compared > 0 && unequal == 0,
+          $sformatf("PACKER_STALLS of every finished job equals the lane cycles stalled on the packer (%0d jobs)",
+                    compared));
+    check(faults == 0, "a lane stalls only while the packer holds the two block rows before its own");
   endtask
 
   // jobs started = finished + aborted + running; triggers = started + dropped + pending
@@ -844,7 +944,6 @@
     run_power_on();
     $display("top_runs: tile-read commands held %0.1f us and face-write commands %0.1f us from face %0d, %0d jobs, VSYNC %0.1f us before each job end",
              tile_hold / 1000.0, face_hold / 1000.0, hold_from_face, count, vsync_lead / 1000.0);
-    if (planted("gate_open")) force `TB_CORE.u_packer.gate_open = 1'b1;
     wait_jobs(1, TIME_LIMIT - 0.1 * TIME_LIMIT);
     check(jobs_read >= 1 && jobs[0].finished, "the first job finishes");
     period = trigger_period();

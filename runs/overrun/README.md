@@ -56,8 +56,9 @@ number.
 ## Planted faults
 
 `make runs-faults` runs the same mode with one fault at a time and passes
-only when the named check fails. Its last run caught all 29 faults of the
-five run modes in 49 min on one core.
+only when the named check fails. Its last run of the 29 faults of the
+five run modes caught every one in 49 min on one core, and the 14 faults of
+the shared checks below were caught in later runs.
 
 | Fault | Check that failed |
 |---|---|
@@ -69,12 +70,50 @@ five run modes in 49 min on one core.
 | expected frame numbers one lower (`+fault=stale_frame`) | every job reads the newest complete frame at its trigger |
 | input port held for one input frame after job 1 (`+fault=input_hold`) | no input frame overflows |
 
+## Planted faults in the shared checks
+
+The setup checks, the job-count checks and the final checks are common to
+every run mode. Each got its own fault in `make runs-faults`, planted by
+`+fault=` in `tb/top_runs.svh` or by a wrong argument, and each named check
+failed. They ran on short frames, two runs side by side, in 32.5 minutes
+and a rerun of four cases in 7 minutes. The tile-port stop alone took 26 minutes,
+because the run waits until 90 ms of simulated time for the second job.
+Four faults did not trip their check at first: a refresh on an idle bus, a
+flipped nibble that only spoils the FCS (which the check did not count), a
+lane held before it had any output, and write gating held open in the
+overrun mode, where no job wrote ahead of the scan. They were moved to the
+places listed, the FCS was added to the check, and the rerun caught them.
+
+| Fault (`make runs-faults` case) | Mode | Check that failed |
+|---|---|---|
+| SDRAM chip select held high (`setup-sdram`) | overrun | SDRAM initialized |
+| RX_CTL held low from power-on (`setup-link`) | overrun | the host port answers register reads over UDP |
+| one face set's lane 1 misses raised by one (`setup-set-misses`) | overrun | the model gives the same per-lane misses for every source frame number |
+| face sets not loaded (`setup-face-sets`) | framenum | the run has one face set per source frame number |
+| run name misspelt (`setup-run-name`) | none | a known run is selected with +run= (overrun_typo) |
+| `JOB_COUNT` forced up once after job 1 (`overrun-job-count`, `framenum-job-count`) | overrun, framenum | every third complete frame starts a job, waits as the one pending job or is dropped |
+| tile-read port stopped after job 1 (`overrun-tile-stop`) | overrun | 2 jobs finish (1) |
+| AUTO REFRESH forced in the cycle after an ACTIVATE (`overrun-sdram-command`) | overrun | no SDRAM timing violation |
+| write gating held open (`vsync-fence-final`) | vsync | the output never reads a face word written after its frame began |
+| `vout_de` held low for 500 ns in an active line (`overrun-output-line`) | overrun | every output frame has the configured raster |
+| RX_CTL held low for 1 ms after job 1 (`overrun-rx-blackout`) | overrun | every one of 11 register accesses was answered |
+| one transmit nibble inverted in a frame (`overrun-tx-nibble`) | overrun | every frame from the device is well formed (1 with a bad FCS) |
+| lane 2's `out_ready` held low for 50 cycles early in job 1 (`overrun-lane-hold`) | overrun | a lane stalls only while the packer holds the two block rows before its own, and PACKER_STALLS of every finished job equals the lane cycles stalled on the packer |
+
+The check that every frame from the device is well formed counted no FCS
+error before, because the short-frame test allows the one frame that its
+transmit reset cuts (case C17). The run modes reset no transmit domain, so
+their final check now requires a good FCS on every frame as well.
+`capture never writes a source buffer held by a job` was already caught by
+`overrun-capture-held`.
+
 ## Not covered
 
 The holds act on the command handshake of the two core ports, so the core
 sees a slow SDRAM, but the read latency of each command is unchanged. Two
 jobs finish and one trigger is dropped, which keeps the run inside the CI
 time. The output underrun counter is not checked here, because the output
-port is not slowed. No planted fault made the job count check or the final
-checks shared with the short-frame test (SDRAM timing, raster, register
-answers, frame format) fail.
+port is not slowed. The planted faults of the shared checks act on pins
+and registers from the testbench. None of them is an RTL fault of the
+table of `tests/mutations.tsv`, because each would rerun a run of several
+minutes in CI.
