@@ -602,8 +602,12 @@ netlist smoke test report in their records in ``runs/``.
 Not covered yet
 ---------------
 
-* The packer stall case of R6 is covered by the ``face_packer`` unit test
-  only. ``tb_top`` prints ``PACKER_STALLS`` but does not check it.
+* ``PACKER_STALLS`` is checked against a bound derived from the packer's
+  rules, because the specification states none, and the slow-lane case of
+  R6 runs in the ``face_packer`` unit test only.
+* The final check of ``tb_top`` on the device's frames does not count a bad
+  FCS, because the transmit reset of the short-frame test may cut a frame
+  (case C17). Only the run modes count it.
 * Setup and hold at the SDRAM pins are checked in simulation with one value
   per delay. nextpnr times no pin, so the routed delays are never compared
   with the budget of the clock chapter.
