@@ -349,22 +349,32 @@ module rx_delay_test;
     settle(value, ok);
   endtask
 
-  // Poll RX_DELAY until a read is answered with the delay line standing
-  // still, which happens only inside the window. A move can cross the
-  // window, so reads answered with bit 30 set do not count.
+  // Poll RX_DELAY until two reads in a row are answered with the delay line
+  // standing still at one tap, which happens only inside the window. A move
+  // can cross the window, so reads answered with bit 30 set do not count,
+  // and a request taken during such a move can still be answered after the
+  // move has ended outside the window.
   task automatic wait_for_window(input realtime limit, output bit ok, output logic [31:0] value,
                                  output int unanswered, output int crossings);
-    realtime sent, back, deadline;
-    bit      answered;
+    realtime     sent, back, deadline;
+    logic [31:0] last;
+    bit          answered, still;
     deadline = $realtime + limit;
     unanswered = 0;
     crossings = 0;
+    still = 0;
     ok = 0;
     while (!ok && $realtime < deadline) begin
       once(op_read(RX_DELAY), 4000.0, answered, value, sent, back);
-      if (!answered) unanswered++;
-      else if (value[30]) crossings++;
-      else ok = 1;
+      if (!answered || value[30]) begin
+        if (!answered) unanswered++;
+        else crossings++;
+        still = 0;
+      end else begin
+        ok = still && value == last;
+        still = 1;
+        last = value;
+      end
     end
   endtask
 
@@ -979,6 +989,62 @@ module rx_delay_test;
     check(ok && value == 0, $sformatf("and RX_TRIAL to 0 (%h)", value));
   endtask
 
+  // Review finding T6. A host without an ARP entry for the port sends only
+  // ARP requests, about one a second, and a port that had to hunt would need
+  // up to 256 of them. The test sends one every 50 us instead, which keeps
+  // the order of the frames but not their spacing, and expects the first to
+  // be answered at the reset tap, after power-on and after a receive reset,
+  // at both ends and the middle of the clock delays of the clock chapter.
+  localparam realtime ARP_INTERVAL = 50000.0;
+  localparam int ARP_LIMIT = 300;
+  localparam logic [31:0] RESET_SETTING = 32'h2000_004A;
+  localparam realtime INSERTION_DELAYS [3] = '{1.41, 1.91, 2.41};
+
+  task automatic arp_until_answered(output int requests, output bit replied);
+    logic [47:0] mac;
+    realtime     timeout;
+    timeout = host.response_timeout;
+    host.response_timeout = ARP_INTERVAL;
+    requests = 0;
+    do begin
+      host.arp_request(FIRST, host.device_ip, mac, replied);
+      requests++;
+    end while (!replied && requests < ARP_LIMIT);
+    host.response_timeout = timeout;
+  endtask
+
+  task automatic first_frame_after(input string reset_name, input realtime delay);
+    int          requests;
+    bit          replied;
+    logic [31:0] read_value;
+    realtime     read_sent, read_back;
+    string       where;
+    where = $sformatf("after %s with RXC %0.2f ns late", reset_name, delay);
+    arp_until_answered(requests, replied);
+    check(replied && requests == 1, $sformatf("%s the first ARP request is answered (%0d sent, the last %0s)",
+                                              where, requests, replied ? "answered" : "not answered"));
+    once(op_read(ID), 20000.0, answered, read_value, read_sent, read_back);
+    check(answered && read_value == 32'h4441_5631,
+          $sformatf("%s the first register request after the ARP reply is answered", where));
+    read_register(RX_DELAY, read_value, ok);
+    check(ok && read_value == RESET_SETTING,
+          $sformatf("%s the port is still at the reset tap with hunting on: %s", where, fields(read_value)));
+  endtask
+
+  task automatic test_first_frame();
+    logic [31:0] drops;
+    foreach (INSERTION_DELAYS[i]) begin
+      $display("rx_delay_test: a host without an ARP entry, RXC %0.2f ns late", INSERTION_DELAYS[i]);
+      set_model(INSERTION_DELAYS[i], 1);
+      full_reset();
+      first_frame_after("power-on", INSERTION_DELAYS[i]);
+      read_register(NET_RX_DROPS, drops, ok);
+      check(ok && drops == 0, $sformatf("no frame is dropped after power-on (NET_RX_DROPS %0d)", drops));
+      domain_reset(6'b010000);
+      first_frame_after("a receive reset", INSERTION_DELAYS[i]);
+    end
+  endtask
+
   // Each section runs in its own process, which keeps every generated
   // coroutine small enough to compile quickly.
   int phase = 0;
@@ -1037,16 +1103,22 @@ module rx_delay_test;
 
   initial begin
     wait (phase == 8);
-    test_hunting_off_and_button();
-    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
-    check(tap_compares > 100 && tap_mismatches == 0,
-          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
-                    tap_compares - tap_mismatches, tap_compares));
+    test_first_frame();
     phase = 9;
   end
 
   initial begin
     wait (phase == 9);
+    test_hunting_off_and_button();
+    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
+    check(tap_compares > 100 && tap_mismatches == 0,
+          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
+                    tap_compares - tap_mismatches, tap_compares));
+    phase = 10;
+  end
+
+  initial begin
+    wait (phase == 10);
     conclude();
   end
 

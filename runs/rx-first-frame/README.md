@@ -1,0 +1,74 @@
+# First frame after a reset (review finding T6)
+
+A host without an ARP entry for the port sends only ARP requests, about one
+a second. If the reset tap lies outside the receive window, the port has to
+hunt for it on those requests, up to 256 bad frames. The `rx_delay` unit
+test now powers the port on, and resets its receive domain, with the PHY
+model's window emulation on and steady idle lines between frames, and sends
+only ARP requests until one is answered. It expects the first request to
+be answered, the first register request after the reply to be answered,
+`RX_DELAY` to hold the reset tap with hunting on, and no dropped frame
+after power-on. The requests are sent every 50 us instead of every second,
+which keeps the order of the frames but not their spacing. The clock
+delays of the model are the ends and the middle of the insertion range of
+the clock chapter (1.0 to 2.0 ns).
+
+## Command
+
+```
+make test-host-units          # rx_delay
+```
+
+## Results
+
+| Design | RXC delays of the model | Result |
+|---|---|---|
+| reset tap 95, window 0.5 ns before and 0 ns after the edge (before the merge of the pin change, 0.78 ns routed) | 1.78, 2.28, 2.78 ns | 92 passed, 8 failed |
+| reset tap 74, window 0.695 and 0.803 ns (after the merge, 0.56 ns routed less 0.15 ns of data route) | 1.41, 1.91, 2.41 ns | 99 passed, 1 failed, the listed miss below |
+
+On the tap of 95 only the nominal delay worked from the first frame:
+
+```
+FAIL after power-on with RXC 1.78 ns late the first ARP request is answered (29 sent, answered)
+FAIL after power-on with RXC 1.78 ns late the port is still at the reset tap with hunting on: tap 75, ...
+FAIL no frame is dropped after power-on (NET_RX_DROPS 1)
+FAIL after power-on with RXC 2.78 ns late the first ARP request is answered (6 sent, answered)
+FAIL after power-on with RXC 2.78 ns late the port is still at the reset tap with hunting on: tap 115, ...
+```
+
+The hunt from 95 to 75 took 26 steps, or 208 bad frames, but only 29 ARP
+requests, because the model drives random values on RX_CTL outside the
+window, so one request gives several bursts and so several bad frames. A
+line that is only late by a fraction of a nibble would give about one bad
+frame per request, which is about 200 requests or three minutes for a host
+that sends one a second. After the receive reset the port answered the
+first request at once, at the tap it had hunted to, because a receive
+reset keeps `RX_DELAY`.
+
+## Idle lines of the PHY model
+
+The model's self-test (`rgmii_host_model`) checks that with the window on
+the pins hold RX_CTL low and RXD at `0xD` for 2 us without a frame. On the
+model before the change (that of commit `b346cd2`, built by hand with the
+new self-test) it fails:
+
+```
+FAIL between frames the pins hold RX_CTL low and RXD at 0xD (961 changes in 2 us)
+44 passed, 1 failed
+```
+
+## Findings
+
+With steady idle lines, the check of the trial outside the window that
+`NET_RX_DROPS` counts the 8 requests sent there fails (`NET_RX_DROPS 6 to 6,
+RX_TRIAL 0 good and 219 bad`). The receiver judges a burst without an SFD
+on a byte boundary as a bad frame for `RX_TRIAL` and the hunt, but does not
+count it in `NET_RX_DROPS`, which the interface chapter describes as frames
+dropped for FCS, format or a full buffer. The check passed before only
+because the random idle data of the model made bursts of their own. It is
+listed in `tests/known_misses.txt`.
+
+The hunt of `test_hunting_window` ended once at a tap outside the window,
+because a request taken while the move crossed the window was answered
+after the move had ended. The test now waits for two answered reads in a
+row at one tap.
