@@ -117,7 +117,7 @@ run was made for them before the design was changed.
      - Calibration judged a tap by ``NET_RX_DROPS``, which also counts good frames for other stations, a full receive buffer and frames damaged during the moves. One broadcast frame during a trial at the window centre split the passing taps and moved the chosen tap 0.12 to 0.18 ns off centre.
      - high
      - ``RX_TRIAL`` counts good and bad frames in hardware during the hold time of the trial only, and the procedure passes a tap on no bad and at least 16 good frames.
-     - The ``rx_delay`` unit test: trial counts, frames outside the hold time not counted, calibration at two clock delays within 4 taps of the window centre.
+     - The ``rx_delay`` unit test: trial counts, frames outside the hold time not counted, calibration at two clock delays within 4 taps of the window centre. The ``rx_verdicts`` unit test: every verdict of bursts two ``clk_rx`` cycles apart counted, saturation at ``0xFFFF`` (runs/rx-verdicts).
    * - T3
      - The host could not tell whether a response belonged to the trial. A lost response to the write that starts a trial, repeated from the client store after the trial had ended, and reads resent after the trial were answered at the old tap, so a bad tap passed.
      - medium
@@ -137,7 +137,7 @@ run was made for them before the design was changed.
      - The hunt time assumed requests every 10 ms, but a host without an ARP entry for the port sends only ARP requests, about one a second, so the hunt could take minutes.
      - low
      - The interface chapter gives the hunt as at most 256 bad frames and tells you to give the host a static ARP entry.
-     - Not covered by a test. The interface chapter states it.
+     - The ``rx_delay`` unit test: with steady idle lines and the window emulated at both ends and the middle of the insertion range, a host that sends only ARP requests (50 us apart instead of a second) gets an answer to the first one after power-on and after a receive reset, at the reset tap, and the first register request after the reply is answered (runs/rx-first-frame). On the reset tap of 95 the ends of the range needed 6 and 29 requests.
    * - T7
      - Bit 31 reads 1 while a trial runs, so writing back a value read during a trial restarts the trial.
      - low

@@ -223,9 +223,10 @@ model. On request it also drives random values on the data pins outside a
 window around each RXC edge, which stands for the setup and hold of the
 input cells. It does so only next to a frame nibble. Between frames the
 lines stay steady at the idle pattern of a PHY (RX_CTL low, RXD at the
-in-band status ``0xD``). It sends whole Ethernet frames with preamble and FCS carrying ARP,
-IPv4 and UDP. It serves six clients on two host MAC addresses, each with its
-own address, port and sequence numbers, resends a request after a time-out,
+in-band status ``0xD``). It sends whole Ethernet frames with preamble and
+FCS carrying ARP, IPv4 and UDP. It serves six clients on two host MAC
+addresses, each with its own address, port and sequence numbers, resends a
+request after a time-out,
 and can drop a response on purpose. It checks each frame that the device
 sends, decodes the stream words per client and counts datagram sequence gaps.
 It also models the MDIO registers of the PHY and checks MDC and the MDIO
@@ -248,7 +249,8 @@ runs the final checks.
 #. Registers over UDP. ``ID``, ``VERSION`` and ``CONTROL`` read their reset
    values, a ``SCRATCH`` write reaches the core bus once and reads back, an
    unmapped address answers ``reg_error``, ``NET_MAC_LOW`` and ``NET_IP``
-   read the device address, and ``ISO_TIMEOUTS`` reads 0. An ARP request for the device is answered and
+   read the device address, and ``ISO_TIMEOUTS`` reads 0. An ARP request
+   for the device is answered and
    one for another address is not. Requests with a bad FCS, a bad IPv4
    checksum, a wrong MAC, IP address or UDP port, a runt, an oversize frame
    and a VLAN tag are dropped, not executed, and counted in ``NET_RX_DROPS``.
@@ -493,8 +495,13 @@ Test (target)                Checks
                              the calibration procedure of the interface chapter
                              at two clock delays, receive and button resets,
                              the tap of every delay line against ``RX_DELAY``
-                             after each move (through the hierarchy) and the
-                             window edges to one tap
+                             after each move (through the hierarchy), the
+                             window edges to one tap, and a host without an ARP
+                             entry after power-on and after a receive reset at
+                             both ends and the middle of the insertion range:
+                             the first ARP request is answered at the reset tap
+                             and so is the first register request after it
+                             (review finding T6)
 ``rx_verdicts``               ``rx_delay_control`` alone, with verdict pulses on
 (``test-host-units``)        ``clk_rx`` and ``RX_DELAY`` written on ``clk_ref``.
                              ``RX_TRIAL`` counts every verdict of bursts two
@@ -575,11 +582,16 @@ Test                      Result                 Run and note
                                                  three RTL faults (faces after an abort, the
                                                  buffer taken before the VSYNC edge, faces in
                                                  the first frame after a reset), now fixed
-``rgmii_host_model``      44 passed, 0 failed    ``make test-host-units``
+``rgmii_host_model``      45 passed, 0 failed    ``make test-host-units``
 ``host_port``             150 passed, 0 failed   ``make test-host-units``
-``rx_delay``              79 passed, 0 failed    ``make test-host-units``. Its first run failed
-                                                 on the simulation model of the delay line,
-                                                 which lost pin changes closer than the delay
+``rx_delay``              99 passed, 1 failed    ``make test-host-units``, one listed miss
+                                                 (``NET_RX_DROPS`` misses bursts without an
+                                                 SFD, ``runs/rx-first-frame``). Its first run
+                                                 failed on the simulation model of the delay
+                                                 line, which lost pin changes closer than the
+                                                 delay. The first-frame checks failed at both
+                                                 ends of the insertion range on the reset tap
+                                                 of 95
 ``rx_verdicts``           25 passed, 0 failed    ``make test-host-units``, 3 s of simulation.
                                                  On the toggle pulse crossings of the
                                                  earlier ``rx_delay_control`` it fails 12
@@ -617,6 +629,12 @@ Not covered yet
   model instead, so a torn buffer shows only in a readout's contents.
 * Isolation requests back to back and the write-beat gating after an abort
   have no directed test.
+* A host without an ARP entry sends a request about once a second. The
+  ``rx_delay`` test sends them 50 us apart, so it shows that the first one is
+  answered but not the time a hunt would take on the board.
+* The saturation of ``RX_TRIAL`` is tested on ``rx_delay_control`` alone
+  (``rx_verdicts``), because 65,535 frames at the pins take 44 ms of
+  simulated time.
 * Which of two verdicts less than 80 ns apart a cycle takes is free, so
   the ``rx_verdicts`` test checks a bad verdict followed within 80 ns by a
   good one while hunting only where every split of the pair gives the same
