@@ -565,8 +565,8 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  186 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
-                                                 488 s of Verilator (commit ``495ce62``)
+``tb_top``, short frames  193 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
+                                                 592 s of Verilator (commit ``cb87e50``)
 ``tb_top``, full size     20 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, recorded
                                                  before the host port was built
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``
