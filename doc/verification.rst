@@ -217,17 +217,17 @@ mismatch is printed with its face, face pixel and active position.
 
 ``tb/rgmii_host_model.sv`` is the PHY and the host. It drives the receive
 pins with each nibble in the centre of its half period, as an RGMII-ID PHY
-does, and delays RXC by 2.28 ns, which stands for the routed clock delay and
-the assumed insertion delay of the clock chapter that the RTL does not
-model. On request it also drives random values on the data pins outside a
-window around each RXC edge, which stands for the setup and hold of the
-input cells. It does so only next to a frame nibble. Between frames the
-lines stay steady at the idle pattern of a PHY (RX_CTL low, RXD at the
-in-band status ``0xD``). It sends whole Ethernet frames with preamble and
-FCS carrying ARP, IPv4 and UDP. It serves six clients on two host MAC
-addresses, each with its own address, port and sequence numbers, resends a
-request after a time-out,
-and can drop a response on purpose. It checks each frame that the device
+does, and delays RXC by 1.91 ns, which stands for the routed clock delay and
+the assumed insertion delay of the clock chapter, less the route of the
+data, that the RTL does not model. On request it also drives random values
+on the data pins outside a window around each RXC edge (0.695 ns before and
+0.803 ns after it), which stands for the setup and hold of the input cells.
+It does so only next to a frame nibble. Between frames the lines stay
+steady at the idle pattern of a PHY (RX_CTL low, RXD at the in-band status
+``0xD``). It sends whole Ethernet frames with preamble and FCS carrying
+ARP, IPv4 and UDP. It serves six clients on two host MAC addresses, each
+with its own address, port and sequence numbers, resends a request after a
+time-out, and can drop a response on purpose. It checks each frame that the device
 sends, decodes the stream words per client and counts datagram sequence gaps.
 It also models the MDIO registers of the PHY and checks MDC and the MDIO
 setup and hold.
