@@ -137,7 +137,7 @@ run was made for them before the design was changed.
      - The hunt time assumed requests every 10 ms, but a host without an ARP entry for the port sends only ARP requests, about one a second, so the hunt could take minutes.
      - low
      - The interface chapter gives the hunt as at most 256 bad frames and tells you to give the host a static ARP entry.
-     - The ``rx_delay`` unit test: with steady idle lines and the window emulated at both ends and the middle of the insertion range, a host that sends only ARP requests (50 us apart instead of a second) gets an answer to the first one after power-on and after a receive reset, at the reset tap, and the first register request after the reply is answered (runs/rx-first-frame). On the reset tap of 95 the ends of the range needed 6 and 29 requests.
+     - The ``rx_delay`` unit test: with steady idle lines, the window that the five pins share emulated, and the least, middle and greatest clock delay of the clock chapter, a host that sends only ARP requests (50 us apart instead of a second) gets an answer to the first one after power-on and after a receive reset, at the reset tap, and the first register request after the reply is answered (runs/rx-first-frame). On the reset tap of 95 the ends of the range needed 6 and 29 requests.
    * - T7
      - Bit 31 reads 1 while a trial runs, so writing back a value read during a trial restarts the trial.
      - low

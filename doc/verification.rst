@@ -497,8 +497,9 @@ Test (target)                Checks
                              the tap of every delay line against ``RX_DELAY``
                              after each move (through the hierarchy), the
                              window edges to one tap, and a host without an ARP
-                             entry after power-on and after a receive reset at
-                             both ends and the middle of the insertion range:
+                             entry after power-on and after a receive reset,
+                             with the window that the five pins share and the
+                             least, middle and greatest clock delay:
                              the first ARP request is answered at the reset tap
                              and so is the first register request after it
                              (review finding T6)

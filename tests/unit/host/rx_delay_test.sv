@@ -993,12 +993,17 @@ module rx_delay_test;
   // ARP requests, about one a second, and a port that had to hunt would need
   // up to 256 of them. The test sends one every 50 us instead, which keeps
   // the order of the frames but not their spacing, and expects the first to
-  // be answered at the reset tap, after power-on and after a receive reset,
-  // at both ends and the middle of the clock delays of the clock chapter.
+  // be answered at the reset tap, after power-on and after a receive reset.
+  // The model's window is narrowed to the one that the five pins share
+  // (0.545 ns before and 0.653 ns after the edge), and RXC comes as late as
+  // the least and greatest clock delays of the clock chapter allow, routed
+  // 0.550 ns plus 1.0 ns and 0.574 ns plus 2.0 ns, less 0.150 ns of data
+  // route, and in the middle.
   localparam realtime ARP_INTERVAL = 50000.0;
   localparam int ARP_LIMIT = 300;
   localparam logic [31:0] RESET_SETTING = 32'h2000_004A;
-  localparam realtime INSERTION_DELAYS [3] = '{1.41, 1.91, 2.41};
+  localparam realtime INSERTION_DELAYS [3] = '{1.400, 1.910, 2.424};
+  localparam realtime SHARED_BEFORE = 0.545, SHARED_AFTER = 0.653;
 
   task automatic arp_until_answered(output int requests, output bit replied);
     logic [47:0] mac;
@@ -1033,6 +1038,11 @@ module rx_delay_test;
 
   task automatic test_first_frame();
     logic [31:0] drops;
+    realtime     usual_before, usual_after;
+    usual_before = host.valid_before;
+    usual_after = host.valid_after;
+    host.valid_before = SHARED_BEFORE;
+    host.valid_after = SHARED_AFTER;
     foreach (INSERTION_DELAYS[i]) begin
       $display("rx_delay_test: a host without an ARP entry, RXC %0.2f ns late", INSERTION_DELAYS[i]);
       set_model(INSERTION_DELAYS[i], 1);
@@ -1043,6 +1053,8 @@ module rx_delay_test;
       domain_reset(6'b010000);
       first_frame_after("a receive reset", INSERTION_DELAYS[i]);
     end
+    host.valid_before = usual_before;
+    host.valid_after = usual_after;
   endtask
 
   // Each section runs in its own process, which keeps every generated

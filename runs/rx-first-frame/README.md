@@ -9,9 +9,12 @@ only ARP requests until one is answered. It expects the first request to
 be answered, the first register request after the reply to be answered,
 `RX_DELAY` to hold the reset tap with hunting on, and no dropped frame
 after power-on. The requests are sent every 50 us instead of every second,
-which keeps the order of the frames but not their spacing. The clock
-delays of the model are the ends and the middle of the insertion range of
-the clock chapter (1.0 to 2.0 ns).
+which keeps the order of the frames but not their spacing. The model's
+window is narrowed to the one that the five pins share (0.545 ns before
+and 0.653 ns after the edge, clock chapter), and RXC comes as late as the
+least and the greatest clock delay of the clock chapter allow (routed
+0.550 ns plus 1.0 ns of insertion, and 0.574 ns plus 2.0 ns, each less the
+0.150 ns of the data's route), and in the middle.
 
 ## Command
 
@@ -21,10 +24,16 @@ make test-host-units          # rx_delay
 
 ## Results
 
-| Design | RXC delays of the model | Result |
-|---|---|---|
-| reset tap 95, window 0.5 ns before and 0 ns after the edge (before the merge of the pin change, 0.78 ns routed) | 1.78, 2.28, 2.78 ns | 92 passed, 8 failed |
-| reset tap 74, window 0.695 and 0.803 ns (after the merge, 0.56 ns routed less 0.15 ns of data route) | 1.41, 1.91, 2.41 ns | 99 passed, 1 failed, the listed miss below |
+| Design | Window of the model | RXC delays of the model | Result |
+|---|---|---|---|
+| reset tap 95, before the merge of the pin change (0.78 ns routed) | 0.5 ns before, 0 ns after | 1.78, 2.28, 2.78 ns | 92 passed, 8 failed |
+| reset tap 74, after the merge | 0.695 and 0.803 ns, one pin | 1.41, 1.91, 2.41 ns | 99 passed, 1 failed, the listed miss below |
+| reset tap 74, after the merge | 0.545 and 0.653 ns, shared | 1.400, 1.910, 2.424 ns | 99 passed, 1 failed, the listed miss below |
+| reset tap 74, delays 0.11 ns beyond both ends (by hand, not committed) | 0.545 and 0.653 ns, shared | 1.290, 1.910, 2.520 ns | 92 passed, 8 failed |
+
+The committed test is the third row. The fourth shows that it fails just
+outside the range: at 1.29 ns the port needed 15 requests and hunted to
+tap 2, at 2.52 ns two requests and tap 78.
 
 On the tap of 95 only the nominal delay worked from the first frame:
 
