@@ -184,7 +184,8 @@ Address     Name                  Type Reset          Function
 ``0x0284``  ``NET_MAC_LOW``       RO   ``0x41564954`` MAC address bits 31:0
 ``0x0288``  ``NET_IP``            RW   ``0xC0A80A32`` IPv4 address (192.168.10.50)
 ``0x028C``  ``NET_RX_FRAMES``     RO   ``0``          frames received for the device
-``0x0290``  ``NET_RX_DROPS``      RO   ``0``          frames dropped (FCS, format or full buffer)
+``0x0290``  ``NET_RX_DROPS``      RO   ``0``          frames dropped (FCS, format, full buffer or a
+                                                      burst without a frame)
 ``0x0294``  ``NET_TX_FRAMES``     RO   ``0``          frames sent
 ``0x0298``  ``NET_CLIENTS``       RO   ``0``          bits 3:0 occupied client entries
 ``0x02A0``  ``MDIO_COMMAND``      WO   ``0``          bits 15:0 write data, 20:16 register, 25:21
@@ -456,7 +457,10 @@ and ARP requests for its IPv4 address, and drops every other frame. Each receive
 is counted once, in ``NET_RX_FRAMES`` when it is taken and in
 ``NET_RX_DROPS`` when it is dropped. ``NET_RX_DROPS`` also counts the frames
 that the receiver discards before any check (bad FCS, shorter than 64 or
-longer than 1,518 bytes with the FCS, or no room in the receive buffer).
+longer than 1,518 bytes with the FCS, or no room in the receive buffer),
+and every burst of RX_DV that carries no frame because it has no SFD on a
+byte boundary or shows RX_ER before its SFD, as at a receive delay outside
+the window.
 
 A frame is taken as a register request when every field in the table below
 holds. The checks and the body CRC cover the frame up to the IPv4 total

@@ -606,9 +606,10 @@ Test                      Result                 Run and note
                                                  the first frame after a reset), now fixed
 ``rgmii_host_model``      45 passed, 0 failed    ``make test-host-units``
 ``host_port``             150 passed, 0 failed   ``make test-host-units``
-``rx_delay``              99 passed, 1 failed    ``make test-host-units``, one listed miss
-                                                 (``NET_RX_DROPS`` misses bursts without an
-                                                 SFD, ``runs/rx-first-frame``). Its first run
+``rx_delay``              100 passed, 0 failed   ``make test-host-units``. A listed miss
+                                                 (``NET_RX_DROPS`` missed bursts without an
+                                                 SFD) passes since the receive buffer counts
+                                                 them (``runs/rx-first-frame``). Its first run
                                                  failed on the simulation model of the delay
                                                  line, which lost pin changes closer than the
                                                  delay. The first-frame checks failed at both

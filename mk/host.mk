@@ -31,10 +31,11 @@ test-host-units:
 	  grep -E '^(FAIL|[0-9]+ passed)' $(HOST_DIR)/units/$$unit.log 2>/dev/null | sed 's/^/    /'; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(HOST_DIR)/units/$$unit.log 2>/dev/null | tail -1); \
 	  if [ -z "$$result" ]; then result="did not build or run (see $(HOST_DIR)/units/$$unit.log)"; \
-	  elif ! echo "$$result" | grep -q ' 0 failed$$' && \
-	    $(PYTHON) tools/check_log.py --log $(HOST_DIR)/units/$$unit.log --test test-host-units/$$unit \
+	  elif $(PYTHON) tools/check_log.py --log $(HOST_DIR)/units/$$unit.log --test test-host-units/$$unit \
 	      > $(HOST_DIR)/units/$$unit.misses; then \
-	    sed 's/^/    /' $(HOST_DIR)/units/$$unit.misses; result="$$result, listed misses only"; fi; \
+	    if ! echo "$$result" | grep -q ' 0 failed$$'; then \
+	      sed 's/^/    /' $(HOST_DIR)/units/$$unit.misses; result="$$result, listed misses only"; fi; \
+	  else sed 's/^/    /' $(HOST_DIR)/units/$$unit.misses; result="$$result, against the listed misses"; fi; \
 	  echo "  $$unit: $$result" | tee -a $(HOST_DIR)/units/summary.txt; \
 	done
 	@echo "test-host-units: summary"

@@ -9,6 +9,8 @@ module host_rx_ooc (
 );
   logic byte_valid, frame_end, frame_good, frame_bad;
   logic [7:0] byte_data;
+  logic burst_bad;
+  assign burst_bad = frame_bad && !frame_end;
   eth_rx receiver (.clk(clk_rx), .rst(rst_rx), .*);
   rx_packet_fifo buffer (.*);
 endmodule

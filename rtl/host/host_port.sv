@@ -96,6 +96,7 @@ module host_port #(
     .byte_data     (byte_data),
     .frame_end     (frame_end),
     .frame_good    (frame_good),
+    .burst_bad     (frame_bad && !frame_end),
     .clk_tx        (clk_tx),
     .rst_tx        (rst_tx),
     .rxq_valid     (rxq_valid),

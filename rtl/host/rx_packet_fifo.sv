@@ -8,6 +8,7 @@ module rx_packet_fifo (
   input  logic [7:0]  byte_data,
   input  logic        frame_end,
   input  logic        frame_good,
+  input  logic        burst_bad,
 
   // read side
   input  logic        clk_tx,
@@ -78,6 +79,7 @@ module rx_packet_fifo (
   logic         frame_active, frame_bad, room;
   logic         take, commit, header_high, drop;
   logic [7:0]   drops_pending, drops_count;
+  logic         dropped;
   logic         drops_send, drops_ready, drops_valid;
 
   cdc_sync #(.WIDTH(1)) write_status_crossing (
@@ -201,12 +203,15 @@ module rx_packet_fifo (
   // is left out of the isolation, because a count lost or repeated over a
   // reset costs only accuracy, and its source side would need clk_rx to
   // acknowledge.
+  // A bad burst without a frame, as at a receive delay outside the window,
+  // counts as a dropped frame too.
   assign drops_send = drops_pending != '0;
+  assign dropped    = drop || burst_bad;
 
   always_ff @(posedge clk_rx or posedge rst_rx)
-    if (rst_rx)                           drops_pending <= '0;
-    else if (drops_send && drops_ready)   drops_pending <= 8'(drop);
-    else if (drop && drops_pending != '1) drops_pending <= drops_pending + 1'b1;
+    if (rst_rx)                              drops_pending <= '0;
+    else if (drops_send && drops_ready)      drops_pending <= 8'(dropped);
+    else if (dropped && drops_pending != '1) drops_pending <= drops_pending + 1'b1;
 
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_word #(.WIDTH(8)) drop_crossing (

@@ -74,8 +74,17 @@ RX_TRIAL 0 good and 219 bad`). The receiver judges a burst without an SFD
 on a byte boundary as a bad frame for `RX_TRIAL` and the hunt, but does not
 count it in `NET_RX_DROPS`, which the interface chapter describes as frames
 dropped for FCS, format or a full buffer. The check passed before only
-because the random idle data of the model made bursts of their own. It is
+because the random idle data of the model made bursts of their own. It was
 listed in `tests/known_misses.txt`.
+
+The receive buffer now counts a bad burst that carries no frame in
+`NET_RX_DROPS` as well (`rx_packet_fifo`, input `burst_bad`), and the
+interface chapter says so. With that change the check passes and `make
+test-host-units` gives `rx_delay` 100 passed, 0 failed. The line was removed
+from the listed misses. Before the removal, `make test-host-units` failed on
+the listed miss that passed again (`rx_delay: 100 passed, 0 failed, against
+the listed misses`), which the target had not checked for a unit without
+failures before.
 
 The hunt of `test_hunting_window` ended once at a tap outside the window,
 because a request taken while the move crossed the window was answered
