@@ -82,7 +82,7 @@ run was made for them before the design was changed.
      - In quadrants the lower two lanes shared multiplier row 58 (52 sites) for 48 multipliers, with no room for the 4 to 8 more per lane of the equi-angular change.
      - medium
      - Vertical lane slices at X 32, 62 and 92 with 13 multipliers and 13 EBRs per row each, checked against the device database. The row budget includes the change.
-     - ``flow/lane_sites.py`` lists every lane's sites after each ``make pnr`` and fails when one lies outside. ``flow/floorplan.py`` constrains the lane block RAMs and multipliers to their slices and ``flow/lane_repair.py`` moves any that the placer leaves outside before routing: 0 of 160 sites outside on all four seeds (runs/pnr/run8). Constraining every lane cell did not legalize (runs/pnr/floorplan-attempt).
+     - ``flow/lane_bels.py`` fixes every lane block RAM and multiplier to a site in its slice before placement (mapping multipliers in row 34, filter multipliers in row 58, L1 banks and tags in block RAM rows 70 and 82), and the SDRAM bridge FIFOs at the right end of block RAM row 46. ``flow/lane_sites.py`` lists every lane's sites after each ``make pnr`` and fails when one lies outside its slice or off its fixed site: 0 of 160 outside and 0 moved on all four seeds, with every clock, hold and crossing met (runs/pnr/run9, runs/pnr/run10). Constraining every lane cell to a region did not legalize (runs/pnr/floorplan-attempt).
    * - S1
      - With the cable pulled, capture frozen or ``JOB_ENABLE`` clear, no job ends and no trigger comes, so a queued face or source readout never starts.
      - medium

@@ -789,8 +789,9 @@ itself (hunting), and you set the exact tap of your board by calibration
 after every power-on or button reset. Only these two resets restore
 ``RX_DELAY``. A reset of the receive domain (``SOFT_RESET`` bit 4 or
 the receive clock monitor) changes neither register nor the hunt's count
-of bad frames, and it adds no verdict. A frame that ends during the reset
-sequence is not judged.
+of bad frames, and it adds no verdict. A frame whose RX_DV falls during the reset
+sequence, or less than 0.2 us before it starts, can go unjudged. Frames
+that end earlier are judged.
 
 A change of the tap moves the delay line by one tap every 16 ``clk_ref``
 cycles (640 ns), so a move over the whole range takes 81 us. ``RX_DELAY``
@@ -825,13 +826,17 @@ port sends only ARP requests, so give it a static entry. Clear bit 29
 after calibration, so that a burst of line errors cannot move a good tap.
 
 A trial lets you try a tap without losing the link. A write with bit 31
-set moves the delay line to the trial delay (bits 14:8), keeps it there for
-the trial length (bits 23:16, in units of 163.84 us, 0 acting as 1) counted
-from the end of the move, and then moves it back to bits 6:0. ``RX_TRIAL``
-is cleared when the trial starts and counts the good and bad frames of the
-hold time only, every one of them. A frame belongs to the hold time when
-its verdict is taken during it, which is at most 0.4 us after RX_DV falls
-at the pins. The response to the write that starts the trial is sent as
+set moves the delay line to the trial delay (bits 14:8), waits 400
+``clk_ref`` cycles (16 us, one longest frame and its verdict) after the end
+of the move, keeps it there for the trial length (bits 23:16, in units of
+163.84 us, 0 acting as 1), and then moves it back to bits 6:0. The hold
+time is that trial length after the wait. ``RX_TRIAL`` is cleared when the
+trial starts and counts the good and bad frames of the hold time only,
+every one of them. A frame belongs to the hold time when its verdict is
+taken during it, which is at most 0.4 us after RX_DV falls at the pins, so
+a frame that the last step of the move can damage is never counted. The
+wait starts again with every write to ``RX_DELAY``, also one that does not
+move the delay line. The response to the write that starts the trial is sent as
 for any write. A write during a trial takes effect at once, so bit 31 clear
 ends the trial and bit 31 set starts it again with the new fields.
 

@@ -574,7 +574,8 @@ are:
 ===================== ==== =========== ================================================
 Port                  Dir  Clock       Meaning
 ===================== ==== =========== ================================================
-``TAP_RESET``         par              tap after ``rst_ref``, 95
+``TAP_RESET``         par              tap after ``rst_ref``, 74, also the ``DEL_VALUE``
+                                       of the ``DELAYF`` cells
 ``frame_good``        in   ``clk_rx``  one-cycle pulse per good frame (``eth_rx``)
 ``frame_bad``         in   ``clk_rx``  one-cycle pulse per bad frame, may be high with
                                        ``frame_good`` in one cycle
@@ -598,7 +599,9 @@ pulse takes effect at the sixth or seventh ``clk_ref`` edge after the
 two ``clk_ref`` cycles apart take effect in different cycles and in their
 order. Closer pulses can take effect in one cycle, and the interface
 chapter gives what hunting does then. The trial counts add every count of
-a cycle in which the delay line holds the trial tap.
+a cycle of the hold time, which begins 400 ``clk_ref`` cycles after the
+delay line has reached the trial tap and after the last write of
+``RX_DELAY``.
 
 A receive reset with isolation keeps the counts.
 

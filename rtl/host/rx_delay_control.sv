@@ -92,8 +92,23 @@ module rx_delay_control #(
     else if (!hunt || trial || moving || good_new != 4'd0 || hunt_step) bad_count <= '0;
     else                                                           bad_count <= bad_run[2:0];
 
+  // Wait one longest frame after each move before a trial counts, because a
+  // frame that spans the last step can be damaged by the move and its
+  // verdict arrives after the move has ended.
+  localparam int SETTLE_CYCLES = 400;
+
+  logic [8:0] settle;
+  logic       settled;
+
+  assign settled = settle == 9'(SETTLE_CYCLES);
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref)                  settle <= '0;
+    else if (write || moving)     settle <= '0;
+    else if (!settled)            settle <= settle + 9'd1;
+
   // Take a write at once. The trial time runs only while the delay line
-  // sits at the trial tap, and a length of 0 counts as 1.
+  // has settled at the trial tap, and a length of 0 counts as 1.
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) begin
       tap_set      <= TAP_RESET;
@@ -112,18 +127,19 @@ module rx_delay_control #(
     end else begin
       if (hunt_step) tap_set <= tap_set + 7'd4;
 
-      if (trial && !moving) begin
+      if (trial && !moving && settled) begin
         trial_left <= trial_left - 20'd1;
         if (trial_left == 20'd1) trial <= 1'b0;
       end
     end
 
-  // Count the frames of the hold time, from the end of the move to the trial
-  // tap until the trial ends. Only a write that starts a trial clears them.
+  // Count the frames of the hold time, from the settle after the move to the
+  // trial tap until the trial ends. Only a write that starts a trial clears
+  // them.
   logic [15:0] trial_good, trial_bad;
   logic        holding;
 
-  assign holding      = trial && !moving;
+  assign holding      = trial && !moving && settled;
   assign trial_counts = {trial_bad, trial_good};
 
   // add every verdict of the cycle, saturating
