@@ -126,8 +126,10 @@ module stream_readout
   logic        affordable;
   logic [16:0] pieces_after;
 
-  assign issue         = !frozen && state[STREAM] && !host_cmd_valid && !charging && !settling
-                      && !pieces_done && affordable;
+  logic        taken_late;
+
+  assign issue         = !frozen && state[STREAM] && !host_cmd_valid && !taken_late && !charging
+                      && !settling && !pieces_done && affordable;
   assign command_taken = host_cmd_valid && host_cmd_ready;
   assign pieces_after  = pieces_left - 17'(next_count);
 
@@ -148,17 +150,19 @@ module stream_readout
       host_cmd_count <= next_count;
     end
 
-  // Refill the bucket and charge each accepted command a cycle later. The
-  // charge is taken off the refill step and off the full level when the
-  // command is accepted, so the bucket itself needs one adder. The compare
+  // Refill the bucket and charge each accepted command two cycles later.
+  // The acceptance is registered first, because the bridge's read-room
+  // compare decides it, and the charge is then taken off the refill step and
+  // off the full level, so the bucket itself needs one adder. The compare
   // with the next cost is registered as well, so no command is issued until
-  // two cycles after a charge, when the compare has seen it.
+  // the compare has seen the charge. host_cmd_count holds until then.
   logic [TOKEN_BITS-1:0] cost, refill, full_level;
 
-  assign cost = command_taken ? TOKEN_BITS'({host_cmd_count, 5'b00000}) << 16 : '0;
+  assign cost = taken_late ? TOKEN_BITS'({host_cmd_count, 5'b00000}) << 16 : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      taken_late <= 1'b0;
       tokens     <= TOKEN_FULL;
       refill     <= TOKEN_BITS'(TOKEN_RATE);
       full_level <= TOKEN_FULL;
@@ -166,6 +170,7 @@ module stream_readout
       settling   <= 1'b0;
       affordable <= 1'b0;
     end else begin
+      taken_late <= command_taken;
       if (tokens >= TOKEN_FULL - TOKEN_BITS'(TOKEN_RATE)) tokens <= full_level;
       else tokens <= tokens + refill;
       refill     <= TOKEN_BITS'(TOKEN_RATE) - cost;
