@@ -11,6 +11,12 @@ folder=$2
 repository=${3:-$(cd "$(dirname "$0")/.." && pwd)}
 targets="pnr fullrate r1-vsync r4-full fullsim model coverage netlist-smoke fourstate sdram-phase-window"
 
+# install the model checker that make model uses
+if ! command -v rumur > /dev/null; then
+    echo "release: installing rumur"
+    apt-get update -qq && apt-get install -y -qq rumur > /dev/null || { echo "release: cannot install rumur"; exit 1; }
+fi
+
 # check out the commit twice, one checkout for CI and one for the release targets
 if [ -e "$folder" ]; then
     echo "release: $folder exists, choose a new folder"
