@@ -10,7 +10,7 @@ of the calibrated RGMII receive delay added T1 to T7. The plan and the
 specification have been changed for every row.
 
 A check that does not exist yet is marked "not yet written". A row leaves that
-state only when its test or run is in the project and named here. The five
+state only when its test or run is in the project and named here. The twelve
 S and T rows were found by reading the plan and the requirements, and no
 run was made for them before the design was changed.
 
