@@ -378,8 +378,8 @@ def check_budget(name, pins, design, memo, args, periods):
     if name == "SDRAM":
         if not args.config:
             raise BudgetError("the SDRAM budget needs --config")
-        lag, divider = pin_timing.read_pll_lag(args.config)
-        return pin_timing.sdram(pins, lag, divider, periods)
+        lag, divider, settings = pin_timing.read_pll_lag(args.config)
+        return pin_timing.sdram(pins, lag, divider, periods, settings)
     if name == "video in":
         return pin_timing.video_in(pins, design, memo, clock_source)
     if name == "video out":
@@ -393,12 +393,36 @@ def report_budget(budget):
         clock, data = budget["routes"]["clock"], budget["routes"]["data"]
         print(f"hold_check: {name}: clock route {clock[0]:.3f} to {clock[1]:.3f} ns, "
               f"data route {data[0]:.3f} to {data[1]:.3f} ns at tap 0")
+        print(f"hold_check: {name}: data minus clock at tap 0 without insertion {budget['routes']['offset'][0]:.3f} "
+              f"to {budget['routes']['offset'][1]:.3f} ns, data pins apart by up to {budget['routes']['spread']:.3f} ns")
     for case in budget.get("cases", ()):
-        print(f"hold_check: {name}: insertion {case['insertion']:.1f} ns, {case['corner']} corner: window taps "
+        print(f"hold_check: {name}: step {case['step']:.2f} ps, insertion {case['insertion']:.1f} ns: window taps "
               f"{case['low']:.1f} to {case['high']:.1f}, calibrated margin {case['calibrated']:.3f} ns, "
               f"reset tap {budget['taps']} margin {case['reset']:.3f} ns")
+    for served in budget.get("served", ()):
+        print(f"hold_check: {name}: step {served['step']:.2f} ps: reset tap {budget['taps']} serves insertion "
+              f"delays from {served['from']:.3f} to {served['to']:.3f} ns")
+    if budget.get("steps_served"):
+        low, high = budget["steps_served"]
+        nominal = pin_timing.TAP_NS * 1000.0
+        print(f"hold_check: {name}: reset tap {budget['taps']} serves insertion delays of "
+              f"{pin_timing.INSERTION[0]:.1f} to {pin_timing.INSERTION[1]:.1f} ns for steps of {low:.2f} to "
+              f"{high:.2f} ps ({(low / nominal - 1) * 100:+.1f}% to {(high / nominal - 1) * 100:+.1f}%)")
+    reset = [entry["margin"] for entry in budget["rows"] if entry["check"].startswith("reset tap")]
+    if "reset_ends" in budget and budget["reset_ends"] < 0 <= min(reset):
+        # reported only, the clock chapter names the boards that hunt
+        print(f"hold_check: {name}: reset tap {budget['taps']} lies outside the window at the ends of the step "
+              f"range by up to {-budget['reset_ends']:.3f} ns, so a board there hunts at power-on "
+              f"(reported, not failed)")
     if "phase_ns" in budget:
-        print(f"hold_check: {name}: forwarded clock {budget['phase_ns']:.3f} ns after clk_sdram")
+        settings = " ".join(f"{key}={value}" for key, value in budget["settings"].items())
+        print(f"hold_check: {name}: {budget['pll']} {settings}: forwarded clock {budget['phase_ns']:.3f} ns "
+              f"after clk_sdram")
+    if "feedback" in budget:
+        where = "from the network" if budget["through_network"] else "through general routing"
+        routed_early, routed_late, taken_early, taken_late = budget["feedback"]
+        print(f"hold_check: {name}: PLL feedback {where}, routed {routed_early:.3f} to {routed_late:.3f} ns "
+              f"to CLKFB, taken as {taken_early:.3f} to {taken_late:.3f} ns")
     worst = {}
     for entry in budget["rows"]:
         known = worst.get(entry["check"])

@@ -8,12 +8,14 @@ DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 # of the clock chapter. Every one of them is assumed (A).
 INSERTION = (1.0, 2.0)       # primary network, DCCA output to an I/O cell
 PRIMARY_SKEW = 0.3           # between two sinks of the primary network
-TAP_NS = 0.025               # DELAYF step
+TAP_NS = 0.025               # DELAYF step, nominal
+TAP_SPREAD = 0.05            # DELAYF step, either way of nominal
 TAP_MAX = 127
 TRACE = (0.4, 0.6)           # board trace, each way
 TX_TRACE_MISMATCH = 0.1      # inside the RGMII transmit group
 MAIN_PLL_ERROR = 0.2         # CLKOS against CLKOP
 VIDEO_PLL_ERROR = 0.3        # UL PLL, CLKI against CLKFB
+FEEDBACK_EXIT = 0.7          # primary network out to CLKFB, at most
 RGMII_RX_VALID = 1.0         # data valid either side of RXC at the balls
 RGMII_TX_TOLERANCE = 0.5     # skew the PHY takes at its pins
 RX_DRIFT = 0.15              # receive paths after calibration
@@ -100,6 +102,7 @@ def read_lpf(path):
 def read_pll_lag(config):
     # lag of CLKOS behind CLKOP of the SDRAM PLL, in VCO periods
     words = {}
+    enums = {}
     inside = False
     try:
         with open(config) as handle:
@@ -110,13 +113,32 @@ def read_pll_lag(config):
                     match = re.match(r"word: (CLKO[PS]_(?:CPHASE|FPHASE|DIV)) ([01]+)$", line.strip())
                     if match:
                         words[match.group(1)] = int(match.group(2), 2)
+                    match = re.match(r"enum: (FEEDBK_PATH|CLKO[PS]_TRIM_DELAY) (\S+)$", line.strip())
+                    if match:
+                        enums[match.group(1)] = match.group(2)
     except OSError as error:
         raise BudgetError(f"configuration {config}: {error}")
-    needed = ("CLKOP_DIV", "CLKOP_CPHASE", "CLKOP_FPHASE", "CLKOS_CPHASE", "CLKOS_FPHASE")
-    if any(name not in words for name in needed):
-        raise BudgetError(f"{config}: no phase settings of {SDRAM_PLL_TILE}")
+    needed = ("CLKOP_DIV", "CLKOS_DIV", "CLKOP_CPHASE", "CLKOP_FPHASE", "CLKOS_CPHASE", "CLKOS_FPHASE")
+    missing = [name for name in needed if name not in words]
+    if missing:
+        raise BudgetError(f"{config}: no {', '.join(missing)} of {SDRAM_PLL_TILE}")
+
+    # The phases count from the VCO edge that both dividers share, so their
+    # difference is the lag only with equal dividers, no trim and CLKOP fed back.
+    wanted = {"FEEDBK_PATH": "CLKOP", "CLKOP_TRIM_DELAY": "0", "CLKOS_TRIM_DELAY": "0"}
+    for name, value in wanted.items():
+        if enums.get(name) != value:
+            raise BudgetError(f"{config}: {SDRAM_PLL_TILE} has {name} {enums.get(name, 'unset')}, "
+                              f"the phase rule needs {value}")
+    if words["CLKOS_DIV"] != words["CLKOP_DIV"]:
+        raise BudgetError(f"{config}: {SDRAM_PLL_TILE} divides CLKOS by {words['CLKOS_DIV'] + 1} "
+                          f"and CLKOP by {words['CLKOP_DIV'] + 1}")
     lag = (words["CLKOS_CPHASE"] - words["CLKOP_CPHASE"]) + (words["CLKOS_FPHASE"] - words["CLKOP_FPHASE"]) / 8.0
-    return lag, words["CLKOP_DIV"] + 1
+
+    # a lag of whole output periods is the same clock
+    lag %= words["CLKOP_DIV"] + 1
+    settings = {name: words[name] for name in needed[2:]}
+    return lag, words["CLKOP_DIV"] + 1, settings
 
 
 def port_of(pad):
@@ -198,7 +220,8 @@ class Pins:
             route = [a + b for a, b in zip(route, inner)]
         label, root, arrival = self.clock(instance)
         data = [(b + r) / 1000.0 for b, r in zip(buffer, route)]
-        return {"port": port, "mode": mode, "clock": label, "root": root, "arrival": [a / 1000.0 for a in arrival],
+        return {"port": port, "instance": instance, "mode": mode, "clock": label, "root": root,
+                "arrival": [a / 1000.0 for a in arrival],
                 "data": data, "setup": setup[2] / 1000.0, "hold": hold[2] / 1000.0}
 
     def pad_input(self, port):
@@ -232,29 +255,67 @@ def rgmii_receive(pins, taps, valid=None):
             raise BudgetError(f"{port} is not captured by an IDDRX1F on {clock_port}")
         cells.append(cell)
 
-    # taps that keep every pin inside its window, per corner and insertion delay
+    # Data minus clock at tap 0 without the insertion delay, earliest and
+    # latest of every pin. The clock's buffer and route and each pin's own
+    # are taken at opposite ends, because nothing makes them track.
+    offsets = [(cell["data"][0] - clock_in[2] - cell["arrival"][2],
+                cell["data"][2] - clock_in[0] - cell["arrival"][0]) for cell in cells]
+    spread = (max(cell["data"][2] for cell in cells) - min(cell["data"][0] for cell in cells)
+              + max(max(cell["arrival"][i] for cell in cells) - min(cell["arrival"][i] for cell in cells)
+                    for i in range(3)))
+
+    # window of d - c around the sampling edge that the five cells share
     setup = max(cell["setup"] for cell in cells)
     hold = max(cell["hold"] for cell in cells)
     earliest = hold - valid + PRIMARY_SKEW / 2.0
     latest = valid - setup - PRIMARY_SKEW / 2.0
+    lowest = min(early_offset for early_offset, _ in offsets)
+    highest = max(late_offset for _, late_offset in offsets)
+
+    # The reset tap must serve every board of one step and insertion delay.
+    # Calibration centres the tap on the window of one board, whose pins
+    # differ by the spread, anywhere in the range of offsets.
+    steps = (TAP_NS * (1 - TAP_SPREAD), TAP_NS, TAP_NS * (1 + TAP_SPREAD))
     cases = []
-    for insertion in (INSERTION[0], sum(INSERTION) / 2.0, INSERTION[1]):
-        for corner in range(3):
-            offsets = [cell["data"][corner] - clock_in[corner] - cell["arrival"][corner] - insertion
-                       for cell in cells]
-            low = max(max((earliest - x) / TAP_NS for x in offsets), 0.0)
-            high = min(min((latest - x) / TAP_NS for x in offsets), float(TAP_MAX))
-            calibrated = (high - low) / 2.0 * TAP_NS - CALIBRATION_TAPS * TAP_NS - RX_DRIFT
-            reset = min(taps - low, high - taps) * TAP_NS
-            cases.append({"insertion": insertion, "corner": ("min", "typ", "max")[corner], "low": round(low, 1),
+    for step in steps:
+        for insertion in (INSERTION[0], sum(INSERTION) / 2.0, INSERTION[1]):
+            low = max((earliest - early_offset + insertion) / step for early_offset, _ in offsets)
+            high = min((latest - late_offset + insertion) / step for _, late_offset in offsets)
+            reset = min(taps - max(low, 0.0), min(high, float(TAP_MAX)) - taps) * step
+            calibrated = None
+            for edge in (lowest, highest - spread):
+                first = max((earliest - edge + insertion) / step, 0.0)
+                last = min((latest - edge - spread + insertion) / step, float(TAP_MAX))
+                margin = (last - first) / 2.0 * step - CALIBRATION_TAPS * step - RX_DRIFT
+                calibrated = margin if calibrated is None else min(calibrated, margin)
+            cases.append({"step": round(step * 1000.0, 2), "insertion": insertion, "low": round(low, 1),
                           "high": round(high, 1), "calibrated": round(calibrated, 3), "reset": round(reset, 3)})
+
+    # insertion delays for which the reset tap lies inside the window
+    served = []
+    for step in steps:
+        served.append({"step": round(step * 1000.0, 2),
+                       "from": round(max(taps * step - latest + late_offset for _, late_offset in offsets), 3),
+                       "to": round(min(taps * step - earliest + early_offset for early_offset, _ in offsets), 3)})
+
+    # steps at which the reset tap serves the whole insertion range
+    steps_served = None
+    if taps > 0:
+        steps_served = [round((INSERTION[1] + earliest - lowest) / taps * 1000.0, 2),
+                        round((INSERTION[0] + latest - highest) / taps * 1000.0, 2)]
+
+    nominal = [case for case in cases if case["step"] == round(TAP_NS * 1000.0, 2)]
+    ends = [case for case in cases if case not in nominal]
     rows = [row("all", "calibrated", min(case["calibrated"] for case in cases)),
-            row("all", f"reset tap {taps}", min(case["reset"] for case in cases))]
+            row("all", f"reset tap {taps}", min(case["reset"] for case in nominal))]
     routes = {"clock": [round(min(cell["arrival"][0] for cell in cells), 3),
                         round(max(cell["arrival"][2] for cell in cells), 3)],
               "data": [round(min(cell["data"][0] - clock_in[0] for cell in cells), 3),
-                       round(max(cell["data"][2] - clock_in[2] for cell in cells), 3)]}
-    return result("RGMII receive", rows, {"taps": taps, "cases": cases, "routes": routes})
+                       round(max(cell["data"][2] - clock_in[2] for cell in cells), 3)],
+              "offset": [round(lowest, 3), round(highest, 3)], "spread": round(spread, 3)}
+    return result("RGMII receive", rows, {"taps": taps, "cases": cases, "routes": routes, "served": served,
+                                          "steps_served": steps_served,
+                                          "reset_ends": round(min(case["reset"] for case in ends), 3)})
 
 
 def rgmii_transmit(pins):
@@ -271,7 +332,7 @@ def rgmii_transmit(pins):
     return result("RGMII transmit", rows)
 
 
-def sdram(pins, lag, divider, periods):
+def sdram(pins, lag, divider, periods, settings=None):
     period = periods.get("clk_sdram")
     if period is None:
         raise BudgetError("the constraints give clk_sdram no frequency")
@@ -279,6 +340,9 @@ def sdram(pins, lag, divider, periods):
     forward = pins.output("sdram_clk")
     if forward["clock"] != "clk_sdram_fwd":
         raise BudgetError(f"sdram_clk leaves on {forward['clock']}, not on clk_sdram_fwd")
+    pll = forward["root"][0]
+    if forward["root"][1] != "CLKOS" or pins.design.cell_type.get(pll) != "EHXPLLL":
+        raise BudgetError(f"sdram_clk is not clocked from the CLKOS of a PLL but from {forward['root']}")
     spread = PRIMARY_SKEW + MAIN_PLL_ERROR
 
     # forwarded edge at the part, from the clk_sdram edge at the PLL
@@ -288,11 +352,23 @@ def sdram(pins, lag, divider, periods):
     outputs = pins.ports(r"sdram_(cke|cs_n|ras_n|cas_n|we_n|ba\[\d\]|a\[\d+\]|dqm\[\d\]|dq\[\d+\])")
     for port in outputs:
         cell = pins.output(port)
-        if cell["clock"] != "clk_sdram":
-            raise BudgetError(f"{port} leaves on {cell['clock']}, not on clk_sdram")
+        if cell["clock"] != "clk_sdram" or cell["root"] != (pll, "CLKOP"):
+            raise BudgetError(f"{port} leaves on {cell['clock']}, not on clk_sdram from the CLKOP of {pll}")
         arrive = (cell["arrival"][0] + cell["out"][0] + TRACE[0], cell["arrival"][2] + cell["out"][1] + TRACE[1])
         rows.append(row(port, "setup at the part", edge[0] - arrive[1] - SDRAM["tIS"]))
         rows.append(row(port, "hold at the part", arrive[0] + period - edge[1] - SDRAM["tIH"]))
+
+    # The DQ enable turns on with the first word of a write and off at the
+    # launch after its last word, so it bounds the setup of the first word
+    # and the hold of the last.
+    for port in pins.ports(r"sdram_dq\[\d+\]"):
+        cell = pins.output(port, "IOLTO")
+        if cell["root"] != (pll, "CLKOP"):
+            raise BudgetError(f"the enable of {port} is not on clk_sdram from the CLKOP of {pll}")
+        arrive = (cell["arrival"][0] + cell["out"][0] + TRACE[0], cell["arrival"][2] + cell["out"][1] + TRACE[1])
+        rows.append(row(port, "setup of the first write word, enable on", edge[0] - arrive[1] - SDRAM["tIS"]))
+        rows.append(row(port, "hold of the last write word, enable off",
+                        arrive[0] + period - edge[1] - SDRAM["tIH"]))
 
     # first word of a READ, captured SDRAM_CAPTURE_CYCLES after the launch
     for port in pins.ports(r"sdram_dq\[\d+\]"):
@@ -307,7 +383,7 @@ def sdram(pins, lag, divider, periods):
         rows.append(row(port, "read hold", change - capture[1] - cell["hold"]))
     if len(outputs) < 2:
         raise BudgetError("the SDRAM pins are missing")
-    return result("SDRAM", rows, {"phase_ns": round(phase, 3)})
+    return result("SDRAM", rows, {"phase_ns": round(phase, 3), "pll": pll, "settings": settings or {}})
 
 
 def video_in(pins, design, memo, clock_source):
@@ -316,10 +392,15 @@ def video_in(pins, design, memo, clock_source):
     if clock_port not in pins.pads or not data:
         raise BudgetError("the video input pins are missing")
 
-    # The PLL lines up CLKFB with CLKI, so CLKOP leads the pad edge at CLKI
-    # by its feedback delay. A feedback through a DCCA carries the insertion
-    # delay of the registers too, which then leaves only the skew.
+    # The PLL lines up CLKFB with CLKI, so the network runs ahead of the pad
+    # edge at CLKI by the route from the network to CLKFB. A feedback from
+    # the network of the registers cancels its insertion delay, which leaves
+    # that route and the skew. A feedback through general routing cancels
+    # only that route, and the registers see the whole insertion delay.
+    # The SDF gives the network's branch to CLKFB no delay, like every other
+    # branch, so its latest delay is at least the assumed exit.
     rows = []
+    feedback = []
     for port in data:
         cell = pins.input(port)
         pll, output = cell["root"]
@@ -331,16 +412,28 @@ def video_in(pins, design, memo, clock_source):
         feedback_root, back, buffers = clock_source(design, (pll, "CLKFB"), memo)
         if feedback_root != (pll, output):
             raise BudgetError(f"the feedback of {pll} is not its {output}")
+        _, register, register_buffers = clock_source(design, (cell["instance"], "CLK"), memo)
         pad = pins.pad_input(clock_port)
         if buffers:
+            if buffers[0] not in register_buffers:
+                raise BudgetError(f"the feedback of {pll} passes {buffers[0]}, the clock of {port} does not")
+            _, to_buffer, _ = clock_source(design, (buffers[0], "CLKI"), memo)
+            routed = [b - a for a, b in zip(to_buffer, back)]
+            route = routed[:2] + [max(routed[2], FEEDBACK_EXIT * 1000.0)]
+            beyond = [c - a for a, c in zip(to_buffer, register)]
             spread = (-PRIMARY_SKEW, PRIMARY_SKEW)
         else:
+            routed = route = back
+            beyond = register
             spread = (INSERTION[0], INSERTION[1])
-        clock = (pad[0] + early(into) - late(back) + cell["arrival"][0] + spread[0] - VIDEO_PLL_ERROR,
-                 pad[2] + late(into) - early(back) + cell["arrival"][2] + spread[1] + VIDEO_PLL_ERROR)
+        feedback.append((early(routed), late(routed), early(route), late(route)))
+        clock = (pad[0] + early(into) - late(route) + early(beyond) + spread[0] - VIDEO_PLL_ERROR,
+                 pad[2] + late(into) - early(route) + late(beyond) + spread[1] + VIDEO_PLL_ERROR)
         rows.append(row(port, "setup", clock[0] - (cell["data"][2] - VIDEO_SOURCE_VALID) - cell["setup"]))
         rows.append(row(port, "hold", cell["data"][0] + VIDEO_SOURCE_VALID - clock[1] - cell["hold"]))
-    return result("video in", rows)
+    return result("video in", rows, {"feedback": [min(f[0] for f in feedback), max(f[1] for f in feedback),
+                                                  min(f[2] for f in feedback), max(f[3] for f in feedback)],
+                                     "through_network": bool(buffers)})
 
 
 def video_out(pins, periods):

@@ -97,12 +97,38 @@ yosys -q -p "read_slang -D SYNTHESIS --top pin_ring flow/ecp5_cells.sv rtl/top/c
     synth_ecp5 -top pin_ring -json $out/pins.json"
 yosys -q -p "read_json $out/pins.json; setparam -set CLKOS_CPHASE 5 -set CLKOS_FPHASE 3 c:*main_pll; \
     write_json $out/pins_phase.json"
-for name in pins pins_phase; do
+
+# The phase counts from CLKOP's own setting, so CLKOP_CPHASE 4 with the
+# committed CLKOS settings puts the forwarded clock at 1.75 ns, below the
+# window, where the enable of the first write word is the latest pin.
+yosys -q -p "read_json $out/pins.json; setparam -set CLKOP_CPHASE 4 c:*main_pll; \
+    write_json $out/pins_clkop.json"
+for name in pins pins_phase pins_clkop; do
     route $name "$out/$name.json" --lpf constraints/davit_top.lpf --pre-place flow/clock_sites.py
     check $name --inputs --config "$out/$name.config"
 done
 expect pins no pass
 expect pins_phase no fail "SDRAM: read setup margin -[0-9.]+ ns"
+expect pins_clkop no fail "SDRAM: worst margin -[0-9.]+ ns \(setup of the first write word, enable on"
+
+# Edit the UR PLL of the committed configuration: the forwarded clock at
+# 7.0 ns (CLKOS_CPHASE 6, CLKOS_FPHASE 4), where the enable leaves the last
+# write word too early, and two settings that break the phase rule.
+edit_pll() {
+    local name=$1
+    shift
+    sed "/PLL0_UR MIB/,/^\$/ { $* }" "$out/pins.config" > "$out/$name.config"
+    cp "$out/pins.log" "$out/$name.log"
+    python3 flow/hold_check.py "$out/pins.sdf" --inputs --budget SDRAM --config "$out/$name.config" \
+        > "$out/$name.check.txt" 2>&1
+    grep -E "forwarded clock|ERROR" "$out/$name.check.txt" | sed "s/^/hold cases: $name: /"
+}
+edit_pll pll_late "s/CLKOS_CPHASE 0000100/CLKOS_CPHASE 0000110/; s/CLKOS_FPHASE 111/CLKOS_FPHASE 100/"
+edit_pll pll_trim "s/CLKOS_TRIM_DELAY 0/CLKOS_TRIM_DELAY 2/"
+edit_pll pll_divider "s/CLKOS_DIV 0000011/CLKOS_DIV 0000100/"
+expect pll_late no fail "hold of the last write word, enable off margin -[0-9.]+ ns"
+expect pll_trim no fail "CLKOS_TRIM_DELAY 2, the phase rule needs 0"
+expect pll_divider no fail "divides CLKOS by 5 and CLKOP by 4"
 
 # a missing database, or one without an entry the budgets need, must fail
 cp "$out/pins.log" "$out/no_database.log"
