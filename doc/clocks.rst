@@ -49,18 +49,31 @@ PLL settings
 ========= ============================================================================
 PLL       Settings
 ========= ============================================================================
-UR        ``CLKI_DIV=1``, ``CLKFB_DIV=5``, feedback ``CLKOP``, VCO 500 MHz,
-          ``CLKOP_DIV=4`` (125 MHz), ``CLKOS_DIV=4`` with ``CLKOS_CPHASE=4`` and
-          ``CLKOS_FPHASE=7`` (+3.75 ns), ``CLKOS2_DIV=10`` (50 MHz), ``CLKOS3_DIV=4``
+UR        ``CLKI_DIV=1``, ``CLKFB_DIV=5``, feedback ``CLKOP``, VCO 500 MHz, no trim,
+          ``CLKOP_DIV=4`` with ``CLKOP_CPHASE=3`` and ``CLKOP_FPHASE=0`` (125 MHz),
+          ``CLKOS_DIV=4`` with ``CLKOS_CPHASE=4`` and ``CLKOS_FPHASE=7`` (125 MHz,
+          3.75 ns after ``CLKOP``), ``CLKOS2_DIV=10`` (50 MHz), ``CLKOS3_DIV=4``
           (125 MHz)
 UL        ``CLKI_DIV=1``, ``CLKFB_DIV=1``, ``CLKOP_DIV=8``, VCO 594 MHz, feedback from
           the ``clk_vin`` network behind ``clk_vin_buffer`` so that the clock at the
           I/O registers lines up with the pin
 ========= ============================================================================
 
-The phase of ``clk_sdram_fwd`` moves in steps of 0.25 ns (one eighth of the
-VCO period) through ``CLKOS_FPHASE`` and ``CLKOS_CPHASE``. Change it only
-together with the SDRAM budget below.
+The lag of ``clk_sdram_fwd`` behind ``clk_sdram`` is the difference of the
+phase settings of ``CLKOS`` and ``CLKOP``. Each step of ``CPHASE`` is one
+VCO period (2 ns) and each step of ``FPHASE`` an eighth of one (0.25 ns), so
+the lag is (4 - 3) x 2 ns + (7 - 0) x 0.25 ns = 3.75 ns. The rule holds only
+while both outputs divide by the same value, neither has a trim delay and
+``CLKOP`` is the feedback, as in the table. The ``CLKOS`` settings alone do
+not fix the phase. With ``CLKOP_CPHASE=2`` the same ``CLKOS`` settings give
+5.75 ns, and with ``CLKOP_CPHASE=4`` they give 1.75 ns, both outside the
+SDRAM window below. Change the phase only together with the SDRAM budget.
+
+``flow/hold_check.py`` takes the lag from the bitstream configuration of
+each seed, where it reads the six phase and divider words of the UR PLL
+(tile ``PLL0_UR``). It refuses a configuration in which the dividers
+differ, a trim delay is set or the feedback is not ``CLKOP``, and it prints
+the settings with the lag that it derived.
 
 I/O timing
 ----------
@@ -126,10 +139,12 @@ input register, ``DI`` setup / hold             0.317 / 0.258 ns     Project Tre
 primary network, ``DCCA`` to an I/O cell        1.0 to 2.0 ns (A)
 skew between two sinks of the primary network   0.3 ns (A)
 ``DELAYF`` step                                 25 ps (A)
+spread of the ``DELAYF`` step                   ±5% (A)
 board trace, each way                           0.4 to 0.6 ns (A)
 trace mismatch inside the RGMII transmit group  0.1 ns (A)
 phase error of ``CLKOS`` against ``CLKOP``      ±0.2 ns (A)
 phase error of the UL PLL, input to feedback    ±0.3 ns (A)
+primary network out to ``CLKFB`` of the UL PLL  0 to 0.7 ns (A)
 video source data valid before and after edge   2.0 / 2.0 ns (A)
 video sink setup and hold                       1.5 / 1.0 ns (A)
 RGMII RX data valid around RXC at the balls     1.0 / 1.0 ns (A)
@@ -148,18 +163,44 @@ pnr``, from the routed delays of the SDF and the database figures, which it
 reads from ``/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json``
 at run time. It prints the worst margin of each check and fails on a
 negative margin, on a pin without an I/O register, and on a missing
-database file or entry. The margins below are those that it gives for the
-committed pins in ``make hold-cases`` (``runs/hold``). The routed delays of
-the I/O cells are the same there as on every pin and seed of
-``runs/pnr/run8``, except for the route of a pad clock.
+database file or entry. The margins below are those that it gave, as
+committed with this chapter, on the routed outputs (``routed.sdf`` and the
+bitstream configuration) of every seed of ``runs/pnr/run10``. ``make
+hold-cases`` (``runs/hold``) gives the same margins for the committed pins
+of a small design with every port.
+
+========================================== ======= ======= ======= =======
+Worst margin in ``runs/pnr/run10`` (ns)    Seed 1  Seed 2  Seed 3  Seed 4
+========================================== ======= ======= ======= =======
+RGMII receive, after calibration           0.371   0.371   0.371   0.371
+RGMII receive, reset tap 74                0.029   0.029   0.029   0.029
+RGMII transmit, skew against TXC           0.066   0.066   0.066   0.066
+SDRAM, command setup                       0.897   0.897   0.897   0.897
+SDRAM, first write word with the enable    0.853   0.853   0.853   0.853
+SDRAM, last write word with the enable     2.640   2.640   2.640   2.640
+SDRAM, read setup                          0.777   0.777   0.777   0.777
+SDRAM, read hold                           1.921   1.921   1.921   1.921
+video in, setup                            0.546   0.546   0.546   0.546
+video in, hold                             0.954   0.954   0.954   0.954
+video out, setup at the sink               4.356   4.356   4.356   4.356
+MDIO, read setup                           134.648 134.648 134.648 134.648
+========================================== ======= ======= ======= =======
+
+The I/O cells and the clock routes that the budgets use are placed and
+routed the same way on every seed, so the margins do not depend on the
+seed. Every seed has the forwarded clock at 3.750 ns, ``rgmii_rxc`` at
+0.550 to 0.574 ns from its pad to its ``DCCA`` and no delay from
+``clk_vin_buffer`` to ``CLKFB``.
 
 SDRAM
 ~~~~~
 
 Commands, addresses, DQM and write data leave from ``OFS1P3BX`` cells on
 ``clk_sdram``, and read data are captured in ``IFS1P3BX`` cells on
-``clk_sdram``. ``sdram_clk`` leaves from an ``ODDRX1F`` with ``D0 = 1`` and
-``D1 = 0`` on ``clk_sdram_fwd``, which lags ``clk_sdram`` by ``phi``. None of
+``clk_sdram``. The output enable of each DQ pin leaves from an
+``OFS1P3BX`` cell in ``TSREG`` mode in the same I/O cell. ``sdram_clk``
+leaves from an ``ODDRX1F`` with ``D0 = 1`` and ``D1 = 0`` on
+``clk_sdram_fwd``, which lags ``clk_sdram`` by ``phi``. None of
 these registers takes a reset, so every SDRAM pin changes only at a
 ``clk_sdram`` edge, in reset too. Time 0 is the ``clk_sdram`` edge at which
 the I/O cells launch a command. Both clocks come from the UR PLL through a
@@ -180,28 +221,39 @@ edge that follows to ``tOH`` after the third. It takes 1.37 to 1.62 ns back
 to the input register (trace, ``LVCMOS33`` input and ``PADDI`` wire), which
 captures it at the fourth ``clk_sdram`` edge after launch (32 ns).
 
-========================== ================================================== ===============
-Check                      Condition                                          Window
-========================== ================================================== ===============
-command and write setup    ``phi + 2.558 - 3.911 >= 1.5``                     ``phi >= 2.853``
-command and write hold     ``8 + 3.337 - (phi + 4.136) >= 0.8``               ``phi <= 6.401``
-read setup at 32 ns        ``phi + 4.136 + 16 + 5.4 + 1.620 <= 32 - 0.317``   ``phi <= 4.527``
-read hold at 32 ns         ``phi + 2.558 + 24 + 2.5 + 1.371 >= 32 + 0.258``   ``phi >= 1.829``
-========================== ================================================== ===============
+``sdram_ctrl`` raises the DQ enable at the edge that launches the first
+word of a write and drops it at the edge after the last word. The enable
+leaves its ball 2.93 to 3.36 ns after its edge (enable register, ``IOLTO``
+wire and ``LVCMOS33`` enable) and reaches the part between 3.33 and
+3.96 ns. The part therefore sees the first word only once the later of the
+word and the enable has arrived, and the last word until the enable turns
+off one period later.
 
-The common window is 2.85 to 4.53 ns, and the PLL can set every step from
-3.0 to 4.5 ns inside it. ``phi`` is set to 3.75 ns (``CLKOS_CPHASE=4``,
-``CLKOS_FPHASE=7``), the step nearest the centre of the window (3.69 ns).
-That leaves 0.90 ns of command setup, 2.65 ns of command hold, 0.78 ns of
-read setup and 1.92 ns of read hold margin. A capture at 40 ns would need
+============================= ================================================== ===============
+Check                         Condition                                          Window
+============================= ================================================== ===============
+command and write setup       ``phi + 2.558 - 3.911 >= 1.5``                     ``phi >= 2.853``
+command and write hold        ``8 + 3.337 - (phi + 4.136) >= 0.8``               ``phi <= 6.401``
+first write word, enable on   ``phi + 2.558 - 3.955 >= 1.5``                     ``phi >= 2.897``
+last write word, enable off   ``8 + 3.326 - (phi + 4.136) >= 0.8``               ``phi <= 6.390``
+read setup at 32 ns           ``phi + 4.136 + 16 + 5.4 + 1.620 <= 32 - 0.317``   ``phi <= 4.527``
+read hold at 32 ns            ``phi + 2.558 + 24 + 2.5 + 1.371 >= 32 + 0.258``   ``phi >= 1.829``
+============================= ================================================== ===============
+
+The common window is 2.90 to 4.53 ns, and the PLL can set every step from
+3.0 to 4.5 ns inside it. ``phi`` is set to 3.75 ns (PLL settings above), the
+step nearest the centre of the window (3.71 ns). That leaves 0.90 ns of
+command setup, 0.85 ns of setup for the first write word, 2.65 ns of
+command hold, 2.64 ns of hold for the last write word, 0.78 ns of read
+setup and 1.92 ns of read hold margin. A capture at 40 ns would need
 ``phi`` from 9.83 to 12.53 ns, which is the same clock one period later and
 therefore the same capture. The command register of ``sdram_ctrl`` is a
 cycle ahead of the launch, so the first word is on ``phy_dq_in`` five
 cycles after the READ is on the command register. This is the controller's
 ``READ_LATENCY`` of 5, and it holds only inside the window. At 4.75 ns the
 first word misses the read setup at 32 ns by 0.22 ns and the hold at 40
-ns, so no read latency works there, and at 2.75 ns the commands miss their
-setup by 0.10 ns.
+ns, so no read latency works there. At 2.75 ns the first write word misses
+its setup by 0.15 ns and the commands miss theirs by 0.10 ns.
 
 The budget holds for reads and writes at the same ``phi``, so no second
 capture clock is needed. The DQ turnaround is not budgeted. Every command
@@ -248,7 +300,9 @@ board are assumed. The hold check computes the budget from the routed
 design but cannot see these. Each simulation applies one value per delay.
 The edge runs combine the earliest clock with the latest commands and the
 latest clock with the latest read data, and other combinations at the same
-phase are not run. The budget does not credit the tracking of clock and
+phase are not run. The SDRAM model delays write data like the commands
+and does not model the DQ enable, so the two rows of the enable are checked
+by the budget alone. The budget does not credit the tracking of clock and
 data outputs on one die, which makes it pessimistic.
 
 Video
@@ -257,14 +311,21 @@ Video
 ``vin_clk`` enters on C2 (``ULC_GPLL0T_IN``) and feeds the UL PLL, whose
 ``CLKOP`` drives the primary network through the ``DCCA`` ``clk_vin_buffer``
 of ``clock_gen``. ``CLKFB`` is taken from that network, so the PLL lines up
-the clock at the end of the network with the clock at its input, and the
-insertion delay cancels apart from the skew between the feedback and the
-I/O cells (0.3 ns). The data pass the ``LVCMOS33`` input and the ``PADDI``
-wire to ``IDDRX1F`` cells, whose rising half is used, and reach them 0.97 to
-1.02 ns after their balls. The clock passes the same input buffer and
-0.25 ns of dedicated routing to ``CLKI``. With the skew and the PLL phase
-error (0.3 ns, A) the registers sample 0.57 to 1.82 ns after the ``vin_clk``
-edge at its ball. That leaves 1.25 ns of setup and 0.95 ns of hold margin.
+the clock at ``CLKFB`` with the clock at its input, and the insertion delay
+cancels apart from the skew between the feedback and the I/O cells
+(0.3 ns). The branch of the network that leaves it for ``CLKFB`` is not
+cancelled, because the I/O cells do not see it, so the network runs ahead
+of the pin by the delay of that branch. The SDF gives it no delay, as it
+gives none to any branch of the primary network (0 ns on every seed of
+``runs/pnr/run10``). The general route from a PLL output to its ``CLKFB``
+took 0.586 to 0.696 ns (UR PLL on every seed), and the budget takes the
+branch as 0 to 0.7 ns (A). The data pass the ``LVCMOS33`` input and the
+``PADDI`` wire to ``IDDRX1F`` cells, whose rising half is used, and reach
+them 0.97 to 1.02 ns after their balls. The clock passes the same kind of
+input buffer and 0.25 ns of dedicated routing to ``CLKI``. With the
+feedback branch, the skew and the PLL phase error (0.3 ns, A) the registers
+sample -0.13 to 1.82 ns after the ``vin_clk`` edge at its ball. That leaves
+0.55 ns of setup and 0.95 ns of hold margin.
 
 Without the buffer in ``clock_gen``, nextpnr feeds ``CLKFB`` from the PLL's
 own output net through general routing, which took 0.586 to 0.696 ns in
@@ -289,9 +350,10 @@ after the edge, and after the skew of the board traces the data are valid
 E13 (``PCLKT1_1``) and reaches the ``IDDRX1F`` cells through a ``DCCA`` and
 the primary network. ``rgmii_rxd`` and ``rgmii_rx_ctl`` pass a ``DELAYF``
 before their ``IDDRX1F`` cells, whose tap is set by ``RX_DELAY`` (interface
-chapter, receive delay). Clock and data pass the same ``LVCMOS25`` input
-buffer, whose delay therefore cancels at one corner. The routed delays are
-the same for all five data pins.
+chapter, receive delay). Clock and data pass an ``LVCMOS25`` input buffer
+each (0.826 to 0.876 ns). Nothing makes two buffers track, so the budget
+takes the clock's buffer at one end of that range and the data's at the
+other. The routed delays are the same for all five data pins.
 
 ========================================== ==================
 Path (nextpnr grade 8, min to max)         Delay
@@ -307,25 +369,50 @@ margin ``1.0 - 0.197 + (d - c)``, so ``d - c`` may run from -0.803 to 0.695
 ns. The skew of 0.3 ns between the five cells narrows the window that they
 share to -0.653 to 0.545 ns, which is 1.198 ns or 47.9 taps.
 
-``c`` is the routed 0.550 to 0.574 ns plus the insertion delay of 1.0 to 2.0
-ns (A), and ``d`` is 0.150 ns plus 25 ps a tap. Over the whole range of
-insertion delay and both corners the shared window holds taps 70.8 to 77.8,
-because the window (1.198 ns) is wider than the range of the clock delay
-(1.024 ns). The reset tap of 74 lies inside it with at least 0.079 ns to
-either edge (taps 70.8 and 77.8), so the port receives from the first
-frame without a hunt on any board whose insertion delay lies in the
-assumed range. ``RX_DELAY`` resets to ``0x2000004A``. Outside that range
-the port hunts for the window in steps of 4 taps, a twelfth of the shared
-window.
+``c`` is the buffer and the routed delay of the clock, 1.376 to 1.450 ns,
+plus the insertion delay of 1.0 to 2.0 ns (A). ``d`` is the buffer and the
+routed delay of the data, 0.976 to 1.026 ns, plus one ``DELAYF`` step a
+tap. At tap 0 and without the insertion delay, ``d - c`` runs from -0.474
+to -0.350 ns, and the five pins of one board differ by up to 0.050 ns. At
+the nominal step of 25 ps the shared window holds taps 72.8 to 75.8 over
+the whole range of insertion delay. The reset tap of 74 lies inside it with
+0.029 ns to the nearer edge (tap 72.8, at 2.0 ns of insertion delay), so
+the port receives from the first frame without a hunt on any board whose
+insertion delay lies in the assumed range. ``RX_DELAY`` resets to
+``0x2000004A``.
+
+The step itself is assumed, and its spread (±5%, A) moves the range of
+insertion delay that tap 74 serves:
+
+========== ======================================= ======================
+Step (ps)  Insertion delay served by tap 74 (ns)   Reset tap margin (ns)
+========== ======================================= ======================
+23.75      0.862 to 1.936                          -0.064
+25.00      0.955 to 2.029                          0.029
+26.25      1.047 to 2.122                          -0.048
+========== ======================================= ======================
+
+Tap 74 serves the whole assumed range of insertion delay only for steps
+from 24.61 to 25.61 ps, 1.6% below to 2.4% above the nominal step. A board
+whose step lies below that range and whose insertion delay is near 2.0 ns,
+or whose step lies above it and whose insertion delay is near 1.0 ns,
+starts outside the window, by up to 0.064 ns at the ends of the step range. Such a board hunts for the window at power-on, in steps of 4
+taps (a twelfth of the shared window), before it receives. No tap avoids
+this, because the windows shared over the range of insertion delay at the
+two ends of the step range (taps 76.7 to 79.8 at 23.75 ps and 69.4 to 72.2
+at 26.25 ps) do not overlap. Tap 74 lies nearest the centre of the window
+at the nominal step (74.3) and is kept.
 
 Calibration still earns its place. A fixed tap has to serve the whole
-assumed range of insertion delay, which leaves it 0.079 ns on each side,
-and nothing for the drift of the paths or an error in the assumed figures.
-After calibration the tap sits at the centre of the window measured on the
-board, to within 2 taps (0.05 ns) with the procedure of the interface
-chapter, which steps by 4 taps. With the drift of the clock and data paths
-after calibration (±0.15 ns, A) that leaves 0.599 - 0.05 - 0.15 = 0.399 ns
-of setup and of hold margin, five times as much, on any insertion delay.
+assumed range of insertion delay, which leaves it 0.029 ns at the nominal
+step and nothing for the drift of the paths or an error in the assumed
+figures. After calibration the tap sits at the centre of the window
+measured on the board, to within 2 taps (0.05 ns) with the procedure of the
+interface chapter, which steps by 4 taps. The pins of the board differ by
+up to 0.050 ns, which narrows that window. With the drift of the clock and
+data paths after calibration (±0.15 ns, A) that leaves
+(1.198 - 0.050) / 2 - 0.05 - 0.15 = 0.374 ns of setup and of hold margin on
+any insertion delay, and 0.371 ns at the greatest step.
 
 E13 is a dedicated clock pin, but the routing graph of nextpnr has no wire
 from its pad to the clock entry ``G_JPCLKT11``, which it reaches only
@@ -338,17 +425,22 @@ single tap served all four seeds. ``flow/clock_sites.py``, run with
 ``--pre-place``, places every ``DCCA`` fed from a pad at the site with the
 quickest path and locks that path. ``rgmii_rxc`` then reaches a ``DCCA`` on
 the top edge behind ``TLQPCLKCIB0`` (``TDCC1`` or ``TDCC8``, as the other
-clocks leave them free) in 0.550 to 0.574 ns on every seed. nextpnr 0.11.1
-takes the script as a second ``--pre-place`` after the floorplan and runs
-both in the order given. Until ``flow/pnr.sh`` passes it, ``make pnr``
-routes the clock anew on every seed.
+clocks leave them free) in 0.550 to 0.574 ns on every seed. ``make pnr``
+gives nextpnr ``flow/lane_bels.py`` and then ``flow/clock_sites.py`` with
+``--pre-place`` (``PNR_PRE_PLACE`` in ``mk/pnr.mk``), and nextpnr 0.11.1
+runs both in the order given. The route took 0.550 to 0.574 ns on all four
+seeds of ``runs/pnr/run10``.
 
 ``flow/hold_check.py`` computes these figures for every seed of ``make pnr``
 from the routed delays of each pin and the ``DEL_VALUE`` of the bitstream
-configuration, at the least, the nominal and the greatest insertion delay,
-with the window cut to the tap range. It fails when a calibrated margin is
-negative or when the reset tap lies outside the window at any insertion
-delay of the range.
+configuration, at the least, the nominal and the greatest insertion delay
+and step, with the window cut to the tap range. It prints the insertion
+delays that the reset tap serves at each step and the steps at which it
+serves the whole range. It fails when a calibrated margin is negative or
+when the reset tap lies outside the window at the nominal step for any
+insertion delay of the range. A reset tap outside the window only at the
+ends of the step range is reported as a board that hunts at power-on, and
+the check does not fail on it.
 
 ``rgmii_txd``, ``rgmii_tx_ctl`` and ``rgmii_txc`` leave from ``ODDRX1F``
 cells on ``clk_tx``, with ``D0 = 1`` and ``D1 = 0`` for the clock, so TXC is

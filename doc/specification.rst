@@ -337,7 +337,7 @@ The SDRAM pins are timed against one clock. DQ is captured on ``clk_sdram``
 in the I/O cell, and the adjustable phase is on the forwarded clock
 ``sdram_clk``, an ``ODDRX1F`` with constant data on ``clk_sdram_fwd``, which
 is a phase-shifted output of the UR PLL. Reads and writes are budgeted at
-that one phase (3.5 ns, clock chapter), and read data reach the controller
+that one phase (3.75 ns, clock chapter), and read data reach the controller
 five cycles after the read command.
 
 The controller opens a row per command, issues one 8-word burst per piece and
