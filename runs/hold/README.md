@@ -331,3 +331,76 @@ pins now pass on the assumed 1.0 ns.
   netlist.
 - `flow/pnr.sh` does not pass `flow/clock_sites.py` yet, so `make pnr` still
   routes the pad clocks anew on every seed.
+
+## Phase rule, DQ enable, step spread and the CLKFB branch
+
+### Cause
+
+The pin budgets had four gaps.
+The SDRAM phase of 3.75 ns holds only with `CLKOP_CPHASE=3` and
+`CLKOP_FPHASE=0`, which the clock chapter did not give, and the same
+`CLKOS` settings give 5.75 ns with `CLKOP_CPHASE=2` and 1.75 ns with 4. The
+DQ output enable (`IOLTO`) was not budgeted, although it reaches the part
+up to 3.955 ns after the launch, later than the write data (3.911 ns). The
+RGMII receive budget let the `LVCMOS25` buffers of clock and data cancel
+and took the `DELAYF` step as exact. The video-in budget left out the
+branch of the `clk_vin` network to `CLKFB`, which puts the network ahead of
+the pin.
+
+### Fix
+
+`flow/pin_timing.py` reads the divider and phase words of both outputs of
+the UR PLL and refuses a configuration with unequal dividers, a trim delay
+or a feedback other than `CLKOP`. The SDRAM budget has a setup row for the
+first write word and a hold row for the last, both bounded by the enable.
+The receive budget takes the clock and data buffers at opposite ends and
+the step at 25 ps ±5% (A), and it prints the insertion delays that the
+reset tap serves at each step. A reset tap outside the window only at the
+ends of the step range is reported and does not fail. The video-in budget
+takes the branch to `CLKFB` as 0 to 0.7 ns (A), because the SDF gives it no
+delay.
+
+### Planted cases
+
+`make hold-cases` ended with `16 passed, 0 failed` in 96 s.
+
+| Case | Plant | `hold_check.py` |
+|---|---|---|
+| `rgmii` | receive pins at the committed tap 74 | calibrated 0.371 ns, reset tap 0.029 ns, pass |
+| `rgmii_tap0` | `DEL_VALUE` 0 | reset tap 0 margin -1.821 ns, fail |
+| `pins` | every pin, committed RTL | every budget met, video-in setup 0.546 ns, pass |
+| `pins_phase` | `CLKOS_CPHASE` 5, `CLKOS_FPHASE` 3 (4.75 ns) | read setup -0.223 ns, fail |
+| `pins_clkop` | `CLKOP_CPHASE` 4 on the UR PLL (1.75 ns) | first write word with the enable -1.147 ns, fail |
+| `pll_late` | configuration of `pins` with `CLKOS_CPHASE` 6, `CLKOS_FPHASE` 4 (7.0 ns) | last write word with the enable -0.610 ns, fail |
+| `pll_trim` | configuration of `pins` with `CLKOS_TRIM_DELAY 2` | refused, fail |
+| `pll_divider` | configuration of `pins` with `CLKOS_DIV` 5 | refused, fail |
+
+```
+hold_check: SDRAM: clocks.main_pll CLKOP_CPHASE=4 CLKOP_FPHASE=0 CLKOS_CPHASE=4 CLKOS_FPHASE=7: forwarded clock 1.750 ns after clk_sdram
+hold_check: SDRAM: worst margin -1.147 ns (setup of the first write word, enable on at sdram_dq[0]) VIOLATED
+hold_check: ERROR: SDRAM: build/hold_cases/pll_trim.config: PLL0_UR has CLKOS_TRIM_DELAY 2, the phase rule needs 0
+hold_check: RGMII receive: reset tap 74 serves insertion delays of 1.0 to 2.0 ns for steps of 24.61 to 25.61 ps (-1.6% to +2.4%)
+hold_check: RGMII receive: reset tap 74 lies outside the window at the ends of the step range by up to 0.064 ns, so a board there hunts at power-on (reported, not failed)
+hold_check: video in: PLL feedback from the network, routed 0.000 to 0.000 ns to CLKFB, taken as 0.000 to 0.700 ns
+```
+
+| Worst margin (ns) | Before | After |
+|---|---|---|
+| RGMII reset tap 74, nominal step | 0.079 | 0.029 |
+| RGMII after calibration | 0.399 | 0.371 |
+| SDRAM setup, first write word | not checked | 0.853 |
+| SDRAM hold, last write word | not checked | 2.640 |
+| video-in setup | 1.246 | 0.546 |
+
+The check gave the same margins on the routed outputs of all four seeds of
+`runs/pnr/run10` (clock chapter, I/O timing).
+
+### Not checked
+
+- The delay of the network's branch to `CLKFB`, the spread of the `DELAYF`
+  step and every other figure marked (A) are assumed. The SDF gives every
+  branch of the primary network 0 ns.
+- The two enable rows are not seen in simulation, because the SDRAM model
+  has no DQ enable.
+- The three edited configurations are checked against the routing of
+  `pins` and were not placed and routed again.
