@@ -14,6 +14,9 @@ module rx_delay_test;
   localparam realtime TAP_TIME = 16 * REF_PERIOD;
   localparam realtime UNIT_TIME = 4096 * REF_PERIOD;
 
+  // wait of a trial from the end of its move to the start of its hold time
+  localparam realtime TRIAL_WAIT = 400 * REF_PERIOD;
+
   // Move and trial figures may be off by two reference cycles for the
   // crossings. A poll takes about 4 us from its request to its response,
   // so a timed interval is known to within 10 us.
@@ -464,8 +467,8 @@ module rx_delay_test;
   endtask
 
   // Poll bit 31 of a trial inside the window until it clears. The trial
-  // runs for the moves and the length, and the move back may count as part
-  // of it.
+  // runs for the moves, the wait and the length, and the move back may
+  // count as part of it.
   task automatic finish_trial(input logic [31:0] value, input int taps, input realtime write_sent,
                               input realtime write_back, input string name);
     realtime     sent, back, shortest, longest, earliest, latest;
@@ -488,7 +491,7 @@ module rx_delay_test;
     end
     length = int'(value[23:16]);
     if (length == 0) length = 1;
-    earliest = taps * TAP_TIME + length * UNIT_TIME;
+    earliest = taps * TAP_TIME + TRIAL_WAIT + length * UNIT_TIME;
     latest = earliest + taps * TAP_TIME;
     $display("  trial of %0d units at %0d taps away: bit 31 set for %0.2f to %0.2f us, expected %0.2f to %0.2f us",
              value[23:16], taps, shortest / 1000.0, longest / 1000.0, earliest / 1000.0, latest / 1000.0);
@@ -572,19 +575,25 @@ module rx_delay_test;
     settle(value, ok);
     check(ok && value == setting(74, 83, 2, 1), $sformatf("after the trial: %s", fields(value)));
 
-    // frames of the hold time: 10 good, 4 bad and 3 of neither kind
+    // One read in the wait after the move, then frames of the hold time: 10
+    // good, 4 bad and 3 of neither kind. The read's request has left the
+    // pins at least 10 us before the hold time begins.
     start_trial(setting(74, 78, 1, 1, 1), ok, write_sent, write_back);
     wait_until(write_back + 4 * TAP_TIME + 1000.0);
+    once(op_read(SCRATCH), 4000.0, answered, value, sent, back);
+    check(answered && sent < write_sent + 4 * TAP_TIME + TRIAL_WAIT - 10000.0, "a read in the wait is answered");
+    wait_until(write_back + 4 * TAP_TIME + TRIAL_WAIT + 1000.0);
     for (int i = 0; i < 10; i++) read_register(SCRATCH, value, ok);
     send_frames(FRAME_BAD_FCS, 3);
     send_frames(FRAME_NO_SFD, 1);
     send_frames(FRAME_RUNT, 2);
     send_frames(FRAME_OVERSIZE, 1);
-    check($realtime < write_back + 4 * TAP_TIME + UNIT_TIME, "the frames fit in the hold time");
-    wait_until(write_back + 8 * TAP_TIME + UNIT_TIME + 5000.0);
+    check($realtime < write_sent + 4 * TAP_TIME + TRIAL_WAIT + UNIT_TIME, "the frames fit in the hold time");
+    wait_until(write_back + 8 * TAP_TIME + TRIAL_WAIT + UNIT_TIME + 5000.0);
     read_register(RX_TRIAL, trial_counts, ok);
     check(ok && trial_counts == {16'd4, 16'd10},
-          $sformatf("RX_TRIAL counts 10 good and 4 bad frames, runts and long frames neither (%0d good, %0d bad)",
+          $sformatf("%s, runts and long frames neither (%0d good, %0d bad)",
+                    "RX_TRIAL counts 10 good and 4 bad frames of the hold time, no frame of the wait",
                     trial_counts[15:0], trial_counts[31:16]));
 
     // a new trial clears the counts
@@ -628,7 +637,7 @@ module rx_delay_test;
 
     // The link returns when the move back reaches tap 45, the first tap
     // inside the window.
-    expected = (34 + 5) * TAP_TIME + 2 * UNIT_TIME;
+    expected = (34 + 5) * TAP_TIME + TRIAL_WAIT + 2 * UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the write, expected %0.2f us",
@@ -670,7 +679,7 @@ module rx_delay_test;
     #(10 * TAP_TIME + 5000.0);
     start_trial(setting(93, 40, 1, 1, 1), ok, write_sent, write_back);
     check(ok, "a write with bit 31 set during a trial is answered");
-    expected = (63 + 5) * TAP_TIME + UNIT_TIME;
+    expected = (63 + 5) * TAP_TIME + TRIAL_WAIT + UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the restart, expected %0.2f us",
@@ -836,7 +845,8 @@ module rx_delay_test;
   localparam realtime READ_TIMEOUT = 6000.0;
 
   // Run a trial of one unit at a tap and return its RX_TRIAL counts. The
-  // delay lines are compared with the trial tap early in the hold time.
+  // delay lines are compared with the trial tap early in the wait, and the
+  // reads begin in the hold time.
   task automatic trial_at(input int base, input int tap, output logic [31:0] counts, output bit ok);
     logic [31:0] number, read_value;
     response_t   answer;
@@ -845,7 +855,8 @@ module rx_delay_test;
     bit          answered, started;
     start_trial(setting(base, tap, 1, 0, 1), started, write_sent, write_back);
     wait_until(write_back + distance(tap, base) * TAP_TIME + 1000.0);
-    void'(taps_at(tap, $sformatf("hold time of a trial at tap %0d", tap)));
+    void'(taps_at(tap, $sformatf("wait of a trial at tap %0d", tap)));
+    wait_until(write_back + distance(tap, base) * TAP_TIME + TRIAL_WAIT + 1000.0);
 
     // reads until 16 frames have left the host
     frames = 0;
@@ -1135,6 +1146,7 @@ module rx_delay_test;
   end
 
   task automatic conclude();
+    $display("rx_delay_test: %0.2f ms simulated", $realtime / 1.0e6);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask

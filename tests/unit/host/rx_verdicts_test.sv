@@ -12,6 +12,11 @@ module rx_verdicts_test;
   // verdicts are left this long to cross before a result is read
   localparam realtime SETTLE = 20 * REF_PERIOD;
 
+  // The hold time of a trial begins this many reference cycles after the
+  // end of the move to the trial tap and after the last write of RX_DELAY.
+  localparam int TRIAL_WAIT_CYCLES = 400;
+  localparam realtime TRIAL_WAIT = TRIAL_WAIT_CYCLES * REF_PERIOD;
+
   int passed = 0, failed = 0;
 
   function automatic void check(input bit ok, input string name);
@@ -108,14 +113,15 @@ module rx_verdicts_test;
   // ---------------------------------------------------------------------
   // Trials
 
-  // Start a trial at the tap in use, so the hold time begins at once, send
-  // the verdicts inside it and compare RX_TRIAL at its end.
+  // Start a trial at the tap in use, wait for its hold time, send the
+  // verdicts inside it and compare RX_TRIAL at its end.
   task automatic trial_start(input int tap, input int length);
     if (value[6:0] != 7'(tap) || value[30]) begin
       write_register(setting(tap));
       settle();
     end
     write_register(setting(tap, tap, length, 0, 1));
+    #(TRIAL_WAIT);
     repeat (4) @(posedge clk_ref);
     sent_good = 0;
     sent_bad = 0;
@@ -285,7 +291,8 @@ module rx_verdicts_test;
     check(isolation_faults == 0, "the receive side acknowledges and releases every isolation request");
   endtask
 
-  // The count never runs during a trial, and the move back starts it again.
+  // The count never runs during a trial, its wait included, and the move
+  // back starts it again.
   task automatic test_hunt_and_trial();
     $display("rx_verdicts_test: hunting around a trial");
     write_register(setting(40, 0, 0, 1));
@@ -294,13 +301,17 @@ module rx_verdicts_test;
     write_register(setting(40, 44, 1, 1, 1));
     wait (!value[30]);
     play("bbbbbbbbbbbbbbbbbbbb");
+    #(TRIAL_WAIT);
+    play("bbbbbbbbbbbbbbbbbbbb");
     wait (!value[31]);
     settle();
     play("bbbbbbb");
     #(SETTLE);
     settle();
     check(value == setting(40, 44, 1, 1) && trial_counts == {16'd20, 16'd0},
-          $sformatf("5 bad verdicts, a trial with 20 and 7 more leave the tap: %s", fields(value)));
+          $sformatf("%s leave the tap: %s, RX_TRIAL %0d bad",
+                    "5 bad verdicts, a trial with 20 in its wait and 20 in its hold time, and 7 more",
+                    fields(value), trial_counts[31:16]));
   endtask
 
   // ---------------------------------------------------------------------
