@@ -514,7 +514,9 @@ Test (target)                Checks
                              hunt steps and wrap, hunting into the window from
                              a clock delay that puts the reset tap outside it,
                              the calibration procedure of the interface chapter
-                             at two clock delays, receive and button resets,
+                             at two clock delays, and once more with a frame
+                             damaged by the last step of the move to the centre
+                             tap (review finding U2), receive and button resets,
                              the tap of every delay line against ``RX_DELAY``
                              after each move (through the hierarchy), the
                              window edges to one tap, and a host without an ARP
@@ -530,7 +532,13 @@ Test (target)                Checks
                              ``clk_rx`` cycles apart, good and bad alternating,
                              a good and a bad verdict in one ``clk_ref`` cycle
                              at 40 phases, 5,000 random verdicts one to six
-                             cycles apart, and none outside the hold time. Both
+                             cycles apart, and none outside the hold time. The
+                             hold time begins 400 cycles after a write, after a
+                             move and after a write during the hold time, and a
+                             bad verdict taken 4 cycles before it begins is not
+                             counted and one 4 cycles after is. At its end one
+                             4 cycles before is counted and one 4 cycles after
+                             is not (review finding U2). Both
                              counts stop at ``0xFFFF`` after 65,540 verdicts.
                              The hunt steps once on 8 and on 16 bad verdicts in
                              a burst, not on 7 or on 14 with a good one among

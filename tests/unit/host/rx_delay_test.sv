@@ -6,7 +6,7 @@ module rx_delay_test;
 
   localparam int W = 256, H = 128, FP = 32;
   localparam int MDIO_DIVIDER = 16;
-  localparam realtime TIME_LIMIT = 25.0e6;
+  localparam realtime TIME_LIMIT = 40.0e6;
   localparam realtime ISOLATE_TIME = 163840.0;
 
   // reference period, one tap step and one trial unit
@@ -844,16 +844,49 @@ module rx_delay_test;
   // instead of 100 us, which lets 16 frames leave within one unit.
   localparam realtime READ_TIMEOUT = 6000.0;
 
+  // A frame with a bad FCS that spans the last step of the move to the
+  // trial tap stands for one that the step damaged, because the delay lines
+  // of the model step cleanly. It has 16 operations (1.6 us at the pins) and
+  // leaves the host when the delay line is one tap short of the trial tap,
+  // so its verdict comes after the move has ended.
+  realtime damaged_start, damaged_end, last_step;
+
+  task automatic damage_last_step(input int base, input int tap);
+    logic [63:0] reads [32];
+    int unsigned frames;
+    foreach (reads[i]) reads[i] = op_read(SCRATCH);
+    wait (int'(dut.rx_io.pin[0].tap) == (tap > base ? tap - 1 : tap + 1));
+    host.build_payload(REGISTER_MAGIC, 8'd1, OPCODE_EXECUTE, host.next_sequence[BAD], 16'd16, 16, reads);
+    host.next_sequence[BAD]++;
+    frames = host.frames_sent;
+    host.send_payload(BAD, FRAME_BAD_FCS);
+    fork
+      begin
+        wait (int'(dut.rx_io.pin[0].tap) == tap);
+        last_step = $realtime;
+      end
+      begin
+        wait (host.frames_sent != frames);
+        damaged_start = host.last_frame_start;
+        damaged_end = host.last_frame_end;
+      end
+    join
+  endtask
+
   // Run a trial of one unit at a tap and return its RX_TRIAL counts. The
   // delay lines are compared with the trial tap early in the wait, and the
   // reads begin in the hold time.
-  task automatic trial_at(input int base, input int tap, output logic [31:0] counts, output bit ok);
+  task automatic trial_at(input int base, input int tap, output logic [31:0] counts, output bit ok,
+                          input bit damage = 0);
     logic [31:0] number, read_value;
     response_t   answer;
     int          frames;
     realtime     deadline, write_sent, write_back, sent, back;
     bit          answered, started;
-    start_trial(setting(base, tap, 1, 0, 1), started, write_sent, write_back);
+    fork
+      start_trial(setting(base, tap, 1, 0, 1), started, write_sent, write_back);
+      if (damage) damage_last_step(base, tap);
+    join
     wait_until(write_back + distance(tap, base) * TAP_TIME + 1000.0);
     void'(taps_at(tap, $sformatf("wait of a trial at tap %0d", tap)));
     wait_until(write_back + distance(tap, base) * TAP_TIME + TRIAL_WAIT + 1000.0);
@@ -884,13 +917,13 @@ module rx_delay_test;
     ok = ok && started && answered;
   endtask
 
-  task automatic calibrate(input int base, output int centre, output int first_good, output int last_good,
-                           output bit contiguous);
+  task automatic calibrate(input int base, input int damaged, output int centre, output int first_good,
+                           output int last_good, output bit contiguous);
     bit          good [32];
     logic [31:0] counts;
     int          run, best, best_start;
     for (int i = 0; i < 32; i++) begin
-      trial_at(base, 4 * i, counts, ok);
+      trial_at(base, 4 * i, counts, ok, 4 * i == damaged);
       good[i] = ok && counts[31:16] == 0 && counts[15:0] >= 16;
     end
 
@@ -916,19 +949,33 @@ module rx_delay_test;
     write_and_settle(setting(centre));
   endtask
 
-  task automatic test_calibration(input realtime delay, input int base);
-    int      first, last, centre, first_good, last_good;
+  // With damage set, a frame damaged by the last step of the move arrives
+  // late in the trial at the tap nearest the window centre. Counted, it
+  // would split the passing taps there.
+  task automatic test_calibration(input realtime delay, input int base, input bit damage = 0);
+    int      first, last, centre, first_good, last_good, damaged;
     bit      contiguous;
     realtime window_centre;
-    $display("rx_delay_test: calibration with the clock %0.2f ns late", delay);
+    string   case_name;
+    case_name = $sformatf("calibration with the clock %0.2f ns late", delay);
+    if (damage) case_name = {case_name, " and a frame damaged by the last step of the move to the centre tap"};
+    $display("rx_delay_test: %s", case_name);
     set_model(delay, 0);
     write_and_settle(setting(base));
     set_model(delay, 1);
     model_window(first, last);
     window_centre = (delay + (host.valid_before - host.valid_after) / 2.0) / 0.025;
-    calibrate(base, centre, first_good, last_good, contiguous);
+    damaged = damage ? 4 * int'(window_centre / 4.0) : -1;
+    damaged_end = 0.0;
+    calibrate(base, damaged, centre, first_good, last_good, contiguous);
     $display("  passing taps %0d to %0d, calibrated tap %0d, model window %0d to %0d (centre %0.1f)",
              first_good, last_good, centre, first, last, window_centre);
+    if (damage) begin
+      $display("  damaged frame at tap %0d from %0.2f us before to %0.2f us after the last step", damaged,
+               (last_step - damaged_start) / 1000.0, (damaged_end - last_step) / 1000.0);
+      check(damaged_start < last_step && damaged_end > last_step && damaged_end < last_step + 2000.0,
+            $sformatf("a frame with a bad FCS spans the last step of the move to tap %0d", damaged));
+    end
     check(contiguous && first_good >= first && first_good - first < 4 && last_good <= last &&
           last - last_good < 4, "the passing taps are those inside the model's window");
     check(centre >= window_centre - 4.0 && centre <= window_centre + 4.0,
@@ -1126,22 +1173,28 @@ module rx_delay_test;
 
   initial begin
     wait (phase == 8);
-    test_first_frame();
+    test_calibration(1.153, 40, 1);
     phase = 9;
   end
 
   initial begin
     wait (phase == 9);
-    test_hunting_off_and_button();
-    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
-    check(tap_compares > 100 && tap_mismatches == 0,
-          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
-                    tap_compares - tap_mismatches, tap_compares));
+    test_first_frame();
     phase = 10;
   end
 
   initial begin
     wait (phase == 10);
+    test_hunting_off_and_button();
+    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
+    check(tap_compares > 100 && tap_mismatches == 0,
+          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
+                    tap_compares - tap_mismatches, tap_compares));
+    phase = 11;
+  end
+
+  initial begin
+    wait (phase == 11);
     conclude();
   end
 

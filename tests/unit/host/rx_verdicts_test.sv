@@ -61,12 +61,16 @@ module rx_verdicts_test;
                      word[31]);
   endfunction
 
+  // the reference edge that took the last write
+  realtime write_edge = 0.0;
+
   task automatic write_register(input logic [31:0] data);
     @(posedge clk_ref);
     #1.0;
     write = 1;
     write_data = data;
     @(posedge clk_ref);
+    write_edge = $realtime;
     #1.0;
     write = 0;
   endtask
@@ -214,6 +218,105 @@ module rx_verdicts_test;
   endtask
 
   // ---------------------------------------------------------------------
+  // Edges of the hold time
+
+  // A verdict is taken at the sixth or seventh reference edge after the
+  // clk_rx edge that samples it. Each case puts one bad verdict MARGIN
+  // cycles to either side of an edge of the hold time, which leaves room
+  // for that spread and for one cycle of rounding in the count.
+  localparam int MARGIN = 4;
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  // send a bad verdict that is taken cycles - 1 or cycles after a reference edge
+  task automatic bad_verdict_at(input realtime reference_edge, input int cycles);
+    wait_until(reference_edge + (cycles - 7) * REF_PERIOD + 1.0);
+    verdict(0, 1);
+  endtask
+
+  // wait for the reference edge after which bit 30 reads clear
+  task automatic move_end(output realtime reference_edge);
+    do begin
+      @(posedge clk_ref);
+      reference_edge = $realtime;
+      #1.0;
+    end while (value[30]);
+  endtask
+
+  // Start a trial of one unit from tap 60 at a tap taps_away higher, or
+  // start it at tap 60 and write it again once its hold time runs, and
+  // send one bad verdict cycles after the edge that begins the wait.
+  task automatic hold_start_case(input int taps_away, input bit rewrite, input int cycles, input bit counted,
+                                 input string name);
+    realtime     reference_edge;
+    logic [31:0] earlier = {16'd0, 16'd1};
+    write_register(setting(60));
+    settle();
+    write_register(setting(60, 60 + taps_away, 1, 0, 1));
+    reference_edge = write_edge;
+    if (taps_away != 0) move_end(reference_edge);
+
+    // send a good verdict that the hold time counts, then write the trial again
+    if (rewrite) begin
+      #(TRIAL_WAIT + SETTLE);
+      verdict(1);
+      #(SETTLE);
+      earlier = trial_counts;
+      write_register(setting(60, 60, 1, 0, 1));
+      reference_edge = write_edge;
+    end
+
+    bad_verdict_at(reference_edge, cycles);
+    #(SETTLE);
+    check(earlier == {16'd0, 16'd1} && value[31] && trial_counts == {16'(counted), 16'd0},
+          $sformatf("%s (RX_TRIAL %0d good and %0d bad, trial running %0d%s)", name, trial_counts[15:0],
+                    trial_counts[31:16], value[31],
+                    rewrite ? $sformatf(", %0d good before the write", earlier[15:0]) : ""));
+    write_register(setting(60));
+  endtask
+
+  // Start a trial of one unit at tap 60 and send one bad verdict cycles
+  // after the end of its hold time. Bit 31 reads 1 until that end.
+  task automatic hold_end_case(input int cycles, input bit counted, input string name);
+    realtime hold_end;
+    bit      running;
+    write_register(setting(60));
+    settle();
+    write_register(setting(60, 60, 1, 0, 1));
+    hold_end = write_edge + (TRIAL_WAIT_CYCLES + 4096) * REF_PERIOD;
+    bad_verdict_at(hold_end, cycles);
+    wait_until(hold_end + (cycles < 0 ? cycles + 2 : cycles - 2) * REF_PERIOD + 1.0);
+    running = value[31];
+    #(SETTLE);
+    check(running == (cycles < 0) && trial_counts == {16'(counted), 16'd0},
+          $sformatf("%s (RX_TRIAL %0d bad, bit 31 reads %0d at %0d cycles from the end)", name,
+                    trial_counts[31:16], running, cycles < 0 ? cycles + 2 : cycles - 2));
+    write_register(setting(60));
+  endtask
+
+  task automatic test_hold_edges();
+    $display("rx_verdicts_test: edges of the hold time");
+    hold_start_case(0, 0, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after the write that starts a trial is not counted");
+    hold_start_case(0, 0, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after the write that starts a trial is counted");
+    hold_start_case(10, 0, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after a move of 10 taps to the trial tap is not counted");
+    hold_start_case(10, 0, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after a move of 10 taps to the trial tap is counted");
+    hold_start_case(0, 1, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after a write during the hold time is not counted");
+    hold_start_case(0, 1, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after a write during the hold time is counted");
+    hold_end_case(-MARGIN, 1,
+                  "a bad verdict 4 cycles before the end of a hold time of 400 + 4,096 cycles is counted");
+    hold_end_case(MARGIN, 0,
+                  "a bad verdict 4 cycles after the end of a hold time of 400 + 4,096 cycles is not counted");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Hunting
 
   // Play a pattern of verdicts: b and g are a bad and a good verdict two
@@ -327,6 +430,7 @@ module rx_verdicts_test;
     check(value == setting(60), $sformatf("the tap moves to 60 with hunting off: %s", fields(value)));
     test_trial_bursts();
     test_trial_edges();
+    test_hold_edges();
     test_hunt_bursts();
     test_hunt_and_trial();
     test_saturation();
