@@ -6,13 +6,16 @@ module rx_delay_test;
 
   localparam int W = 256, H = 128, FP = 32;
   localparam int MDIO_DIVIDER = 16;
-  localparam realtime TIME_LIMIT = 25.0e6;
+  localparam realtime TIME_LIMIT = 40.0e6;
   localparam realtime ISOLATE_TIME = 163840.0;
 
   // reference period, one tap step and one trial unit
   localparam realtime REF_PERIOD = 40.002;
   localparam realtime TAP_TIME = 16 * REF_PERIOD;
   localparam realtime UNIT_TIME = 4096 * REF_PERIOD;
+
+  // wait of a trial from the end of its move to the start of its hold time
+  localparam realtime TRIAL_WAIT = 400 * REF_PERIOD;
 
   // Move and trial figures may be off by two reference cycles for the
   // crossings. A poll takes about 4 us from its request to its response,
@@ -464,8 +467,8 @@ module rx_delay_test;
   endtask
 
   // Poll bit 31 of a trial inside the window until it clears. The trial
-  // runs for the moves and the length, and the move back may count as part
-  // of it.
+  // runs for the moves, the wait and the length, and the move back may
+  // count as part of it.
   task automatic finish_trial(input logic [31:0] value, input int taps, input realtime write_sent,
                               input realtime write_back, input string name);
     realtime     sent, back, shortest, longest, earliest, latest;
@@ -488,7 +491,7 @@ module rx_delay_test;
     end
     length = int'(value[23:16]);
     if (length == 0) length = 1;
-    earliest = taps * TAP_TIME + length * UNIT_TIME;
+    earliest = taps * TAP_TIME + TRIAL_WAIT + length * UNIT_TIME;
     latest = earliest + taps * TAP_TIME;
     $display("  trial of %0d units at %0d taps away: bit 31 set for %0.2f to %0.2f us, expected %0.2f to %0.2f us",
              value[23:16], taps, shortest / 1000.0, longest / 1000.0, earliest / 1000.0, latest / 1000.0);
@@ -572,19 +575,25 @@ module rx_delay_test;
     settle(value, ok);
     check(ok && value == setting(74, 83, 2, 1), $sformatf("after the trial: %s", fields(value)));
 
-    // frames of the hold time: 10 good, 4 bad and 3 of neither kind
+    // One read in the wait after the move, then frames of the hold time: 10
+    // good, 4 bad and 3 of neither kind. The read's request has left the
+    // pins at least 10 us before the hold time begins.
     start_trial(setting(74, 78, 1, 1, 1), ok, write_sent, write_back);
     wait_until(write_back + 4 * TAP_TIME + 1000.0);
+    once(op_read(SCRATCH), 4000.0, answered, value, sent, back);
+    check(answered && sent < write_sent + 4 * TAP_TIME + TRIAL_WAIT - 10000.0, "a read in the wait is answered");
+    wait_until(write_back + 4 * TAP_TIME + TRIAL_WAIT + 1000.0);
     for (int i = 0; i < 10; i++) read_register(SCRATCH, value, ok);
     send_frames(FRAME_BAD_FCS, 3);
     send_frames(FRAME_NO_SFD, 1);
     send_frames(FRAME_RUNT, 2);
     send_frames(FRAME_OVERSIZE, 1);
-    check($realtime < write_back + 4 * TAP_TIME + UNIT_TIME, "the frames fit in the hold time");
-    wait_until(write_back + 8 * TAP_TIME + UNIT_TIME + 5000.0);
+    check($realtime < write_sent + 4 * TAP_TIME + TRIAL_WAIT + UNIT_TIME, "the frames fit in the hold time");
+    wait_until(write_back + 8 * TAP_TIME + TRIAL_WAIT + UNIT_TIME + 5000.0);
     read_register(RX_TRIAL, trial_counts, ok);
     check(ok && trial_counts == {16'd4, 16'd10},
-          $sformatf("RX_TRIAL counts 10 good and 4 bad frames, runts and long frames neither (%0d good, %0d bad)",
+          $sformatf("%s, runts and long frames neither (%0d good, %0d bad)",
+                    "RX_TRIAL counts 10 good and 4 bad frames of the hold time, no frame of the wait",
                     trial_counts[15:0], trial_counts[31:16]));
 
     // a new trial clears the counts
@@ -628,7 +637,7 @@ module rx_delay_test;
 
     // The link returns when the move back reaches tap 45, the first tap
     // inside the window.
-    expected = (34 + 5) * TAP_TIME + 2 * UNIT_TIME;
+    expected = (34 + 5) * TAP_TIME + TRIAL_WAIT + 2 * UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the write, expected %0.2f us",
@@ -670,7 +679,7 @@ module rx_delay_test;
     #(10 * TAP_TIME + 5000.0);
     start_trial(setting(93, 40, 1, 1, 1), ok, write_sent, write_back);
     check(ok, "a write with bit 31 set during a trial is answered");
-    expected = (63 + 5) * TAP_TIME + UNIT_TIME;
+    expected = (63 + 5) * TAP_TIME + TRIAL_WAIT + UNIT_TIME;
     wait_until(write_back + expected - 20000.0);
     wait_for_link(100000.0, ok, sent, unanswered);
     $display("  link back %0.2f to %0.2f us after the restart, expected %0.2f us",
@@ -835,17 +844,52 @@ module rx_delay_test;
   // instead of 100 us, which lets 16 frames leave within one unit.
   localparam realtime READ_TIMEOUT = 6000.0;
 
+  // A frame with a bad FCS that spans the last step of the move to the
+  // trial tap stands for one that the step damaged, because the delay lines
+  // of the model step cleanly. It has 16 operations (1.6 us at the pins) and
+  // leaves the host when the delay line is one tap short of the trial tap,
+  // so its verdict comes after the move has ended.
+  realtime damaged_start, damaged_end, last_step;
+
+  task automatic damage_last_step(input int base, input int tap);
+    logic [63:0] reads [32];
+    int unsigned frames;
+    foreach (reads[i]) reads[i] = op_read(SCRATCH);
+    wait (int'(dut.rx_io.pin[0].tap) == (tap > base ? tap - 1 : tap + 1));
+    host.build_payload(REGISTER_MAGIC, 8'd1, OPCODE_EXECUTE, host.next_sequence[BAD], 16'd16, 16, reads);
+    host.next_sequence[BAD]++;
+    frames = host.frames_sent;
+    host.send_payload(BAD, FRAME_BAD_FCS);
+    fork
+      begin
+        wait (int'(dut.rx_io.pin[0].tap) == tap);
+        last_step = $realtime;
+      end
+      begin
+        wait (host.frames_sent != frames);
+        damaged_start = host.last_frame_start;
+        damaged_end = host.last_frame_end;
+      end
+    join
+  endtask
+
   // Run a trial of one unit at a tap and return its RX_TRIAL counts. The
-  // delay lines are compared with the trial tap early in the hold time.
-  task automatic trial_at(input int base, input int tap, output logic [31:0] counts, output bit ok);
+  // delay lines are compared with the trial tap early in the wait, and the
+  // reads begin in the hold time.
+  task automatic trial_at(input int base, input int tap, output logic [31:0] counts, output bit ok,
+                          input bit damage = 0);
     logic [31:0] number, read_value;
     response_t   answer;
     int          frames;
     realtime     deadline, write_sent, write_back, sent, back;
     bit          answered, started;
-    start_trial(setting(base, tap, 1, 0, 1), started, write_sent, write_back);
+    fork
+      start_trial(setting(base, tap, 1, 0, 1), started, write_sent, write_back);
+      if (damage) damage_last_step(base, tap);
+    join
     wait_until(write_back + distance(tap, base) * TAP_TIME + 1000.0);
-    void'(taps_at(tap, $sformatf("hold time of a trial at tap %0d", tap)));
+    void'(taps_at(tap, $sformatf("wait of a trial at tap %0d", tap)));
+    wait_until(write_back + distance(tap, base) * TAP_TIME + TRIAL_WAIT + 1000.0);
 
     // reads until 16 frames have left the host
     frames = 0;
@@ -873,13 +917,13 @@ module rx_delay_test;
     ok = ok && started && answered;
   endtask
 
-  task automatic calibrate(input int base, output int centre, output int first_good, output int last_good,
-                           output bit contiguous);
+  task automatic calibrate(input int base, input int damaged, output int centre, output int first_good,
+                           output int last_good, output bit contiguous);
     bit          good [32];
     logic [31:0] counts;
     int          run, best, best_start;
     for (int i = 0; i < 32; i++) begin
-      trial_at(base, 4 * i, counts, ok);
+      trial_at(base, 4 * i, counts, ok, 4 * i == damaged);
       good[i] = ok && counts[31:16] == 0 && counts[15:0] >= 16;
     end
 
@@ -905,19 +949,33 @@ module rx_delay_test;
     write_and_settle(setting(centre));
   endtask
 
-  task automatic test_calibration(input realtime delay, input int base);
-    int      first, last, centre, first_good, last_good;
+  // With damage set, a frame damaged by the last step of the move arrives
+  // late in the trial at the tap nearest the window centre. Counted, it
+  // would split the passing taps there.
+  task automatic test_calibration(input realtime delay, input int base, input bit damage = 0);
+    int      first, last, centre, first_good, last_good, damaged;
     bit      contiguous;
     realtime window_centre;
-    $display("rx_delay_test: calibration with the clock %0.2f ns late", delay);
+    string   case_name;
+    case_name = $sformatf("calibration with the clock %0.2f ns late", delay);
+    if (damage) case_name = {case_name, " and a frame damaged by the last step of the move to the centre tap"};
+    $display("rx_delay_test: %s", case_name);
     set_model(delay, 0);
     write_and_settle(setting(base));
     set_model(delay, 1);
     model_window(first, last);
     window_centre = (delay + (host.valid_before - host.valid_after) / 2.0) / 0.025;
-    calibrate(base, centre, first_good, last_good, contiguous);
+    damaged = damage ? 4 * int'(window_centre / 4.0) : -1;
+    damaged_end = 0.0;
+    calibrate(base, damaged, centre, first_good, last_good, contiguous);
     $display("  passing taps %0d to %0d, calibrated tap %0d, model window %0d to %0d (centre %0.1f)",
              first_good, last_good, centre, first, last, window_centre);
+    if (damage) begin
+      $display("  damaged frame at tap %0d from %0.2f us before to %0.2f us after the last step", damaged,
+               (last_step - damaged_start) / 1000.0, (damaged_end - last_step) / 1000.0);
+      check(damaged_start < last_step && damaged_end > last_step && damaged_end < last_step + 2000.0,
+            $sformatf("a frame with a bad FCS spans the last step of the move to tap %0d", damaged));
+    end
     check(contiguous && first_good >= first && first_good - first < 4 && last_good <= last &&
           last - last_good < 4, "the passing taps are those inside the model's window");
     check(centre >= window_centre - 4.0 && centre <= window_centre + 4.0,
@@ -1115,26 +1173,33 @@ module rx_delay_test;
 
   initial begin
     wait (phase == 8);
-    test_first_frame();
+    test_calibration(1.153, 40, 1);
     phase = 9;
   end
 
   initial begin
     wait (phase == 9);
-    test_hunting_off_and_button();
-    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
-    check(tap_compares > 100 && tap_mismatches == 0,
-          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
-                    tap_compares - tap_mismatches, tap_compares));
+    test_first_frame();
     phase = 10;
   end
 
   initial begin
     wait (phase == 10);
+    test_hunting_off_and_button();
+    check(iso_timeouts == 0, "every isolation request is acknowledged and released");
+    check(tap_compares > 100 && tap_mismatches == 0,
+          $sformatf("the delay lines sat at the reported tap in %0d of %0d comparisons",
+                    tap_compares - tap_mismatches, tap_compares));
+    phase = 11;
+  end
+
+  initial begin
+    wait (phase == 11);
     conclude();
   end
 
   task automatic conclude();
+    $display("rx_delay_test: %0.2f ms simulated", $realtime / 1.0e6);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask

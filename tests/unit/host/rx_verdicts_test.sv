@@ -12,6 +12,11 @@ module rx_verdicts_test;
   // verdicts are left this long to cross before a result is read
   localparam realtime SETTLE = 20 * REF_PERIOD;
 
+  // The hold time of a trial begins this many reference cycles after the
+  // end of the move to the trial tap and after the last write of RX_DELAY.
+  localparam int TRIAL_WAIT_CYCLES = 400;
+  localparam realtime TRIAL_WAIT = TRIAL_WAIT_CYCLES * REF_PERIOD;
+
   int passed = 0, failed = 0;
 
   function automatic void check(input bit ok, input string name);
@@ -56,12 +61,16 @@ module rx_verdicts_test;
                      word[31]);
   endfunction
 
+  // the reference edge that took the last write
+  realtime write_edge = 0.0;
+
   task automatic write_register(input logic [31:0] data);
     @(posedge clk_ref);
     #1.0;
     write = 1;
     write_data = data;
     @(posedge clk_ref);
+    write_edge = $realtime;
     #1.0;
     write = 0;
   endtask
@@ -108,14 +117,15 @@ module rx_verdicts_test;
   // ---------------------------------------------------------------------
   // Trials
 
-  // Start a trial at the tap in use, so the hold time begins at once, send
-  // the verdicts inside it and compare RX_TRIAL at its end.
+  // Start a trial at the tap in use, wait for its hold time, send the
+  // verdicts inside it and compare RX_TRIAL at its end.
   task automatic trial_start(input int tap, input int length);
     if (value[6:0] != 7'(tap) || value[30]) begin
       write_register(setting(tap));
       settle();
     end
     write_register(setting(tap, tap, length, 0, 1));
+    #(TRIAL_WAIT);
     repeat (4) @(posedge clk_ref);
     sent_good = 0;
     sent_bad = 0;
@@ -208,6 +218,105 @@ module rx_verdicts_test;
   endtask
 
   // ---------------------------------------------------------------------
+  // Edges of the hold time
+
+  // A verdict is taken at the sixth or seventh reference edge after the
+  // clk_rx edge that samples it. Each case puts one bad verdict MARGIN
+  // cycles to either side of an edge of the hold time, which leaves room
+  // for that spread and for one cycle of rounding in the count.
+  localparam int MARGIN = 4;
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  // send a bad verdict that is taken cycles - 1 or cycles after a reference edge
+  task automatic bad_verdict_at(input realtime reference_edge, input int cycles);
+    wait_until(reference_edge + (cycles - 7) * REF_PERIOD + 1.0);
+    verdict(0, 1);
+  endtask
+
+  // wait for the reference edge after which bit 30 reads clear
+  task automatic move_end(output realtime reference_edge);
+    do begin
+      @(posedge clk_ref);
+      reference_edge = $realtime;
+      #1.0;
+    end while (value[30]);
+  endtask
+
+  // Start a trial of one unit from tap 60 at a tap taps_away higher, or
+  // start it at tap 60 and write it again once its hold time runs, and
+  // send one bad verdict cycles after the edge that begins the wait.
+  task automatic hold_start_case(input int taps_away, input bit rewrite, input int cycles, input bit counted,
+                                 input string name);
+    realtime     reference_edge;
+    logic [31:0] earlier = {16'd0, 16'd1};
+    write_register(setting(60));
+    settle();
+    write_register(setting(60, 60 + taps_away, 1, 0, 1));
+    reference_edge = write_edge;
+    if (taps_away != 0) move_end(reference_edge);
+
+    // send a good verdict that the hold time counts, then write the trial again
+    if (rewrite) begin
+      #(TRIAL_WAIT + SETTLE);
+      verdict(1);
+      #(SETTLE);
+      earlier = trial_counts;
+      write_register(setting(60, 60, 1, 0, 1));
+      reference_edge = write_edge;
+    end
+
+    bad_verdict_at(reference_edge, cycles);
+    #(SETTLE);
+    check(earlier == {16'd0, 16'd1} && value[31] && trial_counts == {16'(counted), 16'd0},
+          $sformatf("%s (RX_TRIAL %0d good and %0d bad, trial running %0d%s)", name, trial_counts[15:0],
+                    trial_counts[31:16], value[31],
+                    rewrite ? $sformatf(", %0d good before the write", earlier[15:0]) : ""));
+    write_register(setting(60));
+  endtask
+
+  // Start a trial of one unit at tap 60 and send one bad verdict cycles
+  // after the end of its hold time. Bit 31 reads 1 until that end.
+  task automatic hold_end_case(input int cycles, input bit counted, input string name);
+    realtime hold_end;
+    bit      running;
+    write_register(setting(60));
+    settle();
+    write_register(setting(60, 60, 1, 0, 1));
+    hold_end = write_edge + (TRIAL_WAIT_CYCLES + 4096) * REF_PERIOD;
+    bad_verdict_at(hold_end, cycles);
+    wait_until(hold_end + (cycles < 0 ? cycles + 2 : cycles - 2) * REF_PERIOD + 1.0);
+    running = value[31];
+    #(SETTLE);
+    check(running == (cycles < 0) && trial_counts == {16'(counted), 16'd0},
+          $sformatf("%s (RX_TRIAL %0d bad, bit 31 reads %0d at %0d cycles from the end)", name,
+                    trial_counts[31:16], running, cycles < 0 ? cycles + 2 : cycles - 2));
+    write_register(setting(60));
+  endtask
+
+  task automatic test_hold_edges();
+    $display("rx_verdicts_test: edges of the hold time");
+    hold_start_case(0, 0, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after the write that starts a trial is not counted");
+    hold_start_case(0, 0, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after the write that starts a trial is counted");
+    hold_start_case(10, 0, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after a move of 10 taps to the trial tap is not counted");
+    hold_start_case(10, 0, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after a move of 10 taps to the trial tap is counted");
+    hold_start_case(0, 1, TRIAL_WAIT_CYCLES - MARGIN, 0,
+                    "a bad verdict 396 cycles after a write during the hold time is not counted");
+    hold_start_case(0, 1, TRIAL_WAIT_CYCLES + MARGIN, 1,
+                    "a bad verdict 404 cycles after a write during the hold time is counted");
+    hold_end_case(-MARGIN, 1,
+                  "a bad verdict 4 cycles before the end of a hold time of 400 + 4,096 cycles is counted");
+    hold_end_case(MARGIN, 0,
+                  "a bad verdict 4 cycles after the end of a hold time of 400 + 4,096 cycles is not counted");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Hunting
 
   // Play a pattern of verdicts: b and g are a bad and a good verdict two
@@ -285,7 +394,8 @@ module rx_verdicts_test;
     check(isolation_faults == 0, "the receive side acknowledges and releases every isolation request");
   endtask
 
-  // The count never runs during a trial, and the move back starts it again.
+  // The count never runs during a trial, its wait included, and the move
+  // back starts it again.
   task automatic test_hunt_and_trial();
     $display("rx_verdicts_test: hunting around a trial");
     write_register(setting(40, 0, 0, 1));
@@ -294,13 +404,17 @@ module rx_verdicts_test;
     write_register(setting(40, 44, 1, 1, 1));
     wait (!value[30]);
     play("bbbbbbbbbbbbbbbbbbbb");
+    #(TRIAL_WAIT);
+    play("bbbbbbbbbbbbbbbbbbbb");
     wait (!value[31]);
     settle();
     play("bbbbbbb");
     #(SETTLE);
     settle();
     check(value == setting(40, 44, 1, 1) && trial_counts == {16'd20, 16'd0},
-          $sformatf("5 bad verdicts, a trial with 20 and 7 more leave the tap: %s", fields(value)));
+          $sformatf("%s leave the tap: %s, RX_TRIAL %0d bad",
+                    "5 bad verdicts, a trial with 20 in its wait and 20 in its hold time, and 7 more",
+                    fields(value), trial_counts[31:16]));
   endtask
 
   // ---------------------------------------------------------------------
@@ -316,6 +430,7 @@ module rx_verdicts_test;
     check(value == setting(60), $sformatf("the tap moves to 60 with hunting off: %s", fields(value)));
     test_trial_bursts();
     test_trial_edges();
+    test_hold_edges();
     test_hunt_bursts();
     test_hunt_and_trial();
     test_saturation();
