@@ -14,7 +14,8 @@ This chapter gives the rules of operation and derives the main sizes and
 margins. Pins, registers, packet formats and the outcome of colliding
 requests are in the interface chapter. The arithmetic of the lanes is in the
 datapath arithmetic chapter, and the unit interfaces and the SDRAM memory map
-are in the microarchitecture chapter.
+are in the microarchitecture chapter. The board chapter gives the pin and
+bank plan and the bring-up of a board.
 
 Units
 -----
@@ -25,25 +26,62 @@ bytes. A source pixel takes 2 B. MB/s means 10^6 bytes per second.
 ================= ===== ============================ ==== ===========
 Unit              Count Clock                        EBRs Multipliers
 ================= ===== ============================ ==== ===========
-``map_lane``      4     core                         0    14
+``map_lane``      4     core                         0    13
 ``texel_cache``   4     core                         18   0
-``aniso_filter``  4     core                         2    10
+``aniso_filter``  4     core                         0    9
 ``tile_fetch``    1     core                         20   0
 ``face_packer``   1     core                         16   0
-SDRAM bridges     5     SDRAM and client             8    0
 ``trace_capture`` 1     core                         16   0
-``host_port``     1     RGMII RX, TX and ``clk_ref`` 6    0
+SDRAM bridges     5     SDRAM and client             9    0
+``vin_capture``   1     video in                     1    0
+``vout_raster``   1     video out                    4    0
+``host_port``     1     RGMII RX, TX and ``clk_ref`` 5    0
 ================= ===== ============================ ==== ===========
 
-The EBR and multiplier columns count one instance of the unit, and an EBR is a
-``DP16KD`` of 512 x 36 bits. The totals are 146 EBRs of 208 (70%) and 96
-multipliers of 156 (62%). The equi-angular change adds up to 8 multipliers
-per lane (128 of 156). The per-row budget is in the floorplan chapter.
+The EBR and multiplier columns count one instance of the unit, except for
+the SDRAM bridges, whose row gives the five together. An EBR is a
+``DP16KD`` of 512 x 36 bits. The design takes 143 EBRs of 208 (69%) and 88
+multipliers of 156 (56%). These are the counts of the netlist that ``make
+synth`` writes (``build/synth/davit_top.stat.txt``) and of the placed design
+of runs/pnr/run9. The equi-angular change adds up to 8 multipliers per lane
+(120 of 156). Every EBR belongs to one of these groups:
 
-The SDRAM bridges need 8 EBRs at the FIFO depths derived below, against 16
-in the requirement's estimate for the SDRAM controller row. The other 8 are
-not allocated. ``job_control``, ``vin_capture``, ``vout_raster``, the
-register file and the clock-crossing cells use no EBR.
+================================================== ========= ==== =====
+EBR group                                          Instances Each Total
+================================================== ========= ==== =====
+L1 data banks, 16 x 2,048 x 9 (``texel_cache``)    4         16   64
+L1 tags, 2 x 512 x 36 (``texel_cache``)            4         2    8
+L2 tile buffer, 20 x 1,024 x 18 (``tile_fetch``)   1         20   20
+block-row buffers (``face_packer``)                1         16   16
+trace memory, 16 x 2,048 x 9 (``trace_capture``)   1         16   16
+video-out read FIFO, 1,024 x 33 (video-out bridge) 1         2    2
+video-in write FIFO, 1,024 x 32 (video-in bridge)  1         2    2
+tile read FIFO, 512 x 65 (tile bridge)             1         2    2
+face write FIFO, 512 x 64 (face bridge)            1         2    2
+host read FIFO, 512 x 33 (host bridge)             1         1    1
+line FIFO, 512 x 32 (``vin_capture``)              1         1    1
+line buffer, 2,048 x 32 (``vout_raster``)          1         4    4
+receive FIFO, 2,048 x 8 (``host_port``)            1         1    1
+request buffer, 512 x 8 (``host_port``)            1         1    1
+response RAM, 2,048 x 8 (``host_port``)            1         1    1
+datagram buffers, 2 x 2,048 x 8 (``host_port``)    1         2    2
+all                                                               143
+================================================== ========= ==== =====
+
+The architecture plan budgeted 146 EBRs and 96 multipliers, and the RTL
+differs from it in five places. The filter queue of ``aniso_filter`` is
+held in flip-flops and uses none of its 2 EBRs per lane. The video-in bridge
+is 1,024 words deep, twice the depth derived under FIFO depths, and takes 2
+EBRs. The video line buffers (5 EBRs) were not in the plan. The host port
+needs 5 EBRs of its 6. Each lane needs 22 multipliers of the planned 24.
+``map_lane`` takes 13, all in the stages that the floorplan puts in
+multiplier row 34, and none yet in the direction generator, and the filter
+takes 9. The per-row budget is in the floorplan chapter.
+
+The SDRAM bridges take 9 EBRs against 16 in the requirement's estimate for
+the SDRAM controller row, and 7 of those are not allocated. ``job_control``,
+the register file and the clock-crossing cells outside the bridges use no
+EBR.
 
 Clocks
 ------
@@ -261,7 +299,8 @@ Resets
 ------
 
 Each domain has its own reset synchronizer. The button and power-on reset
-every domain. A soft reset (``SOFT_RESET``) or a lost clock resets one domain
+every domain, and a loss of lock of the UR PLL every domain but ``clk_ref``.
+A soft reset (``SOFT_RESET``) or a lost clock resets one domain
 alone in this order:
 
 #. The reset controller on ``clk_ref`` raises the isolation request of every
@@ -280,8 +319,9 @@ alone in this order:
 
 No port accepts a transfer while the logic behind it is in reset, and no
 live side takes a value or an event from a domain in reset. A stopped
-``vout_osc`` delays a reset of the core or the SDRAM by the time-out and
-holds the video-out domain in reset until the clock returns. The output then
+``vout_osc`` delays the first reset of the core or the SDRAM after it stops
+by the isolation time-out and holds the video-out domain in reset until the
+clock returns. Later resets while it stays stopped are not delayed. The output then
 starts again with a background frame.
 
 ================= ==============================================================
@@ -315,8 +355,10 @@ RGMII transmit    A frame being sent is cut short. A running readout ends with
                   reason 4, sent as the first word after the reset. The client
                   entries survive, so a resend fetches the lost response.
 reference         Only power-on and the button reset ``clk_ref``, and they
-                  reset every other domain with it. The client entries, the
-                  MDIO master, ``PHY_CONTROL`` and ``ISO_TIMEOUTS`` clear.
+                  reset every other domain with it. The client entries,
+                  ``RX_DELAY``, ``RX_TRIAL``, ``NET_IP``, the MDIO master,
+                  ``PHY_CONTROL`` and ``ISO_TIMEOUTS`` return to their reset
+                  values.
 ================= ==============================================================
 
 The top level holds ``warm_start`` high once the SDRAM has been initialized
@@ -337,7 +379,7 @@ The SDRAM pins are timed against one clock. DQ is captured on ``clk_sdram``
 in the I/O cell, and the adjustable phase is on the forwarded clock
 ``sdram_clk``, an ``ODDRX1F`` with constant data on ``clk_sdram_fwd``, which
 is a phase-shifted output of the UR PLL. Reads and writes are budgeted at
-that one phase (3.5 ns, clock chapter), and read data reach the controller
+that one phase (3.75 ns, clock chapter), and read data reach the controller
 five cycles after the read command.
 
 The controller opens a row per command, issues one 8-word burst per piece and
@@ -406,6 +448,23 @@ takes 14. The read-to-write turnaround is covered, because a write can start
 only after its own activate and tRCD. Every row is closed between commands,
 so a refresh needs no PRECHARGE and takes tRFC, 8 cycles.
 
+The refresh interval runs freely from the end of initialization, and
+neither a refresh nor a command restarts it. At the end of every interval
+of 960 cycles ``sdram_ctrl`` adds one to a count of owed refreshes (at most
+7). While that count is not zero the controller accepts no new command, and
+it issues AUTO REFRESH as soon as the command in progress has closed its row
+and tRP and tRC have passed. Each refresh takes one from the count. A
+refresh therefore waits for at most one command, whose longest form takes
+519 cycles including its tRP (FIFO depths below), and the waits do not add
+up, because the next interval ends 960 cycles after the last one ended, not
+after the refresh. No command is longer than an interval, so at most one
+refresh is owed at a time. The 8,192nd refresh after initialization is
+issued at most 8,192 x 960 + 520 cycles after it, 62.92 ms, inside the
+64 ms of the part whatever the traffic. A timer restarted at each refresh would instead
+exceed 64 ms once the average wait exceeded 16.6 cycles. A reset of the
+SDRAM domain restarts the interval, and the controller issues two AUTO
+REFRESH right after it (resets above).
+
 =============== ============================= ======== ============ ========== ===== ========== =====
 Port            Command                       Cycles   Cycles/burst Commands/s Share Efficiency MB/s
 =============== ============================= ======== ============ ========== ===== ========== =====
@@ -454,7 +513,7 @@ port. The bridges accept up to 64 pieces, so the longest command is a
 Port      Client     Worst wait    Words in wait  Watermark  Depth        EBRs
 ========= ========== ============= ============== ========== ============ =====
 video out 37.1 Mw/s  566 cy, 4.5us 168            384 words  1,024 words  2
-video in  37.1 Mw/s  781 cy, 6.2us 232            128 words  512 words    1
+video in  37.1 Mw/s  781 cy, 6.2us 232            128 words  1,024 words  2
 ========= ========== ============= ============== ========== ============ =====
 
 The video-out port requests a face-line command when the FIFO has room for
@@ -465,9 +524,10 @@ VSYNC that fixes its buffer, and the 85 lines before the layout are ample to
 fill the FIFO.
 
 The video-in port requests a command when 32 words of a line are ready and is
-promoted at 128 words. After the worst wait it holds at most about 368 words
-of 512. A full FIFO discards the frame (``VIN_OVERFLOWS``) and never stalls
-the source.
+promoted at 128 words. After the worst wait it holds at most about 368
+words, so 512 words would do, and the bridge has 1,024. The line FIFO of
+``vin_capture`` (512 words, 1 EBR) feeds the bridge. When it is full the
+frame is discarded (``VIN_OVERFLOWS``), and the source is never stalled.
 
 The tile-read bridge (64 bits x 512, 2 EBRs) holds eight tiles, and the face
 write bridge (64 bits x 512, 2 EBRs) four face lines. The host bridge
@@ -521,8 +581,8 @@ output port, is kept, so the output shows the 496x496 padded faces.
 The RAM estimate gives the packer 12 EBRs (24,576 B), but the packer must
 hold one finished block row of 16 x 496 x 2 B = 15,872 B while the next one
 fills, 31,744 B or 16 EBRs. The face size is fixed and the RAM figure is an
-estimate, so the packer takes 16 EBRs. With the bridges at their derived 8,
-the total is 146 EBRs against the estimate of 150.
+estimate, so the packer takes 16 EBRs. The design takes 143 EBRs in all
+against the estimate of 150 (units above).
 
 The equi-angular change must fit within a tenth more logic in the mapping
 lanes, 420 LUTs per lane. This specification reads logic as LUTs. The

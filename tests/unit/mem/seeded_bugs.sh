@@ -62,6 +62,10 @@ seed ctrl_trcd rtl/mem/sdram_ctrl.sv 's/parameter int T_RCD = 3,/parameter int T
 seed ctrl_trfc rtl/mem/sdram_ctrl.sv 's/parameter int T_RFC = 8,/parameter int T_RFC = 7,/' \
   'ERROR tRFC' sdram_subsystem_test $model tb/mem_client.sv $cells $cdc $mem tests/unit/mem/sdram_subsystem_test.sv
 
+# the controller restarts the refresh interval at each refresh
+seed ctrl_refresh_restart rtl/mem/sdram_ctrl.sv "s/if (refresh_count == 10'(REFRESH_INTERVAL - 1)) refresh_count <= '0;/if (refresh_count == 10'(REFRESH_INTERVAL - 1) || state == IDLE \&\& timer == 0 \&\& rc_timer == 0 \&\& refresh_pending != 0) refresh_count <= '0;/" \
+  'FAIL no SDRAM timing violation under load, refresh included' sdram_subsystem_test $model tb/mem_client.sv $cells $cdc $mem tests/unit/mem/sdram_subsystem_test.sv
+
 # the arbiter ignores the host token bucket
 seed arbiter_bucket rtl/mem/sdram_arbiter.sv 's/assign host_allowed = req_valid\[4\] && host_ready;/assign host_allowed = req_valid[4];/' \
   'FAIL host alone is held to 45 MB/s' sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
