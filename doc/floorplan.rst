@@ -25,7 +25,7 @@ MULT18X18D 10, 34, 58   52      pairs at ``x``, ``x+1`` and ``x+4``, ``x+5`` for
 ========== ============ ======= ==================================================
 
 The rows were taken from the Trellis tile grid of the device (``CIB_EBR``
-tiles in rows 22, 46, 70 and 82, ``MIB_DSP`` tiles in rows 10, 34 and 58)
+tiles in rows 22, 46, 70 and 82, ``CIB_DSP`` tiles in rows 10, 34 and 58)
 and from the bel list of nextpnr-ecp5, and they agree with the architecture
 plan. The device has 208 DP16KD and 156 MULT18X18D sites.
 
@@ -57,40 +57,60 @@ Multiplier budget
 ========== ======================================== ======== ===== =========
 Row        Use per lane                             Per lane Total Of 52
 ========== ======================================== ======== ===== =========
-10         face coordinate, direction generator     2        8     8
-34         rotation, CORDIC gain, footprint, source 12       48    48
-           coordinates
-58         filter taps and weights                  10       40    40
-all                                                 24       96    of 156
+10         direction generator                      0        0     0
+34         rotation, CORDIC gains, source           13       52    52
+           coordinates, footprint
+58         filter taps and weights                  9        36    36
+all                                                 22       88    of 156
 ========== ======================================== ======== ===== =========
 
-The equi-angular change adds up to 8 multipliers per lane in the direction
-generator, in row 10. That row then holds 10 of 13 per slice (40 of 52), and
-the total becomes 128 of 156. No row exceeds its 13 sites per slice before or
-after the change. If the lane stages are rebalanced, every row must still
-stay within 13 per slice.
+The counts are those of the synthesized netlist (``make synth``) and of
+runs/pnr/run9. The architecture plan gave each lane 2 multipliers in row 10,
+12 in row 34 and 10 in row 58, and the RTL needs none, 13 and 9.
+
+Row 34 is full. Each slice has 13 multiplier sites in it, and each lane
+uses all 13. ``flow/lane_bels.py`` assigns every multiplier of the rotation,
+CORDIC gain, source coordinate and footprint stages of ``map_lane`` to a
+site of row 34 in the lane's slice, so a single further multiplier in any
+of these stages, the footprint among them, stops ``make pnr`` before
+placement with ``lane_bels: lane 0 needs 14 sites in row 34, slice has
+13``. nextpnr stopped with this message on a copy of the netlist of
+``make synth`` in which one filter multiplier of lane 0 was renamed into the
+footprint stage. The equi-angular change must therefore put its multipliers in the
+direction generator, which ``flow/lane_bels.py`` assigns to row 10. With up
+to 8 per lane that row holds 8 of 13 per slice (32 of 52), and the total
+becomes up to 120 of 156. Row 58 keeps 4 free sites per slice. If the lane
+stages are rebalanced, every stage must keep to a row with room, and its
+row in ``flow/lane_bels.py`` must change with it.
 
 Block RAM budget
 ----------------
 
-=== ================== ================== ================== ================== =======
+=== ================== ================== ================== ================== ====
 Row Slice 0            Slice 1            Slice 2            Slice 3            Used
-=== ================== ================== ================== ================== =======
-22  trace 13           trace 3            host 6, packer 3   packer 13          38
-46                     tile buffer 10     tile buffer 10     SDRAM bridges 8    28
-70  lane 0: 12         lane 1: 12         lane 2: 12         lane 3: 12         48
+=== ================== ================== ================== ================== ====
+22  trace 13           trace 3            host 5, packer 3   packer 13          37
+46  video 5            tile buffer 10     tile buffer 10     SDRAM bridges 9    34
+70  lane 0: 10         lane 1: 10         lane 2: 10         lane 3: 10         40
 82  lane 0: 8          lane 1: 8          lane 2: 8          lane 3: 8          32
-=== ================== ================== ================== ================== =======
+=== ================== ================== ================== ================== ====
 
-A lane uses 12 EBRs in row 70 (L1 data banks 0 and 1, the L1 tags and the
-filter queue) and 8 in row 82 (L1 data banks 2 and 3), 20 in all. The total
-is 146 of 208, and 62 sites stay free (4 in row 70, 20 in row 82, 24 in row
-46 and 14 in row 22). The equi-angular change adds no EBR.
+The groups are those of the EBR table of the specification (units), which
+add up to the 143 ``DP16KD`` of the synthesized netlist. A lane uses 10
+EBRs in row 70 (L1 data banks 0 and 1 and the two L1 tag RAMs) and 8 in row
+82 (L1 data banks 2 and 3), 18 in all. The filter queue is held in
+flip-flops and uses no EBR. The SDRAM bridges take 9 (2 each for the
+video-out, video-in, tile and face bridges and 1 for the host bridge),
+the video line buffers 5 (4 in ``vout_raster``, 1 in ``vin_capture``) and
+the host port 5. The total is 143 of 208, and 65 sites stay free (15 in row
+22, 18 in row 46, 12 in row 70 and 20 in row 82). The equi-angular change
+adds no EBR.
 
 The packer sits at the top right, close to the SDRAM bridges at the right
 end of row 46, because its face-line writes are the longer path. The trace
 memory takes the top left, where its probe inputs come from all slices
-through register stages.
+through register stages, and the video line buffers sit at the left edge
+next to the video pins.
 
 Constraints
 -----------
@@ -119,13 +139,11 @@ L1 data banks 2 and 3 (``u_cache``)         DP16KD     82  8
 
 In each row a lane's blocks take consecutive sites in the middle of its
 slice, in pipeline order, and the free sites at the slice edges are left to
-the shared units. The counts are those of the netlist of runs/pnr/run9,
-which are below the budgets above: the direction generator has no
-multiplier yet, the filter needs 9, and the filter queue is held in
-flip-flops and uses no EBR. Row 10 therefore stays free for the
-equi-angular change. A lane block that belongs to no stage of the table, or
-a row that needs more sites than its slice has, stops the run with an
-error.
+the shared units. The counts are those of the netlist of runs/pnr/run9.
+Rows 10, 58, 70 and 82 have room in every slice, and row 34 has none
+(multiplier budget above). A lane block that belongs to no stage of the
+table, or a row that needs more sites than its slice has, stops the run
+with an error.
 
 The nine FIFO RAMs of the SDRAM bridges are fixed as well, at the right end
 of EBR row 46 (``X`` 102 to 120) next to the SDRAM controller and its pins,
