@@ -465,7 +465,10 @@ the board, the primary network or the PLL phase error.
 Clock crossings
 ---------------
 
-Every crossing uses a cell from ``rtl/cdc/``. The table lists them by cell.
+Every crossing uses a cell from ``rtl/cdc/`` or the receive buffer
+``rx_packet_fifo``, whose pointers and counts cross through ``cdc_sync``,
+except the controls of the receive delay cells (below). The table lists
+them by cell.
 Every net that crosses between two clocks must have a routed delay below
 8 ns (one period of the fastest clock), so Gray pointers and handshake data
 settle within one destination cycle. The bits of a Gray pointer or count
@@ -473,43 +476,60 @@ then also differ in delay by less than one period of their source clock,
 which a Gray code needs because it changes one bit per source cycle. The
 release checks this bound on the routed design.
 
-=============== ===================================================== ==================
-Cell            Crossing                                              Clocks
-=============== ===================================================== ==================
-``reset_sync``  button into the reference domain                      pin to ``clk_ref``
-``reset_sync``  domain reset, one per domain                          ``clk_ref`` to each
-``cdc_sync``    lock of the UL and UR PLLs                            PLL to ``clk_ref``
-``cdc_sync``    activity toggles of ``vin_clk`` (pad clock, divided   pad and ``clk_rx``
-                by 16) and ``clk_rx`` (divided by 16)                 to ``clk_ref``
-``cdc_sync``    isolation request and acknowledge, per crossing side  ``clk_ref`` and side
-``cdc_sync``    clock present bits of STATUS                          ``clk_ref`` to core
-``cdc_sync``    SDRAM initialized, and the warm-start flag back       ``clk_sdram`` and
-                                                                      ``clk_ref``
-``cdc_pulse``   video-in reset alone (``FRAMES_INCOMPLETE``)          ``clk_ref`` to core
-``cdc_count``   good and bad receive frames for the receive delay     ``clk_rx`` to
-                (hunting and ``RX_TRIAL``), one count each            ``clk_ref``
-``cdc_word``    buffer for the next captured frame, 3 while           core to ``clk_vin``
-                ``CAPTURE_FREEZE`` is set
-``cdc_word``    frame end (complete, buffer, frame number)            ``clk_vin`` to core
-``cdc_word``    input overflow count (``VIN_OVERFLOWS``)              ``clk_vin`` to core
-``cdc_word``    display snapshot (frame, line, shown, taken)          ``clk_vout`` to core
-``cdc_word``    output underflow count (``VOUT_UNDERFLOWS``)          ``clk_vout`` to core
-``cdc_word``    newest finished face buffer and its valid flag        core to ``clk_vout``
-``cdc_sync``    core reset, so the register crossing skips operations core to ``clk_tx``
-``cdc_word``    register request and its result, with a 2-bit tag     ``clk_tx`` and core
-``cdc_word``    readout start (kind, buffer, tag) and abort reason    core to ``clk_tx``
-``cdc_word``    readout end, releases the pin                         ``clk_tx`` to core
-``cdc_word``    request engine commands (lookup, release, commit,     ``clk_tx`` and
-                response sent, ``clk_ref`` registers) and answers     ``clk_ref``
-``cdc_word``    ``NET_IP`` in effect, sent again without a pause      ``clk_ref`` to
-                                                                      ``clk_tx``
-``async_fifo``  received frame bytes with end and error flags         ``clk_rx`` to ``clk_tx``
-``async_fifo``  trace quarters for the trace readout                  core to ``clk_tx``
-``mem_bridge``  video-out read port                                   ``clk_vout``, SDRAM
-``mem_bridge``  video-in write port                                   ``clk_vin``, SDRAM
-``mem_bridge``  tile read and face write ports                        ``clk_core``, SDRAM
-``mem_bridge``  host readout port                                     ``clk_tx``, SDRAM
-=============== ===================================================== ==================
+================== ===================================================== ====================
+Cell               Crossing                                              Clocks
+================== ===================================================== ====================
+``reset_sync``     button into the reference domain                      pin to ``clk_ref``
+``reset_sync``     domain reset, one per domain                          ``clk_ref`` to each
+``cdc_sync``       lock of the UL and UR PLLs                            PLL to ``clk_ref``
+``cdc_sync``       activity toggles of ``vin_clk`` (pad clock, divided   pad and ``clk_rx``
+                   by 16) and ``clk_rx`` (divided by 16)                 to ``clk_ref``
+``cdc_sync``       isolation request and acknowledge, per crossing side  ``clk_ref`` and side
+``cdc_sync``       clock present bits of STATUS                          ``clk_ref`` to core
+``cdc_sync``       SDRAM initialized, and the warm-start flag back       ``clk_sdram`` and
+                                                                         ``clk_ref``
+``cdc_sync``       ``phy_mdio`` input of the MDIO master                 pin to ``clk_ref``
+``cdc_pulse``      video-in reset alone (``FRAMES_INCOMPLETE``)          ``clk_ref`` to core
+``cdc_count``      good and bad receive frames for the receive delay     ``clk_rx`` to
+                   (hunting and ``RX_TRIAL``), one count each            ``clk_ref``
+``cdc_word``       buffer for the next captured frame, 3 while           core to ``clk_vin``
+                   ``CAPTURE_FREEZE`` is set
+``cdc_word``       frame end (complete, buffer, frame number)            ``clk_vin`` to core
+``cdc_word``       input overflow count (``VIN_OVERFLOWS``)              ``clk_vin`` to core
+``cdc_word``       display snapshot (frame, line, shown, taken)          ``clk_vout`` to core
+``cdc_word``       output underflow count (``VOUT_UNDERFLOWS``)          ``clk_vout`` to core
+``cdc_word``       newest finished face buffer and its valid flag        core to ``clk_vout``
+``cdc_sync``       core reset, so the register crossing skips operations core to ``clk_tx``
+``cdc_word``       register request and its result, with a 2-bit tag     ``clk_tx`` and core
+``cdc_word``       readout start (kind, buffer, tag) and abort reason    core to ``clk_tx``
+``cdc_word``       readout end, releases the pin                         ``clk_tx`` to core
+``cdc_word``       request engine commands (lookup, release, commit,     ``clk_tx`` and
+                   response sent, ``clk_ref`` registers) and answers     ``clk_ref``
+``cdc_word``       ``NET_IP`` in effect, sent again without a pause      ``clk_ref`` to
+                                                                         ``clk_tx``
+``rx_packet_fifo`` received frames, a byte memory with its write and     ``clk_rx`` and
+                   read pointers and frame counts in Gray code through   ``clk_tx``
+                   ``cdc_sync``
+``cdc_word``       receive drop count (``NET_RX_DROPS``), inside         ``clk_rx`` to
+                   ``rx_packet_fifo``, not isolated                      ``clk_tx``
+``async_fifo``     trace quarters for the trace readout                  core to ``clk_tx``
+``mem_bridge``     video-out read port                                   ``clk_vout``, SDRAM
+``mem_bridge``     video-in write port                                   ``clk_vin``, SDRAM
+``mem_bridge``     tile read and face write ports                        ``clk_core``, SDRAM
+``mem_bridge``     host readout port                                     ``clk_tx``, SDRAM
+none               ``LOADN``, ``MOVE`` and ``DIRECTION`` of the five     ``clk_ref`` to the
+                   receive ``DELAYF`` cells, whose delayed data are      ``DELAYF`` cells
+                   sampled on ``clk_rx``
+================== ===================================================== ====================
+
+The ``DELAYF`` controls come from ``clk_ref`` flip-flops of
+``rx_delay_control`` and enter cells that have no clock, so they take no
+synchronizer and nextpnr does not time them. ``DIRECTION`` is held from four
+``clk_ref`` cycles before the falling edge of ``MOVE`` to twelve after it,
+and the tap moves at most once in 16 cycles. A frame that is sampled while
+the tap moves can be damaged, and the hold time of a trial therefore begins
+400 ``clk_ref`` cycles after the last move (interface chapter, receive
+delay).
 
 The activity monitor of the video input counts a divider on the pad clock
 itself, not on ``clk_vin``. When the input stops, a PLL output can keep
@@ -577,30 +597,46 @@ destination reset loses the events that it has not taken yet.
 Resets
 ------
 
-================= ======================================================== ==============
-Domain            Reset sources                                            Hold
-================= ======================================================== ==============
-``clk_ref``       power-on, button                                         16 cycles
-``clk_vin``       button, UL PLL unlocked, video-in monitor, soft bit 0    until locked
-                                                                           and active
-``clk_vout``      button, soft bit 1                                       16 ref cycles
-``clk_sdram``     button, UR PLL unlocked, soft bit 2                      until locked
-``clk_core``      button, UR PLL unlocked, soft bit 3                      until locked
-``clk_rx``        button, receive monitor, soft bit 4                      until active
-``clk_tx``        button, UR PLL unlocked, soft bit 5                      until locked
-================= ======================================================== ==============
+================= ================================================ ============================
+Domain            Reset sources                                    Held after power-on or the
+                                                                   button
+================= ================================================ ============================
+``clk_ref``       power-on, button                                 2 cycles
+``clk_vin``       button, UR PLL unlocked, UL PLL unlocked,        as ``clk_vout``, and until
+                  video-in monitor, soft bit 0                     the UL PLL is locked and the
+                                                                   input is active
+``clk_vout``      button, UR PLL unlocked, soft bit 1              32 cycles after ``clk_ref``,
+                                                                   and 16 after the UR PLL locks
+``clk_sdram``     button, UR PLL unlocked, soft bit 2              as ``clk_vout``
+``clk_core``      button, UR PLL unlocked, soft bit 3              as ``clk_vout``
+``clk_rx``        button, UR PLL unlocked, receive monitor, soft   as ``clk_vout``, and until
+                  bit 4                                            ``clk_rx`` is active
+``clk_tx``        button, UR PLL unlocked, soft bit 5              as ``clk_vout``
+================= ================================================ ============================
+
+A loss of lock of the UR PLL resets every domain but ``clk_ref``. The reset
+controller runs on ``clk_ref`` and holds every other domain while the lock
+is low. A soft reset or a monitor holds its domain for at least 16
+``clk_ref`` cycles. A domain is also reset when a wait for its
+acknowledges expires (stopped clocks below), and every domain leaves reset
+only once its own clock runs.
 
 Every reset is asserted asynchronously and released synchronously in its own
 domain by ``reset_sync``. The reset controller on ``clk_ref`` sequences a
 reset of one domain alone as the specification chapter describes. The
 isolation covers every crossing whose two sides can be reset apart, which is
-every ``mem_bridge``, ``cdc_word``, ``cdc_pulse``, ``cdc_count`` and
-``async_fifo`` cell.
-Only the ``clk_ref`` side of a crossing never asks for it, because
-``clk_ref`` is reset together with every other domain.
+every ``mem_bridge``, ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
+``async_fifo`` and ``rx_packet_fifo`` but one. The ``cdc_word`` inside
+``rx_packet_fifo`` that carries the receive drop count to ``NET_RX_DROPS``
+is left out, because a count lost or repeated over a reset costs only the
+accuracy of that counter, and its source side would need ``clk_rx`` to
+acknowledge. The ``clk_ref`` side of a crossing never asks for isolation,
+because ``clk_ref`` is reset together with every other domain.
 
-The button also holds ``phy_rst_n`` low. Power-on clears the client entries
-of the host port, and so does the button.
+The button also holds ``phy_rst_n`` low. Power-on and the button reset the
+host-port state on ``clk_ref``, which no other reset reaches: the client
+entries, ``RX_DELAY`` (to ``0x2000004A``) and ``RX_TRIAL``, ``NET_IP``,
+``PHY_CONTROL``, the MDIO master and ``ISO_TIMEOUTS``.
 
 Isolation
 ~~~~~~~~~
@@ -688,11 +724,23 @@ the far side meanwhile. Once that domain is in reset, its acknowledges count
 as given, and the waiting sequence goes on. When the clock returns, the
 domain leaves reset with its crossings empty. For example, with ``vout_osc``
 stopped a core reset ends about 165 us after its request, and the output
-starts again with a background frame when the clock returns. A second expiry
-ends the wait without the acknowledge. This happens only when the silent side
-cannot be reset on its own, which is the case for the host port. That
-crossing is then reset without isolation, so a second expiry is a fault to
-look into.
+starts again with a background frame when the clock returns.
+
+The wait for the acknowledges to fall before a sequence makes no exception
+for a domain in reset, and it needs none. Every crossing cell clears its
+acknowledges in its own reset, which is asserted without a clock, so a
+domain held in reset leaves no acknowledge high. A second core reset while
+``vout_osc`` is still stopped therefore starts at once, without an expiry,
+and the video-out domain stays in reset. An acknowledge left high by a clock
+that stopped outside a reset does hold the next sequence back. At the first
+expiry its domain is reset as above, the acknowledge falls, and the
+sequence starts after that one expiry. The ``reset_control`` unit test runs
+both cases.
+
+A second expiry ends the wait without the acknowledge. This happens only
+when the silent side cannot be reset on its own, which is the case for the
+host port. That crossing is then reset without isolation, so a second expiry
+is a fault to look into.
 
 Every expiry adds one to ``iso_timeouts``, which you read as
 ``ISO_TIMEOUTS`` (interface chapter). The count saturates at 255, and only

@@ -544,8 +544,8 @@ Domain Crossings that close                                           ``iso_ack`
 0 to 2 none                                                           at once, one cycle after ``iso_req``
 core   both words of ``reg_crossing``, the core side of               ``reg_crossing`` has no operation
        ``host_stream``                                                outstanding and both units acknowledge
-RGMII  ``rx_packet_fifo``, the verdict counts of ``rx_delay_control``  the FIFO acknowledges and both counts
-rx                                                                    have closed
+RGMII  ``rx_packet_fifo`` (not its drop-count ``cdc_word``), the       the FIFO acknowledges and both counts
+rx     verdict counts of ``rx_delay_control``                         have closed
 RGMII  first the engine, then the crossings of ``reg_crossing``,      the engine is idle, then every crossing
 tx     ``client_store`` and the ``NET_IP`` word, and the clk_tx       acknowledges
        sides of ``rx_packet_fifo`` and ``host_stream``
@@ -561,7 +561,10 @@ clears with the reset.
 
 The counters ``NET_RX_FRAMES``, ``NET_RX_DROPS`` and ``NET_TX_FRAMES`` sit
 in the engine on ``clk_tx`` and clear with a transmit reset. The receive
-buffer hands its drop counts to the engine as they arrive.
+buffer hands its drop counts to the engine as they arrive, through a
+``cdc_word`` from ``clk_rx`` to ``clk_tx`` that no isolation closes. A
+count lost or repeated over a receive or transmit reset costs only the
+accuracy of ``NET_RX_DROPS``.
 
 Receive delay control
 ~~~~~~~~~~~~~~~~~~~~~

@@ -466,7 +466,10 @@ Test (target)                Checks
                              captured inside its window at the pins, one
                              ``wr_done`` per write, every confirmed write in
                              memory, no timing violation under load with
-                             refresh, the host port alone at 40 to 45 MB/s, an
+                             refresh (at least 128 AUTO REFRESH in every 1 ms,
+                             which fails a controller that restarts the
+                             refresh interval at each refresh), the host port
+                             alone at 40 to 45 MB/s, an
                              SDRAM reset and each client domain reset alone in
                              mid-traffic behind its isolation request,
                              ``abort`` on the live side, ``cmd_ready`` low during
@@ -558,8 +561,11 @@ Test (target)                Checks
                              can hold
 ``reset_control``            power-on, a domain sequence of isolation then
 (``test-cdc-units``)         reset, the isolation time-out on a silent domain
-                             with each expiry counted, the video-in loss
-                             reported once, and no domain reset before its
+                             with each expiry counted, a second core reset
+                             with the video-out clock still stopped (no
+                             expiry), an acknowledge left high by a stopped
+                             clock (one expiry), the video-in loss reported
+                             once, and no domain reset before its
                              acknowledges are in or its wait expires
 ============================ ===================================================
 
@@ -569,11 +575,12 @@ message in the run.
 ====================================== ===== ==================================================
 Script or target                       Bugs  Files
 ====================================== ===== ==================================================
-``tests/unit/mem/seeded_bugs.sh``      7     SDRAM model (tRCD, setup), subsystem read latency,
-                                             controller ``T_RCD`` and ``T_RFC``, arbiter token
+``tests/unit/mem/seeded_bugs.sh``      8     SDRAM model (tRCD, setup), subsystem read latency,
+                                             controller ``T_RCD``, ``T_RFC`` and refresh
+                                             interval restarted at each refresh, arbiter token
                                              bucket, FIFO full flag
 ``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
-``make cdc-units-seeded``              14    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
+``make cdc-units-seeded``              15    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
                                              ``reset_control``
 ``make core-units-seeded``             one   every core unit (Core unit tests)
                                        each
@@ -622,13 +629,13 @@ Test                      Result                 Run and note
 ``cdc_word``              8 passed, 0 failed     ``make test-cdc-units``
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
 ``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
-``reset_control``         16 passed, 0 failed    ``make test-cdc-units``
+``reset_control``         19 passed, 0 failed    ``make test-cdc-units``
 core units                11 of 11 tests pass    ``make test-core-units``, ``trace_capture``
                                                  40 passed, 0 failed
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
-memory seeded bugs        6 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
+memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
 video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
-crossing seeded bugs      14 passed, 0 failed    ``make cdc-units-seeded``
+crossing seeded bugs      15 passed, 0 failed    ``make cdc-units-seeded``
 ========================= ====================== ==============================================
 
 The stressed and full-size runs, coverage, the four-state run and the

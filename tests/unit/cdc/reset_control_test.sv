@@ -159,6 +159,16 @@ module reset_control_test;
           $sformatf("the core reset comes %0.0f ns after its request, after one time-out", rose));
     check(domain_rst[VOUT], "the silent video-out domain is reset and held");
     check(iso_timeouts == timeouts + 1, "one expiry is counted");
+
+    $display("reset_control_test: second core reset with the video-out clock still stopped");
+    wait (!iso_req[CORE]);
+    timeouts = iso_timeouts;
+    soft_reset(6'(1) << CORE);
+    wait_reset(CORE, 4 * LIMIT * 40.0, rose, fell);
+    check(rose < 40 * 40.0,
+          $sformatf("the second core reset comes %0.0f ns after its request, without a time-out", rose));
+    check(iso_timeouts == timeouts, "no expiry is counted for the held video-out domain");
+    check(domain_rst[VOUT], "the video-out domain stays in reset");
     #2000;
     stopped[VOUT] = 0;
     wait (iso_req == '0 || $realtime > 200000.0);

@@ -101,5 +101,9 @@ seed control_closed rtl/top/reset_control.sv 's/if (!(iso_ack_sync\[k\] || live_
 seed control_opened rtl/top/reset_control.sv 's/if (iso_ack_sync\[k\]) opened/if (1'"'"'b0) opened/' \
   'FAIL the next SDRAM reset starts' reset_control_test $control
 
+# a side held in reset blocks the next sequence of its far domain
+seed control_held_fall rtl/top/reset_control.sv 's/if (iso_ack_sync\[k\]) opened/if (iso_ack_sync[k] || live_held) opened/' \
+  'FAIL the second core reset comes' reset_control_test $control
+
 echo "$caught passed, $missed failed"
 test "$missed" -eq 0
