@@ -845,7 +845,7 @@ You calibrate in this order:
 1. Clear bit 29, and start a trial at one tap with a length of a few
    milliseconds.
 2. During the hold time, send register reads (``SCRATCH``) under the rules
-   of repeats and clients below, with a time-out of 100 us before each
+   of repeats and clients above, with a time-out of 100 us before each
    resend, until 16 frames have left the host.
 3. Read ``RX_DELAY`` until bits 31 and 30 are clear, then read
    ``RX_TRIAL``. The tap passes when no frame was bad and at least 16 were
@@ -855,7 +855,7 @@ You calibrate in this order:
    taps.
 
 A trial whose starting write is repeated from the client store (repeats and
-clients below) does not run again, so its ``RX_TRIAL`` shows the earlier
+clients above) does not run again, so its ``RX_TRIAL`` shows the earlier
 hold time. Start each trial with a new sequence number, and repeat a tap
 whose counts are too low.
 
@@ -948,7 +948,7 @@ C33  ``SOFT_RESET`` with several bits set   each domain runs its own reset seque
                                             either request and opens when both have left
                                             reset
 C34  a soft reset of a domain that is       no further reset, the domain leaves reset once
-     already in its reset sequence (soft
+     already in its reset sequence (soft    the running sequence ends
      reset, lost clock or lost PLL lock)
 C35  a write to ``RX_DELAY`` while the      taken at once. The delay line moves on from its
      delay moves, during a trial, or in the tap of that moment towards the new tap, and the
