@@ -78,6 +78,10 @@ needs 5 EBRs of its 6. Each lane needs 22 multipliers of the planned 24.
 multiplier row 34, and none yet in the direction generator, and the filter
 takes 9. The per-row budget is in the floorplan chapter.
 
+``make test-synth`` fails when the multipliers of the unit table, the EBR
+groups or the row tables of the floorplan chapter no longer add up to the
+counts of the netlist.
+
 The SDRAM bridges take 9 EBRs against 16 in the requirement's estimate for
 the SDRAM controller row, and 7 of those are not allocated. ``job_control``,
 the register file and the clock-crossing cells outside the bridges use no

@@ -36,7 +36,10 @@ Command                   What it runs
                           chapter), and seeded faults in each of these checks
 ``make test-lint``        Verilator lint of all RTL
 ``make test-synth``       synthesis of ``davit_top``, packed for the device, with the
-                          flip-flop input check of the netlist
+                          flip-flop input check of the netlist, and the block RAM
+                          and multiplier counts of the specification's unit and EBR
+                          tables and of the floorplan's row tables against the
+                          netlist, each with a seeded fault
 ``make test-lpf-nets``    the clock nets of the LPF against the synthesized top level
 ========================= ==============================================================
 

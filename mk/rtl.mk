@@ -39,7 +39,18 @@ pack: $(SYNTH_DIR)/davit_top.json $(LPF)
 	  --log $(SYNTH_DIR)/pack.log > /dev/null
 	python3 flow/check_pack.py $(SYNTH_DIR)/pack.log
 
-# every flip-flop input of the netlist is defined (the case cells check the check)
+# every flip-flop input of the netlist is defined (the case cells check the
+# check), and the documents count its block RAMs and multipliers
 test-synth: pack netlist-ff-cases
 	$(PYTHON) flow/check_netlist_ff.py $(SYNTH_DIR)/davit_top.json | tee $(SYNTH_DIR)/ff_check.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
+	@echo "test-synth: block RAM and multiplier counts of the documents against the netlist"
+	$(PYTHON) tools/pinplan.py resources --stat $(SYNTH_DIR)/davit_top.stat.txt
+	@sed 's/^\(L1 tags, 2 x 512 x 36 .* \)8$$/\19/' doc/specification.rst > $(SYNTH_DIR)/seeded_specification.rst
+	@sed 's/^\(22  .* \)37$$/\138/' doc/floorplan.rst > $(SYNTH_DIR)/seeded_floorplan.rst
+	@for seed in specification floorplan; do \
+	  if cmp -s doc/$$seed.rst $(SYNTH_DIR)/seeded_$$seed.rst; then echo "FAIL seed $$seed did not change the document"; exit 1; fi; \
+	  if $(PYTHON) tools/pinplan.py resources --stat $(SYNTH_DIR)/davit_top.stat.txt --$$seed $(SYNTH_DIR)/seeded_$$seed.rst \
+	      > $(SYNTH_DIR)/seeded_$$seed.txt 2>&1; then echo "FAIL seed $$seed was not caught"; exit 1; fi; \
+	  echo "ok   seed $$seed caught: $$(grep -m1 '^FAIL' $(SYNTH_DIR)/seeded_$$seed.txt)"; \
+	done

@@ -121,7 +121,7 @@ def split_row(line, spans):
     return cells
 
 
-def rst_table(path, section):
+def rst_table(path, section, index=0):
     lines = Path(path).read_text().splitlines()
     underline = re.compile(r"[-=~^]{3,}")
     starts = [i + 2 for i in range(len(lines) - 1)
@@ -129,14 +129,18 @@ def rst_table(path, section):
     if not starts:
         raise PlanError(f"{path}: section '{section}' not found")
 
-    # find the first simple table before the next heading
+    # find the simple table of this index before the next heading
     i = starts[0]
-    while i < len(lines) and not re.fullmatch(r"=+( +=+)+", lines[i].strip()):
-        if i + 1 < len(lines) and lines[i].strip() and underline.fullmatch(lines[i + 1].strip()):
-            break
-        i += 1
-    if i >= len(lines) or not re.fullmatch(r"=+( +=+)+", lines[i].strip()):
-        raise PlanError(f"{path}: section '{section}' has no table")
+    for skip in range(index + 1):
+        while i < len(lines) and not re.fullmatch(r"=+( +=+)+", lines[i].strip()):
+            if i + 1 < len(lines) and lines[i].strip() and underline.fullmatch(lines[i + 1].strip()):
+                break
+            i += 1
+        if i >= len(lines) or not re.fullmatch(r"=+( +=+)+", lines[i].strip()):
+            raise PlanError(f"{path}: section '{section}' has no table {index + 1}")
+        if skip < index:
+            i = lines.index(lines[i], i + 1)
+            i = lines.index(lines[i], i + 1) + 1
     border = lines[i]
     spans = [(m.start(), m.end()) for m in re.finditer(r"=+", border)]
     header = split_row(lines[i + 1], spans)
@@ -354,6 +358,53 @@ def rows(args):
         failed += 1
         print(f"FAIL expected 2 resource rows in the floorplan table, found {len(table_rows)}")
     print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def count(text, where):
+    if not re.fullmatch(r"\d+", text):
+        raise PlanError(f"{where}: '{text}' is not a count")
+    return int(text)
+
+
+def resources(args):
+    netlist = dict((kind, int(n)) for n, kind in
+                   re.findall(r"^\s*(\d+)\s+(DP16KD|MULT18X18D)$", Path(args.stat).read_text(), re.MULTILINE))
+    for kind in ("DP16KD", "MULT18X18D"):
+        if kind not in netlist:
+            raise PlanError(f"{args.stat}: no {kind} count")
+    print(f"netlist: {netlist['DP16KD']} DP16KD, {netlist['MULT18X18D']} MULT18X18D")
+
+    # specification: multipliers of the unit table, EBR groups
+    results = []
+    _, units = rst_table(args.specification, "Units")
+    stated = sum(count(row[1], row[0]) * count(row[4], row[0]) for row in units)
+    results.append(("specification unit table, multipliers", stated, netlist["MULT18X18D"]))
+    _, groups = rst_table(args.specification, "Units", index=1)
+    for row in groups[:-1]:
+        results.append((f"specification EBR group '{row[0]}', instances x each",
+                        count(row[1], row[0]) * count(row[2], row[0]), count(row[3], row[0])))
+    results.append(("specification EBR groups, sum", sum(count(row[3], row[0]) for row in groups[:-1]),
+                    netlist["DP16KD"]))
+    results.append(("specification EBR groups, 'all' row", count(groups[-1][3], "all"), netlist["DP16KD"]))
+
+    # floorplan: multiplier rows and block RAM rows
+    _, rows = rst_table(args.floorplan, "Multiplier budget")
+    results.append(("floorplan multiplier rows, sum",
+                    sum(count(row[3], row[0]) for row in rows if row[0] != "all"), netlist["MULT18X18D"]))
+    _, rows = rst_table(args.floorplan, "Block RAM budget")
+    results.append(("floorplan block RAM rows, sum", sum(count(row[-1], row[0]) for row in rows),
+                    netlist["DP16KD"]))
+
+    # report every comparison
+    failed = 0
+    for name, stated, expected in results:
+        if stated == expected:
+            print(f"ok   {name}: {stated}")
+        else:
+            failed += 1
+            print(f"FAIL {name}: {stated}, expected {expected}")
+    print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
@@ -710,7 +761,7 @@ def bitstream(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["check", "table", "nets", "rows", "board", "bitstream"])
+    parser.add_argument("command", choices=["check", "table", "nets", "rows", "board", "bitstream", "resources"])
     parser.add_argument("--tilegrid", default=str(Path(IODB).with_name("tilegrid.json")))
     parser.add_argument("--floorplan", default="doc/floorplan.rst")
     parser.add_argument("--netlist", default="build/synth/davit_top.json")
@@ -719,6 +770,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--microarchitecture", default="doc/microarchitecture.rst")
     parser.add_argument("--board", default="doc/board.rst")
+    parser.add_argument("--specification", default="doc/specification.rst")
+    parser.add_argument("--stat", default="build/synth/davit_top.stat.txt", help="yosys stat of the whole design")
     parser.add_argument("--update", help="write the generated blocks into this chapter")
     parser.add_argument("--config", help="textual bitstream configuration from nextpnr-ecp5")
     parser.add_argument("--unpacked", help="ecpunpack output of the packed bitstream")
@@ -726,7 +779,7 @@ def main():
     args = parser.parse_args()
     try:
         commands = {"check": check, "table": table, "nets": nets, "rows": rows, "board": board,
-                    "bitstream": bitstream}
+                    "bitstream": bitstream, "resources": resources}
         return commands[args.command](args)
     except (PlanError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"FAIL {type(error).__name__}: {error}")
