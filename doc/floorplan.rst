@@ -76,10 +76,10 @@ of these stages, the footprint among them, stops ``make pnr`` before
 placement with ``lane_bels: lane 0 needs 14 sites in row 34, slice has
 13``. nextpnr stopped with this message on a copy of the netlist of
 ``make synth`` in which one filter multiplier of lane 0 was renamed into the
-footprint stage. The equi-angular change must therefore put its multipliers in the
-direction generator, which ``flow/lane_bels.py`` assigns to row 10. With up
-to 8 per lane that row holds 8 of 13 per slice (32 of 52), and the total
-becomes up to 120 of 156. Row 58 keeps 4 free sites per slice. If the lane
+footprint stage. The equi-angular change must therefore put its multipliers
+in the direction generator, which ``flow/lane_bels.py`` assigns to row 10.
+With up to 8 per lane that row holds 8 of 13 per slice (32 of 52), and the
+total becomes up to 120 of 156. Row 58 keeps 4 free sites per slice. If the lane
 stages are rebalanced, every stage must keep to a row with room, and its
 row in ``flow/lane_bels.py`` must change with it.
 
