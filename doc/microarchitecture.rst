@@ -302,11 +302,13 @@ Clock crossing cells
 --------------------
 
 Every crossing goes through one of these modules in ``rtl/cdc/``, so the
-list of crossings is the list of their instances. The one exception is the
-receive frame FIFO of the host port (``rx_packet_fifo``), which keeps its
-own Gray pointers and crosses them through ``cdc_sync``. It writes each
-frame's length after its bytes and publishes the frame by a Gray-coded frame
-count, so the read side sees only whole frames.
+list of crossings is the list of their instances. There are two exceptions.
+The receive frame FIFO of the host port (``rx_packet_fifo``) keeps its own
+Gray pointers and crosses them through ``cdc_sync``. It writes each frame's
+length after its bytes and publishes the frame by a Gray-coded frame count,
+so the read side sees only whole frames. The ``DELAYF`` controls of the
+receive pins go from ``clk_ref`` flip-flops to cells without a clock (clock
+chapter, clock crossings).
 
 ================= ====================================================================
 Module            Use
