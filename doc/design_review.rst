@@ -6,8 +6,10 @@ had no part in it. They worked concrete cases through it (rates, buffer
 depths, clock crossings, resources and pins), recomputed its budgets and
 reported each fault with the case that shows it. Rows R1 to R12 are that
 review. A second review of the corrected plan added S1 to S5, and a review
-of the calibrated RGMII receive delay added T1 to T7. The plan and the
-specification have been changed for every row.
+of the calibrated RGMII receive delay added T1 to T7. A review of the
+changes for pin timing, the receive verdict crossing, the SDRAM part and
+the fixed lane sites added U1 to U15. The plan and the specification have
+been changed for every row.
 
 A check that does not exist yet is marked "not yet written". A row leaves that
 state only when its test or run is in the project and named here. The twelve
@@ -82,7 +84,7 @@ run was made for them before the design was changed.
      - In quadrants the lower two lanes shared multiplier row 58 (52 sites) for 48 multipliers, with no room for the 4 to 8 more per lane of the equi-angular change.
      - medium
      - Vertical lane slices at X 32, 62 and 92 with 13 multipliers and 13 EBRs per row each, checked against the device database. The row budget includes the change.
-     - ``flow/lane_bels.py`` fixes every lane block RAM and multiplier to a site in its slice before placement (mapping multipliers in row 34, filter multipliers in row 58, L1 banks and tags in block RAM rows 70 and 82), and the SDRAM bridge FIFOs at the right end of block RAM row 46. ``flow/lane_sites.py`` lists every lane's sites after each ``make pnr`` and fails when one lies outside its slice or off its fixed site: 0 of 160 outside and 0 moved on all four seeds, with every clock, hold and crossing met (runs/pnr/run9, runs/pnr/run10). Constraining every lane cell to a region did not legalize (runs/pnr/floorplan-attempt).
+     - ``flow/lane_bels.py`` fixes every lane block RAM and multiplier to a site in its slice before placement (mapping multipliers in row 34, filter multipliers in row 58, L1 banks and tags in block RAM rows 70 and 82), and the SDRAM bridge FIFOs at the right end of block RAM row 46. ``flow/lane_sites.py`` lists every lane's sites after each ``make pnr`` and fails when one lies outside its slice or off its fixed site: 0 of 160 outside and 0 moved on all four seeds, with every clock and crossing met on all four seeds of runs/pnr/run9 and runs/pnr/run10, and hold after the skew allowance on seeds 1 to 3 of run 10. Constraining every lane cell to a region did not legalize (runs/pnr/floorplan-attempt).
    * - S1
      - With the cable pulled, capture frozen or ``JOB_ENABLE`` clear, no job ends and no trigger comes, so a queued face or source readout never starts.
      - medium
@@ -112,7 +114,7 @@ run was made for them before the design was changed.
      - The receive budget applied the PHY's own valid time of 1.2 ns at the FPGA balls, with no board skew. At the receiver the data are valid 1.0 ns each side, so the window shared by the five pins is 0.2 ns (8 taps), the calibrated margin is -0.10 ns, and a hunt step of 8 taps can jump over the whole window.
      - high
      - The clock chapter budgets 1.0 ns at the balls (A) and the input cell with the device's own figures (``IDDRX1F`` setup 0.305 ns, hold 0.197 ns), which leaves a shared window of 1.2 ns (48 taps). The hunt steps by 4 taps.
-     - ``flow/hold_check.py`` in every ``make pnr`` and ``make hold-cases`` (with the device's own input-cell figures the committed pins keep 0.40 ns after calibration and the reset tap lies inside the window over the assumed insertion range, tap 0 fails on its reset tap). The ``rx_delay`` unit test checks the step of 4 and the wrap.
+     - ``flow/hold_check.py`` in every ``make pnr`` and ``make hold-cases`` (with the device's own input-cell figures the committed pins keep 0.37 ns after calibration on every seed of runs/pnr/run10, and the reset tap lies inside the window over the assumed insertion range at the nominal step with 0.029 ns to spare; tap 0 fails on its reset tap). The ``rx_delay`` unit test checks the step of 4 and the wrap.
    * - T2
      - Calibration judged a tap by ``NET_RX_DROPS``, which also counts good frames for other stations, a full receive buffer and frames damaged during the moves. One broadcast frame during a trial at the window centre split the passing taps and moved the chosen tap 0.12 to 0.18 ns off centre.
      - high
@@ -143,3 +145,78 @@ run was made for them before the design was changed.
      - low
      - The last step of the procedure writes ``RX_DELAY`` with bit 31 clear.
      - The ``rx_delay`` unit test: a write with bit 31 clear ends a trial at once.
+   * - U1
+     - The cell table gave ``TAP_RESET`` as 95 while ``RX_DELAY`` resets to ``0x2000004A`` (tap 74). Built from the table, the register and the delay line start 21 taps apart, and with 95 in ``DEL_VALUE`` the line resets outside the window (taps 29.9 to 77.8) at 1.0 ns of insertion delay.
+     - medium
+     - The cell table gives 74. One parameter of ``host_port`` sets the register's reset tap and the ``DEL_VALUE`` of the five ``DELAYF`` cells.
+     - The ``rx_delay`` unit test and ``make test-top`` read ``RX_DELAY`` as ``0x2000004A`` after power-on, and the ``rx_delay`` first-frame test receives from the first frame at the reset tap (runs/rx-first-frame).
+   * - U2
+     - The hold time of a trial began at the end of the move, so a frame damaged by the last step, whose verdict comes up to 0.4 us after RX_DV falls, counted as bad. A trial 9 taps inside the window then failed, and calibration chose tap 80 against a centre of 74.3 (0.14 ns off), the failure of T2 again.
+     - medium
+     - The hold time begins 400 ``clk_ref`` cycles (16 us, one longest frame and its verdict) after the line has reached the trial tap and after the last write of ``RX_DELAY``.
+     - The ``rx_verdicts`` unit test counts a bad verdict 404 ``clk_ref`` cycles, but not 396, after the write that starts a trial, after the end of its move and after a second write during the hold time, and one 4 cycles before but not after the end of the hold time. The ``rx_delay`` unit test calibrates with a bad frame across the last step of the move and still chooses the centre tap 44, where the design before the change chose tap 28 (runs/rx-settle).
+   * - U3
+     - The +3.75 ns of ``sdram_clk`` holds only with ``CLKOP_CPHASE=3`` and ``CLKOP_FPHASE=0``, which the PLL table did not give. Other values give 5.75 or 1.75 ns, outside the window, and no simulation models the PLL phase.
+     - medium
+     - The PLL table gives both settings and the phase as the difference of the ``CLKOS`` and ``CLKOP`` settings.
+     - ``make hold-cases``: the case ``pins_clkop`` (``CLKOP_CPHASE=4``, 1.75 ns) fails, ``pll_trim`` and ``pll_divider`` are refused, and ``pins`` passes at 3.750 ns. ``flow/hold_check.py`` derives 3.750 ns from the packed settings on every seed of runs/pnr/run10.
+   * - U4
+     - The plan did not say from when the 960-cycle refresh interval counts. A timer restarted at each issue breaks 64 ms once the average wait behind a command exceeds 16.6 cycles.
+     - low
+     - The specification states the rule of ``sdram_ctrl``: a free-running interval of 960 cycles from the end of initialization adds one to a count of owed refreshes (at most 7), and no command is accepted while a refresh is owed, so the 8,192nd refresh comes at most 62.92 ms after initialization.
+     - The ``sdram_subsystem`` unit test (``make test-mem-units``), whose SDRAM model requires 128 refreshes in every 1 ms. A seeded bug that restarts the interval at each refresh fails it (``tests/unit/mem/seeded_bugs.sh``).
+   * - U5
+     - The reset-tap window let the input buffers of RXC and of the data cancel and took the ``DELAYF`` step as exact. With the 0.05 ns buffer difference, tap 74 keeps 0.029 ns, and it leaves the window for a step 1.6% low.
+     - low
+     - The budget takes the buffers of RXC and of the data at opposite ends and a ``DELAYF`` step of 25 ps with a spread of 5% (A). It fails when the reset tap leaves the window at the nominal step, and prints the range of insertion delay that the tap serves at each end of the step range. The clock chapter names the boards that hunt at power-on.
+     - ``make hold-cases``: the case ``rgmii`` passes at 0.029 ns and ``rgmii_tap0`` fails at -1.821 ns. The same rows on every seed of runs/pnr/run10.
+   * - U6
+     - The clock chapter said that ``make pnr`` did not yet lock the route of ``rgmii_rxc``, and on run 8's seed-4 route tap 74 lies outside the window.
+     - low
+     - ``make pnr`` runs ``flow/lane_bels.py`` and ``flow/clock_sites.py`` before placement, and both chapters say so.
+     - The clock pad routes of every seed of runs/pnr/run10, checked by ``flow/hold_check.py``.
+   * - U7
+     - The video-in budget left out the routed delay from the clock network to the PLL's ``CLKFB``, which puts the network ahead of the pin. At 0.59 to 0.70 ns the setup margin is 0.55 ns, not 1.25 ns.
+     - low
+     - The budget subtracts the routed feedback delay.
+     - The video-in rows of ``make hold-cases`` (case ``pins``) and of every seed of runs/pnr/run10: 0.546 ns of setup and 0.954 ns of hold. The SDF gives the branch to ``CLKFB`` 0 ns, so the budget takes it as 0 to 0.7 ns (A). No planted case makes these rows fail.
+   * - U8
+     - The SDRAM budget left out the DQ output-enable path, whose latest arrival at the part is 3.955 ns if the enable turns on with the first write word.
+     - low
+     - The SDRAM budget has rows for the setup of the first write word with the enable turning on and for the hold of the last word with the enable turning off. The window narrows to 2.90 to 4.53 ns.
+     - ``make hold-cases``: ``pins_clkop`` fails on the enable setup (-1.147 ns) and ``pll_late`` (7.0 ns) on the enable hold (-0.610 ns). Every seed of runs/pnr/run10 keeps 0.853 and 2.640 ns. The SDRAM model has no DQ enable, so only the budget checks these rows.
+   * - U9
+     - The specification and the board chapter gave the old phase of 3.5 ns and 3.5 to 4.5 ns clock to pin.
+     - low
+     - Both refer to the clock chapter's 3.75 ns and 2.94 to 3.31 ns.
+     - ``make test-docs`` (document checks).
+   * - U10
+     - Multiplier row 34 holds 13 of 13 sites per slice, so an equi-angular multiplier in the footprint stage stops ``make pnr``, although the floorplan chapter called the counts below budget.
+     - low
+     - The floorplan chapter states that row 34 is full and that an equi-angular multiplier must go in the direction generator (row 10).
+     - ``flow/lane_bels.py`` stops ``make pnr`` when a slice needs more sites than its row has. Run by hand on a netlist with one filter multiplier renamed into the footprint stage, it stopped with ``lane 0 needs 14 sites in row 34, slice has 13``.
+   * - U11
+     - The block RAM budget did not add up: 137 or 138 accounted for against 143 placed, nine fixed bridge sites against a budget of 8.
+     - low
+     - The specification lists 16 block RAM groups and the floorplan chapter's plan the same 143 blocks. There are nine bridge FIFOs because the video-in bridge is 1,024 words deep, and the host port has 5.
+     - ``make test-synth`` compares the block RAM and multiplier tables of both chapters with the synthesized netlist, and fails on a wrong count planted in either.
+   * - U12
+     - Two domain resets that expire in one cycle must raise ``ISO_TIMEOUTS`` by 2, which the plan did not state.
+     - low
+     - The count adds every expiry of the cycle, saturating at 255.
+     - Not covered by a test. The ``reset_control`` unit test covers one expiry.
+   * - U13
+     - The plan did not say whether an acknowledge from a domain held in reset blocks the wait for the acknowledges to fall. Read that way, a second core reset with ``vout_osc`` still stopped would take two expiries.
+     - low
+     - The clock chapter states what the RTL does: every crossing cell clears its acknowledges in its own reset, so a held domain never blocks the wait, and a second core reset with ``vout_osc`` still stopped starts at once. An acknowledge left high by a clock that stopped outside a reset costs one expiry.
+     - New cases of the ``reset_control`` unit test (``make test-cdc-units``). A seeded bug that lets a held side block the fall gives the two expiries and fails them (``make cdc-units-seeded``).
+   * - U14
+     - The board chapter listed the receive verdicts under ``cdc_pulse`` and a receive drop-count crossing that the clock chapter and the receive isolation list did not have.
+     - low
+     - The lists agree: the verdicts cross in ``cdc_count``, and the drop count in a ``cdc_word`` inside ``rx_packet_fifo``, left out of the isolation because a count lost or repeated over a reset costs only accuracy.
+     - ``make test-docs`` (document checks).
+   * - U15
+     - A frame whose RX_DV falls about 50 ns before the isolation request of a receive reset went unjudged, against the rule that only frames ending during the reset sequence do.
+     - low
+     - The rule is stated at the pins: a frame whose RX_DV falls during the sequence or less than 0.2 us before it can go unjudged.
+     - Not covered by a test. The interface chapter states it.

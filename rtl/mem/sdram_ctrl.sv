@@ -17,7 +17,7 @@ module sdram_ctrl #(
   // phy_dq_in. The I/O register launches the READ a cycle later, and the
   // word is valid at the pins for the fourth clk_sdram edge after that. Five
   // holds only while clk_sdram_fwd lags clk_sdram by 3.25 to 3.75 ns (the PLL
-  // sets 3.5 ns). At 4 ns and above the word comes too late for that edge.
+  // sets 3.75 ns). At 4 ns and above the word comes too late for that edge.
   parameter int READ_LATENCY = 5
 ) (
   input  logic        clk,
