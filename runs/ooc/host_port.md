@@ -318,3 +318,31 @@ design was not placed and routed with these changes. `make test-lint` and
 receive-delay and 44 model checks), `make test-top` passed at `a488662`
 (186 checks), and `make test-synth` packed the whole design and found no
 undefined flip-flop input.
+
+## Repeat at the release commit
+
+The port changed after these runs: the receive verdicts cross in Gray
+event counts, a trial's hold time waits 400 `clk_ref` cycles after a move
+(review U2), a bad burst without a frame counts as a drop, and
+`stream_readout` registers the acceptance of a command before the token
+bucket charges it. The last change came from the whole design, where seed
+1 of a `make pnr` run at `f3abeb9` met `clk_tx` at only 123.64 MHz on a path
+from `host_cmd_count` through the bridge's read-room compare into the
+bucket. The port was run again out of context on seeds 1 to 3, side by
+side, from a clean tree at `8e57088`, with the command above.
+
+| Clock | Target (MHz) | Seeds 1 / 2 / 3 |
+|---|---|---|
+| `clk_tx` | 166 | 181.1 / 176.8 / 170.9 |
+| `clk_rx` | 166 | 193.4 / 170.9 / 201.6 |
+| `clk_core` | 66.7 | 190.3 / 183.1 / 190.8 |
+| `clk_ref` | 33.3 | 71.5 / 73.5 / 68.3 |
+
+```
+ooc: host_port_ooc LUT 4895 (LUT4 3815, CCU2C 540, DPR16X4 32), FF 5465, COMB 5433, DSP 0, EBR 5
+```
+
+The port now takes 4,895 LUTs, 95 more than after the rounds above, for the
+event counts, the settle timer of the receive delay and the drop of a bad
+burst. In the whole design `clk_tx` met 125 MHz on all four seeds of
+`runs/pnr/run10`.
