@@ -532,10 +532,14 @@ clocks, where clock to output, data and setup at the max corner must stay
 below the 8 ns of the crossing section below, and it computes the pin
 budgets above.
 
-On the routing of ``runs/pnr/run8`` the worst hold slack is 0.317 ns on
-seeds 1 and 3, at an address input of a ``DP16KD`` (``clk_sdram`` and
-``clk_tx``), which leaves 0.017 ns after the skew. On seeds 2 and 4 it is
-0.394 ns, or 0.094 ns after the skew (``runs/hold``). ``make hold-cases`` runs nextpnr and the check on
+On the routing of ``runs/pnr/run10`` the worst hold slack on a primary
+clock is 0.394 ns, or 0.094 ns after the skew, on seeds 1, 2 and 4, and
+0.314 ns (0.014 ns after the skew) on seed 3, at an address input of a
+distributed RAM of the tile fetch on ``clk_core``. The four flip-flops of
+the ``vin_clk`` activity monitor run on the pad clock through general
+routing, whose routed delay the SDF already holds. They keep 0.488, 0.387
+and 0.488 ns on seeds 1 to 3, and 0.218 ns on seed 4, which fails the check
+there by 0.082 ns after the skew, so seed 4 is not signed off. ``make hold-cases`` runs nextpnr and the check on
 the planted designs of ``tests/cases/hold``, among them every pin of the top
 level with its own I/O cells, and ``make pnr-smoke`` runs the whole
 place-and-route flow on a small design with both PLLs.

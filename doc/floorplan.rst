@@ -139,7 +139,8 @@ L1 data banks 2 and 3 (``u_cache``)         DP16KD     82  8
 
 In each row a lane's blocks take consecutive sites in the middle of its
 slice, in pipeline order, and the free sites at the slice edges are left to
-the shared units. The counts are those of the netlist of runs/pnr/run9.
+the shared units. The counts are those of the netlists of runs/pnr/run9 and
+runs/pnr/run10.
 Rows 10, 58, 70 and 82 have room in every slice, and row 34 has none
 (multiplier budget above). A lane block that belongs to no stage of the
 table, or a row that needs more sites than its slice has, stops the run
@@ -164,7 +165,8 @@ Constraining every lane cell to a slice region did not legalize
 left up to 7 of 160 outside, which up to runs/pnr/run8 were moved after
 placement without placing the logic again. Fixing the sites before
 placement gave 5 to 12 MHz more on ``clk_core`` and about 7% less wire on
-all four seeds (runs/pnr/run9).
+all four seeds (runs/pnr/run9). runs/pnr/run10, the run of release 1.0,
+kept every lane block on its site on all four seeds.
 
 Placement
 ---------
@@ -172,12 +174,13 @@ Placement
 ``make pnr`` draws the placement of the committed seed into
 ``placement.png`` next to its routed design. Each lane has its own colour,
 and so does each shared unit, and the framed squares are block RAMs and
-multipliers. The picture of runs/pnr/run9 shows the four slices, the SDRAM
-subsystem at the right and the host port at the top. The shared blocks that
-are not fixed do not keep to the rows of the block RAM budget: on that seed
-the packer and trace RAMs went to row 46 and the tile buffer's to rows 22
-and 46 on the right half.
+multipliers. The picture of runs/pnr/run10 shows the four slices, the SDRAM
+subsystem at the right of row 46 and the host port above the middle. The
+shared blocks that are not fixed do not keep to the rows of the block RAM
+budget: on that seed 15 of the 16 packer RAMs, 9 of the 16 trace RAMs and
+15 of the 20 tile buffer RAMs went to row 46, the rest of them to rows 22,
+70 and 82, and the host port's five to row 22.
 
-.. figure:: ../runs/pnr/run9/placement-seed1.png
+.. figure:: ../runs/pnr/run10/placement-seed1.png
 
-   Placement of seed 1 (runs/pnr/run9)
+   Placement of seed 1 (runs/pnr/run10)
