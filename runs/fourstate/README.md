@@ -150,3 +150,16 @@ enable in the same way.
 * The PHY side is the idle stub of `tb/rgmii_phy_stub.sv`, so the host port
   runs from reset with no frame received. No register request or readout is
   made under four-state simulation.
+
+## Release 1.0
+
+The target ran again from a clean checkout of `8e57088` with the other
+release targets (`tools/release_runs.sh`).
+
+Every domain left reset at 112.640 us, and 24 checks passed with no X or Z
+on any output pin, among them no SDRAM command error after reset.
+
+```
+fourstate: 73119 samples before the last reset release, 62360 after
+24 passed, 0 failed
+```

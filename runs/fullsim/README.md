@@ -103,3 +103,21 @@ One job only, on one source, with the lanes in step from the start, and no
 host readout or trace capture while the job runs. Several jobs with trace
 and host traffic at full size are the runs of design-review findings R1 and
 R4 and the full-rate run, recorded in their own folders of `runs/`.
+
+## Release 1.0
+
+`make fullsim` ran again from a clean checkout of `8e57088`
+(`tools/release_runs.sh`), beside the other release targets on a shared
+machine, and took 42 minutes of simulation for 234 ms of simulated time
+(95 us per second). 48 checks passed and none failed.
+
+| Figure | `8e57088` | Model or limit |
+|---|---|---|
+| displayed faces | equal to the model | bit-exact |
+| L1 misses, lanes 0 to 3 | equal to the model, read over UDP | 5862 / 5872 / 6137 / 6123 |
+| job time (core cycles) | 1,866,794 (37.34 ms) | 5,000,000 (100 ms) |
+| SDRAM tile reads | 11,130 (1.546 source reads) | at most 2; model estimate 11,140 |
+| L2 hits / merges | 12,864 / 0 | model estimate 12,849 / 5 |
+| lane cycles stalled on the packer | 0 (`PACKER_STALLS` checked) | |
+| SDRAM timing violations | 0 | |
+| output frames | 6 background, 1 faces, 0 bad | |

@@ -169,3 +169,19 @@ script cannot read, so the invariant on released clients was added and is
 what now catches it. The refusal, the late-copy drop, the transmit reset and
 the end of all three clients were each shown reachable by a temporary
 `assert false` in the branch, which fired every time.
+
+## Release 1.0
+
+The target ran again from a clean checkout of `8e57088` with the other
+release targets (`tools/release_runs.sh`).
+
+```
+model        variant            outcome      states        rules seconds
+l2_messages  as-written         pass         528888      2134752    7.4
+l1_pipeline  as-written         pass         288799      9640934   73.8
+host_replay  as-written         pass        3050610     12107785   67.0
+15 passed, 0 failed
+```
+
+The three models passed and each of the 12 planted protocol bugs gave its
+counterexample.

@@ -208,3 +208,17 @@ testbench, not waveforms.
 * `make coverage` was not run. Its file list (`RELEASE_TB` with
   `tb/rgmii_host_model.sv`, and `-I.` for the `include` files of `tb_top`)
   was only elaborated with `verilator --lint-only`.
+
+## Release 1.0
+
+The target ran again from a clean checkout of `8e57088` with the other
+release targets (`tools/release_runs.sh`).
+
+The first job on the synthesized netlist showed faces equal to the model,
+and the per-lane misses read over UDP (30, 28, 31 and 29) equal the model.
+
+```
+sdram_model: 0 errors, 0 fence errors, 328647 cycles, ACT 1138 RD 1376 WR 2912 PRE 1139 REF 317 MRS 1 BST 0
+netlist_tb: 9 output frames (8 background, 1 faces, 0 partial, 0 bad), 5 input frames
+10 passed, 0 failed
+```
