@@ -239,3 +239,23 @@ test forwarded its own clock at a fixed 3.5 ns and not through
 `READ_RETURN_DELAY` to 5.0 ns, 0.15 ns later than the new nominal and 0.03 ns
 beyond the budget's latest return. The tests pass with it, and the override
 is left for the change of those testbenches' row timings.
+
+## Release 1.0
+
+`make sdram-phase-window` ran from a clean checkout of `8e57088`
+(`tools/release_runs.sh`). The testbenches now take the model's read return
+delay (the `READ_RETURN_DELAY` override of 5.0 ns is gone), and the window
+of the clock chapter, with the DQ enable rows, is 2.90 to 4.53 ns. Every
+run gave its expected outcome (9 of 9):
+
+| Run | Phase (ns) | Subsystem test | `tb_top` |
+|---|---|---|---|
+| lower edge | 3.00 | 21 passed | 193 passed |
+| upper edge | 4.50 | 21 passed | 193 passed |
+| below the window | 2.75 | 4 failed (command input setup, 1.397 ns against 1.5) | not run |
+| above the window | 4.75 | 2 failed (read beat outside its window) | 34 failed |
+| read latency 4 | 3.75 | 2 failed (read beat outside its window) | not run |
+| read latency 6 | 3.75 | 2 failed (read beat outside its window) | not run |
+
+The model has no DQ output enable, so the two enable rows of the budget are
+checked only by `flow/hold_check.py`.
