@@ -117,3 +117,9 @@ port is not slowed. The planted faults of the shared checks act on pins
 and registers from the testbench. None of them is an RTL fault of the
 table of `tests/mutations.tsv`, because each would rerun a run of several
 minutes in CI.
+
+## Release 1.0
+
+`make -j6 runs-faults` ran from a clean checkout of `8e57088`, beside the
+release targets, and every one of the 43 planted faults failed its check
+(`runs-faults: 43 planted faults caught`) in about 45 minutes.
