@@ -122,4 +122,4 @@ minutes in CI.
 
 `make -j6 runs-faults` ran from a clean checkout of `8e57088`, beside the
 release targets, and every one of the 43 planted faults failed its check
-(`runs-faults: 43 planted faults caught`) in about 45 minutes.
+(`runs-faults: 43 planted faults caught`) in about 32 minutes.
