@@ -116,3 +116,40 @@ gets less than its cap. The rates come from one source (the grid), whose
 misses set the tile reads. `VOUT_UNDERFLOWS` counts layout lines shown as
 background, not frames as the interface chapter says (19 for the one frame
 cut by the planted output hold).
+
+## Release 1.0
+
+`make fullrate` ran from a clean checkout of `8e57088`
+(`tools/release_runs.sh`), beside the other release targets. 32 checks
+passed and none failed (the checks of `PACKER_STALLS` and `ISO_TIMEOUTS`
+joined since the last run). It simulated 498 ms in 120 minutes (70 us per
+second).
+
+| Port, over the 200 ms from job 2 | MB/s | Budget | Busy | Share of the budget |
+|---|---|---|---|---|
+| video out | 88.55 | 88.6 | 18.5% | 18.3% |
+| video in | 110.61 | 110.6 | 27.2% | 27.0% |
+| tile read | 56.71 | | 12.0% | 15.4% |
+| face write | 29.53 | | 6.2% | 6.1% |
+| tile read and face write | 86.24 | 103.3 | | |
+| host readout | 28.19 | 45.0 | 5.8% | 9.2% |
+| refresh | | | 0.3% | 0.8% |
+| total | 313.59 | 350 | 69.9% | 77.6% |
+
+| Job | Time | Tile reads | Misses, lanes 0 to 3 |
+|---|---|---|---|
+| 1 | 37.34 ms | 11,130 | 5862 / 5872 / 6137 / 6123 |
+| 2 | 43.11 ms | 11,091 | 5862 / 5872 / 6137 / 6123 |
+| 3 | 43.28 ms | 11,058 | 5862 / 5872 / 6137 / 6123 |
+| 4 | 43.33 ms | 11,110 | 5862 / 5872 / 6137 / 6123 |
+
+```
+top_runs: face readout 1 whole, tag 1, 65.752 ms from start word to end word, 44.90 MB/s
+top_runs: face readout 2 whole, tag 2, 69.946 ms from start word to end word, 42.21 MB/s
+top_runs: face readout 3 whole, tag 3, 70.178 ms from start word to end word, 42.07 MB/s
+32 passed, 0 failed
+```
+
+The packer stalled no lane in any job. The host readouts ran at 42.07 to
+44.90 MB/s, a little faster than before (41.63 to 44.90) with the cheaper
+refresh of the chosen SDRAM part.
