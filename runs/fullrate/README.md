@@ -151,5 +151,7 @@ top_runs: face readout 3 whole, tag 3, 70.178 ms from start word to end word, 42
 ```
 
 The packer stalled no lane in any job. The host readouts ran at 42.07 to
-44.90 MB/s, a little faster than before (41.63 to 44.90) with the cheaper
-refresh of the chosen SDRAM part.
+44.90 MB/s, against 41.63 to 44.90 MB/s in the run before. The refresh
+became cheaper (8 cycles of tRFC instead of 14) and the readout's token
+bucket charges a cycle later since then, and which of them made the
+difference was not measured.
