@@ -98,3 +98,26 @@ source readout, which runs at 24 MB/s while a job runs, because the host
 port is last in the arbiter. A face readout would run only between jobs.
 The trace never fires during a job, so a trace readout running during a
 job is not part of the run.
+
+## Release 1.0
+
+`make r4-full` ran from a clean checkout of `8e57088`
+(`tools/release_runs.sh`), beside the other release targets. 18 checks
+passed and none failed. It simulated 542 ms in 129 minutes (71 us per
+second).
+
+```
+top_runs: job  condition          trace  readout  samples  cycles   tile_reads  l2_hits  misses
+top_runs:   1  plain              00     00       0        1866794  11130    12864     5862 5872 6137 6123
+top_runs:   2  trace              11     00       2155694  2155692  11086    12908     5862 5872 6137 6123
+top_runs:   3  readout            00     11       0        2192080  11077    12917     5862 5872 6137 6123
+top_runs:   4  trace and readout  11     11       2185854  2185852  11091    12903     5862 5872 6137 6123
+PASS per-lane misses are identical under every condition
+18 passed, 0 failed
+```
+
+The job time, tile reads and L2 hits again differ from condition to
+condition while the per-lane misses equal each other and the model
+(5862 / 5872 / 6137 / 6123), and every output frame after job 1 showed
+faces equal to the model. Both source readouts were stopped over UDP after
+their jobs, at 24.93 and 24.65 MB/s, with every word sent right.
