@@ -96,3 +96,24 @@ the same faces, so only the fence shows the fault.
 The job shape (fast face 0, held later faces) is made by the testbench.
 Real jobs of this source take 37 to 44 ms and never start while their
 buffer is shown. The run has one source and no host traffic.
+
+## Release 1.0
+
+`make r1-vsync` ran from a clean checkout of `8e57088`
+(`tools/release_runs.sh`), beside the other release targets. 18 checks
+passed and none failed (the `PACKER_STALLS` and `ISO_TIMEOUTS` checks
+joined since the last run). It simulated 591 ms in 142 minutes (70 us per
+second).
+
+```
+top_runs: job  end_ms     vsync_before_end_us  output_switch_ms  next_start_ms  scan_wait_cycles
+top_runs:   2    324.737        428.8          360.099        331.385            0
+top_runs:   3    424.695        401.6          460.084        431.370       343036
+top_runs:   4    524.681        402.6          560.079        531.355       345029
+PASS per-lane misses of every job equal the model
+18 passed, 0 failed
+```
+
+Jobs 2 to 4 took 93.31 to 93.34 ms and ended 401.6 to 428.8 us after an
+output VSYNC. Jobs 3 and 4 waited 6.9 ms for the scan, no output read fell
+behind the fence, and every job's misses equal the model.
