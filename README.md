@@ -43,7 +43,9 @@ Full-size and release runs are separate make targets, run outside CI:
 |---|---|
 | `make model` | the three Murphi models with rumur, and their planted protocol bugs |
 | `make model-study` | the tile study of the bit-exact model at full size |
-| `make pnr` | place and route of `davit_top` on seeds 1 to 4 side by side, with the hold and crossing check |
+| `make pnr` | place and route of `davit_top` on seeds 1 to 4 side by side, with the hold, crossing, pin-budget and lane-site checks |
+| `make hold-cases` | the planted designs of the hold and pin-budget check (`tests/cases/hold`) |
+| `make runs-faults` | the planted faults of the run modes' own checks (about 90 minutes) |
 | `make fullsim` | the top-level testbench at full size for a complete job |
 | `make r1-vsync` | full-size jobs with an output VSYNC just before each job ends (finding R1) |
 | `make fullrate` | full-size jobs at the 1080p30 input rate with trace armed and a host readout at its cap |
@@ -56,138 +58,171 @@ Full-size and release runs are separate make targets, run outside CI:
 `build/` holds every output. Make it a link to a folder outside the checkout
 if you like; nothing in it is committed.
 
+`tools/release_runs.sh COMMIT FOLDER` clones a commit twice and runs
+`.ci/run` with an empty home beside every release target.
+
 ## Status
 
-The RTL figures below come from commit `b23c8fe`, which adds the calibrated
-RGMII receive delay. Place and route (`runs/pnr/run8`) used its netlist.
-The full-size runs, four-state run, coverage,
-netlist smoke test and SDRAM phase window ran from a clean checkout of
-`b23c8fe` (the netlist smoke test of `14f9cb9`, which adds the flip-flop
-check's rule for `DELAYF`). Commits after it change only the testbench, flow
-scripts, documents and run records. CI results are those of the commit that
-carries this README.
+Release 1.0 is commit `8e57088`. Every release target ran from a clean
+checkout of it (`tools/release_runs.sh`), and `.ci/run` passed there with
+an empty home in 17.6 minutes. The commits after it add the run records,
+the figures of the board, clock and floorplan chapters, and this README.
+CI results are those of the commit that carries this README.
+
+Met: every clock on all four seeds, and every hold, crossing, pin budget
+and lane site on the committed seed 1 and on seeds 2 and 3; the stated
+rates at full size; bit-identical faces and per-lane misses with trace on
+and off; the protocol models; coverage; the four-state run; the netlist
+smoke test. Not met: hold after the assumed skew on seed 4 at the `vin_clk`
+monitor (known issue 1). Open: the LUT estimate of the host port (known
+issue 5), and the equi-angular spacing that the requirements put after
+the first release.
+
+## Release 1.0
+
+| Target of the requirements or specification | Measured | Run |
+|---|---|---|
+| About 49,000 LUTs on the LFE5U-85F-8BG554 | 34,836 logic LUT4 and 7,071 `CCU2C` (48,978 LUTs counting a `CCU2C` as two, and 1,824 more as distributed RAM), 54,220 logic cells (65%), 43,523 flip-flops | `runs/pnr/run10` |
+| About 150 block RAMs and 96 multipliers | 143 of 208 `DP16KD`, 88 of 156 `MULT18X18D` | `runs/pnr/run10` |
+| Subsystem core at 50 MHz | `clk_core` 71.4 to 75.4 MHz on seeds 1 to 4 | `make pnr`, `runs/pnr/run10` |
+| SDRAM at 125 MHz | `clk_sdram` 156.5 to 170.4 MHz | `runs/pnr/run10` |
+| RGMII receive and transmit at 125 MHz | `rgmii_rxc` 162.4 to 207.6 MHz, `clk_tx` 137.4 to 143.7 MHz | `runs/pnr/run10` |
+| Video in and out at 74.25 MHz | `clk_vin` 101.7 to 122.3 MHz, `vout_osc` 82.0 to 87.7 MHz | `runs/pnr/run10` |
+| Hold inside every clock, committed seed and one other | met on seeds 1, 2 and 3 after 0.3 ns of assumed skew (worst 0.014 ns, seed 3); **not met on seed 4** at the `vin_clk` monitor (-0.082 ns) | `runs/pnr/run10` |
+| Every crossing synchronized and bounded in the routed delays | longest path between clocks 4.53 to 5.33 ns against 8 ns | `runs/pnr/run10`, clock chapter |
+| Every external interface within its budget, assumed figures marked | worst margins on every seed: RGMII receive 0.371 ns after calibration and 0.029 ns at the reset tap, RGMII transmit 0.066 ns, SDRAM 0.777 ns, video in 0.546 ns, video out 4.356 ns, MDIO 134.6 ns | `runs/pnr/run10`, `runs/hold`, clock chapter |
+| Lane floorplan (finding R12) | 0 of 160 lane blocks off their fixed sites on all four seeds | `runs/pnr/run10` |
+| Every port has its pin and I/O standard; the bitstream packs | 115 I/O on their balls with standard, drive and slew checked in the packed configuration; seed 1 packs | `make test-docs`, `make pnr` |
+| Input captured at full rate, 111 MB/s; output 89 MB/s; jobs about 103 MB/s; host at most 45 MB/s; total about 350 MB/s | over the 200 ms from job 2 of four full-size jobs at the 1080p30 input with trace armed: video in 110.61 MB/s (budget 110.6), video out 88.55 (88.6), jobs 86.24 (103.3, which assumes two source reads per job against the 1.54 measured), host 28.19 (45.0, face readouts at 42.07 to 44.90 while running), total 313.59 (350); no input line lost, no output underrun, jobs 37.3 to 43.3 ms of 100, faces and misses equal to the model (32 checks) | `make fullrate`, `runs/fullrate` |
+| Faces bit-exact to the model | the first full-size job shows faces equal to the model, per-lane misses 5862 / 5872 / 6137 / 6123 read over UDP equal to the model, 37.34 ms of the 100 ms window, 1.546 source reads, `PACKER_STALLS` checked (48 checks) | `make fullsim`, `runs/fullsim` |
+| Identical faces and per-lane misses with trace on or off | four full-size jobs plain, with trace sampling every cycle, with a source readout and with both: faces equal to the model and per-lane misses 5862 / 5872 / 6137 / 6123 under every condition, while job times (37.3 to 43.8 ms) and tile reads differ (18 checks) | `make r4-full`, `runs/r4-full` |
+| Job end against output VSYNC (finding R1) | three jobs of 93.3 ms end 401.6 to 428.8 us after an output VSYNC while the output still shows the buffer they write; two wait 6.9 ms for the scan, no fence error, faces and misses equal to the model (18 checks) | `make r1-vsync`, `runs/r1-vsync` |
+| Lost input stalls nothing, capture resumes within two frames | checked in the short-frame test (cable pull) | `make test-top` (CI) |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | checked for every domain in the short-frame test, 193 checks | `make test-top` (CI) |
+| Protocols model-checked | three models pass in 148 s, 12 planted protocol bugs each give a counterexample | `make model`, `runs/murphi` |
+| 90% of the RTL's lines covered | 94.2% of 4,487 lines by the short-frame test | `make coverage`, `runs/coverage` |
+| Smoke test on the synthesized netlist | first job, faces and per-lane misses equal to the model (10 checks) | `make netlist-smoke`, `runs/netlist` |
+| No unknown control output after reset (four-state) | no X or Z on any output pin (24 checks) | `make fourstate`, `runs/fourstate` |
+| SDRAM timing at the forwarded-clock phase | met at both settable edges of the 2.90 to 4.53 ns window (3.00 and 4.50 ns), failed below and above it and at read latencies 4 and 6, as expected (9 of 9) | `make sdram-phase-window`, `runs/sdram-timing` |
+| Trace capture: 2,048 samples of 144 bits | checked in the `trace_capture` unit test (40 checks) and the short-frame test | `make test-core-units` (CI) |
+| Host port estimate of 3,000 LUTs | **4,895 LUTs** out of context, `clk_tx` 170.9 to 181.1 MHz against 166 | `runs/ooc/host_port.md` |
+
+Other figures of the design:
 
 | Item | State | Source |
 |---|---|---|
 | Bit-exact model, full-size job | 4 s per job; PSNR 63.10 dB (Y), 74.65 dB (Cb, Cr), worst error 4 codes on the grid source | `runs/tile-study`, `doc/model.rst` |
 | Tile geometry | 16x16 tiles, serpentine blocks: 1.547 source reads per job against the bar of 2 | `runs/tile-study` |
-| Protocol models | L2 messages, L1 pipeline and host replay pass, and 12 planted protocol bugs each give a counterexample, in 3.8 minutes | `make model`, `runs/murphi` |
-| Short-frame top-level test | 186 checks pass in 11 minutes: faces and per-lane misses equal to the model, registers over UDP, dropped frames, R11, S5, MDIO, R8 readouts, trace, R4, S1, C4 abort, R10 on every domain, each domain reset with every crossing busy, a stopped output clock | `make test-top` (CI) |
-| Overrunning jobs (finding R7) | 20 checks pass: every job overruns, one pending, a further trigger dropped and counted, capture never writes a held buffer, faces and misses equal to the model | `make test-overrun` (CI), `runs/overrun` |
-| Frame-numbered source across an abort (finding S2) | 21 checks pass: every output frame traced to one finished job, the job after an aborted one writes the aborted job's buffer again | `make test-framenum` (CI), `runs/framenum` |
-| Full-rate run | four full-size jobs at the 1080p30 input with trace armed and host face readouts at 41.6 to 44.9 MB/s: over the 200 ms from job 2 to job 4 video out 88.55 MB/s (budget 89), video in 110.61 (111), jobs 86.27 (103), host 28.14 (45), total 313.58 (350); no input line lost, no output underrun, jobs 37.4 to 43.5 ms of 100, faces and misses equal to the model (30 checks) | `make fullrate`, `runs/fullrate` |
-| Full-size R4 run | four full-size jobs, plain, with trace sampling every cycle, with a source readout running, and with both: per-lane misses identical under every condition and equal to the model, faces equal to the model (16 checks) | `make r4-full`, `runs/r4-full` |
-| Full-size R1 run | 16 checks pass: three jobs of 93.3 ms start while the output still shows the buffer they write, with VSYNC 402 to 426 us before each job end, two of them wait 6.9 ms for the scan, no fence error, faces and misses equal to the model | `make r1-vsync`, `runs/r1-vsync` |
-| Full-size job | faces bit-identical to the model, misses 5862/5872/6137/6123 read over UDP and equal to the model, 37.38 ms of the 100 ms window, 1.542 source reads, no SDRAM timing violation (45 checks) | `make fullsim`, `runs/fullsim` |
-| Unit tests | memory, video, crossing, core (trace capture included) and host-port units pass, no listed miss; the receive delay test (`rx_delay`) passes 79 checks |  `make test-mem-units`, `test-cdc-units`, `test-core-units`, `test-host-units` (CI) |
-| Planted faults | all seven rows of `tests/mutations.tsv` are caught, three of them in the host port, trace capture and receive delay control | `make test-faults` (CI) |
-| Clocks on the device | **met on all four seeds**: `clk_core` 60.4 to 64.8 MHz against 50, `clk_sdram` 126.9 to 149.8 against 125, `clk_tx` 134.3 to 147.2 against 125, every video, RGMII and reference clock met; the bitstream of seed 1 packs | `make pnr`, `runs/pnr/run8` |
-| Hold and crossings on the device | hold met inside every clock on all four seeds (worst slack 0.317 ns), paths between clock domains at most 4.43 ns against 8 ns, from the routed SDF | `make pnr`, `runs/pnr/run8` |
-| RGMII receive window | **not met** on the assumed figures: after calibration of the receive delay -0.100 ns of setup and hold margin on every seed, and the reset tap 0.07 to 0.13 ns outside the shared window at the nominal insertion delay | `runs/pnr/run8`, `runs/hold`, clock chapter |
-| Resources | 53,561 logic cells (64%), 43,415 flip-flops, 143 of 208 EBRs, 88 of 156 multipliers, 2 PLLs, 115 I/O | `runs/pnr/run8` |
-| Out-of-context units | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124 against 66.7; host port `clk_tx` 154.8 and 171.6 against 166 (one seed 7% short); `trace_capture` 143 to 145 against 66.7; SDRAM subsystem 163 and 169 against 166 | `runs/ooc` |
-| Lane sites in their slices (finding R12) | met on all four seeds: 0 of 160 lane block RAMs and multipliers outside their slice | `runs/pnr/run8`, `runs/pnr/floorplan-attempt` |
-| Line coverage of the RTL | 93.9% of 4,371 lines by the short-frame top-level test, bar 90% | `make coverage`, `runs/coverage` |
-| Four-state run after reset | no X or Z on any output pin, the host port's pins included (24 checks) | `make fourstate`, `runs/fourstate` |
-| Smoke test on the synthesized netlist | the first job shows faces equal to the model and the per-lane misses read over UDP equal the model (10 checks); a wrong source fails it | `make netlist-smoke`, `runs/netlist` |
-| Flip-flop inputs of the netlist | none undefined; the check failed on the old CKE code | `make test-synth` (CI), `runs/netlist` |
-| SDRAM timing at the forwarded phase | met at both edges of the 3.25 to 3.75 ns window, failed outside it (9 checks) | `make sdram-phase-window`, `runs/sdram-timing` |
+| Unit tests | memory, video, crossing, core and host-port units pass with no listed miss, among them `rx_delay` 105 and `rx_verdicts` 33 checks | CI |
+| Planted faults | the 7 rows of `tests/mutations.tsv` are caught in CI; the 43 planted faults of the run modes' checks were caught by `make runs-faults` at `8e57088`; `PACKER_STALLS` and `ISO_TIMEOUTS` checks failed on their planted faults | `make test-faults`, `runs/overrun`, `runs/top-faults` |
+| Receive delay | the verdicts cross in Gray event counts (`runs/rx-verdicts`), a trial waits 400 `clk_ref` cycles after a move (`runs/rx-settle`), and the port answers the first ARP request after power-on at the reset tap (`runs/rx-first-frame`) | CI |
+| Out-of-context units | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124, `trace_capture` 143 to 145 against 66.7; SDRAM subsystem 163.1 and 168.7 against 166 (one seed short, known issue 6) | `runs/ooc` |
 
 ## Known issues
 
-1. **The RGMII receive budget is not met** on the assumed figures. The
-   receive data pass a `DELAYF` whose tap is calibrated on the board
-   (`RX_DELAY`, interface chapter), which takes the routed and inserted
-   clock delay out of the budget. The input cell's assumed setup and hold
-   (0.5 and 1.0 ns) and cell skew (0.3 ns) leave a window of 0.2 ns that
-   the five pins share, and the calibration step and the assumed drift
-   leave -0.10 ns on each side (clock chapter, RGMII). The fixed tap of 14
-   used before was chosen on a budget with the data-to-clock offset
-   reversed. A zero-delay PLL on `clk_rx`, the other scheme of the clock
-   chapter, would fail on the same figures, because the input cell and not
-   the clock delay sets the window.
-   The budget must be redone with the datasheet figures of the ECP5 DDR
-   inputs.
-2. The reset tap of 95 lies 0.07 to 0.13 ns outside the window that the
-   five pins share at the nominal insertion delay on the routed delays of
-   `runs/pnr/run8`, whose clock reaches the input cells 0.2 ns earlier than
-   with the pins placed alone. The port then hunts for the window after
-   power-on, which needs frames from the host (a static ARP entry).
-3. `flow/lane_repair.py` moves the lane blocks that the static placer left
-   outside their slices (7 and 5 on seeds 1 and 3) after placement, each by
-   swapping with a block of a shared unit in the same row. The logic around
-   them is not placed again, and only the timing after routing shows that
-   the moves cost nothing.
-4. The host port uses 5,035 LUTs against the specification's estimate of
-   3,000. The whole design takes 48,335 LUTs (34,179 LUT4 and 7,078 CCU2C)
-   against about 49,000, and `map_lane` 4,445 LUTs against 4,200. Out of
-   context the host port's `clk_tx` misses 166 MHz on one of two seeds by
-   7%, on a path of six LUT levels in the read control of the receive
-   buffer, and the SDRAM subsystem's `clk_sdram` on one of two seeds by
-   1.7%. On the device both clocks meet 125 MHz on all four seeds.
-5. The command path from the host readout to its SDRAM bridge crosses two
+1. **Hold on the `vin_clk` monitor clock after the skew allowance.** The
+   four flip-flops of the `vin_clk` activity monitor's divider
+   (`resets.vin_monitor`) run on the pad clock through general routing,
+   because the monitor must see the pin and not the PLL. On seed 4 of
+   `runs/pnr/run10` their worst hold slack is 0.218 ns, and -0.082 ns after
+   the 0.3 ns primary-network skew that `flow/hold_check.py` takes off every
+   slack; seeds 1 to 3 keep 0.087 to 0.188 ns. The routed delays of this
+   fabric clock are already in the SDF, so the allowance counts twice here,
+   but the check applies it to every clock alike and the seed is reported
+   as not met. Putting the divider on a primary-network buffer of its own
+   would remove the case.
+2. **RGMII margins are thin and rest on assumed board figures.** After
+   calibration the receive keeps 0.37 ns on each side on every seed. The
+   reset tap 74 keeps 0.029 ns at the nominal `DELAYF` step over the
+   assumed 1.0 to 2.0 ns of insertion delay, and serves that range only for
+   steps from 1.6% below to 2.4% above nominal. A board outside that hunts
+   for the window at power-on, which needs frames from the host (a static
+   ARP entry, interface chapter). The transmit keeps 0.066 ns, which needs
+   the board's transmit group matched within 0.1 ns (A). Hold inside the
+   primary clocks keeps 0.014 to 0.094 ns after the assumed skew.
+3. **Figures the Trellis database does not hold stay assumed (A):** the
+   primary-network insertion delay and skew, the PLL phase error, the
+   `DELAYF` step spread, the board traces and the external parts. nextpnr
+   keeps its placeholders for the `LSR` and data inputs of `ODDRX1F` and
+   `IDDRX1F` and for the `DELAYF` controls (`LOADN`, `MOVE`, `DIRECTION`),
+   which come from `clk_ref` flip-flops and are not timed. `DIRECTION` is
+   held four `clk_ref` cycles before and twelve after the falling edge of
+   `MOVE`. The branch from the video-in clock network to its PLL's `CLKFB`
+   is given 0 ns by the SDF and taken as 0 to 0.7 ns.
+4. **SDRAM row timings are assumed.** The AC table of the IS42S32160B data
+   sheet could not be read, so tRCD, tRP, tRAS, tRC, tWR and tRFC (63 ns)
+   are the -7 figures of a part of the same organization (specification,
+   SDRAM budget). A part with a longer tRFC (110 ns on some parts) needs
+   `T_RFC` raised. The SDRAM model has no DQ output enable, so only the
+   pin budget checks the enable rows, and the model exempts host-port reads
+   from its output fence.
+5. The host port uses 4,895 LUTs against the specification's estimate of
+   3,000 (breakdown in `runs/ooc/host_port.md`). The whole design takes
+   34,836 LUT4 and 7,071 `CCU2C` against about 49,000 LUTs, 143 of the
+   specification's 150 block RAMs and 88 of its 96 multipliers. The
+   video-in SDRAM bridge is 1,024 words deep, twice what the specification
+   derives, which costs one block RAM.
+6. The command path from the host readout to its SDRAM bridge crosses two
    units and is timed only in the whole design, because no out-of-context
-   wrapper holds both.
-6. ABC's `&mfs` step aborted with an assertion on this design while yosys
+   wrapper holds both. Out of context the SDRAM subsystem misses the
+   166 MHz of a third above its clock on one of two seeds, at 163.1 MHz
+   (`runs/ooc/sdram_subsystem.md`, before the change of `T_RC` and
+   `T_RFC`); on the device `clk_sdram` meets 125 MHz with 156.5 to
+   170.4 MHz on all four seeds.
+7. ABC's `&mfs` step aborted with an assertion on this design while yosys
    exited 0, so `flow/synth.tcl` maps LUTs without it, which costs about
    3,000 LUT4. `make synth` fails whenever the log shows an ABC abort.
-7. The yosys ECP5 library declares DP16KD as a black box, so the netlist
+8. The yosys ECP5 library declares `DP16KD` as a black box, so the netlist
    smoke test uses a block-RAM model of its own (`tb/netlist`), checked
    against RTL memories by `make netlist-models`. The netlist run has zero
    delays and runs the first job only, with no reset, cable pull or readout.
    The model returns old data when both ports of a block RAM meet on one
    address in one cycle, which the device leaves undefined.
-8. The count of expired isolation waits (`iso_timeouts` of the reset
-   controller) is not in any register, so a host cannot see that a domain
-   reset gave up waiting for a stopped clock. The top-level test reads it
-   through the hierarchy.
 9. The PHY and host model counts a frame cut short by a transmit reset as a
    malformed frame. The interface chapter allows such a frame (case C17),
    and the current design cuts none inside its first 64 bytes, but a change
    of response timing can make the test fail on it.
-10. The SDRAM model exempts host-port reads from its output fence, so a
-    host readout of a buffer being written would show only in the
-    readout's word-by-word comparison. The routed delays of the SDRAM and
-    video pins are not compared with their budgets, which use assumed
-    I/O-cell figures.
-11. The specification's SDRAM budget uses the row timings of a -6 part
-    (tRCD and tRP 18 ns, tRC 66 ns, tRFC 110 ns), and the clock chapter and
-    the SDRAM model those of a -7 part (21, 21, 63 and 63 ns). The
-    controller's cycle counts meet both, and the top-level test runs the
-    model with tRFC at 110 ns.
-12. The tap rule gives one tap only at latitude zero, so pixels near the
+10. The tap rule gives one tap only at latitude zero, so pixels near the
     equator take two taps (specification, job window). Equi-angular spacing
-    (`SPACING` = 1) is reserved and behaves as cube spacing.
-13. The model's L2 figures assume the lanes in step, one lookup each per
-    step. The RTL measured 11,106 tile reads against the model's 11,140.
-14. `vout_osc` has the least margin of the clocks on the device, 83.7 to
-    87.4 MHz against 74.25, and `clk_core` has 60.4 to 64.8 MHz against 50
-    (`runs/pnr/run8`).
-15. `PACKER_STALLS` is printed by the top-level test but not checked.
-16. The host port does not read at its 45 MB/s cap for the whole of the
+    (`SPACING` = 1) is reserved and behaves as cube spacing. Multiplier row
+    34 is full in every slice, so an equi-angular multiplier must go in the
+    direction generator (floorplan chapter).
+11. The model's L2 figures assume the lanes in step, one lookup each per
+    step. The RTL measured 11,058 to 11,159 tile reads in the jobs of the
+    release runs against the model's 11,140.
+12. The host port does not read at its 45 MB/s cap for the whole of the
     full-rate run. A face readout waits for the next job end, so the port
     reads for about two thirds of each trigger period, and while a job runs
-    the host, last in the arbiter, gets 41.6 to 44.9 MB/s.
-17. A job of the design takes 37 to 44 ms, so the R1 run reaches jobs that
+    the host, last in the arbiter, gets less than its cap.
+13. A job of the design takes 37 to 44 ms, so the R1 run reaches jobs that
     end just after an output VSYNC near the end of the 100 ms window only by
     holding face-write commands in the testbench (`runs/r1-vsync`).
-18. Some checks of the run modes were never seen to fail on a planted fault:
-    the job-count check, the setup checks and the final checks shared with
-    the short-frame test (`runs/overrun`, planted faults).
-19. The full-size runs simulate 72 to 92 us per second, so each of
-    `make fullrate`, `make r4-full` and `make r1-vsync` takes about two
-    hours.
-20. The frame verdicts of the receiver reach `clk_ref` through two toggle
-    pulse crossings, so verdicts that come closer than a few `clk_ref`
-    cycles (RX_DV bursts shorter than about six `clk_rx` cycles) can be
-    lost or cancel out in the hunt and in `RX_TRIAL`. Frames of 64 bytes
-    and more are far enough apart.
-21. The control inputs of the five `DELAYF` cells (`LOADN`, `MOVE`,
-    `DIRECTION`) come from `clk_ref` flip-flops and are not timed by
-    nextpnr. `DIRECTION` is held four `clk_ref` cycles before and twelve
-    after the falling edge of `MOVE`.
-22. The RTL has no clock insertion delay in simulation, so the PHY model
-    delays RXC by 2.28 ns, and its emulation of the receive window drives
-    random data between frames, where a real PHY's idle lines are steady.
-    The hunt time for a host without an ARP entry (review finding T6) and
-    the saturation of `RX_TRIAL` are not tested.
+14. The full-size runs simulate 70 to 100 us per second, so each of
+    `make fullrate`, `make r4-full` and `make r1-vsync` takes two hours or
+    more (120 to 142 minutes side by side at the release). The planted
+    faults of the run modes (`make runs-faults`, 43 cases, 32 minutes at
+    `-j6`) run outside CI.
+15. The receive delay tests drive the hunt and the trials with an emulated
+    window. The model's delay line steps without a glitch, so a frame
+    damaged by a step is stood in for by a frame with a bad FCS. The hunt
+    starts counting as soon as a move ends, so a frame damaged by a hunt
+    step can count as the first bad frame of the next run of 8. The end of
+    a trial's hold time is tested only for a trial without a move. The
+    first-frame test sends the ARP requests 50 us apart instead of a
+    second.
+16. The planted cases `pll_late`, `pll_trim` and `pll_divider` of
+    `make hold-cases` edit the packed configuration and are not placed and
+    routed again. Not tested: the conflict cases C21 to C37 of the
+    interface chapter (stated only), two domain resets expiring in one cycle (U12), and that
+    the crossing lists of the clock, board and microarchitecture chapters
+    agree (U14). The crossing check bounds the longest path between clocks,
+    not each crossing against its own cell.
+17. The board is not built. The VCCIO of unused banks and the behaviour
+    of unused balls were not determined and are left to the board team,
+    and `phy_rst_n` needs a pull-down on the board to hold the PHY in reset
+    during configuration (board chapter). The
+    clock pad routes are locked by `flow/clock_sites.py` before placement
+    as a workaround for routes that nextpnr otherwise chose through general
+    routing. Shared block RAMs other than the SDRAM bridge FIFOs are placed
+    freely, not where the floorplan chapter's plan puts them. Whether
+    `--threads 1` changes a result of the static placer was not tried.
