@@ -653,7 +653,10 @@ whole host port     4,800  5,370 5    ``clk_tx`` 178.9 to 189.8 MHz, ``clk_rx`` 
                                       ``clk_ref`` 71.0 to 76.5 MHz, seeds 1 to 6
 =================== ====== ===== ==== ==============================================
 
-Every clock of the port meets its target on the six seeds. The worst
+Every clock of the port meets its target on the six seeds. At the release
+commit ``8e57088``, after the receive verdict and trial changes and the
+registered charge of the token bucket, the port takes 4,895 LUTs and
+``clk_tx`` reaches 170.9 to 181.1 MHz on seeds 1 to 3. The worst
 ``clk_tx`` paths start at a block RAM output, whose clock to output of
 4.26 ns leaves no room for a LUT in front of the flop that takes it. Every
 block RAM read in the port therefore goes straight into a flop, and

@@ -606,14 +606,15 @@ Each figure below names the run that made it.
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
 ``tb_top``, short frames  193 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
-                                                 592 s of Verilator (commit ``cb87e50``)
-``tb_top``, full size     45 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
-                                                 clean checkout of ``b23c8fe``
+                                                 499 s of Verilator, in ``.ci/run`` from a
+                                                 clean checkout of ``8e57088``
+``tb_top``, full size     48 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
+                                                 clean checkout of ``8e57088``
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``
 ``sdram_model_icarus``    44 passed, 0 failed    ``make test-mem-units``, one check more
                                                  (undriven write data)
 ``sdram_subsystem``       21 passed, 0 failed    ``make test-mem-units``
-``sdram_arbiter``         13 passed, 0 failed    ``make test-mem-units``
+``sdram_arbiter``         17 passed, 0 failed    ``make test-mem-units``
 ``async_fifo``            4 passed, 0 failed     ``make test-mem-units``
 ``vin_capture``           11 passed, 0 failed    ``make test-mem-units``. The first runs failed
                                                  on a responder that popped its address queue
@@ -624,7 +625,7 @@ Test                      Result                 Run and note
                                                  the first frame after a reset), now fixed
 ``rgmii_host_model``      45 passed, 0 failed    ``make test-host-units``
 ``host_port``             150 passed, 0 failed   ``make test-host-units``
-``rx_delay``              100 passed, 0 failed   ``make test-host-units``. A listed miss
+``rx_delay``              105 passed, 0 failed   ``make test-host-units``. A listed miss
                                                  (``NET_RX_DROPS`` missed bursts without an
                                                  SFD) passes since the receive buffer counts
                                                  them (``runs/rx-first-frame``). Its first run
@@ -633,10 +634,12 @@ Test                      Result                 Run and note
                                                  delay. The first-frame checks failed at both
                                                  ends of the insertion range on the reset tap
                                                  of 95
-``rx_verdicts``           25 passed, 0 failed    ``make test-host-units``, 3 s of simulation.
-                                                 On the toggle pulse crossings of the
-                                                 earlier ``rx_delay_control`` it fails 12
-                                                 checks (``runs/rx-verdicts``)
+``rx_verdicts``           33 passed, 0 failed    ``make test-host-units``. On the toggle
+                                                 pulse crossings of the earlier
+                                                 ``rx_delay_control`` it failed 12 of 25
+                                                 checks (``runs/rx-verdicts``), and before
+                                                 the trial's wait 5 of 33
+                                                 (``runs/rx-settle``)
 ``cdc_word``              8 passed, 0 failed     ``make test-cdc-units``
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
 ``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
@@ -662,8 +665,9 @@ Not covered yet
   FCS, because the transmit reset of the short-frame test may cut a frame
   (case C17). Only the run modes count it.
 * Setup and hold at the SDRAM pins are checked in simulation with one value
-  per delay. nextpnr times no pin, so the routed delays are never compared
-  with the budget of the clock chapter.
+  per delay, and the model has no DQ output enable. ``flow/hold_check.py``
+  compares the routed delays with the budget of the clock chapter on every
+  seed of ``make pnr``.
 * Under Verilator undriven write data read as zero, so that rule needs an
   Icarus run.
 * Host reads are not fenced. A readout is checked word by word against the
