@@ -63,8 +63,103 @@ Direction generator
 -------------------
 
 The ``SPACING`` register selects the spacing. In cube spacing (0) the
-generator passes ``s = A`` and ``t = B``. Equi-angular spacing (1) is
-reserved for the second release and gives the cube result until then.
+generator passes ``s = A`` and ``t = B``. In equi-angular spacing (1) it maps
+every pixel of the padded face, band included, by
+
+.. code-block:: text
+
+   s = tan(pi/4 * A)        t = tan(pi/4 * B)
+
+so that the pixels of a face span equal angles along its centre lines, and
+the band continues the same mapping across the edge. A build whose padded
+face reaches ``|A| >= 1.25`` (the short frame with ``F`` 32) has no
+equi-angular logic and treats ``SPACING`` as 0. At full size ``|A|`` reaches
+1.031 and ``|s|`` 1.050; with ``F`` 64 and ``P`` 8 they reach 1.234 and
+1.458, inside the rotation bound below.
+
+The tangent is a cubic in each of ten segments of ``|A|``, evaluated with
+one rounding step that the hardware repeats on a single multiplier:
+
+.. code-block:: text
+
+   step(X, Y, C) = (X*Y + C*2^15 + 2^16) >>> 17     (X, Y 18 bits, C 21 bits)
+   a = |A|                                          (below 81920)
+   g = a >> 13                                      (segment, 0 .. 9)
+   u = ((a & 8191) - 4096) * 16                     (Q0.17, -1/2 .. 1/2 of a segment)
+   p = step(step(step(K3[g], u, K2[g]), u, K1[g]), u, K0[g])     (Q1.16)
+   tan(A) = -p if A < 0, else p
+
+The derivative of the same cubic with respect to ``u`` comes from a second
+chain, in units of ``2^-18``:
+
+.. code-block:: text
+
+   q(A) = step(step(J3[g], u, 8*K2[g]), u, 4*K1[g])
+
+``K3`` is in units of ``2^-16``, ``K2``, ``K1`` and ``K0`` in ``2^-18``, and
+``J3 = 12*K3``. Each cubic is a least-squares fit of ``tan(pi/4 * A)`` over
+its segment, and ``tools/tangent_table.py`` generates the table and checks
+the integer evaluation over every ``|A|`` below 1.25 against double
+precision.
+
+.. tangent-table begin
+
+======= ====== ====== ====== ======= ======
+Segment K3     K2     K1     K0      J3
+======= ====== ====== ====== ======= ======
+0       21     125    25798  12878   252   
+1       23     384    26302  38885   276   
+2       26     674    27351  65664   312   
+3       32     1022   29031  93797   384   
+4       42     1465   31493  123985  504   
+5       59     2064   34982  157123  708   
+6       85     2913   39892  194419  1020  
+7       131    4186   46877  237593  1572  
+8       214    6209   57065  289230  2568  
+9       379    9658   72524  353458  4548  
+======= ====== ====== ====== ======= ======
+
+.. tangent-table end
+
+Over every ``|A|`` below 1.25 the tangent is within 1.23 LSB of Q1.16 of the
+exact value and ``8*q/2^18`` within 0.09% of the exact derivative
+``d tan(pi/4 * A)/dA = (pi/4)(1 + tan^2)``. Every intermediate value of both
+chains fits 18 bits signed.
+
+Footprint scale
+~~~~~~~~~~~~~~~
+
+An equi-angular face pixel covers ``D(A) * 2/F`` of the face plane along
+``s`` and ``D(B) * 2/F`` along ``t``, where ``D(x) = (pi/4)(1 + tan^2(pi/4 x))``
+is the derivative of the mapping, against ``2/F`` in cube spacing. The
+footprint stays isotropic. Its scale factor is the mean of the two
+derivatives,
+
+.. code-block:: text
+
+   G = (D(A_c) + D(B)) / 2
+
+taken at the pixel's row ``B`` and at column 8 of its block (``A_c``, the
+column just right of the block centre), so that one value serves a whole row
+of a block. The lane folds ``G`` into the footprint constant:
+
+.. code-block:: text
+
+   SC = step(CQ >> 1, q(A_c), 0)
+   S  = step(CQ >> 1, q(B), 4*SC)                  (UQ4.14, 18 bits)
+
+``S`` is ``CQ * G`` in units of ``2^-14``. It holds every 18-bit ``CQ``
+with a factor up to 8, against 1.652 at the full-size band edge and 2.46 with
+``F`` 64, so it never overflows. The footprint below uses ``S`` in place of
+``CQ``.
+
+The factor is exact where both derivatives agree, at the face centre
+(``G = pi/4``) and on the diagonals, and the corner of the face
+(``G = pi/2``) is among them. At the centre of an edge (``A = 1``,
+``B = 0``) the pixel covers ``pi/2`` along ``s`` and ``pi/4`` along ``t``,
+and ``G = 3*pi/8`` is 25% short of the first and 50% over the second. Taking
+``A_c`` at column 8 adds at most 3.6% across a block at full size (at the
+edge, where the derivative changes fastest).
 
 Rotation
 --------
@@ -167,6 +262,14 @@ along ``u`` with the spacing
    T[k] = round(2^12 / (1 + (k + 0.5)/64)),  k = 0 .. 63   (12 bits)
    CQ   = round(2^16 * W / (pi * F))                        (register, 18 bits)
    step = min((CQ * T[k] + 2^(e+1)) >> (e + 2), 2^16 - 1)   (UQ8.8)
+
+In equi-angular spacing the scaled constant ``S`` of the pixel's row
+replaces ``CQ``. Because ``S`` has two fraction bits fewer, the product is
+taken four times larger:
+
+.. code-block:: text
+
+   step = min((S * 4*T[k] + 2^(e+1)) >> (e + 2), 2^16 - 1)
 
 Tap ``m`` of ``N`` (``m = 0 .. N-1``) sits at
 
