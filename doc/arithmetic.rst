@@ -68,98 +68,117 @@ every pixel of the padded face, band included, by
 
 .. code-block:: text
 
-   s = tan(pi/4 * A)        t = tan(pi/4 * B)
+   s = tan(pi/4 * na/F)        t = tan(pi/4 * nb/F)
 
 so that the pixels of a face span equal angles along its centre lines, and
-the band continues the same mapping across the edge. A build whose padded
-face reaches ``|A| >= 1.25`` (the short frame with ``F`` 32) has no
-equi-angular logic and treats ``SPACING`` as 0. At full size ``|A|`` reaches
-1.031 and ``|s|`` 1.050; with ``F`` 64 and ``P`` 8 they reach 1.234 and
-1.458, inside the rotation bound below.
+the band continues the same mapping across the edge. The tangent is taken of
+the exact coordinate ``na/F``, of which ``A`` is the rounded value, because
+the generator works from the pixel's column and row. At full size
+``|na/F|`` reaches 1.031 and ``|s|`` 1.050. With ``F`` 64 and ``P`` 8 they
+reach 1.234 and 1.458, inside the rotation bound below.
 
-The tangent is a cubic in each of ten segments of ``|A|``, evaluated with
-one rounding step that the hardware repeats on a single multiplier:
+Equi-angular spacing is built for the face sizes of the tangent table, ``F``
+480 and ``F`` 64. Any other build treats ``SPACING`` as 0, and so does the
+short frame with ``F`` 32, whose padded face would reach ``|s| = 2.3``.
 
-.. code-block:: text
-
-   step(X, Y, C) = (X*Y + C*2^15 + 2^16) >>> 17     (X, Y 18 bits, C 21 bits)
-   a = |A|                                          (below 81920)
-   g = a >> 13                                      (segment, 0 .. 9)
-   u = ((a & 8191) - 4096) * 16                     (Q0.17, -1/2 .. 1/2 of a segment)
-   p = step(step(step(K3[g], u, K2[g]), u, K1[g]), u, K0[g])     (Q1.16)
-   tan(A) = -p if A < 0, else p
-
-The derivative of the same cubic with respect to ``u`` comes from a second
-chain, in units of ``2^-18``:
+The tangent is a cubic in each segment of ``|na|``, evaluated with one
+rounding step that the hardware repeats on a single multiplier. A segment
+holds ``2^k`` values of ``na``, with ``k`` 6 for ``F`` 480 and 3 for ``F``
+64, so that it spans about 1/8 of the face coordinate:
 
 .. code-block:: text
 
-   q(A) = step(step(J3[g], u, 8*K2[g]), u, 4*K1[g])
+   step(X, Y, C) = (X*Y + C*2^15 + 2^16) >>> 17      (X, Y 18 bits, C 21 bits)
+   a = |na|                                          (odd)
+   g = a >> k                                        (segment)
+   u = ((a & (2^k - 1)) - 2^(k-1)) * 2^(17-k)        (Q0.17, -1/2 .. 1/2 of a segment)
+   p = step(step(step(K3[g], u, K2[g]), u, K1[g]), u, K0[g])     (Q1.16, |s|)
+   s = -p if na < 0, else p
 
-``K3`` is in units of ``2^-16``, ``K2``, ``K1`` and ``K0`` in ``2^-18``, and
-``J3 = 12*K3``. Each cubic is a least-squares fit of ``tan(pi/4 * A)`` over
-its segment, and ``tools/tangent_table.py`` generates the table and checks
-the integer evaluation over every ``|A|`` below 1.25 against double
+``K3`` is in units of ``2^-16``, ``K2``, ``K1`` and ``K0`` in ``2^-18``. Each
+cubic is a least-squares fit of ``tan(pi/4 * na/F)`` at the odd ``na`` of its
+segment. ``tools/tangent_table.py`` generates the table and checks the
+integer evaluation at every pixel of the padded face against double
 precision.
 
 .. tangent-table begin
 
-======= ====== ====== ====== ======= ======
-Segment K3     K2     K1     K0      J3
-======= ====== ====== ====== ======= ======
-0       21     125    25798  12878   252   
-1       23     384    26302  38885   276   
-2       26     674    27351  65664   312   
-3       32     1022   29031  93797   384   
-4       42     1465   31493  123985  504   
-5       59     2064   34982  157123  708   
-6       85     2913   39892  194419  1020  
-7       131    4186   46877  237593  1572  
-8       214    6209   57065  289230  2568  
-9       379    9658   72524  353458  4548  
-======= ====== ====== ====== ======= ======
+F 480, segments of 64:
+
+======= ====== ====== ====== =======
+Segment K3     K2     K1     K0
+======= ====== ====== ====== =======
+0       25     151    27527  13738  
+1       28     467    28140  41520  
+2       33     827    29423  70241  
+3       42     1269   31497  100628 
+4       56     1849   34579  133569 
+5       81     2661   39029  170238 
+6       124    3866   45453  212280 
+7       202    5772   54903  262143 
+======= ====== ====== ====== =======
+
+F 64, segments of 8:
+
+======= ====== ====== ====== =======
+Segment K3     K2     K1     K0
+======= ====== ====== ====== =======
+0       21     125    25798  12878  
+1       23     383    26302  38885  
+2       26     673    27351  65664  
+3       32     1021   29031  93797  
+4       42     1464   31493  123985 
+5       58     2062   34982  157123 
+6       85     2910   39892  194419 
+7       131    4181   46877  237593 
+8       214    6199   57065  289231 
+9       377    9636   72525  353460 
+======= ====== ====== ====== =======
 
 .. tangent-table end
 
-Over every ``|A|`` below 1.25 the tangent is within 1.23 LSB of Q1.16 of the
-exact value and ``8*q/2^18`` within 0.09% of the exact derivative
-``d tan(pi/4 * A)/dA = (pi/4)(1 + tan^2)``. Every intermediate value of both
-chains fits 18 bits signed.
+At every pixel of the padded face the tangent is within 0.98 LSB of Q1.16 of
+the exact value at full size, and within 0.62 LSB with ``F`` 64. Every
+intermediate value fits 18 bits signed.
 
 Footprint scale
 ~~~~~~~~~~~~~~~
 
-An equi-angular face pixel covers ``D(A) * 2/F`` of the face plane along
-``s`` and ``D(B) * 2/F`` along ``t``, where ``D(x) = (pi/4)(1 + tan^2(pi/4 x))``
-is the derivative of the mapping, against ``2/F`` in cube spacing. The
-footprint stays isotropic. Its scale factor is the mean of the two
-derivatives,
+An equi-angular face pixel covers ``D(x) * 2/F`` of the face plane along
+``s`` and ``D(y) * 2/F`` along ``t``, where ``x = na/F``, ``y = nb/F`` and
+``D(x) = (pi/4)(1 + tan^2(pi/4 x))`` is the derivative of the mapping,
+against ``2/F`` in cube spacing. The footprint stays isotropic. Its scale
+factor is the mean of the two derivatives,
 
 .. code-block:: text
 
-   G = (D(A_c) + D(B)) / 2
+   G = (D(x_c) + D(y)) / 2 = (pi/8)(2 + s_c^2 + t^2)
 
-taken at the pixel's row ``B`` and at column 8 of its block (``A_c``, the
-column just right of the block centre), so that one value serves a whole row
-of a block. The lane folds ``G`` into the footprint constant:
+taken at the pixel's row and at column 8 of its block (``x_c`` and
+``s_c``, the column just right of the block centre), so that one value serves
+a whole row of a block. The lane folds ``G`` into the footprint constant,
+with ``p_c`` and ``p`` the magnitudes ``|s_c|`` and ``|t|`` from the tangent
+evaluation:
 
 .. code-block:: text
 
-   SC = step(CQ >> 1, q(A_c), 0)
-   S  = step(CQ >> 1, q(B), 4*SC)                  (UQ4.14, 18 bits)
+   KP = step(CQ >> 1, 51472, 0)              (CQ * pi/8 in units of 2^-15)
+   E(p) = step(p, p, 2^17)                   (1 + p^2 in units of 2^-15)
+   SC = step(KP, E(p_c), 0)
+   S  = step(KP, E(p), 4*SC)                 (UQ5.13, 18 bits)
 
-``S`` is ``CQ * G`` in units of ``2^-14``. It holds every 18-bit ``CQ``
-with a factor up to 8, against 1.652 at the full-size band edge and 2.46 with
-``F`` 64, so it never overflows. The footprint below uses ``S`` in place of
-``CQ``.
+``51472`` is ``round(2^17 * pi/8)``. ``S`` is ``CQ * G`` in units of
+``2^-13``. Every 18-bit ``CQ`` with any factor up to 8 fits, against 1.652 at
+the full-size band edge and 2.46 with ``F`` 64, so ``S`` never overflows. The
+footprint below uses ``S`` in place of ``CQ``.
 
 The factor is exact where both derivatives agree, at the face centre
-(``G = pi/4``) and on the diagonals, and the corner of the face
-(``G = pi/2``) is among them. At the centre of an edge (``A = 1``,
-``B = 0``) the pixel covers ``pi/2`` along ``s`` and ``pi/4`` along ``t``,
-and ``G = 3*pi/8`` is 25% short of the first and 50% over the second. Taking
-``A_c`` at column 8 adds at most 3.6% across a block at full size (at the
-edge, where the derivative changes fastest).
+(``G = pi/4``) and on the diagonals, the corners (``G = pi/2``) among them.
+At the centre of an edge (``x = 1``, ``y = 0``) the pixel covers ``pi/2``
+along ``s`` and ``pi/4`` along ``t``, and ``G = 3*pi/8`` is 25% short of the
+first and 50% over the second. Taking ``x_c`` at column 8 moves ``G`` by at
+most 3.6% across a block at full size, at the edge, where the derivative
+changes fastest.
 
 Rotation
 --------
@@ -264,12 +283,12 @@ along ``u`` with the spacing
    step = min((CQ * T[k] + 2^(e+1)) >> (e + 2), 2^16 - 1)   (UQ8.8)
 
 In equi-angular spacing the scaled constant ``S`` of the pixel's row
-replaces ``CQ``. Because ``S`` has two fraction bits fewer, the product is
-taken four times larger:
+replaces ``CQ``. Because ``S`` has three fraction bits fewer, the product is
+taken eight times larger:
 
 .. code-block:: text
 
-   step = min((S * 4*T[k] + 2^(e+1)) >> (e + 2), 2^16 - 1)
+   step = min((S * 8*T[k] + 2^(e+1)) >> (e + 2), 2^16 - 1)
 
 Tap ``m`` of ``N`` (``m = 0 .. N-1``) sits at
 
