@@ -3,14 +3,15 @@
 """Rolls up the ECP5 cells of a yosys JSON netlist that kept its hierarchy.
 
 Each row counts an instance with everything below it. A LUT count is LUT4
-plus two per CCU2C, as in flow/ooc.sh, and distributed RAMs are listed on
-their own.
+plus two per CCU2C, as in flow/ooc.sh. Distributed RAMs are listed on their
+own, and the RAM column counts the six LUTs that each TRELLIS_DPR16X4 takes
+(four for the memory, two for its write port), as nextpnr reports them.
 """
 import argparse
 import json
 import sys
 
-KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
+KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
 
 def main():
@@ -46,7 +47,7 @@ def main():
 
     # list the instances
     print(f"{'instance':44s} {'module':20s} {'LUT':>6s} {'LUT4':>6s} {'CCU2C':>6s} "
-          f"{'DPR':>4s} {'FF':>6s} {'EBR':>4s}")
+          f"{'DPR':>4s} {'RAM':>5s} {'FF':>6s} {'EBR':>4s} {'MULT':>4s}")
 
     def walk(module, label, depth):
         counts = total(module)
@@ -54,7 +55,8 @@ def main():
         if luts or counts["TRELLIS_FF"] or counts["DP16KD"] or counts["TRELLIS_DPR16X4"]:
             print(f"{'  ' * depth + label:44s} {module.split('$')[0]:20s} {luts:6d} "
                   f"{counts['LUT4']:6d} {counts['CCU2C']:6d} {counts['TRELLIS_DPR16X4']:4d} "
-                  f"{counts['TRELLIS_FF']:6d} {counts['DP16KD']:4d}")
+                  f"{6 * counts['TRELLIS_DPR16X4']:5d} {counts['TRELLIS_FF']:6d} {counts['DP16KD']:4d} "
+                  f"{counts['MULT18X18D']:4d}")
         if depth < args.depth:
             children = [(instance, cell["type"]) for instance, cell in modules[module]["cells"].items()
                         if cell["type"] in modules]

@@ -318,6 +318,21 @@ module core_top #(
     end
   end
 
+  // load the face matrices of the job into every lane
+  logic         matrix_write;
+  logic [2:0]   matrix_face;
+  logic [161:0] matrix_data;
+
+  face_matrix_loader u_matrix_loader (
+    .clk          (clk_core),
+    .rst          (rst_core),
+    .job_start    (job_start),
+    .cfg_face_m   (face_m),
+    .matrix_write (matrix_write),
+    .matrix_face  (matrix_face),
+    .matrix_data  (matrix_data)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic              pix_valid, pix_ready, pix_last;
     logic [2:0]        pix_face;
@@ -335,7 +350,9 @@ module core_top #(
       .rst             (rst_core),
       .job_start       (job_start),
       .job_abort       (job_abort),
-      .cfg_face_m      (face_m),
+      .matrix_write    (matrix_write),
+      .matrix_face     (matrix_face),
+      .matrix_data     (matrix_data),
       .cfg_cq          (cq),
       .cfg_spacing     (spacing),
       .cfg_block_order (block_order),

@@ -16,6 +16,16 @@ module lane_block_sequencer #(
     output logic        block_taken,
     output logic        block_pending,
 
+    // direction generator
+    input  logic        take_allowed,
+    input  logic        row_allowed,
+    output logic        cursor_settled,
+    output logic [4:0]  cursor_bcol,
+    output logic [4:0]  cursor_brow,
+    output logic        block_active,
+    output logic        emit,
+    output logic [3:0]  emit_x,
+
     output logic        seq_valid,
     output logic [2:0]  seq_face,
     output logic [8:0]  seq_i,
@@ -38,8 +48,6 @@ module lane_block_sequencer #(
 
     // job cursor
     logic [2:0] cursor_face;
-    logic [4:0] cursor_brow;
-    logic [4:0] cursor_bcol;
     logic signed [ACC_W-1:0] cursor_col_base;
     logic signed [ACC_W-1:0] cursor_row_base;
     logic       cursor_done;
@@ -51,7 +59,8 @@ module lane_block_sequencer #(
     logic       reverse;
     logic       row_end;
 
-    assign block_ready = cursor_skip == 3'd0 && !cursor_done && block_go;
+    assign cursor_settled = cursor_skip == 3'd0 && !cursor_done;
+    assign block_ready = cursor_settled && block_go && take_allowed;
     assign block_taken = take_block;
     assign block_pending = !cursor_done;
     assign reverse = order && cursor_brow[0];
@@ -104,7 +113,6 @@ module lane_block_sequencer #(
     end
 
     // current block
-    logic       block_active;
     logic [2:0] block_face;
     logic [4:0] block_brow;
     logic [4:0] block_bcol;
@@ -116,14 +124,14 @@ module lane_block_sequencer #(
 
     logic block_end;
     logic known;
-    logic emit;
 
     assign block_end = pixel_x == 4'd15 && pixel_y == 4'd15;
 
     // Hold the last pixel of a block until the cursor has decided whether
     // another block follows, because pix_last must be exact.
     assign known = !block_end || cursor_done || cursor_skip == 3'd0;
-    assign emit = en && block_active && known;
+    assign emit = en && block_active && known && row_allowed;
+    assign emit_x = pixel_x;
     assign take_block = en && block_ready && (!block_active || (emit && block_end));
 
     always_ff @(posedge clk or posedge rst) begin

@@ -3,7 +3,9 @@
 module lane_footprint (
     input  logic        clk,
     input  logic        en,
+    input  logic        spacing,
     input  logic [17:0] cq,
+    input  logic [17:0] scale,
     input  logic signed [23:0] rho,
     input  logic signed [23:0] n,
     output logic [15:0] step,
@@ -116,33 +118,39 @@ module lane_footprint (
         end
     end
 
-    // multiply by CQ
-    logic [29:0] product;
+    // Multiply by CQ, or in equi-angular spacing by the row's scale, which
+    // has two fraction bits fewer and so takes the reciprocal times four.
+    logic [17:0] constant;
+    logic [13:0] factor;
+    logic [31:0] product;
     logic [4:0]  e_p;
+
+    assign constant = spacing ? scale : cq;
+    assign factor = spacing ? {recip, 2'b00} : {2'b00, recip};
 
     always_ff @(posedge clk) begin
         if (en) begin
-            product <= cq * recip;
+            product <= constant * factor;
             e_p <= e_t;
         end
     end
 
     // Shift by e+1 first and round the last bit after, which equals
     // (product + 2^(e+1)) >> (e+2) with a narrower adder.
-    logic [28:0] half;
+    logic [30:0] half;
 
     always_ff @(posedge clk) begin
         if (en) begin
-            half <= 29'(product >> (e_p + 5'd1));
+            half <= 31'(product >> (e_p + 5'd1));
         end
     end
 
-    logic [27:0] rounded;
-    assign rounded = 28'((half + 29'd1) >> 1);
+    logic [29:0] rounded;
+    assign rounded = 30'((half + 31'd1) >> 1);
 
     always_ff @(posedge clk) begin
         if (en) begin
-            step <= rounded[27:16] != 12'd0 ? 16'hffff : rounded[15:0];
+            step <= rounded[29:16] != 14'd0 ? 16'hffff : rounded[15:0];
         end
     end
 

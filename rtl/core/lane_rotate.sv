@@ -3,8 +3,7 @@
 module lane_rotate (
     input  logic          clk,
     input  logic          en,
-    input  logic [5:0]    face_hot,
-    input  logic [971:0]  face_m,
+    input  logic [161:0]  matrix,
     input  logic signed [17:0] s,
     input  logic signed [17:0] t,
     output logic signed [19:0] world_x,
@@ -12,27 +11,19 @@ module lane_rotate (
     output logic signed [19:0] world_z
 );
 
-    // select the face matrix into the multiplier input registers
+    // The matrix arrives registered, in step with s and t.
     logic signed [17:0] coeff [9];
     logic signed [17:0] s_in;
     logic signed [17:0] t_in;
 
-    // Mask and merge the six stored matrices with a one-hot face, which
-    // maps to fewer LUTs than a 6:1 multiplexer per bit.
-    logic [161:0] matrix;
-
     always_comb begin
-        matrix = '0;
-        for (int f = 0; f < 6; f++) begin
-            matrix = matrix | (face_m[f * 162 +: 162] & {162{face_hot[f]}});
+        for (int k = 0; k < 9; k++) begin
+            coeff[k] = matrix[k * 18 +: 18];
         end
     end
 
     always_ff @(posedge clk) begin
         if (en) begin
-            for (int k = 0; k < 9; k++) begin
-                coeff[k] <= matrix[k * 18 +: 18];
-            end
             s_in <= s;
             t_in <= t;
         end

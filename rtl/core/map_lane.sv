@@ -12,7 +12,9 @@ module map_lane #(
     input  logic          rst,
     input  logic          job_start,
     input  logic          job_abort,
-    input  logic [971:0]  cfg_face_m,
+    input  logic          matrix_write,
+    input  logic [2:0]    matrix_face,
+    input  logic [161:0]  matrix_data,
     input  logic [17:0]   cfg_cq,
     input  logic          cfg_spacing,
     input  logic          cfg_block_order,
@@ -43,17 +45,20 @@ module map_lane #(
     localparam int AT_N = AT_RHO + CORDIC_STAGES + 2;
     localparam int AT_V = AT_RHO + CORDIC_STAGES + 5;
     localparam int AT_OUT = AT_N + 6;
+    localparam int AT_SCALE_READ = AT_N + 2;
+
+    // Equi-angular spacing is built for the face sizes of the tangent table.
+    localparam bit EQUI_ANGULAR = (F == 480 || F == 64) && 4 * (F + 2 * P - 1) < 5 * F;
+    localparam int ACC_W = 28;
 
     // capture the job registers
-    logic [971:0] face_m;
     logic [17:0]  cq;
     logic         spacing;
 
     always_ff @(posedge clk) begin
         if (job_start) begin
-            face_m <= cfg_face_m;
             cq <= cfg_cq;
-            spacing <= cfg_spacing;
+            spacing <= cfg_spacing && EQUI_ANGULAR;
         end
     end
 
@@ -71,11 +76,22 @@ module map_lane #(
     logic signed [17:0] seq_b;
     logic        seq_last;
 
-    lane_block_sequencer #(.LANE(LANE), .F(F), .P(P)) u_sequencer (
+    logic        take_allowed;
+    logic        row_allowed;
+    logic        cursor_settled;
+    logic [4:0]  cursor_bcol;
+    logic [4:0]  cursor_brow;
+    logic        block_active;
+    logic        emit;
+    logic [3:0]  emit_x;
+
+    lane_block_sequencer #(.LANE(LANE), .F(F), .P(P), .ACC_W(ACC_W)) u_sequencer (
         .clk, .rst, .job_start, .job_abort,
         .block_order(cfg_block_order),
         .en,
         .block_go, .block_taken, .block_pending,
+        .take_allowed, .row_allowed, .cursor_settled, .cursor_bcol, .cursor_brow,
+        .block_active, .emit, .emit_x,
         .seq_valid, .seq_face, .seq_i, .seq_j, .seq_a, .seq_b, .seq_last
     );
 
@@ -95,18 +111,40 @@ module map_lane #(
     // form the direction
     logic signed [17:0] dir_s;
     logic signed [17:0] dir_t;
+    logic        footprint_row_end;
+    logic [17:0] scale;
 
-    lane_direction u_direction (
-        .clk, .en, .spacing, .a(seq_a), .b(seq_b), .s(dir_s), .t(dir_t)
+    lane_direction #(.F(F), .P(P)) u_direction (
+        .clk, .rst, .flush, .en, .spacing,
+        .cq_half(cq[17:1]),
+        .cursor_settled, .cursor_column(cursor_bcol), .cursor_row(cursor_brow),
+        .take_block(block_taken), .block_active, .emit, .emit_x,
+        .take_allowed, .row_allowed,
+        .a(seq_a), .b(seq_b), .s(dir_s), .t(dir_t),
+        .footprint_row_end, .scale
     );
 
-    logic [5:0] face_hot;
+    logic [2:0] face_at_rotate;
 
     always_ff @(posedge clk) begin
         if (en) begin
-            face_hot <= 6'b1 << seq_face;
+            face_at_rotate <= seq_face;
         end
     end
+
+    // Read the face matrix into the multiplier input registers. The matrices
+    // of the job arrive from the loader a face per cycle after job_start.
+    logic [161:0] matrix;
+
+    cell_sram_1r1w #(.DEPTH(8), .WIDTH(162), .OLD_DATA_ON_COLLISION(1'b0)) u_matrices (
+        .clk,
+        .write_enable(matrix_write),
+        .write_address(matrix_face),
+        .write_data(matrix_data),
+        .read_enable(en),
+        .read_address(face_at_rotate),
+        .read_data(matrix)
+    );
 
     // rotate by the face matrix
     logic signed [19:0] world_x;
@@ -114,7 +152,7 @@ module map_lane #(
     logic signed [19:0] world_z;
 
     lane_rotate u_rotate (
-        .clk, .en, .face_hot, .face_m,
+        .clk, .en, .matrix,
         .s(dir_s), .t(dir_t),
         .world_x, .world_y, .world_z
     );
@@ -197,7 +235,7 @@ module map_lane #(
     logic [1:0]  ntap_log2;
 
     lane_footprint u_footprint (
-        .clk, .en, .cq, .rho(rho_at_n), .n, .step, .ntap_log2
+        .clk, .en, .spacing, .cq, .scale, .rho(rho_at_n), .n, .step, .ntap_log2
     );
 
     // align the side data with the footprint
@@ -213,9 +251,19 @@ module map_lane #(
         .clk, .en, .d(source_v), .q(v_at_out)
     );
 
-    lane_delay #(.WIDTH(22), .DEPTH(AT_OUT)) u_side_delay (
-        .clk, .en, .d({seq_face, seq_i, seq_j, seq_last}), .q(side_at_out)
+    // The footprint stage ends each row's scale at its last pixel, so the
+    // side data is tapped where the scale is read.
+    logic [21:0] side_at_scale;
+
+    lane_delay #(.WIDTH(22), .DEPTH(AT_SCALE_READ)) u_side_delay (
+        .clk, .en, .d({seq_face, seq_i, seq_j, seq_last}), .q(side_at_scale)
     );
+
+    lane_delay #(.WIDTH(22), .DEPTH(AT_OUT - AT_SCALE_READ)) u_side_delay_out (
+        .clk, .en, .d(side_at_scale), .q(side_at_out)
+    );
+
+    assign footprint_row_end = valid[AT_SCALE_READ] && side_at_scale[13:10] == 4'd15;
 
     // buffer the output
     logic [79:0] out_word;

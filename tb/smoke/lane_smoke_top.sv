@@ -30,6 +30,15 @@ module lane_smoke_top #(
     output logic [51:0]   out_word [4]
 );
 
+    // load the face matrices as the core does
+    logic         matrix_write;
+    logic [2:0]   matrix_face;
+    logic [161:0] matrix_data;
+
+    face_matrix_loader u_matrix_loader (
+        .clk, .rst, .job_start, .cfg_face_m, .matrix_write, .matrix_face, .matrix_data
+    );
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic [2:0]  face;
         logic [8:0]  i;
@@ -43,7 +52,7 @@ module lane_smoke_top #(
         map_lane #(.LANE(lane), .W(W), .H(H), .F(F), .P(P)) u_lane (
             .block_go(1'b1), .block_taken(), .block_pending(),
             .clk, .rst, .job_start, .job_abort,
-            .cfg_face_m, .cfg_cq, .cfg_spacing(1'b0), .cfg_block_order,
+            .matrix_write, .matrix_face, .matrix_data, .cfg_cq, .cfg_spacing(1'b0), .cfg_block_order,
             .pix_valid(pix_valid[lane]), .pix_ready(pix_ready[lane]),
             .pix_face(face), .pix_i(i), .pix_j(j), .pix_u(u), .pix_v(v),
             .pix_step(step), .pix_ntap_log2(ntap_log2), .pix_last(last)

@@ -27,11 +27,20 @@ module map_lane_harness #(
     output logic [3:0]    pix_last
 );
 
+    // load the face matrices as the core does
+    logic         matrix_write;
+    logic [2:0]   matrix_face;
+    logic [161:0] matrix_data;
+
+    face_matrix_loader u_matrix_loader (
+        .clk, .rst, .job_start, .cfg_face_m, .matrix_write, .matrix_face, .matrix_data
+    );
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         map_lane #(.LANE(lane), .W(W), .H(H), .F(F), .P(P)) u_lane (
             .block_go(1'b1), .block_taken(), .block_pending(),
             .clk, .rst, .job_start, .job_abort,
-            .cfg_face_m, .cfg_cq, .cfg_spacing, .cfg_block_order,
+            .matrix_write, .matrix_face, .matrix_data, .cfg_cq, .cfg_spacing, .cfg_block_order,
             .pix_valid(pix_valid[lane]),
             .pix_ready(pix_ready[lane]),
             .pix_face(pix_face[3 * lane +: 3]),
