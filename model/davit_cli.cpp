@@ -1,6 +1,7 @@
 // davit model command line
 #include "davit_model.hpp"
 
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -16,7 +17,7 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: davit_model [options]\n"
-                 "  --size full|short        preset sizes (default full)\n"
+                 "  --size full|short|short-f64  preset sizes (default full)\n"
                  "  --W n --H n --F n --P n  override sizes\n"
                  "  --tile WxH               source tile in pixels (default 16x16)\n"
                  "  --source file.hex        source words, W*H/2 in raster order\n"
@@ -32,7 +33,9 @@ void usage()
                  "  --trace-all              trace every pixel\n"
                  "  --trace-file file        trace output (default stdout)\n"
                  "  --l2-skew n              delay lane k by k*n lookups on the way to the L2\n"
-                 "  --constants              print the constant tables and exit\n");
+                 "  --constants              print the constant tables and exit\n"
+                 "  --perturb-tangent g,name,delta  add delta to coefficient name (K3, K2, K1, K0, J3)\n"
+                 "                           of segment g, to see the quality bars fail\n");
 }
 
 void print_constants(const Job &job)
@@ -43,6 +46,27 @@ void print_constants(const Job &job)
         std::printf("atan[%d]=%d\n", i, atan_table(i));
     for (int k = 0; k < 64; k++)
         std::printf("T[%d]=%u\n", k, recip_table(k));
+    for (int g = 0; g < tangent_segments; g++) {
+        const TangentRow &row = job.tangent[g];
+        std::printf("tangent[%d]=%d,%d,%d,%d,%d\n", g, row.K3, row.K2, row.K1, row.K0, row.J3);
+    }
+}
+
+bool perturb_tangent(const std::string &text, TangentRow table[tangent_segments])
+{
+    int segment = 0, delta = 0;
+    char name[4] = {0};
+    if (std::sscanf(text.c_str(), "%d,%2[A-Z0-9],%d", &segment, name, &delta) != 3 || segment < 0 ||
+        segment >= tangent_segments)
+        return false;
+    TangentRow &row = table[segment];
+    std::string field = name;
+    int32_t *target = field == "K3" ? &row.K3 : field == "K2" ? &row.K2 : field == "K1" ? &row.K1
+                    : field == "K0" ? &row.K0 : field == "J3" ? &row.J3 : nullptr;
+    if (!target)
+        return false;
+    *target += delta;
+    return true;
 }
 
 bool read_matrices(const std::string &path, Job &job)
@@ -67,6 +91,9 @@ int main(int argc, char **argv)
     std::string matrix_path;
     bool constants = false;
     RunOptions options;
+    TangentRow tangent[tangent_segments];
+    std::copy(tangent_table(), tangent_table() + tangent_segments, tangent);
+    bool perturbed = false;
 
     // parse options
     for (int index = 1; index < argc; index++) {
@@ -84,6 +111,8 @@ int main(int argc, char **argv)
                 params = Params::full();
             else if (size == "short")
                 params = Params::short_frame();
+            else if (size == "short-f64")
+                params = Params::short_f64();
             else {
                 std::fprintf(stderr, "davit_model: unknown size %s\n", size.c_str());
                 return 2;
@@ -147,6 +176,13 @@ int main(int argc, char **argv)
             return 0;
         } else if (arg == "--constants") {
             constants = true;
+        } else if (arg == "--perturb-tangent") {
+            std::string text = value();
+            if (!perturb_tangent(text, tangent)) {
+                std::fprintf(stderr, "davit_model: --perturb-tangent needs g,K3|K2|K1|K0|J3,delta\n");
+                return 2;
+            }
+            perturbed = true;
         } else {
             usage();
             return 2;
@@ -164,6 +200,9 @@ int main(int argc, char **argv)
     Job job(params);
     job.block_order = order;
     job.spacing = spacing;
+    job.tangent = tangent;
+    if (spacing == 1 && !equiangular_build(params))
+        std::fprintf(stderr, "davit_model: the padded face reaches |A| >= 1.25, so spacing is treated as cube\n");
     if (cq >= 0)
         job.cq = uint32_t(cq);
     if (!matrix_path.empty() && !read_matrices(matrix_path, job)) {
@@ -210,8 +249,9 @@ int main(int argc, char **argv)
     }
 
     // run the job
-    std::fprintf(stderr, "davit_model: %dx%d F=%d P=%d tile %dx%d %s, running\n", params.W, params.H, params.F,
-                 params.P, params.TW, params.TH, order ? "serpentine" : "raster");
+    std::fprintf(stderr, "davit_model: %dx%d F=%d P=%d tile %dx%d %s %s%s, running\n", params.W, params.H,
+                 params.F, params.P, params.TW, params.TH, order ? "serpentine" : "raster",
+                 job_spacing(job) ? "equiangular" : "cube", perturbed ? " with a perturbed tangent table" : "");
     auto start = std::chrono::steady_clock::now();
     JobResult result = run_job(job, source, options);
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -236,6 +276,7 @@ int main(int argc, char **argv)
     add("TW=%d", params.TW);
     add("TH=%d", params.TH);
     add("block_order=%s", order ? "serpentine" : "raster");
+    add("spacing=%s", result.spacing ? "equiangular" : "cube");
     add("l1_lines=%d", job.cache.l1_lines);
     add("l2_tiles=%d", job.cache.l2_tiles);
     for (int lane = 0; lane < 4; lane++)
@@ -266,8 +307,17 @@ int main(int argc, char **argv)
     if (result.have_quality) {
         add("psnr_y=%.2f", result.quality.psnr_y);
         add("psnr_c=%.2f", result.quality.psnr_c);
+        add("psnr_cb=%.2f", result.quality.psnr_cb);
+        add("psnr_cr=%.2f", result.quality.psnr_cr);
         add("worst_error=%d", result.quality.worst);
     }
+    if (result.have_tangent)
+        add("tangent_error_lsb=%.3f", result.tangent_error);
+    QualityVerdict verdict = judge_quality(job, result);
+    add("tangent_bar=%s", !verdict.tangent_judged ? "none" : verdict.tangent_pass ? "pass" : "fail");
+    add("psnr_bar=%s", !verdict.psnr_applies ? "none"
+                       : !verdict.psnr_judged ? "skipped"
+                       : verdict.psnr_pass ? "pass" : "fail");
     add("runtime_s=%.2f", seconds);
     std::fputs(summary.c_str(), stdout);
 
@@ -285,5 +335,11 @@ int main(int argc, char **argv)
         }
         std::fprintf(stderr, "davit_model: wrote %s{faces.hex,faces.bin,summary.txt}\n", base.c_str());
     }
-    return 0;
+
+    // quality bars
+    if (verdict.psnr_applies && !verdict.psnr_judged)
+        std::fprintf(stderr, "davit_model: the PSNR bar was not judged, because --no-reference skipped the reference\n");
+    for (const std::string &miss : verdict.misses)
+        std::fprintf(stderr, "davit_model: FAIL %s\n", miss.c_str());
+    return verdict.misses.empty() ? 0 : 3;
 }

@@ -36,8 +36,18 @@ ReferenceSample reference_pixel(const Job &job, const Source &source, int face, 
 {
     const Params &params = job.params;
     const int32_t *m = job.face_m[face];
-    double s = double(2 * (i - params.P) + 1 - params.F) / params.F;
-    double t = double(2 * (j - params.P) + 1 - params.F) / params.F;
+    auto coordinate = [&](int index) { return double(2 * (index - params.P) + 1 - params.F) / params.F; };
+    double s = coordinate(i);
+    double t = coordinate(j);
+
+    // exact tangent and footprint factor in equi-angular spacing
+    double factor = 1;
+    if (job_spacing(job) == 1) {
+        auto derivative = [](double x) { return pi / 4 * (1 + std::pow(std::tan(pi / 4 * x), 2)); };
+        factor = (derivative(coordinate(block_centre_column(i))) + derivative(t)) / 2;
+        s = std::tan(pi / 4 * s);
+        t = std::tan(pi / 4 * t);
+    }
     double X = (m[0] * s + m[1] * t + m[2]) / 65536.0;
     double Y = (m[3] * s + m[4] * t + m[5]) / 65536.0;
     double Z = (m[6] * s + m[7] * t + m[8]) / 65536.0;
@@ -50,7 +60,7 @@ ReferenceSample reference_pixel(const Job &job, const Source &source, int face, 
     double v = (0.5 - lat / pi) * params.H - 0.5;
 
     int taps = 1 << foot.ntap_log2;
-    double C = params.W / (pi * params.F);
+    double C = params.W / (pi * params.F) * factor;
     double D = foot.clamped ? n : taps * rho;
     double step = D > 0 ? C / D : 0;
 
@@ -138,7 +148,7 @@ JobResult run_job(const Job &job, const Source &source, const RunOptions &option
     std::vector<L1Cache> lanes(4, L1Cache(job.cache));
     std::vector<MissEvent> misses;
 
-    double error_y = 0, error_c = 0;
+    double error_y = 0, error_cb = 0, error_cr = 0;
     int worst = 0;
     std::vector<TracePoint> word_trace;
 
@@ -187,7 +197,8 @@ JobResult run_job(const Job &job, const Source &source, const RunOptions &option
                     if ((i & 1) == 0) {
                         int delta_cb = std::abs(int(trace.out_cb) - quantize(ref.cb));
                         int delta_cr = std::abs(int(trace.out_cr) - quantize(ref.cr));
-                        error_c += double(delta_cb) * delta_cb + double(delta_cr) * delta_cr;
+                        error_cb += double(delta_cb) * delta_cb;
+                        error_cr += double(delta_cr) * delta_cr;
                         worst = std::max(worst, std::max(delta_cb, delta_cr));
                     }
                 }
@@ -233,13 +244,57 @@ JobResult run_job(const Job &job, const Source &source, const RunOptions &option
         double samples_c = samples_y;
         result.have_quality = true;
         result.quality.mse_y = error_y / samples_y;
-        result.quality.mse_c = error_c / samples_c;
+        result.quality.mse_c = (error_cb + error_cr) / samples_c;
+        result.quality.mse_cb = error_cb / (samples_c / 2);
+        result.quality.mse_cr = error_cr / (samples_c / 2);
         auto psnr = [](double mse) { return mse > 0 ? 10 * std::log10(255.0 * 255.0 / mse) : 999.0; };
         result.quality.psnr_y = psnr(result.quality.mse_y);
         result.quality.psnr_c = psnr(result.quality.mse_c);
+        result.quality.psnr_cb = psnr(result.quality.mse_cb);
+        result.quality.psnr_cr = psnr(result.quality.mse_cr);
         result.quality.worst = worst;
     }
+
+    // tangent error of the build, whatever the job's spacing
+    result.spacing = job_spacing(job);
+    if (equiangular_build(params)) {
+        result.have_tangent = true;
+        result.tangent_error = tangent_error(params, job.tangent);
+    }
     return result;
+}
+
+QualityVerdict judge_quality(const Job &job, const JobResult &result)
+{
+    QualityVerdict verdict;
+    char line[160];
+
+    // tangent bar wherever the build evaluates the tangent
+    if (result.have_tangent) {
+        verdict.tangent_judged = true;
+        verdict.tangent_pass = result.tangent_error <= tangent_bar_lsb;
+        if (!verdict.tangent_pass) {
+            std::snprintf(line, sizeof line, "tangent error %.3f LSB of Q1.16 above %.0f LSB", result.tangent_error,
+                          tangent_bar_lsb);
+            verdict.misses.push_back(line);
+        }
+    }
+
+    // PSNR bar of equi-angular jobs at full size
+    const Params &params = job.params;
+    const Params full = Params::full();
+    bool full_size = params.W == full.W && params.H == full.H && params.F == full.F && params.P == full.P;
+    verdict.psnr_applies = result.spacing == 1 && full_size;
+    if (verdict.psnr_applies && result.have_quality) {
+        verdict.psnr_judged = true;
+        verdict.psnr_pass = result.quality.psnr_y >= equiangular_psnr_bar;
+        if (!verdict.psnr_pass) {
+            std::snprintf(line, sizeof line, "equi-angular PSNR Y %.2f dB below %.0f dB", result.quality.psnr_y,
+                          equiangular_psnr_bar);
+            verdict.misses.push_back(line);
+        }
+    }
+    return verdict;
 }
 
 // files

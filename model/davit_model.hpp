@@ -26,7 +26,16 @@ struct Params {
 
     static Params full() { return Params(); }
     static Params short_frame() { return Params{128, 64, 32, 8, 16, 16}; }
+    static Params short_f64() { return Params{128, 64, 64, 8, 16, 16}; }
 };
+
+// equi-angular tangent coefficients, one row per segment of |A|
+struct TangentRow {
+    int32_t K3, K2, K1, K0, J3;
+};
+constexpr int tangent_segments = 10;
+constexpr int64_t tangent_limit = 81920;  // |A| of 1.25 in Q1.16
+const TangentRow *tangent_table();
 
 // cache geometry
 struct CacheGeometry {
@@ -47,9 +56,10 @@ struct Job {
     Params params;
     CacheGeometry cache;
     int block_order = 0;  // 0 raster, 1 serpentine
-    int spacing = 0;      // 0 cube, 1 equi-angular (reserved)
+    int spacing = 0;      // 0 cube, 1 equi-angular
     uint32_t cq = 0;
     int32_t face_m[6][9];
+    const TangentRow *tangent = tangent_table();  // replaced only by tests
 
     explicit Job(const Params &p = Params());
 };
@@ -62,6 +72,16 @@ uint32_t recip_table(int k);
 const int32_t *default_matrix(int face);
 constexpr int cordic_iterations = 18;
 constexpr int64_t kinv = 39797;
+
+// equi-angular spacing
+bool equiangular_build(const Params &params);
+int job_spacing(const Job &job);
+int64_t equi_step(int64_t x, int64_t y, int64_t c);
+int64_t equi_tangent(int64_t A, const TangentRow *table = tangent_table());
+int64_t equi_derivative(int64_t A, const TangentRow *table = tangent_table());
+uint32_t equi_scale(uint32_t cq, int64_t A_c, int64_t B, const TangentRow *table = tangent_table());
+int block_centre_column(int i);
+double tangent_error(const Params &params, const TangentRow *table = tangent_table());
 
 // stage results
 struct World {
@@ -101,13 +121,14 @@ struct TapValue {
 
 // stages
 int64_t face_coord(int index, const Params &params);
-void direction(int64_t A, int64_t B, int spacing, int64_t &s, int64_t &t);
+void direction(int64_t A, int64_t B, int spacing, int64_t &s, int64_t &t,
+               const TangentRow *table = tangent_table());
 World rotate(const int32_t m[9], int64_t s, int64_t t);
 Cordic cordic_vectoring(int64_t x, int64_t y, int64_t z);
 int64_t cordic_magnitude(int64_t x_final);
 Angles angles(const World &world);
 SourcePos source_pos(int64_t lon, int64_t lat, const Params &params);
-Footprint footprint(int64_t rho, int64_t n, uint32_t cq);
+Footprint footprint(int64_t rho, int64_t n, uint32_t cq, bool scaled = false);
 int64_t tap_u(int64_t u, int m, int ntap_log2, uint32_t step);
 Quad tap_quad(int64_t x, int64_t y, const Params &params);
 TapValue bilinear(const Quad &quad, const uint32_t words[4]);
@@ -186,6 +207,7 @@ struct TapTrace {
 struct PixelTrace {
     int lane, face, i, j;
     int64_t A, B, s, t;
+    uint32_t scale;  // S of the row in equi-angular spacing, else 0
     World world;
     Angles angles;
     SourcePos pos;
@@ -234,9 +256,9 @@ struct SdramCost {
 SdramCost sdram_cost(const Params &params, const SdramTiming &timing, uint64_t tile_reads);
 
 struct Quality {
-    double psnr_y, psnr_c;
+    double psnr_y, psnr_c, psnr_cb, psnr_cr;
     int worst;
-    double mse_y, mse_c;
+    double mse_y, mse_c, mse_cb, mse_cr;
 };
 
 struct JobResult {
@@ -247,9 +269,22 @@ struct JobResult {
     uint64_t lane_taps[4];
     uint64_t l2_hits, l2_merges, tile_reads;
     uint64_t clamped_pixels;
+    int spacing = 0;
     bool have_quality = false;
     Quality quality;
+    bool have_tangent = false;
+    double tangent_error = 0;
 };
+
+// quality bars, one line per missed bar
+constexpr double tangent_bar_lsb = 2.0;
+constexpr double equiangular_psnr_bar = 60.0;
+struct QualityVerdict {
+    bool tangent_judged = false, tangent_pass = true;
+    bool psnr_applies = false, psnr_judged = false, psnr_pass = true;
+    std::vector<std::string> misses;
+};
+QualityVerdict judge_quality(const Job &job, const JobResult &result);
 
 struct TracePoint {
     int face, i, j;

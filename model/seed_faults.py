@@ -10,6 +10,7 @@ import sys
 MODEL = "davit_model.cpp"
 JOB = "davit_job.cpp"
 TEST = "test_model.cpp"
+HEADER = "davit_model.hpp"
 
 # file, original text, faulty text
 FAULTS = [
@@ -61,6 +62,31 @@ FAULTS = [
     (JOB, "std::exp(-std::pow(std::min(lon_distance, lat_distance) / 1.2, 2))",
      "std::exp(-std::pow(std::min(lon_distance, lat_distance) / 1.3, 2))"),
     (JOB, "                            misses.push_back(", "                            if (false) misses.push_back("),
+    (MODEL, "    {42, 1465, 31493, 123985, 504},", "    {42, 1465, 31493, 123997, 504},"),
+    (MODEL, "    return (x * y + c * 32768 + 65536) >> 17;", "    return (x * y + c * 32768 + 65536) >> 16;"),
+    (MODEL, "double exact = std::tan(pi / 4 * double(A) / 65536.0) * 65536.0;",
+     "double exact = std::tan(pi / 4 * double(A + 1) / 65536.0) * 65536.0;"),
+    (MODEL, "    return A < 0 ? -p : p;", "    return A < 0 ? -p - 1 : p;"),
+    (MODEL, "equi_step(row.J3, u, 8 * int64_t(row.K2))", "equi_step(row.J3, u, 4 * int64_t(row.K2))"),
+    (MODEL, "4 * column));", "2 * column));"),
+    (MODEL, "std::llabs(last)) < tangent_limit;", "std::llabs(last)) < 65536;"),
+    (MODEL, "int64_t column = equi_step(cq >> 1, equi_derivative(A_c, table), 0);",
+     "int64_t column = equi_step(cq >> 1, equi_derivative(B, table), 0);"),
+    (MODEL, "return 16 * (i / 16) + 8;", "return 16 * (i / 16) + 7;"),
+    (MODEL, "scaled ? uint64_t(cq) * 4 : uint64_t(cq);", "scaled ? uint64_t(cq) * 2 : uint64_t(cq);"),
+    (MODEL, "foot.step = uint32_t(std::min<uint64_t>(step, 65535));", "foot.step = uint32_t(step & 65535);"),
+    (MODEL, "        t = equi_tangent(B, table);", "        t = B;"),
+    (MODEL, "        s = equi_tangent(A, table);", "        s = 2 * equi_tangent(A, table);"),
+    (MODEL, "return job.spacing == 1 && equiangular_build(job.params) ? 1 : 0;", "return job.spacing == 1 ? 1 : 0;"),
+    (JOB, "        t = std::tan(pi / 4 * t);\n", ""),
+    (JOB, "double C = params.W / (pi * params.F) * factor;", "double C = params.W / (pi * params.F);"),
+    (JOB, "result.tangent_error = tangent_error(params, job.tangent);", "result.tangent_error = tangent_error(params);"),
+    (JOB, "verdict.tangent_pass = result.tangent_error <= tangent_bar_lsb;",
+     "verdict.tangent_pass = result.tangent_error < tangent_bar_lsb;"),
+    (JOB, "verdict.psnr_pass = result.quality.psnr_y >= equiangular_psnr_bar;",
+     "verdict.psnr_pass = result.quality.psnr_y > equiangular_psnr_bar;"),
+    (HEADER, "constexpr double equiangular_psnr_bar = 60.0;", "constexpr double equiangular_psnr_bar = 59.9;"),
+    (HEADER, "constexpr double tangent_bar_lsb = 2.0;", "constexpr double tangent_bar_lsb = 2.5;"),
 ]
 
 
@@ -81,8 +107,8 @@ def run_fault(number, fault, root, work):
     if build.returncode != 0:
         return number, None, "does not build"
     try:
-        result = subprocess.run([binary, os.path.join(root, "tests", "cases")], capture_output=True, text=True,
-                                timeout=120)
+        result = subprocess.run([binary, os.path.join(root, "tests", "cases"), os.path.join(root, "doc", "arithmetic.rst")],
+                                capture_output=True, text=True, timeout=120)
         output = result.stdout
     except subprocess.TimeoutExpired:
         return number, None, "timed out"
@@ -98,7 +124,8 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     # list the checks of the clean build
-    clean = subprocess.run([os.path.join(root, "build", "model", "test_model"), os.path.join(root, "tests", "cases")],
+    doc = os.path.join(root, "doc", "arithmetic.rst")
+    clean = subprocess.run([os.path.join(root, "build", "model", "test_model"), os.path.join(root, "tests", "cases"), doc],
                            capture_output=True, text=True)
     checks = re.findall(r"^(?:PASS|FAIL) ([^:\n]+)", clean.stdout, re.M)
     if clean.returncode != 0 or not checks:
@@ -126,7 +153,8 @@ def main():
     # a missing case file is a bad input too
     empty = os.path.join(work, "no_cases")
     os.makedirs(empty, exist_ok=True)
-    absent = subprocess.run([os.path.join(root, "build", "model", "test_model"), empty], capture_output=True, text=True)
+    absent = subprocess.run([os.path.join(root, "build", "model", "test_model"), empty, doc], capture_output=True,
+                            text=True)
     failed = re.findall(r"^FAIL ([^:]+)", absent.stdout, re.M)
     if failed:
         print("missing case file: caught by %s" % ", ".join(failed))
@@ -135,10 +163,21 @@ def main():
         print("missing case file: not caught")
         missed += 1
 
+    # so is a missing arithmetic chapter
+    absent = subprocess.run([os.path.join(root, "build", "model", "test_model"), os.path.join(root, "tests", "cases"),
+                             os.path.join(empty, "arithmetic.rst")], capture_output=True, text=True)
+    failed = re.findall(r"^FAIL ([^:]+)", absent.stdout, re.M)
+    if failed:
+        print("missing arithmetic chapter: caught by %s" % ", ".join(failed))
+        caught.update(failed)
+    else:
+        print("missing arithmetic chapter: not caught")
+        missed += 1
+
     never = [check for check in checks if check not in caught]
     for check in never:
         print("never failed: %s" % check)
-    print("%d passed, %d failed" % (len(FAULTS) + 1 - missed, missed + len(never)))
+    print("%d passed, %d failed" % (len(FAULTS) + 2 - missed, missed + len(never)))
     return 1 if missed or never else 0
 
 if __name__ == "__main__":

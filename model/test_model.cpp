@@ -1,10 +1,14 @@
 // davit model unit tests
 #include "davit_model.hpp"
 
+#include <algorithm>
+#include <cctype>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <fstream>
 #include <random>
+#include <sstream>
 #include <string>
 
 using namespace davit;
@@ -263,6 +267,198 @@ void test_blocks()
     check("block order and dealing", ok);
 }
 
+// equi-angular tangent, derivative and scale
+double exact_tangent(int64_t A)
+{
+    return std::tan(pi / 4 * double(A) / 65536.0) * 65536.0;
+}
+
+double exact_derivative(double x)
+{
+    return pi / 4 * (1 + std::pow(std::tan(pi / 4 * x), 2));
+}
+
+// the scale written out from the arithmetic chapter, in 128-bit integers
+int64_t direct_scale(int64_t cq, int64_t A_c, int64_t B)
+{
+    auto step = [](__int128 x, __int128 y, __int128 c) { return int64_t((x * y + c * 32768 + 65536) >> 17); };
+    int64_t column = step(cq >> 1, equi_derivative(A_c), 0);
+    return step(cq >> 1, equi_derivative(B), 4 * column);
+}
+
+void test_tangent_table(const std::string &doc)
+{
+    std::ifstream in(doc);
+    std::string line;
+    bool inside = false;
+    int rows = 0;
+    bool equal = true;
+    while (std::getline(in, line)) {
+        if (line.find(".. tangent-table begin") == 0)
+            inside = true;
+        else if (line.find(".. tangent-table end") == 0)
+            inside = false;
+        else if (inside && !line.empty() && std::isdigit((unsigned char)line[0])) {
+            std::istringstream fields(line);
+            int segment;
+            TangentRow row;
+            if (!(fields >> segment >> row.K3 >> row.K2 >> row.K1 >> row.K0 >> row.J3) || segment != rows ||
+                segment >= tangent_segments) {
+                equal = false;
+                break;
+            }
+            const TangentRow &model = tangent_table()[segment];
+            equal = equal && model.K3 == row.K3 && model.K2 == row.K2 && model.K1 == row.K1 && model.K0 == row.K0 &&
+                    model.J3 == row.J3;
+            rows++;
+        }
+    }
+    check("tangent table equals the arithmetic chapter", equal && rows == tangent_segments,
+          doc + format(": %.0f rows read", rows));
+
+    // every intermediate of both chains over the whole table range
+    bool fits = true;
+    auto narrow = [](int64_t value) { return value >= -(1 << 17) && value < (1 << 17); };
+    for (int64_t a = 0; a < tangent_limit && fits; a++) {
+        const TangentRow &row = tangent_table()[a >> 13];
+        int64_t u = ((a & 8191) - 4096) * 16;
+        int64_t first = equi_step(row.K3, u, row.K2);
+        int64_t second = equi_step(first, u, row.K1);
+        int64_t slope = equi_step(row.J3, u, 8 * int64_t(row.K2));
+        fits = narrow(u) && narrow(first) && narrow(second) && narrow(equi_step(second, u, row.K0)) &&
+               narrow(slope) && narrow(equi_step(slope, u, 4 * int64_t(row.K1)));
+        if (!fits)
+            check("tangent chains fit 18 bits", false, format("|A| %.0f", double(a)));
+    }
+    if (fits)
+        check("tangent chains fit 18 bits", true);
+}
+
+void test_equiangular()
+{
+    for (Params params : {Params::full(), Params::short_f64()}) {
+        std::string size = "F " + std::to_string(params.F) + " P " + std::to_string(params.P);
+        int FP = params.FP();
+        check(("padded face below 1.25 at " + size).c_str(), equiangular_build(params));
+
+        double worst = 0, worst_slope = 0;
+        bool odd = true;
+        for (int index = 0; index < FP; index++) {
+            int64_t A = face_coord(index, params);
+            worst = std::max(worst, std::fabs(equi_tangent(A) - exact_tangent(A)));
+            double slope = 8.0 * equi_derivative(A) / 262144.0;
+            double exact = exact_derivative(double(A) / 65536.0);
+            worst_slope = std::max(worst_slope, std::fabs(slope - exact) / exact);
+            if (A == -face_coord(FP - 1 - index, params))
+                odd = odd && equi_tangent(-A) == -equi_tangent(A) && equi_derivative(-A) == equi_derivative(A);
+        }
+        check(("tangent within 2 LSB over the padded face at " + size).c_str(), worst <= 2.0,
+              format("worst %.3f LSB", worst));
+        check(("tangent report over the padded face at " + size).c_str(), tangent_error(params) == worst,
+              format("report %.3f, test %.3f", tangent_error(params), worst));
+        check(("tangent odd and derivative even at " + size).c_str(), odd);
+        check(("derivative within 0.1% of exact at " + size).c_str(), worst_slope <= 0.001,
+              format("worst %.4f%%", worst_slope * 100));
+
+        // scale at the band corner, where both derivatives are largest
+        int64_t edge = face_coord(0, params);
+        double factor = exact_derivative(double(edge) / 65536.0);
+        bool scale_ok = true;
+        std::string detail;
+        for (uint32_t cq : {default_cq(params), (1u << 18) - 1}) {
+            uint32_t scale = equi_scale(cq, edge, edge);
+            int64_t direct = direct_scale(cq, edge, edge);
+            double exact = double(cq) / 4 * factor;
+            scale_ok = scale_ok && scale == direct && scale < (1u << 18) && std::fabs(scale - exact) <= 0.001 * exact;
+            detail += format("CQ %.0f S %.0f direct %.0f ", cq, scale, double(direct)) +
+                      format("exact %.1f; ", exact);
+        }
+        check(("scale at the band edge at " + size).c_str(), scale_ok, detail);
+    }
+
+    // scale of a mixed row against the direct evaluation over the whole face
+    Params params = Params::full();
+    bool mixed = true;
+    for (int i = 0; i < params.FP() && mixed; i += 7) {
+        for (int j = 0; j < params.FP() && mixed; j += 5) {
+            int64_t A_c = face_coord(block_centre_column(i), params);
+            int64_t B = face_coord(j, params);
+            mixed = equi_scale((1u << 18) - 1, A_c, B) == direct_scale((1 << 18) - 1, A_c, B);
+        }
+    }
+    check("scale of every row equals the direct evaluation", mixed);
+    check("block centre column", block_centre_column(0) == 8 && block_centre_column(15) == 8 &&
+                                     block_centre_column(16) == 24 && block_centre_column(495) == 488);
+
+    // footprint step with S, at the equator and with four taps
+    uint32_t cq = default_cq(params);
+    uint32_t centre = equi_scale(cq, 0, 0);
+    double C = params.W / (pi * params.F) * 256;
+    Footprint flat = footprint(1 << 18, 1 << 18, centre, true);
+    check("footprint step with S at the face centre", std::fabs(flat.step - C * pi / 4) <= 0.01 * C * pi / 4,
+          format("step %.0f, exact %.2f", flat.step, C * pi / 4));
+    Footprint four = footprint(1 << 18, 3 << 18, centre, true);
+    uint64_t direct = (uint64_t(centre) * 4 * recip_table(four.k) + (uint64_t(1) << (four.e + 1))) >> (four.e + 2);
+    check("footprint step with S at four taps", four.ntap_log2 == 2 && four.step == direct,
+          format("step %.0f direct %.0f", four.step, double(direct)));
+    Footprint same_cube = footprint(1 << 18, 3 << 18, 83444, false);
+    Footprint same_scaled = footprint(1 << 18, 3 << 18, 83444 / 4, true);
+    check("footprint with S equal to CQ/4 equals cube", same_cube.step == same_scaled.step,
+          format("cube %.0f scaled %.0f", same_cube.step, same_scaled.step));
+    Footprint wide = footprint(1 << 12, 1 << 12, (1u << 18) - 1, true);
+    check("footprint step saturates", wide.step == 65535, format("step %.0f", wide.step));
+
+    // one pixel through the lane
+    Job job(params);
+    job.spacing = 1;
+    Source source = make_source(params, Pattern::grid);
+    PixelTrace trace;
+    compute_pixel(job, source, 4, 37, 300, trace);
+    check("pixel direction is the tangent", trace.s == equi_tangent(trace.A) && trace.t == equi_tangent(trace.B),
+          format("s %.0f t %.0f", double(trace.s), double(trace.t)));
+    uint32_t row_scale = equi_scale(job.cq, face_coord(40, params), trace.B);
+    Footprint expected = footprint(trace.angles.rho, trace.angles.n, row_scale, true);
+    check("pixel takes the scale of column 8 of its block", trace.scale == row_scale && trace.foot.step == expected.step,
+          format("S %.0f expected %.0f", trace.scale, row_scale));
+
+    // short frame without the tangent logic, run only when that holds because its |B| is outside the table
+    Job narrow(Params::short_frame());
+    narrow.spacing = 1;
+    bool cube = !equiangular_build(narrow.params) && job_spacing(narrow) == 0;
+    if (cube) {
+        Source short_source = make_source(narrow.params, Pattern::grid);
+        RunOptions options;
+        options.reference = false;
+        JobResult equi = run_job(narrow, short_source, options);
+        narrow.spacing = 0;
+        JobResult plain = run_job(narrow, short_source, options);
+        cube = equi.faces == plain.faces && equi.spacing == 0 && !equi.have_tangent;
+    }
+    check("short F 32 build treats spacing as cube", cube);
+}
+
+// quality bars
+void test_verdict()
+{
+    Job job(Params::full());
+    job.spacing = 1;
+    JobResult result;
+    result.spacing = 1;
+    result.have_quality = true;
+    result.quality.psnr_y = 60.0;
+    result.have_tangent = true;
+    result.tangent_error = 2.0;
+    QualityVerdict pass = judge_quality(job, result);
+    result.quality.psnr_y = 59.99;
+    QualityVerdict low = judge_quality(job, result);
+    result.quality.psnr_y = 63;
+    result.tangent_error = 2.01;
+    QualityVerdict rough = judge_quality(job, result);
+    check("verdict passes at the bars", pass.misses.empty() && pass.psnr_judged && pass.tangent_judged);
+    check("verdict fails below 60 dB", low.misses.size() == 1 && !low.psnr_pass);
+    check("verdict fails above 2 LSB", rough.misses.size() == 1 && !rough.tangent_pass);
+}
+
 // end-to-end short frame
 void test_job(const std::string &cases)
 {
@@ -318,30 +514,98 @@ void test_job(const std::string &cases)
     check("frame number recovered from faces", recovered);
 }
 
-// stage widths at full size
+// equi-angular jobs at full size and at F 64
+void test_equiangular_jobs(const std::string &cases)
+{
+    Params params = Params::short_f64();
+    Source source;
+    source.params = params;
+    std::string error;
+    bool loaded = read_hex(cases + "/short_grid.hex", source.words, error);
+    check("short grid case loads for F 64", loaded && source.words.size() == size_t(params.W) * params.H / 2, error);
+    if (!loaded)
+        return;
+
+    Job job(params);
+    job.spacing = 1;
+    RunOptions options;
+    JobResult raster = run_job(job, source, options);
+    check("F 64 equi-angular job PSNR Y at least 55 dB", raster.spacing == 1 && raster.quality.psnr_y >= 55,
+          format("%.2f dB", raster.quality.psnr_y));
+    check("F 64 equi-angular job PSNR C at least 60 dB", raster.quality.psnr_c >= 60,
+          format("%.2f dB", raster.quality.psnr_c));
+    check("F 64 equi-angular job worst error at most 2", raster.quality.worst <= 2,
+          format("%.0f", raster.quality.worst));
+    job.block_order = 1;
+    options.reference = false;
+    JobResult serpentine = run_job(job, source, options);
+    check("F 64 equi-angular faces do not depend on block order", serpentine.faces == raster.faces);
+    job.spacing = 0;
+    JobResult cube = run_job(job, source, options);
+    check("F 64 spacings give different faces", cube.faces != serpentine.faces);
+
+    // full size, with the bars
+    Job full(Params::full());
+    full.spacing = 1;
+    Source grid = make_source(full.params, Pattern::grid);
+    RunOptions reference;
+    JobResult result = run_job(full, grid, reference);
+    QualityVerdict verdict = judge_quality(full, result);
+    check("full-size equi-angular job meets the bars", verdict.misses.empty() && verdict.psnr_judged &&
+                                                           verdict.tangent_judged,
+          format("PSNR Y %.2f dB, tangent %.3f LSB", result.quality.psnr_y, result.tangent_error));
+
+    // a tangent table 3 LSB off in one segment
+    TangentRow rough[tangent_segments];
+    std::copy(tangent_table(), tangent_table() + tangent_segments, rough);
+    rough[4].K0 += 12;
+    full.tangent = rough;
+    reference.reference = false;
+    JobResult perturbed = run_job(full, grid, reference);
+    QualityVerdict caught = judge_quality(full, perturbed);
+    check("a perturbed tangent table misses the tangent bar", !caught.tangent_pass && !caught.psnr_judged,
+          format("tangent %.3f LSB", perturbed.tangent_error));
+}
+
+// stage widths at full size and in equi-angular spacing
 void test_widths()
 {
-    Params params = Params::full();
-    Job job(params);
-    Source source = make_source(params, Pattern::bars);
-    bool ok = true;
-    std::string where;
-    PixelTrace trace;
-    for (int face = 0; face < 6 && ok; face++) {
-        for (int j = 0; j < params.FP() && ok; j++) {
-            for (int i = 0; i < params.FP() && ok; i++) {
-                compute_pixel(job, source, face, i, j, trace);
-                ok = std::llabs(trace.A) < (1 << 17) && std::llabs(trace.world.X) < (1 << 19) &&
-                     std::llabs(trace.world.Y) < (1 << 19) && std::llabs(trace.world.Z) < (1 << 19) &&
-                     trace.angles.rho >= 0 && trace.angles.rho < (1 << 23) && trace.angles.n < (1 << 23) &&
-                     std::llabs(trace.angles.lat) <= (1 << 22) && std::llabs(trace.pos.u) < (1 << 19) &&
-                     std::llabs(trace.pos.v) < (1 << 19) && trace.foot.step < 65535;
-                if (!ok)
-                    where = format("face %.0f i %.0f j %.0f", face, i, j);
+    struct Case {
+        Params params;
+        int spacing;
+        const char *name;
+    };
+    const Case cases[] = {
+        {Params::full(), 0, "stage values fit their widths at full size"},
+        {Params::full(), 1, "stage values fit their widths in equi-angular spacing at full size"},
+        {Params::short_f64(), 1, "stage values fit their widths in equi-angular spacing at F 64"},
+    };
+    for (const Case &item : cases) {
+        const Params &params = item.params;
+        Job job(params);
+        job.spacing = item.spacing;
+        Source source = make_source(params, Pattern::bars);
+        bool ok = true;
+        std::string where;
+        PixelTrace trace;
+        for (int face = 0; face < 6 && ok; face++) {
+            for (int j = 0; j < params.FP() && ok; j++) {
+                for (int i = 0; i < params.FP() && ok; i++) {
+                    compute_pixel(job, source, face, i, j, trace);
+                    ok = std::llabs(trace.A) < (1 << 17) && std::llabs(trace.s) < 98304 &&
+                         std::llabs(trace.t) < 98304 && trace.scale < (1u << 18) &&
+                         std::llabs(trace.world.X) < (1 << 19) && std::llabs(trace.world.Y) < (1 << 19) &&
+                         std::llabs(trace.world.Z) < (1 << 19) && trace.angles.rho >= 0 &&
+                         trace.angles.rho < (1 << 23) && trace.angles.n < (1 << 23) &&
+                         std::llabs(trace.angles.lat) <= (1 << 22) && std::llabs(trace.pos.u) < (1 << 19) &&
+                         std::llabs(trace.pos.v) < (1 << 19) && trace.foot.step < 65535;
+                    if (!ok)
+                        where = format("face %.0f i %.0f j %.0f", face, i, j);
+                }
             }
         }
+        check(item.name, ok, where);
     }
-    check("stage values fit their widths at full size", ok, where);
 }
 
 }  // namespace
@@ -349,6 +613,7 @@ void test_widths()
 int main(int argc, char **argv)
 {
     std::string cases = argc > 1 ? argv[1] : "tests/cases";
+    std::string doc = argc > 2 ? argv[2] : "doc/arithmetic.rst";
     std::printf("test_model: angles\n");
     test_cordic();
     std::printf("test_model: face coordinate and footprint\n");
@@ -360,8 +625,14 @@ int main(int argc, char **argv)
     test_l1();
     test_l2();
     test_blocks();
+    std::printf("test_model: equi-angular tangent, derivative and scale\n");
+    test_tangent_table(doc);
+    test_equiangular();
+    test_verdict();
     std::printf("test_model: short-frame job\n");
     test_job(cases);
+    std::printf("test_model: equi-angular jobs\n");
+    test_equiangular_jobs(cases);
     std::printf("test_model: full-size widths\n");
     test_widths();
     std::printf("%d passed, %d failed\n", passed, failed);
