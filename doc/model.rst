@@ -40,11 +40,12 @@ of them.
 =========================== ========================================================
 Option                      Effect
 =========================== ========================================================
-``--size full|short``       1920x960 with ``F = 480``, or 128x64 with ``F = 32``
+``--size``                  ``full`` (1920x960, ``F = 480``), ``short`` (128x64,
+                            ``F = 32``) or ``short-f64`` (128x64, ``F = 64``)
 ``--W --H --F --P``         override single sizes
 ``--tile WxH``              source tile in pixels (default ``16x16``)
 ``--order``                 ``raster`` or ``serpentine`` (default, as ``BLOCK_ORDER``)
-``--spacing``               ``cube`` or ``equiangular`` (reserved, gives cube)
+``--spacing``               ``cube`` (default) or ``equiangular``, as ``SPACING``
 ``--cq``                    ``CQ`` register (default ``round(2^16*W/(pi*F))``)
 ``--matrices file``         the 54 ``FACE_M`` coefficients as decimal Q1.16 numbers,
                             face by face and row by row
@@ -54,9 +55,24 @@ Option                      Effect
 ``--trace-all``             trace every pixel
 ``--trace-file file``       write the trace to a file instead of stdout
 ``--l2-skew n``             delay lane ``k`` by ``k*n`` lookups on the way to the L2
-``--constants``             print ``RF``, ``CQ``, ``KINV`` and the ``atan`` and ``T``
-                            tables, then exit
+``--constants``             print ``RF``, ``CQ``, ``KINV`` and the ``atan``, ``T`` and
+                            tangent tables, then exit
+``--perturb-tangent g,K,d`` add ``d`` to coefficient ``K`` (``K3``, ``K2``, ``K1``,
+                            ``K0`` or ``J3``) of tangent segment ``g``, for testing
+                            the quality bars only
 =========================== ========================================================
+
+Equi-angular spacing needs a padded face below ``|A|`` of 1.25. The
+``short`` preset reaches 1.469, so with ``--spacing equiangular`` it says
+so on stderr and runs in cube spacing, as such a build of the RTL does. Use
+``short-f64`` for short equi-angular jobs. It keeps the 128x64 source and
+gives ``FP = 80``, and the ``short`` source files serve both presets. A
+short equi-angular job for a testbench is run like this:
+
+.. code-block:: text
+
+   build/model/davit_model --size short-f64 --spacing equiangular \
+       --source build/model/sources/short_grid.hex --no-reference --out dir
 
 The L1 keeps 8,192 words and the L2 40 KB whatever the tile size, so a
 16x16 tile gives 64 L1 lines (16 sets of 4 ways) and 80 L2 tiles (16 sets of
@@ -77,6 +93,7 @@ lines on stdout. The keys that a testbench compares are these:
 ===================================== ===========================================
 Key                                   Meaning
 ===================================== ===========================================
+``spacing``                           ``cube`` or ``equiangular``, as run
 ``lane_misses0`` .. ``lane_misses3``  L1 misses of each lane, exact
 ``lane_lookups0`` .. ``3``            L1 lookups of each lane
 ``lane_taps0`` .. ``3``               taps of each lane
@@ -84,7 +101,13 @@ Key                                   Meaning
 ``tile_reads``                        SDRAM tile reads, estimate
 ``source_reads``                      ``tile_reads`` over the tiles of one source
 ``psnr_y``, ``psnr_c``                PSNR in dB of luma and of Cb and Cr together
+``psnr_cb``, ``psnr_cr``              PSNR in dB of each chroma channel
 ``worst_error``                       largest absolute error of any sample, in codes
+``tangent_error_lsb``                 largest tangent error over the padded face,
+                                      in LSB of Q1.16
+``tangent_bar``, ``psnr_bar``         ``pass``, ``fail``, ``none`` where the bar
+                                      does not apply, or ``skipped`` (PSNR bar
+                                      under ``--no-reference``)
 ``sdram_*``                           SDRAM cycle cost, see the tile study
 ``runtime_s``                         wall time of the job
 ===================================== ===========================================
@@ -140,7 +163,8 @@ words:
    trace 4 20 21 word address=5122 data=6b8fab6b
 
 The ``tap`` line also gives the four quad words and the three Q.16 tap
-values. A ``tile`` line is one L1 lookup in program order, and the line
+values. In equi-angular spacing ``s`` and ``t`` are the tangents, and the
+``foot`` line ends with the row's scale (``S=9823``, UQ4.14). A ``tile`` line is one L1 lookup in program order, and the line
 number is ``set*4 + way``. The ``word`` line comes after the job, when both
 pixels of the pair are known. The lines above are from
 ``--size short --pattern grid --trace 4,20,21``.
@@ -151,10 +175,15 @@ Library
 ``model/davit_model.hpp`` declares one function per datapath stage
 (``face_coord``, ``direction``, ``rotate``, ``cordic_vectoring``,
 ``angles``, ``source_pos``, ``footprint``, ``tap_u``, ``tap_quad``,
-``bilinear``, ``accumulate``, ``pack_pair``), the tile lookup order
+``bilinear``, ``accumulate``, ``pack_pair``), the equi-angular steps
+(``equi_tangent``, ``equi_derivative``, ``equi_scale``, with
+``block_centre_column`` giving the column of ``A_c``), the tile lookup order
 (``quad_tiles``), the caches (``L1Cache``, ``L2Cache``), the block order
 (``block_sequence``) and a whole job (``run_job``). ``compute_pixel`` fills
-a ``PixelTrace`` with every stage of one pixel and needs no cache. A
+a ``PixelTrace`` with every stage of one pixel and needs no cache, in the
+spacing that ``job_spacing`` gives for the job. The tangent table in
+``model/davit_model.cpp`` is generated by ``tools/tangent_table.py --format
+cpp``. A
 Verilator testbench compiles with ``-Imodel`` and links
 ``build/model/libdavit_model.a``. Values are held in ``int64_t``, and the
 unit tests check that no stage value exceeds the width
@@ -166,31 +195,52 @@ Image quality
 The reference resampler uses the exact face coordinate, the matrices as real
 numbers, ``atan2``, ``hypot``, ``C = W/(pi*F)`` and bilinear interpolation in
 double, at the model's tap count and clamp decision, with the same row clamp
-and column wrap. Its samples are rounded to 8 bits before the comparison, so
+and column wrap. In equi-angular spacing it takes ``s = tan(pi/4 x A)`` and
+``t = tan(pi/4 x B)`` of the exact coordinates and multiplies ``C`` by the
+exact factor ``G = (D(A_c) + D(B))/2``, with
+``D(x) = (pi/4)(1 + tan^2(pi/4 x))`` and ``A_c`` at column 8 of the
+pixel's block. Its samples are rounded to 8 bits before the comparison, so
 ``worst_error`` is a whole number of codes. Every sample of the padded faces
 counts, the band included.
 
+The tangent error is taken over every ``A`` of the padded face, whatever
+the spacing of the job, against ``tan(pi/4 x A)`` in double. A build
+without the tangent (``short``) reports none.
+
+Two bars are judged, and a missed bar prints a ``FAIL`` line on stderr and
+makes the tool exit with status 3 after it has written its files:
+
+* the tangent error must stay within 2 LSB of Q1.16, in every build that
+  has the tangent;
+* an equi-angular job at full size must reach 60 dB in Y. With
+  ``--no-reference`` this bar is not judged, and the tool says so.
+
+``--perturb-tangent 4,K1,2000`` shows both bars failing (242 LSB and
+40.94 dB at full size).
+
 A full-size job on the grid source (serpentine order, 16x16 tiles) gives:
 
-==================================== ==========================
-Figure                               Value
-==================================== ==========================
-PSNR Y                               63.10 dB
-PSNR Cb and Cr                       74.65 dB
-Worst error                          4
-L1 misses, lanes 0 to 3              5862, 5872, 6137, 6123
-L2 hits, merges                      12849, 5
-SDRAM tile reads                     11140 (1.547 source reads)
-Run time                             3 to 4 s
-==================================== ==========================
+==================================== ========================== ==========================
+Figure                               Cube                       Equi-angular
+==================================== ========================== ==========================
+PSNR Y                               63.10 dB                   63.09 dB
+PSNR Cb and Cr                       74.65 dB                   79.88 dB
+PSNR Cb, Cr                          72.25 dB, 80.42 dB         80.44 dB, 79.39 dB
+Worst error                          4                          2
+Tangent error                        0.827 LSB                  0.827 LSB
+L1 misses, lanes 0 to 3              5862, 5872, 6137, 6123     6308, 6308, 6680, 6663
+L2 hits, merges                      12849, 5                   13588, 4
+SDRAM tile reads                     11140 (1.547 source reads) 12367 (1.718 source reads)
+Taps per pixel                       2.23                       2.33
+Run time                             2 s                        2 s
+==================================== ========================== ==========================
 
-The worst errors lie within a few pixels of the poles. There the longitude
+``runs/equiangular`` records these runs. The worst errors lie within a few pixels of the poles. There the longitude
 comes from ``X`` and ``Z`` of a few hundred LSB, so its quantization moves
 the taps by a fraction of a pixel across the grid's converging lines.
 
 Note that ``N = 1`` needs ``n <= rho``, which holds only where the latitude
-rounds to zero. With the cube matrices no pixel takes one tap, and the
-average is 2.23 taps per pixel at full size.
+rounds to zero. With the cube matrices no pixel takes one tap.
 
 L2 estimate
 -----------
@@ -209,21 +259,51 @@ drift apart, so its figures differ. In the full-size job of
 Tests
 -----
 
-``make test-model`` runs ``test_model`` in about five seconds. It checks the
+``make test-model`` first compares the tangent rows of
+``model/davit_model.cpp`` with the output of ``tools/tangent_table.py
+--format cpp`` and then runs ``test_model`` in about seven seconds. It checks the
 CORDIC against ``atan2`` and ``hypot`` (longitude within ``256/rho``, latitude
 within 128 LSB of a ``2^24`` turn, ``rho`` within 12 and ``n`` within 24 LSB
 of Q5.18), face-coordinate symmetry, band pixels beyond 1, ``N`` and
 ``step`` at known points, tap positions, clamping, wrap and packing, the L1
 FIFO on a handmade request stream, L2 merging and replacement, the block
 order, and a short-frame job on ``tests/cases/short_grid.hex`` that must
-reach 50 dB in Y and 60 dB in chroma with a worst error of at most 2. The
-last line is ``N passed, N failed``.
+reach 50 dB in Y and 60 dB in chroma with a worst error of at most 2.
 
-``make model-faults`` builds 41 copies of the model, each with one seeded
-fault (a wrong constant, shift, comparison, clamp, replacement pointer or
-order), runs the tests on each, and also runs them without the case file. It
-fails unless every fault is caught and every check fails at least once. It
-runs outside CI and takes about three minutes.
+For equi-angular spacing it checks the following:
+
+* the tangent table against the table of the arithmetic chapter, which
+  ``test_model`` reads from ``doc/arithmetic.rst`` (its second argument),
+  and every intermediate of both chains within 18 bits signed;
+* over every ``A`` of the full-size and the ``F`` 64, ``P`` 8 padded faces,
+  the tangent within 2 LSB of ``tan(pi/4 x A)``, the reported tangent error,
+  odd symmetry of the tangent and even symmetry of ``q``, and ``8*q/2^18``
+  within 0.1% of the exact derivative;
+* ``S`` at the band corner for the default ``CQ`` and for ``2^18 - 1``,
+  below ``2^18``, equal to the formula evaluated in 128-bit integers and
+  within 0.1% of ``CQ x G``, and ``S`` of sampled rows equal to that formula;
+* the footprint step with ``S`` at the face centre, at four taps, against the
+  cube step where ``S = CQ/4``, and its saturation;
+* a pixel's tangents and the scale of column 8 of its block, the ``short``
+  build falling back to cube spacing, and the quality bars at their limits;
+* an ``F`` 64 equi-angular job on the case file (55 dB in Y, 60 dB in
+  chroma, worst error at most 2, the same faces in both block orders and
+  faces unlike the cube ones), a full-size equi-angular job that meets both
+  bars, and a table 3 LSB off in one segment that misses the tangent bar;
+* the stage widths at full size and at ``F`` 64 in equi-angular spacing,
+  with ``|s|`` and ``|t|`` below the rotation bound of 1.5 and ``S`` below
+  ``2^18``.
+
+The last line is ``N passed, N failed``.
+
+``make model-faults`` builds 62 copies of the model, each with one seeded
+fault (a wrong constant, shift, comparison, clamp, replacement pointer,
+order, table entry or bar), runs the tests on each, and also runs them
+without the case file and without the arithmetic chapter. It fails unless
+every fault is caught and every check fails at least once. It runs outside
+CI and takes about four minutes.
 
 Outside CI, ``make model-job`` runs the full-size job on the grid source into
-``build/model/job/``, and ``make model-study`` runs the tile study.
+``build/model/job/``, ``make model-job-equiangular`` runs it in equi-angular
+spacing into ``build/model/job-equiangular/``, and ``make model-study`` runs
+the tile study.
