@@ -57,16 +57,19 @@ Multiplier budget
 ========== ======================================== ======== ===== =========
 Row        Use per lane                             Per lane Total Of 52
 ========== ======================================== ======== ===== =========
-10         direction generator                      0        0     0
+10         tangent evaluator of the direction       1        4     4
+           generator
 34         rotation, CORDIC gains, source           13       52    52
            coordinates, footprint
 58         filter taps and weights                  9        36    36
-all                                                 22       88    of 156
+all                                                 23       92    of 156
 ========== ======================================== ======== ===== =========
 
-The counts are those of the synthesized netlist (``make synth``) and of
-runs/pnr/run9. The architecture plan gave each lane 2 multipliers in row 10,
-12 in row 34 and 10 in row 58, and the RTL needs none, 13 and 9.
+The counts are those of the synthesized netlist (``make synth``). Release
+1.0 (runs/pnr/run10) had none in row 10. The equi-angular tangent evaluator
+added one multiplier per lane, in row 10. The architecture plan gave each
+lane 2 multipliers in row 10, 12 in row 34 and 10 in row 58, and the RTL
+needs 1, 13 and 9.
 
 Row 34 is full. Each slice has 13 multiplier sites in it, and each lane
 uses all 13. ``flow/lane_bels.py`` assigns every multiplier of the rotation,
@@ -76,10 +79,10 @@ of these stages, the footprint among them, stops ``make pnr`` before
 placement with ``lane_bels: lane 0 needs 14 sites in row 34, slice has
 13``. nextpnr stopped with this message on a copy of the netlist of
 ``make synth`` in which one filter multiplier of lane 0 was renamed into the
-footprint stage. The equi-angular change must therefore put its multipliers
-in the direction generator, which ``flow/lane_bels.py`` assigns to row 10.
-With up to 8 per lane that row holds 8 of 13 per slice (32 of 52), and the
-total becomes up to 120 of 156. Row 58 keeps 4 free sites per slice. If the lane
+footprint stage. The equi-angular evaluator therefore sits in the direction
+generator, whose multiplier ``flow/lane_bels.py`` assigns to row 10. That row
+holds 1 of 13 sites per slice (4 of 52), so 12 stay free per slice. Row 58
+keeps 4 free sites per slice. If the lane
 stages are rebalanced, every stage must keep to a row with room, and its
 row in ``flow/lane_bels.py`` must change with it.
 

@@ -12,10 +12,10 @@ module face_matrix_loader (
 
     // The lanes keep the six matrices in distributed RAM, so one copy taken
     // at job_start is written to all of them, a face per cycle. Face f is
-    // written f + 1 cycles after job_start, long before a lane reaches it.
+    // written f + 2 cycles after job_start, long before a lane reaches it.
     logic [971:0] job_face_m;
+    logic [5:0]   face_hot;
     logic [2:0]   face;
-    logic         loading;
 
     always_ff @(posedge clk) begin
         if (job_start) begin
@@ -25,28 +25,39 @@ module face_matrix_loader (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            loading <= 1'b0;
+            face_hot <= '0;
             face <= '0;
         end else if (job_start) begin
-            loading <= 1'b1;
+            face_hot <= 6'b000001;
             face <= '0;
-        end else if (loading) begin
-            loading <= face != 3'd5;
-            face <= face + 3'd1;
+        end else begin
+            face_hot <= face_hot << 1;
+            face <= face + 3'(face_hot != '0);
         end
     end
 
-    // select the face being written
+    // Select the face with its one-hot code and register it for the long
+    // routes to the four lanes.
+    logic [161:0] selected;
+
     always_comb begin
-        matrix_data = '0;
+        selected = '0;
         for (int f = 0; f < 6; f++) begin
-            if (face == 3'(f)) begin
-                matrix_data = job_face_m[f * 162 +: 162];
-            end
+            selected = selected | (job_face_m[f * 162 +: 162] & {162{face_hot[f]}});
         end
     end
 
-    assign matrix_write = loading;
-    assign matrix_face = face;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            matrix_write <= 1'b0;
+        end else begin
+            matrix_write <= face_hot != '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        matrix_data <= selected;
+        matrix_face <= face;
+    end
 
 endmodule
