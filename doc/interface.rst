@@ -136,7 +136,8 @@ Address     Name                  Type Reset          Function
 ``0x0004``  ``VERSION``           RO   ``0x00010000`` register map version
 ``0x0008``  ``CONTROL``           RW   ``0x00000005`` bit 0 ``JOB_ENABLE``, bit 1 ``CAPTURE_FREEZE``,
                                                       bit 2 ``BLOCK_ORDER`` (job, 1 serpentine),
-                                                      bit 3 ``SPACING`` (job, 0 cube),
+                                                      bit 3 ``SPACING`` (job, 0 cube, 1
+                                                      equi-angular),
                                                       bit 4 ``TRACE_ENABLE``
 ``0x000C``  ``SOFT_RESET``        WO   ``0``          one bit per domain, self-clearing: bit 0 video
                                                       in, 1 video out, 2 SDRAM, 3 core, 4 RGMII
@@ -233,6 +234,26 @@ itself (``PHY_CONTROL``, ``RX_DELAY``, ``RX_TRIAL``, ``ISO_TIMEOUTS``, the
 MDIO registers and ``SOFT_RESET`` sit on ``clk_ref``). A request on the
 register bus of the core to one of them returns ``reg_error``. A write to
 ``NET_IP`` takes effect after the response of its request has been sent.
+
+Face spacing
+~~~~~~~~~~~~
+
+``SPACING`` is a job setting like ``BLOCK_ORDER``, ``CQ`` and ``FACE_M``. Each
+lane copies it when a job starts, so a write during a job takes effect at the
+next job and jobs of both spacings can alternate job by job. A build without
+a tangent table for its face size (every ``F`` other than 480 and 64, the
+short frame with ``F`` 32 among them) keeps the bit readable and writable but
+renders every job in cube spacing.
+
+In equi-angular spacing each lane computes the tangents and footprint scales
+of a block in its direction generator before the block starts, on its own
+multiplier. The first block of each lane waits about 100 cycles after the job
+starts, and later blocks are computed while the previous block runs. A
+``job_abort`` or a core reset clears what the evaluator had computed and
+stops it, so the next job starts from its own values, whatever point the
+evaluator had reached. The face matrices are copied from ``FACE_M`` when the
+job starts, as before, and reach every lane within eight cycles, before any
+lane renders a pixel of the face.
 
 ``READOUT_TAG`` holds ``JOB_COUNT`` after the job that finished the face
 buffer, or ``FRAMES_CAPTURED`` after the frame that completed the source

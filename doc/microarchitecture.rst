@@ -233,6 +233,56 @@ Field             Bits  Meaning
 ``out_data``      32    ``{Y1, Cr, Y0, Cb}``
 ================= ===== =========================================================
 
+Direction generator
+-------------------
+
+In equi-angular spacing the direction generator (``lane_direction``) takes
+each pixel's ``s`` and ``t`` from stores that its tangent evaluator
+(``lane_tangent``) fills a block ahead. A block needs 16 column tangents, 16
+row tangents and 16 row scales ``S``, and the arithmetic chapter defines
+each of them.
+
+The evaluator works on groups of four items, each a column or a row of the
+block. Every cycle it issues one step of one item to its multiplier, and the
+result returns four cycles later, just as the same item's next step is
+issued, so the four items share the multiplier without a wait. The tangent
+takes three steps. Rows take two more, the square and the scale. The first
+column group also forms ``KP = CQ x pi/8`` and the third forms the scale of
+column 8, so a block takes 140 cycles of the multiplier.
+
+==================== ============================== ========= =============
+Store                Contents                       Read by   Written
+==================== ============================== ========= =============
+``u_columns``        ``s`` of 16 columns, two banks sequencer a block ahead
+``u_row_tangents``   ``t`` of 16 rows, a ring       sequencer rows ahead
+``u_row_scales``     ``S`` of 16 rows, a ring       footprint rows ahead
+==================== ============================== ========= =============
+
+All three are ``cell_sram_1r1w`` instances in distributed RAM. The
+hand-over follows two rules, whatever the lane's stalls:
+
+* A column bank is written only when its ready bit is clear and no block that
+  reads it is running. The bit is set when the evaluator has written the
+  bank's last column and cleared when the sequencer takes the block, and by
+  reset, ``job_start`` and ``job_abort``. The sequencer takes a block only on
+  a ready bank.
+* A row entry is written only after the footprint stage has passed the last
+  pixel of the row it held before. The evaluator starts a group of four rows
+  only with four free entries, and the sequencer emits a pixel only when the
+  scale of its row has been written. The footprint stage counts the rows it
+  has passed with the column index of the pixel that reaches it.
+
+``job_start`` and ``job_abort`` empty both rings and stop the evaluator, which
+starts again on the lane's first block once the cursor reaches it. In cube
+spacing none of these conditions applies, and the sequencer runs as in
+release 1.0.
+
+The six face matrices of the job sit in a further ``cell_sram_1r1w`` of
+8 x 162 bits in each lane, read with the face of the pixel into the
+multiplier input registers of the rotation. ``face_matrix_loader`` takes one
+copy of ``FACE_M`` at ``job_start`` and writes it to all four lanes, a face
+per cycle, in the eight cycles after ``job_start``.
+
 Texel cache and tile fetch
 --------------------------
 

@@ -43,8 +43,8 @@ the SDRAM bridges, whose row gives the five together. An EBR is a
 ``DP16KD`` of 512 x 36 bits. The design takes 143 EBRs of 208 (69%) and 88
 multipliers of 156 (56%). These are the counts of the netlist that ``make
 synth`` writes (``build/synth/davit_top.stat.txt``) and of the placed design
-of runs/pnr/run9. The equi-angular change adds up to 8 multipliers per lane
-(120 of 156). Every EBR belongs to one of these groups:
+of runs/pnr/run9. The equi-angular change adds one multiplier per lane (92
+of 156). Every EBR belongs to one of these groups:
 
 ================================================== ========= ==== =====
 EBR group                                          Instances Each Total
@@ -589,6 +589,12 @@ estimate, so the packer takes 16 EBRs. The design takes 143 EBRs in all
 against the estimate of 150 (units above).
 
 The equi-angular change must fit within a tenth more logic in the mapping
-lanes, 420 LUTs per lane. This specification reads logic as LUTs. The
-tangent and its derivative need up to 8 multipliers per lane, which the
-multiplier rows hold (floorplan chapter).
+lanes (``map_lane``). The tenth applies to each of LUTs, flip-flops and
+multipliers of the four lanes, because a multiplier is logic in a later
+silicon version of the same RTL. The LUTs count LUT4, two per ``CCU2C`` and
+the six that each ``TRELLIS_DPR16X4`` of distributed RAM occupies. Both
+figures are taken with ``flow/lane_cost.sh``, out of context and by hierarchy
+in the whole-design netlist, at release 1.0 (commit ``8e57088``) and after the
+change. This allows one more multiplier per lane (13 to 14), in multiplier
+row 10, and no block RAM in the lanes. runs/ooc/map_lane.md records the
+figures.
