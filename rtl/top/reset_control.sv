@@ -67,6 +67,21 @@ module reset_control #(
 
   assign global_reset = hold != $bits(hold)'(HOLD_CYCLES) || !pll_lock_sync;
 
+  // The video-in monitor counts on the pad clock itself. Put that clock on a
+  // primary network, because through general routing it reached the divider
+  // late enough on one seed to miss hold (runs/pnr/run10).
+  logic vin_monitor_clk;
+
+`ifdef SYNTHESIS
+  DCCA vin_monitor_buffer (
+    .CLKI (vin_clk_pin),
+    .CE   (1'b1),
+    .CLKO (vin_monitor_clk)
+  );
+`else
+  assign vin_monitor_clk = vin_clk_pin;
+`endif
+
   // watch the video-in and receive clocks
   clock_monitor #(
     .STOP_CYCLES  (STOP_CYCLES),
@@ -74,7 +89,7 @@ module reset_control #(
   ) vin_monitor (
     .clk_ref     (clk_ref),
     .rst_ref     (rst_ref),
-    .clk_watched (vin_clk_pin),
+    .clk_watched (vin_monitor_clk),
     .present     (vin_present)
   );
 
