@@ -34,8 +34,8 @@ void usage()
                  "  --trace-file file        trace output (default stdout)\n"
                  "  --l2-skew n              delay lane k by k*n lookups on the way to the L2\n"
                  "  --constants              print the constant tables and exit\n"
-                 "  --perturb-tangent g,name,delta  add delta to coefficient name (K3, K2, K1, K0, J3)\n"
-                 "                           of segment g, to see the quality bars fail\n");
+                 "  --perturb-tangent g,name,delta  add delta to coefficient name (K3, K2, K1, K0)\n"
+                 "                           of segment g of the face size, to see the quality bars fail\n");
 }
 
 void print_constants(const Job &job)
@@ -46,23 +46,28 @@ void print_constants(const Job &job)
         std::printf("atan[%d]=%d\n", i, atan_table(i));
     for (int k = 0; k < 64; k++)
         std::printf("T[%d]=%u\n", k, recip_table(k));
-    for (int g = 0; g < tangent_segments; g++) {
-        const TangentRow &row = job.tangent[g];
-        std::printf("tangent[%d]=%d,%d,%d,%d,%d\n", g, row.K3, row.K2, row.K1, row.K0, row.J3);
+    for (int index = 0; index < tangent_rows; index++) {
+        const TangentRow &row = job.tangent[index];
+        if (row.F == params.F)
+            std::printf("tangent[%d]=%d,%d,%d,%d\n", row.segment, row.K3, row.K2, row.K1, row.K0);
     }
 }
 
-bool perturb_tangent(const std::string &text, TangentRow table[tangent_segments])
+bool perturb_tangent(const std::string &text, int F, TangentRow table[tangent_rows])
 {
     int segment = 0, delta = 0;
     char name[4] = {0};
-    if (std::sscanf(text.c_str(), "%d,%2[A-Z0-9],%d", &segment, name, &delta) != 3 || segment < 0 ||
-        segment >= tangent_segments)
+    if (std::sscanf(text.c_str(), "%d,%2[A-Z0-9],%d", &segment, name, &delta) != 3)
         return false;
-    TangentRow &row = table[segment];
+    TangentRow *row = nullptr;
+    for (int index = 0; index < tangent_rows; index++)
+        if (table[index].F == F && table[index].segment == segment)
+            row = &table[index];
+    if (!row)
+        return false;
     std::string field = name;
-    int32_t *target = field == "K3" ? &row.K3 : field == "K2" ? &row.K2 : field == "K1" ? &row.K1
-                    : field == "K0" ? &row.K0 : field == "J3" ? &row.J3 : nullptr;
+    int32_t *target = field == "K3" ? &row->K3 : field == "K2" ? &row->K2 : field == "K1" ? &row->K1
+                    : field == "K0" ? &row->K0 : nullptr;
     if (!target)
         return false;
     *target += delta;
@@ -91,9 +96,9 @@ int main(int argc, char **argv)
     std::string matrix_path;
     bool constants = false;
     RunOptions options;
-    TangentRow tangent[tangent_segments];
-    std::copy(tangent_table(), tangent_table() + tangent_segments, tangent);
-    bool perturbed = false;
+    TangentRow tangent[tangent_rows];
+    std::copy(tangent_table(), tangent_table() + tangent_rows, tangent);
+    std::string perturbation;
 
     // parse options
     for (int index = 1; index < argc; index++) {
@@ -177,12 +182,7 @@ int main(int argc, char **argv)
         } else if (arg == "--constants") {
             constants = true;
         } else if (arg == "--perturb-tangent") {
-            std::string text = value();
-            if (!perturb_tangent(text, tangent)) {
-                std::fprintf(stderr, "davit_model: --perturb-tangent needs g,K3|K2|K1|K0|J3,delta\n");
-                return 2;
-            }
-            perturbed = true;
+            perturbation = value();
         } else {
             usage();
             return 2;
@@ -197,12 +197,28 @@ int main(int argc, char **argv)
         return 2;
     }
 
+    // apply the perturbation to the table of this face size
+    bool perturbed = !perturbation.empty();
+    if (perturbed && !perturb_tangent(perturbation, params.F, tangent)) {
+        std::fprintf(stderr, "davit_model: --perturb-tangent needs g,K3|K2|K1|K0,delta with a segment of F %d\n",
+                     params.F);
+        return 2;
+    }
+
     Job job(params);
     job.block_order = order;
     job.spacing = spacing;
     job.tangent = tangent;
     if (spacing == 1 && !equiangular_build(params))
-        std::fprintf(stderr, "davit_model: the padded face reaches |A| >= 1.25, so spacing is treated as cube\n");
+        std::fprintf(stderr, "davit_model: F %d P %d has no equi-angular tangent, so spacing is treated as cube\n",
+                     params.F, params.P);
+
+    // refuse a band beyond the last tangent segment, because the lane has no row for it
+    int bits = tangent_segment_bits(params.F);
+    if (job_spacing(job) == 1 && !tangent_row(params.F, (params.F + 2 * params.P - 1) >> bits, tangent)) {
+        std::fprintf(stderr, "davit_model: F %d P %d reaches past the tangent table\n", params.F, params.P);
+        return 2;
+    }
     if (cq >= 0)
         job.cq = uint32_t(cq);
     if (!matrix_path.empty() && !read_matrices(matrix_path, job)) {

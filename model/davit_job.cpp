@@ -36,17 +36,17 @@ ReferenceSample reference_pixel(const Job &job, const Source &source, int face, 
 {
     const Params &params = job.params;
     const int32_t *m = job.face_m[face];
-    auto coordinate = [&](int index) { return double(2 * (index - params.P) + 1 - params.F) / params.F; };
+    auto coordinate = [&](int index) { return double(face_offset(index, params)) / params.F; };
     double s = coordinate(i);
     double t = coordinate(j);
 
-    // exact tangent and footprint factor in equi-angular spacing
+    // exact tangent of na/F and footprint factor in equi-angular spacing
     double factor = 1;
     if (job_spacing(job) == 1) {
-        auto derivative = [](double x) { return pi / 4 * (1 + std::pow(std::tan(pi / 4 * x), 2)); };
-        factor = (derivative(coordinate(block_centre_column(i))) + derivative(t)) / 2;
+        double centre = std::tan(pi / 4 * coordinate(block_centre_column(i)));
         s = std::tan(pi / 4 * s);
         t = std::tan(pi / 4 * t);
+        factor = pi / 8 * (2 + centre * centre + t * t);
     }
     double X = (m[0] * s + m[1] * t + m[2]) / 65536.0;
     double Y = (m[3] * s + m[4] * t + m[5]) / 65536.0;
@@ -255,9 +255,10 @@ JobResult run_job(const Job &job, const Source &source, const RunOptions &option
         result.quality.worst = worst;
     }
 
-    // tangent error of the build, whatever the job's spacing
+    // tangent error of the build, whatever the job's spacing, where the table reaches the band
     result.spacing = job_spacing(job);
-    if (equiangular_build(params)) {
+    int last_segment = (params.F + 2 * params.P - 1) >> std::max(0, tangent_segment_bits(params.F));
+    if (equiangular_build(params) && tangent_row(params.F, last_segment, job.tangent)) {
         result.have_tangent = true;
         result.tangent_error = tangent_error(params, job.tangent);
     }

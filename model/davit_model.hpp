@@ -29,12 +29,11 @@ struct Params {
     static Params short_f64() { return Params{128, 64, 64, 8, 16, 16}; }
 };
 
-// equi-angular tangent coefficients, one row per segment of |A|
+// equi-angular tangent coefficients, one row per face size and segment of |na|
 struct TangentRow {
-    int32_t K3, K2, K1, K0, J3;
+    int32_t F, segment, K3, K2, K1, K0;
 };
-constexpr int tangent_segments = 10;
-constexpr int64_t tangent_limit = 81920;  // |A| of 1.25 in Q1.16
+constexpr int tangent_rows = 18;
 const TangentRow *tangent_table();
 
 // cache geometry
@@ -76,10 +75,14 @@ constexpr int64_t kinv = 39797;
 // equi-angular spacing
 bool equiangular_build(const Params &params);
 int job_spacing(const Job &job);
+int tangent_segment_bits(int F);
+const TangentRow *tangent_row(int F, int segment, const TangentRow *table = tangent_table());
 int64_t equi_step(int64_t x, int64_t y, int64_t c);
-int64_t equi_tangent(int64_t A, const TangentRow *table = tangent_table());
-int64_t equi_derivative(int64_t A, const TangentRow *table = tangent_table());
-uint32_t equi_scale(uint32_t cq, int64_t A_c, int64_t B, const TangentRow *table = tangent_table());
+int64_t equi_magnitude(int na, int F, const TangentRow *table = tangent_table());
+int64_t equi_tangent(int na, int F, const TangentRow *table = tangent_table());
+int64_t equi_constant(uint32_t cq);
+int64_t equi_square(int64_t p);
+uint32_t equi_scale(uint32_t cq, int na_c, int nb, int F, const TangentRow *table = tangent_table());
 int block_centre_column(int i);
 double tangent_error(const Params &params, const TangentRow *table = tangent_table());
 
@@ -120,8 +123,9 @@ struct TapValue {
 };
 
 // stages
+int face_offset(int index, const Params &params);
 int64_t face_coord(int index, const Params &params);
-void direction(int64_t A, int64_t B, int spacing, int64_t &s, int64_t &t,
+void direction(int i, int j, const Params &params, int spacing, int64_t &s, int64_t &t,
                const TangentRow *table = tangent_table());
 World rotate(const int32_t m[9], int64_t s, int64_t t);
 Cordic cordic_vectoring(int64_t x, int64_t y, int64_t z);
@@ -207,7 +211,7 @@ struct TapTrace {
 struct PixelTrace {
     int lane, face, i, j;
     int64_t A, B, s, t;
-    uint32_t scale;  // S of the row in equi-angular spacing, else 0
+    uint32_t scale;  // S of the row in equi-angular spacing (UQ5.13), else 0
     World world;
     Angles angles;
     SourcePos pos;

@@ -267,23 +267,37 @@ void test_blocks()
     check("block order and dealing", ok);
 }
 
-// equi-angular tangent, derivative and scale
-double exact_tangent(int64_t A)
+// equi-angular tangent and scale
+double exact_tangent(int na, int F)
 {
-    return std::tan(pi / 4 * double(A) / 65536.0) * 65536.0;
+    return std::tan(pi / 4 * double(na) / F) * 65536.0;
 }
 
-double exact_derivative(double x)
+bool fits18(int64_t value)
 {
-    return pi / 4 * (1 + std::pow(std::tan(pi / 4 * x), 2));
+    return value >= -(1 << 17) && value < (1 << 17);
 }
 
 // the scale written out from the arithmetic chapter, in 128-bit integers
-int64_t direct_scale(int64_t cq, int64_t A_c, int64_t B)
+int64_t direct_scale(int64_t cq, int na_c, int nb, int F)
 {
     auto step = [](__int128 x, __int128 y, __int128 c) { return int64_t((x * y + c * 32768 + 65536) >> 17); };
-    int64_t column = step(cq >> 1, equi_derivative(A_c), 0);
-    return step(cq >> 1, equi_derivative(B), 4 * column);
+    int64_t constant = step(cq >> 1, 51472, 0);
+    int64_t centre = std::llabs(equi_tangent(na_c, F));
+    int64_t row = std::llabs(equi_tangent(nb, F));
+    int64_t column = step(constant, step(centre, centre, 1 << 17), 0);
+    return step(constant, step(row, row, 1 << 17), 4 * column);
+}
+
+// S and every operand of its steps within the multiplier's widths
+bool scale_fits(uint32_t cq, int na_c, int nb, int F)
+{
+    int64_t constant = equi_constant(cq);
+    int64_t centre = equi_square(equi_magnitude(na_c, F));
+    int64_t column = equi_step(constant, centre, 0);
+    int64_t row = equi_square(equi_magnitude(nb, F));
+    return fits18(cq >> 1) && fits18(constant) && fits18(centre) && fits18(row) && fits18(column) &&
+           4 * column < (1 << 20) && equi_scale(cq, na_c, nb, F) < (1u << 18);
 }
 
 void test_tangent_table(const std::string &doc)
@@ -291,47 +305,57 @@ void test_tangent_table(const std::string &doc)
     std::ifstream in(doc);
     std::string line;
     bool inside = false;
-    int rows = 0;
+    int rows = 0, tables = 0, face = 0, expected_segment = 0;
     bool equal = true;
     while (std::getline(in, line)) {
-        if (line.find(".. tangent-table begin") == 0)
+        int size = 0, length = 0;
+        if (line.find(".. tangent-table begin") == 0) {
             inside = true;
-        else if (line.find(".. tangent-table end") == 0)
+        } else if (line.find(".. tangent-table end") == 0) {
             inside = false;
-        else if (inside && !line.empty() && std::isdigit((unsigned char)line[0])) {
+        } else if (inside && std::sscanf(line.c_str(), "F %d, segments of %d:", &size, &length) == 2) {
+            face = size;
+            expected_segment = 0;
+            tables++;
+            equal = equal && tangent_segment_bits(face) >= 0 && length == 1 << tangent_segment_bits(face);
+        } else if (inside && !line.empty() && std::isdigit((unsigned char)line[0])) {
             std::istringstream fields(line);
             int segment;
             TangentRow row;
-            if (!(fields >> segment >> row.K3 >> row.K2 >> row.K1 >> row.K0 >> row.J3) || segment != rows ||
-                segment >= tangent_segments) {
+            std::string extra;
+            if (!(fields >> segment >> row.K3 >> row.K2 >> row.K1 >> row.K0) || (fields >> extra) ||
+                segment != expected_segment) {
                 equal = false;
                 break;
             }
-            const TangentRow &model = tangent_table()[segment];
-            equal = equal && model.K3 == row.K3 && model.K2 == row.K2 && model.K1 == row.K1 && model.K0 == row.K0 &&
-                    model.J3 == row.J3;
+            const TangentRow *model = tangent_row(face, segment);
+            equal = equal && model && model->K3 == row.K3 && model->K2 == row.K2 && model->K1 == row.K1 &&
+                    model->K0 == row.K0;
+            expected_segment++;
             rows++;
         }
     }
-    check("tangent table equals the arithmetic chapter", equal && rows == tangent_segments,
-          doc + format(": %.0f rows read", rows));
+    check("tangent tables equal the arithmetic chapter", equal && tables == 2 && rows == tangent_rows,
+          doc + format(": %.0f tables, %.0f rows read", tables, rows));
 
-    // every intermediate of both chains over the whole table range
+    // every intermediate of the chain at every odd |na| of each table
     bool fits = true;
-    auto narrow = [](int64_t value) { return value >= -(1 << 17) && value < (1 << 17); };
-    for (int64_t a = 0; a < tangent_limit && fits; a++) {
-        const TangentRow &row = tangent_table()[a >> 13];
-        int64_t u = ((a & 8191) - 4096) * 16;
-        int64_t first = equi_step(row.K3, u, row.K2);
-        int64_t second = equi_step(first, u, row.K1);
-        int64_t slope = equi_step(row.J3, u, 8 * int64_t(row.K2));
-        fits = narrow(u) && narrow(first) && narrow(second) && narrow(equi_step(second, u, row.K0)) &&
-               narrow(slope) && narrow(equi_step(slope, u, 4 * int64_t(row.K1)));
-        if (!fits)
-            check("tangent chains fit 18 bits", false, format("|A| %.0f", double(a)));
+    std::string where;
+    for (int F : {480, 64}) {
+        int bits = tangent_segment_bits(F);
+        for (int a = 1; tangent_row(F, a >> bits) && fits; a += 2) {
+            const TangentRow &row = *tangent_row(F, a >> bits);
+            int64_t u = int64_t((a & ((1 << bits) - 1)) - (1 << (bits - 1))) * (1 << (17 - bits));
+            int64_t first = equi_step(row.K3, u, row.K2);
+            int64_t second = equi_step(first, u, row.K1);
+            int64_t third = equi_step(second, u, row.K0);
+            fits = fits18(u) && fits18(row.K3) && fits18(first) && fits18(second) && fits18(third) &&
+                   third == equi_magnitude(a, F) && std::llabs(row.K0) < (1 << 20);
+            if (!fits)
+                where = format("F %.0f |na| %.0f", F, a);
+        }
     }
-    if (fits)
-        check("tangent chains fit 18 bits", true);
+    check("tangent chain fits 18 bits", fits, where);
 }
 
 void test_equiangular()
@@ -339,74 +363,105 @@ void test_equiangular()
     for (Params params : {Params::full(), Params::short_f64()}) {
         std::string size = "F " + std::to_string(params.F) + " P " + std::to_string(params.P);
         int FP = params.FP();
-        check(("padded face below 1.25 at " + size).c_str(), equiangular_build(params));
+        int F = params.F;
+        check(("equi-angular build at " + size).c_str(), equiangular_build(params));
 
-        double worst = 0, worst_slope = 0;
+        double worst = 0;
         bool odd = true;
         for (int index = 0; index < FP; index++) {
-            int64_t A = face_coord(index, params);
-            worst = std::max(worst, std::fabs(equi_tangent(A) - exact_tangent(A)));
-            double slope = 8.0 * equi_derivative(A) / 262144.0;
-            double exact = exact_derivative(double(A) / 65536.0);
-            worst_slope = std::max(worst_slope, std::fabs(slope - exact) / exact);
-            if (A == -face_coord(FP - 1 - index, params))
-                odd = odd && equi_tangent(-A) == -equi_tangent(A) && equi_derivative(-A) == equi_derivative(A);
+            int na = face_offset(index, params);
+            worst = std::max(worst, std::fabs(equi_tangent(na, F) - exact_tangent(na, F)));
+            odd = odd && equi_tangent(-na, F) == -equi_tangent(na, F) && equi_magnitude(na, F) >= 0 &&
+                  na == -face_offset(FP - 1 - index, params);
         }
         check(("tangent within 2 LSB over the padded face at " + size).c_str(), worst <= 2.0,
               format("worst %.3f LSB", worst));
         check(("tangent report over the padded face at " + size).c_str(), tangent_error(params) == worst,
               format("report %.3f, test %.3f", tangent_error(params), worst));
-        check(("tangent odd and derivative even at " + size).c_str(), odd);
-        check(("derivative within 0.1% of exact at " + size).c_str(), worst_slope <= 0.001,
-              format("worst %.4f%%", worst_slope * 100));
+        check(("tangent odd at " + size).c_str(), odd);
 
-        // scale at the band corner, where both derivatives are largest
-        int64_t edge = face_coord(0, params);
-        double factor = exact_derivative(double(edge) / 65536.0);
+        // E and S at the band corner, where both squares are largest, and at the face centre
+        int edge = face_offset(0, params);
+        double band = exact_tangent(edge, F) / 65536.0;
+        int64_t square = equi_square(equi_magnitude(edge, F));
+        double exact_square = (1 + band * band) * 32768.0;
+        check(("E at the band edge at " + size).c_str(),
+              fits18(square) && std::fabs(square - exact_square) <= 0.0002 * exact_square,
+              format("E %.0f exact %.1f", double(square), exact_square));
         bool scale_ok = true;
         std::string detail;
         for (uint32_t cq : {default_cq(params), (1u << 18) - 1}) {
-            uint32_t scale = equi_scale(cq, edge, edge);
-            int64_t direct = direct_scale(cq, edge, edge);
-            double exact = double(cq) / 4 * factor;
-            scale_ok = scale_ok && scale == direct && scale < (1u << 18) && std::fabs(scale - exact) <= 0.001 * exact;
-            detail += format("CQ %.0f S %.0f direct %.0f ", cq, scale, double(direct)) +
-                      format("exact %.1f; ", exact);
+            for (int na : {edge, 1}) {
+                double tangent = exact_tangent(na, F) / 65536.0;
+                double exact = double(cq) / 8 * (pi / 8) * (2 + 2 * tangent * tangent);
+                uint32_t scale = equi_scale(cq, na, na, F);
+                int64_t direct = direct_scale(cq, na, na, F);
+                bool ok = scale == direct && scale_fits(cq, na, na, F) && std::fabs(scale - exact) <= 0.001 * exact;
+                scale_ok = scale_ok && ok;
+                if (!ok)
+                    detail += format("CQ %.0f S %.0f direct %.0f ", cq, scale, double(direct)) +
+                              format("exact %.1f; ", exact);
+            }
         }
-        check(("scale at the band edge at " + size).c_str(), scale_ok, detail);
+        check(("S at the band edge and the centre at " + size).c_str(), scale_ok, detail);
     }
 
-    // scale of a mixed row against the direct evaluation over the whole face
-    Params params = Params::full();
-    bool mixed = true;
-    for (int i = 0; i < params.FP() && mixed; i += 7) {
-        for (int j = 0; j < params.FP() && mixed; j += 5) {
-            int64_t A_c = face_coord(block_centre_column(i), params);
-            int64_t B = face_coord(j, params);
-            mixed = equi_scale((1u << 18) - 1, A_c, B) == direct_scale((1 << 18) - 1, A_c, B);
+    // scale of a mixed row against the direct evaluation over both faces
+    for (Params params : {Params::full(), Params::short_f64()}) {
+        bool mixed = true;
+        std::string where;
+        for (int i = 0; i < params.FP() && mixed; i += 3) {
+            for (int j = 0; j < params.FP() && mixed; j += 5) {
+                int na_c = face_offset(block_centre_column(i), params);
+                int nb = face_offset(j, params);
+                for (uint32_t cq : {default_cq(params), (1u << 18) - 1}) {
+                    mixed = mixed && equi_scale(cq, na_c, nb, params.F) == direct_scale(cq, na_c, nb, params.F) &&
+                            scale_fits(cq, na_c, nb, params.F);
+                    if (!mixed)
+                        where = format("i %.0f j %.0f CQ %.0f", i, j, cq);
+                }
+            }
         }
+        check(("scale of every row equals the direct evaluation at F " + std::to_string(params.F)).c_str(), mixed,
+              where);
     }
-    check("scale of every row equals the direct evaluation", mixed);
     check("block centre column", block_centre_column(0) == 8 && block_centre_column(15) == 8 &&
                                      block_centre_column(16) == 24 && block_centre_column(495) == 488);
 
+    // builds with and without the tangent
+    Params wide = Params::full();
+    wide.F = 448;
+    Params odd_size = Params::short_frame();
+    odd_size.F = 96;
+    Params narrow_band = Params::short_f64();
+    narrow_band.P = 4;
+    Params wide_band = Params::short_f64();
+    wide_band.P = 9;
+    Params full_band = Params::full();
+    full_band.P = 64;
+    check("equi-angular only at F 480 and F 64 inside 1.25",
+          !equiangular_build(Params::short_frame()) && !equiangular_build(wide) && !equiangular_build(odd_size) &&
+              equiangular_build(narrow_band) && !equiangular_build(wide_band) && !equiangular_build(full_band) &&
+              tangent_segment_bits(480) == 6 && tangent_segment_bits(64) == 3);
+
     // footprint step with S, at the equator and with four taps
+    Params params = Params::full();
     uint32_t cq = default_cq(params);
-    uint32_t centre = equi_scale(cq, 0, 0);
+    uint32_t centre = equi_scale(cq, 1, 1, params.F);
     double C = params.W / (pi * params.F) * 256;
     Footprint flat = footprint(1 << 18, 1 << 18, centre, true);
     check("footprint step with S at the face centre", std::fabs(flat.step - C * pi / 4) <= 0.01 * C * pi / 4,
           format("step %.0f, exact %.2f", flat.step, C * pi / 4));
     Footprint four = footprint(1 << 18, 3 << 18, centre, true);
-    uint64_t direct = (uint64_t(centre) * 4 * recip_table(four.k) + (uint64_t(1) << (four.e + 1))) >> (four.e + 2);
+    uint64_t direct = (uint64_t(centre) * 8 * recip_table(four.k) + (uint64_t(1) << (four.e + 1))) >> (four.e + 2);
     check("footprint step with S at four taps", four.ntap_log2 == 2 && four.step == direct,
           format("step %.0f direct %.0f", four.step, double(direct)));
-    Footprint same_cube = footprint(1 << 18, 3 << 18, 83444, false);
-    Footprint same_scaled = footprint(1 << 18, 3 << 18, 83444 / 4, true);
-    check("footprint with S equal to CQ/4 equals cube", same_cube.step == same_scaled.step,
+    Footprint same_cube = footprint(1 << 18, 3 << 18, 83448, false);
+    Footprint same_scaled = footprint(1 << 18, 3 << 18, 83448 / 8, true);
+    check("footprint with S equal to CQ/8 equals cube", same_cube.step == same_scaled.step,
           format("cube %.0f scaled %.0f", same_cube.step, same_scaled.step));
-    Footprint wide = footprint(1 << 12, 1 << 12, (1u << 18) - 1, true);
-    check("footprint step saturates", wide.step == 65535, format("step %.0f", wide.step));
+    Footprint saturated = footprint(1 << 12, 1 << 12, (1u << 18) - 1, true);
+    check("footprint step saturates", saturated.step == 65535, format("step %.0f", saturated.step));
 
     // one pixel through the lane
     Job job(params);
@@ -414,24 +469,26 @@ void test_equiangular()
     Source source = make_source(params, Pattern::grid);
     PixelTrace trace;
     compute_pixel(job, source, 4, 37, 300, trace);
-    check("pixel direction is the tangent", trace.s == equi_tangent(trace.A) && trace.t == equi_tangent(trace.B),
-          format("s %.0f t %.0f", double(trace.s), double(trace.t)));
-    uint32_t row_scale = equi_scale(job.cq, face_coord(40, params), trace.B);
+    int na = face_offset(37, params), nb = face_offset(300, params);
+    check("pixel direction is the tangent of na/F",
+          na == -421 && trace.s == equi_tangent(na, params.F) && trace.t == equi_tangent(nb, params.F),
+          format("na %.0f s %.0f t %.0f", na, double(trace.s), double(trace.t)));
+    uint32_t row_scale = equi_scale(job.cq, face_offset(40, params), nb, params.F);
     Footprint expected = footprint(trace.angles.rho, trace.angles.n, row_scale, true);
     check("pixel takes the scale of column 8 of its block", trace.scale == row_scale && trace.foot.step == expected.step,
           format("S %.0f expected %.0f", trace.scale, row_scale));
 
-    // short frame without the tangent logic, run only when that holds because its |B| is outside the table
-    Job narrow(Params::short_frame());
-    narrow.spacing = 1;
-    bool cube = !equiangular_build(narrow.params) && job_spacing(narrow) == 0;
+    // short frame without the tangent logic
+    Job short_job(Params::short_frame());
+    short_job.spacing = 1;
+    bool cube = !equiangular_build(short_job.params) && job_spacing(short_job) == 0;
     if (cube) {
-        Source short_source = make_source(narrow.params, Pattern::grid);
+        Source short_source = make_source(short_job.params, Pattern::grid);
         RunOptions options;
         options.reference = false;
-        JobResult equi = run_job(narrow, short_source, options);
-        narrow.spacing = 0;
-        JobResult plain = run_job(narrow, short_source, options);
+        JobResult equi = run_job(short_job, short_source, options);
+        short_job.spacing = 0;
+        JobResult plain = run_job(short_job, short_source, options);
         cube = equi.faces == plain.faces && equi.spacing == 0 && !equi.have_tangent;
     }
     check("short F 32 build treats spacing as cube", cube);
@@ -556,8 +613,8 @@ void test_equiangular_jobs(const std::string &cases)
           format("PSNR Y %.2f dB, tangent %.3f LSB", result.quality.psnr_y, result.tangent_error));
 
     // a tangent table 3 LSB off in one segment
-    TangentRow rough[tangent_segments];
-    std::copy(tangent_table(), tangent_table() + tangent_segments, rough);
+    TangentRow rough[tangent_rows];
+    std::copy(tangent_table(), tangent_table() + tangent_rows, rough);
     rough[4].K0 += 12;
     full.tangent = rough;
     reference.reference = false;
@@ -625,7 +682,7 @@ int main(int argc, char **argv)
     test_l1();
     test_l2();
     test_blocks();
-    std::printf("test_model: equi-angular tangent, derivative and scale\n");
+    std::printf("test_model: equi-angular tangent and scale\n");
     test_tangent_table(doc);
     test_equiangular();
     test_verdict();
