@@ -57,22 +57,35 @@ Option                      Effect
 ``--l2-skew n``             delay lane ``k`` by ``k*n`` lookups on the way to the L2
 ``--constants``             print ``RF``, ``CQ``, ``KINV`` and the ``atan``, ``T`` and
                             tangent tables, then exit
-``--perturb-tangent g,K,d`` add ``d`` to coefficient ``K`` (``K3``, ``K2``, ``K1``,
-                            ``K0`` or ``J3``) of tangent segment ``g``, for testing
-                            the quality bars only
+``--perturb-tangent g,K,d`` add ``d`` to coefficient ``K`` (``K3``, ``K2``, ``K1``
+                            or ``K0``) of tangent segment ``g`` of the job's face
+                            size, for testing the quality bars only
 =========================== ========================================================
 
-Equi-angular spacing needs a padded face below ``|A|`` of 1.25. The
-``short`` preset reaches 1.469, so with ``--spacing equiangular`` it says
-so on stderr and runs in cube spacing, as such a build of the RTL does. Use
-``short-f64`` for short equi-angular jobs. It keeps the 128x64 source and
-gives ``FP = 80``, and the ``short`` source files serve both presets. A
-short equi-angular job for a testbench is run like this:
+Equi-angular spacing exists only in a build with a tangent table, that is
+``F`` 480 or ``F`` 64 with ``4*(F + 2P - 1) < 5*F``. In any other build
+(the ``short`` preset among them) ``--spacing equiangular`` says so on
+stderr and the job runs in cube spacing, as such a build of the RTL does. An
+equi-angular job whose band reaches past the last segment of the table is
+refused with status 2. Use ``short-f64`` for short equi-angular jobs. It
+keeps the 128x64 source and gives ``FP = 80``, and the ``short`` source
+files serve both presets.
+
+The expected faces and summary of the equi-angular jobs that the top-level
+testbench runs come from these two commands, on the same sources as its
+cube jobs:
 
 .. code-block:: text
 
+   make model-sources
    build/model/davit_model --size short-f64 --spacing equiangular \
        --source build/model/sources/short_grid.hex --no-reference --out dir
+   build/model/davit_model --size full --spacing equiangular \
+       --source build/model/sources/full_grid.hex --no-reference --out dir
+
+``make model-expected-equiangular`` runs both, into
+``build/model/expected/short-f64-equiangular/`` and
+``build/model/expected/full-equiangular/``.
 
 The L1 keeps 8,192 words and the L2 40 KB whatever the tile size, so a
 16x16 tile gives 64 L1 lines (16 sets of 4 ways) and 80 L2 tiles (16 sets of
@@ -164,7 +177,9 @@ words:
 
 The ``tap`` line also gives the four quad words and the three Q.16 tap
 values. In equi-angular spacing ``s`` and ``t`` are the tangents, and the
-``foot`` line ends with the row's scale (``S=9823``, UQ4.14). A ``tile`` line is one L1 lookup in program order, and the line
+``foot`` line ends with the row's scale in UQ5.13 (``S=4912`` for the same
+pixel with ``--size short-f64 --spacing equiangular``). A ``tile`` line is
+one L1 lookup in program order, and the line
 number is ``set*4 + way``. The ``word`` line comes after the job, when both
 pixels of the pair are known. The lines above are from
 ``--size short --pattern grid --trace 4,20,21``.
@@ -176,8 +191,11 @@ Library
 (``face_coord``, ``direction``, ``rotate``, ``cordic_vectoring``,
 ``angles``, ``source_pos``, ``footprint``, ``tap_u``, ``tap_quad``,
 ``bilinear``, ``accumulate``, ``pack_pair``), the equi-angular steps
-(``equi_tangent``, ``equi_derivative``, ``equi_scale``, with
-``block_centre_column`` giving the column of ``A_c``), the tile lookup order
+(``equi_magnitude`` for ``p``, ``equi_tangent`` for the signed ``s``,
+``equi_constant`` for ``KP``, ``equi_square`` for ``E(p)`` and
+``equi_scale`` for ``S``, each taking the odd coordinate ``na`` that
+``face_offset`` gives, with ``block_centre_column`` giving the column of
+``na_c``), the tile lookup order
 (``quad_tiles``), the caches (``L1Cache``, ``L2Cache``), the block order
 (``block_sequence``) and a whole job (``run_job``). ``compute_pixel`` fills
 a ``PixelTrace`` with every stage of one pixel and needs no cache, in the
@@ -192,20 +210,20 @@ given in the arithmetic chapter at full size with the cube matrices.
 Image quality
 -------------
 
-The reference resampler uses the exact face coordinate, the matrices as real
-numbers, ``atan2``, ``hypot``, ``C = W/(pi*F)`` and bilinear interpolation in
-double, at the model's tap count and clamp decision, with the same row clamp
-and column wrap. In equi-angular spacing it takes ``s = tan(pi/4 x A)`` and
-``t = tan(pi/4 x B)`` of the exact coordinates and multiplies ``C`` by the
-exact factor ``G = (D(A_c) + D(B))/2``, with
-``D(x) = (pi/4)(1 + tan^2(pi/4 x))`` and ``A_c`` at column 8 of the
-pixel's block. Its samples are rounded to 8 bits before the comparison, so
+The reference resampler uses the exact face coordinate ``na/F``, the
+matrices as real numbers, ``atan2``, ``hypot``, ``C = W/(pi*F)`` and
+bilinear interpolation in double, at the model's tap count and clamp
+decision, with the same row clamp and column wrap. In equi-angular spacing
+it takes ``s = tan(pi/4 x na/F)`` and ``t = tan(pi/4 x nb/F)`` and
+multiplies ``C`` by
+``G = (pi/8)(2 + tan^2(pi/4 x na_c/F) + tan^2(pi/4 x nb/F))``, with
+``na_c`` the coordinate of column 8 of the pixel's block. Its samples are rounded to 8 bits before the comparison, so
 ``worst_error`` is a whole number of codes. Every sample of the padded faces
 counts, the band included.
 
-The tangent error is taken over every ``A`` of the padded face, whatever
-the spacing of the job, against ``tan(pi/4 x A)`` in double. A build
-without the tangent (``short``) reports none.
+The tangent error is taken at every odd ``na`` of the padded face,
+whatever the spacing of the job, against ``tan(pi/4 x na/F)`` in double. A
+build without the tangent (``short``) reports none.
 
 Two bars are judged, and a missed bar prints a ``FAIL`` line on stderr and
 makes the tool exit with status 3 after it has written its files:
@@ -215,22 +233,22 @@ makes the tool exit with status 3 after it has written its files:
 * an equi-angular job at full size must reach 60 dB in Y. With
   ``--no-reference`` this bar is not judged, and the tool says so.
 
-``--perturb-tangent 4,K1,2000`` shows both bars failing (242 LSB and
-40.94 dB at full size).
+``--perturb-tangent 4,K1,2000`` shows both bars failing (242.6 LSB and
+34.85 dB at full size).
 
 A full-size job on the grid source (serpentine order, 16x16 tiles) gives:
 
 ==================================== ========================== ==========================
 Figure                               Cube                       Equi-angular
 ==================================== ========================== ==========================
-PSNR Y                               63.10 dB                   63.09 dB
-PSNR Cb and Cr                       74.65 dB                   79.88 dB
-PSNR Cb, Cr                          72.25 dB, 80.42 dB         80.44 dB, 79.39 dB
+PSNR Y                               63.10 dB                   63.66 dB
+PSNR Cb and Cr                       74.65 dB                   80.20 dB
+PSNR Cb, Cr                          72.25 dB, 80.42 dB         80.44 dB, 79.98 dB
 Worst error                          4                          2
-Tangent error                        0.827 LSB                  0.827 LSB
-L1 misses, lanes 0 to 3              5862, 5872, 6137, 6123     6308, 6308, 6680, 6663
-L2 hits, merges                      12849, 5                   13588, 4
-SDRAM tile reads                     11140 (1.547 source reads) 12367 (1.718 source reads)
+Tangent error                        0.980 LSB                  0.980 LSB
+L1 misses, lanes 0 to 3              5862, 5872, 6137, 6123     6306, 6306, 6678, 6661
+L2 hits, merges                      12849, 5                   13648, 11
+SDRAM tile reads                     11140 (1.547 source reads) 12292 (1.707 source reads)
 Taps per pixel                       2.23                       2.33
 Run time                             2 s                        2 s
 ==================================== ========================== ==========================
@@ -272,20 +290,26 @@ reach 50 dB in Y and 60 dB in chroma with a worst error of at most 2.
 
 For equi-angular spacing it checks the following:
 
-* the tangent table against the table of the arithmetic chapter, which
+* both tangent tables against the tables of the arithmetic chapter, which
   ``test_model`` reads from ``doc/arithmetic.rst`` (its second argument),
-  and every intermediate of both chains within 18 bits signed;
-* over every ``A`` of the full-size and the ``F`` 64, ``P`` 8 padded faces,
-  the tangent within 2 LSB of ``tan(pi/4 x A)``, the reported tangent error,
-  odd symmetry of the tangent and even symmetry of ``q``, and ``8*q/2^18``
-  within 0.1% of the exact derivative;
-* ``S`` at the band corner for the default ``CQ`` and for ``2^18 - 1``,
-  below ``2^18``, equal to the formula evaluated in 128-bit integers and
-  within 0.1% of ``CQ x G``, and ``S`` of sampled rows equal to that formula;
-* the footprint step with ``S`` at the face centre, at four taps, against the
-  cube step where ``S = CQ/4``, and its saturation;
-* a pixel's tangents and the scale of column 8 of its block, the ``short``
-  build falling back to cube spacing, and the quality bars at their limits;
+  with the segment length of each, and every intermediate of the chain
+  within 18 bits signed at every odd ``|na|`` of each table;
+* at every ``na`` of the full-size and the ``F`` 64, ``P`` 8 padded faces,
+  the tangent within 2 LSB of ``tan(pi/4 x na/F)``, the reported tangent
+  error, and exact odd symmetry of the tangent;
+* ``E`` at the band edge within 0.02% of ``1 + s^2``, and ``S`` at the band
+  corner and the face centre for the default ``CQ`` and for ``2^18 - 1``,
+  equal to the formulas evaluated in 128-bit integers, within 0.1% of
+  ``CQ x G``, with every operand within the multiplier's widths and ``S``
+  below ``2^18``, and ``S`` of sampled rows of both face sizes equal to
+  those formulas;
+* which builds have equi-angular spacing (``F`` 480 and ``F`` 64 inside
+  1.25 only);
+* the footprint step with ``S`` at the face centre, at four taps, against
+  the cube step where ``S = CQ/8``, and its saturation;
+* a pixel's tangents of ``na/F`` and the scale of column 8 of its block,
+  the ``short`` build falling back to cube spacing, and the quality bars at
+  their limits;
 * an ``F`` 64 equi-angular job on the case file (55 dB in Y, 60 dB in
   chroma, worst error at most 2, the same faces in both block orders and
   faces unlike the cube ones), a full-size equi-angular job that meets both
@@ -296,7 +320,7 @@ For equi-angular spacing it checks the following:
 
 The last line is ``N passed, N failed``.
 
-``make model-faults`` builds 62 copies of the model, each with one seeded
+``make model-faults`` builds 71 copies of the model, each with one seeded
 fault (a wrong constant, shift, comparison, clamp, replacement pointer,
 order, table entry or bar), runs the tests on each, and also runs them
 without the case file and without the arithmetic chapter. It fails unless
@@ -305,5 +329,6 @@ CI and takes about four minutes.
 
 Outside CI, ``make model-job`` runs the full-size job on the grid source into
 ``build/model/job/``, ``make model-job-equiangular`` runs it in equi-angular
-spacing into ``build/model/job-equiangular/``, and ``make model-study`` runs
-the tile study.
+spacing into ``build/model/job-equiangular/``, ``make
+model-expected-equiangular`` writes the testbench's expected equi-angular
+faces, and ``make model-study`` runs the tile study.

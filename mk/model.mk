@@ -11,7 +11,8 @@ MODEL_LIB_OBJ := $(patsubst model/%.cpp,$(MODEL_DIR)/%.o,$(MODEL_LIB_SRC))
 MODEL_PATTERNS := grid zoneplate bars framenum
 MODEL_SOURCES := $(foreach p,$(MODEL_PATTERNS),$(MODEL_DIR)/sources/full_$(p).hex $(MODEL_DIR)/sources/short_$(p).hex)
 
-.PHONY: model-build model-sources test-model model-job model-job-equiangular model-study model-faults
+.PHONY: model-build model-sources test-model model-job model-job-equiangular model-expected-equiangular \
+	model-study model-faults
 TEST_TARGETS += test-model
 
 model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST)
@@ -63,6 +64,15 @@ model-job-equiangular: $(MODEL_BIN) $(MODEL_DIR)/sources/full_grid.hex
 	@mkdir -p $(MODEL_DIR)/job-equiangular
 	$(MODEL_BIN) --size full --spacing equiangular --source $(MODEL_DIR)/sources/full_grid.hex \
 	    --out $(MODEL_DIR)/job-equiangular
+
+# expected faces of the testbench's equi-angular jobs, on the sources of its cube jobs
+MODEL_EXPECTED := $(MODEL_DIR)/expected
+model-expected-equiangular: $(MODEL_BIN) $(MODEL_DIR)/sources/short_grid.hex $(MODEL_DIR)/sources/full_grid.hex
+	@mkdir -p $(MODEL_EXPECTED)/short-f64-equiangular $(MODEL_EXPECTED)/full-equiangular
+	$(MODEL_BIN) --size short-f64 --spacing equiangular --source $(MODEL_DIR)/sources/short_grid.hex \
+	    --no-reference --out $(MODEL_EXPECTED)/short-f64-equiangular
+	$(MODEL_BIN) --size full --spacing equiangular --source $(MODEL_DIR)/sources/full_grid.hex \
+	    --no-reference --out $(MODEL_EXPECTED)/full-equiangular
 
 # tile study, outside CI
 model-study: $(MODEL_BIN) $(MODEL_DIR)/sources/full_grid.hex
