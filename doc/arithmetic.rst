@@ -77,9 +77,11 @@ the generator works from the pixel's column and row. At full size
 ``|na/F|`` reaches 1.031 and ``|s|`` 1.050. With ``F`` 64 and ``P`` 8 they
 reach 1.234 and 1.458, inside the rotation bound below.
 
-Equi-angular spacing is built for the face sizes of the tangent table, ``F``
-480 and ``F`` 64. Any other build treats ``SPACING`` as 0, and so does the
-short frame with ``F`` 32, whose padded face would reach ``|s| = 2.3``.
+Equi-angular spacing is built for the face sizes and bands of the tangent
+table, ``F`` 480 with ``P`` up to 16 and ``F`` 64 with ``P`` up to 8, whose
+tables reach ``|na|`` 511 and 79. Any other build treats ``SPACING`` as 0, and
+so does the short frame with ``F`` 32, whose padded face would reach
+``|s| = 2.3``.
 
 The tangent is a cubic in each segment of ``|na|``, evaluated with one
 rounding step that the hardware repeats on a single multiplier. A segment

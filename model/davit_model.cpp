@@ -132,8 +132,9 @@ const TangentRow *tangent_table()
 
 bool equiangular_build(const Params &params)
 {
+    // the tables reach |na| 511 for F 480 and 79 for F 64
     int F = params.F;
-    return (F == 480 || F == 64) && 4 * (F + 2 * params.P - 1) < 5 * F;
+    return (F == 480 && params.P <= 16) || (F == 64 && params.P <= 8);
 }
 
 int job_spacing(const Job &job)

@@ -439,9 +439,14 @@ void test_equiangular()
     wide_band.P = 9;
     Params full_band = Params::full();
     full_band.P = 64;
-    check("equi-angular only at F 480 and F 64 inside 1.25",
+    Params table_end = Params::full();
+    table_end.P = 16;
+    Params past_table = Params::full();
+    past_table.P = 17;
+    check("equi-angular only at F 480 and F 64 inside their tables",
           !equiangular_build(Params::short_frame()) && !equiangular_build(wide) && !equiangular_build(odd_size) &&
               equiangular_build(narrow_band) && !equiangular_build(wide_band) && !equiangular_build(full_band) &&
+              equiangular_build(table_end) && !equiangular_build(past_table) &&
               tangent_segment_bits(480) == 6 && tangent_segment_bits(64) == 3);
 
     // footprint step with S, at the equator and with four taps

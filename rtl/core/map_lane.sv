@@ -47,8 +47,9 @@ module map_lane #(
     localparam int AT_OUT = AT_N + 6;
     localparam int AT_SCALE_READ = AT_N + 2;
 
-    // Equi-angular spacing is built for the face sizes of the tangent table.
-    localparam bit EQUI_ANGULAR = (F == 480 || F == 64) && 4 * (F + 2 * P - 1) < 5 * F;
+    // Equi-angular spacing is built for the face sizes and bands that the
+    // tangent table covers, |na| up to 511 for F 480 and 79 for F 64.
+    localparam bit EQUI_ANGULAR = (F == 480 && P <= 16) || (F == 64 && P <= 8);
     localparam int ACC_W = 28;
 
     // capture the job registers
