@@ -119,14 +119,14 @@ module lane_footprint (
     end
 
     // Multiply by CQ, or in equi-angular spacing by the row's scale, which
-    // has two fraction bits fewer and so takes the reciprocal times four.
+    // has three fraction bits fewer and so takes the reciprocal times eight.
     logic [17:0] constant;
-    logic [13:0] factor;
-    logic [31:0] product;
+    logic [14:0] factor;
+    logic [32:0] product;
     logic [4:0]  e_p;
 
     assign constant = spacing ? scale : cq;
-    assign factor = spacing ? {recip, 2'b00} : {2'b00, recip};
+    assign factor = spacing ? {recip, 3'b000} : {3'b000, recip};
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -137,20 +137,20 @@ module lane_footprint (
 
     // Shift by e+1 first and round the last bit after, which equals
     // (product + 2^(e+1)) >> (e+2) with a narrower adder.
-    logic [30:0] half;
+    logic [31:0] half;
 
     always_ff @(posedge clk) begin
         if (en) begin
-            half <= 31'(product >> (e_p + 5'd1));
+            half <= 32'(product >> (e_p + 5'd1));
         end
     end
 
-    logic [29:0] rounded;
-    assign rounded = 30'((half + 31'd1) >> 1);
+    logic [30:0] rounded;
+    assign rounded = 31'((half + 32'd1) >> 1);
 
     always_ff @(posedge clk) begin
         if (en) begin
-            step <= rounded[29:16] != 14'd0 ? 16'hffff : rounded[15:0];
+            step <= rounded[30:16] != 15'd0 ? 16'hffff : rounded[15:0];
         end
     end
 
