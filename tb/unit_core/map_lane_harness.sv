@@ -24,7 +24,8 @@ module map_lane_harness #(
     output logic [79:0]   pix_v,
     output logic [63:0]   pix_step,
     output logic [7:0]    pix_ntap_log2,
-    output logic [3:0]    pix_last
+    output logic [3:0]    pix_last,
+    output logic [3:0]    evaluator_computing
 );
 
     // load the face matrices as the core does
@@ -52,6 +53,9 @@ module map_lane_harness #(
             .pix_ntap_log2(pix_ntap_log2[2 * lane +: 2]),
             .pix_last(pix_last[lane])
         );
+
+        // Aborts and resets are placed where a multiply of the evaluator is in flight.
+        assign evaluator_computing[lane] = |u_lane.u_direction.u_tangent.tag_valid;
     end
 
 endmodule

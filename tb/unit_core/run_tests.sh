@@ -23,6 +23,8 @@ done
 tests=(
   "map_lane        map_lane     map_lane_harness     tb_map_lane.cpp     -"
   "map_lane_256    map_lane     map_lane_harness     tb_map_lane.cpp     W=256,H=128,F=64"
+  "lane_direction  lane_direction lane_direction_harness tb_lane_direction.cpp -"
+  "lane_direction_64 lane_direction lane_direction_harness tb_lane_direction.cpp F=64"
   "aniso_filter    aniso_filter aniso_filter_harness tb_aniso_filter.cpp -"
   "texel_cache     texel_cache  texel_cache_harness  tb_texel_cache.cpp  -"
   "texel_cache_256 texel_cache  texel_cache_harness  tb_texel_cache.cpp  W=256,H=128"

@@ -1,5 +1,6 @@
 // Mapping lane test
 
+#include <algorithm>
 #include <memory>
 
 #include "Vmap_lane_harness.h"
@@ -21,6 +22,7 @@ struct Pixel {
 
 struct Config {
     int block_order = 0;
+    int spacing = 0;
     uint32_t cq = 0;
     int32_t m[6][9];
 };
@@ -58,7 +60,18 @@ public:
             for (int k = 0; k < 9; k++)
                 unit::set_field(top->cfg_face_m, (9 * face + k) * 18, 18, uint32_t(config.m[face][k]) & 0x3ffff);
         top->cfg_cq = config.cq;
+        top->cfg_spacing = config.spacing;
         top->cfg_block_order = config.block_order;
+    }
+
+    // hold a core reset for some cycles
+    void reset(int length)
+    {
+        top->rst = 1;
+        top->pix_ready = 0;
+        for (int cycle = 0; cycle < length; cycle++)
+            tick();
+        top->rst = 0;
     }
 
     // build each lane's share
@@ -66,6 +79,7 @@ public:
     {
         davit::Job job(params);
         job.block_order = config.block_order;
+        job.spacing = config.spacing;
         job.cq = config.cq;
         for (int face = 0; face < 6; face++)
             for (int k = 0; k < 9; k++)
@@ -84,8 +98,27 @@ public:
                 }
             }
         }
-        for (int lane = 0; lane < 4; lane++)
+        for (int lane = 0; lane < 4; lane++) {
             expected[lane].back().last = true;
+            stall_at[lane].clear();
+        }
+    }
+
+    // Hold a lane's output for 300 cycles at the first pixel of some blocks
+    // and at one of the last 32 pixels of others.
+    void plan_stalls(int percent_first, int percent_last)
+    {
+        std::uniform_int_distribution<int> percent(0, 99), late(224, 255);
+        for (int lane = 0; lane < 4; lane++) {
+            stall_at[lane].clear();
+            for (size_t block = 0; block < expected[lane].size() / 256; block++) {
+                if (percent(random) < percent_first)
+                    stall_at[lane].push_back(256 * block);
+                if (percent(random) < percent_last)
+                    stall_at[lane].push_back(256 * block + late(random));
+            }
+            std::reverse(stall_at[lane].begin(), stall_at[lane].end());
+        }
     }
 
     Pixel observed(int lane)
@@ -125,6 +158,7 @@ public:
         for (int lane = 0; lane < 4; lane++) {
             position[lane] = 0;
             held[lane] = false;
+            stall_left[lane] = 0;
         }
     }
 
@@ -140,14 +174,23 @@ public:
             if (scramble) {
                 Config noise = *scramble;
                 noise.block_order = percent(random) & 1;
+                noise.spacing = percent(random) & 1;
                 noise.cq = uint32_t(percent(random)) * 1000u;
                 drive(noise);
             }
 
             uint32_t ready = 0;
-            for (int lane = 0; lane < 4; lane++)
-                if (percent(random) < ready_percent)
+            for (int lane = 0; lane < 4; lane++) {
+                if (!stall_at[lane].empty() && stall_at[lane].back() == position[lane]) {
+                    stall_at[lane].pop_back();
+                    stall_left[lane] = 300;
+                    stalls++;
+                }
+                if (stall_left[lane] > 0)
+                    stall_left[lane]--;
+                else if (percent(random) < ready_percent)
                     ready |= 1u << lane;
+            }
             top->pix_ready = ready;
             top->clk = 0;
             top->eval();
@@ -202,6 +245,9 @@ public:
     std::unique_ptr<Vmap_lane_harness> top;
     davit::Params params;
     std::vector<Pixel> expected[4];
+    std::vector<size_t> stall_at[4];
+    int stall_left[4] = {0, 0, 0, 0};
+    uint64_t stalls = 0;
     size_t position[4] = {0, 0, 0, 0};
     bool held[4] = {false, false, false, false};
     Pixel last_seen[4];
@@ -246,6 +292,53 @@ int main(int argc, char **argv)
         for (int lane = 0; lane < 4; lane++)
             pixels += bench.position[lane];
         results.end(("pixels " + std::to_string(pixels)).c_str());
+    };
+
+    // Run a job with long stalls. The model may take another configuration,
+    // and the job may follow an abort or reset that the caller placed.
+    auto stalled_job = [&](Config config, const Config &model, int ready_percent, int stall_percent) {
+        if (config.cq == 0)
+            config.cq = davit::default_cq(bench.params);
+        Config reference = model;
+        reference.cq = config.cq;
+        bench.expect(reference);
+        bench.plan_stalls(stall_percent, stall_percent);
+        uint64_t stalls = bench.stalls, cycles = bench.cycles;
+        bench.start(config);
+        bench.run(results, ready_percent, nullptr);
+        size_t pixels = 0;
+        for (int lane = 0; lane < 4; lane++)
+            pixels += bench.position[lane];
+        char detail[120];
+        std::snprintf(detail, sizeof detail, "pixels %zu, %llu cycles, %llu long stalls", pixels,
+                      (unsigned long long)(bench.cycles - cycles), (unsigned long long)(bench.stalls - stalls));
+        return std::string(detail);
+    };
+
+    // Start a job and end it once lane 0 has run at least some cycles and
+    // has a multiply of its evaluator in flight.
+    auto interrupt = [&](Config config, int earliest, bool reset) {
+        bench.expect(config);
+        bench.start(config);
+        bench.top->pix_ready = 0xf;
+        int waited = 0;
+        while (waited < 20000) {
+            bench.top->clk = 0;
+            bench.top->eval();
+            if (waited >= earliest && (bench.top->evaluator_computing & 1))
+                break;
+            bench.tick();
+            waited++;
+        }
+        results.check(bench.top->evaluator_computing & 1, "lane 0 evaluator never busy after %d cycles", waited);
+        if (reset) {
+            bench.reset(2);
+        } else {
+            bench.top->job_abort = 1;
+            bench.tick();
+            bench.top->job_abort = 0;
+        }
+        return waited;
     };
 
     job("cube matrices, raster order, ready always high", cube(0), 100, false);
@@ -299,6 +392,63 @@ int main(int argc, char **argv)
         bench.start(next);
         bench.run(results, 50, nullptr);
         results.end();
+    }
+
+    Config equi_raster = cube(0);
+    equi_raster.spacing = 1;
+    Config equi_rotation = rotation;
+    equi_rotation.spacing = 1;
+    if (davit::equiangular_build(bench.params)) {
+        // equi-angular spacing against the model, with long stalls where blocks hand over
+        results.begin("equi-angular spacing, raster order, 300-cycle stalls at the first and last pixels of blocks");
+        results.end(stalled_job(equi_raster, equi_raster, 60, 30).c_str());
+
+        Config largest = equi_rotation;
+        largest.cq = (1u << 18) - 1;
+        results.begin("equi-angular spacing, largest CQ, random rotations, serpentine order, random backpressure");
+        results.end(stalled_job(largest, largest, 70, 10).c_str());
+
+        // both modes job by job
+        results.begin("jobs alternate cube and equi-angular spacing");
+        std::string detail;
+        for (int n = 0; n < 4; n++) {
+            Config config = n % 2 ? equi_rotation : rotation;
+            config.block_order = n / 2;
+            detail = stalled_job(config, config, 80, 5);
+        }
+        results.end(("last job " + detail).c_str());
+
+        // spacing written during a job
+        job("cfg_spacing and other registers toggled during an equi-angular job are not used", equi_rotation, 60, true);
+        job("next job takes cube spacing", rotation, 60, true);
+        job("next job takes equi-angular spacing", equi_rotation, 60, false);
+
+        // abort and reset where the evaluator is busy
+        results.begin("abort in mid-evaluation of the first block, then an equi-angular job from its first pixel");
+        Config other = equi_raster;
+        other.cq = 120000;
+        int waited = interrupt(equi_rotation, 3, false);
+        detail = stalled_job(other, other, 70, 10);
+        results.end(("abort after " + std::to_string(waited) + " cycles, " + detail).c_str());
+
+        results.begin("abort in mid-evaluation in mid-job, then an equi-angular job from its first pixel");
+        waited = interrupt(equi_raster, 4000, false);
+        detail = stalled_job(equi_rotation, equi_rotation, 70, 10);
+        results.end(("abort after " + std::to_string(waited) + " cycles, " + detail).c_str());
+
+        results.begin("core reset in mid-evaluation of the first block, then an equi-angular job from its first pixel");
+        waited = interrupt(equi_rotation, 10, true);
+        detail = stalled_job(other, other, 70, 10);
+        results.end(("reset after " + std::to_string(waited) + " cycles, " + detail).c_str());
+
+        results.begin("core reset in mid-evaluation in mid-job, then an equi-angular job from its first pixel");
+        waited = interrupt(other, 3000, true);
+        detail = stalled_job(equi_raster, equi_raster, 70, 10);
+        results.end(("reset after " + std::to_string(waited) + " cycles, " + detail).c_str());
+    } else {
+        // Builds without a tangent table treat SPACING as 0.
+        results.begin("cfg_spacing 1 in a build without equi-angular spacing gives the cube result");
+        results.end(stalled_job(equi_rotation, rotation, 60, 20).c_str());
     }
 
     return results.finish();
