@@ -12,9 +12,9 @@ SEEDS = [
     ("map_lane", "core/lane_rotate.sv",
      "offset_d[r], 16'h8000}", "offset_d[r], 16'h0000}",
      "rotation drops its rounding term"),
-    ("map_lane_256", "core/map_lane.sv",
-     "        if (job_start) begin\n            face_m <= cfg_face_m;",
-     "        if (1'b1) begin\n            face_m <= cfg_face_m;",
+    ("map_lane_256", "core/face_matrix_loader.sv",
+     "        if (job_start) begin\n            job_face_m <= cfg_face_m;",
+     "        if (1'b1) begin\n            job_face_m <= cfg_face_m;",
      "face matrices follow the registers during a job"),
     ("texel_cache", "core/texel_cache.sv",
      "else if (t4_valid && t4_set == t1_set) t1_word = t4_word;",
@@ -52,6 +52,36 @@ SEEDS = [
      "events_left    <= (events == 16'd0) ? 16'd1 : events;",
      "events_left    <= events;",
      "TRACE_EVENTS 0 no longer acts as 1"),
+    ("lane_direction", "core/lane_direction.sv",
+     "assign row_room = 5'(t_written - rows_passed) <= 5'd12;",
+     "assign row_room = 5'(t_written - rows_passed) <= 5'd13;",
+     "row ring entry overwritten one row early (E1)"),
+    ("lane_direction_64", "core/lane_direction.sv",
+     "        end else if (flush) begin\n            next_bank <= 1'b0;\n            emit_bank <= 1'b0;\n"
+     "            eval_bank <= 1'b0;\n            ready <= '0;",
+     "        end else if (flush) begin\n            next_bank <= 1'b0;\n            emit_bank <= 1'b0;\n"
+     "            eval_bank <= 1'b0;",
+     "bank ready bits kept at job start and abort (E2)"),
+    ("lane_direction", "core/lane_tangent.sv",
+     "        end else if (flush) begin\n            phase <= IDLE;",
+     "        end else if (flush) begin\n            phase <= phase;",
+     "evaluator does not restart at job start and abort (E2)"),
+    ("map_lane_256", "core/map_lane.sv",
+     "localparam int AT_SCALE_READ = AT_N + 2;",
+     "localparam int AT_SCALE_READ = AT_N + 3;",
+     "row scale read one stage late (E1)"),
+    ("map_lane_256", "core/lane_direction.sv",
+     "            if (en && footprint_row_end) begin",
+     "            if (footprint_row_end) begin",
+     "scale ring read pointer moves during stalls (E1)"),
+    ("map_lane_256", "core/lane_direction.sv",
+     "assign take_allowed = !spacing || ready[next_bank];",
+     "assign take_allowed = 1'b1;",
+     "block starts on a bank that is not ready (E2)"),
+    ("map_lane", "core/map_lane.sv",
+     "spacing <= cfg_spacing && EQUI_ANGULAR;",
+     "spacing <= cfg_spacing;",
+     "F 32 build takes SPACING 1"),
 ]
 
 
@@ -69,13 +99,23 @@ def main():
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
+    # a failure of a listed miss shows nothing about the seed
+    listed = {}
+    for line in (root / "tests" / "known_misses.txt").read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            target, _, check = line.partition(": ")
+            listed.setdefault(target, []).append(check)
+
     caught = 0
     missed = 0
     rows = []
+    seen = {}
     for test, file, original, seeded, description in SEEDS:
         if args.tests and test not in args.tests:
             continue
-        name = f"{test}-seeded"
+        seen[test] = seen.get(test, 0) + 1
+        name = f"{test}-seeded" if seen[test] == 1 else f"{test}-seeded-{seen[test]}"
         print(f"seed: {test}: {description}", flush=True)
 
         # copy the RTL and plant the bug
@@ -109,12 +149,17 @@ def main():
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
         result_file = out / name / test / "result"
         verdict = result_file.read_text().strip() if result_file.exists() else "FAIL no result"
-        if verdict.startswith("FAIL") and "not built" not in verdict and "failed" in verdict:
-            print(f"  caught: {verdict}")
-            first = next((line.strip() for line in (out / name / test / "run.log").read_text().splitlines()
-                          if line.startswith("FAIL ")), "")
-            if first:
-                print(f"    first failing test: {first}")
+        run_log = out / name / test / "run.log"
+        failures = []
+        if run_log.exists():
+            failures = [line[5:].strip() for line in run_log.read_text(errors="replace").splitlines()
+                        if line.startswith("FAIL ")]
+        checks = listed.get(f"test-core-units/{test}", [])
+        unlisted = [line for line in failures if not any(line.startswith(check) for check in checks)]
+        if verdict.startswith("FAIL") and "not built" not in verdict and "failed" in verdict and unlisted:
+            print(f"  caught: {verdict}, {len(unlisted)} failing tests not listed as misses")
+            for line in unlisted[:4]:
+                print(f"    failing test: {line}")
             rows.append((test, "caught", description))
             caught += 1
         else:
