@@ -593,8 +593,9 @@ Script or target                       Bugs  Files
 ``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
 ``make cdc-units-seeded``              15    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
                                              ``reset_control``
-``make core-units-seeded``             one   every core unit (Core unit tests)
-                                       each
+``make core-units-seeded``             18    every core unit test, seven of them in the
+                                             mapping lane's equi-angular spacing (Core unit
+                                             tests)
 ====================================== ===== ==================================================
 
 Results
@@ -644,8 +645,12 @@ Test                      Result                 Run and note
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
 ``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
 ``reset_control``         19 passed, 0 failed    ``make test-cdc-units``
-core units                11 of 11 tests pass    ``make test-core-units``, ``trace_capture``
-                                                 40 passed, 0 failed
+core units                12 of 13 tests pass    ``make test-core-units``, ``trace_capture``
+                                                 40 passed, 0 failed; ``map_lane_256`` 9
+                                                 passed, 9 failed, the equi-angular tap
+                                                 spacing of ``lane_footprint`` (Core unit
+                                                 tests)
+core seeded bugs          18 passed, 0 failed    ``make core-units-seeded``
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
 memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
 video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``

@@ -15,7 +15,10 @@ The tests run at the short-frame size (``W = 128``, ``H = 64``, ``F = 32``,
 ``P = 8``). The mapping lane, the texel cache and the tile fetch run a second
 time at ``W = 256``, ``H = 128`` (``F = 64`` for the lane). The short source
 has only two tiles per L1 set and fits in the L2, so the larger size is the
-one that exercises replacement.
+one that exercises replacement. The ``F = 64`` lane is also the one with
+equi-angular spacing, because the ``F = 32`` build treats ``SPACING`` as 0.
+The direction generator runs on its own at the full face size (``F = 480``)
+and at ``F = 64``.
 
 Running the tests
 -----------------
@@ -67,6 +70,68 @@ every compared transfer in it matches.
                                                       ``job_start`` must not change the job
    next job takes the new registers                   the following job uses the new values
    abort in mid-job, then a full job                  no pixel after ``job_abort``, then a whole job
+   ================================================== ==============================================
+
+   The ``F = 64`` build adds the equi-angular cases below, and the ``F = 32``
+   build one case of its own. A long stall holds ``pix_ready`` of a lane low
+   for 300 cycles when the lane's next pixel is the first pixel of a block or
+   one of its last 32, the place where a block's banks and row entries are
+   handed over. The cases that follow an abort or a core reset place it in a
+   cycle where a multiply of lane 0's evaluator is in flight, and every pixel
+   of the next job is compared from the first one on.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   equi-angular spacing, raster order                 default job, random backpressure, long stalls
+                                                      at about 30% of block starts and block ends
+   equi-angular spacing, largest CQ                   ``CQ`` of 2^18 - 1, random rotations
+   jobs alternate cube and equi-angular spacing       four jobs, each mode after the other
+   cfg_spacing and other registers toggled during     ``SPACING`` scrambled with the other registers
+   an equi-angular job                                every cycle, then a cube job and an
+                                                      equi-angular job with the new values
+   abort in mid-evaluation of the first block         abort 3 cycles after ``job_start``, then a job
+                                                      with another ``CQ``
+   abort in mid-evaluation in mid-job                 abort after 4,000 cycles
+   core reset in mid-evaluation of the first block    reset 10 cycles after ``job_start``
+   core reset in mid-evaluation in mid-job            reset after 3,000 cycles
+   cfg_spacing 1 in a build without equi-angular      ``F = 32`` only: the cube faces of the model,
+   spacing                                            with long stalls
+   ================================================== ==============================================
+
+``lane_direction`` (``lane_direction`` and ``lane_direction_64``)
+   The testbench acts as the block sequencer and as the lane pipeline around
+   ``lane_direction``. It moves the cursor through a list of blocks, holds it
+   unsettled for 1 to 6 cycles after each take, holds ``block_go`` for up to
+   300 cycles at random, takes a block only where ``take_allowed`` is high
+   and emits a pixel only where ``row_allowed`` is high, with random
+   bubbles. The enable is random, and every pixel moves through a delay line
+   of 30 enabled cycles to the stage that reads the scale, as in the lane.
+   ``s`` and ``t`` are compared in every cycle that a pixel spends in the
+   direction stage, and the scale in every cycle that it spends at the
+   footprint multiplier, stalled cycles included, against ``equi_tangent``
+   and ``equi_scale`` of the model (``s = A`` and ``t = B`` in cube
+   spacing). A value that changes under a stalled pixel therefore fails. In
+   the first cycle of every equi-angular job ``take_allowed`` must be low.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   every block of the face, default and largest CQ    all 31 x 31 blocks in random order at
+                                                      ``F = 480`` (every column and row, band edge
+                                                      included), the 5 x 5 blocks twelve times at
+                                                      ``F = 64``
+   every block of the face, enable mostly low         enable 35%, 20% bubbles, random ``CQ``
+   300-cycle stalls at the first pixel and among      the enable held low at block starts and ends
+   the last 32 pixels of a block
+   blocks back to back                                enable always high, no take delay
+   first block of each job waits for its own values   the cursor settles at once after the start,
+                                                      the wait is printed
+   spacing alternates job by job                      cube and equi-angular jobs in turn
+   job abort at a random point, then a job            60 aborts, half followed by a gap and a new
+                                                      start, the count in mid-evaluation printed
+   reset at a random point, then a job                40 resets, half followed by a start and half
+                                                      by the blocks directly
    ================================================== ==============================================
 
 ``aniso_filter``
@@ -312,35 +377,54 @@ Seeded bugs
 -----------
 
 ``make core-units-seeded`` (outside CI) copies ``rtl/core`` and
-``rtl/cells`` into ``build/unit_core/seeded/``, plants one bug per test by
-an exact text replacement, and expects the test to build and fail. A seed
-whose text no longer occurs in the RTL is reported as not planted and fails
-the target, so the list must follow the RTL.
+``rtl/cells`` into ``build/unit_core/seeded/``, plants each bug of its list
+by an exact text replacement, and expects the named test to build and fail.
+A failure of a check that ``tests/known_misses.txt`` lists does not count.
+A seed whose text no longer occurs in the RTL is reported as not planted and
+fails the target, so the list must follow the RTL.
 
-=============== ======================== ================================================ ==========================
-Test            File                     Planted bug                                      First failing case
-=============== ======================== ================================================ ==========================
-map_lane        ``lane_rotate.sv``       rotation drops its rounding term                 random rotations
-map_lane_256    ``map_lane.sv``          face matrices follow the registers during a job  job registers written
-                                                                                          during the job
-texel_cache     ``texel_cache.sv``       no forwarding from the stage after the tag       request stream, R4 at
-                                         write (the adjacent-only counterexample)         distance 3
-texel_cache_256 ``texel_cache.sv``       victim chosen while referenced                   request stream, victim
-                                                                                          held by a waiting response
-tile_fetch      ``tile_fetch.sv``        a late miss joins a running fill                 R5 cases
-tile_fetch_256  ``tile_fetch.sv``        the port abort never reaches the lanes           R9 cases
-aniso_filter    ``filter_tap_gen.sv``    bottom rows clamp with a fraction of 255         N = 4
-face_packer     ``face_packer.sv``       write gating one block row ahead of the scan     write gating behind the
-                                                                                          output scan
-job_control     ``job_control.sv``       face buffers alternate whatever the last job did jobs keep up, S2
-regfile         ``regfile.sv``           unmapped addresses answer without ``reg_error``  unmapped addresses
-trace_capture   ``trace_capture.sv``     ``TRACE_EVENTS`` of 0 no longer acts as 1        level trigger,
-                                                                                          TRACE_EVENTS 0 acts as 1
-=============== ======================== ================================================ ==========================
+================= ========================== ============================================ ================================
+Test              File                       Planted bug                                  First failing case
+================= ========================== ============================================ ================================
+map_lane          ``lane_rotate.sv``         rotation drops its rounding term             random rotations
+map_lane          ``map_lane.sv``            the F = 32 build takes ``SPACING`` 1         cfg_spacing 1 in a build without
+                                                                                          equi-angular spacing
+map_lane_256      ``face_matrix_loader.sv``  face matrices follow the registers during a  job registers written during the
+                                             job                                          job
+map_lane_256      ``map_lane.sv``            row scale read one stage late (E1)           equi-angular spacing, raster
+                                                                                          order
+map_lane_256      ``lane_direction.sv``      scale ring read pointer moves during stalls  equi-angular spacing, raster
+                                             (E1)                                         order
+map_lane_256      ``lane_direction.sv``      a block starts on a bank that is not ready   equi-angular spacing, raster
+                                             (E2)                                         order (stops after 2,048 pixels)
+lane_direction    ``lane_direction.sv``      row ring entry overwritten one row early     every block of the face
+                                             (E1)
+lane_direction    ``lane_tangent.sv``        evaluator not restarted at job start and     job abort at a random point
+                                             abort (E2)
+lane_direction_64 ``lane_direction.sv``      bank ready bits kept at job start and abort  job abort at a random point
+                                             (E2)
+texel_cache       ``texel_cache.sv``         no forwarding from the stage after the tag   request stream, R4 at distance 3
+                                             write (the adjacent-only counterexample)
+texel_cache_256   ``texel_cache.sv``         victim chosen while referenced               request stream, victim held by a
+                                                                                          waiting response
+tile_fetch        ``tile_fetch.sv``          a late miss joins a running fill             R5 cases
+tile_fetch_256    ``tile_fetch.sv``          the port abort never reaches the lanes       R9 cases
+aniso_filter      ``filter_tap_gen.sv``      bottom rows clamp with a fraction of 255     N = 4
+face_packer       ``face_packer.sv``         write gating one block row ahead of the scan write gating behind the output
+                                                                                          scan
+job_control       ``job_control.sv``         face buffers alternate whatever the last job jobs keep up, S2
+                                             did
+regfile           ``regfile.sv``             unmapped addresses answer without            unmapped addresses
+                                             ``reg_error``
+trace_capture     ``trace_capture.sv``       ``TRACE_EVENTS`` of 0 no longer acts as 1    level trigger, TRACE_EVENTS 0
+                                                                                          acts as 1
+================= ========================== ============================================ ================================
 
 The script counts a seed as caught when its test builds and fails, and it
-prints the first failing case, which must be one that passes on the RTL as
-it stands.
+prints the first failing cases, which must be ones that pass on the RTL as
+it stands. The seeds of the equi-angular cases of ``map_lane_256`` show
+something only while those cases pass, so they were run on a copy of the RTL
+with the footprint fault below corrected.
 
 The counterexamples of the protocol models map to these cases:
 
@@ -358,8 +442,13 @@ ignore the abort        ``tile_fetch`` R9 cases, ``texel_cache`` fill_abort
 Known failures
 --------------
 
-No case fails on the RTL as it stands, and ``tests/known_misses.txt`` lists
-none. The texel cache takes up to 12 requests while no response can leave,
+The nine equi-angular cases of ``map_lane_256`` fail on every pixel in
+``pix_step`` alone. ``lane_footprint`` multiplies the row scale ``S`` (UQ5.13)
+by ``4*T[k]``, where the footprint section of the arithmetic chapter takes
+``8*T[k]`` for three fraction bits fewer than ``CQ``, so the tap spacing is
+half the model's (pixel (0, 0) of face 0 gives 92 against 183). With the
+product taken eight times larger every case passes. The direction generator
+itself matches the model. No other case fails. The texel cache takes up to 12 requests while no response can leave,
 which the cache protocols chapter allows, and the trace capture skips
 exactly the four cycles after an arm, stores the sample of the cycle of a
 disarm and reads out from the oldest sample after a core reset.
@@ -369,8 +458,13 @@ Not covered
 
 These parts of the units are not checked by the unit tests:
 
-* Equi-angular spacing. The model gives the cube result, and so does the
-  test.
+* The direction generator is driven by a behavioural sequencer with the
+  scale read 30 stages after the sequencer output, the depth of the lane
+  with two CORDIC iterations per stage. Other depths are not run.
+* ``block_go`` of the lanes is always high in ``map_lane``, so a late take
+  is exercised only in ``lane_direction``.
+* Equi-angular spacing at full size in the whole lane. Only the direction
+  generator runs at ``F = 480``.
 * ``SCAN_WAIT`` is checked against the wait of the first block row only, not
   cycle for cycle. The default assumed before a first snapshot after a
   video-out reset is not tested at the packer.
