@@ -442,13 +442,11 @@ ignore the abort        ``tile_fetch`` R9 cases, ``texel_cache`` fill_abort
 Known failures
 --------------
 
-The nine equi-angular cases of ``map_lane_256`` fail on every pixel in
-``pix_step`` alone. ``lane_footprint`` multiplies the row scale ``S`` (UQ5.13)
-by ``4*T[k]``, where the footprint section of the arithmetic chapter takes
-``8*T[k]`` for three fraction bits fewer than ``CQ``, so the tap spacing is
-half the model's (pixel (0, 0) of face 0 gives 92 against 183). With the
-product taken eight times larger every case passes. The direction generator
-itself matches the model. No other case fails. The texel cache takes up to 12 requests while no response can leave,
+No case fails. The nine equi-angular cases of ``map_lane_256`` failed in
+``pix_step`` alone on their first runs, because ``lane_footprint`` multiplied
+the row scale ``S`` by ``4*T[k]`` where the arithmetic chapter takes
+``8*T[k]`` (pixel (0, 0) of face 0 gave 92 against 183). They pass since the
+product is taken eight times larger (commit ``7e25c98``). The texel cache takes up to 12 requests while no response can leave,
 which the cache protocols chapter allows, and the trace capture skips
 exactly the four cycles after an arm, stores the sample of the cycle of a
 disarm and reads out from the oldest sample after a core reset.
