@@ -112,3 +112,27 @@ before packing. These were not analysed.
 
 Only seed 1 was run. The figures do not include the routes between the
 lanes and the shared units of the full design.
+
+## Equi-angular spacing
+
+At commit `7e25c98` the lane holds the tangent evaluator, its stores and the
+face matrices in distributed RAM (cost in `runs/ooc/map_lane_cost.md`).
+`flow/ooc.sh map_lane rtl/core/lane_*.sv rtl/core/cordic_*.sv
+rtl/cells/cell_sram_1r1w.sv` ran on seeds 1 to 3 side by side:
+
+| Seed | Fmax | Target with a third of margin |
+|---|---|---|
+| 1 | 124.6 MHz | 66.7 MHz |
+| 2 | 120.8 MHz | 66.7 MHz |
+| 3 | 119.1 MHz | 66.7 MHz |
+
+| Figure | Value |
+|---|---|
+| LUTs (LUT4 + 2 x CCU2C + 6 x DPR16X4) | 4,658 (2,030 + 2 x 1,131 + 6 x 61) |
+| Flip-flops | 4,572 |
+| MULT18X18D | 14 |
+| DP16KD | 0 |
+
+The worst path on seed 1 is the one of release 1.0, from the latitude into
+the multiplier of `lane_source_v`. nextpnr's critical path report names no
+cell of the evaluator or the matrix store.
