@@ -58,8 +58,10 @@ Full-size and release runs are separate make targets, run outside CI:
 `build/` holds every output. Make it a link to a folder outside the checkout
 if you like; nothing in it is committed.
 
-`tools/release_runs.sh COMMIT FOLDER` clones a commit twice and runs
-`.ci/run` with an empty home beside every release target.
+`tools/release_runs.sh COMMIT FOLDER` clones a commit three times and runs
+`.ci/run` with an empty home beside every release target, and beside
+`make fullsim`, `make r4-full` and `make fullrate` with
+`SPACING=equiangular` in a checkout of their own.
 
 ## Status
 
