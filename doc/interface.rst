@@ -247,8 +247,8 @@ renders every job in cube spacing.
 
 In equi-angular spacing each lane computes the tangents and footprint scales
 of a block in its direction generator before the block starts, on its own
-multiplier. The first block of each lane waits about 100 cycles after the job
-starts, and later blocks are computed while the previous block runs. A
+multiplier. The first block of each lane is taken about 70 cycles after the
+job starts, and later blocks are computed while the previous block runs. A
 ``job_abort`` or a core reset clears what the evaluator had computed and
 stops it, so the next job starts from its own values, whatever point the
 evaluator had reached. The face matrices are copied from ``FACE_M`` when the
