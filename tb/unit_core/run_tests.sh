@@ -30,6 +30,7 @@ tests=(
   "tile_fetch_256  tile_fetch   tile_fetch_harness   tb_tile_fetch.cpp   W=256,H=128"
   "face_packer     face_packer  face_packer_harness  tb_face_packer.cpp  -"
   "job_control     job_control  job_control_harness  tb_job_control.cpp  -"
+  "job_readout     job_control  job_readout_harness  tb_job_readout.cpp  -"
   "regfile         regfile      regfile_harness      tb_regfile.cpp      -"
   "trace_capture   trace_capture trace_capture_harness tb_trace_capture.cpp -"
 )

@@ -7,7 +7,8 @@ import shutil
 import subprocess
 import sys
 
-# test, file under rtl/, exact text, replacement, what the bug does
+# test, file under rtl/, exact text, replacement, what the bug does, and
+# for a further seed of a test the start of the failing test's name
 SEEDS = [
     ("map_lane", "core/lane_rotate.sv",
      "offset_d[r], 16'h8000}", "offset_d[r], 16'h0000}",
@@ -52,6 +53,51 @@ SEEDS = [
      "events_left    <= (events == 16'd0) ? 16'd1 : events;",
      "events_left    <= events;",
      "TRACE_EVENTS 0 no longer acts as 1"),
+    ("trace_capture", "core/trace_capture.sv",
+     "readout_start && !arm && !reading &&",
+     "readout_start && !reading &&",
+     "a readout start with an arm in one write is taken",
+     "C27 bits 0 and 3"),
+    ("trace_capture", "core/trace_capture.sv",
+     "(state == TRACE_IDLE || state == TRACE_DONE);",
+     "(state == TRACE_IDLE || state == TRACE_DONE || disarm);",
+     "a readout start with a disarm in state 1 or 2 is taken",
+     "C28 bits 1 and 3 in one write in state 1 or 2"),
+    ("trace_capture", "core/trace_capture.sv",
+     "assign command_disarm  = ctrl_en && disarm && !arm;",
+     "assign command_disarm  = ctrl_en && disarm && !arm && !reading;",
+     "a disarm during a trace readout is ignored",
+     "C29 a disarm during a trace readout"),
+    ("job_readout", "core/job_control.sv",
+     "readout_aborted <= 1'b1;",
+     "readout_aborted <= readout_end_reason != 4'd0;",
+     "a cancelled readout that sent its end word shows no abort",
+     "C22 a stop after the last data word"),
+    ("job_readout", "core/job_control.sv",
+     "readout_kind <= !readout_start_face;",
+     "readout_kind <= readout_start_source;",
+     "bits 0 and 1 in one write queue a source readout",
+     "C24 bits 0 and 1"),
+    ("job_readout", "core/job_control.sv",
+     "        READOUT_QUEUED: begin\n",
+     "        READOUT_QUEUED: begin\n          if (readout_start_source) readout_kind <= 1'b1;\n",
+     "a source start while a face readout is queued changes its kind",
+     "C23 a start while a readout is queued"),
+    ("job_readout", "core/job_control.sv",
+     "if (readout_start_face || readout_start_source) begin",
+     "if ((readout_start_face || readout_start_source) && !readout_stop) begin",
+     "a start with a stop in one write is dropped",
+     "C25 bit 2 with bit 0 and no readout"),
+    ("job_readout", "core/job_control.sv",
+     "          if (readout_stop) begin\n            readout <= READOUT_IDLE;",
+     "          if (readout_stop) begin\n            readout <= READOUT_IDLE;\n            readout_aborts <= readout_aborts + 32'd1;",
+     "a stop of a queued readout counts in READOUT_ABORTS",
+     "C20 a stop while the readout is queued"),
+    ("job_readout", "core/job_control.sv",
+     "readout_cancel_reason <= ABORT_STOPPED;",
+     "readout_cancel_reason <= ABORT_PINNED;",
+     "a stop cancels the running readout with reason 1",
+     "C25 bit 2 with bit 0 while a readout runs"),
 ]
 
 
@@ -72,10 +118,12 @@ def main():
     caught = 0
     missed = 0
     rows = []
-    for test, file, original, seeded, description in SEEDS:
+    planted = {}
+    for test, file, original, seeded, description, *expected in SEEDS:
         if args.tests and test not in args.tests:
             continue
-        name = f"{test}-seeded"
+        planted[test] = planted.get(test, 0) + 1
+        name = f"{test}-seeded" if planted[test] == 1 else f"{test}-seeded{planted[test]}"
         print(f"seed: {test}: {description}", flush=True)
 
         # copy the RTL and plant the bug
@@ -109,10 +157,14 @@ def main():
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
         result_file = out / name / test / "result"
         verdict = result_file.read_text().strip() if result_file.exists() else "FAIL no result"
-        if verdict.startswith("FAIL") and "not built" not in verdict and "failed" in verdict:
+        run_log = out / name / test / "run.log"
+        failures = [line.strip() for line in run_log.read_text().splitlines()
+                    if line.startswith("FAIL ")] if run_log.exists() else []
+        if expected:
+            failures = [line for line in failures if line.startswith("FAIL " + expected[0])]
+        if verdict.startswith("FAIL") and "not built" not in verdict and "failed" in verdict and failures:
             print(f"  caught: {verdict}")
-            first = next((line.strip() for line in (out / name / test / "run.log").read_text().splitlines()
-                          if line.startswith("FAIL ")), "")
+            first = failures[0]
             if first:
                 print(f"    first failing test: {first}")
             rows.append((test, "caught", description))

@@ -1506,6 +1506,98 @@ int main(int argc, char **argv)
     }
     results.end();
 
+    // commands that meet in one write or during a readout
+    auto collect = [&](int64_t timeout) {
+        int64_t end = now() + timeout;
+        while (now() < end && (bench.stream.empty() || bench.stream.back().type() != 11))
+            bench.tick();
+        bench.run(200);
+        bench.ready_chance = 1.0;
+    };
+    auto full_capture = [&]() {
+        test.set_compare(all, never);
+        test.configure(0x3210, 1, 2047);
+        Plan plan;
+        plan.compare = no_match;
+        plan.post = Test::fixed(2047);
+        return test.capture(plan, ARM | FORCE, 5000);
+    };
+
+    results.begin("C29 a disarm during a trace readout returns the state to 0, the readout goes on");
+    {
+        int entry = int((test.status() >> 16) & 0x7ff);
+        bench.stream.clear();
+        bench.ready_chance = 0.5;
+        test.command(READOUT);
+        for (int cycle = 0; cycle < 20000 && bench.stream.size() < 2000; cycle++)
+            bench.tick();
+        test.command(DISARM);
+        test.expect_status(IDLE, false, entry, true);
+        collect(40000);
+        test.check_readout(bench.stream, entry);
+        test.expect_status(IDLE, false, entry);
+    }
+    results.end();
+
+    results.begin("C28 bits 1 and 3 in one write in state 0 start the readout");
+    {
+        int entry = int((test.status() >> 16) & 0x7ff);
+        bench.stream.clear();
+        test.command(DISARM | READOUT);
+        collect(20000);
+        test.check_readout(bench.stream, entry, true);
+        test.expect_status(IDLE, false, entry);
+    }
+    results.end();
+
+    results.begin("C28 bits 1 and 3 in one write in state 3 disarm and start the readout");
+    {
+        Outcome outcome = full_capture();
+        int entry = test.entry_of(outcome.trigger);
+        bench.stream.clear();
+        test.command(DISARM | READOUT);
+        test.expect_status(IDLE, false, entry, true);
+        collect(20000);
+        test.check_readout(bench.stream, entry, true);
+        test.expect_status(IDLE, false, entry);
+    }
+    results.end();
+
+    results.begin("C27 bits 0 and 3 in one write in state 3 arm and start no readout");
+    {
+        full_capture();
+        bench.stream.clear();
+        test.command(ARM | READOUT);
+        test.expect_state(ARMED);
+        bench.run(1000);
+        test.expect_state(ARMED);
+        results.check(bench.stream.empty(), "%zu words sent after bits 0 and 3", bench.stream.size());
+    }
+    results.end();
+
+    results.begin("C28 bits 1 and 3 in one write in state 1 or 2 disarm and start no readout");
+    {
+        bench.stream.clear();
+        test.command(DISARM | READOUT);
+        test.expect_state(IDLE);
+        bench.run(1000);
+        test.expect_state(IDLE);
+        results.check(bench.stream.empty(), "%zu words sent after bits 1 and 3 in state 1", bench.stream.size());
+        test.configure(0x3210, 1, 2047);
+        test.arm(FORCE, 0x3210);
+        results.check(test.wait_state(TRIGGERED, 2000), "state 2 not reached");
+        test.command(DISARM | READOUT);
+        test.expect_state(IDLE);
+        bench.run(1000);
+        test.expect_state(IDLE);
+        results.check(bench.stream.empty(), "%zu words sent after bits 1 and 3 in state 2", bench.stream.size());
+
+        // fill the memory again so that the model knows every entry
+        Outcome outcome = full_capture();
+        test.verify(DONE, false, 1.0, outcome.trigger);
+    }
+    results.end();
+
     // core reset
     results.begin("core reset in mid-readout, access in the first cycle after it");
     {

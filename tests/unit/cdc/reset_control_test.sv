@@ -130,8 +130,48 @@ module reset_control_test;
     fell = $realtime - start;
   endtask
 
-  realtime rose, fell;
-  int unsigned timeouts;
+  realtime rose, fell, lone_hold;
+  int unsigned timeouts, saturated;
+
+  // edges of the requests, the resets and the count since clear_edges
+  int unsigned request_rises [6], reset_rises [6];
+  realtime     request_rise_time [6], reset_rise_time [6], reset_fall_time [6];
+  realtime     edges_from = 0.0;
+  int unsigned late_opens = 0, count_steps = 0;
+
+  function automatic void clear_edges();
+    for (int d = 0; d < 6; d++) begin
+      request_rises[d] = 0;
+      reset_rises[d] = 0;
+    end
+    late_opens = 0;
+    count_steps = 0;
+    edges_from = $realtime;
+  endfunction
+
+  for (genvar d = 0; d < 6; d++) begin : edges
+    always @(posedge iso_req[d]) begin
+      request_rises[d]++;
+      request_rise_time[d] = $realtime;
+    end
+    always @(negedge iso_req[d]) if (domain_rst[d]) late_opens++;
+    always @(posedge domain_rst[d]) begin
+      reset_rises[d]++;
+      reset_rise_time[d] = $realtime;
+    end
+    always @(negedge domain_rst[d]) reset_fall_time[d] = $realtime;
+  end
+
+  always @(iso_timeouts) count_steps++;
+
+  // reset video in and SDRAM together while their core sides stay silent
+  task automatic double_expiry();
+    realtime start;
+    start = $realtime;
+    soft_reset((6'(1) << VIN) | (6'(1) << SDRAM));
+    wait (iso_req[VIN] || $realtime - start > 100000.0);
+    wait (iso_req == '0 && domain_rst == '0 || $realtime - start > 100000.0);
+  endtask
 
   initial begin
     $display("reset_control_test: power-on");
@@ -213,6 +253,89 @@ module reset_control_test;
     wait_reset(VIN, 20000.0, rose, fell);
     #2000;
     check(vin_lost_pulses == 1, $sformatf("one video-in loss is reported (%0d)", vin_lost_pulses));
+
+    $display("reset_control_test: SOFT_RESET with three bits set (C33)");
+    timeouts = iso_timeouts;
+    clear_edges();
+    soft_reset((6'(1) << CORE) | (6'(1) << SDRAM) | (6'(1) << VOUT));
+    wait (iso_req[CORE] || $realtime - edges_from > 40000.0);
+    wait (iso_req == '0 && domain_rst == '0 || $realtime - edges_from > 40000.0);
+    #2000;
+    check(request_rises[CORE] == 1 && request_rises[SDRAM] == 1 && request_rises[VOUT] == 1 &&
+          request_rise_time[CORE] == request_rise_time[SDRAM] &&
+          request_rise_time[CORE] == request_rise_time[VOUT],
+          "C33: the three isolation requests rise once each, in one reference cycle");
+    check(reset_rises[CORE] == 1 && reset_rises[SDRAM] == 1 && reset_rises[VOUT] == 1 &&
+          reset_rises[VIN] == 0 && reset_rises[RX] == 0 && reset_rises[TX] == 0,
+          "C33: each of the three domains is reset once and no other domain is reset");
+    check(late_opens == 0 && iso_timeouts == timeouts,
+          "C33: each request falls only after its domain has left reset, with no expiry");
+
+    $display("reset_control_test: soft reset of a domain already in its sequence (C34)");
+    clear_edges();
+    soft_reset(6'(1) << CORE);
+    wait_reset(CORE, 20000.0, rose, fell);
+    lone_hold = fell - rose;
+    wait (iso_req == '0);
+    #2000;
+    clear_edges();
+    fork
+      soft_reset(6'(1) << CORE);
+      begin
+        wait (iso_req[CORE]);
+        @(posedge clk_ref);
+        soft_reset(6'(1) << CORE);
+      end
+      begin
+        wait (domain_rst[CORE]);
+        repeat (4) @(posedge clk_ref);
+        soft_reset(6'(1) << CORE);
+      end
+    join
+    wait (iso_req == '0 && domain_rst == '0 || $realtime - edges_from > 40000.0);
+    #(4 * LIMIT * 40.0);
+    check(request_rises[CORE] == 1 && reset_rises[CORE] == 1,
+          $sformatf("C34: requests during the isolation and the hold add no reset (%0d requests, %0d resets)",
+                    request_rises[CORE], reset_rises[CORE]));
+    check(reset_fall_time[CORE] - reset_rise_time[CORE] < lone_hold + 3 * 40.0,
+          $sformatf("C34: the core leaves reset once the running sequence ends (%0.0f ns, alone %0.0f ns)",
+                    reset_fall_time[CORE] - reset_rise_time[CORE], lone_hold));
+
+    $display("reset_control_test: two isolation waits expiring in one cycle (U12)");
+    clear_edges();
+    timeouts = iso_timeouts;
+    silent[2] = 1;
+    silent[5] = 1;
+    soft_reset((6'(1) << VIN) | (6'(1) << SDRAM));
+    wait (iso_req[VIN] || $realtime - edges_from > 100000.0);
+    wait (iso_req == '0 && domain_rst == '0 || $realtime - edges_from > 100000.0);
+    check(request_rise_time[VIN] == request_rise_time[SDRAM] && reset_rises[VIN] == 1 &&
+          reset_rises[SDRAM] == 1, "U12: both waits start in one cycle and both domains are reset");
+    check(iso_timeouts == timeouts + 2 && count_steps == 1,
+          $sformatf("U12: ISO_TIMEOUTS rises by 2 in one step (%0d to %0d in %0d steps)", timeouts,
+                    iso_timeouts, count_steps));
+
+    // climb to 254 with pairs and single expiries, then saturate
+    for (int pair = 0; pair < 130 && iso_timeouts < 8'd253; pair++) begin
+      timeouts = iso_timeouts;
+      double_expiry();
+      if (iso_timeouts == timeouts) break;
+    end
+    if (iso_timeouts == 8'd253) begin
+      soft_reset(6'(1) << VIN);
+      wait (iso_timeouts != 8'd253 || $realtime - edges_from > 100000.0);
+      wait (iso_req == '0 && domain_rst == '0 || $realtime - edges_from > 100000.0);
+    end
+    timeouts = iso_timeouts;
+    double_expiry();
+    saturated = iso_timeouts;
+    double_expiry();
+    check(timeouts == 254 && saturated == 255 && iso_timeouts == 255,
+          $sformatf("U12: a pair of expiries at 254 saturates at 255 and stays there (%0d, %0d, %0d)",
+                    timeouts, saturated, iso_timeouts));
+    silent[2] = 0;
+    silent[5] = 0;
+    wait (iso_req == '0);
 
     check(early_resets == 0, "no domain is reset before its answers are in or a wait expires");
     $display("%0d passed, %0d failed", passed, failed);

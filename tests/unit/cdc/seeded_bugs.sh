@@ -105,5 +105,29 @@ seed control_opened rtl/top/reset_control.sv 's/if (iso_ack_sync\[k\]) opened/if
 seed control_held_fall rtl/top/reset_control.sv 's/if (iso_ack_sync\[k\]) opened/if (iso_ack_sync[k] || live_held) opened/' \
   'FAIL the second core reset comes' reset_control_test $control
 
+# one expiry counted per cycle, however many waits expire in it (U12)
+seed control_one_count rtl/top/reset_control.sv "s/9'(\$countones(expired))/9'(|expired)/" \
+  'FAIL U12: ISO_TIMEOUTS rises by 2' reset_control_test $control
+
+# the expiry count wraps instead of saturating
+seed control_wrap rtl/top/reset_control.sv "s/timeouts_next\[8\] ? 8'hff : timeouts_next\[7:0\]/timeouts_next[7:0]/" \
+  'FAIL U12: a pair of expiries at 254' reset_control_test $control
+
+# one SOFT_RESET write starts only its lowest domain
+seed control_one_domain rtl/top/reset_control.sv "s/((soft_valid \&\& soft_mask\[d\])/((soft_valid \&\& soft_mask[d] \&\& (soft_mask \& ((6'd1 << d) - 6'd1)) == '0)/" \
+  'FAIL C33: the three isolation requests' reset_control_test $control
+
+# with three domains in sequence, a request falls while its domain is held
+seed control_early_open rtl/top/reset_control.sv 's/else         iso_req <= isolating;/else         iso_req <= ($countones(isolating) > 2) ? isolating \& ~held : isolating;/' \
+  'FAIL C33: each request falls only after' reset_control_test $control
+
+# a soft reset during a sequence is kept for another sequence (C34)
+seed control_repeat rtl/top/reset_control.sv 's/if (state\[d\] == RUN \&\& ((soft_valid/if (((soft_valid/' \
+  'FAIL C34: requests during the isolation and the hold add no reset' reset_control_test $control
+
+# a soft reset during the hold starts the hold again
+seed control_rehold rtl/top/reset_control.sv "s/pulse\[d\] <= pulse\[d\] - 1'b1;/pulse[d] <= (soft_valid \&\& soft_mask[d]) ? \$bits(pulse[d])'(PULSE_CYCLES) : pulse[d] - 1'b1;/" \
+  'FAIL C34: the core leaves reset once the running sequence ends' reset_control_test $control
+
 echo "$caught passed, $missed failed"
 test "$missed" -eq 0
