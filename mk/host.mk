@@ -51,3 +51,8 @@ $(HOST_DIR)/units/%.log: FORCE_HOST_UNIT
 	    $(wordlist 2,999,$(HOST_UNIT_$*)) && $(HOST_DIR)/units/$*/sim ) > $@ 2>&1 || true
 
 FORCE_HOST_UNIT:
+
+# every new check of the host port test must fail on its seeded bug, outside CI
+.PHONY: host-units-seeded
+host-units-seeded:
+	BUILD=$(BUILD) tests/unit/host/seeded_bugs.sh

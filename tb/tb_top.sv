@@ -934,6 +934,7 @@ module tb_top;
   endtask
 
 `include "tb/top_resets.svh"
+`include "tb/top_conflicts.svh"
 
   task automatic domain_resets_alone();
     logic [31:0] value;
@@ -1056,6 +1057,7 @@ module tb_top;
   initial begin
     wait (step == 7);
     readout_abort();
+    readout_conflicts();
     step = 8;
   end
 

@@ -1324,6 +1324,109 @@ module host_port_test;
     check(flags == 0 && value == DEVICE_IP, "the address can be set back");
   endtask
 
+  // frames from the device in their order, by kind
+  string   frame_kinds [$];
+  bit      listing_frames = 0;
+
+  always @(host.good_frames)
+    if (listing_frames)
+      frame_kinds.push_back(host.get16(12) == 16'h0806 ? "ARP" :
+                            host.get16(34) == 16'd17490 ? "response" :
+                            host.get16(34) == 16'd17491 ? "datagram" : "other");
+
+  task automatic test_conflicts();
+    logic [31:0] before_drops, status, mdio_value, new_number, old_number, late_number;
+    logic [15:0] register_nine;
+    response_t   late_response;
+    realtime     started;
+    bit          late_ok;
+    $display("host_port_test: requests that meet (C31, C32, C36, C37)");
+
+    // C31: a second MDIO command while a frame runs
+    register_nine = host.phy_registers[1][9];
+    host.write(0, MDIO_COMMAND, {5'h0, 1'b0, 5'd1, 5'd2, 16'h0}, flags);
+    host.write(1, MDIO_COMMAND, {5'h0, 1'b1, 5'd1, 5'd9, 16'hBEEF}, flags);
+    check(flags == (RESULT_WRITE | RESULT_SKIPPED),
+          $sformatf("C31: an MDIO_COMMAND write from another client while a frame runs is not executed (flags %h)",
+                    flags));
+    started = $realtime;
+    do host.read(1, MDIO_STATUS, mdio_value, flags); while (mdio_value[31] && $realtime - started < 200000.0);
+    check(!mdio_value[31] && mdio_value[15:0] == host.phy_default(1, 2) &&
+          host.phy_registers[1][9] == register_nine && host.mdio_errors == 0,
+          $sformatf("C31: the running read ends and MDIO_STATUS holds its value for the other client too (%h)",
+                    mdio_value));
+
+    // C32: the PHY reset held while a read runs
+    resets = host.phy_resets;
+    host.write(0, MDIO_COMMAND, {5'h0, 1'b0, 5'd1, 5'd3, 16'h0}, flags);
+    started = $realtime;
+    host.write(1, PHY_CONTROL, 32'h1, flags);
+    do host.read(1, MDIO_STATUS, mdio_value, flags); while (mdio_value[31] && $realtime - started < 200000.0);
+    check(host.phy_resets == resets + 1 && !mdio_value[31] && mdio_value[15:0] == 16'hFFFF &&
+          $realtime - started > 60.0 * MDIO_DIVIDER * 40.0,
+          $sformatf("C32: a read cut by PHY_CONTROL bit 0 runs to its end and returns 0xFFFF (%h after %0.1f us)",
+                    mdio_value, ($realtime - started) / 1000.0));
+    host.write(1, PHY_CONTROL, 32'h0, flags);
+    check(host.mdc_errors == 0, "C32: MDC keeps its timing through the PHY reset");
+
+    // C36: an ARP reply and a response wait behind a trace datagram
+    host.write(2, TRACE_CONTROL, 32'h8, flags);
+    started = $realtime;
+    while (host.stream_size(2, STREAM_TRACE) < 1000 && $realtime - started < 1.0e6) #200.0;
+    @(posedge host.rx_active);
+    frame_kinds.delete();
+    listing_frames = 1;
+    clear_ops();
+    ops[0] = op_read(ID);
+    prepare(0, 1, number);
+    host.send_payload(0);
+    host.build_arp_frame(16'd1, 48'hFFFF_FFFF_FFFF, host.client_mac[4], host.client_ip[4], 48'h0, DEVICE_IP);
+    host.queue_frame();
+    host.wait_response(0, number, 100000.0, response, ok);
+    #20000.0;
+    listing_frames = 0;
+    host.arp_replies.delete();
+    $display("  frames after the request: %p", frame_kinds);
+    check(ok && frame_kinds.size() >= 4 && frame_kinds[0] == "datagram" && frame_kinds[1] == "ARP" &&
+          frame_kinds[2] == "response" && frame_kinds[3] == "datagram",
+          "C36: the ARP reply leaves first, then the response, then the next datagram");
+    start = $realtime;
+    while (host.stream_size(2, STREAM_TRACE) < 4 * TRACE_SAMPLES + 2 && $realtime - start < 3.0e6) #1000.0;
+    check(host.stream_size(2, STREAM_TRACE) == 4 * TRACE_SAMPLES + 2 && host.sequence_gaps[2][STREAM_TRACE] == 0,
+          "C36: the trace readout goes on whole after the two frames");
+    while (host.pop_word(2, STREAM_TRACE, word)) ;
+
+    // C37: frames to the old address around a NET_IP write
+    read_register(NET_RX_DROPS, before_drops);
+    clear_ops();
+    ops[0] = op_write(NET_IP, 32'hC0A8_0A3D);
+    prepare(0, 1, new_number);
+    host.send_payload(0);
+    ops[0] = op_write(SCRATCH, 32'h0000_3701);
+    prepare(1, 1, old_number);
+    host.send_payload(1);
+    host.wait_response(0, new_number, 40000.0, response, ok);
+    host.device_ip = 32'hC0A8_0A3D;
+    #2000.0;
+    ops[0] = op_write(SCRATCH, 32'h0000_3702);
+    prepare(2, 1, late_number);
+    host.device_ip = DEVICE_IP;
+    host.send_payload(2);
+    host.device_ip = 32'hC0A8_0A3D;
+    host.wait_response(1, old_number, 40000.0, response, ok_other);
+    host.wait_response(2, late_number, 40000.0, late_response, late_ok);
+    read_register(NET_RX_DROPS, value);
+    check(ok && ok_other && core_writes(SCRATCH, 32'h0000_3701) == 1,
+          "C37: a frame to the old address checked before the change is taken and answered");
+    check(!late_ok && core_writes(SCRATCH, 32'h0000_3702) == 0 && value == before_drops + 1,
+          $sformatf("C37: a frame to the old address after the response is dropped and counted (NET_RX_DROPS %0d to %0d)",
+                    before_drops, value));
+    host.write(0, NET_IP, DEVICE_IP, flags);
+    host.device_ip = DEVICE_IP;
+    read_register(NET_IP, value);
+    check(value == DEVICE_IP, "C37: the address is set back");
+  endtask
+
   task automatic test_final_checks();
     $display("host_port_test: final checks");
     check(bus_errors == 0, "the core bus request stays put until it is taken");
@@ -1427,6 +1530,7 @@ module host_port_test;
   initial begin
     wait (phase == 13);
     test_ipv4_address_change();
+    test_conflicts();
     phase = 14;
   end
 

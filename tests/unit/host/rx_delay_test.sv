@@ -728,6 +728,48 @@ module rx_delay_test;
     finish_trial(setting(74, 83, 2, 1, 1), 9, write_sent, write_back, "a receive reset during the trial");
   endtask
 
+  // U15: a frame whose RX_DV falls 0.2 us or more before the isolation
+  // request of a receive reset is judged. Bad frames in the hold time of a
+  // trial at the tap that the hunt found are followed by a reset at 0.25, 0.4 and 1 us.
+  task automatic test_frames_before_reset();
+    realtime gaps [3] = '{250.0, 400.0, 1000.0};
+    realtime ended, request_after;
+    int      resets, tap;
+    $display("rx_delay_test: frames that end just before a receive reset (U15)");
+    read_register(RX_DELAY, value, ok);
+    tap = int'(value[6:0]);
+    write_and_settle(setting(tap, 0, 0, 0));
+    start_trial(setting(tap, tap, 1, 0, 1), ok, write_sent, write_back);
+    #(TRIAL_WAIT + 2000.0);
+    resets = rx_resets;
+    request_after = 1.0e9;
+    foreach (gaps[i]) begin
+      clear_ops();
+      ops[0] = op_read(SCRATCH);
+      host.build_payload(REGISTER_MAGIC, 8'd1, OPCODE_EXECUTE, host.next_sequence[BAD], 16'd1, 1, ops);
+      host.next_sequence[BAD]++;
+      ended = host.last_frame_end;
+      host.send_payload(BAD, FRAME_BAD_FCS);
+      wait (host.last_frame_end != ended);
+      ended = host.last_frame_end + 8.0;
+      wait_until(ended + gaps[i]);
+      fork
+        domain_reset(6'b010000);
+        begin
+          wait (iso_req[4]);
+          if ($realtime - ended < request_after) request_after = $realtime - ended;
+        end
+      join
+      #3000.0;
+    end
+    wait_until(write_back + TRIAL_WAIT + UNIT_TIME + 20000.0);
+    read_register(RX_TRIAL, trial_counts, ok);
+    $display("  isolation requests at least %0.0f ns after RX_DV fell", request_after);
+    check(ok && rx_resets == resets + 3 && request_after >= 200.0 && trial_counts == {16'd3, 16'd0},
+          $sformatf("U15: three bad frames that end 0.25, 0.4 and 1 us before a receive reset are judged (RX_TRIAL %h)",
+                    trial_counts));
+  endtask
+
   // bad frames, then RX_DELAY once the move they cause has ended
   task automatic bad_frames(input frame_variant_t variant, input int count);
     send_frames(variant, count);
@@ -1161,6 +1203,7 @@ module rx_delay_test;
     wait (phase == 6);
     test_hunting_window();
     test_reset_during_hunt();
+    test_frames_before_reset();
     phase = 7;
   end
 

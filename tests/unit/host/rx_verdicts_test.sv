@@ -418,6 +418,81 @@ module rx_verdicts_test;
   endtask
 
   // ---------------------------------------------------------------------
+  // Writes that meet a move or a hunt step (C35)
+
+  // the tap of the delay line, stepped as DELAYF steps
+  int      line_tap = 74;
+  int      moves_up = 0;
+  realtime last_up = 0.0;
+
+  always @(negedge delay_loadn or negedge delay_move)
+    if (!delay_loadn) line_tap = 74;
+    else if (delay_direction) line_tap = line_tap - 1;
+    else begin
+      line_tap = line_tap + 1;
+      moves_up++;
+      last_up = $realtime;
+    end
+
+  task automatic test_write_conflicts();
+    realtime written, step_delay, lead;
+    int      wrong, ups;
+    $display("rx_verdicts_test: writes during a move and in the cycle of a hunt step (C35)");
+    write_register(setting(40));
+    settle();
+    write_register(setting(100));
+    wait (line_tap == 50);
+    write_register(setting(20));
+    written = write_edge;
+    ups = moves_up;
+    settle();
+    check(value == setting(20) && line_tap == 20 && moves_up <= ups + 1 && last_up < written + TAP_TIME,
+          $sformatf("C35: a write during a move turns the line at once from its tap towards the new one (%s, line %0d)",
+                    fields(value), line_tap));
+
+    // time a hunt step alone, from the eighth bad verdict to the change of RX_DELAY
+    write_register(setting(40, 0, 0, 1));
+    settle();
+    play("g bbbbbbb ");
+    fork
+      verdict(0, 2);
+      begin
+        written = $realtime;
+        wait (value[6:0] != 7'd40);
+        step_delay = $realtime - written;
+      end
+    join
+    settle();
+    $display("  a hunt step shows %0.0f ns after the eighth bad verdict", step_delay);
+
+    // write tap 60 with the write edge from 8 cycles before to 8 after the step
+    wrong = 0;
+    for (int offset = -8; offset <= 8; offset++) begin
+      write_register(setting(40, 0, 0, 1));
+      settle();
+      play("g bbbbbbb ");
+      lead = step_delay + offset * REF_PERIOD - 1.5 * REF_PERIOD;
+      fork
+        begin
+          if (lead < 0.0) #(-lead);
+          verdict(0, 2);
+        end
+        begin
+          if (lead > 0.0) #(lead);
+          write_register(setting(60, 0, 0, 1));
+        end
+      join
+      #(SETTLE);
+      settle();
+      if (value != setting(60, 0, 0, 1) || line_tap != 60) begin
+        wrong++;
+        $display("  write %0d cycles from the step: %s, line %0d", offset, fields(value), line_tap);
+      end
+    end
+    check(wrong == 0, "C35: a write of the tap at any cycle around a hunt step wins, the line ends at the written tap");
+  endtask
+
+  // ---------------------------------------------------------------------
 
   initial begin
     repeat (8) @(posedge clk_ref);
@@ -434,6 +509,7 @@ module rx_verdicts_test;
     test_hunt_bursts();
     test_hunt_and_trial();
     test_saturation();
+    test_write_conflicts();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
