@@ -204,7 +204,7 @@ run was made for them before the design was changed.
      - Two domain resets that expire in one cycle must raise ``ISO_TIMEOUTS`` by 2, which the plan did not state.
      - low
      - The count adds every expiry of the cycle, saturating at 255.
-     - Not covered by a test. The ``reset_control`` unit test covers one expiry.
+     - New cases of the ``reset_control`` unit test (``make test-cdc-units``): two waits that expire in one cycle raise the count by 2 in one step, and a pair at 254 saturates at 255. Seeded bugs that count one expiry per cycle or let the count wrap fail them (``make cdc-units-seeded``).
    * - U13
      - The plan did not say whether an acknowledge from a domain held in reset blocks the wait for the acknowledges to fall. Read that way, a second core reset with ``vout_osc`` still stopped would take two expiries.
      - low
@@ -219,4 +219,4 @@ run was made for them before the design was changed.
      - A frame whose RX_DV falls about 50 ns before the isolation request of a receive reset went unjudged, against the rule that only frames ending during the reset sequence do.
      - low
      - The rule is stated at the pins: a frame whose RX_DV falls during the sequence or less than 0.2 us before it can go unjudged.
-     - Not covered by a test. The interface chapter states it.
+     - A new case of the ``rx_delay`` unit test (``make test-host-units``): three bad frames whose RX_DV falls 0.25, 0.4 and 1 us before the isolation request of a receive reset all count in ``RX_TRIAL``. A seeded bug that delays the bad verdicts by 0.5 us fails it (``make host-units-seeded``).

@@ -310,6 +310,21 @@ runs the final checks.
 #. Readout abort (C4). A face readout slowed by an ARP flood is aborted with
    reason 1 by the job that needs its buffer. ``READOUT_STATUS`` and
    ``READOUT_ABORTS`` show it, and the next readout is whole.
+#. Readout requests that meet (``tb/top_conflicts.svh``). A face readout
+   started by one client and again by a second while it waits for the next
+   job streams to the second client, and further starts while it runs
+   change nothing (C23). A stop from the first client ends it with an abort
+   word of reason 3, shown in ``READOUT_STATUS`` and counted (C21).
+   ``READOUT_CONTROL`` written with bits 0 and 1, then 1 and 2, then 0 and 2
+   queues a face readout, cancels it and queues one again (C24, C25). With
+   ``JOB_ENABLE`` clear a face readout of the buffer on screen is whole at
+   more than 38 MB/s, while an output frame begins with no underflow and no
+   bad frame (C26). A stop is then timed to reach the core just after the
+   last data word, from the spacing of the last SDRAM command and that word
+   and the latency of a stop written over UDP, moved by 100 ns after a miss
+   in up to three readouts. Each outcome must be an abort word, an end word
+   with reason 3 shown, or a whole readout, and the end word with reason 3
+   must be reached (C22).
 #. Domain resets over UDP (R10). Video in, video out, SDRAM, core, RGMII
    receive and RGMII transmit are each reset alone in mid-traffic by a
    ``SOFT_RESET`` write. The request is answered and the reset happens once,
@@ -513,7 +528,16 @@ Test (target)                Checks
                              each readout abort reason, readout rate between
                              40 and 45.9 MB/s, a change of ``NET_IP``, legal
                              SDRAM commands inside their buffer and none during
-                             a transmit reset
+                             a transmit reset. Collision cases: a second
+                             client's ``MDIO_COMMAND`` during a frame is not
+                             executed and reads the first client's result
+                             (C31), ``PHY_CONTROL`` bit 0 during a read lets
+                             it end with ``0xFFFF`` (C32), an ARP reply and a
+                             response that wait behind a trace datagram leave
+                             in that order before the next one (C36), and a
+                             frame to the old address queued behind a
+                             ``NET_IP`` write is answered while one sent after
+                             its response is dropped and counted (C37)
 ``rx_delay``                 ``RX_DELAY`` and ``RX_TRIAL`` over UDP: reset
 (``test-host-units``)        value, move time per tap, trials and their length,
                              writes during a trial, frame verdicts for hunting,
@@ -531,7 +555,10 @@ Test (target)                Checks
                              least, middle and greatest clock delay:
                              the first ARP request is answered at the reset tap
                              and so is the first register request after it
-                             (review finding T6)
+                             (review finding T6). Three bad frames whose RX_DV
+                             falls 0.25, 0.4 and 1 us before the isolation
+                             request of a receive reset all count in
+                             ``RX_TRIAL`` (review finding U15)
 ``rx_verdicts``               ``rx_delay_control`` alone, with verdict pulses on
 (``test-host-units``)        ``clk_rx`` and ``RX_DELAY`` written on ``clk_ref``.
                              ``RX_TRIAL`` counts every verdict of bursts two
@@ -552,7 +579,10 @@ Test (target)                Checks
                              starts its count again after a move and a trial,
                              and keeps it across a receive reset, which adds
                              no verdict (interface chapter, receive delay, and
-                             case C38)
+                             case C38). A write during a move turns the delay
+                             line at once, and a write timed from 8 cycles
+                             before to 8 after a hunt step always ends at the
+                             written tap (C35)
 ``cdc_word``, ``cdc_pulse``  words and pulses over unrelated clocks with resets
 (``test-cdc-units``)         and isolation in mid-transfer. Every word arrives
                              whole, once and in order, no word or pulse arrives
@@ -577,7 +607,15 @@ Test (target)                Checks
                              expiry), an acknowledge left high by a stopped
                              clock (one expiry), the video-in loss reported
                              once, and no domain reset before its
-                             acknowledges are in or its wait expires
+                             acknowledges are in or its wait expires.
+                             ``SOFT_RESET`` with three bits starts the three
+                             sequences in one cycle, and each request falls
+                             after its domain has left reset (C33). Soft resets
+                             during the isolation and the hold add no reset
+                             and no hold time (C34). Two waits that expire in
+                             one cycle add 2 to ``iso_timeouts`` in one step,
+                             and a pair at 254 saturates at 255 (review
+                             finding U12)
 ============================ ===================================================
 
 Each seeded-bug script copies one file, applies one edit and expects a named
@@ -591,10 +629,14 @@ Script or target                       Bugs  Files
                                              interval restarted at each refresh, arbiter token
                                              bucket, FIFO full flag
 ``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
-``make cdc-units-seeded``              15    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
+``make cdc-units-seeded``              21    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
                                              ``reset_control``
-``make core-units-seeded``             one   every core unit (Core unit tests)
-                                       each
+``make host-units-seeded``             7     ``host_registers`` (C31, C37), ``mdio_master``
+                                             (C32), ``net_tx`` (C36), ``rx_delay_control``
+                                             (C35, U15)
+``make core-units-seeded``             one   every core unit, and three more for
+                                       each  ``trace_capture`` and six for ``job_readout``
+                                             (Core unit tests)
 ====================================== ===== ==================================================
 
 Results
@@ -649,7 +691,8 @@ core units                11 of 11 tests pass    ``make test-core-units``, ``tra
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
 memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
 video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
-crossing seeded bugs      15 passed, 0 failed    ``make cdc-units-seeded``
+crossing seeded bugs      21 passed, 0 failed    ``make cdc-units-seeded``
+host seeded bugs          7 passed, 0 failed     ``make host-units-seeded``
 ========================= ====================== ==============================================
 
 The stressed and full-size runs, coverage, the four-state run and the
@@ -674,10 +717,37 @@ Not covered yet
   model instead, so a torn buffer shows only in a readout's contents.
 * Isolation requests back to back and the write-beat gating after an abort
   have no directed test.
-* The collision cases C21 to C37 of the interface chapter were written from
-  the RTL. Apart from the writes during a trial of C35 (``rx_delay``), none
-  has a directed test, and the host port test drives a model of the core
-  side, so the readout status of C21 and C22 is not checked on the RTL.
+* The collision cases C21 to C37 have the directed tests below. C30 is
+  covered by the ``trace_capture`` cases on registers written while armed,
+  and the writes during a trial of C35 by ``rx_delay``. Two parts are not
+  reached. The crossing rule of C33 (a cell closes on either request and
+  opens when both domains have left reset) is checked at the reset
+  controller only, because no crossing test raises both requests at once.
+  C22 with a job that needs the pinned buffer is checked at ``job_readout``
+  only, because the job start cannot be timed into the few hundred
+  nanoseconds after the last data word at the top level.
+
+  ===== ======================================================= ========
+  Case  Test                                                    Checks
+  ===== ======================================================= ========
+  C21   ``tb_top`` (``top_conflicts``), ``job_readout``         3, 1
+  C22   ``tb_top``, ``job_readout``                             2, 2
+  C23   ``tb_top``, ``job_readout``                             3, 1
+  C24   ``tb_top``, ``job_readout``                             1, 1
+  C25   ``tb_top``, ``job_readout``                             2, 3
+  C26   ``tb_top``                                              3
+  C27   ``trace_capture``                                       1
+  C28   ``trace_capture``                                       3
+  C29   ``trace_capture``                                       1
+  C30   ``trace_capture`` (earlier cases)                       3
+  C31   ``host_port``                                           2
+  C32   ``host_port``                                           2
+  C33   ``reset_control``                                       3
+  C34   ``reset_control``                                       2
+  C35   ``rx_verdicts``, ``rx_delay`` (trial)                   2
+  C36   ``host_port``                                           2
+  C37   ``host_port``                                           3
+  ===== ======================================================= ========
 * A host without an ARP entry sends a request about once a second. The
   ``rx_delay`` test sends them 50 us apart, so it shows that the first one is
   answered but not the time a hunt would take on the board.

@@ -239,6 +239,32 @@ every compared transfer in it matches.
    trace registers on the core bus                    reset values and read-back of ``TRACE_*``
    ================================================== ==============================================
 
+``job_readout``
+   The harness joins the register file and ``job_control`` as the core wires
+   them, so every readout request is a write of ``READOUT_CONTROL`` and
+   ``READOUT_STATUS`` and ``READOUT_ABORTS`` are read over the register bus.
+   A behavioural capture reports complete frames, so every third one starts
+   a job, and a behavioural packer ends the job on request. The testbench
+   stands in for the host port and returns the end of a readout with a
+   reason of its choice.
+
+   ================================================== ==============================================
+   Case                                               Checks
+   ================================================== ==============================================
+   C24 bits 0 and 1 in one write                      a face readout is queued
+   C20 a stop of a queued readout                     idle, no abort shown or counted, never running
+   C25 bits 0 and 2 with no readout                   queued, the stop ignored
+   C25 bits 1 and 2 with a queued readout             cancelled as in C20
+   C23 starts while queued and while running          kind, buffer, tag and state unchanged, the
+                                                      readout runs on the next job's buffer
+   C25 and C21 a stop while the readout runs          cancel with reason 3, then aborted, reason 3
+                                                      and one count after the abort word
+   C22 a stop, then the end word                      aborted with reason 3 and counted
+   C22 a job needs the buffer, then the end word      no cancel for the job that writes the other
+                                                      buffer, cancel with reason 1 at the next,
+                                                      aborted with reason 1 and counted
+   ================================================== ==============================================
+
 ``trace_capture``
    The harness joins the register file and ``trace_capture`` as the core
    wires them, so every setting and command goes over the register bus and
@@ -253,6 +279,13 @@ every compared transfer in it matches.
    100%. A word must be held while it is not taken, ``TRACE_STATUS`` bit 2
    must stay set while the readout runs, and with ``trace_ready`` high the
    words must come one per cycle.
+
+   The collision cases C27 to C29 each have a case of their own. Bits 0 and
+   3 in one write in state 3 arm and send no word. Bits 1 and 3 in one
+   write start a whole readout in states 0 and 3 and none in states 1 and
+   2. A disarm during a readout shows state 0 while the readout goes on
+   whole. The cases on ``TRACE_GROUPS``, ``TRACE_EVENTS``, ``TRACE_POST``,
+   ``TRACE_MASK`` and ``TRACE_VALUE`` written while armed cover C30.
 
    The interface chapter gives no delay from a register write to the probe
    cycle that it acts on. The first case therefore measures the delays of an
@@ -312,8 +345,9 @@ Seeded bugs
 -----------
 
 ``make core-units-seeded`` (outside CI) copies ``rtl/core`` and
-``rtl/cells`` into ``build/unit_core/seeded/``, plants one bug per test by
-an exact text replacement, and expects the test to build and fail. A seed
+``rtl/cells`` into ``build/unit_core/seeded/``, plants one bug per seed by
+an exact text replacement, and expects the test to build and fail. A further
+seed of a test also names the case that must fail. A seed
 whose text no longer occurs in the RTL is reported as not planted and fails
 the target, so the list must follow the RTL.
 
@@ -336,6 +370,17 @@ job_control     ``job_control.sv``       face buffers alternate whatever the las
 regfile         ``regfile.sv``           unmapped addresses answer without ``reg_error``  unmapped addresses
 trace_capture   ``trace_capture.sv``     ``TRACE_EVENTS`` of 0 no longer acts as 1        level trigger,
                                                                                           TRACE_EVENTS 0 acts as 1
+trace_capture   ``trace_capture.sv``     a readout start with an arm is taken             C27
+trace_capture   ``trace_capture.sv``     a readout start with a disarm is taken in        C28 in state 1 or 2
+                                         state 1 or 2
+trace_capture   ``trace_capture.sv``     a disarm during a readout is ignored             C29
+job_readout     ``job_control.sv``       a cancelled readout that sent its end word       C22 stop
+                                         shows no abort
+job_readout     ``job_control.sv``       bits 0 and 1 queue a source readout              C24
+job_readout     ``job_control.sv``       a source start changes a queued face readout     C23
+job_readout     ``job_control.sv``       a start with a stop in one write is dropped      C25 with no readout
+job_readout     ``job_control.sv``       a stop of a queued readout counts                C20
+job_readout     ``job_control.sv``       a stop cancels with reason 1                     C25 while running
 =============== ======================== ================================================ ==========================
 
 The script counts a seed as caught when its test builds and fails, and it
@@ -377,8 +422,9 @@ These parts of the units are not checked by the unit tests:
 * The split of L2 lookups between merges and hits is exact only in the
   directed cases, because it depends on timing. L2 replacement with a full
   read queue and locked victims is reached only by the random pool case.
-* The readout queue and pin rules of ``job_control`` (R8, S1, C3 to C5, C20),
-  the lost video-in clock and the recovery guard after a port abort.
+* The readout queue and pin rules of ``job_control`` (R8, S1, C3 to C5),
+  except the collision cases of ``job_readout``, the lost video-in clock and
+  the recovery guard after a port abort.
 * Whether the trigger count advances while ``JOB_ENABLE`` is clear, because
   the specification does not say.
 * The soft-reset, host and MDIO registers, which the host port decodes.

@@ -1,4 +1,4 @@
-  // Readout requests that meet (interface chapter, concurrent requests)
+  // Readout requests that meet
 
   localparam logic [15:0] VOUT_UNDERFLOWS = 16'h0058;
 

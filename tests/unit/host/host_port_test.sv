@@ -1410,6 +1410,8 @@ module host_port_test;
     #2000.0;
     ops[0] = op_write(SCRATCH, 32'h0000_3702);
     prepare(2, 1, late_number);
+
+    // address this one frame to the old IPv4 address, and follow the new one after it
     host.device_ip = DEVICE_IP;
     host.send_payload(2);
     host.device_ip = 32'hC0A8_0A3D;
