@@ -647,9 +647,12 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  193 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
-                                                 499 s of Verilator, in ``.ci/run`` from a
-                                                 clean checkout of ``8e57088``
+``tb_top``, short frames  207 passed, 0 failed   ``make test-top`` in the working tree, 53 ms of
+                                                 simulated time in 694 s of Verilator on a
+                                                 loaded machine, against 50 ms in 659 s for
+                                                 the same run without the readout requests
+                                                 that meet. The stop of C22 reached the core
+                                                 54 ns after the last data word
 ``tb_top``, full size     48 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
                                                  clean checkout of ``8e57088``
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``
@@ -666,8 +669,8 @@ Test                      Result                 Run and note
                                                  buffer taken before the VSYNC edge, faces in
                                                  the first frame after a reset), now fixed
 ``rgmii_host_model``      45 passed, 0 failed    ``make test-host-units``
-``host_port``             150 passed, 0 failed   ``make test-host-units``
-``rx_delay``              105 passed, 0 failed   ``make test-host-units``. A listed miss
+``host_port``             159 passed, 0 failed   ``make test-host-units``
+``rx_delay``              106 passed, 0 failed   ``make test-host-units``. A listed miss
                                                  (``NET_RX_DROPS`` missed bursts without an
                                                  SFD) passes since the receive buffer counts
                                                  them (``runs/rx-first-frame``). Its first run
@@ -676,7 +679,7 @@ Test                      Result                 Run and note
                                                  delay. The first-frame checks failed at both
                                                  ends of the insertion range on the reset tap
                                                  of 95
-``rx_verdicts``           33 passed, 0 failed    ``make test-host-units``. On the toggle
+``rx_verdicts``           35 passed, 0 failed    ``make test-host-units``. On the toggle
                                                  pulse crossings of the earlier
                                                  ``rx_delay_control`` it failed 12 of 25
                                                  checks (``runs/rx-verdicts``), and before
@@ -685,9 +688,9 @@ Test                      Result                 Run and note
 ``cdc_word``              8 passed, 0 failed     ``make test-cdc-units``
 ``cdc_pulse``             6 passed, 0 failed     ``make test-cdc-units``
 ``cdc_count``             8 passed, 0 failed     ``make test-cdc-units``, 213 reset sequences
-``reset_control``         19 passed, 0 failed    ``make test-cdc-units``
-core units                11 of 11 tests pass    ``make test-core-units``, ``trace_capture``
-                                                 40 passed, 0 failed
+``reset_control``         27 passed, 0 failed    ``make test-cdc-units``
+core units                12 of 12 tests pass    ``make test-core-units``, ``trace_capture``
+                                                 45 passed, ``job_readout`` 10 passed
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
 memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
 video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
