@@ -94,6 +94,51 @@ test-top: tb-faces
 	    +summary=$(TB_JOB)/summary.txt | tee $(TB_DIR)/top/run.log
 	$(PYTHON) tools/check_log.py --log $(TB_DIR)/top/run.log --test test-top
 
+# Short-frame test in equi-angular spacing, in CI. It needs F 64 (F 32
+# takes the tangent past the rotation's range), so it has its own build and
+# raster, and the run mode of tb/top_spacing.svh. The model gives the faces
+# of both spacings and, from its pixel trace, the pixels whose taps miss in
+# L1, where the testbench holds the miss.
+TB_EQUI_DIR := $(TB_DIR)/equi
+TB_EQUI_CQ := 41722
+TB_EQUI_MODEL = $(MODEL_BIN) --size short-f64 --cq $(TB_EQUI_CQ) --source $(TB_SOURCE) --no-reference
+
+$(TB_EQUI_DIR)/cube/faces.hex: $(MODEL_BIN) $(TB_SOURCE)
+	@mkdir -p $(@D)
+	$(TB_EQUI_MODEL) --spacing cube --out $(@D) > $(@D)/model.log
+
+$(TB_EQUI_DIR)/equiangular/faces.hex: $(MODEL_BIN) $(TB_SOURCE)
+	@mkdir -p $(@D)
+	$(TB_EQUI_MODEL) --spacing equiangular --out $(@D) > $(@D)/model.log
+	$(TB_EQUI_MODEL) --spacing equiangular --trace-all --trace-file $(@D)/trace.txt > /dev/null
+	awk '$$1 == "trace" && $$5 ~ /^lane=/ { lane[$$2 " " $$3 " " $$4] = substr($$5, 6) } \
+	    $$1 == "trace" && $$5 == "tile" && $$9 == "miss" && !seen[$$2 " " $$3 " " $$4]++ \
+	    { print $$2, $$3, $$4, lane[$$2 " " $$3 " " $$4] }' $(@D)/trace.txt > $(@D)/misses.txt
+	rm -f $(@D)/trace.txt
+	test -s $(@D)/misses.txt
+
+$(TB_EQUI_DIR)/sim: $(RUNS_DEPS)
+	@mkdir -p $(TB_EQUI_DIR)/obj
+	@echo "test-top-equi: verilator build of tb_top with F 64"
+	$(RUNS_VERILATOR) -DTB_EQUI --top-module tb_top -Mdir $(TB_EQUI_DIR)/obj -o sim $(RUNS_TB) \
+	    > $(TB_EQUI_DIR)/build.log 2>&1 || \
+	    { tail -30 $(TB_EQUI_DIR)/build.log; echo "test-top-equi: tb_top does not build"; exit 1; }
+	cp $(TB_EQUI_DIR)/obj/sim $@
+
+TB_EQUI_ARGS = +run=spacing +spacing=equiangular +cq=$(TB_EQUI_CQ) +source=$(TB_SOURCE) \
+    +faces=$(TB_EQUI_DIR)/equiangular/faces.hex +summary=$(TB_EQUI_DIR)/equiangular/summary.txt \
+    +cube_faces=$(TB_EQUI_DIR)/cube/faces.hex +cube_summary=$(TB_EQUI_DIR)/cube/summary.txt \
+    +miss_pixels=$(TB_EQUI_DIR)/equiangular/misses.txt
+
+.PHONY: test-top-equi
+TEST_TARGETS += test-top-equi
+
+test-top-equi: model-build $(TB_EQUI_DIR)/cube/faces.hex $(TB_EQUI_DIR)/equiangular/faces.hex $(TB_EQUI_DIR)/sim
+	@echo "test-top-equi: jobs alternating cube and equi-angular spacing, held misses, core reset and abort"
+	stdbuf -oL $(TB_EQUI_DIR)/sim $(TB_EQUI_ARGS) $(TB_EQUI_EXTRA) 2>&1 | tee $(TB_EQUI_DIR)/run.log | \
+	  grep --line-buffered -v '^video_sink: frame'
+	$(PYTHON) tools/check_log.py --log $(TB_EQUI_DIR)/run.log --test test-top-equi
+
 # full-size run of at least one job, outside CI
 TB_FULL_JOB := $(TB_DIR)/full_job
 TB_FULL_SOURCE := $(MODEL_DIR)/sources/full_grid.hex

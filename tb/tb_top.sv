@@ -27,6 +27,19 @@ module tb_top;
   // 8192 refreshes in 64 ms
   localparam real REFRESH_WINDOW = 64.0e6;
   localparam int REFRESH_COUNT = 8192;
+`elsif TB_EQUI
+  // Short frames with F 64, the smallest face of the tangent table. The
+  // 0.5 ms input frame of the short test still holds a job of 38,400 pixels
+  // (about 0.8 ms) and its held misses inside the 1.5 ms trigger period. The
+  // output raster grows to hold the 240x160 layout at the same line time.
+  localparam int W = 128, H = 64, F = 64, P = 8;
+  localparam int IN_H_ACTIVE = 128, IN_H_FRONT = 8, IN_H_SYNC = 8, IN_H_BACK = 112;
+  localparam int IN_V_ACTIVE = 72, IN_V_FRONT = 4, IN_V_SYNC = 4, IN_V_BACK = 65;
+  localparam int H_ACTIVE = 256, H_FRONT = 8, H_SYNC = 8, H_BACK = 80;
+  localparam int V_ACTIVE = 168, V_FRONT = 2, V_SYNC = 2, V_BACK = 4;
+  localparam realtime TIME_LIMIT = 60.0e6;
+  localparam real REFRESH_WINDOW = 1.0e6;
+  localparam int REFRESH_COUNT = 128;
 `else
   // Short frames. The input frame is long enough (0.5 ms) that a job of
   // 13,824 pixels fits between triggers.
@@ -126,6 +139,7 @@ module tb_top;
   localparam logic [15:0] L2_MERGES = 16'h0048, PACKER_STALLS = 16'h004c, SCAN_WAIT = 16'h0054;
   localparam logic [15:0] TRACE_GROUPS = 16'h0308, TRACE_EVENTS = 16'h030C, TRACE_POST = 16'h0310;
   localparam logic [15:0] TRACE_MASK = 16'h0320, TRACE_VALUE = 16'h0340;
+  localparam logic [15:0] CQ = 16'h002C;
 
   // ---------------------------------------------------------------------
   // Register access over UDP
@@ -180,6 +194,59 @@ module tb_top;
     foreach (core_writes[i]) if (core_writes[i] == {address, data}) count++;
     return count;
   endfunction
+
+  // Face spacing of every job, from the CONTROL writes on the core bus. A job
+  // takes the value held when it starts, and a core reset returns it to cube.
+  bit spacing_held = 0;
+  bit job_spacings [$];
+  realtime job_starts [$];
+
+  always @(posedge dut.clk_core or posedge `TB_RESETS.rst_core)
+    if (`TB_RESETS.rst_core) begin
+      spacing_held = 0;
+    end else begin
+      if (dut.core.job_start) begin
+        job_spacings.push_back(spacing_held);
+        job_starts.push_back($realtime);
+      end
+      if (`TB_REG_BUS.ctrl_en && `TB_REG_BUS.reg_valid && `TB_REG_BUS.reg_ready && `TB_REG_BUS.reg_write &&
+          `TB_REG_BUS.reg_addr == CONTROL)
+        spacing_held = `TB_REG_BUS.reg_wdata[3];
+    end
+
+  // CONTROL as the run wants it, with SPACING set by +spacing=equiangular
+  logic [31:0] control_base = 32'h5;
+  int          spacing_wanted = -1;
+  int          cq_wanted = -1;
+
+  task automatic spacing_arguments();
+    string text;
+    if ($value$plusargs("spacing=%s", text)) begin
+      spacing_wanted = text == "equiangular" ? 1 : text == "cube" ? 0 : -2;
+      if (spacing_wanted == -2) $display("tb_top: ERROR unknown spacing %s", text);
+    end
+    if (!$value$plusargs("cq=%d", cq_wanted)) cq_wanted = -1;
+    if (spacing_wanted == 1) control_base = 32'hD;
+  endtask
+
+  // write CQ and CONTROL before the first trigger
+  task automatic set_job_registers();
+    if (cq_wanted >= 0) write_register(CQ, 32'(cq_wanted));
+    if (spacing_wanted >= 0) write_register(CONTROL, control_base);
+    if (spacing_wanted >= 0 || cq_wanted >= 0)
+      $display("tb_top: CONTROL %h, CQ %0d, %0d jobs started before", control_base,
+               cq_wanted >= 0 ? cq_wanted : 83443, job_spacings.size());
+  endtask
+
+  // every job ran in the wanted spacing
+  task automatic check_job_spacing(input string when);
+    int unsigned wrong = 0;
+    if (spacing_wanted < 0) return;
+    foreach (job_spacings[j]) if (job_spacings[j] != spacing_wanted[0]) wrong++;
+    check(spacing_wanted >= 0 && job_spacings.size() != 0 && wrong == 0,
+          $sformatf("every job %s runs in %s spacing (%0d jobs, %0d not)", when,
+                    spacing_wanted == 1 ? "equi-angular" : "cube", job_spacings.size(), wrong));
+  endtask
 
   // domain resets and soft-reset requests
   int unsigned domain_resets [6];
@@ -513,6 +580,7 @@ module tb_top;
     source.load(source_file);
     sink.load_faces(faces_file);
     read_summary(summary_file);
+    spacing_arguments();
     source.ppm = 80.0;
     host.ppm = 30.0;
     host.response_timeout = 100000.0;
@@ -538,6 +606,7 @@ module tb_top;
     check(flags == 0 && value == 32'h0001_0000, "VERSION reads 0x00010000");
     access_register(0, CONTROL, 0, value, flags);
     check(flags == 0 && value == 32'h0000_0005, "CONTROL resets to 0x5");
+    set_job_registers();
     write_register(SCRATCH, 32'h1234_5678);
     access_register(0, SCRATCH, 0, value, flags);
     check(flags == 0 && value == 32'h1234_5678 && writes_of(SCRATCH, 32'h1234_5678) == 1,
@@ -673,6 +742,7 @@ module tb_top;
     check(sink.first_face_frame > 1 && sink.first_frame_background(),
           "output shows the background before the first job");
     check_misses("after the first job");
+    check_job_spacing("up to the first end");
     read_register(JOB_ABORTS, value);
     check(value == 0, "no job aborted in normal operation");
 

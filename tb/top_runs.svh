@@ -158,7 +158,7 @@
     realtime     triggered, started, ended, held_from, held_total;
     longint unsigned held_commands;
     int          source_buffer, face_buffer;
-    bit          finished, aborted;
+    bit          finished, aborted, reset;
     int          number, expected_number;
     bit          kept;
     int unsigned fence_errors;
@@ -241,6 +241,7 @@
       job.face_buffer = int'(`TB_JOBS.face_target);
       job.finished = 0;
       job.aborted = 0;
+      job.reset = 0;
       job.number = numbered ? buffer_number(job.source_buffer) : -1;
       job.expected_number = -1;
       job.kept = 1;
@@ -265,8 +266,9 @@
       int last;
       last = jobs.size() - 1;
       jobs[last].ended = $realtime;
-      jobs[last].finished = `TB_JOBS.job_count != count_seen;
-      jobs[last].aborted = `TB_JOBS.job_aborts != aborts_seen;
+      jobs[last].reset = `TB_RESETS.rst_core;
+      jobs[last].finished = !`TB_RESETS.rst_core && `TB_JOBS.job_count != count_seen;
+      jobs[last].aborted = !`TB_RESETS.rst_core && `TB_JOBS.job_aborts != aborts_seen;
       jobs[last].fence_errors = memory.fence_errors - jobs[last].fence_errors;
       jobs[last].trace_at_end = trace_sampling();
       jobs[last].readout_at_end = readout_running();
@@ -284,6 +286,15 @@
     count_seen = `TB_JOBS.job_count;
     aborts_seen = `TB_JOBS.job_aborts;
   end
+
+  // The core reset sequence aborts the running job before the reset rises,
+  // and the reset then clears the counters, so such a job counts as reset.
+  always @(posedge `TB_RESETS.rst_core)
+    if (jobs.size() != 0 && (jobs[jobs.size() - 1].ended == 0.0 || $realtime - jobs[jobs.size() - 1].ended < 20000.0)) begin
+      jobs[jobs.size() - 1].reset = 1;
+      jobs[jobs.size() - 1].finished = 0;
+      jobs[jobs.size() - 1].aborted = 0;
+    end
 
   // With servo_commands set, the steering loop sets the hold of each job
   // so that it takes servo_target from its start.
@@ -311,6 +322,13 @@
     logic [15:0] addresses [10];
     wait (jobs.size() > jobs_read && jobs[jobs_read].ended != 0.0);
     #2000.0;
+
+    // a core reset clears the counters of the job it ends
+    if (jobs[jobs_read].reset) begin
+      $display("top_runs: job %0d ended by a core reset, counters not read", jobs_read + 1);
+      jobs_read++;
+      continue;
+    end
     index = jobs_read;
     addresses = '{RUN_JOB_CYCLES, RUN_SCAN_WAIT, RUN_TILE_READS, RUN_L2_HITS, RUN_L2_MERGES, RUN_PACKER_STALLS,
                   RUN_LANE_MISSES0, RUN_LANE_MISSES0 + 16'd4, RUN_LANE_MISSES0 + 16'd8, RUN_LANE_MISSES0 + 16'd12};
@@ -379,7 +397,18 @@
     if (planted("stale_frame")) foreach (jobs[j]) jobs[j].expected_number--;
   endfunction
 
+  // With spacing_sets set, face set 0 holds the cube faces and set 1 the
+  // equi-angular ones, and each job is traced to the set of its spacing.
+  bit spacing_sets = 0;
+  int set_misses [2][4];
+
   function automatic bit misses_equal(input int index);
+    if (spacing_sets) begin
+      if (jobs[index].number < 0) return 0;
+      foreach (model_misses[lane])
+        if (jobs[index].misses[lane] != 32'(set_misses[jobs[index].number][lane])) return 0;
+      return 1;
+    end
     foreach (model_misses[lane]) if (jobs[index].misses[lane] != 32'(model_misses[lane])) return 0;
     return 1;
   endfunction
@@ -404,6 +433,7 @@
       source.frame_numbered = 1;
     end
     read_summary(summary_file);
+    spacing_arguments();
     source.ppm = 80.0;
     host.ppm = 30.0;
     host.response_timeout = 100000.0;
@@ -436,6 +466,7 @@
     register_accesses++;
     check(flags == 0 && value == 32'h4441_5631, "the host port answers register reads over UDP");
     if (flags != 0 || !memory.init_done) conclude();
+    set_job_registers();
   endtask
 
   logic [31:0] forced_count;
@@ -544,7 +575,7 @@
       quiet = 0;
       foreach (quiet_from[q]) if (vsync >= quiet_from[q] && vsync < quiet_to[q]) quiet = 1;
       if (sink.is_face(sink.shown_kinds[f]) || sink.is_partial(sink.shown_kinds[f])) begin
-        if (numbered) begin
+        if (numbered || spacing_sets) begin
           if (early >= 0 && sink.shown_sets[f] == jobs[early].number) shown = early;
           else if (late >= 0 && sink.shown_sets[f] == jobs[late].number) shown = late;
         end else begin
@@ -569,7 +600,8 @@
           if (wrong <= 8)
             $display("top_runs: ERROR output frame %0d at %0.1f us shows %s%s, the newest finished job is %0d",
                      f + 1, vsync / 1000.0, sink.kind_name(sink.shown_kinds[f]),
-                     pick(numbered, $sformatf(" of source frame %0d", sink.shown_sets[f]), ""), early + 1);
+                     pick(numbered, $sformatf(" of source frame %0d", sink.shown_sets[f]),
+                          pick(spacing_sets, $sformatf(" of face set %0d", sink.shown_sets[f]), "")), early + 1);
         end else if (quiet && !sink.is_face(sink.shown_kinds[f])) begin
           allowed++;
         end
@@ -597,7 +629,8 @@
   endfunction
 
   function automatic string job_result(input int j);
-    return pick(jobs[j].finished, "finished", pick(jobs[j].aborted, "aborted", pick(jobs[j].ended == 0.0, "running", "stopped")));
+    return pick(jobs[j].finished, "finished", pick(jobs[j].aborted, "aborted", pick(jobs[j].reset, "reset",
+                pick(jobs[j].ended == 0.0, "running", "stopped"))));
   endfunction
 
   task automatic job_table(input int first, input int last);
@@ -630,6 +663,7 @@
     check(host.link_errors() == 0 && host.fcs_errors == 0,
           $sformatf("every frame from the device is well formed (%0d with a bad FCS)", host.fcs_errors));
     check_run_stalls();
+    if (!spacing_sets) check_job_spacing("of the run");
     memory.report();
     report_busy();
     $display("top_runs: %0d output frames (%0d background, %0d faces, %0d partial, %0d bad), %0d input frames",
@@ -1147,7 +1181,7 @@
       write_register(RUN_TRACE_MASK + 16'(4 * i), i == 4 ? 32'h0000_FFFF : 32'hFFFF_FFFF);
       write_register(RUN_TRACE_VALUE + 16'(4 * i), i == 4 ? 32'h0000_FFFF : 32'hFFFF_FFFF);
     end
-    write_register(CONTROL, 32'h15);
+    write_register(CONTROL, control_base | 32'h10);
     write_register(TRACE_CONTROL, 32'h1);
   endtask
 
@@ -1370,7 +1404,7 @@
         arm_quiet_trace();
       end else begin
         write_register(TRACE_CONTROL, 32'h2);
-        write_register(CONTROL, 32'h5);
+        write_register(CONTROL, control_base);
       end
       if (condition >= 2) begin
         readouts_on = 1;
@@ -1428,6 +1462,8 @@
 
   // ---------------------------------------------------------------------
 
+`include "tb/top_spacing.svh"
+
   task automatic run_selected();
     string name;
     if (!$value$plusargs("run=%s", name)) name = "";
@@ -1437,6 +1473,7 @@
       "vsync":    run_vsync();
       "fullrate": run_fullrate();
       "r4":       run_r4();
+      "spacing":  run_spacing();
       default: check(0, {"a known run is selected with +run= (", name, ")"});
     endcase
     conclude();
