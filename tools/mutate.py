@@ -35,6 +35,7 @@ CHECKS = [
     ("rtl/mem/", "test-mem-units"),
     ("rtl/cdc/", "test-mem-units"),
     ("rtl/video/", "test-mem-units"),
+    ("rtl/core/lane_tangent.sv", "test-top-equi"),
     ("rtl/core/", "test-core-units"),
     ("rtl/host/", "test-host-units"),
     ("rtl/", "test-top"),
