@@ -8,8 +8,9 @@ reported each fault with the case that shows it. Rows R1 to R12 are that
 review. A second review of the corrected plan added S1 to S5, and a review
 of the calibrated RGMII receive delay added T1 to T7. A review of the
 changes for pin timing, the receive verdict crossing, the SDRAM part and
-the fixed lane sites added U1 to U15. The plan and the specification have
-been changed for every row.
+the fixed lane sites added U1 to U15. A review of the plan for equi-angular
+face spacing, made against the release 1.0 documents, added E1 to E5. The
+plan and the specification have been changed for every row.
 
 A check that does not exist yet is marked "not yet written". A row leaves that
 state only when its test or run is in the project and named here. The twelve
@@ -220,3 +221,28 @@ run was made for them before the design was changed.
      - low
      - The rule is stated at the pins: a frame whose RX_DV falls during the sequence or less than 0.2 us before it can go unjudged.
      - A new case of the ``rx_delay`` unit test (``make test-host-units``): three bad frames whose RX_DV falls 0.25, 0.4 and 1 us before the isolation request of a receive reset all count in ``RX_TRIAL``. A seeded bug that delays the bad verdicts by 0.5 us fails it (``make host-units-seeded``).
+   * - E1
+     - The footprint scale meets its pixel at the ``CQ x T[k]`` multiplier, about 31 stages after the sequencer. An L1 miss among the last 32 pixels of a block held them while the evaluator rewrote the bank for the next block, so rows 14 and 15 took the next block's scale (0.901 against 1.571), and faces and misses depended on SDRAM timing. The last pixel's ``s`` and ``t`` had the same race one stage earlier.
+     - high
+     - Column tangents sit in two banks, each written only when its ready bit is clear and no running block reads it. Row tangents and scales sit in 16-entry rings, and an entry is rewritten only after the footprint stage has passed the last pixel of its row; the sequencer emits a pixel only when its row's scale is written.
+     - ``lane_direction`` and ``lane_direction_64`` unit tests check ``s``, ``t`` and the scale in every cycle a pixel spends at its stage, with 300-cycle stalls at the first pixel and among the last 32 pixels of a block; ``map_lane_256`` equi-angular cases with the same stalls, every pixel against the model; ``make test-top-equi`` with L1 misses held 300 cycles at block ends. Seeded bugs (a ring entry rewritten one row early, the scale read one stage late, the ring pointer moving during stalls) fail them (``make core-units-seeded``).
+   * - E2
+     - ``job_start`` latched ``SPACING`` = 1 and lane 0 took block 0 a cycle later, while the evaluator needs about 140 multiplies for it, so the first 256 pixels of each lane took the last job's values, or unknown ones after a core reset. An abort or core reset in mid-evaluation left a half-written bank.
+     - medium
+     - Each bank has a ready bit, cleared by reset, ``job_start`` and ``job_abort`` and set when the bank is complete. A block starts only on a ready bank. The evaluator stops on ``job_start`` and ``job_abort`` and starts again on the lane's first block, so that block waits about 66 cycles.
+     - ``lane_direction`` unit tests (first block of each job, spacing alternating job by job, 60 aborts and 40 resets at random points); ``map_lane_256`` (four jobs alternating cube and equi-angular, ``SPACING`` scrambled during a job, aborts and resets with a multiply in flight, each followed by a job equal to the model from its first pixel); ``make test-top-equi`` (alternating jobs, ``SPACING`` written during a job, a job after a core reset and after an abort in the evaluator's first block).
+   * - E3
+     - At the short-frame ``F`` 32 and ``P`` 8, ``|tan(pi/4 x A)|`` reaches 2.26, beyond the rotation bound and the Q1.16 range of ``s``. ``F`` 64 gives a 240x160 layout, which the video-out unit refuses in the 160x104 short raster.
+     - medium
+     - The short equi-angular runs use ``F`` 64 with an output raster of their own that holds the layout. Builds without a tangent table for their size (``F`` 32 among them) treat ``SPACING`` as 0.
+     - ``make test-top-equi`` (CI), the ``F`` 64 build of ``tb_top``; the ``map_lane`` unit test checks that an ``F`` 32 lane gives the cube result with ``SPACING`` 1.
+   * - E4
+     - The store of column and row values would be built in ``TRELLIS_DPR16X4`` cells, which a figure of LUT4 plus two per ``CCU2C`` does not count, so a lane could grow by about 14% and pass. The specification still allowed 420 LUTs and up to 8 multipliers per lane.
+     - medium
+     - The lane figure counts six LUTs per distributed RAM, and the specification takes the tenth separately for LUTs, flip-flops and multipliers. The equi-angular logic alone came to 13.3% more LUTs; the face matrices were moved from flip-flops into distributed RAM, and the lane ends at +4.7% LUTs, -12.1% flip-flops and one more multiplier.
+     - ``flow/lane_cost.sh`` at release 1.0 (``8e57088``) and after the change (``7e25c98``), out of context and by hierarchy in the whole-design netlist (runs/ooc/map_lane_cost.md).
+   * - E5
+     - At the band edge the factor is 1.652, so with ``CQ`` a UQ2.16 register any value above 158,700 overflowed the 18-bit multiplier input, and ``CQ`` = 196,608 gave a tap step 5.2 times too small.
+     - low
+     - The row scale ``S`` is UQ5.13 (``CQ x G`` in units of ``2^-13``) and holds every 18-bit ``CQ`` with factors up to 8; the footprint takes the reciprocal eight times larger. Cube spacing keeps its format.
+     - ``lane_direction`` unit tests at ``CQ`` = 2^18 - 1 over every block of the full-size face, and ``map_lane_256`` at the largest ``CQ``, against the model; the model's tests of ``S`` at 2^18 - 1 and at the band edge (``make test-model``).
