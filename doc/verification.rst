@@ -20,6 +20,7 @@ These targets run in CI (``make test``):
 Command                   What it runs
 ========================= ==============================================================
 ``make test-top``         the model job at short size, then ``tb_top`` on short frames
+``make test-top-equi``    ``tb_top`` with F 64 in equi-angular spacing (E1 to E3 below)
 ``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO and video tests
 ``make test-host-units``  the PHY and host model self-test, the host port test and the
                           receive delay tests
@@ -27,7 +28,9 @@ Command                   What it runs
 ``make test-core-units``  the core units, trace capture included (Core unit tests)
 ``make test-overrun``     ``tb_top`` with jobs that overrun (design review R7)
 ``make test-framenum``    ``tb_top`` with a frame-numbered source across an abort (S2)
-``make test-faults``      the planted faults of ``tests/mutations.tsv``
+``make test-faults``      the planted faults of ``tests/mutations.tsv``, each caught by
+                          the check of its area (``tools/mutate.py``), which for
+                          ``lane_tangent.sv`` is ``test-top-equi``
 ``make test-model``       the unit tests of the bit-exact model (model chapter)
 ``make test-cache``       a smoke test of four ``texel_cache`` lanes and ``tile_fetch``
 ``make test-docs``        the LPF against the bank plan, the pin tables of the interface
@@ -55,6 +58,8 @@ Command                        What it runs
                                face readouts running
 ``make r4-full``               four full-size jobs with trace and readout on and off (R4)
 ``make runs-short``            the three runs above on short frames
+``SPACING=equiangular``        added to ``fullsim``, ``r1-vsync``, ``fullrate`` or
+                               ``r4-full``, the same run in equi-angular spacing
 ``make runs-faults``           29 planted faults, each of which one run must catch
 ``make sdram-phase-window``    the SDRAM pin delays of both edges of the phase window
 ``make coverage``              line coverage of the RTL by the short-frame ``tb_top``
@@ -210,23 +215,32 @@ than ``words`` words inside ``[lo, hi)`` (design review R3).
 Top-level testbench
 -------------------
 
-``tb_top`` instantiates ``davit_top`` with short frames by default and full
-size with ``-DTB_FULL``.
+``tb_top`` instantiates ``davit_top`` with short frames by default, with
+short frames and F 64 with ``-DTB_EQUI``, and at full size with
+``-DTB_FULL``.
 
-============= ================================= ================================
-Raster        Short frames                      Full size
-============= ================================= ================================
-source        128 x 64, F 32, P 8               1920 x 960, F 480, P 8
-video in      128 + 8 + 8 + 112 pixels,         1080p30
-              72 + 4 + 4 + 65 lines (0.5 ms)
-video out     160 + 8 + 8 + 176 pixels          1080p30 (29.6 us line)
-              (4.7 us line), 104 + 2 + 2 + 4
-              lines
-============= ================================= ================================
+============= ======================== ======================== =====================
+Raster        Short frames             Equi-angular short       Full size
+============= ======================== ======================== =====================
+source        128 x 64, F 32, P 8      128 x 64, F 64, P 8      1920 x 960, F 480, P 8
+video in      128 + 8 + 8 + 112        as short frames          1080p30
+              pixels, 72 + 4 + 4 + 65
+              lines (0.5 ms)
+video out     160 + 8 + 8 + 176        256 + 8 + 8 + 80         1080p30 (29.6 us
+              pixels (4.7 us line),    pixels (4.7 us line),    line)
+              104 + 2 + 2 + 4 lines    168 + 2 + 2 + 4 lines
+============= ======================== ======================== =====================
 
 The short output line is 4.7 us long so that, as on the 29.6 us line of the
 full raster, the output fetches its next line in time after a host read of
 32 pieces has taken the SDRAM.
+
+At F 32 the padded face reaches past the range of the tangent table, so
+the lanes treat ``SPACING`` as cube there, and equi-angular jobs need the
+``TB_EQUI`` build. Its 240x160 layout needs a raster of its own, because
+``vout_raster`` refuses a layout larger than the active area. The 0.5 ms
+input frame is kept: a job of 38,400 pixels takes about 0.66 ms, or
+0.75 ms with the held misses below, inside the 1.5 ms trigger period.
 
 The video source drives every active line with data enable, the source lines
 centred and the other lines black, and changes its pins on the falling edge
@@ -362,7 +376,7 @@ lane cycles of its 13,916 core cycles. The full-size job of
 Stressed and full-size runs
 ---------------------------
 
-``tb/top_runs.svh`` adds five runs to ``tb_top``, built with ``-DTB_RUN`` and
+``tb/top_runs.svh`` adds six runs to ``tb_top``, built with ``-DTB_RUN`` and
 chosen with ``+run=`` (``mk/runs.mk``). Each run reads the counters of each
 job over UDP as it ends and keeps a table of jobs with their source and face
 buffers. It traces each output frame to the newest job that had finished at
@@ -411,6 +425,8 @@ Target              Size     What it checks
                              its condition, each readout is whole, and the per-lane
                              misses are identical and equal to the model although
                              ``JOB_CYCLES`` differ.
+``test-top-equi``   F 64     E1 to E3, the run ``spacing`` of ``tb/top_spacing.svh``
+                             (below).
 =================== ======== ========================================================
 
 ``make runs-short`` runs the three full-size modes on short frames.
@@ -418,6 +434,60 @@ Each run also compares ``PACKER_STALLS`` of every finished job with the
 stalls seen at the lanes and checks each stall against the packer's rule
 (Packer stalls above). Its final checks count a frame from the device with
 a bad FCS as malformed, because no run resets the transmit domain.
+
+With ``SPACING=equiangular`` the full-size runs and ``fullsim`` pass
+``+spacing=equiangular``. The testbench then writes ``SPACING`` (and ``CQ``
+when ``+cq=`` is given) before the first trigger, keeps it set in every
+later ``CONTROL`` write, compares with the model's equi-angular faces and
+misses (``davit_model --size full --spacing equiangular``), and checks that
+every job started with ``SPACING`` set. The testbench takes the spacing of
+each job from the ``CONTROL`` writes on the core register bus before its
+``job_start``, and a core reset returns it to cube. Logs and model folders
+carry the suffix ``-equiangular`` (for example ``build/runs/fullrate-equiangular.log``).
+
+Equi-angular spacing
+~~~~~~~~~~~~~~~~~~~~
+
+``make test-top-equi`` writes the model's faces and summaries of the
+``short_grid`` source at ``--size short-f64 --cq 41722`` in both spacings,
+and a list of the pixels whose taps miss in L1, taken from the model's
+pixel trace. The run loads the cube faces as face set 0 and the
+equi-angular faces as set 1, writes ``CQ`` 41,722 (the model's value for
+W 128 and F 64) and ``SPACING`` before the first trigger, and traces every
+output frame to the job that should be on screen and to the set of the
+spacing that job started with. Each finished job must be shown whole and
+equal to its set, with per-lane misses equal to that set's summary.
+
+#. Held misses (E1). During job 1 every listed miss at the first pixel of a
+   block, or among its last 32 pixels (rows 14 and 15 of the block), waits
+   300 core cycles. When the lane's tap generator takes such a pixel, the
+   testbench forces ``miss_ready`` of ``tile_fetch`` low until the pixel's
+   miss has waited 300 cycles, which holds the misses of the other lanes
+   in that window as well. Every listed miss must be held exactly so.
+#. Alternating spacing (E2). ``SPACING`` is cleared between jobs 1 and 2 and
+   set between jobs 2 and 3. It is cleared 150 us into job 3 and set 150 us
+   into job 4, so job 3 stays equi-angular, job 4 stays cube and job 5 is
+   equi-angular.
+#. Core reset in mid-evaluation (E2). The evaluator writes the sixteen
+   column tangents of a lane's first block in about the first 150 cycles of
+   a job, and it stays busy for most of the job because it works a row
+   ahead. The testbench measures, in job 1, the cycles in which lane 0
+   writes the columns of its first bank, and requests a core reset so that
+   the job abort of its reset sequence lands half way through them in the
+   next job, with the request-to-abort delay measured on each try. At the abort some lane
+   must have written some but not all columns of its bank, and the job
+   after the reset, with ``CQ`` and ``SPACING`` written again, must equal
+   the model. Up to four tries are made.
+#. Abort in mid-evaluation (E2). An SDRAM reset is aimed in the same way and
+   must abort a job while a bank is half written. The next job must equal
+   the model.
+
+Output frames within a frame of the core reset up to two frames after the
+next job, and around the SDRAM reset, may show background. Every job after
+the last one waited for is left out. ``+fault=`` plants ``no_holds``
+(nothing held), ``early_reset`` (resets aimed 100 us before the job),
+``spacing_flip`` (job 2 taken as equi-angular) or ``swap_sets`` (the cube
+faces expected in equi-angular jobs), and each makes its check fail.
 
 ``make runs-faults`` plants 43 faults in these runs (a shifted face set,
 a changed miss count, a capture forced into a held buffer, a held output
@@ -608,6 +678,12 @@ Test                      Result                 Run and note
 ``tb_top``, short frames  193 passed, 0 failed   ``make test-top``, 50 ms of simulated time in
                                                  499 s of Verilator, in ``.ci/run`` from a
                                                  clean checkout of ``8e57088``
+``tb_top``, equi-angular  26 passed, 0 failed    ``make test-top-equi``, about 16 ms of simulated
+short frames, F 64                               time in 250 s of Verilator. Before the
+                                                 model's revised arithmetic was merged,
+                                                 every equi-angular job showed faces unlike
+                                                 the model (misses equal, 23 passed, 3
+                                                 failed)
 ``tb_top``, full size     48 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
                                                  clean checkout of ``8e57088``
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``

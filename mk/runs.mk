@@ -8,6 +8,16 @@ RUNS_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/video_s
     tb/rgmii_host_model.sv $(RTL_SRCS) tb/tb_top.sv
 RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh
 
+# Face spacing of the full-size runs and fullsim. SPACING=equiangular writes
+# the SPACING bit before the first job and compares with the model's
+# equi-angular faces, and its logs and model folders carry the suffix.
+SPACING ?= cube
+ifneq ($(filter-out cube equiangular,$(SPACING)),)
+$(error SPACING must be cube or equiangular, not $(SPACING))
+endif
+SPACING_SUFFIX := $(if $(filter equiangular,$(SPACING)),-equiangular)
+SPACING_ARGS := $(if $(SPACING_SUFFIX),+spacing=equiangular)
+
 .PHONY: test-overrun test-framenum r1-vsync fullrate r4-full runs-short runs-faults
 TEST_TARGETS += test-overrun test-framenum
 
@@ -64,7 +74,7 @@ test-framenum: model-build $(RUNS_SETS)/done $(RUNS_DIR)/short/sim
 RUNS_GRID := tests/cases/short_grid.hex
 RUNS_GRID_JOB := $(RUNS_DIR)/short_job
 RUNS_FULL_SOURCE := $(MODEL_DIR)/sources/full_grid.hex
-RUNS_FULL_JOB := $(RUNS_DIR)/full_job
+RUNS_FULL_JOB := $(RUNS_DIR)/full_job$(SPACING_SUFFIX)
 
 $(RUNS_GRID_JOB)/faces.hex: $(MODEL_BIN) $(RUNS_GRID)
 	@mkdir -p $(RUNS_GRID_JOB)
@@ -72,20 +82,21 @@ $(RUNS_GRID_JOB)/faces.hex: $(MODEL_BIN) $(RUNS_GRID)
 
 $(RUNS_FULL_JOB)/faces.hex: $(MODEL_BIN) $(RUNS_FULL_SOURCE)
 	@mkdir -p $(RUNS_FULL_JOB)
-	$(MODEL_BIN) --size full --source $(RUNS_FULL_SOURCE) --no-reference --out $(RUNS_FULL_JOB) > $(RUNS_FULL_JOB)/model.log
+	$(MODEL_BIN) --size full --spacing $(SPACING) --source $(RUNS_FULL_SOURCE) --no-reference \
+	    --out $(RUNS_FULL_JOB) > $(RUNS_FULL_JOB)/model.log
 
 RUNS_GRID_ARGS = +source=$(RUNS_GRID) +faces=$(RUNS_GRID_JOB)/faces.hex +summary=$(RUNS_GRID_JOB)/summary.txt
 RUNS_FULL_ARGS = +source=$(RUNS_FULL_SOURCE) +faces=$(RUNS_FULL_JOB)/faces.hex \
-    +summary=$(RUNS_FULL_JOB)/summary.txt
+    +summary=$(RUNS_FULL_JOB)/summary.txt $(SPACING_ARGS)
 
 # Each full-size run copies the build, so that a rebuild does not touch a
 # run in progress.
 define runs_full
-	@echo "$(1): $(2)"
-	cp $(RUNS_DIR)/full/sim $(RUNS_DIR)/full/sim-$(1)
-	stdbuf -oL $(RUNS_DIR)/full/sim-$(1) +run=$(3) $(RUNS_FULL_ARGS) $(RUNS_ARGS) 2>&1 | tee $(RUNS_DIR)/$(1).log | \
-	  grep --line-buffered -v '^video_sink: frame'
-	$(PYTHON) tools/check_log.py --log $(RUNS_DIR)/$(1).log --test $(1)
+	@echo "$(1): $(2), $(SPACING) spacing"
+	cp $(RUNS_DIR)/full/sim $(RUNS_DIR)/full/sim-$(1)$(SPACING_SUFFIX)
+	stdbuf -oL $(RUNS_DIR)/full/sim-$(1)$(SPACING_SUFFIX) +run=$(3) $(RUNS_FULL_ARGS) $(RUNS_ARGS) 2>&1 | \
+	  tee $(RUNS_DIR)/$(1)$(SPACING_SUFFIX).log | grep --line-buffered -v '^video_sink: frame'
+	$(PYTHON) tools/check_log.py --log $(RUNS_DIR)/$(1)$(SPACING_SUFFIX).log --test $(1)
 endef
 
 # R1, full size, outside CI

@@ -140,12 +140,12 @@ test-top-equi: model-build $(TB_EQUI_DIR)/cube/faces.hex $(TB_EQUI_DIR)/equiangu
 	$(PYTHON) tools/check_log.py --log $(TB_EQUI_DIR)/run.log --test test-top-equi
 
 # full-size run of at least one job, outside CI
-TB_FULL_JOB := $(TB_DIR)/full_job
+TB_FULL_JOB := $(TB_DIR)/full_job$(SPACING_SUFFIX)
 TB_FULL_SOURCE := $(MODEL_DIR)/sources/full_grid.hex
 
 $(TB_FULL_JOB)/faces.hex: $(MODEL_BIN) $(TB_FULL_SOURCE)
 	@mkdir -p $(TB_FULL_JOB)
-	$(MODEL_BIN) --size full --source $(TB_FULL_SOURCE) --no-reference --out $(TB_FULL_JOB)
+	$(MODEL_BIN) --size full --spacing $(SPACING) --source $(TB_FULL_SOURCE) --no-reference --out $(TB_FULL_JOB)
 
 fullsim: model-build $(TB_FULL_JOB)/faces.hex
 	@mkdir -p $(TB_DIR)/full
@@ -154,8 +154,8 @@ fullsim: model-build $(TB_FULL_JOB)/faces.hex
 	    $(TB_SIM_RTL) tb/tb_top.sv > $(TB_DIR)/full/build.log 2>&1 || \
 	    { tail -30 $(TB_DIR)/full/build.log; echo "fullsim: tb_top does not build"; exit 1; }
 	$(TB_DIR)/full/sim +source=$(TB_FULL_SOURCE) +faces=$(TB_FULL_JOB)/faces.hex \
-	    +summary=$(TB_FULL_JOB)/summary.txt | tee $(TB_DIR)/full/run.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_DIR)/full/run.log
+	    +summary=$(TB_FULL_JOB)/summary.txt $(SPACING_ARGS) | tee $(TB_DIR)/full/run$(SPACING_SUFFIX).log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(TB_DIR)/full/run$(SPACING_SUFFIX).log
 
 # the SDRAM model at both edges of the forwarded-clock phase window, outside CI
 .PHONY: sdram-phase-window

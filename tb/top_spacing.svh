@@ -102,14 +102,51 @@
   // ---------------------------------------------------------------------
   // Evaluator state at a core reset and at a job abort
 
+  // The evaluator is busy nearly all through a job, because it works a row
+  // ahead, so a bank counts as half written when some but not all of its
+  // sixteen column tangents have been written.
   bit [3:0] evaluator_busy;
+  int       columns_written [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : evaluator_watch
-    always @(posedge dut.clk_core) evaluator_busy[lane] <= `TB_CORE.g_lane[lane].u_map.u_direction.busy;
+    always @(posedge dut.clk_core) begin
+      evaluator_busy[lane] <= `TB_CORE.g_lane[lane].u_map.u_direction.busy;
+      if (`TB_CORE.job_start || `TB_CORE.job_abort || `TB_CORE.g_lane[lane].u_map.u_direction.cols_complete)
+        columns_written[lane] <= 0;
+      else if (`TB_CORE.g_lane[lane].u_map.u_direction.col_write)
+        columns_written[lane] <= columns_written[lane] + 1;
+    end
   end
 
+  // cycles from job_start to the first column write and to the end of the
+  // first bank of lane 0, taken once from the first job that completes it
+  int job_cycles_now = 0, first_column = -1, first_complete = -1;
+  int bank_from = -1, bank_to = -1;
+
+  always @(posedge dut.clk_core) begin
+    if (`TB_CORE.job_start) begin
+      job_cycles_now <= 0;
+      first_column <= -1;
+      first_complete <= -1;
+    end else begin
+      job_cycles_now <= job_cycles_now + 1;
+      if (`TB_CORE.g_lane[0].u_map.u_direction.col_write && first_column < 0) first_column <= job_cycles_now;
+      if (`TB_CORE.g_lane[0].u_map.u_direction.cols_complete && first_complete < 0) begin
+        first_complete <= job_cycles_now;
+        if (bank_to < 0) begin
+          bank_from = first_column;
+          bank_to = job_cycles_now;
+        end
+      end
+    end
+  end
+
+  function automatic bit [3:0] half_written();
+    foreach (columns_written[lane]) half_written[lane] = columns_written[lane] > 0 && columns_written[lane] < 16;
+  endfunction
+
   realtime core_reset_at = 0.0, abort_at = 0.0;
-  bit [3:0] busy_at_reset, busy_at_abort;
+  bit [3:0] busy_at_reset, busy_at_abort, half_at_abort;
   realtime  start_to_abort;
 
   always @(posedge `TB_RESETS.rst_core) begin
@@ -117,27 +154,33 @@
     busy_at_reset = evaluator_busy;
   end
 
-  always @(posedge dut.clk_core)
-    if (`TB_CORE.job_abort) begin
+  // job_abort can stay high for several cycles, so take its first one
+  bit abort_before = 0;
+
+  always @(posedge dut.clk_core) begin
+    abort_before <= `TB_CORE.job_abort;
+    if (`TB_CORE.job_abort && !abort_before) begin
       abort_at = $realtime;
       busy_at_abort = evaluator_busy;
+      half_at_abort = half_written();
       start_to_abort = job_starts.size() != 0 ? $realtime - job_starts[job_starts.size() - 1] : 0.0;
     end
+  end
 
-  // Request a soft reset so that the job abort it causes lands AIM after
-  // the next job starts, inside the evaluator's first block. Jobs start on
+  // Request a soft reset so that the job abort it causes lands half way
+  // through the column writes of the first bank of the next job. Jobs start on
   // their triggers, one trigger period apart. The delay from the request to
   // the abort is measured on every try, and a try that finds no job running
   // corrects it from the start of the reset sequence.
-  localparam realtime AIM = 1200.0;
   realtime sequence_to_abort = 500.0;
 
   task automatic reset_at_job_start(input int bit_number, inout realtime delay, output bit fresh);
-    realtime predicted, request_time, requested, duration, landed;
+    realtime predicted, request_time, requested, duration, landed, aim;
     int      index;
     index = jobs.size();
     predicted = jobs[index - 1].started + trigger_period();
-    request_time = predicted + AIM - delay;
+    aim = bank_to > 0 ? 20.0 * (bank_from + bank_to) / 2.0 : 1200.0;
+    request_time = predicted + aim - delay - (planted("early_reset") ? 100000.0 : 0.0);
     if (request_time > $realtime) #(request_time - $realtime);
     requested = $realtime;
     reset_and_wait(bit_number, 1.0e6, duration);
@@ -150,8 +193,8 @@
     end
     delay = landed - requested;
     $display("top_spacing: %s reset requested %0.2f us before the predicted start of job %0d, %s %0.2f us after it",
-             bit_number == 3 ? "core" : "SDRAM", (predicted - requested) / 1000.0, index + 1,
-             fresh ? "job abort" : "no job abort, sequence", (landed - predicted) / 1000.0);
+             pick(bit_number == 3, "core", "SDRAM"), (predicted - requested) / 1000.0, index + 1,
+             pick(fresh, "job abort", "no job abort, sequence"), (landed - predicted) / 1000.0);
   endtask
 
   // trace each job to the face set of the spacing it started with
@@ -170,7 +213,7 @@
     realtime     delay;
     int          expected [$];
     int          misses_wrong = 0, unshown = 0, wrong_spacing = 0, reset_job, after_reset, abort_job, after_abort;
-    int          tries;
+    int          tries, last_job;
     bit          hit, fresh;
     logic [31:0] value;
     $display("top_runs: spacing changes in equi-angular jobs");
@@ -192,7 +235,7 @@
              set_misses[0][1], set_misses[0][2], set_misses[0][3], set_misses[1][0], set_misses[1][1],
              set_misses[1][2], set_misses[1][3]);
     load_hold_targets(miss_file);
-    holds_on = 1;
+    holds_on = !planted("no_holds");
     run_power_on();
     check(spacing_wanted == 1 && cq_wanted > 0, "the run starts in equi-angular spacing with the CQ of its size");
 
@@ -222,9 +265,12 @@
       #(150000.0);
       write_register(CONTROL, k == 3 ? 32'h5 : 32'hD);
       check(jobs.size() == k && `TB_JOBS.run && jobs[k - 1].ended == 0.0,
-            $sformatf("E2: SPACING is written %s in the middle of job %0d", k == 3 ? "clear" : "set", k));
+            $sformatf("E2: SPACING is written %s in the middle of job %0d", pick(k == 3, "clear", "set"), k));
       expected.push_back(k == 3 ? 0 : 1);
     end
+
+    $display("top_spacing: lane 0 writes the columns of its first bank from cycle %0d to %0d of a job", bank_from,
+             bank_to);
 
     // Core resets aimed at the first 150 cycles of a job. The reset
     // sequence aborts the running job before the core reset rises.
@@ -236,9 +282,9 @@
     while (!hit && tries < 4) begin
       wait (jobs.size() >= expected.size() || $realtime > TIME_LIMIT - 0.3 * TIME_LIMIT);
       reset_at_job_start(3, delay, fresh);
-      hit = fresh && busy_at_abort != 0 && abort_at < core_reset_at;
-      $display("top_spacing: core reset sequence aborts job %0d after %0d cycles, evaluators busy %b at the abort and %b at the reset",
-               jobs.size(), int'(start_to_abort / 20.0), busy_at_abort, busy_at_reset);
+      hit = fresh && half_at_abort != 0 && abort_at < core_reset_at;
+      $display("top_spacing: core reset sequence aborts job %0d after %0d cycles, banks half written %b, evaluators busy %b at the abort and %b at the reset",
+               jobs.size(), int'(start_to_abort / 20.0), half_at_abort, busy_at_abort, busy_at_reset);
       if (fresh) reset_job = jobs.size() - 1;
       while (expected.size() < jobs.size()) expected.push_back(1);
       after_reset = jobs.size();
@@ -252,7 +298,7 @@
       quiet_to.push_back($realtime + 2.0 * output_frame());
       tries++;
     end
-    check(hit, $sformatf("E2: a core reset ends a job while the evaluator is busy, %0d cycles in (%0d tries)",
+    check(hit, $sformatf("E2: a core reset ends a job while the evaluator has a bank half written, %0d cycles in (%0d tries)",
                          int'(start_to_abort / 20.0), tries));
     settle_spacing();
     check(reset_job >= 0 && after_reset > 0 && after_reset < jobs.size() && jobs[reset_job].reset &&
@@ -268,9 +314,9 @@
     while (!hit && tries < 4) begin
       wait (jobs.size() >= expected.size() || $realtime > TIME_LIMIT - 0.15 * TIME_LIMIT);
       reset_at_job_start(2, delay, fresh);
-      hit = fresh && busy_at_abort != 0;
-      $display("top_spacing: SDRAM reset aborts job %0d after %0d cycles, evaluators busy %b", jobs.size(),
-               int'(start_to_abort / 20.0), busy_at_abort);
+      hit = fresh && half_at_abort != 0;
+      $display("top_spacing: SDRAM reset aborts job %0d after %0d cycles, banks half written %b, evaluators busy %b",
+               jobs.size(), int'(start_to_abort / 20.0), half_at_abort, busy_at_abort);
       if (fresh) abort_job = jobs.size() - 1;
       while (expected.size() < jobs.size()) expected.push_back(1);
       after_abort = jobs.size();
@@ -280,7 +326,7 @@
       while (expected.size() < jobs.size()) expected.push_back(1);
       tries++;
     end
-    check(hit, $sformatf("E2: an SDRAM reset aborts a job while the evaluator is busy, %0d cycles in (%0d tries)",
+    check(hit, $sformatf("E2: an SDRAM reset aborts a job while the evaluator has a bank half written, %0d cycles in (%0d tries)",
                          int'(start_to_abort / 20.0), tries));
     settle_spacing();
     check(abort_job >= 0 && after_abort > 0 && after_abort < jobs.size() && jobs[abort_job].aborted &&
@@ -289,14 +335,17 @@
     #(2.0 * output_frame());
 
     // each job against the face set of its spacing
+    // Jobs after the last one waited for may start before the run ends and
+    // are left out.
+    last_job = after_abort;
     if (planted("spacing_flip") && job_spacings.size() > 1) job_spacings[1] = !job_spacings[1];
     settle_spacing();
-    foreach (jobs[j]) begin
+    for (int j = 0; j <= last_job && j < jobs.size(); j++) begin
       if (j >= expected.size() || jobs[j].number != expected[j]) wrong_spacing++;
       if (jobs[j].finished && (!jobs[j].read_back || !misses_equal(j))) misses_wrong++;
     end
     $display("top_spacing: job  spacing        result    misses                   model");
-    foreach (jobs[j])
+    for (int j = 0; j <= last_job && j < jobs.size(); j++)
       $display("top_spacing: %3d  %-13s  %-8s  %5d %5d %5d %5d  %5d %5d %5d %5d", j + 1,
                pick(jobs[j].number == 1, "equi-angular", pick(jobs[j].number == 0, "cube", "-")), job_result(j),
                jobs[j].misses[0], jobs[j].misses[1], jobs[j].misses[2], jobs[j].misses[3],
@@ -304,13 +353,13 @@
                jobs[j].number >= 0 ? set_misses[jobs[j].number][1] : -1,
                jobs[j].number >= 0 ? set_misses[jobs[j].number][2] : -1,
                jobs[j].number >= 0 ? set_misses[jobs[j].number][3] : -1);
-    check(job_spacings.size() == jobs.size() && wrong_spacing == 0 && expected.size() >= 7,
+    check(job_spacings.size() == jobs.size() && wrong_spacing == 0 && expected.size() > last_job && last_job >= 6,
           $sformatf("E2: jobs run in the spacing written before they start, alternating (%0d jobs)", jobs.size()));
     check(misses_wrong == 0, "per-lane misses of every finished job equal the model of its spacing");
     check_frames(jobs[0].ended, quiet_from, quiet_to, "in either spacing");
-    unshown = jobs_not_shown(0, jobs.size() - 1);
+    unshown = jobs_not_shown(0, last_job);
     check(unshown == 0, "the faces of every finished job are shown whole and equal the model of its spacing");
-    job_table(0, jobs.size() - 1);
+    job_table(0, last_job);
     read_register(RUN_VIN_OVERFLOWS, value);
     check(value == 0, "no input frame overflows");
     final_run_checks();

@@ -32,7 +32,8 @@ make -j4 test
 
 It runs the model's unit tests, the document and pin checks, the unit tests
 of the memory, video, crossing, core and host-port units, the cache smoke
-test, the short-frame top-level testbench with registers over UDP, the
+test, the short-frame top-level testbench with registers over UDP, its F 64
+build with jobs in both face spacings (`make test-top-equi`), the
 short-frame runs of overrunning jobs and of a frame-numbered source, the
 planted faults, lint of all RTL, and synthesis of the whole design with its
 flip-flop input check, packed for the device.
@@ -50,6 +51,7 @@ Full-size and release runs are separate make targets, run outside CI:
 | `make r1-vsync` | full-size jobs with an output VSYNC just before each job ends (finding R1) |
 | `make fullrate` | full-size jobs at the 1080p30 input rate with trace armed and a host readout at its cap |
 | `make r4-full` | full-size jobs with trace off, trace on and a host readout running (finding R4) |
+| `make fullsim SPACING=equiangular` | any of `fullsim`, `r1-vsync`, `fullrate` and `r4-full` in equi-angular spacing |
 | `make coverage` | line coverage of the RTL by the short-frame top-level test |
 | `make fourstate` | a four-state run of `davit_top` under Icarus after reset |
 | `make netlist-smoke` | the first job of the top-level test on the synthesized netlist |

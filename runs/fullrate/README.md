@@ -14,6 +14,11 @@ the SDRAM budget of the specification.
 make fullrate
 ```
 
+`make fullrate SPACING=equiangular` runs the same jobs in equi-angular
+spacing against the model's equi-angular faces and misses, and checks
+that every job started with `SPACING` set. Its log is
+`build/runs/fullrate-equiangular.log`. It has not been run yet.
+
 It builds `tb_top` at full size with `TB_RUN` (`build/runs/full`), writes
 the model faces of `build/model/sources/full_grid.hex` and runs
 `+run=fullrate`. The recorded run was made at commit `ee1c153` with

@@ -11,6 +11,10 @@ layout of the 1080p30 output raster.
 make fullsim
 ```
 
+`make fullsim SPACING=equiangular` runs the same job in equi-angular
+spacing against `davit_model --size full --spacing equiangular`, with the
+log in `build/tb/full/run-equiangular.log`. It has not been run yet.
+
 It builds the model, generates `build/model/sources/full_grid.hex` (the
 latitude and longitude grid), writes the expected faces with the model, and
 runs `tb/tb_top.sv` under Verilator with `TB_FULL` defined. With `TB_FULL`

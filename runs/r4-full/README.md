@@ -25,6 +25,10 @@ sent before the abort word.
 make r4-full
 ```
 
+`make r4-full SPACING=equiangular` runs the four conditions in
+equi-angular spacing, with the log in `build/runs/r4-full-equiangular.log`.
+It has not been run yet.
+
 It shares the full-size build of `make fullrate` and runs `+run=r4` on the
 grid source. The recorded run was made at commit `ee1c153` with uncommitted
 changes to `tb/top_runs.svh`, `tb/video_sink.sv` and `mk/runs.mk`, so its
