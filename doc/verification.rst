@@ -484,7 +484,8 @@ equal to its set, with per-lane misses equal to that set's summary.
 
 Output frames within a frame of the core reset up to two frames after the
 next job, and around the SDRAM reset, may show background. Every job after
-the last one waited for is left out. ``+fault=`` plants ``no_holds``
+the last one waited for is left out. ``+fault=``, given as
+``make test-top-equi TB_EQUI_EXTRA=+fault=NAME``, plants ``no_holds``
 (nothing held), ``early_reset`` (resets aimed 100 us before the job),
 ``spacing_flip`` (job 2 taken as equi-angular) or ``swap_sets`` (the cube
 faces expected in equi-angular jobs), and each makes its check fail.
