@@ -26,6 +26,9 @@ control clock       25 MHz    ``cell_clock_div2`` on ``clk_core``        ``ctrl_
                                                                          ``clk_core``
 ``clk_rx``          125 MHz   ``rgmii_rxc`` on E13 (``PCLKT1_1``)        primary
 ``clk_tx``          125 MHz   UR PLL ``CLKOS3``                          primary
+video-in monitor    74.25 MHz ``vin_clk`` on C2                          primary, through the
+                                                                         ``DCCA``
+                                                                         ``vin_monitor_buffer``
 =================== ========= ========================================== =====================
 
 The reference pin also feeds the UR PLL directly, and its second use as a
@@ -532,14 +535,16 @@ clocks, where clock to output, data and setup at the max corner must stay
 below the 8 ns of the crossing section below, and it computes the pin
 budgets above.
 
-On the routing of ``runs/pnr/run10`` the worst hold slack on a primary
-clock is 0.394 ns, or 0.094 ns after the skew, on seeds 1, 2 and 4, and
-0.314 ns (0.014 ns after the skew) on seed 3, at an address input of a
+On the routing of ``runs/pnr/run11`` the worst hold slack on a primary
+clock is 0.394 ns, or 0.094 ns after the skew, on seeds 2 to 4, and
+0.314 ns (0.014 ns after the skew) on seed 1, at an address input of a
 distributed RAM of the tile fetch on ``clk_core``. The four flip-flops of
-the ``vin_clk`` activity monitor run on the pad clock through general
-routing, whose routed delay the SDF already holds. They keep 0.488, 0.387
-and 0.488 ns on seeds 1 to 3, and 0.218 ns on seed 4, which fails the check
-there by 0.082 ns after the skew, so seed 4 is not signed off. ``make hold-cases`` runs nextpnr and the check on
+the ``vin_clk`` activity monitor take the pad clock through their own
+``DCCA`` (``vin_monitor_buffer``) and keep 0.488 ns, 0.188 ns after the
+skew, on every seed. In ``runs/pnr/run10`` they ran on the pad clock through
+general routing and kept only 0.218 ns on seed 4, which failed the check
+there by 0.082 ns after the skew, so the allowance was not changed but the
+clock was put on a primary network. ``make hold-cases`` runs nextpnr and the check on
 the planted designs of ``tests/cases/hold``, among them every pin of the top
 level with its own I/O cells, and ``make pnr-smoke`` runs the whole
 place-and-route flow on a small design with both PLLs.
@@ -628,7 +633,7 @@ the tap moves can be damaged, and the hold time of a trial therefore begins
 delay).
 
 The activity monitor of the video input counts a divider on the pad clock
-itself, not on ``clk_vin``. When the input stops, a PLL output can keep
+itself, through a primary clock buffer of its own, not on ``clk_vin``. When the input stops, a PLL output can keep
 running on its VCO for a while, so a monitor on ``clk_vin`` could miss a lost
 cable.
 
