@@ -26,7 +26,7 @@ bytes. A source pixel takes 2 B. MB/s means 10^6 bytes per second.
 ================= ===== ============================ ==== ===========
 Unit              Count Clock                        EBRs Multipliers
 ================= ===== ============================ ==== ===========
-``map_lane``      4     core                         0    13
+``map_lane``      4     core                         0    14
 ``texel_cache``   4     core                         18   0
 ``aniso_filter``  4     core                         0    9
 ``tile_fetch``    1     core                         20   0
@@ -40,11 +40,11 @@ SDRAM bridges     5     SDRAM and client             9    0
 
 The EBR and multiplier columns count one instance of the unit, except for
 the SDRAM bridges, whose row gives the five together. An EBR is a
-``DP16KD`` of 512 x 36 bits. The design takes 143 EBRs of 208 (69%) and 88
-multipliers of 156 (56%). These are the counts of the netlist that ``make
+``DP16KD`` of 512 x 36 bits. The design takes 143 EBRs of 208 (69%) and 92
+multipliers of 156 (59%). These are the counts of the netlist that ``make
 synth`` writes (``build/synth/davit_top.stat.txt``) and of the placed design
-of runs/pnr/run9. The equi-angular change adds one multiplier per lane (92
-of 156). Every EBR belongs to one of these groups:
+of runs/pnr/run11. The equi-angular change added one multiplier per lane to
+the 88 of release 1.0. Every EBR belongs to one of these groups:
 
 ================================================== ========= ==== =====
 EBR group                                          Instances Each Total
@@ -73,10 +73,10 @@ differs from it in five places. The filter queue of ``aniso_filter`` is
 held in flip-flops and uses none of its 2 EBRs per lane. The video-in bridge
 is 1,024 words deep, twice the depth derived under FIFO depths, and takes 2
 EBRs. The video line buffers (5 EBRs) were not in the plan. The host port
-needs 5 EBRs of its 6. Each lane needs 22 multipliers of the planned 24.
-``map_lane`` takes 13, all in the stages that the floorplan puts in
-multiplier row 34, and none yet in the direction generator, and the filter
-takes 9. The per-row budget is in the floorplan chapter.
+needs 5 EBRs of its 6. Each lane needs 23 multipliers of the planned 24.
+``map_lane`` takes 14, 13 in the stages that the floorplan puts in
+multiplier row 34 and one in the tangent evaluator of the direction
+generator in row 10, and the filter takes 9. The per-row budget is in the floorplan chapter.
 
 ``make test-synth`` fails when the multipliers of the unit table, the EBR
 groups or the row tables of the floorplan chapter no longer add up to the
