@@ -13,7 +13,8 @@ make fullsim
 
 `make fullsim SPACING=equiangular` runs the same job in equi-angular
 spacing against `davit_model --size full --spacing equiangular`, with the
-log in `build/tb/full/run-equiangular.log`. It has not been run yet.
+log in `build/tb/full/run-equiangular.log`. Its results are in the last
+section.
 
 It builds the model, generates `build/model/sources/full_grid.hex` (the
 latitude and longitude grid), writes the expected faces with the model, and
@@ -125,3 +126,27 @@ machine, and took 42 minutes of simulation for 234 ms of simulated time
 | lane cycles stalled on the packer | 0 (`PACKER_STALLS` checked) | |
 | SDRAM timing violations | 0 | |
 | output frames | 6 background, 1 faces, 0 bad | |
+
+## Equi-angular spacing
+
+`make fullsim` and `make fullsim SPACING=equiangular` ran at commit
+`ffa5e08` from two clean clones side by side, beside three other full-size
+runs. The RTL of that commit is the one of `7e25c98`.
+
+```
+git clone /work/main cube && cd cube && git checkout ffa5e08 && make fullsim r4-full
+git clone /work/main equi && cd equi && git checkout ffa5e08 && make SPACING=equiangular fullsim r4-full fullrate
+```
+
+| Figure | Cube, `ffa5e08` | Equi-angular, `ffa5e08` | Model or limit |
+|---|---|---|---|
+| displayed faces | equal to the model | equal to the model | bit-exact |
+| L1 misses, lanes 0 to 3 | 5862 / 5872 / 6137 / 6123, equal to the model | 6306 / 6306 / 6678 / 6661, equal to the model | read over UDP |
+| job time (core cycles) | 1,866,794 (37.34 ms) | 1,979,486 (39.59 ms) | 5,000,000 (100 ms) |
+| SDRAM tile reads | 11,130 (1.546 source reads) | 11,877 (1.650 source reads) | at most 2; model estimates 11,140 and 12,292 |
+| checks | 48 passed, 0 failed | 49 passed, 0 failed | |
+
+The cube job gives the figures of release 1.0 exactly, faces, misses, job
+cycles and tile reads. The equi-angular run also checks that every job up
+to the first end ran with `SPACING` set (2 jobs, 0 not). The equi-angular
+simulation took 51 minutes (78 us per second).
