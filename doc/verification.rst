@@ -730,7 +730,10 @@ short frames, F 64                               time in 250 s of Verilator. Bef
                                                  model's revised arithmetic was merged,
                                                  every equi-angular job showed faces unlike
                                                  the model (misses equal, 23 passed, 3
-                                                 failed)
+                                                 failed). With planted fault 8 it adds
+                                                 191 s to ``make -j4 test`` (1,419 s at
+                                                 ``6edf58b`` against 1,228 s at
+                                                 ``acd83fe``, run side by side)
 ``tb_top``, full size     48 passed, 0 failed    ``make fullsim``, ``runs/fullsim``, from a
                                                  clean checkout of ``8e57088``
 ``sdram_model``           43 passed, 0 failed    ``make test-mem-units``
