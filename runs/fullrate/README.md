@@ -17,7 +17,7 @@ make fullrate
 `make fullrate SPACING=equiangular` runs the same jobs in equi-angular
 spacing against the model's equi-angular faces and misses, and checks
 that every job started with `SPACING` set. Its log is
-`build/runs/fullrate-equiangular.log`. It has not been run yet.
+`build/runs/fullrate-equiangular.log`. Its results are in the last section.
 
 It builds `tb_top` at full size with `TB_RUN` (`build/runs/full`), writes
 the model faces of `build/model/sources/full_grid.hex` and runs
@@ -160,3 +160,37 @@ The packer stalled no lane in any job. The host readouts ran at 42.07 to
 became cheaper (8 cycles of tRFC instead of 14) and the readout's token
 bucket charges a cycle later since then, and which of them made the
 difference was not measured.
+
+## Equi-angular spacing
+
+`make fullrate SPACING=equiangular` ran at commit `ffa5e08` (RTL of
+`7e25c98`) from a clean clone, beside `make r4-full` in both spacings and
+the two full-size jobs of `runs/fullsim`. It simulated 498 ms in 139 minutes
+(60 us per second). 33 checks passed and none failed, among them that every
+job of the run started with `SPACING` set (4 jobs, 0 not).
+
+| Port, over the 200 ms from job 2 | MB/s | Budget | Busy | Share of the budget |
+|---|---|---|---|---|
+| video out | 88.55 | 88.6 | 18.5% | 18.3% |
+| video in | 110.61 | 110.6 | 27.2% | 27.0% |
+| tile read | 59.43 | | 12.5% | 15.4% |
+| face write | 29.53 | | 6.2% | 6.1% |
+| tile read and face write | 88.96 | 103.3 | | |
+| host readout | 28.09 | 45.0 | 5.8% | 9.2% |
+| refresh | | | 0.3% | 0.8% |
+| total | 316.21 | 350 | 70.5% | 77.6% |
+
+| Job | Time | Window | Source reads | Misses, lanes 0 to 3 |
+|---|---|---|---|---|
+| 1 | 39.59 ms | 100 ms | 1.650 | 6306 / 6306 / 6678 / 6661 |
+| 2 | 45.62 ms | 100 ms | 1.610 | 6306 / 6306 / 6678 / 6661 |
+| 3 | 45.97 ms | 100 ms | 1.614 | 6306 / 6306 / 6678 / 6661 |
+| 4 | 45.87 ms | 100 ms | 1.609 | 6306 / 6306 / 6678 / 6661 |
+
+No input line was lost (`VIN_OVERFLOWS` 0), no output frame underran
+(`VOUT_UNDERFLOWS` 0), every job fitted its 100 ms window, and the faces of
+every job and the per-lane misses equal the model's equi-angular job. The
+three face readouts ran at 41.23 to 44.53 MB/s while running. Against the
+cube run of release 1.0 the jobs take 2 to 6% longer (39.6 to 46.0 ms against
+37.3 to 43.3 ms) and the tile reads rise from 56.71 to 59.43 MB/s, the
+model's 8% more L1 misses and 10% more tile reads in equi-angular spacing.
