@@ -27,7 +27,7 @@ make r4-full
 
 `make r4-full SPACING=equiangular` runs the four conditions in
 equi-angular spacing, with the log in `build/runs/r4-full-equiangular.log`.
-It has not been run yet.
+Its results are in the last section.
 
 It shares the full-size build of `make fullrate` and runs `+run=r4` on the
 grid source. The recorded run was made at commit `ee1c153` with uncommitted
@@ -125,3 +125,24 @@ condition while the per-lane misses equal each other and the model
 (5862 / 5872 / 6137 / 6123), and every output frame after job 1 showed
 faces equal to the model. Both source readouts were stopped over UDP after
 their jobs, at 24.93 and 24.65 MB/s, with every word sent right.
+
+## Both spacings at `ffa5e08`
+
+`make r4-full` and `make r4-full SPACING=equiangular` ran at commit
+`ffa5e08` (RTL of `7e25c98`) from two clean clones side by side, beside
+`make fullrate SPACING=equiangular` and the two jobs of `runs/fullsim`.
+Each simulated about 543 ms in 147 minutes (62 us per second). The cube run
+passed 18 checks and the equi-angular run 19, the extra one that every job
+ran in equi-angular spacing; none failed.
+
+| Job | Condition | Cube: time, tile reads | Cube misses | Equi-angular: time, tile reads | Equi-angular misses |
+|---|---|---|---|---|---|
+| 1 | plain | 37.34 ms, 11,130 | 5862 / 5872 / 6137 / 6123 | 39.59 ms, 11,877 | 6306 / 6306 / 6678 / 6661 |
+| 2 | trace | 43.11 ms, 11,086 | 5862 / 5872 / 6137 / 6123 | 45.58 ms, 11,630 | 6306 / 6306 / 6678 / 6661 |
+| 3 | readout | 43.84 ms, 11,077 | 5862 / 5872 / 6137 / 6123 | 46.15 ms, 11,562 | 6306 / 6306 / 6678 / 6661 |
+| 4 | trace and readout | 43.72 ms, 11,091 | 5862 / 5872 / 6137 / 6123 | 46.27 ms, 11,617 | 6306 / 6306 / 6678 / 6661 |
+
+In both spacings the per-lane misses are identical under every condition
+and equal the model, and the faces of every job equal the model, while job
+times and tile reads change with trace and readout. The cube misses are
+those of release 1.0.
