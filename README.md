@@ -67,20 +67,48 @@ if you like; nothing in it is committed.
 
 ## Status
 
-Release 1.0 is commit `8e57088`. Every release target ran from a clean
-checkout of it (`tools/release_runs.sh`), and `.ci/run` passed there with
-an empty home in 17.6 minutes. The commits after it add the run records,
-the figures of the board, clock and floorplan chapters, and this README.
-CI results are those of the commit that carries this README.
+Release 1.0 is commit `8e57088`. Its targets, figures and runs are kept
+unchanged in the Release 1.0 section below.
 
-Met: every clock on all four seeds, and every hold, crossing, pin budget
-and lane site on the committed seed 1 and on seeds 2 and 3; the stated
-rates at full size; bit-identical faces and per-lane misses with trace on
-and off; the protocol models; coverage; the four-state run; the netlist
-smoke test. Not met: hold after the assumed skew on seed 4 at the `vin_clk`
-monitor (known issue 1). Open: the LUT estimate of the host port (known
-issue 5), and the equi-angular spacing that the requirements put after
-the first release.
+Since then the mapping lanes have equi-angular face spacing (`SPACING` = 1),
+built at full size and bit-exact to the model, with the tests and runs of
+the next section; the `vin_clk` monitor takes its clock through a primary
+buffer, and run 11 of `make pnr` signs off on all four seeds with it; and
+the conflict cases C21 to C37 and review rows U12 and U15 have directed
+tests. Release 1.1 is not cut: its runs from a clean checkout of a fixed
+commit have not been made. CI results are those of the commit that carries
+this README.
+
+Met at the commits named below: equi-angular faces and per-lane misses equal
+to the model in the unit tests, the short-frame top-level test and the
+full-size runs listed; the tangent within 0.98 LSB of Q1.16 at full size;
+equi-angular Y PSNR 63.66 dB on the grid source; the tenth of the mapping
+lanes in LUTs (+4.7% one lane, +6.3% four), flip-flops (-12%) and
+multipliers (+1 per lane); `map_lane` at 119.1 to 124.6 MHz out of context;
+every clock, hold after the skew allowance, crossing, pin budget and lane
+site on all four seeds of run 11. Not met: Y PSNR on the zone plate source,
+53.27 dB in equi-angular and 52.16 dB in cube spacing (known issue 18).
+Open: release 1.1, and the LUT estimate of the host port (known issue 5).
+
+## Equi-angular spacing
+
+| Target of the requirements or specification | Measured | Run |
+|---|---|---|
+| Every pixel of the padded face mapped by s = tan(pi/4 x A), t = tan(pi/4 x B) | tangent of the exact coordinate `na/F` from per-size cubic tables (arithmetic chapter); every pixel of an F 64 lane job equal to the model in 18 cases, every `s`, `t` and scale of the full-size and F 64 faces equal to the model in the direction generator's unit tests | `make test-core-units` (CI) |
+| Tangent error within 2 LSB of Q1.16 over every A of the padded face | 0.980 LSB at F 480, 0.616 LSB at F 64 | `tools/tangent_table.py`, `make test-model`, `runs/equiangular` (model at `a31832e`) |
+| Equi-angular Y PSNR of at least 60 dB at full size | 63.66 dB (Cb 80.44, Cr 79.98) on the grid source; **53.27 dB on the zone plate** (cube 52.16 dB) | `runs/equiangular` |
+| One isotropic footprint factor per pixel, with its error | G = (pi/8)(2 + s_c^2 + t^2), exact at the centre and the corners, -25% / +50% against the two axes at an edge centre, within 3.6% of the per-pixel mean across a block | arithmetic chapter |
+| Scaled footprint constant holds every legal `CQ` (E5) | `S` in UQ5.13 holds any factor up to 8; checked at `CQ` = 2^18 - 1 | `lane_direction` unit tests, `make test-model` |
+| Hand-over rules (E1, E2) | banks with ready bits, row rings; 300-cycle stalls at the first pixel and among the last 32 pixels of a block, aborts and resets in mid-evaluation, jobs alternating spacing, `SPACING` written during a job: faces and misses equal to the model from the first pixel | `make test-core-units`, `make test-top-equi` (CI, 26 checks) |
+| Short-frame top-level test at F 64 with its own raster (E3) | 26 passed, about 4 minutes of CI | `make test-top-equi` |
+| Cube spacing bit-identical to release 1.0 | model faces and misses byte-identical; short-frame test 207 checks; full size: see the runs below | `make test-top`, `runs/equiangular` |
+| A tenth more logic in the mapping lanes (LUTs, flip-flops, multipliers each) | one lane 4,448 -> 4,658 LUTs (+4.7%), 5,203 -> 4,572 flip-flops, 13 -> 14 multipliers; four lanes 18,476 -> 19,636 (+6.3%), 20,924 -> 18,408, 52 -> 56; no block RAM. The equi-angular logic alone is +13.3%; the face matrices moved into distributed RAM (known issue 19) | `flow/lane_cost.sh`, `runs/ooc/map_lane_cost.md` (`8e57088`, `7e25c98`) |
+| `map_lane` out of context at 66.7 MHz on three seeds | 124.6, 120.8 and 119.1 MHz | `runs/ooc/map_lane.md` (`7e25c98`) |
+| Every clock, hold, crossing, pin budget and lane site on the device | all met on seeds 1 to 4; `clk_core` 70.5 to 73.2 MHz, hold 0.014 ns after the skew at worst, crossings 6.1 to 6.8 ns, 92 multipliers, 164 lane blocks on their sites | `make pnr`, `runs/pnr/run11` (`7e25c98`) |
+| Full-size job bit-exact in both spacings | cube: faces and misses 5862 / 5872 / 6137 / 6123 equal to release 1.0 and the model, 37.34 ms, 1.546 source reads (48 checks); equi-angular: faces and misses 6306 / 6306 / 6678 / 6661 equal to the model, 39.59 ms, 1.650 source reads (49 checks) | `make fullsim [SPACING=equiangular]`, `runs/fullsim` (`ffa5e08`) |
+| Trace on and off identical in both spacings (R4) | four conditions each; misses identical under every condition and equal to the model, faces equal to the model (cube 18 checks, equi-angular 19) | `make r4-full [SPACING=equiangular]`, `runs/r4-full` (`ffa5e08`) |
+| Equi-angular jobs at the 1080p30 input with every port at its rate | total 316.21 MB/s against 350, no input line lost, no output underrun, jobs 39.6 to 46.0 ms of 100, faces and misses equal to the model (33 checks) | `make fullrate SPACING=equiangular`, `runs/fullrate` (`ffa5e08`) |
+| CI | `.ci/run` with an empty home passed at `6edf58b` in 24.4 minutes on a machine running five full-size simulations; `make test-top-equi` and its planted fault add about 3 minutes | `.ci/run` |
 
 ## Release 1.0
 
@@ -124,17 +152,13 @@ Other figures of the design:
 
 ## Known issues
 
-1. **Hold on the `vin_clk` monitor clock after the skew allowance.** The
-   four flip-flops of the `vin_clk` activity monitor's divider
-   (`resets.vin_monitor`) run on the pad clock through general routing,
-   because the monitor must see the pin and not the PLL. On seed 4 of
-   `runs/pnr/run10` their worst hold slack is 0.218 ns, and -0.082 ns after
-   the 0.3 ns primary-network skew that `flow/hold_check.py` takes off every
-   slack; seeds 1 to 3 keep 0.087 to 0.188 ns. The routed delays of this
-   fabric clock are already in the SDF, so the allowance counts twice here,
-   but the check applies it to every clock alike and the seed is reported
-   as not met. Putting the divider on a primary-network buffer of its own
-   would remove the case.
+1. **Hold inside the clocks rests on an assumed skew.** `flow/hold_check.py`
+   takes 0.3 ns of primary-network skew (A) off every hold slack. In
+   `runs/pnr/run11` the worst is 0.014 ns after it. The `vin_clk` monitor,
+   which missed hold by 0.082 ns on seed 4 of run 10 through general
+   routing, now has its own primary clock buffer and keeps 0.188 ns on every
+   seed; the longest path between clocks is now its divider's reset, 6.1 to
+   6.8 ns against 8.
 2. **RGMII margins are thin and rest on assumed board figures.** After
    calibration the receive keeps 0.37 ns on each side on every seed. The
    reset tap 74 keeps 0.029 ns at the nominal `DELAYF` step over the
@@ -188,9 +212,15 @@ Other figures of the design:
    of response timing can make the test fail on it.
 10. The tap rule gives one tap only at latitude zero, so pixels near the
     equator take two taps (specification, job window). Equi-angular spacing
-    (`SPACING` = 1) is reserved and behaves as cube spacing. Multiplier row
-    34 is full in every slice, so an equi-angular multiplier must go in the
-    direction generator (floorplan chapter).
+    is built only for F 480 with P up to 16 and F 64 with P up to 8, where
+    the tangent tables reach; every other build, the CI short frame with F
+    32 among them, treats `SPACING` as 0. An equi-angular job has 8% more
+    L1 misses and 10% more tile reads than a cube job in the model (pole
+    regions), and the first block of each lane waits about 70 cycles for its
+    tangents. Multiplier row 34 stays full; the evaluator's multiplier is in
+    row 10 (floorplan chapter). A whole full-size lane in equi-angular
+    spacing is checked only in the full-size top-level runs; the lane unit
+    tests run it at F 64 and the direction generator at F 480.
 11. The model's L2 figures assume the lanes in step, one lookup each per
     step. The RTL measured 11,058 to 11,159 tile reads in the jobs of the
     release runs against the model's 11,140.
@@ -216,10 +246,14 @@ Other figures of the design:
     second.
 16. The planted cases `pll_late`, `pll_trim` and `pll_divider` of
     `make hold-cases` edit the packed configuration and are not placed and
-    routed again. Not tested: the conflict cases C21 to C37 of the
-    interface chapter (stated only), two domain resets expiring in one cycle (U12), and that
-    the crossing lists of the clock, board and microarchitecture chapters
-    agree (U14). The crossing check bounds the longest path between clocks,
+    routed again. The conflict cases C21 to C37 have directed tests, except
+    two parts that cannot be reached where they are tested: C22 with a job
+    that needs the pinned buffer is tested only in the `job_readout` unit
+    test, and the crossing part of C33 only at the reset controller
+    (verification chapter). The C22 top-level check times its stop from a
+    latency measured earlier in the run, so a timing change can make it miss
+    its window. Not tested: that the crossing lists of the clock, board and
+    microarchitecture chapters agree (U14). The crossing check bounds the longest path between clocks,
     not each crossing against its own cell.
 17. The board is not built. The VCCIO of unused banks and the behaviour
     of unused balls were not determined and are left to the board team,
@@ -230,3 +264,16 @@ Other figures of the design:
     routing. Shared block RAMs other than the SDRAM bridge FIFOs are placed
     freely, not where the floorplan chapter's plan puts them. Whether
     `--threads 1` changes a result of the static placer was not tried.
+18. **Zone plate PSNR below 60 dB.** The model's full-size zone plate job
+    gives 53.27 dB in Y in equi-angular spacing and 52.16 dB in cube spacing
+    against the double-precision reference, below the 60 dB bar, which the
+    grid source meets in both (63.66 and 63.10 dB). The cause is the
+    source's detail at the fixed-point tap positions, as the cube figure
+    shows, and it was not analysed further (`runs/equiangular`).
+19. The tenth of the mapping lanes is met only together with a second
+    change. The equi-angular logic alone took a lane to 5,039 LUTs (+13.3%
+    against 4,448). The six face matrices of a job moved from a flip-flop
+    copy and a one-hot select in each lane into distributed RAM, loaded from
+    one copy in the core (`face_matrix_loader`, 659 LUT4 and 1,147
+    flip-flops outside the lanes), which saved 391 LUTs and 978 flip-flops
+    per lane (`runs/ooc/map_lane_cost.md`).
