@@ -63,8 +63,10 @@ Command                        What it runs
 ``make runs-faults``           29 planted faults, each of which one run must catch
 ``make sdram-phase-window``    the SDRAM pin delays of both edges of the phase window
 ``make coverage``              line coverage of the RTL by the short-frame ``tb_top``
+                               and its F 64 build in equi-angular spacing
 ``make fourstate``             four-state run of ``davit_top`` under Icarus after reset
 ``make netlist-smoke``         the first job on the synthesized netlist
+``make netlist-smoke-equi``    the same at F 64 with the first job in equi-angular spacing
 ``make pnr``                   place and route on four seeds with the hold, crossing and
                                receive-window check (clock chapter)
 ``make hold-cases``            the planted cases of the hold and crossing check
@@ -535,6 +537,15 @@ model of ``tb_top``. It initializes the SDRAM, reads ``ID`` over UDP, waits
 for the first face frame and reads the miss counters over UDP. It passes
 when the faces and misses equal the model and the fence, frame, raster,
 SDRAM and link checks of ``tb_top`` hold. The record is ``runs/netlist``.
+
+The short-frame netlist (F 32) holds no equi-angular tangent table, so
+``make netlist-smoke-equi`` synthesizes ``davit_top`` again at F 64 with the
+output raster of ``make test-top-equi`` (``NETLIST_SIZE=f64``), checks its
+flip-flop inputs, and builds ``netlist_tb`` with ``NETLIST_EQUI``. The
+testbench writes the ``CQ`` of F 64 and ``CONTROL`` = 0xD (``SPACING`` set)
+over UDP after reading ``ID``, reads ``CONTROL`` back, and then makes the
+checks above against the equi-angular faces and misses of the model that
+``make test-top-equi`` uses.
 
 Unit tests
 ----------

@@ -5,7 +5,7 @@ RELEASE_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/vide
     tb/reg_driver.sv tb/rgmii_host_model.sv
 ECP5_SIM_LIB := $(shell yosys-config --datdir 2>/dev/null)/lattice
 
-.PHONY: coverage fourstate netlist-smoke netlist-ff netlist-ff-cases netlist-models
+.PHONY: coverage fourstate netlist-smoke netlist-smoke-equi netlist-ff netlist-ff-cases netlist-models
 
 # This file is read before rtl.mk and tb.mk, so their lists are expanded late.
 .SECONDEXPANSION:
@@ -16,8 +16,27 @@ COVERAGE_DIR := $(RELEASE_DIR)/coverage
 COVERAGE_BAR := 90.0
 COVERAGE_UNITS := sdram_subsystem sdram_arbiter async_fifo vin_capture vout_raster
 COVERAGE_VERILATOR = $(subst verilator ,verilator --coverage-line ,$(TB_VERILATOR))
+COVERAGE_RUNS_VERILATOR = $(subst verilator ,verilator --coverage-line ,$(RUNS_VERILATOR))
+# RTL that only the equi-angular build (F 64) elaborates; it must have coverage points
+COVERAGE_EQUI_RTL := rtl/core/lane_tangent.sv rtl/core/lane_direction.sv
 
-coverage: tb-faces $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_DIR)/units/$(unit).dat)
+# The short-frame build (F 32) has no equi-angular logic, so the F 64 build of
+# test-top-equi runs with coverage too, and the bar applies to both runs of
+# tb_top merged.
+$(COVERAGE_DIR)/equi.dat: model-build $$(TB_EQUI_DIR)/cube/faces.hex $$(TB_EQUI_DIR)/equiangular/faces.hex $$(RUNS_DEPS)
+	@mkdir -p $(COVERAGE_DIR)
+	@rm -f $@
+	@echo "coverage: verilator build of tb_top with F 64 and line coverage"
+	$(COVERAGE_RUNS_VERILATOR) -DTB_EQUI --top-module tb_top -Mdir $(COVERAGE_DIR)/equi -o sim $(RUNS_TB) \
+	    > $(COVERAGE_DIR)/equi_build.log 2>&1 || \
+	    { tail -30 $(COVERAGE_DIR)/equi_build.log; echo "coverage: tb_top with F 64 does not build"; exit 1; }
+	@echo "coverage: running the equi-angular short-frame test"
+	$(COVERAGE_DIR)/equi/sim $(TB_EQUI_ARGS) +verilator+coverage+file+$@ > $(COVERAGE_DIR)/equi_run.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COVERAGE_DIR)/equi_run.log | sed 's/^/coverage: tb_top F 64 /'
+	$(PYTHON) tools/check_log.py --log $(COVERAGE_DIR)/equi_run.log --test test-top-equi
+	@test -s $@ || { echo "coverage: tb_top with F 64 wrote no coverage data"; exit 1; }
+
+coverage: tb-faces $(COVERAGE_DIR)/equi.dat $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_DIR)/units/$(unit).dat)
 	@mkdir -p $(COVERAGE_DIR)
 	@rm -f $(COVERAGE_DIR)/top.dat
 	@echo "coverage: verilator build of tb_top with line coverage"
@@ -31,13 +50,15 @@ coverage: tb-faces $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_DIR)/units/$(unit
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COVERAGE_DIR)/top_run.log | sed 's/^/coverage: tb_top /'
 	$(PYTHON) tools/check_log.py --log $(COVERAGE_DIR)/top_run.log --test test-top
 	@test -s $(COVERAGE_DIR)/top.dat || { echo "coverage: tb_top wrote no coverage data"; exit 1; }
-	verilator_coverage --write-info $(COVERAGE_DIR)/top.info $(COVERAGE_DIR)/top.dat
-	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/top.dat $(COVERAGE_DIR)/units/*.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/short.info $(COVERAGE_DIR)/top.dat
+	verilator_coverage --write $(COVERAGE_DIR)/both.dat $(COVERAGE_DIR)/top.dat $(COVERAGE_DIR)/equi.dat
+	verilator_coverage --write-info $(COVERAGE_DIR)/top.info $(COVERAGE_DIR)/both.dat
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/both.dat $(COVERAGE_DIR)/units/*.dat
 	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/merged.dat
 	@rm -rf $(COVERAGE_DIR)/annotate
-	verilator_coverage --annotate $(COVERAGE_DIR)/annotate --annotate-min 1 $(COVERAGE_DIR)/top.dat
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotate --annotate-min 1 $(COVERAGE_DIR)/both.dat
 	@# Count a line as covered when any instance executed it. Only rtl/ counts.
-	@for run in top merged; do \
+	@for run in short top merged; do \
 	  awk -F'[:,]' -v root="$(CURDIR)/" ' \
 	    /^SF:/ { file = $$2; sub(root, "", file) } \
 	    /^DA:/ && file ~ /^rtl\// { lines[file]++; if ($$3 > 0) hit[file]++ } \
@@ -46,12 +67,16 @@ coverage: tb-faces $(foreach unit,$(COVERAGE_UNITS),$(COVERAGE_DIR)/units/$(unit
 	          printf "%-34s %5d %5d %6.1f%%\n", "total", covered, total, 100.0 * covered / total }' \
 	    $(COVERAGE_DIR)/$$run.info | sort > $(COVERAGE_DIR)/$$run.txt; \
 	done
-	@echo "coverage: RTL lines covered by tb_top (file, covered, lines)"
+	@echo "coverage: RTL lines covered by both runs of tb_top (file, covered, lines)"
 	@grep -v '^total' $(COVERAGE_DIR)/top.txt
 	@for file in $(TB_SIM_RTL); do \
 	  grep -q "^$$file " $(COVERAGE_DIR)/top.txt || echo "coverage: $$file has no coverage points in davit_top"; \
 	done
-	@echo "coverage: tb_top        $$(grep '^total' $(COVERAGE_DIR)/top.txt)"
+	@missing=0; for file in $(COVERAGE_EQUI_RTL); do \
+	  grep -q "^$$file " $(COVERAGE_DIR)/top.txt || { echo "coverage: ERROR $$file has no coverage points"; missing=1; }; \
+	done; test $$missing -eq 0 || { echo "0 passed, 1 failed"; exit 1; }
+	@echo "coverage: tb_top F 32   $$(grep '^total' $(COVERAGE_DIR)/short.txt)"
+	@echo "coverage: tb_top both   $$(grep '^total' $(COVERAGE_DIR)/top.txt)"
 	@echo "coverage: with units    $$(grep '^total' $(COVERAGE_DIR)/merged.txt)"
 	@figure=$$(awk '/^total/ { sub("%", "", $$4); print $$4 }' $(COVERAGE_DIR)/top.txt); \
 	  if awk -v f="$$figure" -v bar=$(COVERAGE_BAR) 'BEGIN { exit !(f >= bar) }'; then \
@@ -116,7 +141,7 @@ NETLIST_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-
 $(NETLIST) $(NETLIST_JSON) &: $$(NETLIST_SRCS) flow/ecp5_cells.sv tb/netlist/synth_short.tcl
 	@mkdir -p $(NETLIST_DIR)
 	@echo "netlist-smoke: yosys synth_ecp5 of davit_top from $(NETLIST_RTL)/ at short-frame size"
-	RTL_SRCS="$(NETLIST_SRCS)" OUT=$(NETLIST).tmp JSON=$(NETLIST_JSON).tmp STAT=$(NETLIST_DIR)/stat.txt \
+	NETLIST_SIZE=f32 RTL_SRCS="$(NETLIST_SRCS)" OUT=$(NETLIST).tmp JSON=$(NETLIST_JSON).tmp STAT=$(NETLIST_DIR)/stat.txt \
 	  TMPDIR=/tmp yosys -q -l $(NETLIST_DIR)/synth.log -c tb/netlist/synth_short.tcl
 	@if grep -E "return code [1-9]|Assertion .* failed" $(NETLIST_DIR)/synth.log; then \
 	  echo "netlist-smoke: ABC failed inside yosys, see $(NETLIST_DIR)/synth.log"; exit 1; fi
@@ -188,3 +213,38 @@ netlist-smoke: tb-faces netlist-ff netlist-models $(NETLIST_DIR)/sim/sim
 	$(NETLIST_DIR)/sim/sim +source=$(NETLIST_SOURCE) +faces=$(TB_JOB)/faces.hex \
 	    +summary=$(TB_JOB)/summary.txt | tee $(NETLIST_DIR)/run.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(NETLIST_DIR)/run.log
+
+# The same smoke test at F 64 with the first job in equi-angular spacing: the
+# F 32 netlist has no equi-angular tangent table. It compares with the faces
+# and misses of the model that test-top-equi uses.
+NETLIST_EQUI_DIR := $(RELEASE_DIR)/netlist_equi
+NETLIST_EQUI := $(NETLIST_EQUI_DIR)/davit_top_f64.v
+NETLIST_EQUI_JSON := $(NETLIST_EQUI_DIR)/davit_top_f64.json
+
+$(NETLIST_EQUI) $(NETLIST_EQUI_JSON) &: $$(NETLIST_SRCS) flow/ecp5_cells.sv tb/netlist/synth_short.tcl
+	@mkdir -p $(NETLIST_EQUI_DIR)
+	@echo "netlist-smoke-equi: yosys synth_ecp5 of davit_top from $(NETLIST_RTL)/ at F 64"
+	NETLIST_SIZE=f64 RTL_SRCS="$(NETLIST_SRCS)" OUT=$(NETLIST_EQUI).tmp JSON=$(NETLIST_EQUI_JSON).tmp \
+	  STAT=$(NETLIST_EQUI_DIR)/stat.txt TMPDIR=/tmp yosys -q -l $(NETLIST_EQUI_DIR)/synth.log -c tb/netlist/synth_short.tcl
+	@if grep -E "return code [1-9]|Assertion .* failed" $(NETLIST_EQUI_DIR)/synth.log; then \
+	  echo "netlist-smoke-equi: ABC failed inside yosys, see $(NETLIST_EQUI_DIR)/synth.log"; exit 1; fi
+	mv $(NETLIST_EQUI_JSON).tmp $(NETLIST_EQUI_JSON)
+	mv $(NETLIST_EQUI).tmp $(NETLIST_EQUI)
+
+$(NETLIST_EQUI_DIR)/sim/sim: $(NETLIST_EQUI) tb/netlist/ecp5_sim_models.sv tb/netlist/netlist_tb.sv $(RELEASE_TB)
+	@test -f $(ECP5_SIM_LIB)/cells_sim_ecp5.v || \
+	  { echo "netlist-smoke-equi: no cells_sim_ecp5.v under yosys-config --datdir"; exit 1; }
+	@echo "netlist-smoke-equi: verilator build of the F 64 netlist with the ECP5 cell models"
+	$(NETLIST_VERILATOR) -DNETLIST_EQUI -I$(ECP5_SIM_LIB) --top-module netlist_tb -Mdir $(NETLIST_EQUI_DIR)/sim -o sim \
+	    tb/netlist/ecp5_sim_models.sv $(ECP5_SIM_LIB)/cells_sim_ecp5.v $(NETLIST_EQUI) \
+	    $(RELEASE_TB) tb/netlist/netlist_tb.sv > $(NETLIST_EQUI_DIR)/build.log 2>&1 || \
+	    { tail -30 $(NETLIST_EQUI_DIR)/build.log; echo "netlist-smoke-equi: the netlist does not build"; exit 1; }
+
+netlist-smoke-equi: model-build $$(TB_EQUI_DIR)/equiangular/faces.hex netlist-ff-cases $(NETLIST_EQUI_DIR)/sim/sim
+	$(PYTHON) flow/check_netlist_ff.py $(NETLIST_EQUI_JSON) | tee $(NETLIST_EQUI_DIR)/ff_check.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@echo "netlist-smoke-equi: running the first job on the F 64 netlist with $(TB_SOURCE)"
+	$(NETLIST_EQUI_DIR)/sim/sim +source=$(TB_SOURCE) +cq=$(TB_EQUI_CQ) \
+	    +faces=$(TB_EQUI_DIR)/equiangular/faces.hex +summary=$(TB_EQUI_DIR)/equiangular/summary.txt \
+	    | tee $(NETLIST_EQUI_DIR)/run.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(NETLIST_EQUI_DIR)/run.log

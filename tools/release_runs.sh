@@ -9,7 +9,7 @@ fi
 commit=$1
 folder=$2
 repository=${3:-$(cd "$(dirname "$0")/.." && pwd)}
-targets="pnr fullrate r1-vsync r4-full fullsim model coverage netlist-smoke fourstate sdram-phase-window"
+targets="pnr fullrate r1-vsync r4-full fullsim model coverage netlist-smoke netlist-smoke-equi fourstate sdram-phase-window"
 equiangular_targets="fullsim r4-full fullrate"
 
 # install the model checker that make model uses

@@ -4,12 +4,25 @@
 module netlist_tb;
   import rgmii_host_pkg::*;
 
+`ifdef NETLIST_EQUI
+  // F 64 and the output raster of the equi-angular short-frame test, with
+  // the first job in equi-angular spacing
+  localparam int W = 128, H = 64, F = 64, P = 8;
+  localparam int IN_H_ACTIVE = 128, IN_H_FRONT = 8, IN_H_SYNC = 8, IN_H_BACK = 112;
+  localparam int IN_V_ACTIVE = 72, IN_V_FRONT = 4, IN_V_SYNC = 4, IN_V_BACK = 65;
+  localparam int H_ACTIVE = 256, H_FRONT = 8, H_SYNC = 8, H_BACK = 80;
+  localparam int V_ACTIVE = 168, V_FRONT = 2, V_SYNC = 2, V_BACK = 4;
+  localparam bit EQUI = 1;
+`else
   // short frames, as in the top-level testbench
   localparam int W = 128, H = 64, F = 32, P = 8;
   localparam int IN_H_ACTIVE = 128, IN_H_FRONT = 8, IN_H_SYNC = 8, IN_H_BACK = 112;
   localparam int IN_V_ACTIVE = 72, IN_V_FRONT = 4, IN_V_SYNC = 4, IN_V_BACK = 65;
   localparam int H_ACTIVE = 160, H_FRONT = 8, H_SYNC = 8, H_BACK = 16;
   localparam int V_ACTIVE = 104, V_FRONT = 2, V_SYNC = 2, V_BACK = 4;
+  localparam bit EQUI = 0;
+`endif
+  localparam logic [15:0] CQ_REGISTER = 16'h002C;
   localparam int FP = F + 2 * P;
   localparam int unsigned FACE_BASE = 24'h300000;
   localparam int unsigned FACE_END = 24'h400000 + 6 * FP * FP / 2;
@@ -140,9 +153,23 @@ module netlist_tb;
     host.read(0, ID, value, flags);
     check(flags == 0 && value == 32'h4441_5631, "ID reads 0x44415631 over UDP");
 
+    // CQ of the F 64 face and the SPACING bit, written before the first job
+    if (EQUI) begin
+      int cq;
+      if (!$value$plusargs("cq=%d", cq)) cq = 0;
+      $display("netlist_tb: CQ %0d and CONTROL 0xD (SPACING set) over UDP", cq);
+      host.write(0, CQ_REGISTER, 32'(cq), flags);
+      check(cq > 0 && flags == RESULT_WRITE, "CQ of F 64 written over UDP");
+      host.write(0, CONTROL, 32'hD, flags);
+      check(flags == RESULT_WRITE, "CONTROL 0xD written over UDP");
+      host.read(0, CONTROL, value, flags);
+      check(flags == 0 && value == 32'hD, "CONTROL reads 0xD, SPACING set");
+    end
+
     $display("netlist_tb: first job");
     wait (sink.face_frames >= 1 || sink.bad_frames != 0 || $realtime > TIME_LIMIT);
-    check(sink.face_frames >= 1, "output shows faces equal to the model after the first job");
+    check(sink.face_frames >= 1, $sformatf("output shows faces equal to the model after the first job (%s spacing)",
+                                          EQUI ? "equi-angular" : "cube"));
     check(sink.first_face_frame > 1 && sink.first_frame_background(),
           "output shows the background before the first job");
     check_misses();

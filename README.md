@@ -52,9 +52,10 @@ Full-size and release runs are separate make targets, run outside CI:
 | `make fullrate` | full-size jobs at the 1080p30 input rate with trace armed and a host readout at its cap |
 | `make r4-full` | full-size jobs with trace off, trace on and a host readout running (finding R4) |
 | `make fullsim SPACING=equiangular` | any of `fullsim`, `r1-vsync`, `fullrate` and `r4-full` in equi-angular spacing |
-| `make coverage` | line coverage of the RTL by the short-frame top-level test |
+| `make coverage` | line coverage of the RTL by the short-frame top-level test and its F 64 build in equi-angular spacing |
 | `make fourstate` | a four-state run of `davit_top` under Icarus after reset |
 | `make netlist-smoke` | the first job of the top-level test on the synthesized netlist |
+| `make netlist-smoke-equi` | the same on a netlist synthesized at F 64, with the first job in equi-angular spacing |
 | `make sdram-phase-window` | the SDRAM model at both edges of the forwarded-clock phase window |
 
 `build/` holds every output. Make it a link to a folder outside the checkout
