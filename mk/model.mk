@@ -6,6 +6,7 @@ MODEL_LIB := $(MODEL_DIR)/libdavit_model.a
 MODEL_BIN := $(MODEL_DIR)/davit_model
 MODEL_GEN := $(MODEL_DIR)/davit_gensrc
 MODEL_TEST := $(MODEL_DIR)/test_model
+MODEL_STUDY := $(MODEL_DIR)/davit_study
 MODEL_LIB_SRC := model/davit_model.cpp model/davit_job.cpp
 MODEL_LIB_OBJ := $(patsubst model/%.cpp,$(MODEL_DIR)/%.o,$(MODEL_LIB_SRC))
 MODEL_PATTERNS := grid zoneplate bars framenum
@@ -15,7 +16,7 @@ MODEL_SOURCES := $(foreach p,$(MODEL_PATTERNS),$(MODEL_DIR)/sources/full_$(p).he
 	model-study model-faults
 TEST_TARGETS += test-model
 
-model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST)
+model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST) $(MODEL_STUDY)
 
 $(MODEL_DIR)/%.o: model/%.cpp model/davit_model.hpp
 	@mkdir -p $(MODEL_DIR)
@@ -32,6 +33,9 @@ $(MODEL_DIR)/davit_gensrc: $(MODEL_DIR)/davit_gensrc.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 $(MODEL_DIR)/test_model: $(MODEL_DIR)/test_model.o $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
+
+$(MODEL_DIR)/davit_study: $(MODEL_DIR)/davit_study.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 # synthetic sources at both sizes

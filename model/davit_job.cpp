@@ -20,15 +20,13 @@ struct MissEvent {
     TileId tile;
 };
 
-struct ReferenceSample {
-    double y, cb, cr;
-};
-
 double floor_mod(double value, double modulus)
 {
     double result = std::fmod(value, modulus);
     return result < 0 ? result + modulus : result;
 }
+
+}  // namespace
 
 // double-precision resampler at the model's tap count
 ReferenceSample reference_pixel(const Job &job, const Source &source, int face, int i, int j,
@@ -113,6 +111,8 @@ ReferenceSample reference_pixel(const Job &job, const Source &source, int face, 
     }
     return ReferenceSample{sum.y / taps, sum.cb / taps, sum.cr / taps};
 }
+
+namespace {
 
 int quantize(double value)
 {

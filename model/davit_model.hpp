@@ -304,6 +304,13 @@ struct RunOptions {
 
 JobResult run_job(const Job &job, const Source &source, const RunOptions &options);
 
+// double-precision resampler at the model's tap count and clamp decision, before rounding
+struct ReferenceSample {
+    double y, cb, cr;
+};
+ReferenceSample reference_pixel(const Job &job, const Source &source, int face, int i, int j,
+                                const Footprint &foot);
+
 // file formats
 bool read_hex(const std::string &path, std::vector<uint32_t> &words, std::string &error);
 bool write_hex(const std::string &path, const std::vector<uint32_t> &words);
