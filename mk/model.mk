@@ -13,7 +13,7 @@ MODEL_PATTERNS := grid zoneplate bars framenum
 MODEL_SOURCES := $(foreach p,$(MODEL_PATTERNS),$(MODEL_DIR)/sources/full_$(p).hex $(MODEL_DIR)/sources/short_$(p).hex)
 
 .PHONY: model-build model-sources test-model model-job model-job-equiangular model-expected-equiangular \
-	model-study model-faults
+	model-study model-faults model-zoneplate-study
 TEST_TARGETS += test-model
 
 model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST) $(MODEL_STUDY)
@@ -82,6 +82,11 @@ model-expected-equiangular: $(MODEL_BIN) $(MODEL_DIR)/sources/short_grid.hex $(M
 model-study: $(MODEL_BIN) $(MODEL_DIR)/sources/full_grid.hex
 	MODEL_BIN=$(MODEL_BIN) SOURCE=$(MODEL_DIR)/sources/full_grid.hex OUT=$(MODEL_DIR)/study \
 	    $(SHELL) runs/tile-study/run.sh
+
+# precision study of the full-size zone plate, outside CI
+model-zoneplate-study: $(MODEL_STUDY) $(MODEL_DIR)/sources/full_zoneplate.hex $(MODEL_DIR)/sources/full_grid.hex
+	STUDY_BIN=$(MODEL_STUDY) SOURCES=$(MODEL_DIR)/sources OUT=$(MODEL_DIR)/zoneplate \
+	    $(SHELL) runs/zoneplate/run.sh
 
 # seeded faults against the unit tests, outside CI
 model-faults: $(MODEL_TEST)

@@ -540,7 +540,7 @@ int main(int argc, char **argv)
     Tally all_y, all_c, model_y;
     std::map<std::string, Tally> by_key;
     uint64_t changed = 0;
-    double position_u = 0, position_v = 0, worst_u = 0, worst_v = 0;
+    double position_u = 0, position_v = 0, worst_u = 0, worst_v = 0, bias_u = 0, bias_v = 0;
     Formats reference_formats;
     for (const char *step : {"coord", "tangent", "rotate", "cordic", "turn", "position", "scale", "footprint",
                              "weight"})
@@ -569,6 +569,8 @@ int main(int argc, char **argv)
                 // tap position error against the exact chain
                 double error_u = std::remainder(sample.u - ideal.u, double(params.W));
                 double error_v = sample.v - ideal.v;
+                bias_u += error_u;
+                bias_v += error_v;
                 position_u += std::fabs(error_u);
                 position_v += std::fabs(error_v);
                 worst_u = std::max(worst_u, std::fabs(error_u));
@@ -607,6 +609,7 @@ int main(int argc, char **argv)
     std::printf("off2plus_y=%.6f\n", double(all_y.samples - all_y.off[0] - all_y.off[1]) / samples);
     std::printf("position_u_mean=%.6f\nposition_u_worst=%.6f\n", position_u / samples, worst_u);
     std::printf("position_v_mean=%.6f\nposition_v_worst=%.6f\n", position_v / samples, worst_v);
+    std::printf("position_u_bias=%.6f\nposition_v_bias=%.6f\n", bias_u / samples, bias_v / samples);
     std::printf("model_psnr_y=%.2f\n", model_y.psnr());
     std::printf("changed_pixels=%llu\n", (unsigned long long)changed);
     return 0;
