@@ -20,6 +20,7 @@ File                     Contents
 ``davit_model``          the command-line tool
 ``davit_gensrc``         the synthetic source generator
 ``test_model``           the unit tests, run by ``make test-model``
+``davit_study``          the precision study (see `Precision study`_)
 ======================== ========================================================
 
 Running a job
@@ -259,6 +260,53 @@ the taps by a fraction of a pixel across the grid's converging lines.
 
 Note that ``N = 1`` needs ``n <= rho``, which holds only where the latitude
 rounds to zero. With the cube matrices no pixel takes one tap.
+
+Precision study
+---------------
+
+``build/model/davit_study`` recomputes every sample of a job with the number
+formats of the datapath as settings, so that you can see what one step costs
+in image quality. It takes each pixel's tap count and clamp decision from the
+model, as the reference does, and compares each sample with the reference.
+At the datapath formats it gives the model's samples exactly, and it counts
+the pixels that differ from the model (``changed_pixels``). The tool is not
+part of ``libdavit_model.a``, so a testbench cannot reach its settings.
+
+.. code-block:: text
+
+   build/model/davit_study --source build/model/sources/full_zoneplate.hex \
+       --spacing equiangular --exact cordic --detail
+
+=========================== ========================================================
+Option                      Effect
+=========================== ========================================================
+``--exact list``            take the named steps in double: ``coord`` (``s`` and
+                            ``t``), ``tangent``, ``rotate``, ``cordic``, ``turn``
+                            (``lon18`` and ``lat18``), ``position`` (``u``, ``v``
+                            and the tap offsets), ``scale``, ``footprint``,
+                            ``weight``, or ``all``
+``--fixed list``            put the named steps back to the datapath after
+                            ``--exact all``
+``--bits name=n,...``       fraction bits of ``coord`` (16), ``rotate`` (16),
+                            ``cordic`` (18, ``x`` and ``y``), ``turn`` (18 bits per
+                            turn), ``position`` (8), ``weight`` (8), ``step`` (8)
+                            and ``recip`` (6 index bits, with 6 more in each
+                            ``T``), and the CORDIC's ``iterations`` (18) and
+                            ``angle`` (24 bits per turn)
+``--round list``            round in place of the floor at ``turn``, ``position``
+                            or ``offset`` (the tap offset)
+``--detail``                add the error by face, region, tap count and radius
+                            from the source centre in cycles per pixel of the
+                            zone plate
+=========================== ========================================================
+
+An equi-angular tangent in more than 16 fraction bits is the exact tangent
+rounded, which a table can only approach. The tool prints ``psnr_y``,
+``psnr_c``, ``worst_y``, the fraction of wrong luma samples (``wrong_y``,
+``off1_y``, ``off2plus_y``), a histogram of the luma error in codes and the
+mean, worst and signed mean error of the first tap's position against the
+exact chain, in source pixels. ``make model-zoneplate-study`` runs the study of
+``runs/zoneplate``.
 
 L2 estimate
 -----------
