@@ -61,7 +61,7 @@ struct Angle {
     double lon, lat, rho, n;  // turns and direction units
 };
 
-// vectoring CORDIC on values with the given fraction bits, angle in 2^-(bits + 6) turn
+// vectoring CORDIC with its angle in 2^-angle_bits turn
 void cordic(double &x, double &y, int64_t &z, int bits, int iterations, int angle_bits)
 {
     for (int i = 0; i < iterations; i++) {
