@@ -6,16 +6,17 @@ MODEL_LIB := $(MODEL_DIR)/libdavit_model.a
 MODEL_BIN := $(MODEL_DIR)/davit_model
 MODEL_GEN := $(MODEL_DIR)/davit_gensrc
 MODEL_TEST := $(MODEL_DIR)/test_model
+MODEL_STUDY := $(MODEL_DIR)/davit_study
 MODEL_LIB_SRC := model/davit_model.cpp model/davit_job.cpp
 MODEL_LIB_OBJ := $(patsubst model/%.cpp,$(MODEL_DIR)/%.o,$(MODEL_LIB_SRC))
 MODEL_PATTERNS := grid zoneplate bars framenum
 MODEL_SOURCES := $(foreach p,$(MODEL_PATTERNS),$(MODEL_DIR)/sources/full_$(p).hex $(MODEL_DIR)/sources/short_$(p).hex)
 
 .PHONY: model-build model-sources test-model model-job model-job-equiangular model-expected-equiangular \
-	model-study model-faults
+	model-study model-faults model-zoneplate-study
 TEST_TARGETS += test-model
 
-model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST)
+model-build: $(MODEL_LIB) $(MODEL_BIN) $(MODEL_GEN) $(MODEL_TEST) $(MODEL_STUDY)
 
 $(MODEL_DIR)/%.o: model/%.cpp model/davit_model.hpp
 	@mkdir -p $(MODEL_DIR)
@@ -32,6 +33,9 @@ $(MODEL_DIR)/davit_gensrc: $(MODEL_DIR)/davit_gensrc.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 $(MODEL_DIR)/test_model: $(MODEL_DIR)/test_model.o $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
+
+$(MODEL_DIR)/davit_study: $(MODEL_DIR)/davit_study.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 # synthetic sources at both sizes
@@ -78,6 +82,11 @@ model-expected-equiangular: $(MODEL_BIN) $(MODEL_DIR)/sources/short_grid.hex $(M
 model-study: $(MODEL_BIN) $(MODEL_DIR)/sources/full_grid.hex
 	MODEL_BIN=$(MODEL_BIN) SOURCE=$(MODEL_DIR)/sources/full_grid.hex OUT=$(MODEL_DIR)/study \
 	    $(SHELL) runs/tile-study/run.sh
+
+# precision study of the full-size zone plate, outside CI
+model-zoneplate-study: $(MODEL_STUDY) $(MODEL_DIR)/sources/full_zoneplate.hex $(MODEL_DIR)/sources/full_grid.hex
+	STUDY_BIN=$(MODEL_STUDY) SOURCES=$(MODEL_DIR)/sources OUT=$(MODEL_DIR)/zoneplate \
+	    $(SHELL) runs/zoneplate/run.sh
 
 # seeded faults against the unit tests, outside CI
 model-faults: $(MODEL_TEST)
