@@ -38,6 +38,7 @@ Command                   What it runs
                           chapter, the pin settings in a packed bitstream (board
                           chapter), and seeded faults in each of these checks
 ``make test-lint``        Verilator lint of all RTL
+``make test-icarus``      Icarus elaboration of ``davit_top`` in the four-state bench
 ``make test-synth``       synthesis of ``davit_top``, packed for the device, with the
                           flip-flop input check of the netlist, and the block RAM
                           and multiplier counts of the specification's unit and EBR

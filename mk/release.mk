@@ -106,18 +106,31 @@ FOURSTATE_SRCS = $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(RTL_SRCS))
 
 # The testbench goes first, so its timescale also covers the RTL files that
 # declare none (clock_gen delays would round to zero otherwise).
-fourstate: $$(TB_SOURCE)
+$(FOURSTATE_DIR)/fourstate.vvp: $$(FOURSTATE_SRCS) tb/fourstate/fourstate_tb.sv tb/rgmii_phy_stub.sv $$(TB_MODEL) tb/video_source.sv
 	@mkdir -p $(FOURSTATE_DIR)
+	@rm -f $@
 	@echo "fourstate: iverilog -g2012 of davit_top from $(FOURSTATE_RTL)/ $(FOURSTATE_DEFINES)"
-	@iverilog -g2012 $(FOURSTATE_DEFINES) -o $(FOURSTATE_DIR)/fourstate.vvp -s fourstate_tb \
+	@iverilog -g2012 $(FOURSTATE_DEFINES) -o $@.tmp -s fourstate_tb \
 	    tb/fourstate/fourstate_tb.sv tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv \
 	    tb/rgmii_phy_stub.sv $(FOURSTATE_SRCS) > $(FOURSTATE_DIR)/build.log 2>&1; \
 	  status=$$?; \
 	  grep -v -e 'sorry: constant selects in always_' -e 'unique0* qualities are ignored' \
 	    $(FOURSTATE_DIR)/build.log | sed 's/^/  /'; \
 	  if [ $$status -ne 0 ]; then \
-	    echo "fourstate: Icarus rejects the design, $$(grep -c -E 'error|sorry: (unpacked|Assignment)' $(FOURSTATE_DIR)/build.log) messages in $(FOURSTATE_DIR)/build.log"; \
+	    echo "fourstate: Icarus rejects the design, $$(grep -c -E 'error|sorry|assert' $(FOURSTATE_DIR)/build.log) messages in $(FOURSTATE_DIR)/build.log"; \
 	    echo "0 passed, 1 failed"; exit 1; fi
+	@mv $@.tmp $@
+
+# Icarus elaboration of the four-state bench, in CI, so that a construct
+# Icarus rejects is found before the release run
+.PHONY: test-icarus
+TEST_TARGETS += test-icarus
+
+test-icarus: $(FOURSTATE_DIR)/fourstate.vvp
+	@echo "test-icarus: Icarus elaborates davit_top and the four-state bench"
+	@echo "1 passed, 0 failed"
+
+fourstate: $$(TB_SOURCE) $(FOURSTATE_DIR)/fourstate.vvp
 	@echo "fourstate: running from power-on"
 	vvp -n $(FOURSTATE_DIR)/fourstate.vvp +source=$(TB_SOURCE) > $(FOURSTATE_DIR)/run.log 2>&1; \
 	  grep -v -e '^WARNING: .*unhandled for priority or unique case' -e '^ *Time: 0 ' \

@@ -130,7 +130,7 @@ module lane_tangent #(
             if (group_end) begin
                 group <= group + 2'd1;
                 if (group == 2'd3) begin
-                    phase <= phase == COLS ? ROWS : IDLE;
+                    phase <= phase_t'(phase == COLS ? ROWS : IDLE);
                 end
             end
         end
@@ -235,7 +235,8 @@ module lane_tangent #(
     } tag_t;
 
     tag_t tag_issue;
-    tag_t tag [3];
+    tag_t tag [2];
+    tag_t tag_done;
     logic [2:0] tag_valid;
 
     assign tag_issue = '{phase == COLS, phase == ROWS, step, {group, item}, current.negative};
@@ -265,7 +266,7 @@ module lane_tangent #(
         feedback <= result;
         tag[0] <= tag_issue;
         tag[1] <= tag[0];
-        tag[2] <= tag[1];
+        tag_done <= tag[1];
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -284,8 +285,8 @@ module lane_tangent #(
     logic keep_constant;
     logic keep_centre;
 
-    assign keep_constant = tag_valid[2] && tag[2].step == STEP_CONSTANT && tag[2].index == 4'd0;
-    assign keep_centre = tag_valid[2] && tag[2].column && tag[2].step == STEP_SCALE && tag[2].index == 4'd8;
+    assign keep_constant = tag_valid[2] && tag_done.step == STEP_CONSTANT && tag_done.index == 4'd0;
+    assign keep_centre = tag_valid[2] && tag_done.column && tag_done.step == STEP_SCALE && tag_done.index == 4'd8;
 
     always_ff @(posedge clk) begin
         if (keep_constant) begin
@@ -299,11 +300,11 @@ module lane_tangent #(
     end
 
     // write the tangents and scales
-    assign value = tag[2].step == STEP_T3 && tag[2].negative ? -result : result;
-    assign col_write = tag_valid[2] && tag[2].column && tag[2].step == STEP_T3;
-    assign col_index = tag[2].index;
-    assign cols_complete = col_write && tag[2].index == 4'd15;
-    assign row_write_t = tag_valid[2] && tag[2].row && tag[2].step == STEP_T3;
-    assign row_write_scale = tag_valid[2] && tag[2].row && tag[2].step == STEP_SCALE;
+    assign value = tag_done.step == STEP_T3 && tag_done.negative ? -result : result;
+    assign col_write = tag_valid[2] && tag_done.column && tag_done.step == STEP_T3;
+    assign col_index = tag_done.index;
+    assign cols_complete = col_write && tag_done.index == 4'd15;
+    assign row_write_t = tag_valid[2] && tag_done.row && tag_done.step == STEP_T3;
+    assign row_write_scale = tag_valid[2] && tag_done.row && tag_done.step == STEP_SCALE;
 
 endmodule

@@ -35,7 +35,7 @@ of the memory, video, crossing, core and host-port units, the cache smoke
 test, the short-frame top-level testbench with registers over UDP, its F 64
 build with jobs in both face spacings (`make test-top-equi`), the
 short-frame runs of overrunning jobs and of a frame-numbered source, the
-planted faults, lint of all RTL, and synthesis of the whole design with its
+planted faults, lint of all RTL, its elaboration under Icarus, and synthesis of the whole design with its
 flip-flop input check, packed for the device.
 
 Full-size and release runs are separate make targets, run outside CI:
