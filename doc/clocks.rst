@@ -544,7 +544,9 @@ the ``vin_clk`` activity monitor take the pad clock through their own
 skew, on every seed. In ``runs/pnr/run10`` they ran on the pad clock through
 general routing and kept only 0.218 ns on seed 4, which failed the check
 there by 0.082 ns after the skew, so the allowance was not changed but the
-clock was put on a primary network. ``make hold-cases`` runs nextpnr and the check on
+clock was put on a primary network. On ``runs/pnr/run12``, the run of
+release 1.1, the worst is 0.017 ns after the skew (``clk_vin``, seed 2),
+and the monitor keeps 0.188 to 0.220 ns. ``make hold-cases`` runs nextpnr and the check on
 the planted designs of ``tests/cases/hold``, among them every pin of the top
 level with its own I/O cells, and ``make pnr-smoke`` runs the whole
 place-and-route flow on a small design with both PLLs.

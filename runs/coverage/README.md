@@ -114,3 +114,56 @@ coverage: tb_top covers 94.2% of the RTL lines, bar 90.0%
 ```
 
 The short-frame test passed its 193 checks under coverage.
+
+## Release 1.1
+
+The short-frame build (F 32) elaborates the equi-angular evaluator but
+never runs it, so `make coverage` now also builds `tb_top` at F 64 with
+coverage and runs the equi-angular short-frame test of `make test-top-equi`
+(26 checks). The bar applies to both runs of `tb_top` merged, and the
+target fails when `rtl/core/lane_tangent.sv` or
+`rtl/core/lane_direction.sv` has no coverage points. With a file name that
+does not exist added to that list it failed:
+
+```
+coverage: ERROR rtl/core/no_such_file.sv has no coverage points
+0 passed, 1 failed
+```
+
+The target ran from a clean checkout of `22501d0` with the other release
+targets (`tools/release_runs.sh`):
+
+```
+coverage: tb_top F 64 26 passed, 0 failed
+coverage: tb_top 207 passed, 0 failed
+coverage: tb_top F 32   total                               4349  4661   93.3%
+coverage: tb_top both   total                               4411  4661   94.6%
+coverage: with units    total                               4416  4661   94.7%
+coverage: tb_top covers 94.6% of the RTL lines, bar 90.0%
+1 passed, 0 failed
+```
+
+| Area | Covered | Lines | Share |
+|---|---|---|---|
+| `rtl/cdc/*` | 194 | 195 | 99.5% |
+| `rtl/cells/*` | 15 | 15 | 100.0% |
+| `rtl/core/*` | 1721 | 1866 | 92.2% |
+| `rtl/host/*` | 1693 | 1782 | 95.0% |
+| `rtl/mem/*` | 307 | 311 | 98.7% |
+| `rtl/top/*` | 149 | 155 | 96.1% |
+| `rtl/video/*` | 332 | 337 | 98.5% |
+| total | 4411 | 4661 | 94.6% |
+
+The new RTL of the equi-angular spacing:
+
+| File | F 32 alone | Both runs |
+|---|---|---|
+| `rtl/core/lane_tangent.sv` | 57 of 111 (51.4%) | 103 of 111 (92.8%) |
+| `rtl/core/lane_direction.sv` | 39 of 44 (88.6%) | 44 of 44 (100.0%) |
+| `rtl/core/face_matrix_loader.sv` | 25 of 25 | 25 of 25 |
+
+The eight lines of `lane_tangent.sv` left uncovered are the F 480 rows of
+its tangent table, which only the full-size build selects. The files below
+90% are those of release 1.0 (`cordic_vector.sv` 37.0%, `lane_footprint.sv`
+73.0%, `rx_delay_control.sv` 74.2%, and seven host and clock files between
+83% and 89%).

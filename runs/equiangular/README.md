@@ -107,7 +107,9 @@ from the source, whose luma reaches half the sample rate at the corners of
 the frame, and not from the tangent or the scale. The first arithmetic
 missed the bar by the same margin. The bar as stated does not name a
 source. It is met on the grid source and missed on the zone plate, and it
-stays missed here.
+stays missed here. `runs/zoneplate` traces the loss to the tap position
+error of the whole position chain and gives the smallest change that
+reaches the bar in the model, with its cost.
 
 ## Short frame
 

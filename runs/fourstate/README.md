@@ -163,3 +163,33 @@ on any output pin, among them no SDRAM command error after reset.
 fourstate: 73119 samples before the last reset release, 62360 after
 24 passed, 0 failed
 ```
+
+## Release 1.1
+
+The first release attempt, at `b8a0e20`, failed this target, because
+Icarus 13 aborted while elaborating the equi-angular evaluator:
+
+```
+fourstate: iverilog -g2012 of davit_top from rtl/
+  rtl/core/lane_tangent.sv:287: assert: ../elab_expr.cc:2677: failed assertion base_index.size()+1 == net->packed_dimensions()
+  Aborted
+fourstate: Icarus rejects the design, 0 messages in build/release/fourstate/build.log
+0 passed, 1 failed
+```
+
+The evaluator read fields of `tag[2]`, an element of an unpacked array of
+packed structs. Commit `22501d0` makes that stage a register of its own
+(`tag_done`), and casts the phase update to its enum, the next construct
+that Icarus rejected ("This assignment requires an explicit cast"). The
+message count now also counts an aborted elaboration, which the line above
+gave as 0. `make test-icarus` runs the elaboration in CI, and with the
+evaluator of `b8a0e20` in place of the new one it fails as above.
+
+The target then ran from a clean checkout of `22501d0` with the other
+release targets (`tools/release_runs.sh`). Every domain left reset at
+112.640 us, and 24 checks passed with no X or Z on any output pin.
+
+```
+fourstate: 73119 samples before the last reset release, 62360 after
+24 passed, 0 failed
+```

@@ -150,3 +150,21 @@ The cube job gives the figures of release 1.0 exactly, faces, misses, job
 cycles and tile reads. The equi-angular run also checks that every job up
 to the first end ran with `SPACING` set (2 jobs, 0 not). The equi-angular
 simulation took 51 minutes (78 us per second).
+
+## Release 1.1
+
+`make fullsim` and `make fullsim SPACING=equiangular` ran from two clean
+checkouts of `22501d0` (`tools/release_runs.sh`), beside the other release
+targets. Each simulated 234 ms in 47 minutes (89 us per second).
+
+| Figure | Cube, `22501d0` | Equi-angular, `22501d0` | Model or limit |
+|---|---|---|---|
+| displayed faces | equal to the model | equal to the model | bit-exact |
+| L1 misses, lanes 0 to 3 | 5862 / 5872 / 6137 / 6123, equal to the model | 6306 / 6306 / 6678 / 6661, equal to the model | read over UDP |
+| job time (core cycles) | 1,866,794 (37.34 ms) | 1,979,486 (39.59 ms) | 5,000,000 (100 ms) |
+| SDRAM tile reads | 11,130 (1.546 source reads) | 11,877 (1.650 source reads) | at most 2 |
+| checks | 48 passed, 0 failed | 49 passed, 0 failed | |
+
+Both give the figures of `ffa5e08` exactly, and the cube job those of
+release 1.0. The first release attempt at `b8a0e20` gave the same figures
+and checks before it was stopped (`runs/release-1.1`).

@@ -185,3 +185,19 @@ host_replay  as-written         pass        3050610     12107785   67.0
 
 The three models passed and each of the 12 planted protocol bugs gave its
 counterexample.
+
+## Release 1.1
+
+`make model` ran again from a clean checkout of `22501d0` with the other
+release targets (`tools/release_runs.sh`).
+
+```
+model        variant            outcome      states        rules seconds
+l2_messages  as-written         pass         528888      2134752    7.7
+l1_pipeline  as-written         pass         288799      9640934   94.5
+host_replay  as-written         pass        3050610     12107785   77.5
+15 passed, 0 failed
+```
+
+The three models passed with the state counts of release 1.0, and each of
+the 12 planted protocol bugs gave its counterexample.

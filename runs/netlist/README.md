@@ -222,3 +222,51 @@ sdram_model: 0 errors, 0 fence errors, 328647 cycles, ACT 1138 RD 1376 WR 2912 P
 netlist_tb: 9 output frames (8 background, 1 faces, 0 partial, 0 bad), 5 input frames
 10 passed, 0 failed
 ```
+
+## Release 1.1
+
+The F 32 netlist holds no equi-angular logic: the tangent table has no
+rows for F 32, and synthesis removes the evaluator with its multiplier
+(80 `MULT18X18D` at F 32 against 84 at F 64). `make netlist-smoke-equi`
+therefore synthesizes `davit_top` again at F 64 with the output raster of
+`make test-top-equi`, writes `CQ` = 41722 and `CONTROL` = 0xD over UDP
+before the first job, and compares with the model's equi-angular faces and
+misses (verification chapter, netlist smoke test).
+
+Both targets ran from a clean checkout of `22501d0` with the other release
+targets (`tools/release_runs.sh`).
+
+| Figure | `netlist-smoke` (F 32, cube) | `netlist-smoke-equi` (F 64, equi-angular) |
+|---|---|---|
+| netlist cells / LUT4 / flip-flops | 87,275 / 32,670 / 42,610 | 89,974 / 33,944 / 44,162 |
+| `DP16KD` / `MULT18X18D` | 140 / 80 | 140 / 84 |
+| flip-flop input check | no register input undefined | no register input undefined |
+| faces of the first job | equal to the model | equal to the model |
+| per-lane misses over UDP | 30 / 28 / 31 / 29, equal to the model | 32 / 32 / 32 / 32, equal to the model |
+| output frames | 8 background, 1 faces, 0 bad | 4 background, 1 faces, 0 bad |
+| checks | 10 passed, 0 failed | 13 passed, 0 failed |
+| simulation | 3 ms in 207 s | 4 ms in 294 s |
+
+```
+netlist_tb: CQ 41722 and CONTROL 0xD (SPACING set) over UDP
+PASS CONTROL reads 0xD, SPACING set
+PASS output shows faces equal to the model after the first job (equi-angular spacing)
+PASS per-lane misses read over UDP equal the model
+netlist_tb: 5 output frames (4 background, 1 faces, 0 partial, 0 bad), 8 input frames
+13 passed, 0 failed
+```
+
+The same F 64 netlist, given the model's cube faces and misses as the
+expected ones, failed as it should (run at `b8a0e20`, whose netlist test
+files are those of `22501d0`):
+
+```
+FAIL output shows faces equal to the model after the first job (equi-angular spacing)
+FAIL output shows the background before the first job
+FAIL per-lane misses read over UDP equal the model
+FAIL no output frame differs from the background or the model faces
+9 passed, 4 failed
+```
+
+The limits of the F 32 run above hold for the F 64 run too: zero delays,
+the first job only, no reset, cable pull or readout.

@@ -136,3 +136,24 @@ rtl/cells/cell_sram_1r1w.sv` ran on seeds 1 to 3 side by side:
 The worst path on seed 1 is the one of release 1.0, from the latitude into
 the multiplier of `lane_source_v`. nextpnr's critical path report names no
 cell of the evaluator or the matrix store.
+
+## Release 1.1
+
+At commit `22501d0` the evaluator's third tag stage is a register of its
+own (`runs/fourstate`). The same command ran from a clean tree of that
+commit on seeds 1 to 3 side by side, beside the full-size release
+simulations:
+
+| Seed | Fmax | Target with a third of margin |
+|---|---|---|
+| 1 | 122.10 MHz | 66.7 MHz |
+| 2 | 122.06 MHz | 66.7 MHz |
+| 3 | 121.51 MHz | 66.7 MHz |
+
+```
+ooc: map_lane clock clk fmax 122.1 MHz (target 50.0 MHz) PASS
+ooc: map_lane LUT 4290 (LUT4 2028, CCU2C 1131, DPR16X4 61), FF 4572, COMB 5110, DSP 14, EBR 0
+```
+
+The worst path on seed 1 is again from the latitude CORDIC into the
+multiplier of `lane_source_v`.

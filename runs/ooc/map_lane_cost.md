@@ -121,3 +121,27 @@ ooc: map_lane LUT 4292 (LUT4 2030, CCU2C 1131, DPR16X4 61), FF 4572, COMB 5114, 
 
 `ooc.sh` counts LUT4 and `CCU2C` in its LUT figure and lists the 61
 distributed RAMs apart. Their 366 LUTs make the 4,658 of the table.
+
+## Release 1.1
+
+Commit `22501d0` changes `lane_tangent.sv` so that Icarus can elaborate it
+(the third tag stage becomes a register of its own, `runs/fourstate`).
+`flow/lane_cost.sh` ran again on a clean tree of that commit:
+
+```
+one lane out of context: LUTs 4656, logic 2028, carry 2262, RAM 366, FF 4572, MULT 14, EBR 0
+four lanes in the whole design: LUT4 9026, CCU2C 4528, DPR 244, RAM 1464, FF 18408, EBR 0, MULT 56, LUTs 19546
+```
+
+| Figure | Baseline `8e57088` | `7e25c98` | `22501d0` | Change against the baseline |
+|---|---|---|---|---|
+| LUTs, one lane | 4,448 | 4,658 | 4,656 | +4.7% |
+| LUTs, four lanes | 18,476 | 19,636 | 19,546 | +5.8% |
+| Flip-flops, one lane / four | 5,203 / 20,924 | 4,572 / 18,408 | 4,572 / 18,408 | -12.1% / -12.0% |
+| Multipliers, one lane / four | 13 / 52 | 14 / 56 | 14 / 56 | +1 / +4 |
+| Block RAM | 0 | 0 | 0 | |
+
+The lanes stay within the tenth. The whole flat design grew by 654 LUT4 at
+this commit (`runs/pnr/run12`), but not in the lanes, which lost 90 LUTs.
+ABC maps the flat netlist differently after the change, and where the
+difference lies outside the lanes was not traced.

@@ -259,3 +259,18 @@ run gave its expected outcome (9 of 9):
 
 The model has no DQ output enable, so the two enable rows of the budget are
 checked only by `flow/hold_check.py`.
+
+## Release 1.1
+
+`make sdram-phase-window` ran again from a clean checkout of `22501d0` with
+the other release targets (`tools/release_runs.sh`). Every run gave its
+expected outcome (9 of 9). The short-frame `tb_top` now has 207 checks.
+
+| Run | Phase (ns) | Subsystem test | `tb_top` |
+|---|---|---|---|
+| lower edge | 3.00 | 21 passed | 207 passed |
+| upper edge | 4.50 | 21 passed | 207 passed |
+| below the window | 2.75 | 4 failed (command input setup, 1.397 ns against 1.5) | not run |
+| above the window | 4.75 | 2 failed (read beat outside its window) | 35 failed |
+| read latency 4 | 3.75 | 2 failed (read beat outside its window) | not run |
+| read latency 6 | 3.75 | 2 failed (read beat outside its window) | not run |
