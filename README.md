@@ -44,6 +44,7 @@ Full-size and release runs are separate make targets, run outside CI:
 |---|---|
 | `make model` | the three Murphi models with rumur, and their planted protocol bugs |
 | `make model-study` | the tile study of the bit-exact model at full size |
+| `make model-zoneplate-study` | the precision study of the position chain on the full-size zone plate (`runs/zoneplate`) |
 | `make pnr` | place and route of `davit_top` on seeds 1 to 4 side by side, with the hold, crossing, pin-budget and lane-site checks |
 | `make hold-cases` | the planted designs of the hold and pin-budget check (`tests/cases/hold`) |
 | `make runs-faults` | the planted faults of the run modes' own checks (about 90 minutes) |
@@ -68,30 +69,67 @@ if you like; nothing in it is committed.
 
 ## Status
 
-Release 1.0 is commit `8e57088`. Its targets, figures and runs are kept
-unchanged in the Release 1.0 section below.
+Release 1.1 is commit `22501d0`. Every release target ran from clean
+checkouts of it with `tools/release_runs.sh`; the four-job full-size runs,
+which that machine's stop ended, ran again from two new clean clones of
+it. The figures of the Release 1.1 section below come from those runs
+(`runs/release-1.1`). It
+adds equi-angular face spacing in the mapping lanes (`SPACING` = 1) to
+release 1.0, puts the `vin_clk` monitor's clock on a primary buffer, and
+adds directed tests of the conflict cases C21 to C37 and of review rows U12
+and U15. The commits after `22501d0` change documents and run records
+only. CI results are those of the commit that carries this README.
 
-Since then the mapping lanes have equi-angular face spacing (`SPACING` = 1),
-built at full size and bit-exact to the model, with the tests and runs of
-the next section; the `vin_clk` monitor takes its clock through a primary
-buffer, and run 11 of `make pnr` signs off on all four seeds with it; and
-the conflict cases C21 to C37 and review rows U12 and U15 have directed
-tests. Release 1.1 is not cut: its runs from a clean checkout of a fixed
-commit have not been made. CI results are those of the commit that carries
-this README.
+Met at release 1.1: every clock, hold after the skew allowance, crossing,
+pin budget and lane site on all four seeds; faces and per-lane misses equal
+to the model at full size in both spacings, with trace on and off and at
+the full input rate; the tangent within 0.98 LSB of Q1.16; equi-angular Y
+PSNR 63.66 dB on the grid source; the tenth of the mapping lanes in LUTs,
+flip-flops and multipliers; 94.6% line coverage; the netlist smoke test in
+both spacings; the protocol models, the four-state run and the SDRAM phase
+window. Not met: Y PSNR on the zone plate source, 53.27 dB in equi-angular
+and 52.16 dB in cube spacing, unmet after three attempts (known issue 18),
+and the LUT estimate of the host port (known issue 5). Release 1.0 is
+commit `8e57088`, and its section is kept unchanged below.
 
-Met at the commits named below: equi-angular faces and per-lane misses equal
-to the model in the unit tests, the short-frame top-level test and the
-full-size runs listed; the tangent within 0.98 LSB of Q1.16 at full size;
-equi-angular Y PSNR 63.66 dB on the grid source; the tenth of the mapping
-lanes in LUTs (+4.7% one lane, +6.3% four), flip-flops (-12%) and
-multipliers (+1 per lane); `map_lane` at 119.1 to 124.6 MHz out of context;
-every clock, hold after the skew allowance, crossing, pin budget and lane
-site on all four seeds of run 11. Not met: Y PSNR on the zone plate source,
-53.27 dB in equi-angular and 52.16 dB in cube spacing (known issue 18).
-Open: release 1.1, and the LUT estimate of the host port (known issue 5).
+## Release 1.1
+
+| Target of the requirements or specification | Measured | Run |
+|---|---|---|
+| About 49,000 LUTs on the LFE5U-85F-8BG554 | 35,096 logic LUT4 and 7,227 `CCU2C` (49,550 LUTs counting a `CCU2C` as two, and 3,288 more as distributed RAM), 56,384 logic cells (67%), 45,059 flip-flops | `runs/pnr/run12` |
+| About 150 block RAMs and 96 multipliers | 143 of 208 `DP16KD`, 92 of 156 `MULT18X18D` | `runs/pnr/run12` |
+| Subsystem core at 50 MHz | `clk_core` 70.34 to 71.82 MHz on seeds 1 to 4 | `make pnr`, `runs/pnr/run12` |
+| SDRAM at 125 MHz | `clk_sdram` 149.39 to 162.58 MHz | `runs/pnr/run12` |
+| RGMII receive and transmit at 125 MHz | `rgmii_rxc` 152.65 to 182.98 MHz, `clk_tx` 131.46 to 141.22 MHz | `runs/pnr/run12` |
+| Video in and out at 74.25 MHz | `clk_vin` 104.30 to 111.28 MHz, `vout_osc` 81.97 to 86.15 MHz | `runs/pnr/run12` |
+| Hold inside every clock, committed seed and one other | met on all four seeds after 0.3 ns of assumed skew (worst 0.017 ns, `clk_vin` on seed 2); the `vin_clk` monitor keeps 0.188 to 0.220 ns | `runs/pnr/run12` |
+| Every crossing synchronized and bounded in the routed delays | longest path between clocks 6.82 to 7.01 ns against 8 | `runs/pnr/run12`, clock chapter |
+| Every external interface within its budget, assumed figures marked | worst margins on every seed: RGMII receive 0.371 ns after calibration and 0.029 ns at the reset tap, RGMII transmit 0.066 ns, SDRAM 0.777 ns, video in 0.546 ns, video out 4.356 ns, MDIO 134.6 ns | `runs/pnr/run12`, clock chapter |
+| Lane floorplan (finding R12) | 0 of 164 lane blocks off their fixed sites on all four seeds | `runs/pnr/run12` |
+| Every port has its pin and I/O standard; the bitstream packs | 115 I/O on their balls with standard, drive and slew checked in the packed configuration; seed 1 packs | `make test-docs`, `make pnr` |
+| Input captured at full rate, 111 MB/s; output 89 MB/s; jobs about 103 MB/s; host at most 45 MB/s; total about 350 MB/s | over the 200 ms from job 2 of four full-size jobs at the 1080p30 input with trace armed, cube / equi-angular: video in 110.61 / 110.61 MB/s (budget 110.6), video out 88.55 / 88.55 (88.6), jobs 86.24 / 88.96 (103.3), host 28.19 / 28.09 (45.0; face readouts at 42.07 to 44.90 and 41.23 to 44.53 while running), total 313.59 / 316.21 (350); no input line lost, no output underrun, jobs 37.3 to 43.3 ms and 39.6 to 46.0 ms of 100, faces and misses equal to the model (32 and 33 checks) | `make fullrate [SPACING=equiangular]`, `runs/fullrate` |
+| Faces bit-exact to the model, both spacings | cube: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms of the 100 ms window, 1.546 source reads (48 checks); equi-angular: 6306 / 6306 / 6678 / 6661 equal to the model, 39.59 ms, 1.650 source reads (49 checks) | `make fullsim [SPACING=equiangular]`, `runs/fullsim` |
+| Identical faces and per-lane misses with trace on or off (R4), both spacings | four full-size jobs plain, with trace, with a source readout and with both: per-lane misses 5862 / 5872 / 6137 / 6123 cube and 6306 / 6306 / 6678 / 6661 equi-angular under every condition and equal to the model, faces equal to the model, while job times (37.3 to 43.8 ms and 39.6 to 46.3 ms) and tile reads differ (18 and 19 checks) | `make r4-full [SPACING=equiangular]`, `runs/r4-full` |
+| Job end against output VSYNC (finding R1), cube spacing | three jobs of 93.3 ms end 401.6 to 428.8 us after an output VSYNC while the output still shows the buffer they write; two wait 6.9 ms for the scan, no fence error, faces and misses equal to the model (18 checks); not run in equi-angular spacing (`runs/release-1.1`) | `make r1-vsync`, `runs/r1-vsync` |
+| Lost input stalls nothing, capture resumes within two frames; each domain reset alone in mid-traffic | checked in the short-frame test (207 checks) | `make test-top` (CI) |
+| Spacing hand-over rules (E1, E2), short frames | jobs alternating spacing, `SPACING` written during a job, held misses, resets and aborts in mid-evaluation (26 checks) | `make test-top-equi` (CI) |
+| Protocols model-checked | the three models pass in 7.7, 94.5 and 77.5 s, and each of 12 planted protocol bugs gives a counterexample | `make model`, `runs/murphi` |
+| 90% of the RTL's lines covered, the new RTL included | 94.6% of 4,661 lines by the short-frame test and its F 64 equi-angular build (93.3% by the first alone); `lane_tangent.sv` 92.8% (the F 480 table rows not reached), `lane_direction.sv` and `face_matrix_loader.sv` 100% | `make coverage`, `runs/coverage` |
+| Smoke test on the synthesized netlist | F 32, cube: first job, faces and misses equal to the model (10 checks); F 64, equi-angular: the same (13 checks) | `make netlist-smoke`, `make netlist-smoke-equi`, `runs/netlist` |
+| No unknown control output after reset (four-state) | no X or Z on any output pin (24 checks); the first attempt at `b8a0e20` failed in Icarus, fixed in `22501d0` | `make fourstate`, `runs/fourstate` |
+| SDRAM timing at the forwarded-clock phase | met at both settable edges of the window (3.00 and 4.50 ns), failed below and above it and at read latencies 4 and 6, as expected (9 of 9) | `make sdram-phase-window`, `runs/sdram-timing` |
+| Tangent within 2 LSB of Q1.16 over every A of the padded face | 0.980 LSB at F 480, 0.616 LSB at F 64 | `make test-model`, `runs/equiangular` |
+| Equi-angular Y PSNR of at least 60 dB at full size | 63.66 dB on the grid source; **53.27 dB on the zone plate** (cube 52.16 dB), known issue 18 | `runs/equiangular`, `runs/zoneplate` |
+| A tenth more logic in the mapping lanes (LUTs, flip-flops, multipliers each) | against the frozen baseline `8e57088`: one lane 4,448 -> 4,656 LUTs (+4.7%), 5,203 -> 4,572 flip-flops (-12.1%), 13 -> 14 multipliers; four lanes 18,476 -> 19,546 LUTs (+5.8%), 20,924 -> 18,408 flip-flops, 52 -> 56 multipliers; no block RAM | `flow/lane_cost.sh`, `runs/ooc/map_lane_cost.md` |
+| `map_lane` out of context at 66.7 MHz | 122.10, 122.06 and 121.51 MHz on seeds 1 to 3 | `runs/ooc/map_lane.md` |
+| Trace capture: 2,048 samples of 144 bits | checked in the `trace_capture` unit test (45 checks) and the short-frame test | `make test-core-units` (CI) |
+| Host port estimate of 3,000 LUTs | **4,895 LUTs** out of context (host RTL unchanged since release 1.0) | `runs/ooc/host_port.md` |
+| CI | `.ci/run` with an empty home passed in 1,554 s beside the release targets, and in 1,383 s at `ce564af` beside the full-size runs | `tools/release_runs.sh`, `runs/release-1.1` |
 
 ## Equi-angular spacing
+
+These figures were measured while the change was made, at the commits
+named. The release figures are in the Release 1.1 section.
 
 | Target of the requirements or specification | Measured | Run |
 |---|---|---|
@@ -155,11 +193,11 @@ Other figures of the design:
 
 1. **Hold inside the clocks rests on an assumed skew.** `flow/hold_check.py`
    takes 0.3 ns of primary-network skew (A) off every hold slack. In
-   `runs/pnr/run11` the worst is 0.014 ns after it. The `vin_clk` monitor,
+   `runs/pnr/run12` the worst is 0.017 ns after it. The `vin_clk` monitor,
    which missed hold by 0.082 ns on seed 4 of run 10 through general
-   routing, now has its own primary clock buffer and keeps 0.188 ns on every
-   seed; the longest path between clocks is now its divider's reset, 6.1 to
-   6.8 ns against 8.
+   routing, now has its own primary clock buffer and keeps 0.188 ns or more
+   on every seed; the longest path between clocks is now its divider's
+   reset, 6.8 to 7.0 ns against 8.
 2. **RGMII margins are thin and rest on assumed board figures.** After
    calibration the receive keeps 0.37 ns on each side on every seed. The
    reset tap 74 keeps 0.029 ns at the nominal `DELAYF` step over the
@@ -204,7 +242,8 @@ Other figures of the design:
 8. The yosys ECP5 library declares `DP16KD` as a black box, so the netlist
    smoke test uses a block-RAM model of its own (`tb/netlist`), checked
    against RTL memories by `make netlist-models`. The netlist run has zero
-   delays and runs the first job only, with no reset, cable pull or readout.
+   delays and runs the first job only, with no reset, cable pull or readout,
+   at F 32 in cube spacing and at F 64 in equi-angular spacing.
    The model returns old data when both ports of a block RAM meet on one
    address in one cycle, which the device leaves undefined.
 9. The PHY and host model counts a frame cut short by a transmit reset as a
@@ -234,7 +273,8 @@ Other figures of the design:
     holding face-write commands in the testbench (`runs/r1-vsync`).
 14. The full-size runs simulate 70 to 100 us per second, so each of
     `make fullrate`, `make r4-full` and `make r1-vsync` takes two hours or
-    more (120 to 142 minutes side by side at the release). The planted
+    more (137 to 164 minutes side by side at release 1.1, 120 to 142 at
+    release 1.0). The planted
     faults of the run modes (`make runs-faults`, 43 cases, 32 minutes at
     `-j6`) run outside CI.
 15. The receive delay tests drive the hunt and the trials with an emulated
@@ -265,12 +305,25 @@ Other figures of the design:
     routing. Shared block RAMs other than the SDRAM bridge FIFOs are placed
     freely, not where the floorplan chapter's plan puts them. Whether
     `--threads 1` changes a result of the static placer was not tried.
-18. **Zone plate PSNR below 60 dB.** The model's full-size zone plate job
-    gives 53.27 dB in Y in equi-angular spacing and 52.16 dB in cube spacing
-    against the double-precision reference, below the 60 dB bar, which the
-    grid source meets in both (63.66 and 63.10 dB). The cause is the
-    source's detail at the fixed-point tap positions, as the cube figure
-    shows, and it was not analysed further (`runs/equiangular`).
+18. **Zone plate PSNR below 60 dB, unmet after three attempts.** The
+    full-size zone plate job gives 53.27 dB in Y in equi-angular spacing
+    and 52.16 dB in cube spacing against the double-precision reference,
+    below the 60 dB bar, which the grid source meets in both (63.66 and
+    63.10 dB). The two versions of the equi-angular arithmetic gave 53.00
+    and 53.27 dB (`runs/equiangular`). The precision study of
+    `runs/zoneplate` (commit `ed76fc5`) finds the cause: the taps lie
+    about 0.006 pixel from their exact position, mostly through the floors
+    of `lon18`, `lat18` and `u`, `v` in Q.8, and the zone plate's luma is
+    steep enough (about 300 codes per pixel) that this moves 29% of the
+    samples by one code, where 60 dB allows 6.5%. No single step causes or
+    removes it. The smallest change found that reaches the bar in the model
+    (60.62 dB equi-angular, 60.26 dB cube) rounds instead of flooring and
+    gives every step of the position chain about two more fraction bits,
+    which is estimated at about 11 more multipliers (14 to about 25) and
+    1,100 more LUTs per lane, beyond the tenth that the specification
+    allows. Rounding alone is
+    nearly free but reaches only 55.64 dB, and it would change the cube
+    faces, which stay bit-identical to release 1.0. Neither is built.
 19. The tenth of the mapping lanes is met only together with a second
     change. The equi-angular logic alone took a lane to 5,039 LUTs (+13.3%
     against 4,448). The six face matrices of a job moved from a flip-flop

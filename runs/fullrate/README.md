@@ -194,3 +194,42 @@ three face readouts ran at 41.23 to 44.53 MB/s while running. Against the
 cube run of release 1.0 the jobs take 2 to 6% longer (39.6 to 46.0 ms against
 37.3 to 43.3 ms) and the tile reads rise from 56.71 to 59.43 MB/s, the
 model's 8% more L1 misses and 10% more tile reads in equi-angular spacing.
+
+## Release 1.1
+
+`make fullrate` and `make fullrate SPACING=equiangular` ran at the release
+1.1 commit `22501d0` from two clean clones side by side, beside
+`make r4-full` in both spacings and `make r1-vsync` (`runs/release-1.1`).
+The cube run passed 32 checks and the equi-angular run 33; none failed.
+Each simulated 498 ms, in 137 and 139 minutes (61 and 60 us per second).
+
+| Port, over the 200 ms from job 2 | Cube MB/s | Equi-angular MB/s | Budget |
+|---|---|---|---|
+| video out | 88.55 | 88.55 | 88.6 |
+| video in | 110.61 | 110.61 | 110.6 |
+| tile read | 56.71 | 59.43 | |
+| face write | 29.53 | 29.53 | |
+| tile read and face write | 86.24 | 88.96 | 103.3 |
+| host readout | 28.19 | 28.09 | 45.0 |
+| total | 313.59 | 316.21 | 350 |
+
+| Job | Cube: time, source reads | Equi-angular: time, source reads |
+|---|---|---|
+| 1 | 37.34 ms, 1.546 | 39.59 ms, 1.650 |
+| 2 | 43.11 ms, 1.540 | 45.62 ms, 1.610 |
+| 3 | 43.28 ms, 1.536 | 45.97 ms, 1.614 |
+| 4 | 43.33 ms, 1.543 | 45.87 ms, 1.609 |
+
+```
+cube:         top_runs: 3 face readouts whole, 0 bad, 42.07 to 44.90 MB/s while running, 43.06 on average
+cube:         32 passed, 0 failed
+equi-angular: top_runs: 3 face readouts whole, 0 bad, 41.23 to 44.53 MB/s while running, 42.49 on average
+equi-angular: PASS every job of the run runs in equi-angular spacing (4 jobs, 0 not)
+equi-angular: 33 passed, 0 failed
+```
+
+Every figure of both runs equals the run of its spacing before it: the
+cube run that of release 1.0 and the equi-angular run that of `ffa5e08`.
+The misses of every job equal the model (5862 / 5872 / 6137 / 6123 cube,
+6306 / 6306 / 6678 / 6661 equi-angular), no input line was lost, no output
+frame underran and every job fitted its 100 ms window.

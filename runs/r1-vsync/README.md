@@ -117,3 +117,25 @@ PASS per-lane misses of every job equal the model
 Jobs 2 to 4 took 93.31 to 93.34 ms and ended 401.6 to 428.8 us after an
 output VSYNC. Jobs 3 and 4 waited 6.9 ms for the scan, no output read fell
 behind the fence, and every job's misses equal the model.
+
+## Release 1.1
+
+`make r1-vsync` ran at the release 1.1 commit `22501d0` from a clean
+clone, beside `make fullrate` and `make r4-full` in both spacings
+(`runs/release-1.1`), in cube spacing only (the reason is in
+`runs/release-1.1`). 18 checks passed and none failed. It simulated 591 ms
+in 164 minutes (60 us per second).
+
+```
+top_runs: job  end_ms     vsync_before_end_us  output_switch_ms  next_start_ms  scan_wait_cycles
+top_runs:   2    324.737        428.8          360.099        331.385            0
+top_runs:   3    424.695        401.6          460.084        431.370       343036
+top_runs:   4    524.681        402.6          560.079        531.355       345029
+PASS an output VSYNC comes less than 833.3 us before the end of jobs 2 to 4 (3 of 3)
+PASS per-lane misses of every job equal the model
+18 passed, 0 failed
+```
+
+Every figure equals that of release 1.0: jobs 2 to 4 took 93.31 to
+93.34 ms and ended 401.6 to 428.8 us after an output VSYNC, and jobs 3 and
+4 waited 6.9 ms for the scan.

@@ -146,3 +146,33 @@ In both spacings the per-lane misses are identical under every condition
 and equal the model, and the faces of every job equal the model, while job
 times and tile reads change with trace and readout. The cube misses are
 those of release 1.0.
+
+## Release 1.1
+
+`make r4-full` and `make r4-full SPACING=equiangular` ran at the release
+1.1 commit `22501d0` from two clean clones side by side, beside
+`make fullrate` in both spacings and `make r1-vsync` (`runs/release-1.1`).
+The cube run passed 18 checks and the equi-angular run 19; none failed.
+They simulated 542 and 544 ms in 152 and 151 minutes (59 and 60 us per
+second).
+
+| Job | Condition | Cube: time, tile reads | Cube misses | Equi-angular: time, tile reads | Equi-angular misses |
+|---|---|---|---|---|---|
+| 1 | plain | 37.34 ms, 11,130 | 5862 / 5872 / 6137 / 6123 | 39.59 ms, 11,877 | 6306 / 6306 / 6678 / 6661 |
+| 2 | trace | 43.11 ms, 11,086 | 5862 / 5872 / 6137 / 6123 | 45.58 ms, 11,630 | 6306 / 6306 / 6678 / 6661 |
+| 3 | readout | 43.84 ms, 11,077 | 5862 / 5872 / 6137 / 6123 | 46.15 ms, 11,562 | 6306 / 6306 / 6678 / 6661 |
+| 4 | trace and readout | 43.72 ms, 11,091 | 5862 / 5872 / 6137 / 6123 | 46.27 ms, 11,617 | 6306 / 6306 / 6678 / 6661 |
+
+```
+cube:         PASS per-lane misses are identical under every condition
+cube:         PASS per-lane misses of every job equal the model
+cube:         18 passed, 0 failed
+equi-angular: PASS per-lane misses are identical under every condition
+equi-angular: PASS per-lane misses of every job equal the model
+equi-angular: 19 passed, 0 failed
+```
+
+Every job time, tile read count and miss count equals the run of its
+spacing at `ffa5e08`. The source readouts were stopped over UDP after their
+jobs with every word right, at 24.93 and 24.65 MB/s in cube spacing and
+26.92 and 27.07 MB/s in equi-angular spacing.
