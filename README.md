@@ -268,15 +268,14 @@ Other figures of the design:
     full-rate run. A face readout waits for the next job end, so the port
     reads for about two thirds of each trigger period, and while a job runs
     the host, last in the arbiter, gets less than its cap.
-13. A job of the design takes 37 to 44 ms, so the R1 run reaches jobs that
+13. A job of the design takes 37 to 46 ms, so the R1 run reaches jobs that
     end just after an output VSYNC near the end of the 100 ms window only by
     holding face-write commands in the testbench (`runs/r1-vsync`).
-14. The full-size runs simulate 70 to 100 us per second, so each of
+14. The full-size runs simulate 60 to 100 us per second, so each of
     `make fullrate`, `make r4-full` and `make r1-vsync` takes two hours or
     more (137 to 164 minutes side by side at release 1.1, 120 to 142 at
-    release 1.0). The planted
-    faults of the run modes (`make runs-faults`, 43 cases, 32 minutes at
-    `-j6`) run outside CI.
+    release 1.0). The planted faults of the run modes (`make runs-faults`,
+    43 cases, 32 minutes at `-j6`) run outside CI.
 15. The receive delay tests drive the hunt and the trials with an emulated
     window. The model's delay line steps without a glitch, so a frame
     damaged by a step is stood in for by a frame with a bad FCS. The hunt
