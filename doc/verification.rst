@@ -802,9 +802,13 @@ Not covered yet
 * ``PACKER_STALLS`` is checked against a bound derived from the packer's
   rules, because the specification states none, and the slow-lane case of
   R6 runs in the ``face_packer`` unit test only.
-* The final check of ``tb_top`` on the device's frames does not count a bad
-  FCS, because the transmit reset of the short-frame test may cut a frame
-  (case C17). Only the run modes count it.
+* The testbench tells the PHY and host model of every transmit domain
+  reset. A malformed frame (short, bad FCS, bad preamble or ``TX_ER``) that
+  began before the latest one counts as cut short by it (case C17), and
+  every other malformed frame fails the final check of ``tb_top`` and of
+  the run modes. The transmit reset of the short-frame test checks that the
+  one frame under way at the reset is cut and no other. A frame cut so late
+  that it still ends well formed is taken as a good frame.
 * Setup and hold at the SDRAM pins are checked in simulation with one value
   per delay, and the model has no DQ output enable. ``flow/hold_check.py``
   compares the routed delays with the budget of the clock chapter on every

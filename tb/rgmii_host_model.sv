@@ -698,6 +698,19 @@ module rgmii_host_model #(
   int unsigned  good_frames = 0;
   realtime      last_receive_end = 0.0;
 
+  // The testbench tells the model of each transmit domain reset. A frame under
+  // way when one begins is cut short and reaches the host with a bad FCS
+  // (interface chapter, case C17), so a malformed frame that began before the
+  // latest reset counts as cut, not as an error.
+  realtime      transmit_reset_at = -1.0;
+  realtime      frame_started = 0.0;
+  int unsigned  cut_frames = 0, frames_at_reset = 0;
+
+  function automatic void transmit_reset();
+    transmit_reset_at = $realtime;
+    if (rx_active) frames_at_reset++;
+  endfunction
+
   initial begin
     logic [3:0] low;
     bit         dv, er;
@@ -720,6 +733,7 @@ module rgmii_host_model #(
         rx_active = 1;
         rx_error = 0;
         rx_frame.delete();
+        frame_started = $realtime;
       end
       rx_frame.push_back(value);
       if (er) rx_error = 1;
@@ -745,20 +759,27 @@ module rgmii_host_model #(
   function automatic void finish_frame();
     int          start, length;
     logic [31:0] crc, fcs;
+    bit          cut;
     first_frame = 0;
     idle_bytes = 0;
     frames_received++;
     last_receive_end = $realtime;
+    cut = transmit_reset_at >= frame_started;
 
     // preamble and SFD
     start = 0;
     while (start < rx_frame.size() && rx_frame[start] == 8'h55) start++;
     if (start != 7 || start >= rx_frame.size() || rx_frame[start] != 8'hD5) begin
-      preamble_errors++;
+      if (cut) cut_frames++;
+      else preamble_errors++;
       return;
     end
     start++;
     length = rx_frame.size() - start;
+    if (cut && (length < 64 || rx_error)) begin
+      cut_frames++;
+      return;
+    end
     if (length < 64) short_frames++;
     if (length > 1518) long_frames++;
     if (rx_error) rx_er_frames++;
@@ -777,6 +798,11 @@ module rgmii_host_model #(
     fcs = {rx_frame[rx_frame.size() - 1], rx_frame[rx_frame.size() - 2],
            rx_frame[rx_frame.size() - 3], rx_frame[rx_frame.size() - 4]};
     if (fcs != ~crc) begin
+      if (cut) begin
+        cut_frames++;
+        if (verbose) $display("host: frame cut short by a transmit reset at %0.3f us", $realtime / 1000.0);
+        return;
+      end
       fcs_errors++;
       if (verbose) $display("host: frame with a bad FCS at %0.3f us", $realtime / 1000.0);
       return;
@@ -1116,8 +1142,8 @@ module rgmii_host_model #(
   endfunction
 
   function automatic void report();
-    $display("host: %0d frames sent, %0d received, %0d bad FCS, %0d other link errors",
-             frames_sent, frames_received, fcs_errors, link_errors());
+    $display("host: %0d frames sent, %0d received, %0d bad FCS, %0d other link errors, %0d cut by a transmit reset",
+             frames_sent, frames_received, fcs_errors, link_errors(), cut_frames);
     if (link_errors() != 0)
       $display("host: preamble %0d, short %0d, long %0d, gap %0d, IPv4 %0d, UDP %0d, source %0d, stray %0d, format %0d, stream %0d, RX_ER %0d",
                preamble_errors, short_frames, long_frames, gap_errors, ip_errors, udp_errors,

@@ -260,6 +260,7 @@ module tb_top;
   always @(posedge `TB_RESETS.rst_core) domain_resets[3]++;
   always @(posedge `TB_RESETS.rst_rx) domain_resets[4]++;
   always @(posedge `TB_RESETS.rst_tx) domain_resets[5]++;
+  always @(posedge `TB_RESETS.rst_tx) host.transmit_reset();
 
   always @(posedge clk_ref_25) begin
     if (`TB_RESETS.soft_valid && !soft_previous) soft_pulses++;
@@ -1046,13 +1047,22 @@ module tb_top;
     realtime     answered;
     string       fault;
     int          data_words;
+    int unsigned cut_before, under_way_before, fcs_before;
     start_readout(2, 0, answered);
     while (host.stream_size(2, STREAM_FRAME) < 200 && $realtime - answered < 5.0e6) #500.0;
+    cut_before = host.cut_frames;
+    under_way_before = host.frames_at_reset;
+    fcs_before = host.fcs_errors;
     reset_domain(5, "RGMII transmit", 1);
     collect_readout(2, 5.0e6, words);
     fault = readout_fault(words, 0, 4, tag, data_words);
     check(fault == "", {"the readout cut by the transmit reset ends with reason 4", fault == "" ? "" : ": ",
                         fault});
+    // C17: the frame under way at the reset is cut short with a bad FCS, and no other frame is
+    check(host.frames_at_reset - under_way_before == 1 && host.cut_frames - cut_before == 1 &&
+          host.fcs_errors == fcs_before,
+          $sformatf("C17: the frame under way at the transmit reset reaches the host cut short (%0d under way, %0d cut)",
+                    host.frames_at_reset - under_way_before, host.cut_frames - cut_before));
     run_readout(2, 0, "the face readout after the transmit reset", 0.0, tag);
   endtask
 
@@ -1063,7 +1073,9 @@ module tb_top;
     check(sink.raster_errors == 0, "every output frame has the configured raster");
     check(memory.errors == 0, "no SDRAM timing violation");
     check(unanswered == 0, $sformatf("every one of %0d register accesses was answered", register_accesses));
-    check(host.link_errors() == 0, "every frame from the device is well formed");
+    check(host.link_errors() == 0 && host.fcs_errors == 0,
+          $sformatf("every frame from the device is well formed but for %0d cut by a transmit reset (C17)",
+                    host.cut_frames));
     memory.report();
     host.report();
     $display("tb_top: %0d output frames (%0d background, %0d faces, %0d partial, %0d bad), %0d input frames",

@@ -46,3 +46,32 @@ The run took 10 min 41 s with the build. Every other check passed, so
 neither fault reached another check. The rule that a lane stalls only while
 the packer holds the two rows before its own was made to fail in the run
 modes instead (`overrun-lane-hold` of `make runs-faults`, runs/overrun).
+
+## Frames cut by a transmit reset (case C17)
+
+The PHY and host model now takes a malformed frame that began before the
+latest transmit domain reset as cut short by it (interface chapter, case
+C17), and the final check of `make test-top` counts every other bad FCS,
+which it did not count before. A new check of the transmit reset case
+requires exactly the frame under way at the reset to be cut.
+
+The bad input is the testbench without the line that tells the model of a
+transmit reset (`always @(posedge ...rst_tx) host.transmit_reset();`), so
+the cut frame reaches the checks as an ordinary frame with a bad FCS. The
+tracked files of the working tree, committed unchanged with this section,
+were copied to `/var/cache/c17-fault`, the line was deleted with `sed`, and
+`make test-top` ran there beside the clean tree.
+
+| Tree | C17 check | Final frame check | Result |
+|---|---|---|---|
+| clean | 1 under way, 1 cut | 0 bad FCS, 1 cut | 208 passed, 0 failed |
+| without the reset notice | 0 under way, 0 cut | 1 bad FCS | 206 passed, 2 failed |
+
+```
+FAIL C17: the frame under way at the transmit reset reaches the host cut short (0 under way, 0 cut)
+FAIL every frame from the device is well formed but for 0 cut by a transmit reset (C17)
+206 passed, 2 failed
+```
+
+The clean tree's host model reported `12283 frames sent, 12746 received,
+0 bad FCS, 0 other link errors, 1 cut by a transmit reset`.
