@@ -546,7 +546,9 @@ general routing and kept only 0.218 ns on seed 4, which failed the check
 there by 0.082 ns after the skew, so the allowance was not changed but the
 clock was put on a primary network. On ``runs/pnr/run12``, the run of
 release 1.1, the worst is 0.017 ns after the skew (``clk_vin``, seed 2),
-and the monitor keeps 0.188 to 0.220 ns. ``make hold-cases`` runs nextpnr and the check on
+and the monitor keeps 0.188 to 0.220 ns. On ``runs/pnr/run13``, with the
+monitors' ``reset_sync``, the worst is 0.014 ns (``clk_core``, seed 1) and
+the nine flip-flops on the monitor clock keep 0.096 to 0.162 ns. ``make hold-cases`` runs nextpnr and the check on
 the planted designs of ``tests/cases/hold``, among them every pin of the top
 level with its own I/O cells, and ``make pnr-smoke`` runs the whole
 place-and-route flow on a small design with both PLLs.
@@ -577,13 +579,25 @@ Every net that crosses between two clocks must have a routed delay below
 settle within one destination cycle. The bits of a Gray pointer or count
 then also differ in delay by less than one period of their source clock,
 which a Gray code needs because it changes one bit per source cycle. The
-release checks this bound on the routed design.
+release checks this bound on the routed design. With the routed netlist and
+the module of every instance, ``flow/hold_check.py`` also lists each
+register input that takes data from another clock under its crossing cell
+(the outermost cell of the table that holds it, and the cell of its
+register's RTL file) and fails on an input whose register comes from the
+RTL of no crossing cell. The ``DELAYF`` controls are the listed exception.
+``tools/crossings.py routed`` then checks that each cell of the routed
+design is in this table with its clocks and that each cell of the table
+crosses somewhere. On every seed of ``runs/pnr/run13`` all 780 such inputs
+lie in crossing cells; the check first found the eight divider resets of
+the clock monitors outside them (``runs/hold``, crossing inventory).
 
 ================== ===================================================== ====================
 Cell               Crossing                                              Clocks
 ================== ===================================================== ====================
 ``reset_sync``     button into the reference domain                      pin to ``clk_ref``
 ``reset_sync``     domain reset, one per domain                          ``clk_ref`` to each
+``reset_sync``     release of the activity dividers of ``vin_clk`` and   ``clk_ref`` to pad and
+                   ``clk_rx`` (clock monitors)                           ``clk_rx``
 ``cdc_sync``       lock of the UL and UR PLLs                            PLL to ``clk_ref``
 ``cdc_sync``       activity toggles of ``vin_clk`` (pad clock, divided   pad and ``clk_rx``
                    by 16) and ``clk_rx`` (divided by 16)                 to ``clk_ref``
@@ -635,7 +649,10 @@ the tap moves can be damaged, and the hold time of a trial therefore begins
 delay).
 
 The activity monitor of the video input counts a divider on the pad clock
-itself, through a primary clock buffer of its own, not on ``clk_vin``. When the input stops, a PLL output can keep
+itself, through a primary clock buffer of its own, not on ``clk_vin``. Each
+monitor's divider leaves reset through a ``reset_sync`` on its watched clock,
+two edges after the reference reset falls; a stopped clock keeps it in
+reset. When the input stops, a PLL output can keep
 running on its VCO for a while, so a monitor on ``clk_vin`` could miss a lost
 cable.
 

@@ -215,7 +215,7 @@ run was made for them before the design was changed.
      - The board chapter listed the receive verdicts under ``cdc_pulse`` and a receive drop-count crossing that the clock chapter and the receive isolation list did not have.
      - low
      - The lists agree: the verdicts cross in ``cdc_count``, and the drop count in a ``cdc_word`` inside ``rx_packet_fifo``, left out of the isolation because a count lost or repeated over a reset costs only accuracy.
-     - ``make test-docs`` (document checks).
+     - ``make test-docs`` (``tools/crossings.py docs``): the clock and board chapters list the same cells, with the same clocks for each cell, the board chapter names nothing under a cell that the clock chapter does not, and the microarchitecture chapter's modules are the clock chapter's cells. Seeded board chapters that move a crossing to another clock, drop a cell or name a register under the wrong cell fail it (``make test-docs-seeded``). On every seed of ``make pnr``, ``flow/hold_check.py`` lists each register input that takes data from another clock under its crossing cell and fails on one outside every crossing cell, and ``tools/crossings.py routed`` checks each cell's routed clocks against the clock chapter (``make hold-cases``: ``unsynchronized`` fails, ``synced_crossing`` passes).
    * - U15
      - A frame whose RX_DV falls about 50 ns before the isolation request of a receive reset went unjudged, against the rule that only frames ending during the reset sequence do.
      - low

@@ -21,6 +21,13 @@ IOLOGIC_OUTPUTS = {"RXDATA0": "in", "RXDATA1": "in", "INFF": "in"}
 # Longest routed data path between two clocks, one period of the fastest clock
 CROSSING_LIMIT_NS = 8.0
 
+# RTL files of the crossing cells (clock chapter, clock crossings): every register
+# input that takes data from another clock must lie in one of them
+CROSSING_CELLS = {"rtl/cdc/reset_sync.sv": "reset_sync", "rtl/cdc/cdc_sync.sv": "cdc_sync",
+                  "rtl/cdc/cdc_pulse.sv": "cdc_pulse", "rtl/cdc/cdc_count.sv": "cdc_count",
+                  "rtl/cdc/cdc_word.sv": "cdc_word", "rtl/cdc/async_fifo.sv": "async_fifo",
+                  "rtl/host/rx_packet_fifo.sv": "rx_packet_fifo", "rtl/mem/mem_bridge.sv": "mem_bridge"}
+
 # Constant drivers, which never carry a clock
 CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
 
@@ -304,6 +311,7 @@ def check_registers(design, memo):
     print(f"hold_check: checking {len(design.checks)} register inputs")
     clocks = {}
     crossing = {"inputs": 0, "limit": CROSSING_LIMIT_NS, "worst": None}
+    crossed = []
     falling = 0
     for (instance, port), (clock, setup, hold, edge) in sorted(design.checks.items()):
         root, capture, buffers = clock_source(design, (instance, clock), memo)
@@ -316,6 +324,7 @@ def check_registers(design, memo):
                 continue
             crossing["inputs"] += 1
             total = (delay[2] + setup[2]) / 1000.0
+            crossed.append((instance, port, labels[other], label, total))
             if crossing["worst"] is None or total > crossing["worst"]["delay"]:
                 crossing["worst"] = {"delay": round(total, 3), "launch": labels[other],
                                      "capture": label, "endpoint": f"{instance}/{port}"}
@@ -334,7 +343,92 @@ def check_registers(design, memo):
                               "endpoint": f"{instance}/{port}"}
     if falling:
         print(f"hold_check: {falling} register inputs capture on a falling edge, checked without the half period")
-    return sorted(clocks.values(), key=lambda entry: entry["clock"]), crossing
+    return sorted(clocks.values(), key=lambda entry: entry["clock"]), crossing, crossed
+
+
+def read_sources(path):
+    # the RTL file of every cell of the routed netlist, from its src attribute
+    print(f"hold_check: reading {path}")
+    with open(path) as handle:
+        netlist = json.load(handle)
+    top = [module for module in netlist["modules"].values()
+           if module.get("attributes", {}).get("top") not in (None, 0, "0", "00000000000000000000000000000000")]
+    if len(top) != 1:
+        raise CheckError(f"{path}: {len(top)} top modules")
+    sources = {}
+    for name, cell in top[0]["cells"].items():
+        source = cell.get("attributes", {}).get("src", "")
+        sources[name] = source.split("|")[0].split(":")[0]
+    return sources
+
+
+def read_instances(path):
+    # instance path -> module, from yosys 'ls' after read_slang --keep-hierarchy,
+    # which names each module after its instance: cdc_sync$davit_top.resets.ack_crossing
+    instances = {}
+    header = False
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if re.fullmatch(r"\d+ modules?:", line):
+                header = True
+                continue
+            if not line:
+                continue
+            match = re.fullmatch(r"([\w]+)(?:\$[\w]+\.(\S+))?", line)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed module line: {line}")
+            if match.group(2):
+                instances[match.group(2)] = match.group(1)
+    if not header:
+        raise CheckError(f"{path}: no module list")
+    return instances
+
+
+def crossing_cell(instance, port, celltype, source, cells, instances):
+    # An endpoint is synchronized when its register comes from the RTL file of a
+    # crossing cell. It is listed under the outermost crossing cell among the
+    # instances that its name passes, else under the cell of its file. Cell names
+    # follow nets, which can belong to a parent or a child, so the name alone
+    # never decides. The DELAYF controls of an I/O cell are the listed exception.
+    if celltype in ("IOLOGIC", "SIOLOGIC") and port in ("LOADN", "MOVE", "DIRECTION"):
+        return "none", "none"
+    if source not in cells:
+        return None, None
+    names = set(cells.values())
+    parts = instance.split(".")
+    for depth in range(1, len(parts)):
+        module = instances.get(".".join(parts[:depth]))
+        if module in names:
+            return module, cells[source]
+    return cells[source], cells[source]
+
+
+def crossing_inventory(crossed, sources, cells, instances, cell_type):
+    # group the register inputs that take data from another clock by crossing cell and clock pair;
+    # an input outside every crossing cell is an unsynchronized crossing
+    groups = {}
+    unsynchronized = []
+    unknown = []
+    for instance, port, launch, capture, delay in crossed:
+        if instance not in sources:
+            unknown.append(f"{instance}/{port}")
+            continue
+        cell, leaf = crossing_cell(instance, port, cell_type.get(instance), sources[instance], cells, instances)
+        if cell is None:
+            unsynchronized.append({"endpoint": f"{instance}/{port}", "source": sources[instance] or "(none)",
+                                   "launch": launch, "capture": capture, "delay": round(delay, 3)})
+            continue
+        entry = groups.setdefault((cell, leaf, launch, capture),
+                                  {"cell": cell, "leaf": leaf, "launch": launch, "capture": capture,
+                                   "inputs": 0, "delay": 0.0, "endpoint": None})
+        entry["inputs"] += 1
+        if entry["endpoint"] is None or delay > entry["delay"]:
+            entry["delay"], entry["endpoint"] = round(delay, 3), f"{instance}/{port}"
+    if unknown:
+        raise CheckError(f"{len(unknown)} register inputs of the SDF are not cells of the netlist, "
+                         f"for example {unknown[0]}")
+    return sorted(groups.values(), key=lambda e: (e["cell"], e["leaf"], e["launch"], e["capture"])), unsynchronized
 
 
 def read_taps(config):
@@ -447,6 +541,12 @@ def main():
     parser.add_argument("--valid", type=float,
                         help="RGMII data valid before and after RXC at the balls, in place of the assumed figure")
     parser.add_argument("--tap", type=int, help="RGMII reset tap, in place of the DEL_VALUE of the configuration")
+    parser.add_argument("--netlist", help="routed netlist (nextpnr --write), to tell the crossing cell of every "
+                                          "register input that takes data from another clock")
+    parser.add_argument("--instances", help="module of every instance (yosys ls after read_slang "
+                                            "--keep-hierarchy), with --netlist")
+    parser.add_argument("--crossing-cell", action="append", metavar="FILE=CELL",
+                        help="RTL file of a crossing cell (repeatable), in place of the design's list")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -460,9 +560,17 @@ def main():
         for name, count in sorted(kept.items()):
             print(f"hold_check: {count} {name} keep nextpnr's placeholder, the database has no figure")
         memo = {}
-        clocks, crossing = check_registers(design, memo)
+        clocks, crossing, crossed = check_registers(design, memo)
         result["clocks"] = clocks
         result["crossing"] = crossing
+        if args.netlist:
+            cells = dict(CROSSING_CELLS)
+            if args.crossing_cell:
+                cells = dict(item.split("=", 1) for item in args.crossing_cell)
+            if not args.instances:
+                raise CheckError("--netlist needs --instances")
+            result["crossings"], result["unsynchronized"] = crossing_inventory(
+                crossed, read_sources(args.netlist), cells, read_instances(args.instances), design.cell_type)
         if not any(entry["worst"] for entry in clocks):
             raise CheckError("no register pair on one clock was found")
 
@@ -488,6 +596,19 @@ def main():
             print(f"hold_check: {crossing['inputs']} register inputs take data from another clock, longest path "
                   f"{worst['delay']:.3f} ns ({worst['launch']} to {worst['capture']}) at {worst['endpoint']}, "
                   f"limit {CROSSING_LIMIT_NS:.1f} ns {'ok' if ok else 'VIOLATED'}")
+        for entry in result.get("crossings", []):
+            within = f" (in {entry['leaf']})" if entry["leaf"] != entry["cell"] else ""
+            print(f"hold_check: crossing {entry['cell']}{within}, {entry['launch']} to {entry['capture']}: "
+                  f"{entry['inputs']} register inputs, longest path {entry['delay']:.3f} ns at {entry['endpoint']}")
+        if "unsynchronized" in result:
+            outside = result["unsynchronized"]
+            ok = not outside
+            passed, failed = passed + ok, failed + (not ok)
+            for entry in outside[:20]:
+                print(f"hold_check: UNSYNCHRONIZED: {entry['endpoint']} ({entry['source']}) takes data from "
+                      f"{entry['launch']} on {entry['capture']}, {entry['delay']:.3f} ns")
+            print(f"hold_check: {len(outside)} register inputs take data from another clock outside a crossing "
+                  f"cell {'ok' if ok else 'VIOLATED'}")
 
         if args.inputs:
             result["pins"] = check_pins(design, memo, args, database)

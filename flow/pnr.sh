@@ -4,12 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${NETLIST:-build/synth/davit_top.json}
+instances=${INSTANCES:-}
 out=${PNR_DIR:-build/pnr}
 seeds=${*:-1 2 3 4}
 
 # check the inputs
 if [ ! -f "$netlist" ]; then
     echo "pnr: netlist $netlist is missing"
+    exit 1
+fi
+if [ -n "$instances" ] && [ ! -f "$instances" ]; then
+    echo "pnr: instance list $instances is missing"
     exit 1
 fi
 
@@ -29,7 +34,7 @@ router=${PNR_ROUTER:-router1}
 for seed in $seeds; do
     # clear the last run's outputs, so that a seed that stops reports nothing
     mkdir -p "$out/seed$seed"
-    rm -f "$out/seed$seed"/{routed.sdf,routed.json,report.json,davit_top.config,hold.json,hold.txt,placement.png,exit_code}
+    rm -f "$out/seed$seed"/{routed.sdf,routed.json,report.json,davit_top.config,hold.json,hold.txt,crossings.txt,placement.png,exit_code}
     echo "pnr: seed $seed started, $router${PNR_PRE_PLACE:+, before placement $PNR_PRE_PLACE}"
     ( start=$SECONDS
       nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 \
@@ -45,19 +50,31 @@ for seed in $seeds; do
 done
 wait
 
-# check hold from the routed delays, one seed at a time to bound the memory
+# Check hold from the routed delays, one seed at a time to bound the memory.
+# With the instance list, every register input that takes data from another
+# clock must lie in a crossing cell, and the crossings must be the clock
+# chapter's (review row U14).
+crossing_status=0
 for seed in $seeds; do
     echo "pnr: hold check of seed $seed"
     rm -f "$out/seed$seed/hold.json"
     python3 flow/hold_check.py "$out/seed$seed/routed.sdf" --inputs \
         --config "$out/seed$seed/davit_top.config" --json "$out/seed$seed/hold.json" \
+        ${instances:+--netlist "$out/seed$seed/routed.json" --instances "$instances"} \
         > "$out/seed$seed/hold.txt" 2>&1
     tail -1 "$out/seed$seed/hold.txt"
+    if [ -n "$instances" ]; then
+        echo "pnr: crossings of seed $seed against the clock chapter"
+        python3 tools/crossings.py routed --hold "$out/seed$seed/hold.json" > "$out/seed$seed/crossings.txt" 2>&1 \
+            || crossing_status=1
+        tail -1 "$out/seed$seed/crossings.txt"
+    fi
 done
 
 # summarize, list the lane sites, draw the committed seed and pack its bitstream
 python3 flow/pnr_summary.py "$out" $seeds
 status=$?
+[ "$crossing_status" -eq 0 ] || status=1
 for seed in $seeds; do
     if [ -f "$out/seed$seed/routed.json" ]; then
         echo "pnr: lane sites of seed $seed"

@@ -41,6 +41,7 @@ def main(out, seeds):
     crossing_lines = ["| Seed | Inputs from another clock | Longest path (ns) | Launch | Capture | Met |",
                       "|---|---|---|---|---|---|"]
     usage = None
+    inventory = None
     problems = []
     for seed in seeds:
         result = seed_result(os.path.join(out, f"seed{seed}"))
@@ -77,6 +78,14 @@ def main(out, seeds):
                 all_met = all_met and met
                 hold_lines.append(f"| {seed} | {entry['clock']} | {entry['endpoints']} | {worst['slack']:.3f} | "
                                   f"{worst['after_skew']:.3f} | {worst['corner']} | {'yes' if met else 'NO'} |")
+            if "unsynchronized" in checked:
+                outside = checked["unsynchronized"]
+                all_met = all_met and not outside
+                for entry in outside:
+                    problems.append(f"seed {seed}: unsynchronized crossing at {entry['endpoint']} "
+                                    f"({entry['source']}, {entry['launch']} to {entry['capture']})")
+                if seed == seeds[0]:
+                    inventory = checked["crossings"]
             crossing = checked.get("crossing") or {}
             longest = crossing.get("worst")
             if longest:
@@ -108,6 +117,14 @@ def main(out, seeds):
     print()
     print("\n".join(crossing_lines))
     print()
+    if inventory is not None:
+        print(f"Crossings of seed {seeds[0]} by crossing cell and clock pair\n")
+        print("| Cell | Inner cell | Launch | Capture | Inputs | Longest path (ns) |\n|---|---|---|---|---|---|")
+        for entry in inventory:
+            inner = entry.get("leaf", entry["cell"])
+            print(f"| {entry['cell']} | {inner if inner != entry['cell'] else '-'} | {entry['launch']} | "
+                  f"{entry['capture']} | {entry['inputs']} | {entry['delay']:.3f} |")
+        print()
     print("\n".join(pin_lines))
     if usage:
         print("\n| Resource | Used | Available |\n|---|---|---|")

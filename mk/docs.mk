@@ -4,12 +4,12 @@ DOCS_DIR := $(BUILD)/docs
 DOCS_RST := $(sort $(wildcard doc/*.rst))
 DOCS_LPF := constraints/davit_top.lpf
 
-.PHONY: test-docs test-docs-pins test-docs-rows test-docs-rst test-docs-seeded test-docs-bitstream
+.PHONY: test-docs test-docs-pins test-docs-rows test-docs-rst test-docs-crossings test-docs-seeded test-docs-bitstream
 .PHONY: test-lpf-nets pin-table board-tables
 TEST_TARGETS += test-docs test-lpf-nets
 
-test-docs: test-docs-pins test-docs-rows test-docs-rst test-docs-seeded test-docs-bitstream
-	@echo "test-docs: pin plan, documents, pin settings and seeded faults checked"
+test-docs: test-docs-pins test-docs-rows test-docs-rst test-docs-crossings test-docs-seeded test-docs-bitstream
+	@echo "test-docs: pin plan, documents, crossing lists, pin settings and seeded faults checked"
 
 # check the LPF against the device database, the port list and the pin tables
 test-docs-pins:
@@ -26,6 +26,11 @@ test-docs-rst:
 	@echo "test-docs: parsing $(words $(DOCS_RST)) documents"
 	$(PYTHON) tools/doccheck.py $(DOCS_RST)
 
+# the crossing lists of the clock, board and microarchitecture chapters agree (review row U14)
+test-docs-crossings:
+	@echo "test-docs: crossing lists"
+	$(PYTHON) tools/crossings.py docs
+
 # seed faults and expect every check to fail
 test-docs-seeded:
 	@mkdir -p $(DOCS_DIR)/seeded
@@ -40,6 +45,9 @@ test-docs-seeded:
 	@sed 's/^MULT18X18D 10, 34, 58 /MULT18X18D 10, 34, 56 /' doc/floorplan.rst > $(DOCS_DIR)/seeded/floorplan.rst
 	@sed '/^``vout_osc`` / s/ H3 / H2 /' doc/board.rst > $(DOCS_DIR)/seeded/board.rst
 	@printf 'Title\n=====\n\n=== ===\nA   B\n=== ===\n``long`` x\n=== ===\n' > $(DOCS_DIR)/seeded/bad_table.rst
+	@sed '/^``cdc_pulse`` / s/``clk_ref`` to core$$/``clk_rx`` to ``clk_ref``/' doc/board.rst > $(DOCS_DIR)/seeded/crossing_clocks.rst
+	@sed '/^``async_fifo`` /d' doc/board.rst > $(DOCS_DIR)/seeded/crossing_cell.rst
+	@sed '/^``cdc_pulse`` / s/video-in reset alone          /video-in reset alone, ``RX_BAD``/' doc/board.rst > $(DOCS_DIR)/seeded/crossing_name.rst
 	@failed=0; \
 	for lpf in wrong_bank rxc_off_pclk wrong_standard missing_port missing_drive wrong_frequency; do \
 	  if cmp -s $(DOCS_LPF) $(DOCS_DIR)/seeded/$$lpf.lpf; then echo "FAIL seed $$lpf did not change the LPF"; failed=$$((failed+1)); \
@@ -62,7 +70,13 @@ test-docs-seeded:
 	if $(PYTHON) tools/doccheck.py $(DOCS_DIR)/seeded/bad_table.rst > $(DOCS_DIR)/seeded/bad_table.log 2>&1; then \
 	  echo "FAIL seed bad_table was not caught"; failed=$$((failed+1)); \
 	else echo "ok   seed bad_table caught"; fi; \
-	echo "$$((10-failed)) passed, $$failed failed"; test $$failed -eq 0
+	for seed in crossing_clocks crossing_cell crossing_name; do \
+	  if cmp -s doc/board.rst $(DOCS_DIR)/seeded/$$seed.rst; then echo "FAIL seed $$seed did not change the board chapter"; failed=$$((failed+1)); \
+	  elif $(PYTHON) tools/crossings.py docs --board $(DOCS_DIR)/seeded/$$seed.rst > $(DOCS_DIR)/seeded/$$seed.log 2>&1; then \
+	    echo "FAIL seed $$seed was not caught"; failed=$$((failed+1)); \
+	  else echo "ok   seed $$seed caught: $$(grep -m1 '^FAIL' $(DOCS_DIR)/seeded/$$seed.log)"; fi; \
+	done; \
+	echo "$$((13-failed)) passed, $$failed failed"; test $$failed -eq 0
 
 # Place a design with every top-level pin on its I/O cell, pack it, and
 # compare each pin's settings in the configuration and in the packed bits

@@ -7,9 +7,9 @@ PNR_ROUTER ?= router1
 PNR_PRE_PLACE := flow/lane_bels.py flow/clock_sites.py
 
 .PHONY: pnr pnr-smoke hold-cases
-pnr: $(BUILD)/synth/davit_top.json
-	NETLIST=$< PNR_DIR=$(BUILD)/pnr PNR_ROUTER=$(PNR_ROUTER) PNR_PRE_PLACE="$(PNR_PRE_PLACE)" \
-	    flow/pnr.sh $(PNR_SEEDS)
+pnr: $(BUILD)/synth/davit_top.json $(BUILD)/synth/instances.txt
+	NETLIST=$< INSTANCES=$(BUILD)/synth/instances.txt PNR_DIR=$(BUILD)/pnr PNR_ROUTER=$(PNR_ROUTER) \
+	    PNR_PRE_PLACE="$(PNR_PRE_PLACE)" flow/pnr.sh $(PNR_SEEDS)
 
 # The whole place-and-route flow on a small design with both PLLs and the
 # RGMII receive pins. It ends in an error, because the design has no lanes

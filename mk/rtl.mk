@@ -33,6 +33,13 @@ $(SYNTH_DIR)/davit_top.json: $(RTL_SRCS) flow/synth.tcl flow/ecp5_cells.sv
 
 synth: $(SYNTH_DIR)/davit_top.json
 
+# the module of every instance, for the crossing inventory of the routed design
+$(SYNTH_DIR)/instances.txt: $(RTL_SRCS) flow/ecp5_cells.sv
+	@mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/instances.log -p "read_slang -D SYNTHESIS --keep-hierarchy --top $(RTL_TOP) \
+	    flow/ecp5_cells.sv $(RTL_SRCS); tee -q -o $@.tmp ls"
+	mv $@.tmp $@
+
 pack: $(SYNTH_DIR)/davit_top.json $(LPF)
 	@echo "pack: nextpnr-ecp5 --pack-only with $(LPF)"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pack-only \

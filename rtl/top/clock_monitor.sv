@@ -10,13 +10,24 @@ module clock_monitor #(
   output logic present
 );
 
+  // The divider leaves reset two edges of the watched clock after the
+  // reference reset falls, so its release crosses in a reset synchronizer
+  // (clock chapter, clock crossings). A stopped clock keeps it in reset.
+  logic rst_watched;
+
+  reset_sync watched_reset (
+    .clk  (clk_watched),
+    .arst (rst_ref),
+    .rst  (rst_watched)
+  );
+
   // Divide by 16 first, so each level of the crossed bit lasts longer than
   // one reference period for clocks up to 200 MHz.
   logic [3:0] divider;
 
-  always_ff @(posedge clk_watched or posedge rst_ref)
-    if (rst_ref) divider <= '0;
-    else         divider <= divider + 1'b1;
+  always_ff @(posedge clk_watched or posedge rst_watched)
+    if (rst_watched) divider <= '0;
+    else             divider <= divider + 1'b1;
 
   logic divided, divided_seen;
 

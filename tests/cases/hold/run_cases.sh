@@ -71,9 +71,27 @@ expect derived_clock no fail "worst hold slack -[0-9.]+ ns .* VIOLATED"
 
 # data between two clocks through a LUT chain
 yosys -q -p "synth_ecp5 -top long_crossing -json $out/long_crossing.json" $here/long_crossing.v
-route long_crossing "$out/long_crossing.json" --lpf-allow-unconstrained
+route long_crossing "$out/long_crossing.json" --lpf-allow-unconstrained --write "$out/long_crossing.routed.json"
 check long_crossing
 expect long_crossing no fail "longest path .* VIOLATED"
+
+# The crossing inventory: the LUT chain reaches a register outside every
+# crossing cell, and a bit through the design's cdc_sync passes.
+yosys -q -p "read_verilog $here/long_crossing.v; hierarchy -top long_crossing; tee -q -o $out/long_crossing.instances ls"
+cp "$out/long_crossing.log" "$out/unsynchronized.log"
+python3 flow/hold_check.py "$out/long_crossing.sdf" --netlist "$out/long_crossing.routed.json" \
+    --instances "$out/long_crossing.instances" > "$out/unsynchronized.check.txt" 2>&1
+grep -E "UNSYNCHRONIZED|outside a crossing" "$out/unsynchronized.check.txt" | sed "s/^/hold cases: unsynchronized: /"
+expect unsynchronized no fail "UNSYNCHRONIZED: capture_TRELLIS_FF_Q/DI .* takes data from clk_a"
+yosys -q -p "read_slang --top synced_crossing rtl/cdc/cdc_sync.sv $here/synced_crossing.sv; \
+    synth_ecp5 -top synced_crossing -json $out/synced_crossing.json"
+yosys -q -p "read_slang --keep-hierarchy --top synced_crossing rtl/cdc/cdc_sync.sv $here/synced_crossing.sv; \
+    tee -q -o $out/synced_crossing.instances ls"
+route synced_crossing "$out/synced_crossing.json" --lpf-allow-unconstrained --write "$out/synced_crossing.routed.json"
+check synced_crossing --netlist "$out/synced_crossing.routed.json" --instances "$out/synced_crossing.instances"
+expect synced_crossing no pass
+grep -qF "crossing cdc_sync, clk_a (fabric) to clk_b (fabric): 1 register inputs" "$out/synced_crossing.check.txt" || {
+    echo "hold cases: synced_crossing: FAILED, the crossing is not listed under cdc_sync"; failed=$((failed + 1)); }
 
 # RGMII receive pins on their balls, taps as committed and at tap 0, with the
 # clock route of the flow

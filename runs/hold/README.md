@@ -404,3 +404,27 @@ The check gave the same margins on the routed outputs of all four seeds of
   has no DQ enable.
 - The three edited configurations are checked against the routing of
   `pins` and were not placed and routed again.
+
+## Crossing inventory
+
+`flow/hold_check.py` takes the routed netlist (`--netlist`, the `--write`
+output of nextpnr) and the module of every instance (`--instances`, yosys
+`ls` after `read_slang --keep-hierarchy`, `build/synth/instances.txt`). It
+lists every register input that takes data from another clock under its
+crossing cell and fails on one whose register does not come from the RTL of
+a crossing cell (clock chapter, clock crossings). The `DELAYF` controls are
+the chapter's listed exception. Two planted cases were added to
+`make hold-cases`, which ended with `18 passed, 0 failed` in 97 s on the
+working tree committed with this section.
+
+| Case | Plant | `hold_check.py` |
+|---|---|---|
+| `unsynchronized` | the routed `long_crossing` design, whose LUT chain reaches a plain register on `clk_b` | `UNSYNCHRONIZED: capture_TRELLIS_FF_Q/DI (tests/cases/hold/long_crossing.v) takes data from clk_a (fabric) on clk_b (fabric), 14.885 ns`, fail |
+| `synced_crossing` | a bit from `clk_a` into `clk_b` through `rtl/cdc/cdc_sync.sv` | `crossing cdc_sync, clk_a (fabric) to clk_b (fabric): 1 register inputs, longest path 0.775 ns`, pass |
+
+On the routed design of release 1.1 (`make pnr` at `f91eeed`, whose RTL is
+that of `22501d0` and whose four seeds gave the figures of run 12 again),
+the check found eight register inputs outside every crossing cell besides
+the `DELAYF` controls: the asynchronous resets of the four divider flops of
+each clock monitor, driven by the reference reset. Their release was not
+synchronized to the watched clock (`runs/pnr/run13`).
