@@ -520,7 +520,7 @@ record of each run is kept in ``runs/`` under the name of its target.
 Netlist smoke test
 ------------------
 
-``make netlist-smoke`` runs the first job on the synthesized netlist.
+``make netlist-smoke`` runs three or more jobs on the synthesized netlist.
 ``tb/netlist/synth_short.tcl`` synthesizes ``davit_top`` at short-frame size
 with ``synth_ecp5``, mapping LUTs with the ABC9 script of the release flow.
 Before the run, ``make netlist-ff-cases`` shows that the flip-flop check
@@ -535,9 +535,14 @@ tristate buffers).
 
 ``tb/netlist/netlist_tb.sv`` uses the source, sink, SDRAM model and host
 model of ``tb_top``. It initializes the SDRAM, reads ``ID`` over UDP, waits
-for the first face frame and reads the miss counters over UDP. It passes
-when the faces and misses equal the model and the fence, frame, raster,
-SDRAM and link checks of ``tb_top`` hold. The record is ``runs/netlist``.
+for the first face frame and reads the miss counters over UDP. It then
+polls ``JOB_COUNT`` over UDP until a second job has ended and reads the
+miss counters again, writes ``SOFT_RESET`` bit 0 (video in), waits for two
+more jobs and reads the miss counters, ``JOB_ABORTS`` and
+``FRAMES_INCOMPLETE``. It passes when the faces and misses of every job
+read equal the model, no job aborts, at most one input frame is
+incomplete across the reset, and the fence, frame, raster, SDRAM and link
+checks of ``tb_top`` hold. The record is ``runs/netlist``.
 
 The short-frame netlist (F 32) holds no equi-angular tangent table, so
 ``make netlist-smoke-equi`` synthesizes ``davit_top`` again at F 64 with the

@@ -222,7 +222,7 @@ $(NETLIST_DIR)/sim/sim: $(NETLIST) tb/netlist/ecp5_sim_models.sv tb/netlist/netl
 	    { tail -30 $(NETLIST_DIR)/build.log; echo "netlist-smoke: the netlist does not build"; exit 1; }
 
 netlist-smoke: tb-faces netlist-ff netlist-models $(NETLIST_DIR)/sim/sim
-	@echo "netlist-smoke: running the first job on the netlist with $(NETLIST_SOURCE)"
+	@echo "netlist-smoke: running two jobs, a video-in reset and the jobs after it on the netlist with $(NETLIST_SOURCE)"
 	$(NETLIST_DIR)/sim/sim +source=$(NETLIST_SOURCE) +faces=$(TB_JOB)/faces.hex \
 	    +summary=$(TB_JOB)/summary.txt | tee $(NETLIST_DIR)/run.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(NETLIST_DIR)/run.log
@@ -256,7 +256,7 @@ $(NETLIST_EQUI_DIR)/sim/sim: $(NETLIST_EQUI) tb/netlist/ecp5_sim_models.sv tb/ne
 netlist-smoke-equi: model-build $$(TB_EQUI_DIR)/equiangular/faces.hex netlist-ff-cases $(NETLIST_EQUI_DIR)/sim/sim
 	$(PYTHON) flow/check_netlist_ff.py $(NETLIST_EQUI_JSON) | tee $(NETLIST_EQUI_DIR)/ff_check.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	@echo "netlist-smoke-equi: running the first job on the F 64 netlist with $(TB_SOURCE)"
+	@echo "netlist-smoke-equi: running two jobs, a video-in reset and the jobs after it on the F 64 netlist with $(TB_SOURCE)"
 	$(NETLIST_EQUI_DIR)/sim/sim +source=$(TB_SOURCE) +cq=$(TB_EQUI_CQ) \
 	    +faces=$(TB_EQUI_DIR)/equiangular/faces.hex +summary=$(TB_EQUI_DIR)/equiangular/summary.txt \
 	    | tee $(NETLIST_EQUI_DIR)/run.log; \

@@ -26,8 +26,9 @@ module netlist_tb;
   localparam int FP = F + 2 * P;
   localparam int unsigned FACE_BASE = 24'h300000;
   localparam int unsigned FACE_END = 24'h400000 + 6 * FP * FP / 2;
-  localparam realtime TIME_LIMIT = 8.0e6;
+  localparam realtime TIME_LIMIT = 16.0e6;
   localparam logic [15:0] LANE_MISSES0 = 16'h0030;
+  localparam logic [15:0] JOB_COUNT = 16'h0014, JOB_ABORTS = 16'h0018, FRAMES_INCOMPLETE = 16'h0024;
 
   int passed = 0, failed = 0;
 
@@ -129,9 +130,33 @@ module netlist_tb;
     check(same, "per-lane misses read over UDP equal the model");
   endtask
 
-  initial begin
-    logic [31:0] value;
+  // read a register over UDP; an unanswered or refused read gives all ones
+  function automatic void note_flags(input logic [15:0] flags, input string name);
+    if (flags != 0) $display("netlist_tb: %s read with flags %h", name, flags);
+  endfunction
+
+  task automatic read_counter(input logic [15:0] address, input string name, output logic [31:0] value);
     logic [15:0] flags;
+    host.read(0, address, value, flags);
+    note_flags(flags, name);
+    if (flags != 0) value = '1;
+  endtask
+
+  // wait until JOB_COUNT reaches a number, polling over UDP every 100 us
+  task automatic wait_jobs(input int unsigned jobs, output logic [31:0] count);
+    read_counter(JOB_COUNT, "JOB_COUNT", count);
+    while ((count < jobs || count == '1) && $realtime < TIME_LIMIT) begin
+      #100.0e3;
+      read_counter(JOB_COUNT, "JOB_COUNT", count);
+    end
+    // the last-job counters are published at the job end, so read them a little later
+    #20.0e3;
+  endtask
+
+  initial begin
+    logic [31:0] value, jobs, aborts, incomplete, incomplete_before;
+    logic [15:0] flags;
+    int unsigned bad_before;
     if (!$value$plusargs("source=%s", source_file)) source_file = "source.hex";
     if (!$value$plusargs("faces=%s", faces_file)) faces_file = "faces.hex";
     if (!$value$plusargs("summary=%s", summary_file)) summary_file = "summary.txt";
@@ -173,6 +198,33 @@ module netlist_tb;
     check(sink.first_face_frame > 1 && sink.first_frame_background(),
           "output shows the background before the first job");
     check_misses();
+
+    // A second job of the same source, then a video-in reset alone over UDP
+    // and a job after it: faces and per-lane misses stay those of the model.
+    $display("netlist_tb: second job");
+    read_counter(JOB_COUNT, "JOB_COUNT", jobs);
+    wait_jobs(jobs + 1, value);
+    check(value == jobs + 1 && sink.bad_frames == 0,
+          $sformatf("a second job ends (JOB_COUNT %0d to %0d) and no output frame is bad", jobs, value));
+    check_misses();
+
+    $display("netlist_tb: video-in reset alone");
+    jobs = value;
+    bad_before = sink.bad_frames;
+    read_counter(FRAMES_INCOMPLETE, "FRAMES_INCOMPLETE", incomplete_before);
+    host.write(0, SOFT_RESET, 32'h1, flags);
+    check(flags == RESULT_WRITE, "SOFT_RESET bit 0 (video in) written over UDP and answered");
+    wait_jobs(jobs + 2, value);
+    check(value >= jobs + 2, $sformatf("jobs end after the video-in reset (JOB_COUNT %0d to %0d)", jobs, value));
+    check_misses();
+    read_counter(JOB_ABORTS, "JOB_ABORTS", aborts);
+    read_counter(FRAMES_INCOMPLETE, "FRAMES_INCOMPLETE", incomplete);
+    $display("netlist_tb: JOB_ABORTS %0d, FRAMES_INCOMPLETE %0d before the reset and %0d after it",
+             aborts, incomplete_before, incomplete);
+    check(aborts == 0 && incomplete != '1 && incomplete_before != '1 && incomplete - incomplete_before <= 1,
+          "no job aborted, and at most one input frame incomplete across the video-in reset");
+    check(sink.bad_frames == bad_before && sink.face_frames >= 3,
+          "the output keeps showing the model faces across the video-in reset");
 
     $display("netlist_tb: final checks");
     check(memory.fence_errors == 0, "the output never reads a face word written after its frame began");

@@ -46,7 +46,7 @@ Full-size and release runs are separate make targets, run outside CI:
 | `make model-study` | the tile study of the bit-exact model at full size |
 | `make model-zoneplate-study` | the precision study of the position chain on the full-size zone plate (`runs/zoneplate`) |
 | `make pnr` | place and route of `davit_top` on seeds 1 to 4 side by side, with the hold, crossing, pin-budget and lane-site checks |
-| `make hold-cases` | the planted designs of the hold and pin-budget check (`tests/cases/hold`) |
+| `make hold-cases` | the planted designs of the hold, pin-budget and crossing-inventory check (`tests/cases/hold`) |
 | `make runs-faults` | the planted faults of the run modes' own checks (about 90 minutes) |
 | `make fullsim` | the top-level testbench at full size for a complete job |
 | `make r1-vsync` | full-size jobs with an output VSYNC just before each job ends (finding R1) |
@@ -55,8 +55,8 @@ Full-size and release runs are separate make targets, run outside CI:
 | `make fullsim SPACING=equiangular` | any of `fullsim`, `r1-vsync`, `fullrate` and `r4-full` in equi-angular spacing |
 | `make coverage` | line coverage of the RTL by the short-frame top-level test and its F 64 build in equi-angular spacing |
 | `make fourstate` | a four-state run of `davit_top` under Icarus after reset |
-| `make netlist-smoke` | the first job of the top-level test on the synthesized netlist |
-| `make netlist-smoke-equi` | the same on a netlist synthesized at F 64, with the first job in equi-angular spacing |
+| `make netlist-smoke` | two jobs of the top-level test, a video-in reset over UDP and the jobs after it, on the synthesized netlist |
+| `make netlist-smoke-equi` | the same on a netlist synthesized at F 64, with the jobs in equi-angular spacing |
 | `make sdram-phase-window` | the SDRAM model at both edges of the forwarded-clock phase window |
 
 `build/` holds every output. Make it a link to a folder outside the checkout
@@ -77,8 +77,14 @@ it. The figures of the Release 1.1 section below come from those runs
 adds equi-angular face spacing in the mapping lanes (`SPACING` = 1) to
 release 1.0, puts the `vin_clk` monitor's clock on a primary buffer, and
 adds directed tests of the conflict cases C21 to C37 and of review rows U12
-and U15. The commits after `22501d0` change documents and run records
-only. CI results are those of the commit that carries this README.
+and U15. The commits after `22501d0` add the C17 rule to the PHY and host
+model, a crossing inventory of the routed design with a check of the
+chapters' crossing lists (U14), a synchronized release of the clock
+monitors' dividers that the inventory called for (`rtl/top/clock_monitor.sv`,
+`runs/pnr/run13`), and two more jobs and a video-in reset in the netlist
+smoke test; the Release 1.1 figures below are those of `22501d0`, and
+`runs/pnr/run13` closes the design again after the change. CI results are
+those of the commit that carries this README.
 
 Met at release 1.1: every clock, hold after the skew allowance, crossing,
 pin budget and lane site on all four seeds; faces and per-lane misses equal
@@ -196,8 +202,10 @@ Other figures of the design:
    `runs/pnr/run12` the worst is 0.017 ns after it. The `vin_clk` monitor,
    which missed hold by 0.082 ns on seed 4 of run 10 through general
    routing, now has its own primary clock buffer and keeps 0.188 ns or more
-   on every seed; the longest path between clocks is now its divider's
-   reset, 6.8 to 7.0 ns against 8.
+   on every seed. Its divider now leaves reset through a `reset_sync`; in
+   `runs/pnr/run13` the worst hold is 0.014 ns after the skew, the monitor
+   clock keeps 0.096 ns, and the longest path between clocks is the
+   asynchronous reset of that `reset_sync`, 6.8 to 7.3 ns against 8.
 2. **RGMII margins are thin and rest on assumed board figures.** After
    calibration the receive keeps 0.37 ns on each side on every seed. The
    reset tap 74 keeps 0.029 ns at the nominal `DELAYF` step over the
@@ -225,8 +233,9 @@ Other figures of the design:
    from its output fence.
 5. The host port uses 4,895 LUTs against the specification's estimate of
    3,000 (breakdown in `runs/ooc/host_port.md`). The whole design takes
-   34,836 LUT4 and 7,071 `CCU2C` against about 49,000 LUTs, 143 of the
-   specification's 150 block RAMs and 88 of its 96 multipliers. The
+   33,922 LUT4 and 7,227 `CCU2C` against about 49,000 LUTs, 143 of the
+   specification's 150 block RAMs and 92 of its 96 multipliers
+   (`runs/pnr/run13`). The
    video-in SDRAM bridge is 1,024 words deep, twice what the specification
    derives, which costs one block RAM.
 6. The command path from the host readout to its SDRAM bridge crosses two
@@ -242,14 +251,17 @@ Other figures of the design:
 8. The yosys ECP5 library declares `DP16KD` as a black box, so the netlist
    smoke test uses a block-RAM model of its own (`tb/netlist`), checked
    against RTL memories by `make netlist-models`. The netlist run has zero
-   delays and runs the first job only, with no reset, cable pull or readout,
-   at F 32 in cube spacing and at F 64 in equi-angular spacing.
+   delays and runs two jobs, a video-in reset over UDP and the jobs after
+   it, with no other reset, cable pull or readout, at F 32 in cube spacing
+   and at F 64 in equi-angular spacing (`runs/netlist`). Its job-count,
+   abort and incomplete-frame checks were not seen to fail on a bad input.
    The model returns old data when both ports of a block RAM meet on one
    address in one cycle, which the device leaves undefined.
-9. The PHY and host model counts a frame cut short by a transmit reset as a
-   malformed frame. The interface chapter allows such a frame (case C17),
-   and the current design cuts none inside its first 64 bytes, but a change
-   of response timing can make the test fail on it.
+9. The PHY and host model takes every malformed frame that began before
+   the latest transmit domain reset as cut short by it (case C17), whatever
+   damaged it, so a fault that damages only the frame under way at a
+   transmit reset goes unseen. The short-frame test has one transmit reset,
+   during a readout, and checks that exactly the frame under way is cut.
 10. The tap rule gives one tap only at latitude zero, so pixels near the
     equator take two taps (specification, job window). Equi-angular spacing
     is built only for F 480 with P up to 16 and F 64 with P up to 8, where
@@ -292,9 +304,12 @@ Other figures of the design:
     test, and the crossing part of C33 only at the reset controller
     (verification chapter). The C22 top-level check times its stop from a
     latency measured earlier in the run, so a timing change can make it miss
-    its window. Not tested: that the crossing lists of the clock, board and
-    microarchitecture chapters agree (U14). The crossing check bounds the longest path between clocks,
-    not each crossing against its own cell.
+    its window. The crossing lists of the clock, board and microarchitecture chapters
+    are compared cell by cell and by the clocks named for each cell (U14),
+    so a crossing listed in the wrong row of a cell with the same clocks is
+    not caught. The routed crossings are compared with the clock chapter in
+    the same way. Every crossing is bounded by the same 8 ns, not by the
+    period its own cell needs.
 17. The board is not built. The VCCIO of unused banks and the behaviour
     of unused balls were not determined and are left to the board team,
     and `phy_rst_n` needs a pull-down on the board to hold the PHY in reset
@@ -302,8 +317,10 @@ Other figures of the design:
     clock pad routes are locked by `flow/clock_sites.py` before placement
     as a workaround for routes that nextpnr otherwise chose through general
     routing. Shared block RAMs other than the SDRAM bridge FIFOs are placed
-    freely, not where the floorplan chapter's plan puts them. Whether
-    `--threads 1` changes a result of the static placer was not tried.
+    freely, not where the floorplan chapter's plan puts them. With
+    nextpnr's default thread count seed 2 of `runs/pnr/run13` gave a
+    configuration byte-identical to the one with `--threads 1`; other
+    seeds were not tried.
 18. **Zone plate PSNR below 60 dB, unmet after three attempts.** The
     full-size zone plate job gives 53.27 dB in Y in equi-angular spacing
     and 52.16 dB in cube spacing against the double-precision reference,

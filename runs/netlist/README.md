@@ -270,3 +270,51 @@ FAIL no output frame differs from the background or the model faces
 
 The limits of the F 32 run above hold for the F 64 run too: zero delays,
 the first job only, no reset, cable pull or readout.
+
+## Two jobs and a video-in reset
+
+`tb/netlist/netlist_tb.sv` now goes on after the first job: it polls
+`JOB_COUNT` over UDP until a second job ends and reads the miss counters
+again, writes `SOFT_RESET` bit 0 (video in), waits for two more jobs,
+reads the miss counters, `JOB_ABORTS` and `FRAMES_INCOMPLETE`, and then
+makes the final checks. Both targets ran on the working tree after `0e23ffd`
+(RTL with the clock monitors' `reset_sync`), committed unchanged with this
+section; each synthesized and built its netlist again.
+
+| Figure | `netlist-smoke` (F 32, cube) | `netlist-smoke-equi` (F 64, equi-angular) |
+|---|---|---|
+| `JOB_COUNT` at the first face frame, after the second job, after the reset | 1, 2, 4 | 2, 3, 5 |
+| per-lane misses over UDP, each of three reads | 30 / 28 / 31 / 29, equal to the model | 32 / 32 / 32 / 32, equal to the model |
+| `JOB_ABORTS`; `FRAMES_INCOMPLETE` before and after the reset | 0; 0 and 1 | 0; 0 and 1 |
+| output frames | 25 (8 background, 17 faces, 0 bad) | 11 (4 background, 7 faces, 0 bad) |
+| checks | 17 passed, 0 failed | 20 passed, 0 failed |
+| simulation | 7 ms in 396 s | 9 ms in 512 s |
+
+```
+netlist_tb: second job
+PASS a second job ends (JOB_COUNT 1 to 2) and no output frame is bad
+PASS per-lane misses read over UDP equal the model
+netlist_tb: video-in reset alone
+PASS SOFT_RESET bit 0 (video in) written over UDP and answered
+PASS jobs end after the video-in reset (JOB_COUNT 2 to 4)
+PASS per-lane misses read over UDP equal the model
+netlist_tb: JOB_ABORTS 0, FRAMES_INCOMPLETE 0 before the reset and 1 after it
+PASS no job aborted, and at most one input frame incomplete across the video-in reset
+PASS the output keeps showing the model faces across the video-in reset
+17 passed, 0 failed
+```
+
+The same F 32 build was then run with a model summary in which lane 1
+expects 29 misses instead of 28 (`sed` on `build/tb/short_job/summary.txt`),
+and each of the three miss reads failed while every other check passed:
+
+```
+netlist_tb: lane 1 misses 28, model 29, flags 0000
+FAIL per-lane misses read over UDP equal the model
+...
+14 passed, 3 failed
+```
+
+The job-count, abort and incomplete-frame checks
+were not seen to fail on a bad input. The run still has zero delays and no
+cable pull or readout, and resets only the video-in domain.
