@@ -82,14 +82,20 @@ model, a crossing inventory of the routed design with a check of the
 chapters' crossing lists (U14), a synchronized release of the clock
 monitors' dividers that the inventory called for (`rtl/top/clock_monitor.sv`,
 `runs/pnr/run13`), and two more jobs and a video-in reset in the netlist
-smoke test; the Release 1.1 figures below are those of `22501d0`, and
-`runs/pnr/run13` closes the design again after the change. CI results are
-those of the commit that carries this README.
+smoke test. The Release 1.1 figures below are those of `22501d0`, with
+`make r1-vsync SPACING=equiangular`, which ran afterwards from a clean clone
+of it. After the change, `runs/pnr/run13` signs off on all four seeds with
+every crossing input in a crossing cell, and `.ci/run` (with `make test-top`
+at 208 checks), `make fourstate` (24), `make hold-cases` (18) and both
+netlist smoke tests (17 and 20) pass on the working tree or the commit that
+carries it; the full-size runs, coverage and the protocol models were not
+repeated after it, since it touches only the clock monitors' reset and the
+testbench. CI results are those of the commit that carries this README.
 
 Met at release 1.1: every clock, hold after the skew allowance, crossing,
 pin budget and lane site on all four seeds; faces and per-lane misses equal
-to the model at full size in both spacings, with trace on and off and at
-the full input rate; the tangent within 0.98 LSB of Q1.16; equi-angular Y
+to the model at full size in both spacings, with trace on and off, at
+the full input rate and with jobs ending just after an output VSYNC; the tangent within 0.98 LSB of Q1.16; equi-angular Y
 PSNR 63.66 dB on the grid source; the tenth of the mapping lanes in LUTs,
 flip-flops and multipliers; 94.6% line coverage; the netlist smoke test in
 both spacings; the protocol models, the four-state run and the SDRAM phase
@@ -116,7 +122,7 @@ commit `8e57088`, and its section is kept unchanged below.
 | Input captured at full rate, 111 MB/s; output 89 MB/s; jobs about 103 MB/s; host at most 45 MB/s; total about 350 MB/s | over the 200 ms from job 2 of four full-size jobs at the 1080p30 input with trace armed, cube / equi-angular: video in 110.61 / 110.61 MB/s (budget 110.6), video out 88.55 / 88.55 (88.6), jobs 86.24 / 88.96 (103.3), host 28.19 / 28.09 (45.0; face readouts at 42.07 to 44.90 and 41.23 to 44.53 while running), total 313.59 / 316.21 (350); no input line lost, no output underrun, jobs 37.3 to 43.3 ms and 39.6 to 46.0 ms of 100, faces and misses equal to the model (32 and 33 checks) | `make fullrate [SPACING=equiangular]`, `runs/fullrate` |
 | Faces bit-exact to the model, both spacings | cube: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms of the 100 ms window, 1.546 source reads (48 checks); equi-angular: 6306 / 6306 / 6678 / 6661 equal to the model, 39.59 ms, 1.650 source reads (49 checks) | `make fullsim [SPACING=equiangular]`, `runs/fullsim` |
 | Identical faces and per-lane misses with trace on or off (R4), both spacings | four full-size jobs plain, with trace, with a source readout and with both: per-lane misses 5862 / 5872 / 6137 / 6123 cube and 6306 / 6306 / 6678 / 6661 equi-angular under every condition and equal to the model, faces equal to the model, while job times (37.3 to 43.8 ms and 39.6 to 46.3 ms) and tile reads differ (18 and 19 checks) | `make r4-full [SPACING=equiangular]`, `runs/r4-full` |
-| Job end against output VSYNC (finding R1), cube spacing | three jobs of 93.3 ms end 401.6 to 428.8 us after an output VSYNC while the output still shows the buffer they write; two wait 6.9 ms for the scan, no fence error, faces and misses equal to the model (18 checks); not run in equi-angular spacing (`runs/release-1.1`) | `make r1-vsync`, `runs/r1-vsync` |
+| Job end against output VSYNC (finding R1), both spacings | cube / equi-angular: three jobs of 93.3 ms end 401.6 to 428.8 / 426.6 to 436.4 us after an output VSYNC while the output still shows the buffer they write; two wait 6.9 / 6.6 ms for the scan, no fence error, faces and misses equal to the model (18 and 19 checks); the equi-angular run ran after the release runs, from a clean clone of `22501d0` (`runs/release-1.1`) | `make r1-vsync [SPACING=equiangular]`, `runs/r1-vsync` |
 | Lost input stalls nothing, capture resumes within two frames; each domain reset alone in mid-traffic | checked in the short-frame test (207 checks) | `make test-top` (CI) |
 | Spacing hand-over rules (E1, E2), short frames | jobs alternating spacing, `SPACING` written during a job, held misses, resets and aborts in mid-evaluation (26 checks) | `make test-top-equi` (CI) |
 | Protocols model-checked | the three models pass in 7.7, 94.5 and 77.5 s, and each of 12 planted protocol bugs gives a counterexample | `make model`, `runs/murphi` |
@@ -130,7 +136,7 @@ commit `8e57088`, and its section is kept unchanged below.
 | `map_lane` out of context at 66.7 MHz | 122.10, 122.06 and 121.51 MHz on seeds 1 to 3 | `runs/ooc/map_lane.md` |
 | Trace capture: 2,048 samples of 144 bits | checked in the `trace_capture` unit test (45 checks) and the short-frame test | `make test-core-units` (CI) |
 | Host port estimate of 3,000 LUTs | **4,895 LUTs** out of context (host RTL unchanged since release 1.0) | `runs/ooc/host_port.md` |
-| CI | `.ci/run` with an empty home passed in 1,554 s beside the release targets, and in 1,383 s at `ce564af` beside the full-size runs | `tools/release_runs.sh`, `runs/release-1.1` |
+| CI | `.ci/run` with an empty home passed in 1,554 s beside the release targets, and in 1,383 s at `ce564af` beside the full-size runs; at `8e68bd6` (after the release) in 1,310 s beside `make r1-vsync SPACING=equiangular` | `tools/release_runs.sh`, `runs/release-1.1` |
 
 ## Equi-angular spacing
 

@@ -139,3 +139,9 @@ PASS per-lane misses of every job equal the model
 Every figure equals that of release 1.0: jobs 2 to 4 took 93.31 to
 93.34 ms and ended 401.6 to 428.8 us after an output VSYNC, and jobs 3 and
 4 waited 6.9 ms for the scan.
+
+In equi-angular spacing, `make r1-vsync SPACING=equiangular` ran afterwards
+in a clean clone of `22501d0` (`runs/release-1.1`): 19 checks passed, 591 ms
+in 147 minutes. Jobs 2 to 4 took 93.34 to 93.35 ms and ended 426.6 to
+436.4 us after an output VSYNC, jobs 3 and 4 waited 6.6 ms for the scan,
+and every job's misses (6306 / 6306 / 6678 / 6661) equal the model.

@@ -59,16 +59,43 @@ one after 155.
 | `make r4-full` | 18 passed, 0 failed | 542 ms | 152 min |
 | `make r4-full SPACING=equiangular` | 19 passed, 0 failed | 544 ms | 151 min |
 | `make r1-vsync` | 18 passed, 0 failed | 591 ms | 164 min |
+| `make r1-vsync SPACING=equiangular` (afterwards, below) | 19 passed, 0 failed | 591 ms | 147 min |
 
 Every job time, tile read count, per-lane miss count and port rate of
 these runs equals the run of its spacing before the release (release 1.0
 for cube spacing, `ffa5e08` for equi-angular spacing).
 
-`make r1-vsync` ran in cube spacing only. The architecture asks for the
-full-size job, the full-rate run and the trace determinism run in both
-spacings, and the R1 hand-over at a job's end does not depend on how the
-lanes map a pixel. The equi-angular jobs take 2 to 6% longer, which moves
-the job ends that the run aims at the output VSYNC, and that was not run.
+`make r1-vsync` ran in cube spacing only in the release runs. The
+architecture asks for the full-size job, the full-rate run and the trace
+determinism run in both spacings, and the R1 hand-over at a job's end does
+not depend on how the lanes map a pixel. The equi-angular jobs take 2 to 6%
+longer, which moves the job ends that the run aims at the output VSYNC.
+
+## `make r1-vsync SPACING=equiangular`
+
+It ran afterwards in the equi-angular clone of the second go
+(`/var/cache/release11c/equi`, a clean clone of `22501d0` that had run
+`make fullrate` and `make r4-full` in equi-angular spacing), on a machine
+that also ran `make pnr` and CI. 19 checks passed and none failed; it
+simulated 591 ms in 147 minutes (67 us per second).
+
+```
+top_runs: job  end_ms     vsync_before_end_us  output_switch_ms  next_start_ms  scan_wait_cycles
+top_runs:   2    324.745        436.4          360.099        331.385            0
+top_runs:   3    424.720        426.6          460.084        431.370       330689
+top_runs:   4    524.706        426.9          560.079        531.355       330202
+PASS an output VSYNC comes less than 833.3 us before the end of jobs 2 to 4 (3 of 3)
+PASS each job after a placed VSYNC starts while the output shows its buffer (3 of 3)
+PASS per-lane misses of every job equal the model
+PASS every job of the run runs in equi-angular spacing (5 jobs, 0 not)
+19 passed, 0 failed
+```
+
+Jobs 2 to 4 took 93.34 to 93.35 ms, because the run holds face writes as in
+cube spacing, and ended 426.6 to 436.4 us after an output VSYNC while the
+output still showed the buffer they wrote; jobs 3 and 4 waited 330,689 and
+330,202 core cycles (6.6 ms) for the scan. The per-lane misses of every job
+are 6306 / 6306 / 6678 / 6661, equal to the model.
 
 ## First attempt at `b8a0e20`
 
