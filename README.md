@@ -88,7 +88,8 @@ of it. After the change, `runs/pnr/run13` signs off on all four seeds with
 every crossing input in a crossing cell, and `.ci/run` (with `make test-top`
 at 208 checks), `make fourstate` (24), `make hold-cases` (18) and both
 netlist smoke tests (17 and 20) pass on the working tree or the commit that
-carries it; the full-size runs, coverage and the protocol models were not
+carries it, and `make coverage` gives 94.6% again at `046bfc3`
+(`runs/coverage`); the full-size runs and the protocol models were not
 repeated after it, since it touches only the clock monitors' reset and the
 testbench. CI results are those of the commit that carries this README.
 

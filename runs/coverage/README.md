@@ -167,3 +167,12 @@ its tangent table, which only the full-size build selects. The files below
 90% are those of release 1.0 (`cordic_vector.sv` 37.0%, `lane_footprint.sv`
 73.0%, `rx_delay_control.sv` 74.2%, and seven host and clock files between
 83% and 89%).
+
+## After release 1.1
+
+`make coverage` ran on commit `046bfc3`, whose RTL adds the clock
+monitors' `reset_sync` and whose short-frame test has the C17 check: 94.6%
+of 4,661 lines by the short-frame test (208 passed) and its F 64
+equi-angular build (26 passed), 93.3% by the first alone, 94.7% with the
+unit tests, in 1,177 s. `rtl/top/clock_monitor.sv` has 21 of 21 lines
+covered.
