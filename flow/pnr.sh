@@ -34,7 +34,7 @@ router=${PNR_ROUTER:-router1}
 for seed in $seeds; do
     # clear the last run's outputs, so that a seed that stops reports nothing
     mkdir -p "$out/seed$seed"
-    rm -f "$out/seed$seed"/{routed.sdf,routed.json,report.json,davit_top.config,hold.json,hold.txt,crossings.txt,placement.png,exit_code}
+    rm -f "$out/seed$seed"/{routed.sdf,routed.json,report.json,davit_top.config,davit_top.bit,hold.json,hold.txt,crossings.txt,placement.png,exit_code}
     echo "pnr: seed $seed started, $router${PNR_PRE_PLACE:+, before placement $PNR_PRE_PLACE}"
     ( start=$SECONDS
       nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 \
@@ -86,8 +86,15 @@ first=${seeds%% *}
 if [ -f "$out/seed$first/routed.json" ]; then
     python3 flow/placement_png.py "$out/seed$first/routed.json" "$out/seed$first/placement.png"
 fi
-if [ -f "$out/seed$first/davit_top.config" ]; then
-    ecppack --compress "$out/seed$first/davit_top.config" "$out/seed$first/davit_top.bit" \
-        && echo "pnr: bitstream packed for seed $first"
+# a release needs the committed seed's bitstream, so a seed without one fails
+if [ ! -f "$out/seed$first/davit_top.config" ]; then
+    echo "pnr: seed $first wrote no configuration, no bitstream packed"
+    status=1
+elif ecppack --compress "$out/seed$first/davit_top.config" "$out/seed$first/davit_top.bit"; then
+    echo "pnr: bitstream packed for seed $first"
+else
+    echo "pnr: ecppack failed on the configuration of seed $first, no bitstream packed"
+    rm -f "$out/seed$first/davit_top.bit"
+    status=1
 fi
 exit $status

@@ -68,6 +68,7 @@ module core_top #(
   input  logic        rx_clock_present,
   input  logic [15:0] vout_underflows,
   input  logic [15:0] vin_overflows,
+  input  logic [1:0]  vin_capture_now,
 
   output logic        core_readout_run,
   output logic        core_readout_kind,
@@ -213,6 +214,7 @@ module core_top #(
     .frame_complete        (frame_complete_held),
     .frame_buffer          (frame_buffer_held),
     .capture_buffer        (capture_buffer),
+    .capture_now           (vin_capture_now),
     .job_run               (job_run),
     .job_abort             (job_abort),
     .job_end               (job_end),

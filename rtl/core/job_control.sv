@@ -19,6 +19,7 @@ module job_control
   input  logic        frame_complete,
   input  logic [1:0]  frame_buffer,
   output logic [1:0]  capture_buffer,
+  input  logic [1:0]  capture_now,
 
   output logic        job_run,
   output logic        job_abort,
@@ -332,7 +333,9 @@ module job_control
   assign job_face_buf   = face_target;
   assign job_source_buf = run_buf;
 
-  assign status = {capture_freeze, capture_buffer, rx_clock_present, vin_clock_present,
+  // STATUS shows the buffer of the frame that video in is writing, 3 for none
+  assign status = {capture_freeze, vin_clock_present ? capture_now : 2'd3,
+                   rx_clock_present, vin_clock_present,
                    finished_buffer, finished_any, run_buf, pend, run};
 
 endmodule

@@ -103,7 +103,6 @@ module mdio_master #(
         if (bit_index == 6'(FRAME_BITS - 1)) begin
           if (reading) read_data <= frame[15:0];
           busy    <= 1'b0;
-          mdc     <= 1'b0;
           mdio_oe <= 1'b0;
         end
       end

@@ -217,13 +217,12 @@ module davit_top #(
   logic        host_abort;
 
   // SDRAM warm flag
-  // The flag survives every reset but configuration, so a later reset of the
-  // SDRAM domain skips the power-up pause and no row stays open past tRAS.
+  // The reference reset, at power-on or from the button, clears the flag, so
+  // the controller's first initialization after it takes the power-up pause.
+  // A reset of the SDRAM domain alone keeps the flag and skips the pause, so
+  // no row stays open past tRAS.
   logic sdram_ready, sdram_ready_ref;
-  /* verilator lint_off PROCASSINIT */
-  // configuration clears the flag; no reset may
-  logic sdram_warm = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic sdram_warm;
   logic sdram_warm_local;
 
   cdc_sync #(.WIDTH(1)) sdram_ready_crossing (
@@ -233,8 +232,9 @@ module davit_top #(
     .q   (sdram_ready_ref)
   );
 
-  always_ff @(posedge clk_ref_25)
-    if (sdram_ready_ref) sdram_warm <= 1'b1;
+  always_ff @(posedge clk_ref_25 or posedge rst_ref)
+    if (rst_ref)              sdram_warm <= 1'b0;
+    else if (sdram_ready_ref) sdram_warm <= 1'b1;
 
   cdc_sync #(.WIDTH(1)) sdram_warm_crossing (
     .clk (clk_sdram),
@@ -323,6 +323,7 @@ module davit_top #(
   logic        report_valid, report_ready;
   logic [10:0] report_data;
   logic [15:0] overflows;
+  logic [1:0]  capture_now;
   logic        core_report_valid;
   logic [10:0] core_report_data;
 
@@ -344,6 +345,7 @@ module davit_top #(
     .report_ready (report_ready),
     .report_data  (report_data),
     .overflows    (overflows),
+    .capture_now  (capture_now),
     .cmd_valid    (video_in_cmd_valid),
     .cmd_ready    (video_in_cmd_ready),
     .cmd_addr     (video_in_cmd_addr),
@@ -372,22 +374,24 @@ module davit_top #(
     .iso_dst_ack (report_iso_ack[0])
   );
 
-  // overflow count for the register file
+  // overflow count for the register file and the buffer being captured for STATUS
   logic        overflow_src_valid, overflow_src_ready;
-  logic [15:0] overflow_src_data;
+  logic [17:0] overflow_src_data;
   logic        core_overflow_valid;
-  logic [15:0] core_overflow_data, core_overflows;
+  logic [17:0] core_overflow_data;
+  logic [15:0] core_overflows;
+  logic [1:0]  core_capture_now;
 
-  value_publisher #(.WIDTH(16)) overflow_publisher (
+  value_publisher #(.WIDTH(18)) overflow_publisher (
     .clk       (clk_vin),
     .rst       (rst_vin),
-    .value     (overflows),
+    .value     ({capture_now, overflows}),
     .src_valid (overflow_src_valid),
     .src_ready (overflow_src_ready),
     .src_data  (overflow_src_data)
   );
 
-  cdc_word #(.WIDTH(16)) overflow_crossing (
+  cdc_word #(.WIDTH(18)) overflow_crossing (
     .src_clk     (clk_vin),
     .src_rst     (rst_vin),
     .src_valid   (overflow_src_valid),
@@ -404,8 +408,13 @@ module davit_top #(
   );
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)                 core_overflows <= '0;
-    else if (core_overflow_valid) core_overflows <= core_overflow_data;
+    if (rst_core) begin
+      core_overflows   <= '0;
+      core_capture_now <= 2'd3;
+    end else if (core_overflow_valid) begin
+      core_overflows   <= core_overflow_data[15:0];
+      core_capture_now <= core_overflow_data[17:16];
+    end
 
   // drive video out
 
@@ -600,6 +609,7 @@ module davit_top #(
     .rx_clock_present  (core_present[1]),
     .vout_underflows   (core_underruns),
     .vin_overflows     (core_overflows),
+    .vin_capture_now   (core_capture_now),
 
     .core_readout_run           (readout_run),
     .core_readout_kind          (readout_kind),

@@ -23,6 +23,7 @@ module vin_capture #(
   input  logic        report_ready,
   output logic [10:0] report_data,
   output logic [15:0] overflows,
+  output logic [1:0]  capture_now,
 
   output logic        cmd_valid,
   input  logic        cmd_ready,
@@ -294,6 +295,9 @@ module vin_capture #(
                   || (capture_on && de_q && source_line && pixel >= PX_BITS'(W))
                   || (capture_on && de_fall && source_line && pixel != PX_BITS'(W))
                   || abort;
+
+  // the buffer of the frame under way, 3 with no frame open
+  assign capture_now = frame_open ? engine_buffer : 2'd3;
 
   assign frame_done = frame_open && frame_ok && engine == ENGINE_IDLE
                    && engine_line == Y_BITS'(H) && outstanding == '0

@@ -43,7 +43,10 @@ module vout_raster #(
   localparam int H_TOTAL    = H_ACTIVE + H_FRONT + H_SYNC + H_BACK;
   localparam int V_TOTAL    = V_ACTIVE + V_FRONT + V_SYNC + V_BACK;
   localparam int HS_START   = H_ACTIVE + H_FRONT;
-  localparam int VS_LINE    = V_ACTIVE + V_FRONT;
+  // Lines count from the first active pixel, so the HSYNC that begins a
+  // line lies in the line before it, and VSYNC starts at the HSYNC of the
+  // line before the first sync line (CEA-861 format 34).
+  localparam int VS_LINE    = V_ACTIVE + V_FRONT - 1;
   localparam int X0         = (H_ACTIVE - 3 * FP) / 2;
   localparam int Y0         = (V_ACTIVE - 2 * FP) / 2;
   localparam int SEG_WORDS  = FP / 2;

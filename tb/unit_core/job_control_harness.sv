@@ -40,7 +40,7 @@ module job_control_harness (
         .clk_ctrl, .ctrl_en, .rst,
         .job_enable, .capture_freeze,
         .vin_clock_present(1'b1), .rx_clock_present(1'b1),
-        .frame_toggle, .lost_toggle(1'b0), .frame_complete, .frame_buffer, .capture_buffer,
+        .frame_toggle, .lost_toggle(1'b0), .frame_complete, .frame_buffer, .capture_buffer, .capture_now(2'd3),
         .job_run, .job_abort, .job_end, .job_face_buf, .job_source_buf,
         .pack_idle, .pack_done, .port_abort, .ports_ready,
         .finished_any, .finished_buffer, .status,

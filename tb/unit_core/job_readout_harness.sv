@@ -63,7 +63,7 @@ module job_readout_harness (
         .clk_ctrl, .ctrl_en, .rst,
         .job_enable, .capture_freeze,
         .vin_clock_present (1'b1), .rx_clock_present (1'b1),
-        .frame_toggle, .lost_toggle (1'b0), .frame_complete, .frame_buffer, .capture_buffer,
+        .frame_toggle, .lost_toggle (1'b0), .frame_complete, .frame_buffer, .capture_buffer, .capture_now (2'd3),
         .job_run, .job_abort (), .job_end, .job_face_buf, .job_source_buf (),
         .pack_idle, .pack_done, .port_abort (1'b0), .ports_ready (1'b1),
         .finished_any, .finished_buffer, .status,
