@@ -45,6 +45,9 @@ Command                   What it runs
                           tables and of the floorplan's row tables against the
                           netlist, each with a seeded fault
 ``make test-lpf-nets``    the clock nets of the LPF against the synthesized top level
+``make test-pnr-pack``    ``flow/pnr.sh`` with stand-ins for nextpnr and the python3
+                          checks, which must fail when the committed seed's
+                          configuration is missing or ``ecppack`` rejects it
 ========================= ==============================================================
 
 These run outside CI:

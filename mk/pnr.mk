@@ -1,4 +1,4 @@
-# Full-size place and route, outside CI
+# Place and route
 
 PNR_SEEDS ?= 1 2 3 4
 PNR_ROUTER ?= router1
@@ -6,7 +6,8 @@ PNR_ROUTER ?= router1
 # scripts run before placement, in this order
 PNR_PRE_PLACE := flow/lane_bels.py flow/clock_sites.py
 
-.PHONY: pnr pnr-smoke hold-cases
+.PHONY: pnr pnr-smoke hold-cases test-pnr-pack
+TEST_TARGETS += test-pnr-pack
 pnr: $(BUILD)/synth/davit_top.json $(BUILD)/synth/instances.txt
 	NETLIST=$< INSTANCES=$(BUILD)/synth/instances.txt PNR_DIR=$(BUILD)/pnr PNR_ROUTER=$(PNR_ROUTER) \
 	    PNR_PRE_PLACE="$(PNR_PRE_PLACE)" flow/pnr.sh $(PNR_SEEDS)
@@ -24,3 +25,8 @@ pnr-smoke:
 
 hold-cases:
 	HOLD_CASES_DIR=$(BUILD)/hold_cases tests/cases/hold/run_cases.sh
+
+# The bitstream pack of flow/pnr.sh with the real ecppack and stand-ins for
+# nextpnr and the python3 checks, in CI.
+test-pnr-pack:
+	PNR_PACK_DIR=$(BUILD)/pnr_pack tests/cases/pnr_pack/run_cases.sh

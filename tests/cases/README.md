@@ -25,3 +25,8 @@ and its testbench `ram_modes_tb.sv` compare the block-RAM model of
 and puts every port on the same kind of I/O cell, with both PLLs, so that
 `make test-docs` can place it with `constraints/davit_top.lpf` and compare
 the pin settings of the bitstream with the LPF in a few seconds.
+
+`pnr_pack/` holds the stand-ins for `nextpnr-ecp5` and `python3` that
+`make test-pnr-pack` puts first on the path, so that `flow/pnr.sh` reaches
+its bitstream pack in seconds and the installed `ecppack` packs the
+configuration that the stand-in writes.
