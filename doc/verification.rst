@@ -28,6 +28,8 @@ Command                   What it runs
 ``make test-core-units``  the core units, trace capture included (Core unit tests)
 ``make test-overrun``     ``tb_top`` with jobs that overrun (design review R7)
 ``make test-framenum``    ``tb_top`` with a frame-numbered source across an abort (S2)
+``make test-powerup``     ``tb_top`` from random flip-flop values on 17 seeds, up to the
+                          first SDRAM access
 ``make test-faults``      the planted faults of ``tests/mutations.tsv``, each caught by
                           the check of its area (``tools/mutate.py``), which for
                           ``lane_tangent.sv`` is ``test-top-equi``
@@ -394,7 +396,7 @@ lane cycles of its 13,916 core cycles. The full-size job of
 Stressed and full-size runs
 ---------------------------
 
-``tb/top_runs.svh`` adds six runs to ``tb_top``, built with ``-DTB_RUN`` and
+``tb/top_runs.svh`` adds seven runs to ``tb_top``, built with ``-DTB_RUN`` and
 chosen with ``+run=`` (``mk/runs.mk``). Each run reads the counters of each
 job over UDP as it ends and keeps a table of jobs with their source and face
 buffers. It traces each output frame to the newest job that had finished at
@@ -422,6 +424,12 @@ Target              Size     What it checks
                              next job writes the aborted job's face buffer, not the one
                              on screen, and reads the newest complete frame. No output
                              frame shows the aborted job's source frame.
+``test-powerup``    short    Seventeen starts from random flip-flop values (fixed seeds
+                             of ``+verilator+rand+reset+2``), the button pressed at
+                             200 ns for 2 us. After the release the SDRAM pins carry
+                             only NOP and deselect for 200 us, then PRECHARGE ALL, and
+                             the SDRAM model sees a whole initialization. The run stops
+                             at the first ACTIVE.
 ``r1-vsync``        full     R1. Tile reads are held so that a job fills most of its
                              window. A video-out reset places the output phase, and
                              the output clock is then steered so that a VSYNC comes

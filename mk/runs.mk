@@ -6,7 +6,7 @@ RUNS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-sty
     --x-assign unique --x-initial unique --output-split-cfuncs 0 -Itb -DTB_RUN
 RUNS_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/video_sink.sv \
     tb/rgmii_host_model.sv $(RTL_SRCS) tb/tb_top.sv
-RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh
+RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh tb/top_power.svh
 
 # Face spacing of the full-size runs and fullsim. SPACING=equiangular writes
 # the SPACING bit before the first job and compares with the model's
@@ -18,8 +18,8 @@ endif
 SPACING_SUFFIX := $(if $(filter equiangular,$(SPACING)),-equiangular)
 SPACING_ARGS := $(if $(SPACING_SUFFIX),+spacing=equiangular)
 
-.PHONY: test-overrun test-framenum r1-vsync fullrate r4-full runs-short runs-faults
-TEST_TARGETS += test-overrun test-framenum
+.PHONY: test-overrun test-framenum test-powerup r1-vsync fullrate r4-full runs-short runs-faults
+TEST_TARGETS += test-overrun test-framenum test-powerup
 
 # testbench builds, short frames and full size
 $(RUNS_DIR)/short/sim: $(RUNS_DEPS)
@@ -69,6 +69,40 @@ test-framenum: model-build $(RUNS_SETS)/done $(RUNS_DIR)/short/sim
 	stdbuf -oL $(RUNS_DIR)/short/sim +run=framenum $(RUNS_SHORT_ARGS) 2>&1 | tee $(RUNS_DIR)/framenum.log | \
 	  grep --line-buffered -v '^video_sink: frame'
 	$(PYTHON) tools/check_log.py --log $(RUNS_DIR)/framenum.log --test test-framenum
+
+# Power-up from random flip-flop values on short frames, in CI. One-hot
+# states and the bridges' write check start out invalid, so assertions stay
+# off and $error does not stop the run until the button is released, and an
+# %Error line after the release fails the seed (seed 19 checks a write grant
+# before the reset). A fault seen in one start of four passes all 17 seeds
+# with a probability of (3/4)^17, under 1%.
+POWERUP_DIR := $(RUNS_DIR)/powerup
+POWERUP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 19
+POWERUP_WALL_LIMIT := 600
+POWERUP_ARGS := +run=powerup +verilator+rand+reset+2 +verilator+noassert +verilator+error+limit+1000
+
+test-powerup: $(RUNS_DIR)/short/sim
+	@echo "test-powerup: $(words $(POWERUP_SEEDS)) power-ups from random flip-flop values, 4 at a time"
+	@rm -rf $(POWERUP_DIR)
+	@mkdir -p $(POWERUP_DIR)
+	@started=$$SECONDS; \
+	printf '%s\n' $(POWERUP_SEEDS) | xargs -P 4 -I SEED bash -c ' \
+	  log=$(POWERUP_DIR)/seedSEED.log; begun=$$SECONDS; \
+	  timeout $(POWERUP_WALL_LIMIT) $(RUNS_DIR)/short/sim $(POWERUP_ARGS) +verilator+seed+SEED > $$log 2>&1; status=$$?; \
+	  $(PYTHON) tools/check_log.py --log $$log --test test-powerup > $$log.check || status=1; \
+	  awk "/^top_power: button released/ { on = 1 } on && /%Error/ { bad++ } END { exit bad != 0 }" $$log || status=1; \
+	  precharge=$$(grep -o "PRECHARGE ALL at [^,]*" $$log); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "test-powerup: seed SEED passed in $$((SECONDS - begun)) s, $${precharge:-no PRECHARGE ALL}"; \
+	    touch $(POWERUP_DIR)/seedSEED.passed; \
+	  else \
+	    echo "test-powerup: seed SEED failed in $$((SECONDS - begun)) s, $${precharge:-no PRECHARGE ALL}, see $$log"; \
+	    grep -hE "^FAIL|%Error|did not finish|cannot read" $$log $$log.check | head -8 | sed "s/^/    /"; \
+	  fi'; \
+	passed=$$(ls $(POWERUP_DIR) | grep -c '\.passed$$'); \
+	echo "test-powerup: $$passed of $(words $(POWERUP_SEEDS)) seeds passed in $$((SECONDS - started)) s"; \
+	echo "$$passed passed, $$(($(words $(POWERUP_SEEDS)) - passed)) failed"; \
+	test $$passed -eq $(words $(POWERUP_SEEDS))
 
 # model faces of the short and full-size grid sources
 RUNS_GRID := tests/cases/short_grid.hex

@@ -211,9 +211,14 @@
   endfunction
 
   // Sample 2 ns after any change of the job state, when every counter of
-  // the same clock edge has settled.
-  always @(`TB_JOBS.run or `TB_JOBS.pend or `TB_JOBS.trigger_drops) begin
+  // the same clock edge has settled. The power-up run clears jobs_watched
+  // until the button has reset the core, because the job state starts at
+  // random values there.
+  bit jobs_watched = 1;
+
+  always @(`TB_JOBS.run or `TB_JOBS.pend or `TB_JOBS.trigger_drops) begin : job_watch
     #2.0;
+    if (!jobs_watched) disable job_watch;
 
     // trigger taken
     if (`TB_JOBS.pend && !was_pending) trigger_times.push_back($realtime);
@@ -1463,6 +1468,7 @@
   // ---------------------------------------------------------------------
 
 `include "tb/top_spacing.svh"
+`include "tb/top_power.svh"
 
   task automatic run_selected();
     string name;
@@ -1474,6 +1480,7 @@
       "fullrate": run_fullrate();
       "r4":       run_r4();
       "spacing":  run_spacing();
+      "powerup":  run_power_up();
       default: check(0, {"a known run is selected with +run= (", name, ")"});
     endcase
     conclude();
