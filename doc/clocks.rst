@@ -612,7 +612,8 @@ Cell               Crossing                                              Clocks
 ``cdc_word``       buffer for the next captured frame, 3 while           core to ``clk_vin``
                    ``CAPTURE_FREEZE`` is set
 ``cdc_word``       frame end (complete, buffer, frame number)            ``clk_vin`` to core
-``cdc_word``       input overflow count (``VIN_OVERFLOWS``)              ``clk_vin`` to core
+``cdc_word``       input overflow count (``VIN_OVERFLOWS``) and the      ``clk_vin`` to core
+                   buffer being captured (``STATUS`` bits 9:8)
 ``cdc_word``       display snapshot (frame, line, shown, taken)          ``clk_vout`` to core
 ``cdc_word``       output underflow count (``VOUT_UNDERFLOWS``)          ``clk_vout`` to core
 ``cdc_word``       newest finished face buffer and its valid flag        core to ``clk_vout``

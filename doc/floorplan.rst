@@ -132,7 +132,7 @@ Each lane stage takes one row, so that a lane flows down its slice:
 =========================================== ========== === ========
 Stage (under ``core.g_lane[k]``)            Kind       Row Per lane
 =========================================== ========== === ========
-direction generator (``u_map.u_direction``) MULT18X18D 10  0
+direction generator (``u_map.u_direction``) MULT18X18D 10  1
 rotation, CORDIC gains, source              MULT18X18D 34  13
 coordinates, footprint (``u_map``)
 filter (``u_filter``)                       MULT18X18D 58  9
@@ -142,8 +142,8 @@ L1 data banks 2 and 3 (``u_cache``)         DP16KD     82  8
 
 In each row a lane's blocks take consecutive sites in the middle of its
 slice, in pipeline order, and the free sites at the slice edges are left to
-the shared units. The counts are those of the netlists of runs/pnr/run9 and
-runs/pnr/run10.
+the shared units. The counts are those of the netlist of runs/pnr/run14,
+41 blocks per lane and 164 in all.
 Rows 10, 58, 70 and 82 have room in every slice, and row 34 has none
 (multiplier budget above). A lane block that belongs to no stage of the
 table, or a row that needs more sites than its slice has, stops the run

@@ -75,7 +75,12 @@ back porch       148     36
 total            2200    1125
 ================ ======= ===========
 
-Syncs are active high. A line period is 29.63 us and a frame 33.33 ms.
+Syncs are active high. A line period is 29.63 us and a frame 33.33 ms. As
+in CEA-861 format 34, a line begins at the leading edge of HSYNC, and both
+edges of VSYNC coincide with HSYNC leading edges. The first active pixel of
+a frame therefore follows the VSYNC leading edge by 41 lines and 192 clocks
+(90,392 clocks), and the last active pixel precedes it by 4 lines and 88
+clocks (8,888 clocks).
 
 Video in
 ~~~~~~~~
@@ -83,13 +88,21 @@ Video in
 All inputs are sampled on the rising edge of ``vin_clk``. The UL PLL
 cancels the clock-tree delay, and the timing budget is in the clock chapter.
 
-A frame starts at the rising edge of ``vin_vsync``. The source occupies the
-``H`` lines centred among the active lines (lines in which ``vin_de`` is
-high), which are active lines 60 to 1019 at full size. Capture stores these
-lines, each of exactly ``W`` pixels, and ignores the other active lines. The
-frame is complete when all ``H`` lines have been stored and written before
-the next ``vin_vsync``. A frame with a short line, a long line or too few lines is
-incomplete, and it counts in ``FRAMES_INCOMPLETE``.
+A frame starts at the rising edge of ``vin_vsync``, and its phase within
+the line is free. Active lines are the lines in which ``vin_de`` is high,
+counted from the first after ``vin_vsync``. The source occupies the ``H``
+lines from active line (``VACT`` - ``H``)/2 on, which are active lines 60 to
+1019 at full size, centred among the 1,080 active lines. Capture stores these
+lines, each of exactly ``W`` pixels, and ignores every other active line,
+whatever its length, also when a frame has more or fewer than ``VACT``
+active lines. The frame is complete when all ``H`` lines have been stored
+and written before the next ``vin_vsync``. A frame with a short or long
+source line or too few lines is incomplete, and it counts in
+``FRAMES_INCOMPLETE``.
+
+The source must leave at least 24 pixels of horizontal blanking in every
+line and 3 lines of vertical blanking in every frame at 74.25 MHz. Less
+blanking is outside this specification.
 
 Video out
 ~~~~~~~~~
@@ -146,8 +159,12 @@ Address     Name                  Type Reset          Function
                                                       source buffer of the running job, bit 4 a face
                                                       buffer is finished, bit 5 newest finished face
                                                       buffer, bit 6 video-in clock present, bit 7
-                                                      RGMII receive clock present, bits 9:8 buffer
-                                                      being captured, bit 10 capture frozen
+                                                      RGMII receive clock present, bits 9:8 source
+                                                      buffer being captured, 3 while no frame is
+                                                      (from a frame's last source line to the next
+                                                      ``vin_vsync``, while capture is frozen or the
+                                                      video-in clock is absent), bit 10 capture
+                                                      frozen
 ``0x0014``  ``JOB_COUNT``         RO   ``0``          jobs finished
 ``0x0018``  ``JOB_ABORTS``        RO   ``0``          jobs aborted
 ``0x001C``  ``TRIGGER_DROPS``     RO   ``0``          triggers dropped because a job was pending
@@ -233,7 +250,8 @@ from ``0x0280`` to ``0x02FC`` and ``SOFT_RESET`` are decoded by the host port
 itself (``PHY_CONTROL``, ``RX_DELAY``, ``RX_TRIAL``, ``ISO_TIMEOUTS``, the
 MDIO registers and ``SOFT_RESET`` sit on ``clk_ref``). A request on the
 register bus of the core to one of them returns ``reg_error``. A write to
-``NET_IP`` takes effect after the response of its request has been sent.
+``NET_IP`` takes effect after the response of its request has been sent, so
+a read of ``NET_IP`` in the same request returns the old address.
 
 Face spacing
 ~~~~~~~~~~~~
@@ -477,8 +495,9 @@ chapter, PHY straps). It takes two kinds of frame, register requests in UDP
 and ARP requests for its IPv4 address, and drops every other frame. Each received frame with a good FCS
 is counted once, in ``NET_RX_FRAMES`` when it is taken and in
 ``NET_RX_DROPS`` when it is dropped. ``NET_RX_DROPS`` also counts the frames
-that the receiver discards before any check (bad FCS, shorter than 64 or
-longer than 1,518 bytes with the FCS, or no room in the receive buffer),
+that the receiver discards before any check (bad FCS, RX_ER asserted after
+the SFD whatever the FCS, shorter than 64 or longer than 1,518 bytes with the
+FCS, or no room in the receive buffer),
 and every burst of RX_DV that carries no frame because it has no SFD on a
 byte boundary or shows RX_ER before its SFD, as at a receive delay outside
 the window.
@@ -528,8 +547,8 @@ and UDP port from which the request came, so the port never sends an ARP
 request. Every IPv4 frame it sends has version 4, IHL 5, TOS 0, DF set,
 TTL 64, protocol 17, a correct header checksum and UDP checksum 0. The
 identification starts at 0 after a reset of the transmit domain and counts
-up by one with every IPv4 frame. A frame shorter than 60 bytes, which is
-only ever an ARP reply, is padded with zeros before the FCS.
+up by one with every IPv4 frame. A frame shorter than 60 bytes is padded with
+zeros to 60 bytes before the FCS.
 
 ======== ======= ===================================================================
 UDP port Number  Use
@@ -575,9 +594,10 @@ An execute request is exactly ``12 + 8*count`` bytes of UDP payload and a
 release exactly 12. Any other length, count, version or opcode makes the
 request malformed.
 
-The response has the same header with opcode ``0x80`` added and the
-sequence and count of the request, and a status in place of the reserved
-field. It then carries one result per operation, in order. A response with
+The response has the header of the request, with the same magic and
+version (also for a request with a wrong version, answered with status 1),
+its opcode with ``0x80`` added, its sequence and count, and a status in place
+of the reserved field. It then carries one result per operation, in order. A response with
 status 1 or 2 has count 0 and no results, and so has the response to a
 release.
 
@@ -778,7 +798,9 @@ source no job can run                     at once, the newest complete source bu
 ====== ================================== =================================================
 
 No job can run when no job is running or pending and the input is lost,
-capture is frozen or ``JOB_ENABLE`` is clear.
+capture is frozen or ``JOB_ENABLE`` is clear. A readout queued while a job
+could run starts at once when no job can run any more, from the newest
+buffer of its kind.
 A start while a readout is queued or running has no effect on the readout
 (case C23 below). When no job
 can run and no buffer of the kind is finished or complete, the readout stays

@@ -438,7 +438,9 @@ Bits   Name            Meaning
 The capture buffer sent from the core to ``vin_capture`` is two bits: 0 to 2
 select S0 to S2 for the next frame, and 3 skips frames (``CAPTURE_FREEZE``).
 ``vin_capture`` reports each frame as ``{complete, buffer, number}``
-(1, 2 and 8 bits).
+(1, 2 and 8 bits). Beside its overflow count it sends the buffer of the
+frame that it is writing, or 3 with no frame open, as ``{buffer, count}``
+(2 and 16 bits), and the core shows it in ``STATUS`` bits 9:8.
 
 Top-level ports
 ---------------

@@ -147,8 +147,9 @@ bottom row. The pixel positions are given in the interface chapter.
 Jobs and frame buffers
 ----------------------
 
-Capture counts complete source frames. While ``JOB_ENABLE`` is set, every
-third complete frame is a trigger. A trigger starts a job at once when no
+Capture counts complete source frames from the core reset on, also while
+``JOB_ENABLE`` is clear. Every third complete frame of that count is a
+trigger if ``JOB_ENABLE`` is set when its report arrives. A trigger starts a job at once when no
 job is running. Otherwise the job is pending, and a trigger that finds a job
 already pending is dropped and counted in ``TRIGGER_DROPS``. At most one job
 runs and at most one is pending.
@@ -203,7 +204,13 @@ Source buffers
 ~~~~~~~~~~~~~~
 
 Capture writes a new frame into the oldest source buffer that is neither
-held by the running or pending job nor pinned by a readout. A buffer becomes
+held by the running or pending job nor pinned by a readout. A buffer's age
+counts from the report of the last frame written into it, complete or not,
+and a buffer that was never written since the core reset is older than every
+written one. The choice is made at ``vin_vsync`` before the report of the
+frame that it ends is taken, so the frame after an incomplete one usually
+goes into the same buffer. Capture never overwrites a complete frame while a
+buffer that is neither held nor pinned holds an older complete frame. A buffer becomes
 complete when its frame is complete, and the newest complete buffer is the
 one a trigger gives to the job. When every buffer other than the held ones is
 pinned, capture takes the pinned buffer and the readout is aborted. Capture
@@ -292,12 +299,17 @@ incomplete frame, also when it comes in vertical blanking, because the
 capture logic keeps no state across its own reset. The job, the output
 and the host port go on. STATUS bit 6 is clear while the clock is absent.
 
-When the clock returns, the monitor waits for PLL lock and 1,024 reference
-cycles (41 us) of activity, releases the reset, and capture starts with the
-next ``vin_vsync``. With an assumed PLL lock time of 15 ms, capture starts at
-most 48.4 ms (less than two frames) after the clock returns, and the first
-complete frame follows one frame later. The RGMII receive clock is watched in
-the same way, without a PLL.
+When the clock returns, the monitor waits for PLL lock and for 1,024 toggles
+of the watched clock divided by 16, which is 8,192 cycles of that clock
+(110 us of ``vin_clk``). It then releases the reset, and capture starts with
+the next ``vin_vsync``. With an assumed PLL lock time of 15 ms, capture starts
+at most 48.4 ms (15 + 0.11 + 33.33 ms, less than two frames) after the clock
+returns, and the first complete frame follows one frame later. The RGMII
+receive clock is watched in the same way, without a PLL, and its wait is
+65.5 us. A request that arrives before the receive domain leaves reset is
+lost. A request sent 55 us after ``rgmii_rxc`` returns is lost, and the
+first request answered is one sent 64 to 68 us after the return, depending
+on the phase of the monitor's divider.
 
 Resets
 ------
@@ -339,7 +351,8 @@ video out         The raster restarts at the top of a frame and its FIFO is
                   the newest finished buffer is shown from the second frame.
 SDRAM             Every port's outstanding commands end with ``abort``. The
                   running job aborts (``JOB_ABORTS``) and its buffer is not
-                  finished. The pending job stays pending. The frame being
+                  finished. The pending job stays pending and starts as soon
+                  as the aborted job has ended. The frame being
                   captured is incomplete. A readout ends with reason 2. The
                   output shows background for the rest of its frame. The
                   controller runs its initialization again. Finished face
@@ -352,6 +365,9 @@ core              The register file returns to its reset values and the
                   is finished and the output shows background from its next
                   VSYNC until a job finishes. A readout ends with reason 5.
                   Capture goes on, and the trigger count starts from zero.
+                  A frame cut by an SDRAM reset in the same ``SOFT_RESET``
+                  write is counted in ``FRAMES_INCOMPLETE`` after the
+                  counters clear.
 RGMII receive     A frame being received is dropped. A request already taken
                   is executed and answered. The client entries, ``RX_DELAY``
                   and ``RX_TRIAL`` survive.
@@ -366,10 +382,21 @@ reference         Only power-on and the button reset ``clk_ref``, and they
 ================= ==============================================================
 
 The top level holds ``warm_start`` high once the SDRAM has been initialized
-after configuration, so after a reset of the SDRAM domain alone the
-controller skips the power-up pause and issues PRECHARGE ALL, two AUTO
-REFRESH and LOAD MODE REGISTER at once, before an open row can exceed tRAS
-or a refresh falls due.
+after the last reset of ``clk_ref``, so after a reset of the SDRAM domain
+alone the controller skips the power-up pause and issues PRECHARGE ALL, two
+AUTO REFRESH and LOAD MODE REGISTER at once, before an open row can exceed
+tRAS or a refresh falls due. The flag is cleared by the reset of ``clk_ref``
+and holds no value from power-up, so power-on and the button always give the
+full initialization with its pause, whatever state the flip-flops power up
+in. A loss of lock of the UR PLL keeps the flag.
+
+The button leaves open the row that was open when it was pressed. The
+controller is held in reset with CKE high and NOP on the command pins, so
+the row stays open for the press and then for the 200 us pause, longer than
+tRAS max (120 us, assumed). No refresh is issued in that time either. This
+is outside the part's figures, but no data is lost that the design still
+uses: the button also resets the core, which releases every source and face
+buffer, and every buffer is written again before it is read.
 
 A write to ``SOFT_RESET`` is answered first. The pulse fires after the
 transmitter reports that the response has left, and a resend of the request
