@@ -279,7 +279,8 @@ reference), ``TB_RESETS`` (``dut``, the domain resets, isolation requests
 and soft-reset pulses, and the expiry count that ``ISO_TIMEOUTS`` must
 equal) and ``TB_PACKER`` (``dut.core.u_packer``, the lane inputs and write
 port of the packer), and it reads the controller's commands in
-``dut.memory`` for the fence and the busy cycles per port.
+``dut.memory`` for the fence, the busy cycles per port and the source buffer
+that each video-in write goes to.
 
 The test runs these steps in order. At full size it stops after step 5 and
 runs the final checks.
@@ -362,6 +363,14 @@ runs the final checks.
    reference cycles, ``ISO_TIMEOUTS`` goes up by exactly one,
    the video-out domain stays in reset until its clock returns, and faces
    come back.
+#. Capture buffer in ``STATUS`` (``tb/top_capture.svh``). With ``JOB_ENABLE``
+   clear, bits 9:8 read in mid-frame must equal the source buffer that the
+   video-in writes of that frame address. They are read in the three frames
+   after an SDRAM reset 100 to 200 us into a frame, and in the frame in which
+   a source readout ends and the two after it. An ARP flood holds the
+   readout past two frame ends, so its pinned buffer is the oldest when it
+   is released. After ``CAPTURE_FREEZE`` is set in mid-frame they show the
+   frame under way, then 3.
 #. Final checks. No fence error, no bad frame, every frame of the configured
    raster, no SDRAM violation, every register access answered and every
    frame from the device well formed.

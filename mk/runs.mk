@@ -6,7 +6,7 @@ RUNS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-sty
     --x-assign unique --x-initial unique --output-split-cfuncs 0 -Itb -DTB_RUN
 RUNS_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/video_sink.sv \
     tb/rgmii_host_model.sv $(RTL_SRCS) tb/tb_top.sv
-RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh
+RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh tb/top_capture.svh
 
 # Face spacing of the full-size runs and fullsim. SPACING=equiangular writes
 # the SPACING bit before the first job and compares with the model's

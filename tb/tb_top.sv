@@ -1006,6 +1006,7 @@ module tb_top;
 
 `include "tb/top_resets.svh"
 `include "tb/top_conflicts.svh"
+`include "tb/top_capture.svh"
 
   task automatic domain_resets_alone();
     logic [31:0] value;
@@ -1147,6 +1148,7 @@ module tb_top;
     wait (step == 8);
     domain_resets_alone();
     reset_crossings();
+    capture_buffer_in_status();
     step = 9;
   end
 
