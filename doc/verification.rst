@@ -301,6 +301,8 @@ runs the final checks.
    (S5). ``NET_CLIENTS`` shows the entries left.
 #. MDIO and ``PHY_CONTROL``. A write and two reads reach the PHY registers
    with clean MDIO timing, and ``PHY_CONTROL`` bit 0 holds ``phy_rst_n`` low.
+   The PHY model times every MDC pulse, and each must be 320 ns high, as
+   must each low time inside a frame, within 1 ns.
 #. First job. Background frames come first, then a frame equal to the model
    faces. ``LANE_MISSES0`` to ``3`` equal ``lane_misses0`` to ``3`` of the model
    summary, ``JOB_ABORTS`` is 0 and the job reads the source at most twice.
@@ -365,6 +367,14 @@ runs the final checks.
 #. Final checks. No fence error, no bad frame, every frame of the configured
    raster, no SDRAM violation, every register access answered and every
    frame from the device well formed.
+   The sink also times the syncs of every output frame at the pins in
+   ``vout_clk`` cycles, leaving out the frames that a video-out reset cuts.
+   As in CEA-861 format 34, VSYNC must rise and fall with an HSYNC leading
+   edge and stay high for ``V_SYNC`` lines. DE must rise
+   ``(V_SYNC + V_BACK)`` lines and ``H_SYNC + H_BACK`` cycles after VSYNC
+   rises, and fall ``V_FRONT`` lines and ``H_FRONT`` cycles before it. That
+   is 2,296 and 712 cycles on short frames, 2,200 and 712 at F 64 and
+   90,392 and 8,888 at full size. The stressed runs make the same check.
 
 A time-out (100 ms of simulated time at short size, 2 s at full size) fails
 the test.
@@ -596,7 +606,10 @@ Test (target)                Checks
 ``vout_raster``              layout position of every face, background, buffer
 (``test-mem-units``)         switch at the VSYNC edge only, snapshot contents,
                              page splits, underruns, abort, first frame after
-                             a reset, a read in the first cycle after reset
+                             a reset, a read in the first cycle after reset,
+                             VSYNC on HSYNC edges and its distance to the
+                             first and last DE of every frame, as in
+                             ``tb_top``
 ``rgmii_host_model``         CRC-32, ARP, requests from several clients, resends
 (``test-host-units``)        after an ignored request and a dropped response,
                              the flags for bad FCS, receive error, runt, bad IPv4
@@ -611,7 +624,8 @@ Test (target)                Checks
                              drop case, client entries, resends and releases
                              (R11, S5), each soft reset answered before its
                              pulse and fired once, domain resets with requests
-                             in flight, MDIO, ``PHY_CONTROL`` and
+                             in flight, MDIO with 320 ns MDC high and low
+                             times, ``PHY_CONTROL`` and
                              ``ISO_TIMEOUTS``, trace readout,
                              each readout abort reason, readout rate between
                              40 and 45.9 MB/s, a change of ``NET_IP``, legal
@@ -716,11 +730,11 @@ Script or target                       Bugs  Files
                                              controller ``T_RCD``, ``T_RFC`` and refresh
                                              interval restarted at each refresh, arbiter token
                                              bucket, FIFO full flag
-``tests/unit/video/seeded_bugs.sh``    4     ``vin_capture``, ``vout_raster``
+``tests/unit/video/seeded_bugs.sh``    5     ``vin_capture``, ``vout_raster``
 ``make cdc-units-seeded``              21    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
                                              ``reset_control``
-``make host-units-seeded``             7     ``host_registers`` (C31, C37), ``mdio_master``
-                                             (C32), ``net_tx`` (C36), ``rx_delay_control``
+``make host-units-seeded``             8     ``host_registers`` (C31, C37), ``mdio_master``
+                                             (C32, MDC pulse), ``net_tx`` (C36), ``rx_delay_control``
                                              (C35, U15)
 ``make core-units-seeded``             27    every core unit test, seven of them in the
                                              mapping lane's equi-angular spacing, three more
@@ -736,14 +750,17 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  207 passed, 0 failed   ``make test-top`` in the working tree, 53 ms of
-                                                 simulated time in 694 s of Verilator on a
-                                                 loaded machine, against 50 ms in 659 s for
-                                                 the same run without the readout requests
-                                                 that meet. The stop of C22 reached the core
-                                                 54 ns after the last data word
-``tb_top``, equi-angular  26 passed, 0 failed    ``make test-top-equi``, about 16 ms of simulated
-short frames, F 64                               time in 250 s of Verilator. Before the
+``tb_top``, short frames  210 passed, 0 failed   ``make test-top`` in the working tree, 53 ms of
+                                                 simulated time in 579 s of Verilator on a
+                                                 loaded machine. The stop of C22 was written
+                                                 6 ns after the last data word. With the
+                                                 ``vout_raster`` and ``mdio_master`` of
+                                                 ``38f89d1`` the VSYNC and MDC checks fail
+                                                 (every one of 99 frames 1,944 and 1,064
+                                                 cycles, 3 of 192 MDC pulses short) and
+                                                 the other 208 pass
+``tb_top``, equi-angular  27 passed, 0 failed    ``make test-top-equi``, about 16 ms of simulated
+short frames, F 64                               time in 267 s of Verilator. Before the
                                                  model's revised arithmetic was merged,
                                                  every equi-angular job showed faces unlike
                                                  the model (misses equal, 23 passed, 3
@@ -762,12 +779,16 @@ short frames, F 64                               time in 250 s of Verilator. Bef
 ``vin_capture``           11 passed, 0 failed    ``make test-mem-units``. The first runs failed
                                                  on a responder that popped its address queue
                                                  twice per beat
-``vout_raster``           25 passed, 0 failed    ``make test-mem-units``. Its first run found
+``vout_raster``           26 passed, 0 failed    ``make test-mem-units``. Its first run found
                                                  three RTL faults (faces after an abort, the
                                                  buffer taken before the VSYNC edge, faces in
-                                                 the first frame after a reset), now fixed
+                                                 the first frame after a reset), now fixed.
+                                                 Its raster model once put VSYNC a line
+                                                 late, as the RTL did, so the snapshot
+                                                 frame count failed (48 errors) once the
+                                                 RTL was mended, until the model followed
 ``rgmii_host_model``      45 passed, 0 failed    ``make test-host-units``
-``host_port``             159 passed, 0 failed   ``make test-host-units``
+``host_port``             160 passed, 0 failed   ``make test-host-units``
 ``rx_delay``              106 passed, 0 failed   ``make test-host-units``. A listed miss
                                                  (``NET_RX_DROPS`` missed bursts without an
                                                  SFD) passes since the receive buffer counts
@@ -793,9 +814,9 @@ core units                14 of 14 tests pass    ``make test-core-units``, ``tra
 core seeded bugs          27 passed, 0 failed    ``make core-units-seeded``
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
 memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
-video seeded bugs         4 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
+video seeded bugs         5 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
 crossing seeded bugs      21 passed, 0 failed    ``make cdc-units-seeded``
-host seeded bugs          7 passed, 0 failed     ``make host-units-seeded``
+host seeded bugs          8 passed, 0 failed     ``make host-units-seeded``
 ========================= ====================== ==============================================
 
 The stressed and full-size runs, coverage, the four-state run and the

@@ -1005,6 +1005,7 @@ module rgmii_host_model #(
   logic        mdio_drive = 0, mdio_value = 1;
   int unsigned mdio_reads = 0, mdio_writes = 0, mdio_errors = 0;
   int unsigned mdio_setup_errors = 0, mdio_hold_errors = 0, mdc_errors = 0;
+  int unsigned mdc_pulses = 0, mdc_high_errors = 0, mdc_low_times = 0, mdc_low_errors = 0;
   int unsigned phy_resets = 0;
   realtime     mdio_changed = 0.0, mdc_rise = -1.0e6, mdc_fall = -1.0e6;
 
@@ -1058,8 +1059,26 @@ module rgmii_host_model #(
 
   always @(negedge phy_mdc) begin
     if ($realtime - mdc_rise < 160.0) mdc_errors++;
+    mdc_high(mdc_rise, $realtime);
     mdc_fall = $realtime;
   end
+
+  // MDC of the master, 320 ns high and 320 ns low within 1 ns
+  localparam realtime MDC_HALF = 320.0, MDC_TOLERANCE = 1.0;
+
+  function automatic void mdc_high(input realtime rise, input realtime fall);
+    if (rise < 0.0) return;
+    mdc_pulses++;
+    if (fall - rise < MDC_HALF - MDC_TOLERANCE || fall - rise > MDC_HALF + MDC_TOLERANCE) mdc_high_errors++;
+  endfunction
+
+  // The idle time before the first preamble bit is not a low time of the
+  // frame, so a low time counts only once the PHY has seen a preamble bit.
+  function automatic void mdc_low(input realtime fall, input realtime rise);
+    if (!mdio_active && mdio_ones == 0) return;
+    mdc_low_times++;
+    if (rise - fall < MDC_HALF - MDC_TOLERANCE || rise - fall > MDC_HALF + MDC_TOLERANCE) mdc_low_errors++;
+  endfunction
 
   // 10 ns setup and hold around the rising edge of MDC
   always @(phy_mdio)
@@ -1068,7 +1087,12 @@ module rgmii_host_model #(
       mdio_changed = $realtime;
     end
 
-  always @(posedge phy_mdc) if (phy_rst_n === 1'b1) mdio_clock();
+  // take the low time before the frame state moves on
+  always @(posedge phy_mdc)
+    if (phy_rst_n === 1'b1) begin
+      mdc_low(mdc_fall, $realtime);
+      mdio_clock();
+    end
 
   task automatic mdio_clock();
     logic value;
@@ -1150,6 +1174,8 @@ module rgmii_host_model #(
                source_errors, stray_frames, format_errors, stream_errors, rx_er_frames);
     $display("host: MDIO %0d reads, %0d writes, %0d frame errors, %0d setup, %0d hold, %0d MDC errors",
              mdio_reads, mdio_writes, mdio_errors, mdio_setup_errors, mdio_hold_errors, mdc_errors);
+    $display("host: MDC %0d pulses, %0d high times and %0d of %0d low times in a frame off 320 ns",
+             mdc_pulses, mdc_high_errors, mdc_low_errors, mdc_low_times);
   endfunction
 
 endmodule

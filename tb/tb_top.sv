@@ -116,8 +116,10 @@ module tb_top;
     .V_BACK(IN_V_BACK)
   ) source (.vin_clk, .vin_data, .vin_de, .vin_hsync, .vin_vsync);
 
-  video_sink #(.FP(FP), .H_ACTIVE(H_ACTIVE), .V_ACTIVE(V_ACTIVE)) sink (
-    .vout_clk, .vout_data, .vout_de, .vout_hsync, .vout_vsync);
+  video_sink #(
+    .FP(FP), .H_ACTIVE(H_ACTIVE), .H_FRONT(H_FRONT), .H_SYNC(H_SYNC), .H_BACK(H_BACK),
+    .V_ACTIVE(V_ACTIVE), .V_FRONT(V_FRONT), .V_SYNC(V_SYNC), .V_BACK(V_BACK)
+  ) sink (.vout_clk, .vout_data, .vout_de, .vout_hsync, .vout_vsync);
 
   // The clock reaches the part about 4.5 ns late on the board and read data
   // take 0.5 ns back, which a zero-delay run leaves out.
@@ -261,6 +263,7 @@ module tb_top;
   always @(posedge `TB_RESETS.rst_rx) domain_resets[4]++;
   always @(posedge `TB_RESETS.rst_tx) domain_resets[5]++;
   always @(posedge `TB_RESETS.rst_tx) host.transmit_reset();
+  always @(`TB_RESETS.rst_vout) sink.cut_timing();
 
   always @(posedge clk_ref_25) begin
     if (`TB_RESETS.soft_valid && !soft_previous) soft_pulses++;
@@ -726,6 +729,11 @@ module tb_top;
     check(!value[31] && value[15:0] == host.phy_default(1, 3), "an MDIO read returns a PHY default");
     check(host.mdio_errors == 0 && host.mdio_setup_errors == 0 && host.mdio_hold_errors == 0 &&
           host.mdc_errors == 0, "MDIO frames and timing are clean at the PHY");
+    check(host.mdio_reads != 0 && host.mdio_writes != 0 &&
+          host.mdc_pulses >= 64 * (host.mdio_reads + host.mdio_writes) &&
+          host.mdc_high_errors == 0 && host.mdc_low_errors == 0,
+          $sformatf("every MDC pulse is 320 ns high and every low time inside a frame 320 ns (%0d pulses, %0d high and %0d of %0d low times off)",
+                    host.mdc_pulses, host.mdc_high_errors, host.mdc_low_errors, host.mdc_low_times));
     write_register(PHY_CONTROL, 32'h1);
     #1000.0;
     check(phy_rst_n === 1'b0, "PHY_CONTROL bit 0 holds phy_rst_n low");
@@ -1066,11 +1074,20 @@ module tb_top;
     run_readout(2, 0, "the face readout after the transmit reset", 0.0, tag);
   endtask
 
+  // sync edges and DE of every output frame not cut by a video-out reset
+  task automatic check_output_timing();
+    sink.report_timing();
+    check(sink.timed_frames != 0 && sink.timing_errors == 0,
+          $sformatf("VSYNC leads the first DE by %0d clocks and trails the last by %0d, on HSYNC edges, %0d lines wide (%0d frames, %0d differ)",
+                    sink.VSYNC_TO_DE, sink.DE_TO_VSYNC, V_SYNC, sink.timed_frames, sink.timing_errors));
+  endtask
+
   task automatic final_checks();
     $display("tb_top: final checks");
     check(memory.fence_errors == 0, "the output never reads a face word written after its frame began");
     check(sink.bad_frames == 0, "no output frame differs from the background or the model faces");
     check(sink.raster_errors == 0, "every output frame has the configured raster");
+    check_output_timing();
     check(memory.errors == 0, "no SDRAM timing violation");
     check(unanswered == 0, $sformatf("every one of %0d register accesses was answered", register_accesses));
     check(host.link_errors() == 0 && host.fcs_errors == 0,

@@ -659,6 +659,7 @@
                                       held_writes));
     check(sink.raster_errors == raster_allowed, $sformatf("every output frame has the configured raster (%0d cut by a video-out reset)",
                                                          raster_allowed));
+    check_output_timing();
     check(unanswered == 0, $sformatf("every one of %0d register accesses was answered", register_accesses));
     check(host.link_errors() == 0 && host.fcs_errors == 0,
           $sformatf("every frame from the device is well formed (%0d with a bad FCS)", host.fcs_errors));

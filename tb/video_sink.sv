@@ -5,6 +5,12 @@ module video_sink #(
   parameter int FP = 496,
   parameter int H_ACTIVE = 1920,
   parameter int V_ACTIVE = 1080,
+  parameter int H_FRONT = 88,
+  parameter int H_SYNC = 44,
+  parameter int H_BACK = 148,
+  parameter int V_FRONT = 4,
+  parameter int V_SYNC = 5,
+  parameter int V_BACK = 36,
   parameter int MISMATCH_LIMIT = 10
 ) (
   input logic        vout_clk,
@@ -212,6 +218,103 @@ module video_sink #(
       $display("video_sink: frame %0d at %0.1f us is %s (%0d matching, %0d background, %0d other in the layout)",
                frames, vsync_time / 1000.0, kind_name(kind), layout_match, layout_background, layout_other);
   endtask
+
+  // Sync timing at the pins, in vout_clk rising edges. A line begins at the
+  // HSYNC leading edge and VSYNC rises with the HSYNC that begins the first
+  // sync line (CEA-861 format 34), so DE rises V_SYNC + V_BACK lines and
+  // H_SYNC + H_BACK clocks after VSYNC and falls V_FRONT lines and H_FRONT
+  // clocks before it.
+  localparam int H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK;
+  localparam int VSYNC_TO_DE = (V_SYNC + V_BACK) * H_TOTAL + H_SYNC + H_BACK;
+  localparam int DE_TO_VSYNC = V_FRONT * H_TOTAL + H_FRONT;
+  localparam int VSYNC_CLOCKS = V_SYNC * H_TOTAL;
+  localparam int TIMING_REPORTS = 5;
+
+  typedef struct {
+    int vsync_to_de, vsync_clocks, de_to_vsync;
+    bit rise_on_hsync, fall_on_hsync;
+  } sync_timing_t;
+
+  sync_timing_t    timing, first_timing;
+  longint unsigned pin_clocks = 0, vsync_rise_clock = 0, de_fall_clock = 0;
+  realtime         timing_start = 0.0;
+  bit              timing_open = 0, de_seen = 0, de_fell = 0;
+  bit              de_pin = 0, hsync_pin = 0, vsync_pin = 0;
+  int unsigned     timed_frames = 0, timing_errors = 0, timing_cuts = 0;
+
+  function automatic bit timing_differs(input sync_timing_t t);
+    return t.vsync_to_de != VSYNC_TO_DE || t.de_to_vsync != DE_TO_VSYNC || t.vsync_clocks != VSYNC_CLOCKS ||
+           !t.rise_on_hsync || !t.fall_on_hsync;
+  endfunction
+
+  function automatic string timing_text(input sync_timing_t t);
+    return $sformatf("VSYNC to first DE %0d clocks, last DE to VSYNC %0d, VSYNC %0d clocks (%0.2f lines), edges %0s HSYNC",
+                     t.vsync_to_de, t.de_to_vsync, t.vsync_clocks, real'(t.vsync_clocks) / H_TOTAL,
+                     t.rise_on_hsync && t.fall_on_hsync ? "on" : "off");
+  endfunction
+
+  function automatic void close_timing();
+    if (timed_frames == 0) first_timing = timing;
+    timed_frames++;
+    if (timing_differs(timing)) begin
+      timing_errors++;
+      if (timing_errors <= TIMING_REPORTS)
+        $display("video_sink: TIMING frame from %0.1f us: %s", timing_start / 1000.0, timing_text(timing));
+    end
+  endfunction
+
+  // Drop the frame under way at each edge of a video-out reset, because the
+  // reset cuts the raster wherever it is.
+  function automatic void cut_timing();
+    if (timing_open) timing_cuts++;
+    timing_open = 0;
+    de_fell = 0;
+  endfunction
+
+  function automatic void report_timing();
+    $display("video_sink: expected VSYNC to first DE %0d clocks, last DE to VSYNC %0d, VSYNC %0d lines, edges on HSYNC",
+             VSYNC_TO_DE, DE_TO_VSYNC, V_SYNC);
+    if (timed_frames != 0) $display("video_sink: measured %s", timing_text(first_timing));
+    $display("video_sink: %0d frames timed, %0d differ, %0d cut by a video-out reset", timed_frames,
+             timing_errors, timing_cuts);
+  endfunction
+
+  always @(posedge vout_clk) begin
+    bit de_rise, hsync_rise, vsync_rise, vsync_fall;
+    pin_clocks++;
+    de_rise = vout_de && !de_pin;
+    hsync_rise = vout_hsync && !hsync_pin;
+    vsync_rise = vout_vsync && !vsync_pin;
+    vsync_fall = !vout_vsync && vsync_pin;
+    if (!vout_de && de_pin) begin
+      de_fall_clock = pin_clocks;
+      de_fell = 1;
+    end
+    de_pin = vout_de;
+    hsync_pin = vout_hsync;
+    vsync_pin = vout_vsync;
+
+    // close the frame at the next VSYNC
+    if (vsync_rise) begin
+      if (timing_open) begin
+        timing.de_to_vsync = de_fell && de_fall_clock > vsync_rise_clock ? int'(pin_clocks - de_fall_clock) : -1;
+        close_timing();
+      end
+      timing = '{vsync_to_de: -1, vsync_clocks: -1, de_to_vsync: -1, rise_on_hsync: hsync_rise, fall_on_hsync: 0};
+      vsync_rise_clock = pin_clocks;
+      timing_start = $realtime;
+      timing_open = 1;
+      de_seen = 0;
+    end
+    if (vsync_fall && timing_open) begin
+      timing.vsync_clocks = int'(pin_clocks - vsync_rise_clock);
+      timing.fall_on_hsync = hsync_rise;
+    end
+    if (de_rise && timing_open && !de_seen) begin
+      timing.vsync_to_de = int'(pin_clocks - vsync_rise_clock);
+      de_seen = 1;
+    end
+  end
 
   // sample on the rising edge of the forwarded clock
   always @(posedge vout_clk) begin

@@ -1118,6 +1118,11 @@ module host_port_test;
     check(value[15:0] == 16'h1234, "an MDIO read returns the written value");
     check(host.mdio_errors == 0 && host.mdio_setup_errors == 0 && host.mdio_hold_errors == 0 &&
           host.mdc_errors == 0, "MDIO frames and timing are clean at the PHY");
+    check(host.mdio_reads != 0 && host.mdio_writes != 0 &&
+          host.mdc_pulses >= 64 * (host.mdio_reads + host.mdio_writes) &&
+          host.mdc_high_errors == 0 && host.mdc_low_errors == 0,
+          $sformatf("every MDC pulse is 320 ns high and every low time inside a frame 320 ns (%0d pulses, %0d high and %0d of %0d low times off)",
+                    host.mdc_pulses, host.mdc_high_errors, host.mdc_low_errors, host.mdc_low_times));
     check(mdc_period > 0.99 * MDIO_DIVIDER * 40.0 && mdc_period < 1.01 * MDIO_DIVIDER * 40.0,
           $sformatf("MDC runs at the reference divided by %0d (%0.1f ns)", MDIO_DIVIDER, mdc_period));
     resets = host.phy_resets;

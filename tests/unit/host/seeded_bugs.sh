@@ -49,6 +49,10 @@ seed mdio_refused rtl/host/host_registers.sv 's/assign reg_refused = mdio_start 
 seed mdio_idle rtl/host/mdio_master.sv "s/if (reading) read_data <= frame\[15:0\];/if (reading \&\& frame[15:0] != 16'hFFFF) read_data <= frame[15:0];/" \
   'FAIL C32: a read cut by PHY_CONTROL bit 0' host_port_test $port
 
+# the last MDC pulse of a frame is lowered a cycle early
+seed mdc_short rtl/host/mdio_master.sv "s/^          busy    <= 1'b0;/&\n          mdc     <= 1'b0;/" \
+  'FAIL every MDC pulse is 320 ns high' host_port_test $port
+
 # the response leaves ahead of a waiting ARP reply
 seed tx_order rtl/host/net_tx.sv 's/^            if (arp_valid) begin/            if (arp_valid \&\& !resp_valid) begin/' \
   'FAIL C36: the ARP reply leaves first' host_port_test $port

@@ -59,5 +59,9 @@ seed vout_switch rtl/video/vout_raster.sv "s/(shown ? 24'h400000/(taken ? 24'h40
 seed vout_snapshot rtl/video/vout_raster.sv 's/snapshot_data  <= {frame, v, /snapshot_data  <= {frame, target, /' \
   'snapshot display line and frame count follow the scan' $vout
 
+# VSYNC rises a line late, with the HSYNC that begins the second sync line
+seed vout_vsync rtl/video/vout_raster.sv 's/VS_LINE    = V_ACTIVE + V_FRONT - 1;/VS_LINE    = V_ACTIVE + V_FRONT;/' \
+  'VSYNC leads the first DE by' $vout
+
 echo "$caught passed, $missed failed"
 test "$missed" -eq 0

@@ -9,7 +9,11 @@ module vout_raster_test;
   localparam int H_TOTAL = H_ACTIVE + H_FRONT + H_SYNC + H_BACK;
   localparam int V_TOTAL = V_ACTIVE + V_FRONT + V_SYNC + V_BACK;
   localparam int HS_START = H_ACTIVE + H_FRONT;
-  localparam int VS_LINE = V_ACTIVE + V_FRONT;
+  // Lines count from the first active line, and VSYNC rises with the HSYNC
+  // that begins the first sync line, which lies in the last front porch line.
+  localparam int VS_LINE = V_ACTIVE + V_FRONT - 1;
+  localparam int VSYNC_TO_DE = (V_SYNC + V_BACK) * H_TOTAL + H_SYNC + H_BACK;
+  localparam int DE_TO_VSYNC = V_FRONT * H_TOTAL + H_FRONT;
   localparam int X0 = (H_ACTIVE - 3 * FP) / 2;
   localparam int Y0 = (V_ACTIVE - 2 * FP) / 2;
   localparam int LINE_WORDS = FP / 2;
@@ -207,6 +211,34 @@ module vout_raster_test;
   int est_h = 0, est_v = 0;
   int unsigned raster_errors = 0;
 
+  // sync edges and DE at the pins, in cycles
+  longint vsync_rise_cycle = -1, vsync_fall_cycle = -1, de_rise_cycle = -1, de_fall_cycle = -1;
+  bit     de_pin = 0, hsync_pin = 0, timing_open = 0, timing_bad = 0;
+  int unsigned timed_frames = 0, timing_errors = 0;
+  int     measured_to_de = -1, measured_from_de = -1, measured_width = -1;
+
+  function automatic void time_frame_start(input bit on_hsync);
+    if (timing_open) begin
+      if (de_rise_cycle < 0 || vsync_fall_cycle < 0 || de_fall_cycle <= de_rise_cycle ||
+          cycle - de_fall_cycle != DE_TO_VSYNC)
+        timing_bad = 1;
+      if (measured_from_de < 0) measured_from_de = int'(cycle - de_fall_cycle);
+      timed_frames++;
+      if (timing_bad) begin
+        timing_errors++;
+        if (timing_errors <= 5)
+          $display("  frame %0d: VSYNC to first DE %0d cycles, last DE to VSYNC %0d, VSYNC %0d cycles",
+                   frame_number, de_rise_cycle - vsync_rise_cycle, cycle - de_fall_cycle,
+                   vsync_fall_cycle - vsync_rise_cycle);
+      end
+    end
+    timing_open = 1;
+    timing_bad = !on_hsync;
+    vsync_rise_cycle = cycle;
+    vsync_fall_cycle = -1;
+    de_rise_cycle = -1;
+  endfunction
+
   function automatic void finish_line();
     if (x != H_ACTIVE) current.short_lines++;
     if (y >= Y0 && y < Y0 + 2 * FP) begin
@@ -282,6 +314,7 @@ module vout_raster_test;
     first_after_reset = 1;
     have_previous = 0;
     valid_since = -1;
+    timing_open = 0;
     deliveries.push_back('{cycle, 2'b00});
   endfunction
 
@@ -350,7 +383,7 @@ module vout_raster_test;
   // One clocked process, so the order of the checks is fixed
 
   always @(posedge clk) begin
-    bit vsync_rise;
+    bit vsync_rise, vsync_fall, hsync_rise;
     cycle++;
 
     // advance the raster estimate
@@ -408,7 +441,25 @@ module vout_raster_test;
 
     // check the output pins
     vsync_rise = vout_vsync && !vsync_previous;
+    vsync_fall = !vout_vsync && vsync_previous;
+    hsync_rise = vout_hsync && !hsync_pin;
     vsync_previous = vout_vsync;
+    hsync_pin = vout_hsync;
+
+    // time the sync edges and DE against the raster figures
+    if (vout_de && !de_pin && timing_open && de_rise_cycle < 0) begin
+      de_rise_cycle = cycle;
+      if (cycle - vsync_rise_cycle != VSYNC_TO_DE) timing_bad = 1;
+      if (measured_to_de < 0) measured_to_de = int'(cycle - vsync_rise_cycle);
+    end
+    if (!vout_de && de_pin) de_fall_cycle = cycle;
+    de_pin = vout_de;
+    if (vsync_fall && timing_open) begin
+      vsync_fall_cycle = cycle;
+      if (!hsync_rise || cycle - vsync_rise_cycle != V_SYNC * H_TOTAL) timing_bad = 1;
+      if (measured_width < 0) measured_width = int'(cycle - vsync_rise_cycle);
+    end
+    if (vsync_rise) time_frame_start(hsync_rise);
     if (vsync_rise) begin
       if (synced && (est_h != HS_START + PIN_DELAY || est_v != VS_LINE)) begin
         raster_errors++;
@@ -647,6 +698,11 @@ module vout_raster_test;
     wait_frames(1);
     check(buffer_errors == 0, $sformatf("every read is of the buffer shown in its frame (%0d errors)", buffer_errors));
     check(raster_errors == 0, $sformatf("VSYNC keeps the frame period (%0d errors)", raster_errors));
+    $display("  VSYNC to first DE %0d cycles (%0d expected), last DE to VSYNC %0d (%0d), VSYNC %0d cycles (%0d)",
+             measured_to_de, VSYNC_TO_DE, measured_from_de, DE_TO_VSYNC, measured_width, V_SYNC * H_TOTAL);
+    check(timed_frames > 10 && timing_errors == 0,
+          $sformatf("VSYNC leads the first DE by %0d cycles and trails the last by %0d, on HSYNC edges, %0d lines wide (%0d frames, %0d differ)",
+                    VSYNC_TO_DE, DE_TO_VSYNC, V_SYNC, timed_frames, timing_errors));
     check(snapshots > 10 * V_TOTAL && line_errors == 0 && count_errors == 0,
           $sformatf("snapshot display line and frame count follow the scan (%0d snapshots, %0d line, %0d count errors)",
                     snapshots, line_errors, count_errors));
