@@ -770,15 +770,23 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  210 passed, 0 failed   ``make test-top`` in the working tree, 53 ms of
-                                                 simulated time in 579 s of Verilator on a
-                                                 loaded machine. The stop of C22 was written
-                                                 6 ns after the last data word. With the
+``tb_top``, short frames  213 passed, 0 failed   ``make test-top`` in ``.ci/run`` at
+                                                 ``ac381cc``, 61 ms of simulated time in
+                                                 670 s of Verilator. With the
                                                  ``vout_raster`` and ``mdio_master`` of
                                                  ``38f89d1`` the VSYNC and MDC checks fail
                                                  (every one of 99 frames 1,944 and 1,064
-                                                 cycles, 3 of 192 MDC pulses short) and
-                                                 the other 208 pass
+                                                 cycles, 3 of 192 MDC pulses short), and
+                                                 with its ``job_control``, ``core_top``,
+                                                 ``vin_capture`` and ``davit_top`` the three
+                                                 ``STATUS`` checks fail, each run on a
+                                                 working tree before the capture case and
+                                                 the sync checks were merged
+``test-powerup``          17 of 17 seeds         ``.ci/run`` at ``ac381cc``, PRECHARGE ALL
+                                                 201.428 us after the release on every seed.
+                                                 With the ``davit_top`` of ``38f89d1``, 8 of
+                                                 17 seeds fail (PRECHARGE ALL 1.492 us after
+                                                 the release on seed 3)
 ``tb_top``, equi-angular  27 passed, 0 failed    ``make test-top-equi``, about 16 ms of simulated
 short frames, F 64                               time in 267 s of Verilator. Before the
                                                  model's revised arithmetic was merged,

@@ -35,8 +35,11 @@ of the memory, video, crossing, core and host-port units, the cache smoke
 test, the short-frame top-level testbench with registers over UDP, its F 64
 build with jobs in both face spacings (`make test-top-equi`), the
 short-frame runs of overrunning jobs and of a frame-numbered source, the
-planted faults, lint of all RTL, its elaboration under Icarus, and synthesis of the whole design with its
-flip-flop input check, packed for the device.
+power-up from random flip-flop values on 17 seeds (`make test-powerup`),
+the planted faults, lint of all RTL, its elaboration under Icarus,
+synthesis of the whole design with its flip-flop input check, packed for
+the device, and the bitstream pack of `flow/pnr.sh` with stand-ins for
+nextpnr and its checks (`make test-pnr-pack`).
 
 Full-size and release runs are separate make targets, run outside CI:
 
@@ -77,21 +80,47 @@ it. The figures of the Release 1.1 section below come from those runs
 adds equi-angular face spacing in the mapping lanes (`SPACING` = 1) to
 release 1.0, puts the `vin_clk` monitor's clock on a primary buffer, and
 adds directed tests of the conflict cases C21 to C37 and of review rows U12
-and U15. The commits after `22501d0` add the C17 rule to the PHY and host
-model, a crossing inventory of the routed design with a check of the
-chapters' crossing lists (U14), a synchronized release of the clock
-monitors' dividers that the inventory called for (`rtl/top/clock_monitor.sv`,
-`runs/pnr/run13`), and two more jobs and a video-in reset in the netlist
-smoke test. The Release 1.1 figures below are those of `22501d0`, with
+and U15. The Release 1.1 figures below are those of `22501d0`, with
 `make r1-vsync SPACING=equiangular`, which ran afterwards from a clean clone
-of it. After the change, `runs/pnr/run13` signs off on all four seeds with
-every crossing input in a crossing cell, and `.ci/run` (with `make test-top`
-at 208 checks), `make fourstate` (24), `make hold-cases` (18) and both
-netlist smoke tests (17 and 20) pass on the working tree or the commit that
-carries it, and `make coverage` gives 94.6% again at `046bfc3`
-(`runs/coverage`); the full-size runs and the protocol models were not
-repeated after it, since it touches only the clock monitors' reset and the
-testbench. CI results are those of the commit that carries this README.
+of it.
+
+The commits after `22501d0` add the C17 rule to the PHY and host model, a
+crossing inventory of the routed design with a check of the chapters'
+crossing lists (U14), a synchronized release of the clock monitors'
+dividers that the inventory called for (`runs/pnr/run13`), and two more
+jobs and a video-in reset in the netlist smoke test. Commit `c7b9aa1` then
+mends five defects, each with a check that fails on the commit before it:
+
+- The output VSYNC came one line late. It now rises at the HSYNC leading
+  edge `V_FRONT` lines after the last active line, so the first active
+  pixel follows it by 41 lines and 192 clocks (interface chapter, video
+  ports). Checked at the pins in every frame of `tb_top` and in the
+  `vout_raster` unit test.
+- The last MDC pulse of each MDIO frame was 280 ns high. Every pulse is now
+  320 ns. Checked in `tb_top` and the `host_port` unit test.
+- `STATUS` bits 9:8 showed the buffer chosen for the next frame. They now
+  show the buffer that video in is writing, or 3 (`tb/top_capture.svh`).
+- The SDRAM warm flag relied on its configuration value, so silicon could
+  skip the power-up pause. The reference reset now clears it
+  (`make test-powerup`).
+- `make pnr` passed when the committed seed's bitstream did not pack. It
+  now fails then, and removes the last run's bitstream first
+  (`make test-pnr-pack`).
+
+These figures come from runs after the mends. Everything else in the
+sections below is of the release it names.
+
+| Check | Result | Run |
+|---|---|---|
+| Place and route at `c7b9aa1` | signs off on all four seeds: `clk_core` 67.53 to 73.99 MHz, `clk_sdram` 149.10 to 169.58, `clk_tx` 125.53 to 130.51 (known issue 20), `rgmii_rxc` 151.79 to 163.53, `clk_vin` 103.44 to 108.85, `vout_osc` 80.39 to 83.58; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 7.088 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run14` |
+| CI at `ac381cc` | `.ci/run` with an empty home passed in 1,274 s, `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3 | `.ci/run` |
+| Four-state run and netlist smoke tests at `57c5b41` (RTL of `c7b9aa1`) | 24 checks; 17 (F 32, cube) and 20 (F 64, equi-angular) | `make fourstate`, `make netlist-smoke`, `make netlist-smoke-equi` |
+| Full-size job at `57c5b41` (RTL of `c7b9aa1`), clean clone | 48 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms, 1.546 source reads | `make fullsim`, `runs/fullsim` |
+
+Not repeated after the mends: `make fullrate`, `make r4-full`, the
+equi-angular full-size runs and the protocol models. The mends change no
+lane, cache, packer or SDRAM controller logic, and the protocol models
+cover none of it.
 
 Met at release 1.1: every clock, hold after the skew allowance, crossing,
 pin budget and lane site on all four seeds; faces and per-lane misses equal
@@ -209,10 +238,10 @@ Other figures of the design:
    `runs/pnr/run12` the worst is 0.017 ns after it. The `vin_clk` monitor,
    which missed hold by 0.082 ns on seed 4 of run 10 through general
    routing, now has its own primary clock buffer and keeps 0.188 ns or more
-   on every seed. Its divider now leaves reset through a `reset_sync`; in
-   `runs/pnr/run13` the worst hold is 0.014 ns after the skew, the monitor
+   on every seed. Its divider leaves reset through a `reset_sync`; in
+   `runs/pnr/run14` the worst hold is 0.094 ns after the skew, the monitor
    clock keeps 0.096 ns, and the longest path between clocks is the
-   asynchronous reset of that `reset_sync`, 6.8 to 7.3 ns against 8.
+   asynchronous reset of that `reset_sync`, 4.9 to 7.1 ns against 8.
 2. **RGMII margins are thin and rest on assumed board figures.** After
    calibration the receive keeps 0.37 ns on each side on every seed. The
    reset tap 74 keeps 0.029 ns at the nominal `DELAYF` step over the
@@ -240,9 +269,9 @@ Other figures of the design:
    from its output fence.
 5. The host port uses 4,895 LUTs against the specification's estimate of
    3,000 (breakdown in `runs/ooc/host_port.md`). The whole design takes
-   33,922 LUT4 and 7,227 `CCU2C` against about 49,000 LUTs, 143 of the
+   34,236 LUT4 and 7,225 `CCU2C` against about 49,000 LUTs, 143 of the
    specification's 150 block RAMs and 92 of its 96 multipliers
-   (`runs/pnr/run13`). The
+   (`runs/pnr/run14`). The
    video-in SDRAM bridge is 1,024 words deep, twice what the specification
    derives, which costs one block RAM.
 6. The command path from the host readout to its SDRAM bridge crosses two
@@ -354,3 +383,28 @@ Other figures of the design:
     one copy in the core (`face_matrix_loader`, 659 LUT4 and 1,147
     flip-flops outside the lanes), which saved 391 LUTs and 978 flip-flops
     per lane (`runs/ooc/map_lane_cost.md`).
+20. `clk_tx` meets 125 MHz on every seed of `runs/pnr/run14`, but by only
+    0.53 MHz on seed 1 (125.53 MHz) and 4.4 MHz at most on the others. The
+    critical path runs from the transmit I/O register to a clock enable of
+    the network transmitter with 6.85 ns of its 7.97 ns in routing. No
+    logic on `clk_tx` changed since `runs/pnr/run13`, which gave 130.1 to
+    141.5 MHz, so the margin moves with the placement of the host port.
+21. A button press leaves the SDRAM row that was open at the press open for
+    the press and the 200 us power-up pause after it, longer than tRAS max
+    (120 us, assumed), and without refresh. No data that the design still
+    uses is kept there, because the button also releases every source and
+    face buffer (specification, resets). A reset of the SDRAM domain alone
+    takes the short sequence and keeps tRAS.
+22. Limits of the checks added at `c7b9aa1`. `make test-powerup`
+    randomizes only the four-state variables, so the two-state counters of
+    the testbench's PLL model start at zero and every seed locks at the
+    same time, and the SDRAM model counts its 100 us from the first clock
+    edge, so only the pin check would see a short sequence after a press
+    longer than 100 us. Seventeen seeds miss a defect seen in one start of
+    four with a probability of 0.8%. The MDC check fails on the 280 ns
+    pulse, but its low-time half has not been seen to fail. `STATUS` bits
+    9:8 are checked after an SDRAM reset, after a source readout ends and
+    around a freeze, but not while the video-in clock is absent. The video
+    source of the testbench starts VSYNC at the first pixel of a line, not
+    at an HSYNC leading edge, which the capture allows (interface chapter,
+    video in).
