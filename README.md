@@ -115,6 +115,7 @@ sections below is of the release it names.
 | Place and route at `c7b9aa1` | signs off on all four seeds: `clk_core` 67.53 to 73.99 MHz, `clk_sdram` 149.10 to 169.58, `clk_tx` 125.53 to 130.51 (known issue 20), `rgmii_rxc` 151.79 to 163.53, `clk_vin` 103.44 to 108.85, `vout_osc` 80.39 to 83.58; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 7.088 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run14` |
 | CI at `ac381cc` | `.ci/run` with an empty home passed in 1,274 s, `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3 | `.ci/run` |
 | Four-state run and netlist smoke tests at `57c5b41` (RTL of `c7b9aa1`) | 24 checks; 17 (F 32, cube) and 20 (F 64, equi-angular) | `make fourstate`, `make netlist-smoke`, `make netlist-smoke-equi` |
+| Line coverage at `ac381cc`, clean clone | 94.6% of 4,665 RTL lines by the short-frame test (213 checks) and its F 64 build (27) | `make coverage`, `runs/coverage` |
 | Full-size job at `57c5b41` (RTL of `c7b9aa1`), clean clone | 48 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms, 1.546 source reads | `make fullsim`, `runs/fullsim` |
 
 Not repeated after the mends: `make fullrate`, `make r4-full`, the

@@ -176,3 +176,13 @@ of 4,661 lines by the short-frame test (208 passed) and its F 64
 equi-angular build (26 passed), 93.3% by the first alone, 94.7% with the
 unit tests, in 1,177 s. `rtl/top/clock_monitor.sv` has 21 of 21 lines
 covered.
+
+## After the mends of `c7b9aa1`
+
+`make coverage` ran from a clean clone of `ac381cc`, whose RTL is that of
+`c7b9aa1` and whose short-frame test has the sync, MDC and `STATUS` checks:
+94.6% of 4,665 lines by the short-frame test (213 passed) and its F 64
+equi-angular build (27 passed), 93.3% by the first alone, 94.7% with the unit tests.
+Of the files that changed, `job_control.sv` has 152 of 153 lines covered,
+`vin_capture.sv` 138 of 141, `vout_raster.sv` 167 of 169, and
+`mdio_master.sv` and `davit_top.sv` all of theirs.
