@@ -168,3 +168,21 @@ targets. Each simulated 234 ms in 47 minutes (89 us per second).
 Both give the figures of `ffa5e08` exactly, and the cube job those of
 release 1.0. The first release attempt at `b8a0e20` gave the same figures
 and checks before it was stopped (`runs/release-1.1`).
+
+## After the mends of `c7b9aa1`
+
+`make fullsim` ran from a clean clone of `57c5b41` (RTL of `c7b9aa1`, 48
+checks) and again from a clean clone of `ac381cc`, whose testbench also
+times the output syncs and the MDC pulses (50 checks). Each simulated
+234 ms in 45 minutes (86 us per second) beside other full-size runs. Both
+give the job of release 1.1 exactly: faces and misses 5862 / 5872 / 6137 /
+6123 equal to the model, 1,866,794 core cycles (37.34 ms) and 11,130 tile
+reads (1.546 source reads). At full size the output syncs are those of the
+interface chapter:
+
+```
+video_sink: measured VSYNC to first DE 90392 clocks, last DE to VSYNC 8888, VSYNC 11000 clocks (5.00 lines), edges on HSYNC
+PASS VSYNC leads the first DE by 90392 clocks and trails the last by 8888, on HSYNC edges, 5 lines wide (7 frames, 0 differ)
+host: MDC 192 pulses, 0 high times and 0 of 189 low times in a frame off 320 ns
+50 passed, 0 failed
+```
