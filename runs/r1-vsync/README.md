@@ -145,3 +145,26 @@ in a clean clone of `22501d0` (`runs/release-1.1`): 19 checks passed, 591 ms
 in 147 minutes. Jobs 2 to 4 took 93.34 to 93.35 ms and ended 426.6 to
 436.4 us after an output VSYNC, jobs 3 and 4 waited 6.6 ms for the scan,
 and every job's misses (6306 / 6306 / 6678 / 6661) equal the model.
+
+## After the mends of `c7b9aa1`
+
+`make r1-vsync` ran from a clean clone of `57c5b41` (RTL of `c7b9aa1`,
+whose output VSYNC comes a line earlier than before), in cube spacing,
+beside other full-size runs. 18 checks passed and none failed; it simulated
+591 ms in 152 minutes (65 us per second).
+
+```
+top_runs: job  end_ms     vsync_before_end_us  output_switch_ms  next_start_ms  scan_wait_cycles
+top_runs:   2    324.725        416.3          360.128        331.385            0
+top_runs:   3    424.696        402.2          460.113        431.370       346080
+top_runs:   4    524.697        418.0          560.109        531.355       346115
+PASS an output VSYNC comes less than 833.3 us before the end of jobs 2 to 4 (3 of 3)
+PASS each job after a placed VSYNC starts while the output shows its buffer (3 of 3)
+18 passed, 0 failed
+```
+
+Jobs 2 to 4 took 93.31 to 93.33 ms and ended 402.2 to 418.0 us after an
+output VSYNC, jobs 3 and 4 waited 6.9 ms for the scan, and every job's
+misses equal the model. The placed VSYNCs and the buffer switches moved by
+up to 29 us against release 1.1, because the VSYNC now comes a line
+earlier in the output raster.
