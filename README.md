@@ -116,6 +116,7 @@ sections below is of the release it names.
 | CI at `ac381cc` and `bd98e88` | `.ci/run` with an empty home passed in 1,274 s and 1,357 s (beside `make r1-vsync`), `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3 | `.ci/run` |
 | Four-state run and netlist smoke tests at `57c5b41` (RTL of `c7b9aa1`) | 24 checks; 17 (F 32, cube) and 20 (F 64, equi-angular) | `make fourstate`, `make netlist-smoke`, `make netlist-smoke-equi` |
 | Job end against output VSYNC (R1) at `57c5b41` (RTL of `c7b9aa1`), clean clone, cube spacing | jobs 2 to 4 of 93.3 ms end 402.2 to 418.0 us after an output VSYNC while the output shows their buffer; two wait 6.9 ms for the scan; no fence error; misses equal to the model (18 checks) | `make r1-vsync`, `runs/r1-vsync` |
+| Planted faults of the run modes and of the core unit tests at `12c3caf`, clean clone | 43 of 43 and 27 of 27 caught | `make runs-faults`, `make core-units-seeded`, `runs/overrun` |
 | Line coverage at `ac381cc`, clean clone | 94.6% of 4,665 RTL lines by the short-frame test (213 checks) and its F 64 build (27) | `make coverage`, `runs/coverage` |
 | Full-size job at `ac381cc` (RTL of `c7b9aa1`), clean clone | 50 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms, 1.546 source reads; VSYNC to the first DE 90,392 clocks and the last DE to VSYNC 8,888 in every frame; every MDC pulse 320 ns high | `make fullsim`, `runs/fullsim` |
 

@@ -123,3 +123,11 @@ minutes in CI.
 `make -j6 runs-faults` ran from a clean checkout of `8e57088`, beside the
 release targets, and every one of the 43 planted faults failed its check
 (`runs-faults: 43 planted faults caught`) in about 32 minutes.
+
+## After the mends of `c7b9aa1`
+
+`make -j6 runs-faults` ran from a clean clone of `12c3caf`, whose run modes
+have the output sync check in their final checks and the power-up mode, in
+about 46 minutes beside `make core-units-seeded` (27 of 27 caught). Every
+one of the 43 planted faults failed its check
+(`runs-faults: 43 planted faults caught`).
