@@ -413,6 +413,5 @@ Other figures of the design:
     video in).
 23. `.ci/run` took 1,274 to 1,532 s after the mends, above the twenty
     minutes that CI aims at. The longest chain is `make test-top`, whose
-    run simulates 61 ms in 670 to 778 s since the `STATUS` case added
-    three frames of each of its three cases; the power-up seeds add about
-    a minute. The same run took 1,126 to 1,310 s before.
+    run simulates 61 ms in 670 to 778 s, against 53 ms before the
+    `STATUS` case was added; the power-up seeds add about a minute. The same run took 1,126 to 1,310 s before.
