@@ -155,16 +155,18 @@ Address     Name                  Type Reset          Function
 ``0x000C``  ``SOFT_RESET``        WO   ``0``          one bit per domain, self-clearing: bit 0 video
                                                       in, 1 video out, 2 SDRAM, 3 core, 4 RGMII
                                                       receive, 5 RGMII transmit
-``0x0010``  ``STATUS``            RO                  bit 0 job running, bit 1 job pending, bits 3:2
-                                                      source buffer of the running job, bit 4 a face
-                                                      buffer is finished, bit 5 newest finished face
-                                                      buffer, bit 6 video-in clock present, bit 7
-                                                      RGMII receive clock present, bits 9:8 source
-                                                      buffer being captured, 3 while no frame is
-                                                      (from a frame's last source line to the next
-                                                      ``vin_vsync``, while capture is frozen or the
-                                                      video-in clock is absent), bit 10 capture
-                                                      frozen
+``0x0010``  ``STATUS``            RO                  bit 0 job running, bit 1 job pending, bits
+                                                      3:2 source buffer of the running job, bit 4
+                                                      a face buffer is finished, bit 5 newest
+                                                      finished face buffer, bit 6 video-in clock
+                                                      present, bit 7 RGMII receive clock present,
+                                                      bits 9:8 source buffer of the frame under
+                                                      way, 3 while none is (from the last write of
+                                                      a complete frame to the next ``vin_vsync``,
+                                                      while capture is frozen or the video-in
+                                                      clock is absent; an incomplete frame keeps
+                                                      its buffer there until the next
+                                                      ``vin_vsync``), bit 10 capture frozen
 ``0x0014``  ``JOB_COUNT``         RO   ``0``          jobs finished
 ``0x0018``  ``JOB_ABORTS``        RO   ``0``          jobs aborted
 ``0x001C``  ``TRIGGER_DROPS``     RO   ``0``          triggers dropped because a job was pending

@@ -407,7 +407,9 @@ Other figures of the design:
     four with a probability of 0.8%. The MDC check fails on the 280 ns
     pulse, but its low-time half has not been seen to fail. `STATUS` bits
     9:8 are checked after an SDRAM reset, after a source readout ends and
-    around a freeze, but not while the video-in clock is absent. The video
+    around a freeze, but not while the video-in clock is absent, nor
+    between the last source line of an incomplete frame and the next
+    `vin_vsync`, where they keep that frame's buffer. The video
     source of the testbench starts VSYNC at the first pixel of a line, not
     at an HSYNC leading edge, which the capture allows (interface chapter,
     video in).
