@@ -6,14 +6,18 @@ SHELL := /bin/bash
 .PHONY: all test model pnr fullsim clean
 all: test
 
+# C++ optimization of Verilator's simulation models: -O2 in place of its
+# default -Os runs the short-frame test in a little over half the time
+VERILATOR_OPT := -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2
+
 # each area adds its targets to these lists
 TEST_TARGETS :=
 CLEAN_DIRS :=
 
 include $(sort $(wildcard mk/*.mk))
 
-# start the longest target first, so that make -j fits the rest beside it
-TEST_FIRST := test-top
+# start the longest targets first, so that make -j fits the rest beside them
+TEST_FIRST := test-top test-faults test-top-equi
 test: $(TEST_FIRST) $(filter-out $(TEST_FIRST),$(TEST_TARGETS))
 	@echo "test: every CI target passed: $(TEST_TARGETS)"
 	@grep -v '^#' tests/known_misses.txt | sed 's/^/test: listed miss, /'

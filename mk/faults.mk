@@ -5,4 +5,4 @@ TEST_TARGETS += test-faults
 
 test-faults:
 	@echo "test-faults: planting each fault of tests/mutations.tsv in a copy of the tree"
-	$(PYTHON) tools/mutate.py run --build $(BUILD)/faults --jobs 2
+	$(PYTHON) tools/mutate.py run --build $(BUILD)/faults --jobs 3

@@ -5,7 +5,7 @@ HOST_DIR := $(BUILD)/host
 # Verilator 5.046 splits a long coroutine into functions that lose the
 # join counter of a fork, so the tests build with function splitting off.
 HOST_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign unique --x-initial unique --output-split-cfuncs 0
+    --x-assign unique --x-initial unique --output-split-cfuncs 0 $(VERILATOR_OPT)
 HOST_RTL = $(sort $(wildcard rtl/*/*_pkg.sv)) \
     $(filter-out %_pkg.sv %_sim.sv,$(sort $(wildcard rtl/cells/*.sv rtl/cdc/*.sv rtl/top/io_*.sv rtl/host/*.sv)))
 

@@ -3,7 +3,7 @@
 # This file is read before tb.mk, so it names its own sources and flags.
 RUNS_DIR := $(BUILD)/runs
 RUNS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DSDRAM_PHY_SIM \
-    --x-assign unique --x-initial unique --output-split-cfuncs 0 -Itb -DTB_RUN
+    --x-assign unique --x-initial unique --output-split-cfuncs 0 -Itb -DTB_RUN $(VERILATOR_OPT)
 RUNS_TB := tb/sdram_model_pkg.sv tb/sdram_model.sv tb/video_source.sv tb/video_sink.sv \
     tb/rgmii_host_model.sv $(RTL_SRCS) tb/tb_top.sv
 RUNS_DEPS := $(RUNS_TB) tb/top_runs.svh tb/top_resets.svh tb/top_spacing.svh tb/top_conflicts.svh \

@@ -4,7 +4,7 @@ TB_DIR := $(BUILD)/tb
 TB_MODEL := tb/sdram_model_pkg.sv tb/sdram_model.sv
 TB_SIM_RTL := $(RTL_SRCS)
 TB_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign unique --x-initial unique
+    --x-assign unique --x-initial unique $(VERILATOR_OPT)
 TB_IVERILOG := iverilog -g2012
 MEM_RTL := $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) $(wildcard rtl/mem/*.sv)
 
@@ -81,14 +81,18 @@ $(TB_JOB)/faces.hex: $(MODEL_BIN) $(TB_SOURCE)
 
 tb-faces: model-build $(TB_JOB)/faces.hex
 
-# short-frame top-level test, in CI
-test-top: tb-faces
+# short-frame top-level test, in CI. The build does not wait for the model,
+# so that make -j runs them side by side.
+.PHONY: tb-top-build
+tb-top-build:
 	@mkdir -p $(TB_DIR)/top
 	@echo "test-top: verilator build of tb_top on $(words $(TB_SIM_RTL)) RTL files"
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_DIR)/top -o sim $(TB_MODEL) \
 	    tb/video_source.sv tb/video_sink.sv tb/reg_driver.sv tb/rgmii_host_model.sv \
 	    $(TB_SIM_RTL) tb/tb_top.sv > $(TB_DIR)/top/build.log 2>&1 || \
 	    { tail -30 $(TB_DIR)/top/build.log; echo "test-top: tb_top does not build"; exit 1; }
+
+test-top: tb-faces tb-top-build
 	@echo "test-top: running the short-frame test"
 	$(TB_DIR)/top/sim +source=$(TB_SOURCE) +faces=$(TB_JOB)/faces.hex \
 	    +summary=$(TB_JOB)/summary.txt | tee $(TB_DIR)/top/run.log

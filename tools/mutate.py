@@ -141,6 +141,10 @@ def plant(row, root):
     return lines[index].strip()
 
 
+# relative run time of each check, for the order in which faults start
+CHECK_COST = {"test-top-equi": 4, "test-host-units": 3, "test-core-units": 2, "test-mem-units": 1}
+
+
 def run_one(row, files, build):
     root = os.path.join(build, f"fault{row['id']}")
     shutil.rmtree(root, ignore_errors=True)
@@ -170,6 +174,9 @@ def run(arguments):
         print("run: no planted faults to run")
         return 1
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+
+    # start the longest checks first, so that the side-by-side runs end close together
+    rows.sort(key=lambda row: -CHECK_COST.get(row["check"], 0))
 
     # run the faults side by side, each in its own copy
     survived = 0

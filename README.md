@@ -27,7 +27,7 @@ The design is described in `doc/`:
 The test command, which CI runs through `.ci/run`, is
 
 ```
-make -j4 test
+make -j8 test
 ```
 
 It runs the model's unit tests, the document and pin checks, the unit tests
