@@ -16,9 +16,11 @@ CLEAN_DIRS :=
 
 include $(sort $(wildcard mk/*.mk))
 
-# start the longest targets first, so that make -j fits the rest beside them
+# Build the model and the short-frame faces first, in seconds, so that no
+# long target holds the job slots that the short-frame run waits on; then
+# start the longest targets first, so that make -j fits the rest beside them.
 TEST_FIRST := test-top test-faults test-top-equi
-test: $(TEST_FIRST) $(filter-out $(TEST_FIRST),$(TEST_TARGETS))
+test: tb-faces .WAIT $(TEST_FIRST) $(filter-out $(TEST_FIRST),$(TEST_TARGETS))
 	@echo "test: every CI target passed: $(TEST_TARGETS)"
 	@grep -v '^#' tests/known_misses.txt | sed 's/^/test: listed miss, /'
 	@echo "$(words $(TEST_TARGETS)) passed, 0 failed"
