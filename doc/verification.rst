@@ -788,7 +788,8 @@ Test                      Result                 Run and note
                                                  17 seeds fail (PRECHARGE ALL 1.492 us after
                                                  the release on seed 3)
 ``tb_top``, equi-angular  27 passed, 0 failed    ``make test-top-equi``, about 16 ms of simulated
-short frames, F 64                               time in 267 s of Verilator. Before the
+short frames, F 64                               time in 180 s beside the other targets
+                                                 (``.ci/run`` at ``c4951ba``). Before the
                                                  model's revised arithmetic was merged,
                                                  every equi-angular job showed faces unlike
                                                  the model (misses equal, 23 passed, 3

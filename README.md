@@ -107,13 +107,20 @@ mends five defects, each with a check that fails on the commit before it:
   now fails then, and removes the last run's bitstream first
   (`make test-pnr-pack`).
 
+Commit `002e32d` states in the interface chapter that an incomplete frame
+keeps its buffer in `STATUS` bits 9:8 until the next `vin_vsync`, as the
+design does. Commits `1c2a971` and `c4951ba` bring CI from 1,410 s to 603 s
+(`runs/ci-time`): the Verilator models of `tb_top` and of the host-port
+unit tests build at -O2, `make test` builds the model first and starts the
+longest targets first, and the test command is `make -j8 test`.
+
 These figures come from runs after the mends. Everything else in the
 sections below is of the release it names.
 
 | Check | Result | Run |
 |---|---|---|
 | Place and route at `c7b9aa1` | signs off on all four seeds: `clk_core` 67.53 to 73.99 MHz, `clk_sdram` 149.10 to 169.58, `clk_tx` 125.53 to 130.51 (known issue 20), `rgmii_rxc` 151.79 to 163.53, `clk_vin` 103.44 to 108.85, `vout_osc` 80.39 to 83.58; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 7.088 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run14` |
-| CI at `ac381cc`, `bd98e88` and `a52f5ae` | `.ci/run` with an empty home passed in 1,274 s, 1,357 s (beside `make r1-vsync`) and 1,532 s (alone, known issue 23), `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3 | `.ci/run` |
+| CI at `a52f5ae`, `002e32d` and `c4951ba` | `.ci/run` with an empty home on an otherwise idle machine passed in 1,532 s and 1,410 s with `make -j4 test` and Verilator's default -Os, and in 603 s at `c4951ba` with `make -j8 test`, the simulation models at -O2 and the model built first; `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3, `make test-faults` 8 of 8 | `.ci/run`, `runs/ci-time` |
 | Four-state run and netlist smoke tests at `57c5b41` (RTL of `c7b9aa1`) | 24 checks; 17 (F 32, cube) and 20 (F 64, equi-angular) | `make fourstate`, `make netlist-smoke`, `make netlist-smoke-equi` |
 | Job end against output VSYNC (R1) at `57c5b41` (RTL of `c7b9aa1`), clean clone, cube spacing | jobs 2 to 4 of 93.3 ms end 402.2 to 418.0 us after an output VSYNC while the output shows their buffer; two wait 6.9 ms for the scan; no fence error; misses equal to the model (18 checks) | `make r1-vsync`, `runs/r1-vsync` |
 | Planted faults of the run modes and of the core unit tests at `12c3caf`, clean clone | 43 of 43 and 27 of 27 caught | `make runs-faults`, `make core-units-seeded`, `runs/overrun` |
@@ -326,7 +333,10 @@ Other figures of the design:
     `make fullrate`, `make r4-full` and `make r1-vsync` takes two hours or
     more (137 to 164 minutes side by side at release 1.1, 120 to 142 at
     release 1.0). The planted faults of the run modes (`make runs-faults`,
-    43 cases, 32 minutes at `-j6`) run outside CI.
+    43 cases, 32 minutes at `-j6`) run outside CI. These times are of
+    models built at Verilator's default -Os; since `1c2a971` they build at
+    -O2, which built and ran the short-frame test in 0.65 of the time
+    (`runs/ci-time`), but no full-size run has been timed at -O2.
 15. The receive delay tests drive the hunt and the trials with an emulated
     window. The model's delay line steps without a glitch, so a frame
     damaged by a step is stood in for by a frame with a bad FCS. The hunt
@@ -413,7 +423,3 @@ Other figures of the design:
     source of the testbench starts VSYNC at the first pixel of a line, not
     at an HSYNC leading edge, which the capture allows (interface chapter,
     video in).
-23. `.ci/run` took 1,274 to 1,532 s after the mends, above the twenty
-    minutes that CI aims at. The longest chain is `make test-top`, whose
-    run simulates 61 ms in 670 to 778 s, against 53 ms before the
-    `STATUS` case was added; the power-up seeds add about a minute. The same run took 1,126 to 1,310 s before.
