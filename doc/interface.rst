@@ -161,12 +161,12 @@ Address     Name                  Type Reset          Function
                                                       finished face buffer, bit 6 video-in clock
                                                       present, bit 7 RGMII receive clock present,
                                                       bits 9:8 source buffer of the frame under
-                                                      way, 3 while none is (from the last write of
-                                                      a complete frame to the next ``vin_vsync``,
-                                                      while capture is frozen or the video-in
-                                                      clock is absent; an incomplete frame keeps
-                                                      its buffer there until the next
-                                                      ``vin_vsync``), bit 10 capture frozen
+                                                      way (an incomplete frame keeps it until the
+                                                      next ``vin_vsync``), 3 while none is (from
+                                                      the last write of a complete frame to the
+                                                      next ``vin_vsync``, while capture is frozen
+                                                      or the video-in clock is absent), bit 10
+                                                      capture frozen
 ``0x0014``  ``JOB_COUNT``         RO   ``0``          jobs finished
 ``0x0018``  ``JOB_ABORTS``        RO   ``0``          jobs aborted
 ``0x001C``  ``TRIGGER_DROPS``     RO   ``0``          triggers dropped because a job was pending
