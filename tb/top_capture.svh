@@ -4,6 +4,7 @@
   // its commands at the SDRAM controller. Bit 3 marks an address outside S0
   // to S2.
   logic [3:0] frame_writes [int unsigned];
+  realtime    frame_last_write [int unsigned];
   realtime    vsync_time = 0.0;
   realtime    soft_request_time = 0.0;
   realtime    sdram_reset_time = 0.0;
@@ -20,6 +21,7 @@
                                                             : 4'b1000;
       if (!frame_writes.exists(input_vsyncs)) frame_writes[input_vsyncs] = 4'b0000;
       frame_writes[input_vsyncs] |= buffer;
+      frame_last_write[input_vsyncs] = $realtime;
     end
 
   // buffer written in a frame, 3 for none and -1 for more than one
@@ -39,6 +41,7 @@
     int unsigned frame;
     bit          in_frame;
     logic [1:0]  shown;
+    realtime     started;
   } capture_reading_t;
 
   // read STATUS and note the input frame that the read began and ended in
@@ -46,6 +49,7 @@
     capture_reading_t reading;
     logic [31:0] status;
     reading.frame = input_vsyncs;
+    reading.started = $realtime;
     read_register(STATUS, status);
     reading.in_frame = input_vsyncs == reading.frame;
     reading.shown = status[9:8];
@@ -183,11 +187,129 @@
                     pairs));
   endtask
 
+  function automatic realtime input_line();
+    return (IN_H_ACTIVE + IN_H_FRONT + IN_H_SYNC + IN_H_BACK) * 1000.0 / 74.25;
+  endfunction
+
+  // end of the last source line, from the rising edge of vin_vsync
+  function automatic realtime source_end();
+    return (IN_V_SYNC + IN_V_BACK + (IN_V_ACTIVE - H) / 2 + H - 1) * input_line() +
+           IN_H_ACTIVE * 1000.0 / 74.25;
+  endfunction
+
+  // Read STATUS three input lines after the last source line of the frame
+  // under way. Three lines (10.3 us in the short raster) outlast the longest
+  // wait of a video-in write for its grant, 8.7 us at full size.
+  task automatic read_after_source(ref capture_reading_t readings [$]);
+    wait_until(vsync_time + source_end() + 3.0 * input_line());
+    read_capture_buffer(readings);
+  endtask
+
+  task automatic wait_until(input realtime due);
+    if ($realtime < due) #(due - $realtime);
+  endtask
+
+  // wait for the next frame unless the one under way has only just begun
+  task automatic frame_start();
+    if ($realtime - vsync_time > 0.1 * input_frame()) begin
+      @(posedge vin_vsync);
+      wait (vsync_time == $realtime);
+    end
+  endtask
+
+  task automatic capture_buffer_complete_frame();
+    capture_reading_t readings [$];
+    realtime     started, last_write;
+    int          written;
+    $display("top_capture: a complete frame with JOB_ENABLE clear");
+    frame_start();
+    started = vsync_time;
+
+    // read in mid-frame and after the last write
+    wait_until(started + 0.5 * input_frame());
+    read_capture_buffer(readings);
+    read_after_source(readings);
+    wait (input_vsyncs > readings[1].frame);
+    written = written_buffer(readings[0].frame);
+    last_write = frame_last_write.exists(readings[0].frame) ? frame_last_write[readings[0].frame] : 0.0;
+    $display("top_capture: last write %0.1f us and second read %0.1f us after the last source line, read/written %0d/%0d %0d/%0d",
+             (last_write - started - source_end()) / 1000.0,
+             (readings[1].started - started - source_end()) / 1000.0,
+             readings[0].shown, written, readings[1].shown, written);
+    check(readings[0].in_frame && readings[1].in_frame && readings[1].frame == readings[0].frame &&
+          written >= 0 && written < 3 && readings[0].shown == written && readings[1].shown == 2'd3 &&
+          readings[1].started > last_write,
+          $sformatf("STATUS bits 9:8 show the buffer of a complete frame in mid-frame, then 3 after its last write (read %0d then %0d, written %0d)",
+                    readings[0].shown, readings[1].shown, written));
+  endtask
+
+  // one source line ends early, so the frame is incomplete
+  task automatic capture_buffer_short_line();
+    capture_reading_t readings [$];
+    logic [31:0] earlier, later;
+    int          written;
+    bit          sent;
+    $display("top_capture: source line %0d of a frame 3 pixels short", H / 2);
+    frame_start();
+    read_register(FRAMES_INCOMPLETE, earlier);
+    source.shorten_line(H / 2, 3);
+    read_after_source(readings);
+    sent = source.short_pixels == 0;
+
+    // count it once its report has crossed at the next VSYNC
+    wait (input_vsyncs > readings[0].frame);
+    #(0.1 * input_frame());
+    read_register(FRAMES_INCOMPLETE, later);
+    written = written_buffer(readings[0].frame);
+    $display("top_capture: read/written %0d/%0d, FRAMES_INCOMPLETE %0d to %0d", readings[0].shown, written,
+             earlier, later);
+    check(sent && readings[0].in_frame && written >= 0 && written < 3 && readings[0].shown == written &&
+          later == earlier + 1,
+          $sformatf("STATUS bits 9:8 keep the buffer of a frame with a short source line until the next VSYNC, and FRAMES_INCOMPLETE counts it (read %0d, written %0d, FRAMES_INCOMPLETE %0d to %0d)",
+                    readings[0].shown, written, earlier, later));
+  endtask
+
+  // The cable is pulled while a frame is open, and put back at once.
+  task automatic capture_buffer_without_clock();
+    logic [31:0] open_status, status, captured, value;
+    realtime     pulled, returned;
+    $display("top_capture: video-in clock stopped in mid-frame");
+    read_register(FRAMES_CAPTURED, captured);
+    read_register(STATUS, open_status);
+    fork
+      source.pull_cable(0.1 * input_frame());
+    join_none
+    #0;
+    pulled = $realtime;
+
+    // poll until bit 6 falls
+    do read_register(STATUS, status); while (status[6] && !source.cable_in);
+    $display("top_capture: STATUS %h before the pull, %h %0.1f us after it", open_status, status,
+             ($realtime - pulled) / 1000.0);
+    check(open_status[6] && open_status[9:8] != 2'd3 && !status[6] && status[9:8] == 2'd3,
+          $sformatf("STATUS bits 9:8 read 3 once bit 6 shows the video-in clock absent (%0d before the pull, then %0d)",
+                    open_status[9:8], status[9:8]));
+
+    // wait for a whole frame after the clock returns
+    wait (source.cable_in);
+    returned = $realtime;
+    do begin
+      #(0.05 * input_frame());
+      read_register(FRAMES_CAPTURED, value);
+    end while (value == captured && $realtime - returned < 3.0 * input_frame());
+    check(value > captured,
+          $sformatf("capture resumes after the video-in clock returns (FRAMES_CAPTURED %0d to %0d, %0.1f us after)",
+                    captured, value, ($realtime - returned) / 1000.0));
+  endtask
+
   task automatic capture_buffer_in_status();
     bit ok;
     capture_buffer_after_sdram_reset();
     capture_buffer_after_source_readout();
     capture_buffer_frozen();
+    capture_buffer_complete_frame();
+    capture_buffer_short_line();
+    capture_buffer_without_clock();
     write_register(CONTROL, 32'h5);
     wait_face_frames(1, 4 * (3 * input_frame() + output_frame()), ok);
     if (ok) $display("top_capture: jobs enabled again and faces back on the output");

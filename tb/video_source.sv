@@ -62,6 +62,16 @@ module video_source #(
     cable_in = 1;
   endtask
 
+  // Send the next instance of source line `line` with `pixels` fewer
+  // pixels. DE falls early, so the active line is short as well.
+  int short_line = 0;
+  int short_pixels = 0;
+
+  task automatic shorten_line(input int line, input int pixels);
+    short_line = line;
+    short_pixels = pixels;
+  endtask
+
   function automatic logic [15:0] pixel(input int x, input int y);
     logic [31:0] word;
     word = frame[(y * W + x) / 2];
@@ -95,7 +105,9 @@ module video_source #(
 `ifndef __ICARUS__
       frame_record_t record;
 `endif
+      bit shortened;
       frame_started = $realtime;
+      shortened = 0;
 `ifndef __ICARUS__
       record.number = frame_number;
       record.started = frame_started;
@@ -103,14 +115,20 @@ module video_source #(
       record.complete = 0;
 `endif
       for (int line = 0; line < V_SYNC + V_BACK + V_ACTIVE + V_FRONT && cable_in; line++) begin
-        int active_line;
+        int active_line, active_end;
         active_line = line - V_SYNC - V_BACK;
+        active_end = H_ACTIVE;
+        if (short_pixels != 0 && active_line - FIRST_LINE == short_line) begin
+          active_end = LEFT + W - short_pixels;
+          short_pixels = 0;
+          shortened = 1;
+        end
         for (int column = 0; column < H_ACTIVE + H_FRONT + H_SYNC + H_BACK && cable_in; column++) begin
           @(negedge vin_clk or negedge cable_in);
           if (!cable_in) break;
           vin_vsync <= line < V_SYNC;
           vin_hsync <= column >= H_ACTIVE + H_FRONT && column < H_ACTIVE + H_FRONT + H_SYNC;
-          if (active_line >= 0 && active_line < V_ACTIVE && column < H_ACTIVE) begin
+          if (active_line >= 0 && active_line < V_ACTIVE && column < active_end) begin
             int x, y;
             x = column - LEFT;
             y = active_line - FIRST_LINE;
@@ -126,7 +144,7 @@ module video_source #(
         end
       end
 `ifndef __ICARUS__
-      record.complete = cable_in;
+      record.complete = cable_in && !shortened;
       frame_log.push_back(record);
 `endif
       frame_number++;
