@@ -377,7 +377,16 @@ runs the final checks.
    a source readout ends and the two after it. An ARP flood holds the
    readout past two frame ends, so its pinned buffer is the oldest when it
    is released. After ``CAPTURE_FREEZE`` is set in mid-frame they show the
-   frame under way, then 3.
+   frame under way, then 3. In the next frame, which is complete, they show
+   its buffer in mid-frame and 3 three input lines (10.3 us) after its last
+   source line, which is later than its last video-in write. In the frame
+   after it, source line 32 ends 3 pixels early (``shorten_line`` of the
+   video source), so the frame is incomplete. At the same point they show
+   the buffer that its writes address, and ``FRAMES_INCOMPLETE`` goes up by
+   exactly one across it. Each of these reads must end before the next
+   ``vin_vsync``. The cable is then pulled for 50 us while a frame is open,
+   and the first read with bit 6 clear must show 3. ``FRAMES_CAPTURED`` must
+   go up within three frames of the clock returning.
 #. Final checks. No fence error, no bad frame, every frame of the configured
    raster, no SDRAM violation, every register access answered and every
    frame from the device well formed.
@@ -770,9 +779,19 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  213 passed, 0 failed   ``make test-top`` in ``.ci/run`` at
-                                                 ``ac381cc``, 61 ms of simulated time in
-                                                 670 s of Verilator. With the
+``tb_top``, short frames  217 passed, 0 failed   ``make test-top`` at ``78faef6``, 63 ms of
+                                                 simulated time in 442 s of Verilator,
+                                                 against 61 ms in 406 s with the 213 checks
+                                                 of ``698d7fc`` on the same machine. In a
+                                                 copy of ``78faef6``, each new capture check
+                                                 fails alone with its fault: ``capture_now``
+                                                 of ``vin_capture`` gated by ``frame_ok``
+                                                 (short line), or never 3 (complete frame),
+                                                 the clock-present gate of ``STATUS`` in
+                                                 ``job_control`` removed (clock absent), and
+                                                 a source whose VSYNC stays low after the
+                                                 pull (capture resumes). At ``ac381cc``,
+                                                 ``.ci/run`` took 670 s of Verilator. With the
                                                  ``vout_raster`` and ``mdio_master`` of
                                                  ``38f89d1`` the VSYNC and MDC checks fail
                                                  (every one of 99 frames 1,944 and 1,064
