@@ -411,9 +411,16 @@ module davit_top #(
     if (rst_core) begin
       core_overflows   <= '0;
       core_capture_now <= 2'd3;
-    end else if (core_overflow_valid) begin
-      core_overflows   <= core_overflow_data[15:0];
-      core_capture_now <= core_overflow_data[17:16];
+    end else begin
+      if (core_overflow_valid) begin
+        core_overflows   <= core_overflow_data[15:0];
+        core_capture_now <= core_overflow_data[17:16];
+      end
+
+      // The video-in side cannot send 3 for a frame that a lost clock cut
+      // until its reset ends, so drop the buffer while the clock is absent.
+      if (!core_present[0])
+        core_capture_now <= 2'd3;
     end
 
   // drive video out
