@@ -602,7 +602,8 @@ Cell               Crossing                                              Clocks
 ``cdc_sync``       activity toggles of ``vin_clk`` (pad clock, divided   pad and ``clk_rx``
                    by 16) and ``clk_rx`` (divided by 16)                 to ``clk_ref``
 ``cdc_sync``       isolation request and acknowledge, per crossing side  ``clk_ref`` and side
-``cdc_sync``       clock present bits of STATUS                          ``clk_ref`` to core
+``cdc_sync``       clock present bits of STATUS, and the video-in        ``clk_ref`` to core
+                   isolation request, which sets bits 9:8 to 3
 ``cdc_sync``       SDRAM initialized, and the warm-start flag back       ``clk_sdram`` and
                                                                          ``clk_ref``
 ``cdc_sync``       ``phy_mdio`` input of the MDIO master                 pin to ``clk_ref``

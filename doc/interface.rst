@@ -164,8 +164,9 @@ Address     Name                  Type Reset          Function
                                                       way (an incomplete frame keeps it until the
                                                       next ``vin_vsync``), 3 while none is (from
                                                       the last write of a complete frame to the
-                                                      next ``vin_vsync``, while capture is frozen
-                                                      or the video-in clock is absent), bit 10
+                                                      next ``vin_vsync``, from a video-in reset to
+                                                      the next frame, while capture is frozen or
+                                                      the video-in clock is absent), bit 10
                                                       capture frozen
 ``0x0014``  ``JOB_COUNT``         RO   ``0``          jobs finished
 ``0x0018``  ``JOB_ABORTS``        RO   ``0``          jobs aborted

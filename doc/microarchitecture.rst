@@ -441,7 +441,8 @@ select S0 to S2 for the next frame, and 3 skips frames (``CAPTURE_FREEZE``).
 (1, 2 and 8 bits). Beside its overflow count it sends the buffer of the
 frame that it is writing, or 3 with no frame open, as ``{buffer, count}``
 (2 and 16 bits). The core keeps the buffer, or 3 while the video-in clock
-is absent, and shows it in ``STATUS`` bits 9:8. A frame
+is absent or video in is isolated for its reset, and shows it in ``STATUS``
+bits 9:8. A frame
 opens after its VSYNC once the write engine is flushed, if a buffer was given
 and no source line has begun. A complete frame closes at its last write,
 and an incomplete one stays open, with its buffer, until the next VSYNC.

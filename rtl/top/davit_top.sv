@@ -243,14 +243,15 @@ module davit_top #(
     .q   (sdram_warm_local)
   );
 
-  // clock presence for STATUS
+  // clock presence and video-in isolation for STATUS
   logic [1:0] core_present;
+  logic       core_vin_isolated;
 
-  cdc_sync #(.WIDTH(2)) presence_crossing (
+  cdc_sync #(.WIDTH(3)) presence_crossing (
     .clk (clk_core),
     .rst (rst_core),
-    .d   ({rx_present, vin_present}),
-    .q   (core_present)
+    .d   ({iso_req[VIN], rx_present, vin_present}),
+    .q   ({core_vin_isolated, core_present})
   );
 
   // declare the memory ports
@@ -417,9 +418,10 @@ module davit_top #(
         core_capture_now <= core_overflow_data[17:16];
       end
 
-      // The video-in side cannot send 3 for a frame that a lost clock cut
-      // until its reset ends, so drop the buffer while the clock is absent.
-      if (!core_present[0])
+      // The crossing stays closed through a video-in reset, so the video-in
+      // side cannot send 3 for the frame that the reset or a lost clock cut.
+      // Drop the buffer while the clock is absent or video in is isolated.
+      if (!core_present[0] || core_vin_isolated)
         core_capture_now <= 2'd3;
     end
 
