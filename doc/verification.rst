@@ -285,7 +285,9 @@ and soft-reset pulses, and the expiry count that ``ISO_TIMEOUTS`` must
 equal) and ``TB_PACKER`` (``dut.core.u_packer``, the lane inputs and write
 port of the packer), and it reads the controller's commands in
 ``dut.memory`` for the fence, the busy cycles per port and the source buffer
-that each video-in write goes to.
+that each video-in write goes to. It also compares ``STATUS`` as
+``job_control`` drives it (``dut.core.u_job_control.status``) with
+``capture_now`` of ``vin_capture`` (``dut.capture``) on every core cycle.
 
 The test runs these steps in order. At full size it stops after step 5 and
 runs the final checks.
@@ -390,6 +392,16 @@ runs the final checks.
 #. Final checks. No fence error, no bad frame, every frame of the configured
    raster, no SDRAM violation, every register access answered and every
    frame from the device well formed.
+   Over the whole run, whenever ``STATUS`` bit 6 is set and bits 9:8 show a
+   buffer, ``capture_now`` of ``vin_capture`` must have shown that buffer
+   within the last 508.6 ns. That bound is two handshakes of
+   ``overflow_crossing`` (the value just misses the publisher's sample, and
+   each handshake takes at most 6 core and 7 video-in cycles) and the 4 core
+   cycles from its request to ``core_capture_now``, 16 core and 14 video-in
+   cycles in all. Cycles in which the core is isolated or in reset are
+   skipped, because the host port executes no core read then. A new frame
+   while bits 9:8 still read 3 is allowed. The check fails if no cycle with
+   a buffer was examined, and the stressed runs leave this monitor off.
    The sink also times the syncs of every output frame at the pins in
    ``vout_clk`` cycles, leaving out the frames that a video-out reset cuts.
    As in CEA-861 format 34, VSYNC must rise and fall with an HSYNC leading
@@ -779,7 +791,26 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  217 passed, 0 failed   ``make test-top`` at ``78faef6``, 63 ms of
+``tb_top``, short frames  217 passed, 1 failed   ``make test-top`` with the RTL of ``8d10bca``
+                                                 and the ``STATUS`` monitor of the final
+                                                 checks, which fails. After each video-in
+                                                 reset alone (28,675.650 and 40,394.870 us)
+                                                 bits 9:8 show the buffer of the discarded
+                                                 frame with bit 6 set for 0.48 us past the
+                                                 508.6 ns bound, about 1 us after
+                                                 ``vin_capture`` shows 3, because
+                                                 ``overflow_crossing`` stays closed until the
+                                                 sequence ends. In a copy that also sets
+                                                 ``core_capture_now`` to 3 while the video-in
+                                                 isolation request, synchronized to the core,
+                                                 is high, 218 passed in 433 s of Verilator
+                                                 for 63 ms (2,657,961 of 3,136,313 core
+                                                 cycles with a buffer, longest lag
+                                                 439.3 ns). In a copy with the ``davit_top``
+                                                 change of ``8d10bca`` reverted, the monitor
+                                                 also fails for 0.36 us after each cable pull
+                                                 (14,144.170 and 61,739.710 us). At
+                                                 ``78faef6``, 217 passed, 0 failed, 63 ms of
                                                  simulated time in 442 s of Verilator,
                                                  against 61 ms in 406 s with the 213 checks
                                                  of ``698d7fc`` on the same machine. In a

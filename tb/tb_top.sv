@@ -1091,6 +1091,7 @@ module tb_top;
     check_output_timing();
     check(memory.errors == 0, "no SDRAM timing violation");
     check(unanswered == 0, $sformatf("every one of %0d register accesses was answered", register_accesses));
+    check_capture_status();
     check(host.link_errors() == 0 && host.fcs_errors == 0,
           $sformatf("every frame from the device is well formed but for %0d cut by a transmit reset (C17)",
                     host.cut_frames));

@@ -24,6 +24,81 @@
       frame_last_write[input_vsyncs] = $realtime;
     end
 
+  // STATUS bits 9:8 against the open frame of vin_capture
+
+  // Oldest age of a buffer in STATUS. A change of capture_now just misses
+  // the publisher's sample, is sampled at the next load of overflow_crossing
+  // and enters its hold register at the load after that. A handshake lasts
+  // at most 6 core and 7 video-in cycles (request and acknowledge through
+  // two flops each, plus up to a period of phase at each crossing, taken,
+  // the request fall and src_ready), and the destination adds 4 core cycles
+  // to core_capture_now. Two handshakes and that come to 16 core and 14
+  // video-in cycles, 508.6 ns at the nominal clocks, which the testbench
+  // clocks only shorten.
+  localparam realtime CAPTURE_LAG = 16 * 20.0 + 14 * 1000.0 / 74.25;
+
+  // watch in the default sequence only
+`ifdef TB_RUN
+  bit capture_watch = 0;
+`else
+  bit capture_watch = 1;
+`endif
+  logic [1:0]      capture_open = 2'd3;
+  realtime         capture_left [3] = '{-1.0e12, -1.0e12, -1.0e12};
+  longint unsigned status_cycles = 0, status_buffers = 0;
+  longint unsigned stale_cycles = 0, stale_runs = 0;
+  realtime         stale_start = 0.0, longest_lag = 0.0;
+  string           stale_list = "";
+
+  // note when video in last showed each buffer
+  always @(dut.capture.capture_now) begin
+    if (capture_open != 2'd3) capture_left[capture_open] = $realtime;
+    capture_open = dut.capture.capture_now;
+  end
+
+  // Check the value that STATUS held up to each core edge. The host port
+  // executes no core read while the core is isolated or in reset, so those
+  // cycles are skipped. A new frame open while STATUS still reads 3 is
+  // ordinary lag.
+  always @(posedge dut.clk_core)
+    if (capture_watch && !`TB_RESETS.iso_req[3] && !`TB_RESETS.rst_core) begin
+      logic [10:0] status;
+      realtime     lag;
+      bit          stale;
+      status = dut.core.u_job_control.status;
+      status_cycles++;
+      stale = 0;
+      if (status[6] && status[9:8] != 2'd3) begin
+        status_buffers++;
+        lag = capture_open == status[9:8] ? 0.0 : $realtime - capture_left[status[9:8]];
+        stale = lag > CAPTURE_LAG;
+        if (!stale && lag > longest_lag) longest_lag = lag;
+      end
+
+      // report each run of stale cycles as it ends
+      if (stale) begin
+        if (stale_start == 0.0) stale_start = $realtime;
+        stale_cycles++;
+      end else if (stale_start != 0.0) begin
+        stale_runs++;
+        if (stale_runs <= 8) begin
+          $display("top_capture: ERROR STATUS bits 9:8 stale from %0.3f us for %0.2f us",
+                   stale_start / 1000.0, ($realtime - stale_start) / 1000.0);
+          stale_list = {stale_list, stale_runs == 1 ? "" : ", ", $sformatf("%0.3f", stale_start / 1000.0)};
+        end
+        stale_start = 0.0;
+      end
+    end
+
+  task automatic check_capture_status();
+    $display("top_capture: %0d core cycles watched, %0d with bit 6 set and a buffer in bits 9:8, longest lag %0.1f ns",
+             status_cycles, status_buffers, longest_lag);
+    check(status_buffers != 0 && stale_cycles == 0,
+          $sformatf("STATUS bits 9:8 show a buffer only within %0.1f ns of video in having it open (%0d of %0d core cycles with a buffer, %0d stale in %0d runs%s)",
+                    CAPTURE_LAG, status_buffers, status_cycles, stale_cycles, stale_runs,
+                    stale_runs != 0 ? {", from ", stale_list, " us"} : ""));
+  endtask
+
   // buffer written in a frame, 3 for none and -1 for more than one
   function automatic int written_buffer(input int unsigned frame);
     logic [3:0] mask;
