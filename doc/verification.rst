@@ -791,25 +791,22 @@ Each figure below names the run that made it.
 ========================= ====================== ==============================================
 Test                      Result                 Run and note
 ========================= ====================== ==============================================
-``tb_top``, short frames  217 passed, 1 failed   ``make test-top`` with the RTL of ``8d10bca``
-                                                 and the ``STATUS`` monitor of the final
-                                                 checks, which fails. After each video-in
-                                                 reset alone (28,675.650 and 40,394.870 us)
-                                                 bits 9:8 show the buffer of the discarded
-                                                 frame with bit 6 set for 0.48 us past the
-                                                 508.6 ns bound, about 1 us after
-                                                 ``vin_capture`` shows 3, because
+``tb_top``, short frames  218 passed, 0 failed   ``make test-top`` at ``28a7361`` with the
+                                                 ``STATUS`` monitor of the final checks, 63 ms
+                                                 of simulated time in 443 s of Verilator
+                                                 (2,657,961 of 3,136,313 core cycles with a
+                                                 buffer, none stale). With the RTL of
+                                                 ``8d10bca`` the monitor fails after each
+                                                 video-in reset alone (28,675.650 and
+                                                 40,394.870 us). Bits 9:8 show the buffer of
+                                                 the discarded frame with bit 6 set for 0.48 us
+                                                 past the 508.6 ns bound, because
                                                  ``overflow_crossing`` stays closed until the
-                                                 sequence ends. In a copy that also sets
-                                                 ``core_capture_now`` to 3 while the video-in
-                                                 isolation request, synchronized to the core,
-                                                 is high, 218 passed in 433 s of Verilator
-                                                 for 63 ms (2,657,961 of 3,136,313 core
-                                                 cycles with a buffer, longest lag
-                                                 439.3 ns). In a copy with the ``davit_top``
-                                                 change of ``8d10bca`` reverted, the monitor
-                                                 also fails for 0.36 us after each cable pull
-                                                 (14,144.170 and 61,739.710 us). At
+                                                 sequence ends (217 passed, 1 failed). With the
+                                                 ``davit_top`` change of ``8d10bca`` also
+                                                 reverted, it fails for 0.36 us after each
+                                                 cable pull (14,144.170 and 61,739.710 us) as
+                                                 well. At
                                                  ``78faef6``, 217 passed, 0 failed, 63 ms of
                                                  simulated time in 442 s of Verilator,
                                                  against 61 ms in 406 s with the 213 checks
