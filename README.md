@@ -107,10 +107,19 @@ mends five defects, each with a check that fails on the commit before it:
   now fails then, and removes the last run's bitstream first
   (`make test-pnr-pack`).
 
-Commit `002e32d` states in the interface chapter that an incomplete frame
-keeps its buffer in `STATUS` bits 9:8 until the next `vin_vsync`, as the
-design does. Commits `1c2a971` and `c4951ba` bring CI from 1,410 s to 603 s
-(`runs/ci-time`): the Verilator models of `tb_top` and of the host-port
+Three later commits concern `STATUS` bits 9:8. `002e32d` states in the
+interface chapter that an incomplete frame keeps its buffer until the next
+`vin_vsync`, as the design does. New checks of `tb/top_capture.svh` read
+the bits after a complete frame, after a frame with a short source line
+and with the video-in clock absent, and a monitor compares them with
+`vin_capture` on every core cycle. The monitor found the core showing a
+cut frame's buffer for 0.28 to 0.36 us after the video-in clock returned and
+for about 1 us after a video-in reset, with bit 6 set. `8d10bca` and
+`830169f` mend both, so the core holds 3 while the clock is absent or video
+in is isolated for its reset. `make test-top` has 218 checks.
+
+Commits `1c2a971` and `c4951ba` bring CI from 1,410 s to 603 s
+(`runs/ci-time`). The Verilator models of `tb_top` and of the host-port
 unit tests build at -O2, `make test` builds the model first and starts the
 longest targets first, and the test command is `make -j8 test`.
 
@@ -119,18 +128,19 @@ sections below is of the release it names.
 
 | Check | Result | Run |
 |---|---|---|
-| Place and route at `c7b9aa1` | signs off on all four seeds: `clk_core` 67.53 to 73.99 MHz, `clk_sdram` 149.10 to 169.58, `clk_tx` 125.53 to 130.51 (known issue 20), `rgmii_rxc` 151.79 to 163.53, `clk_vin` 103.44 to 108.85, `vout_osc` 80.39 to 83.58; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 7.088 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run14` |
-| CI at `a52f5ae`, `002e32d` and `c4951ba` | `.ci/run` with an empty home on an otherwise idle machine passed in 1,532 s and 1,410 s with `make -j4 test` and Verilator's default -Os, and in 603 s at `c4951ba` with `make -j8 test`, the simulation models at -O2 and the model built first; `make test-top` 213 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3, `make test-faults` 8 of 8 | `.ci/run`, `runs/ci-time` |
-| Four-state run and netlist smoke tests at `57c5b41` (RTL of `c7b9aa1`) | 24 checks; 17 (F 32, cube) and 20 (F 64, equi-angular) | `make fourstate`, `make netlist-smoke`, `make netlist-smoke-equi` |
-| Job end against output VSYNC (R1) at `57c5b41` (RTL of `c7b9aa1`), clean clone, cube spacing | jobs 2 to 4 of 93.3 ms end 402.2 to 418.0 us after an output VSYNC while the output shows their buffer; two wait 6.9 ms for the scan; no fence error; misses equal to the model (18 checks) | `make r1-vsync`, `runs/r1-vsync` |
+| Place and route at `830169f` | signs off on all four seeds: `clk_core` 65.72 to 67.38 MHz, `clk_sdram` 148.02 to 161.68, `clk_tx` 127.99 to 142.82 (known issue 20), `rgmii_rxc` 150.31 to 171.41, `clk_vin` 101.00 to 103.51, `vout_osc` 86.23 to 87.97; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 6.843 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run17` |
+| Place and route at `698d7fc` (RTL of `c7b9aa1`) and `8d10bca` | both sign off on all four seeds; `698d7fc` gives every figure of run 14 again, `clk_core` 67.53 to 73.99 MHz and `clk_tx` 125.53 to 130.51 (known issue 20); `8d10bca` gives `clk_core` 66.00 to 72.23 and `clk_tx` 133.60 to 141.46 | `runs/pnr/run15`, `runs/pnr/run16` |
+| CI | `.ci/run` with an empty home passed at `002e32d` in 1,410 s with `make -j4 test` and Verilator's default -Os, at `c4951ba` in 603 s on an otherwise idle machine with `make -j8 test`, the models at -O2 and the model built first, and at `0dc9dfd` in 743 s beside `make pnr` and `make fullsim`; at `0dc9dfd` `make test-top` 218 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3, `make test-faults` 8 of 8 | `.ci/run`, `runs/ci-time` |
+| Release targets at `698d7fc` (RTL of `c7b9aa1`), clean clones | every target passed: the full-size job in both spacings (50 and 51 checks, faces and misses equal to the model), `make fullrate` (33 and 34 checks, 313.59 and 316.21 MB/s), `make r4-full` (19 and 20), `make r1-vsync` (19), the protocol models (15 of 15), coverage 94.6% of 4,665 lines, the netlist smoke tests (17 and 20), the four-state run (24) and the SDRAM phase window (9) | `tools/release_runs.sh`, `runs/698d7fc-release-targets` |
+| Full-size job at `0dc9dfd` (RTL of `830169f`), clean clone | 51 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms; VSYNC to the first DE 90,392 clocks and the last DE to VSYNC 8,888; the `STATUS` monitor saw 9,440,307 core cycles with a buffer and none stale | `make fullsim`, `runs/fullsim` |
 | Planted faults of the run modes and of the core unit tests at `12c3caf`, clean clone | 43 of 43 and 27 of 27 caught | `make runs-faults`, `make core-units-seeded`, `runs/overrun` |
-| Line coverage at `ac381cc`, clean clone | 94.6% of 4,665 RTL lines by the short-frame test (213 checks) and its F 64 build (27) | `make coverage`, `runs/coverage` |
-| Full-size job at `ac381cc` (RTL of `c7b9aa1`), clean clone | 50 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms, 1.546 source reads; VSYNC to the first DE 90,392 clocks and the last DE to VSYNC 8,888 in every frame; every MDC pulse 320 ns high | `make fullsim`, `runs/fullsim` |
 
-Not repeated after the mends: `make fullrate`, `make r4-full`, the
-equi-angular full-size runs and the protocol models. The mends change no
-lane, cache, packer or SDRAM controller logic, and the protocol models
-cover none of it.
+After `830169f` only `make pnr`, `make fullsim`, `make test-top` and CI
+were run. Its change is the next-state logic of the two flip-flops that
+hold the capture buffer in `davit_top`, and a third bit on the
+synchronizer of the clock-present bits. No run mode, full-size run or
+protocol model reads that value except the full-size job, which runs the
+monitor.
 
 Met at release 1.1: every clock, hold after the skew allowance, crossing,
 pin budget and lane site on all four seeds; faces and per-lane misses equal
@@ -336,7 +346,8 @@ Other figures of the design:
     43 cases, 32 minutes at `-j6`) run outside CI. These times are of
     models built at Verilator's default -Os; since `1c2a971` they build at
     -O2, which built and ran the short-frame test in 0.65 of the time
-    (`runs/ci-time`), but no full-size run has been timed at -O2.
+    (`runs/ci-time`). At -O2 the four-job runs took 97 to 112 minutes side
+    by side with the other release targets (`runs/698d7fc-release-targets`).
 15. The receive delay tests drive the hunt and the trials with an emulated
     window. The model's delay line steps without a glitch, so a frame
     damaged by a step is stood in for by a frame with a bad FCS. The hunt
@@ -396,12 +407,13 @@ Other figures of the design:
     one copy in the core (`face_matrix_loader`, 659 LUT4 and 1,147
     flip-flops outside the lanes), which saved 391 LUTs and 978 flip-flops
     per lane (`runs/ooc/map_lane_cost.md`).
-20. `clk_tx` meets 125 MHz on every seed of `runs/pnr/run14`, but by only
-    0.53 MHz on seed 1 (125.53 MHz) and 4.4 MHz at most on the others. The
-    critical path runs from the transmit I/O register to a clock enable of
-    the network transmitter with 6.85 ns of its 7.97 ns in routing. No
-    logic on `clk_tx` changed since `runs/pnr/run13`, which gave 130.1 to
-    141.5 MHz, so the margin moves with the placement of the host port.
+20. `clk_tx` meets 125 MHz on every seed, but its margin moves with the
+    placement of the host port. Run 14 gave 0.53 MHz on seed 1
+    (125.53 MHz), runs 16 and 17 give 8.6 to 17.8 MHz on every seed but
+    seed 4 of run 17 (127.99 MHz). In run 14 the critical path ran from the
+    transmit I/O register to a clock enable of the network transmitter with
+    6.85 ns of its 7.97 ns in routing. Routing time moves with the placement
+    too: seed 3 of run 16 took 5,004 s against 1,075 s in run 14.
 21. A button press leaves the SDRAM row that was open at the press open for
     the press and the 200 us power-up pause after it, longer than tRAS max
     (120 us, assumed), and without refresh. No data that the design still
@@ -417,9 +429,11 @@ Other figures of the design:
     four with a probability of 0.8%. The MDC check fails on the 280 ns
     pulse, but its low-time half has not been seen to fail. `STATUS` bits
     9:8 are checked after an SDRAM reset, after a source readout ends and
-    around a freeze, but not while the video-in clock is absent, nor
-    between the last source line of an incomplete frame and the next
-    `vin_vsync`, where they keep that frame's buffer. The video
+    around a freeze, after a complete frame, after a frame with a short
+    source line and with the video-in clock absent, and a monitor compares
+    them with `vin_capture` on every core cycle of `make test-top`, within
+    a bound of 508.6 ns derived from the crossing. The monitor is off in
+    the run modes. The video
     source of the testbench starts VSYNC at the first pixel of a line, not
     at an HSYNC leading edge, which the capture allows (interface chapter,
     video in).

@@ -186,3 +186,20 @@ PASS VSYNC leads the first DE by 90392 clocks and trails the last by 8888, on HS
 host: MDC 192 pulses, 0 high times and 0 of 189 low times in a frame off 320 ns
 50 passed, 0 failed
 ```
+
+## After the STATUS mends
+
+`make fullsim` ran from a clean clone of `0dc9dfd` (RTL of `830169f`),
+whose testbench also runs the `STATUS` monitor of the short-frame test. It
+simulated 234 ms in 1,887 s of Verilator (127 us per second, models at
+-O2) beside `make pnr` and `.ci/run`. The job is that of release 1.1
+again, 1,866,794 core cycles with faces and misses equal to the model.
+
+```
+tb_top: job took 1866794 core cycles, 37.34 ms at 50 MHz
+PASS STATUS bits 9:8 show a buffer only within 508.6 ns of video in having it open (9440307 of 11676131 core cycles with a buffer, 0 stale in 0 runs)
+51 passed, 0 failed
+```
+
+In `runs/698d7fc-release-targets` the same target, on the RTL of
+`c7b9aa1` and without the monitor, passed 50 checks.
