@@ -10,11 +10,12 @@ MEM_RTL := $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) $(wildcard rtl/me
 
 # unit tests: name, top module and sources
 MEM_UNITS := sdram_model_icarus sdram_model sdram_subsystem sdram_arbiter async_fifo \
-    vin_capture vout_raster
+    cell_sram_2rw vin_capture vout_raster
 UNIT_sdram_model := sdram_model_test $(TB_MODEL) tests/unit/mem/sdram_model_test.sv
 UNIT_sdram_subsystem := sdram_subsystem_test $(TB_MODEL) tb/mem_client.sv $(MEM_RTL) \
     tests/unit/mem/sdram_subsystem_test.sv
 UNIT_sdram_arbiter := sdram_arbiter_test rtl/mem/sdram_arbiter.sv tests/unit/mem/sdram_arbiter_test.sv
+UNIT_cell_sram_2rw := cell_sram_2rw_test rtl/cells/cell_sram_2rw.sv tests/unit/mem/cell_sram_2rw_test.sv
 UNIT_async_fifo := async_fifo_test $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) \
     tests/unit/mem/async_fifo_test.sv
 VIDEO_RTL := $(wildcard rtl/cells/*.sv) $(wildcard rtl/cdc/*.sv) $(wildcard rtl/video/*.sv) \

@@ -74,5 +74,21 @@ seed arbiter_bucket rtl/mem/sdram_arbiter.sv 's/assign host_allowed = req_valid\
 seed fifo_full rtl/cdc/async_fifo.sv 's/{~rd_gray_seen\[P-1:P-2\], rd_gray_seen\[P-3:0\]}/{~rd_gray_seen[P-1], rd_gray_seen[P-2:0]}/' \
   'FAIL every word arrives once and in order' async_fifo_test $cells $cdc tests/unit/mem/async_fifo_test.sv
 
+# port B writes on a read and not on a write
+seed sram_2rw_b_write rtl/cells/cell_sram_2rw.sv 's/if (b_write_enable) memory\[b_address\] <= b_write_data;/if (!(b_write_enable)) memory[b_address] <= b_write_data;/' \
+  'FAIL 1024x18 write on B is read on A' cell_sram_2rw_test rtl/cells/cell_sram_2rw.sv tests/unit/mem/cell_sram_2rw_test.sv
+
+# port A writes on a read and not on a write
+seed sram_2rw_a_write rtl/cells/cell_sram_2rw.sv 's/if (a_write_enable) memory\[a_address\] <= a_write_data;/if (!(a_write_enable)) memory[a_address] <= a_write_data;/' \
+  'FAIL 1024x18 write on A is read on B' cell_sram_2rw_test rtl/cells/cell_sram_2rw.sv tests/unit/mem/cell_sram_2rw_test.sv
+
+# port A returns the new word on a write
+seed sram_2rw_write_first rtl/cells/cell_sram_2rw.sv 's/a_read_data <= memory\[a_address\];/a_read_data <= a_write_enable ? a_write_data : memory[a_address];/' \
+  'FAIL 1024x18 write access returns the old word' cell_sram_2rw_test rtl/cells/cell_sram_2rw.sv tests/unit/mem/cell_sram_2rw_test.sv
+
+# port B loads read data while disabled with write enable low
+seed sram_2rw_b_hold rtl/cells/cell_sram_2rw.sv 's/if (b_enable) begin/if (b_enable || !b_write_enable) begin/' \
+  'FAIL 1024x18 disabled port B holds its read data' cell_sram_2rw_test rtl/cells/cell_sram_2rw.sv tests/unit/mem/cell_sram_2rw_test.sv
+
 echo "$caught passed, $missed failed"
 test "$missed" -eq 0
