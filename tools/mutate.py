@@ -27,6 +27,7 @@ OPERATORS = {
     "site-move": (r'SITE "([A-Z]+)(\d+)"', None),
     "iotype-swap": (r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
     "freq-scale": (r"FREQUENCY (PORT|NET) (\S+) ([\d.]+) MHZ", None),
+    "negate-if": (r"\bif \(", None),
 }
 
 # which check must catch a fault in each area
@@ -35,6 +36,7 @@ CHECKS = [
     ("rtl/mem/", "test-mem-units"),
     ("rtl/cdc/", "test-mem-units"),
     ("rtl/video/", "test-mem-units"),
+    ("rtl/cells/cell_sram_2rw.sv", "test-mem-units"),
     ("rtl/core/lane_tangent.sv", "test-top-equi"),
     ("rtl/core/", "test-core-units"),
     ("rtl/host/", "test-host-units"),
@@ -56,9 +58,25 @@ def apply_operator(line, operator):
         new = f'SITE "{match.group(1)}{int(match.group(2)) + 1}"'
     elif operator == "freq-scale":
         new = f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} MHZ"
+    elif operator == "negate-if":
+        condition = enclosed(line, match.end())
+        if condition is None:
+            return None
+        end = match.end() + len(condition) + 1
+        return line[:match.start()] + f"if (!({condition}))" + line[end:]
     else:
         new = replacement
     return line[:match.start()] + new + line[match.end():]
+
+
+def enclosed(line, start):
+    """Text from start up to the parenthesis that closes the one before it"""
+    depth = 1
+    for index in range(start, len(line)):
+        depth += {"(": 1, ")": -1}.get(line[index], 0)
+        if depth == 0:
+            return line[start:index]
+    return None
 
 
 def check_for(path):
@@ -79,7 +97,7 @@ def read_table():
 
 def write_table(rows):
     with open(TABLE, "w") as handle:
-        handle.write("# Planted faults, drawn by tools/mutate.py draw; rows are only added\n")
+        handle.write("# Planted faults, drawn by tools/mutate.py draw or written by hand; rows are only added\n")
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
