@@ -21,7 +21,8 @@ Command                   What it runs
 ========================= ==============================================================
 ``make test-top``         the model job at short size, then ``tb_top`` on short frames
 ``make test-top-equi``    ``tb_top`` with F 64 in equi-angular spacing (E1 to E3 below)
-``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO and video tests
+``make test-mem-units``   the SDRAM model, SDRAM subsystem, arbiter, FIFO, true dual-port
+                          SRAM and video tests
 ``make test-host-units``  the PHY and host model self-test, the host port test and the
                           receive delay tests
 ``make test-cdc-units``   the word, pulse and count crossings and the reset controller
@@ -32,7 +33,8 @@ Command                   What it runs
                           first SDRAM access
 ``make test-faults``      the planted faults of ``tests/mutations.tsv``, each caught by
                           the check of its area (``tools/mutate.py``), which for
-                          ``lane_tangent.sv`` is ``test-top-equi``
+                          ``lane_tangent.sv`` is ``test-top-equi`` and for
+                          ``cell_sram_2rw.sv`` is ``test-mem-units``
 ``make test-model``       the unit tests of the bit-exact model (model chapter)
 ``make test-cache``       a smoke test of four ``texel_cache`` lanes and ``tile_fetch``
 ``make test-docs``        the LPF against the bank plan, the pin tables of the interface
@@ -639,6 +641,21 @@ Test (target)                Checks
                              line, single grants, no command replaced
 ``async_fifo``               order and count of 16-bit words over six phases of
 (``test-mem-units``)         unrelated clocks and random rates, levels
+``cell_sram_2rw``            the wrapper at 1024x18 and 2048x9 against a
+(``test-mem-units``)         reference array, both read ports compared every
+                             cycle. A write on either port is read on the
+                             other and on its own, a write returns the old
+                             word, an access with write enable low leaves the
+                             word, a disabled port holds its read data and
+                             never writes, both ports write in one cycle, and
+                             4,000 cycles of random traffic end in a readback
+                             of every word. Read data must change only at an
+                             edge where its port is enabled. The stimulus
+                             never makes the same-word accesses that the cell
+                             wrappers section leaves undefined. ``davit_top``
+                             does not instantiate this wrapper, so no output
+                             of the design shows a fault in it and this test
+                             is its only check
 ``vin_capture``              a frame captured into S1 in the tile layout, every
 (``test-mem-units``)         command at least 32 words inside one page (design
                              review R3), complete frames reported only after
@@ -767,10 +784,13 @@ message in the run.
 ====================================== ===== ==================================================
 Script or target                       Bugs  Files
 ====================================== ===== ==================================================
-``tests/unit/mem/seeded_bugs.sh``      8     SDRAM model (tRCD, setup), subsystem read latency,
+``tests/unit/mem/seeded_bugs.sh``      12    SDRAM model (tRCD, setup), subsystem read latency,
                                              controller ``T_RCD``, ``T_RFC`` and refresh
                                              interval restarted at each refresh, arbiter token
-                                             bucket, FIFO full flag
+                                             bucket, FIFO full flag, ``cell_sram_2rw`` (write
+                                             condition inverted on each port, new word
+                                             returned on a write, read data loaded by a
+                                             disabled port)
 ``tests/unit/video/seeded_bugs.sh``    5     ``vin_capture``, ``vout_raster``
 ``make cdc-units-seeded``              21    ``cdc_word``, ``cdc_pulse``, ``cdc_count``,
                                              ``reset_control``
@@ -852,6 +872,10 @@ short frames, F 64                               time in 180 s beside the other 
 ``sdram_subsystem``       21 passed, 0 failed    ``make test-mem-units``
 ``sdram_arbiter``         17 passed, 0 failed    ``make test-mem-units``
 ``async_fifo``            4 passed, 0 failed     ``make test-mem-units``
+``cell_sram_2rw``         32 passed, 0 failed    ``make test-mem-units`` at ``9fd3c34``, 16
+                                                 checks at each size. Planted fault 9 (port
+                                                 B's write condition inverted) fails 22 of
+                                                 them
 ``vin_capture``           11 passed, 0 failed    ``make test-mem-units``. The first runs failed
                                                  on a responder that popped its address queue
                                                  twice per beat
@@ -889,7 +913,7 @@ core units                14 of 14 tests pass    ``make test-core-units``, ``tra
                                                  ``map_lane_256`` 18 passed (Core unit tests)
 core seeded bugs          27 passed, 0 failed    ``make core-units-seeded``
 SDRAM phase window        9 passed, 0 failed     ``runs/sdram-timing``
-memory seeded bugs        8 passed, 0 failed     ``tests/unit/mem/seeded_bugs.sh``
+memory seeded bugs        12 passed, 0 failed    ``tests/unit/mem/seeded_bugs.sh`` at ``9fd3c34``
 video seeded bugs         5 passed, 0 failed     ``tests/unit/video/seeded_bugs.sh``
 crossing seeded bugs      21 passed, 0 failed    ``make cdc-units-seeded``
 host seeded bugs          8 passed, 0 failed     ``make host-units-seeded``

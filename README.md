@@ -123,6 +123,13 @@ Commits `1c2a971` and `c4951ba` bring CI from 1,410 s to 603 s
 unit tests build at -O2, `make test` builds the model first and starts the
 longest targets first, and the test command is `make -j8 test`.
 
+`davit_top` does not instantiate the true dual-port SRAM wrapper
+`cell_sram_2rw`, so no output of the design can show a fault in it. Its
+unit test in `make test-mem-units` (commit `9fd3c34`) compares both ports
+with a reference array in every cycle, at 1024x18 and 2048x9, and passes
+32 checks. Planted fault 9 of `tests/mutations.tsv`, port B's write
+condition inverted, fails 22 of them in `make test-faults`.
+
 These figures come from runs after the mends. Everything else in the
 sections below is of the release it names.
 
@@ -246,8 +253,8 @@ Other figures of the design:
 |---|---|---|
 | Bit-exact model, full-size job | 4 s per job; PSNR 63.10 dB (Y), 74.65 dB (Cb, Cr), worst error 4 codes on the grid source | `runs/tile-study`, `doc/model.rst` |
 | Tile geometry | 16x16 tiles, serpentine blocks: 1.547 source reads per job against the bar of 2 | `runs/tile-study` |
-| Unit tests | memory, video, crossing, core and host-port units pass with no listed miss, among them `rx_delay` 105 and `rx_verdicts` 33 checks | CI |
-| Planted faults | the 7 rows of `tests/mutations.tsv` are caught in CI; the 43 planted faults of the run modes' checks were caught by `make runs-faults` at `8e57088`; `PACKER_STALLS` and `ISO_TIMEOUTS` checks failed on their planted faults | `make test-faults`, `runs/overrun`, `runs/top-faults` |
+| Unit tests | memory, video, crossing, core and host-port units pass with no listed miss, among them `rx_delay` 105, `rx_verdicts` 33 and `cell_sram_2rw` 32 checks | CI |
+| Planted faults | the 9 rows of `tests/mutations.tsv` are caught in CI; the 43 planted faults of the run modes' checks were caught by `make runs-faults` at `8e57088`; `PACKER_STALLS` and `ISO_TIMEOUTS` checks failed on their planted faults | `make test-faults`, `runs/overrun`, `runs/top-faults` |
 | Receive delay | the verdicts cross in Gray event counts (`runs/rx-verdicts`), a trial waits 400 `clk_ref` cycles after a move (`runs/rx-settle`), and the port answers the first ARP request after power-on at the reset tap (`runs/rx-first-frame`) | CI |
 | Out-of-context units | `map_lane` 123 MHz, `aniso_filter` 149, `texel_cache` 82 to 87, `tile_fetch` 112, `face_packer` 120 to 124, `trace_capture` 143 to 145 against 66.7; SDRAM subsystem 163.1 and 168.7 against 166 (one seed short, known issue 6) | `runs/ooc` |
 
