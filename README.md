@@ -137,7 +137,7 @@ sections below is of the release it names.
 |---|---|---|
 | Place and route at `830169f` | signs off on all four seeds: `clk_core` 65.72 to 67.38 MHz, `clk_sdram` 148.02 to 161.68, `clk_tx` 127.99 to 142.82 (known issue 20), `rgmii_rxc` 150.31 to 171.41, `clk_vin` 101.00 to 103.51, `vout_osc` 86.23 to 87.97; hold 0.094 ns after the skew; 782 of 782 crossing inputs in crossing cells, longest 6.843 ns; pin budgets as at release 1.1; 164 of 164 lane sites; seed 1 packs | `make pnr`, `runs/pnr/run17` |
 | Place and route at `698d7fc` (RTL of `c7b9aa1`) and `8d10bca` | both sign off on all four seeds; `698d7fc` gives every figure of run 14 again, `clk_core` 67.53 to 73.99 MHz and `clk_tx` 125.53 to 130.51 (known issue 20); `8d10bca` gives `clk_core` 66.00 to 72.23 and `clk_tx` 133.60 to 141.46 | `runs/pnr/run15`, `runs/pnr/run16` |
-| CI | `.ci/run` with an empty home passed at `002e32d` in 1,410 s with `make -j4 test` and Verilator's default -Os, at `c4951ba` in 603 s on an otherwise idle machine with `make -j8 test`, the models at -O2 and the model built first, and at `0dc9dfd` in 743 s beside `make pnr` and `make fullsim`; at `0dc9dfd` `make test-top` 218 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3, `make test-faults` 8 of 8 | `.ci/run`, `runs/ci-time` |
+| CI | `.ci/run` with an empty home passed at `002e32d` in 1,410 s with `make -j4 test` and Verilator's default -Os, at `c4951ba` in 603 s on an otherwise idle machine with `make -j8 test`, the models at -O2 and the model built first, at `0dc9dfd` in 743 s beside `make pnr` and `make fullsim`, and at `96d3d36` in 972 s; at `96d3d36` `make test-top` 218 checks, `make test-top-equi` 27, `make test-powerup` 17 of 17 seeds, `make test-pnr-pack` 3 of 3, `make test-mem-units` 8 of 8 units, `make test-faults` 9 of 9 | `.ci/run`, `runs/ci-time` |
 | Release targets at `698d7fc` (RTL of `c7b9aa1`), clean clones | every target passed: the full-size job in both spacings (50 and 51 checks, faces and misses equal to the model), `make fullrate` (33 and 34 checks, 313.59 and 316.21 MB/s), `make r4-full` (19 and 20), `make r1-vsync` (19), the protocol models (15 of 15), coverage 94.6% of 4,665 lines, the netlist smoke tests (17 and 20), the four-state run (24) and the SDRAM phase window (9) | `tools/release_runs.sh`, `runs/698d7fc-release-targets` |
 | Full-size job at `0dc9dfd` (RTL of `830169f`), clean clone | 51 checks: faces and misses 5862 / 5872 / 6137 / 6123 equal to the model, 37.34 ms; VSYNC to the first DE 90,392 clocks and the last DE to VSYNC 8,888; the `STATUS` monitor saw 9,440,307 core cycles with a buffer and none stale | `make fullsim`, `runs/fullsim` |
 | Planted faults of the run modes and of the core unit tests at `12c3caf`, clean clone | 43 of 43 and 27 of 27 caught | `make runs-faults`, `make core-units-seeded`, `runs/overrun` |
