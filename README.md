@@ -444,3 +444,9 @@ Other figures of the design:
     source of the testbench starts VSYNC at the first pixel of a line, not
     at an HSYNC leading edge, which the capture allows (interface chapter,
     video in).
+23. The cell wrappers that `davit_top` does not instantiate are reached
+    only by unit tests. `cell_sram_2rw` has one (`make test-mem-units`),
+    but it avoids the same-word accesses that the microarchitecture
+    chapter leaves undefined and runs on the RTL only, so the mapping to a
+    DP16KD in read-before-write mode rests on the yosys result.
+    `cell_clock_gate` has no test, and a fault in it passes CI.
